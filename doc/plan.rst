@@ -1,0 +1,519 @@
+Specification of embroider-voq
+==============================
+
+embroider-voq is a virtual-output-queue buffer for four 100GbE ports. It
+takes 256-bit cells from four MAC ports, groups the cells of each queue into
+128-byte frames, and keeps one linked list of frames in DRAM for each queue.
+It sends a queue's frames to the fabric only while the fabric has credit for
+the queue's destination. Two instances serve the eight ports of the line-card
+chip.
+
+The block is built in ASAP7 for 1.125 GHz at the slow corner (SS, 0.63 V,
+100 C) and has two levels. The port partition ``voq_port`` is hardened once
+and placed four times, and the top ``voq`` holds the memory and fabric ports,
+the queue state and the scheduler. About 113,000 cells and 39 SRAM macros are
+planned. What you see at the ports and registers is given in *Interface of
+embroider-voq*, and the order of events on the queue state, the spill and
+fill of free frame indexes and the longest memory round trip are given in
+*Queue protocol*. This document gives the structure of the design, its
+memories, clocks, resets, floorplan, budgets and test plan.
+
+Data flow
+---------
+
+A cell enters on ``mack_*`` on its MAC clock and is written into its
+partition's two-clock FIFO. On the core side it is checked for parity,
+admitted against its queue's threshold or dropped, and written into the
+partial frame of its queue. The fourth cell of a queue completes a frame,
+which leaves the partition as two 512-bit beats.
+
+The top takes one frame at a time from the four partitions. It writes the
+frame to DRAM at the queue's reserved tail index, with a freshly allocated
+index as its successor, and that index becomes the new tail. The scheduler
+picks a queue whose destination has credit, reads the frame at the queue's
+head index, and makes the successor from the returned meta the new head. The
+returned frame is sent to the fabric and its index is freed.
+
+Each port delivers at most one cell per MAC cycle (2560 ps), which is 0.35
+cells per core cycle. Four ports at that rate fill 0.35 frames per core
+cycle, and the write port takes a frame every two core cycles, 0.5 frames per
+cycle, which leaves room for flushed frames and spilled index frames. The
+read side also moves 0.5 frames per cycle with 64 or more queues backlogged.
+
+Queues per port
+---------------
+
+``QUEUES_PER_PORT`` is 32, which gives 16 destinations by 2 classes. The
+6-bit queue number of the interface is kept, so classes 2 and 3 are out of
+range and their cells are dropped and counted.
+
+The choice is set by in-phase traffic, in which every port sends to each of
+its queues in turn. All four ports then complete their frames at the same
+time, one frame per MAC cycle each, while the write port serves each
+partition one frame every 8 core cycles (2.78 MAC cycles). A partition with Q
+queues takes 2.78 Q MAC cycles to send one such burst of Q frames. Cells keep
+arriving behind the last waiting fourth cell during that time, so the FIFO
+peaks at about 1.78 Q cells. With 64 queues that is 114 cells, about 50 more
+than the FIFO holds. With 32 queues it is about 57 of 64 cells. Cells that
+only write a bank are read past a waiting frame, so the FIFO drains at the
+core rate once the burst has left.
+
+Other sizes follow from 32 queues. Only half of each bank's 64 words and of
+the 256 words of each queue-state macro are used, and 128 of the scheduler's
+256 queue positions can become eligible.
+
+The port partition
+------------------
+
+A cell passes through these units in order. The ports of ``voq_port`` are
+listed in *Interface of embroider-voq*, section Partition ports.
+
+``port_ingress``
+   Registers ``mac_valid``, ``mac_queue`` and ``mac_data`` on ``mac_clk``,
+   adds 32 byte-parity bits and writes the FIFO. A cell that finds the FIFO
+   full is dropped and counted here.
+
+``cell_fifo``
+   Holds 64 cells in five ``fakeregfile_64x64`` macros. The read and write
+   pointers cross in Gray code through two-flop synchronizers. A side in
+   reset holds its pointer and accepts nothing. While either side's reset
+   indication is active, the read side takes the crossed write pointer as its
+   read pointer and so empties the FIFO. Both pointers are cleared only while
+   both sides are in reset, because a pointer that the other side samples
+   must not jump.
+
+``port_admit``
+   Reads one cell per core cycle, checks its parity and class, and decides
+   tail drop. The fill count ``fill[q]``, the threshold ``threshold[q]``, the
+   slot ``slot[q]`` (cells in the partial frame, 0 to 3) and the count of
+   frames in DRAM ``stored[q]`` are flop arrays. The fill count is in cell
+   slots. A cell adds one, a flushed frame adds the slots that it leaves
+   unused, and a dequeued frame removes four. The read of ``fill[q]``, the
+   compare, the update and the write-back happen in one cycle, so that
+   back-to-back cells of one queue see each other, and a dequeue event of any
+   queue is merged into the same cycle. This is the fill-count loop, one of
+   the two loops that must stay single-cycle.
+
+``frame_pack``
+   Writes cell s (s < 3) of a queue into bank s at the queue's address. On the
+   fourth cell it reads the three banks and sends the held fourth cell beside
+   their read data, which is the bypass. The banks are three
+   ``fakeram7_64x256``. One completed frame can wait outside the banks. While
+   it waits, cells that only write a bank are still admitted, and the FIFO is
+   stopped at the next cell that would complete another frame. A flush sweep
+   visits every queue and reads out a partial frame that no cell has joined
+   for ``FLUSH_CYCLES``, with its cell count. A flush takes a cycle with no
+   cell and passes through ``port_admit`` like a cell, so it keeps its order
+   with the cells of its queue.
+
+The frame leaves on ``frm_*`` as two beats. ``stored[q]`` rises on
+``enq_valid``, once the top has written the frame, and falls on
+``deq_valid``. ``backlog[q]`` is high while ``stored[q]`` is not zero.
+
+The top
+-------
+
+The top's units are summarized here. The events that each one applies to the
+queue state, with their order and the bounds that they keep, are given in
+*Queue protocol*.
+
+``write_arbiter``
+   Takes one whole frame at a time, in round robin, from the four partitions
+   and the spill path of ``free_cache``. For each frame it pops a free index
+   A, reads the queue's tail index T, writes the frame at T with successor A,
+   writes A back as the tail, and returns ``enq_valid`` to the partition once
+   ``mem_wr_ready`` has taken the second beat.
+
+``tail_state``
+   Holds the tail index of each queue in one ``fakeram_256x64``, addressed by
+   ``{port, queue}``. After a core reset an initialization pass writes each
+   queue's first reserved index into its tail and head words before any frame
+   is taken.
+
+``free_cache``
+   Holds free frame indexes in one ``fakeram7_2048x39`` as eight rings of
+   256, one for each DRAM bank group. Each entry is a 32-bit index with a
+   7-bit SECDED code. Allocation rotates over the bank groups and skips an
+   empty ring, and an empty ring takes indexes that have not yet been used,
+   up to ``BUFFER_FRAMES``. At the full rate the macro does one pop and one
+   push every two cycles. A ring above its high mark spills 16 indexes at a
+   time as one frame to DRAM, and a ring below its low mark reads such a
+   frame back. The buffers, the macro cycles and the number of fills in
+   flight that this takes are given in *Queue protocol*, section on spill
+   and fill.
+
+``deq_sched``
+   Holds a credit counter for each of the 16 destinations and an eligible
+   bit ``backlog & ~inflight`` for each queue. In one cycle it picks a
+   destination with credit and an eligible queue, decrements the credit,
+   reserves a read tag and sets the queue's ``inflight``. The queue inside
+   each destination (class by ``CLASS_WEIGHT``, port by round robin) is
+   picked for all 16 destinations in parallel with the destination
+   arbitration, so the grant only selects a pick that is already made. This
+   is the credit-pick loop, the second loop that must stay single-cycle. A
+   grant also needs a free tag, room in the read path and ``mem_rd_ready``
+   high, so that its request reaches ``mem_rd_valid`` within 7 cycles.
+
+``head_state``
+   Holds the head index of each queue in the second ``fakeram_256x64``. It
+   reads the head for each grant and issues ``mem_rd_*`` with the reserved
+   tag. When a frame returns, the successor from its meta is written as the
+   new head, the frame's index is pushed to ``free_cache`` and ``deq_valid``
+   goes to the partition. The return's head write has priority, and a grant
+   waits for the free cycle. ``inflight[q]`` clears only after the head write
+   and after the partition's ``backlog`` bit has taken the event, so a queue
+   has one read at a time and stays in order.
+
+``read_buffer``
+   Holds returned beats by tag in four ``fakeram7_64x256``, beat 0 in pair A
+   and beat 1 in pair B. Returns are written as they arrive. The fabric side
+   reads the oldest complete frame one pair per cycle, in the pair that the
+   return path is not writing, and sends it on ``fab_*`` in return order.
+
+``axi_lite_slave`` and the register bus
+   The slave runs on ``cfg_clk`` and turns each access into one request on a
+   register bus on ``core_clk``. The bus reaches the top's registers and the
+   ``cfg_req_*`` ports of the four partitions. A read of a ``TAIL`` or
+   ``HEAD`` word waits for an idle cycle of its macro and, after 16 cycles,
+   takes one by holding back one frame or one grant. The behaviour of the
+   port under each reset is given in *Interface of embroider-voq*, section
+   Clocks and resets.
+
+Memories
+--------
+
+The block has 39 macros. Rates below are averages in core cycles with every
+port at one cell per MAC cycle and both memory ports at 0.5 frames per cycle.
+
+==================  ======  ===============  =============================  ===========================  =======================
+Macro               Count   Unit             Contents                       Word                         Accesses per core cycle
+==================  ======  ===============  =============================  ===========================  =======================
+fakeregfile_64x64   20      ``cell_fifo``,   64 cells from the MAC side     macros 0 to 3: 64 data bits  0.35 writes (one per
+                            five per                                        each. Macro 4: queue number  MAC cycle) and 0.35
+                            partition                                       and 32 parity bits           reads
+fakeram7_64x256     12      ``frame_pack``,  cell s of each partial frame   one cell, at the queue's     0.09 writes and 0.09
+                            three per        in bank s                      address                      reads per bank
+                            partition
+fakeram7_64x256     4       ``read_buffer``  returned frames by tag, beat   one cell, at the tag         0.5 writes and 0.5
+                                             0 in pair A, beat 1 in pair B                               reads per macro
+fakeram_256x64      1       ``tail_state``   tail index of each queue       frame index at               0.5 reads and 0.5
+                                                                            ``{port, queue}``            writes
+fakeram_256x64      1       ``head_state``   head index of each queue       frame index at               0.5 reads and 0.5
+                                                                            ``{port, queue}``            writes
+fakeram7_2048x39    1       ``free_cache``   eight rings of 256 free        32-bit index and 7-bit       0.5 pops and 0.5
+                                             indexes                        SECDED code                  pushes
+==================  ======  ===============  =============================  ===========================  =======================
+
+The queue-state macros, the free-cache macro and the read buffer are busy in
+every cycle at the full rate. This is why register reads of ``TAIL`` and
+``HEAD`` must take a cycle from traffic, and why spill and fill are planned
+around the free-cache macro.
+
+The kit's simulation models of these macros cannot be used. Some OR a write
+into the old word, the two-clock macro's model has single-port pins, and the
+64x256 has none. Each wrapper's macro therefore has a model written by the
+project with the kit's pin names, in which a write replaces the word and a
+read returns the old word in the cycle that writes it.
+
+Clocks
+------
+
+============  ==================================  ==============  ========
+Clock         Tree                                Insertion       Skew
+                                                  delay
+============  ==================================  ==============  ========
+``core_clk``  pin on the notch's south edge       595 ps          100 ps
+              beside its inner corner, a          across both     across
+              balanced trunk down the spine to    levels          both
+              each partition's east-edge clock                    levels,
+              pin and into the top's units                        80 ps in
+                                                                  a
+                                                                  partition
+``cfg_clk``   pin beside ``core_clk``, matched    as the          within
+              to the top's ``core_clk``           matching        the
+              registers that it exchanges data    ``core_clk``    ``core_clk``
+              with                                registers       budget
+``mac_clkk``  west-edge pin at partition k's      350 ps          80 ps
+              middle, one buffer in the top's
+              west strip, then the partition's
+              tree
+============  ==================================  ==============  ========
+
+Insertion delay is measured late at the slow corner with derates, from the
+block's clock pin to each register or macro clock pin. The base tree of
+``core_clk`` is held to 450 ps measured that way. A scheduled offset of at
+most 120 ps adds 126 ps with the 5% late derate, which brings a sink to 576
+ps, within the 595 ps limit. A late offset is applied only where the sink's
+derated arrival stays within 595 ps. Skew limits leave scheduled offsets
+aside.
+
+``cfg_clk`` is ``core_clk`` divided by two in the chip's clock generator,
+with rising edges aligned. The two clocks are timed together, so a path
+between them is a single core-clock cycle and needs no exception. For that
+to hold, the ``cfg_clk`` tree must reach the ``axi_lite_slave`` registers at
+the same time as the ``core_clk`` tree reaches the register-bus registers on
+the other side. The MAC clocks are asynchronous to the core and to each
+other, and only the FIFO pointers and the reset indications cross.
+
+Scheduled offsets
+~~~~~~~~~~~~~~~~~
+
+The SRAM paths are closed with scheduled offsets once the RTL has been cut
+until placed timing at SS, with scan flops, clock gates, OCV and
+uncertainty, is within about 5% of the period. The candidates are the
+clock pins of the queue-state macros, which sit in read-modify-write paths,
+and of the partition's banks, which sit in the bypass path. An offset cannot
+help a loop whose launch and capture are the same flops, so the two
+single-cycle loops are closed by their logic alone.
+
+Each offset is at most 120 ps and is made by delay cells on its clock branch
+after the tree is built. An offset costs hold margin at the fast corner,
+which is repaired with hold buffers within the 10% area budget of each
+level. Registers at ports keep their mean clock arrival, so no offset is put
+on them. Every offset is listed in one table with its clock pin, the path
+that it serves, its size and the setup slack that it bought, and that table
+goes with the hand-off.
+
+Resets
+------
+
+Each of ``core_rst_n``, ``cfg_rst_n`` and ``mac_rst_nk`` is released through
+a reset synchronizer on the clock of the domain that it resets, followed by
+two plain flops. The domain is reset only from the second plain flop. The
+synchronizer alone releases on a clock edge but asserts at once. An
+assertion that comes shortly before an edge then reaches some flops of a
+register before the edge and others after it, so part of the register holds
+and part advances. A FIFO pointer caught this way later lets the read side
+forward stale cells. Behind the two plain flops the domain enters and leaves
+reset on one clock edge, and the reset net is timed by recovery and removal
+checks like any data path. In test mode each reset port resets its domain
+directly.
+
+The plain stages delay the assertion by two cycles of the domain's clock.
+The minimum reset lengths in *Interface of embroider-voq*, section Clocks and
+resets, cover these stages, the crossing of each reset indication to the
+other side of the FIFO, and the pipelines and handshakes that the reset must
+clear.
+
+Floorplan
+---------
+
+The die is a rectangle W by H with a notch in the northeast corner, about
+W/3 by H/3, where the memory controller sits. The notch is blocked on every
+layer and left out of the grid. The memory ports face its two inner edges.
+
+The four partitions stand in a column along the west edge, port 0
+southmost, each about 90 um high. A strip about 15 um wide west of them
+holds the top's MAC input buffers. The spine, between the partitions and
+the notch, holds ``write_arbiter``, ``tail_state`` and ``free_cache`` at the
+notch's southwest corner, where the four frame buses converge and the write
+port leaves. Each partition's core-side pins sit on the part of its east
+edge nearest that corner. South of the notch, ``read_buffer`` is placed
+under the notch's south edge where read data enters, with ``head_state`` and
+``deq_sched`` beside it, the fabric port along the east edge and the
+AXI4-Lite logic along the south edge.
+
+Partition size
+~~~~~~~~~~~~~~
+
+The partition is sized at 54% utilization, counted as cells and macros over
+the core area. 24,000 cells of about 0.16 um2 take 3,840 um2. The macros take
+5,840 um2, that is three banks of 33.3 by 46.8 um and five FIFO macros of 8.4
+by 28.0 um. The sum over 0.54 is about 17,900 um2, which is laid out as 200
+by 90 um.
+
+The FIFO macros sit as a group near the west pins. The three banks sit at
+the east end of the south edge, near the clock entry and the frame pins,
+which keeps their clock route short. Each macro's pin edge faces the logic
+with a channel for its pins. Macros are placed R0 or MY only, because their
+pins are on M4 along one vertical edge. The partition routes signals on M1
+to M5 and brings its supply pins out on M6.
+
+Top size
+~~~~~~~~
+
+The width is set by the strip, a partition and the spine beside a notch of a
+third of the width. With 15, 200 and 40 um, W - W/3 is 255 um, so W is about
+385 um. The height is set by the partition column. Four partitions of 90 um
+take 360 um, and H is about 370 um, which leaves about 10 um for the three
+channels between partitions. The box is then about 142,000 um2, the notch
+about 15,800 um2 and the partitions 72,000 um2, so the top region is about
+55,000 um2. Its 17,000 cells and seven macros take about 13,700 um2, which
+is about 25%. The top region is set by the notch, not by the top's logic.
+
+The spine is about 40 um wide because of its routing. Above the notch's
+corner it carries port 3's core-side signals (about 680 wires) beside the
+write port (about 610 wires), 1,290 wires in all. The vertical layers M3, M5
+and M7 give about 840 usable tracks in 18 um and about 1,870 in 40 um, so
+the wires take about 70% of them. The free-cache macro (20.3 by 166.6 um)
+fits upright in the spine below the corner.
+
+The top routes signals up to M7. These sizes are starting figures, and the
+first synthesis replaces them.
+
+Timing budgets
+--------------
+
+The periods, uncertainties and port delays are those of the specification,
+held in the locked limits of each level.
+
+The SRAM macros have typical views only, so they carry a 10% derate. Their
+218 ps from clock to read data becomes 240 ps, and their 50 ps of setup
+becomes 55 ps. The ``core_clk`` period of 888.9 ps less 25 ps of setup
+uncertainty leaves about 864 ps for a path.
+
+==================================  =========  ================================
+Path                                Budget     Arithmetic
+==================================  =========  ================================
+flop to flop on ``core_clk``        864 ps     888.9 ps less 25 ps
+macro read data to a flop           624 ps     864 ps less 240 ps
+flop to a macro input               809 ps     864 ps less 55 ps
+macro to logic to macro             569 ps     864 ps less 240 ps and 55 ps
+memory ports, inside the block      554 ps     864 ps less 310 ps outside
+fabric port, inside the block       464 ps     864 ps less 400 ps outside
+AXI4-Lite port, inside the block    853 ps     1777.8 ps of ``cfg_clk`` less
+                                               25 ps and 900 ps outside
+MAC inputs, inside the block        1340 ps    2560 ps less 70 ps and 1150 ps
+                                               outside
+==================================  =========  ================================
+
+The two loops are planned as follows.
+
+============================  ================================================
+Path                          Plan
+============================  ================================================
+fill-count loop               one cycle of flops and logic in ``port_admit``,
+                              about 20 gate levels (770 to 800 ps at SS),
+                              placed as a cluster
+credit-pick loop              one cycle in ``deq_sched``, the per-destination
+                              queue picks in parallel with the destination
+                              arbitration, placed as a cluster beside
+                              ``head_state``
+queue-state update            macro to logic to macro, two cycles per frame
+bank read and bypass          bank read data and the held fourth cell meet
+                              in the beat register
+frame beats to the top        launched from a flop at the partition's pin,
+                              caught by the arbiter's flop after up to about
+                              250 um of wire
+memory and fabric ports       a flop at each port, placed at the pins
+============================  ================================================
+
+Picking the destination first and the queue inside it second would take
+about 26 gate levels, about 1,077 ps at SS, which is why the queue picks are
+made in parallel.
+
+The partition's core-side ports are registered inside it except
+``frm_ready``, which selects the next beat. The budgets of those ports are
+held in the partition's constraints and its sign-off configuration.
+
+Power
+-----
+
+The static IR-drop limit of 3% per rail is shared between the levels,
+because the drop across the top and the drop inside a partition add. Each
+partition is allowed 1.0% from its supply pins, and the top 2.0% from its
+sources to the partition pins. The sources are the chip's bumps on M9.
+
+The top carries power on M8 and M9 and drops it to the partitions' M6 pins
+through M7. Macro power is taken as the specification gives it:
+
+=====================  =====  ============  ===========  ===============
+Macro                  Power  Per           Per top      Block
+                              partition
+=====================  =====  ============  ===========  ===============
+fakeregfile_64x64      0.6    5             \-           12.0 mW
+                       mW
+fakeram7_64x256        1.5    3             4            24.0 mW
+                       mW
+fakeram_256x64         1.5    \-            2            3.0 mW
+                       mW
+fakeram7_2048x39       2.0    \-            1            2.0 mW
+                       mW
+=====================  =====  ============  ===========  ===============
+
+The macros take 7.5 mW in each partition and 11.0 mW in the top, 41.0 mW in
+all. Cell power comes from the workload run's activity.
+
+Verification
+------------
+
+The specification and a Python reference model come before the RTL. A
+self-checking testbench of the top, written from the specification by an
+engineer other than the RTL's author, drives the four MAC ports, models the
+memory controller with random return order and latency, models the fabric
+with credits, and runs the AXI4-Lite port. Each run checks every cell and
+frame against the reference model and checks on every grant that its read
+request comes within 7 cycles.
+
+============  ================================================================
+Run           What it drives and checks
+============  ================================================================
+workload      sustained traffic on all ports with random latency, printing
+              the figure lines below and giving the activity for power
+in_phase      every port sending to each of its queues in turn, so that all
+              frames fall due together, with no FIFO drop
+tail_drop     thresholds reached on several queues, drops counted by cause,
+              fill counts in slots
+flush         single cells and partial frames left to flush, mixed with cells
+              arriving at the flush
+spill_fill    frees skewed to a few bank groups at the full rate, with
+              ownership of every frame index checked
+backlog       96 and 256 queues backlogged, credit starvation and fabric
+              back-pressure
+rd_stall      random ``mem_rd_ready`` stalls, with the grant bound measured
+              over every grant
+rmax_64       exactly 64 queues backlogged and every read returned at R_max
+reg_reads     reads of ``TAIL`` and ``HEAD`` at the full rate, register
+              accesses meeting traffic
+resets        each reset alone and together at its minimum length, in
+              mid-traffic, from a random start and in each cycle of a
+              crossing, with an access in the first cycle after each reset
+============  ================================================================
+
+The workload run prints these figure lines, which the locked limits hold:
+
+======================================  ===========================================  =============
+Figure line                             Meaning                                      Bound
+======================================  ===========================================  =============
+``FIGURE port_cells_per_mac_cycle``     the lowest port's accepted cells over MAC    at least 1.0
+                                        cycles, each port offering a cell in every
+                                        MAC cycle below threshold
+``FIGURE mem_write_frames_per_cycle``   frames written over core cycles while the    at least 0.5
+                                        partitions hold a backlog
+``FIGURE mem_read_frames_per_cycle``    frames read over core cycles with 64 queues  at least 0.5
+                                        backlogged and the round trip at R_max
+``FIGURE grant_to_read_max_cycles``     the longest time from a grant to its         at most 7
+                                        ``mem_rd_valid``, over every grant, with
+                                        ``mem_rd_ready`` stalls in the run
+======================================  ===========================================  =============
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+Two small Murphi models check the queue protocol before its RTL, at the
+smallest sizes at which requests collide. The message model covers enqueue,
+enqueue done, pick, read, return, dequeue done, spill and fill, and treats a
+message that a state does not expect as an error. The pipeline model steps
+the dequeue pipeline cycle by cycle with its tables and only the stalls and
+bypasses stated here. Both check ownership of frame indexes, data, order and
+deadlock. ``make model`` runs them outside CI. What they found, and what they
+leave out, is given in *Queue protocol*.
+
+Project scripts
+~~~~~~~~~~~~~~~
+
+The sign-off command checks the testbench, equivalence, crossings, timing,
+layout, power and IR drop. The project's own scripts cover the rest:
+
+- a scan shift simulation through every chain of both levels,
+- a short four-state simulation in Icarus, in which no control output is
+  unknown after reset,
+- flat timing across the hierarchy, from both levels' final netlists and
+  parasitics,
+- the clock figures that the command does not measure: insertion delay and
+  skew at each level and flat, the size of each scheduled offset and the
+  offsets table,
+- the hold-buffer area at each level and the SLVT share of cells,
+- the floorplan and scan targets (utilization, channel widths, keep-outs,
+  pin sides, macro orientation, scan chains and routing layers),
+- both loops still single-cycle in the final netlist.
