@@ -1,0 +1,165 @@
+Design review of embroider-voq
+==============================
+
+Before design work the plan was checked against the specification's targets
+by working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's own hazards. Findings R1 to R11 come from that
+review, and S1 to S6 from a later reading of the plan. Each fix below is in
+*Specification of embroider-voq*, *Interface of embroider-voq* or *Queue
+protocol*.
+
+No test or layout run has been made yet, so every entry in the last column
+is planned. A testbench run is named by its plusargs (``test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - One side of the cell FIFO is reset alone. Its Gray pointer jumps to
+       zero, the other side samples a mix of old and new bits and replays
+       cells delivered 64 cells earlier.
+     - high
+     - The side in reset holds its pointer. The read side takes the crossed
+       write pointer while either reset indication is active, and both
+       pointers clear only while both sides are in reset.
+     - resets, planned
+   * - R2
+     - A lone core reset leaves credits at a value the fabric does not
+       share, a half-sent frame with a neighbour, and a read returning after
+       the reset into a freed tag and a fresh head word.
+     - high
+     - The controller's port logic and the fabric's credit logic reset with
+       ``core_rst_n``. Credit counters restart at 8 on both sides, and
+       ``mem_rsp_*`` and ``fab_credit_*`` are ignored until the
+       initialization pass ends.
+     - resets, planned
+   * - R3
+     - The free-cache macro is busy in every cycle at the full rate. With
+       frees landing in four of eight rings, spills need about 1.2 macro
+       accesses a cycle, so the rate falls to about 0.4 or an index is lost.
+     - high
+     - Spill and fill pass beside the macro through flop buffers and use
+       memory-port slots, which the throughput runs count.
+     - spill_fill, planned
+   * - R4
+     - With 96 queues backlogged and a 100-cycle round trip a grant waits
+       about 64 cycles for a tag. A re-picked queue whose read beats the
+       return's head write reads a stale head and a freed frame.
+     - high
+     - A grant needs a free tag and room in the read path. The return's head
+       write has priority, and ``inflight`` clears only after the head write
+       and the backlog update.
+     - backlog, planned; grant bound checked in every run; Murphi pipeline
+       model, planned
+   * - R5
+     - The seven-cycle grant bound was counted only while ``mem_rd_ready``
+       is high, so a long stall left granted reads waiting while the figure
+       still read 7.
+     - medium
+     - The bound holds over every grant whatever ``mem_rd_ready`` does, and
+       the grant checks room in the read path.
+     - rd_stall, planned
+   * - R6
+     - With 64 queues and one read per queue, a queue's grant-to-grant loop
+       is the round trip plus about ten cycles. At a 128-cycle round trip
+       the read rate is about 0.47 frames a cycle.
+     - medium
+     - R_max (100 cycles) is derived in *Queue protocol* and required of the
+       controller, and the read rate is measured at it.
+     - rmax_64, planned
+   * - R7
+     - A ``TAIL`` or ``HEAD`` read waits for an idle macro cycle, which a
+       full-rate drain never leaves. A ``cfg_rst_n`` with a read pending
+       pairs a stale response with the next read, and a lone core reset
+       leaves the slave waiting.
+     - medium
+     - After 16 cycles the read takes a cycle by holding back a frame or a
+       grant. After ``cfg_rst_n`` the slave accepts nothing until the
+       register bus is idle, and it answers ``SLVERR`` during a core reset.
+     - reg_reads and resets, planned
+   * - R8
+     - An 18 um spine must carry about 1,290 wires above the notch's corner
+       (port 3's core side and the write port) on about 840 usable vertical
+       tracks.
+     - high
+     - The spine is about 40 um wide, and each partition's core-side pins
+       face the corner.
+     - top global route with its congestion map, planned
+   * - R9
+     - A 475 ps base tree plus a 120 ps offset reaches 625 ps late at SS,
+       over the 595 ps limit. Port 0's far bank is about 430 um of clock
+       route from the pin.
+     - high
+     - Insertion is measured late at SS with derates, the base tree is held
+       to 450 ps, and the banks sit at the partition's east end near the
+       clock entry.
+     - insertion and skew script at each level and flat, with the offsets
+       table, planned
+   * - R10
+     - Picking the destination and then the queue inside it is about 26 gate
+       levels, about 1,077 ps at SS, and an offset cannot help a loop on the
+       same flops.
+     - medium
+     - The queue picks of all 16 destinations run in parallel with the
+       destination arbitration, and the grant only selects.
+     - placed and routed loop timing at SS, planned
+   * - R11
+     - The kit's SRAM models OR a write into the old word or lack the right
+       pins. A tail word rewritten from 5 to 10 reads back 15, so the second
+       frame of every queue fails.
+     - high
+     - Each wrapper's macro has a model written by the project with the
+       kit's pin names.
+     - workload, and every run on both netlists, planned
+   * - S1
+     - With in-phase traffic on the four ports, all frames fall due at once
+       and the write port serves each partition one frame every 8 cycles. At
+       64 queues a port the FIFO overflows by about 50 cells.
+     - high
+     - ``QUEUES_PER_PORT`` is 32, where the burst peaks at about 57 of 64
+       cells. Cells that only write a bank go ahead while a frame waits.
+     - in_phase, planned
+   * - S2
+     - One spill buffer cannot serve eight rings. During a drain all rings
+       pass their high marks together and indexes are lost, and one fill per
+       round trip gives 0.15 frames a cycle against the 0.35 that four ports
+       need.
+     - high
+     - Spill and fill as in *Queue protocol*: several index buffers, the
+       free-cache macro's idle cycles and several fills in flight.
+     - spill_fill and the Murphi message model, planned
+   * - S3
+     - A reset asserted just before a clock edge lets part of a FIFO pointer
+       hold and part advance, so the read side later forwards stale cells.
+     - high
+     - Two plain flops follow each reset synchronizer, the domain resets
+       only from their output, and the minimum reset lengths cover them.
+     - resets, planned
+   * - S4
+     - Initial credits announced by pulses during the initialization pass
+       are ignored, so the block hangs with no credit.
+     - high
+     - Credit counters load 8 at reset, and the fabric does not announce
+       credit at reset.
+     - resets, and workload from reset, planned
+   * - S5
+     - The seven-cycle grant bound and the full read rate cannot both hold
+       while ``mem_rd_ready`` stalls a plain valid/ready port.
+     - medium
+     - ``mem_rd_ready`` is an early stop. The controller takes every request
+       presented, and at most 8 follow its fall.
+     - rd_stall, planned
+   * - S6
+     - A threshold that counts cells lets flushed one-cell frames hold four
+       times the memory that it intends, and the buffer runs out.
+     - high
+     - The fill count is in slots. A flush adds its unused slots, and a
+       dequeue removes four.
+     - flush and tail_drop, planned
