@@ -4,9 +4,10 @@ Specification of embroider-voq
 embroider-voq is a virtual-output-queue buffer for four 100GbE ports. It
 takes 256-bit cells from four MAC ports, groups the cells of each queue into
 128-byte frames, and keeps one linked list of frames in DRAM for each queue.
-It sends a queue's frames to the fabric only while the fabric has credit for
-the queue's destination. Two instances serve the eight ports of the line-card
-chip.
+Each port has 32 queues, one for each of 16 destinations and 2 classes. The
+block sends a queue's frames to the fabric only while the fabric has credit
+for the queue's destination. Two instances serve the eight ports of the
+line-card chip.
 
 The block is built in ASAP7 for 1.125 GHz at the slow corner (SS, 0.63 V,
 100 C) and has two levels. The port partition ``voq_port`` is hardened once
@@ -15,8 +16,7 @@ the queue state and the scheduler. About 113,000 cells and 39 SRAM macros are
 planned. What you see at the ports and registers is given in *Interface of
 embroider-voq*, and the order of events on the queue state, the spill and
 fill of free frame indexes and the longest memory round trip are given in
-*Queue protocol*. This document gives the structure of the design, its
-memories, clocks, resets, floorplan, budgets and test plan.
+*Queue protocol*.
 
 Data flow
 ---------
@@ -40,33 +40,11 @@ cycle, and the write port takes a frame every two core cycles, 0.5 frames per
 cycle, which leaves room for flushed frames and spilled index frames. The
 read side also moves 0.5 frames per cycle with 64 or more queues backlogged.
 
-Queues per port
----------------
-
-``QUEUES_PER_PORT`` is 32, which gives 16 destinations by 2 classes. The
-6-bit queue number of the interface is kept, so classes 2 and 3 are out of
-range and their cells are dropped and counted.
-
-The choice is set by in-phase traffic, in which every port sends to each of
-its queues in turn. All four ports then complete their frames at the same
-time, one frame per MAC cycle each, while the write port serves each
-partition one frame every 8 core cycles (2.78 MAC cycles). A partition with Q
-queues takes 2.78 Q MAC cycles to send one such burst of Q frames. Cells keep
-arriving behind the last waiting fourth cell during that time, so the FIFO
-peaks at about 1.78 Q cells. With 64 queues that is 114 cells, about 50 more
-than the FIFO holds. With 32 queues it is about 57 of 64 cells. Cells that
-only write a bank are read past a waiting frame, so the FIFO drains at the
-core rate once the burst has left.
-
-Other sizes follow from 32 queues. Only half of each bank's 64 words and of
-the 256 words of each queue-state macro are used, and 128 of the scheduler's
-256 queue positions can become eligible.
-
 The port partition
 ------------------
 
-A cell passes through these units in order. The ports of ``voq_port`` are
-listed in *Interface of embroider-voq*, section Partition ports.
+A cell passes through these units in order. You find the ports of
+``voq_port`` in *Interface of embroider-voq*, section Partition ports.
 
 ``port_ingress``
    Registers ``mac_valid``, ``mac_queue`` and ``mac_data`` on ``mac_clk``,
@@ -205,9 +183,9 @@ fakeram7_2048x39    1       ``free_cache``   eight rings of 256 free        32-b
 ==================  ======  ===============  =============================  ===========================  =======================
 
 The queue-state macros, the free-cache macro and the read buffer are busy in
-every cycle at the full rate. This is why register reads of ``TAIL`` and
-``HEAD`` must take a cycle from traffic, and why spill and fill are planned
-around the free-cache macro.
+every cycle at the full rate. If you add an access to one of them, it must
+take its cycle from traffic, as the register reads of ``TAIL`` and ``HEAD``
+do. This is also why spill and fill are planned around the free-cache macro.
 
 The kit's simulation models of these macros cannot be used. Some OR a write
 into the old word, the two-clock macro's model has single-port pins, and the
@@ -218,26 +196,20 @@ read returns the old word in the cycle that writes it.
 Clocks
 ------
 
-============  ==================================  ==============  ========
-Clock         Tree                                Insertion       Skew
-                                                  delay
-============  ==================================  ==============  ========
-``core_clk``  pin on the notch's south edge       595 ps          100 ps
-              beside its inner corner, a          across both     across
-              balanced trunk down the spine to    levels          both
-              each partition's east-edge clock                    levels,
-              pin and into the top's units                        80 ps in
-                                                                  a
-                                                                  partition
-``cfg_clk``   pin beside ``core_clk``, matched    as the          within
-              to the top's ``core_clk``           matching        the
-              registers that it exchanges data    ``core_clk``    ``core_clk``
-              with                                registers       budget
-``mac_clkk``  west-edge pin at partition k's      350 ps          80 ps
-              middle, one buffer in the top's
-              west strip, then the partition's
-              tree
-============  ==================================  ==============  ========
+============  =========================================  ===============  ===================
+Clock         Tree                                       Insertion delay  Skew
+============  =========================================  ===============  ===================
+``core_clk``  pin on the notch's south edge beside its   595 ps across    100 ps across both
+              inner corner, a balanced trunk down the    both levels      levels, 80 ps in a
+              spine to each partition's east-edge clock                   partition
+              pin and into the top's units
+``cfg_clk``   pin beside ``core_clk``, matched to the    as those         within the
+              top's ``core_clk`` registers that it       registers        ``core_clk`` budget
+              exchanges data with
+``mac_clkk``  west-edge pin at partition k's middle,     350 ps           80 ps
+              one buffer in the top's west strip, then
+              the partition's tree
+============  =========================================  ===============  ===================
 
 Insertion delay is measured late at the slow corner with derates, from the
 block's clock pin to each register or macro clock pin. The base tree of
@@ -433,6 +405,28 @@ fakeram7_2048x39       2.0    \-            1            2.0 mW
 
 The macros take 7.5 mW in each partition and 11.0 mW in the top, 41.0 mW in
 all. Cell power comes from the workload run's activity.
+
+Queues per port
+---------------
+
+``QUEUES_PER_PORT`` is 32, which gives 16 destinations by 2 classes. The
+6-bit queue number of the interface is kept, so classes 2 and 3 are out of
+range and their cells are dropped and counted.
+
+The choice is set by in-phase traffic, in which every port sends to each of
+its queues in turn. All four ports then complete their frames at the same
+time, one frame per MAC cycle each, while the write port serves each
+partition one frame every 8 core cycles (2.78 MAC cycles). A partition with Q
+queues takes 2.78 Q MAC cycles to send one such burst of Q frames. Cells keep
+arriving behind the last waiting fourth cell during that time, so the FIFO
+peaks at about 1.78 Q cells. With 64 queues that is 114 cells, about 50 more
+than the FIFO holds. With 32 queues it is about 57 of 64 cells. Cells that
+only write a bank are read past a waiting frame, so the FIFO drains at the
+core rate once the burst has left.
+
+Other sizes follow from 32 queues. Only half of each bank's 64 words and of
+the 256 words of each queue-state macro are used, and 128 of the scheduler's
+256 queue positions can become eligible.
 
 Verification
 ------------
