@@ -1,0 +1,124 @@
+// Frame packing and beat output
+module frame_pack
+  import voq_pkg::*;
+  import port_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   reset_n,
+
+  input  logic                   op_valid,
+  input  logic                   op_frame,
+  input  logic [1:0]             op_slot,
+  input  logic [2:0]             op_cells,
+  input  logic [QUEUE_BITS-1:0]  op_index,
+  input  logic [CELL_BITS-1:0]   op_data,
+  output logic                   frame_busy,
+
+  output logic                   frm_valid,
+  input  logic                   frm_ready,
+  output logic                   frm_last,
+  output logic [NUMBER_BITS-1:0] frm_queue,
+  output logic [2:0]             frm_cells,
+  output logic [BEAT_BITS-1:0]   frm_data,
+
+  output logic                   frame_sent,
+  output logic                   flush_sent
+);
+
+  logic [2:0]                   bank_enable;
+  logic [CELL_BITS-1:0]         bank_data [3];
+  logic                         loading;
+  logic [NUMBER_BITS-1:0]       load_queue;
+  logic [2:0]                   load_cells;
+  logic [BEAT_BITS-1:0]         second_beat;
+  logic                         first_taken;
+  logic                         last_taken;
+
+  // Write cell s of a partial frame to bank s, or read all three banks
+  // for a frame that is complete or flushed.
+  for (genvar s = 0; s < 3; s++) begin : g_bank
+    assign bank_enable[s] = op_valid && (op_frame || op_slot == 2'(s));
+
+    ram_64x256 u_bank (
+      .clk    (clk),
+      .enable (bank_enable[s]),
+      .write  (!op_frame),
+      .addr   (6'(op_index)),
+      .wdata  (op_data),
+      .rdata  (bank_data[s])
+    );
+  end
+
+  // The fourth cell goes straight to the upper half of the second beat while
+  // the banks are read. The admit stage starts a frame only when no other
+  // frame is loading and the output holds no first beat, and the top always
+  // takes a second beat in the cycle it appears, so both beat registers are
+  // free by the time the bank data arrives.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      loading <= 1'b0;
+    end else begin
+      loading <= op_valid && op_frame;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (op_valid && op_frame) begin
+      load_queue <= queue_number(op_index);
+      load_cells <= op_cells;
+      second_beat[BEAT_BITS-1:CELL_BITS] <= op_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (loading) begin
+      second_beat[CELL_BITS-1:0] <= bank_data[2];
+    end
+  end
+
+  assign frame_busy = loading || (frm_valid && !frm_last);
+
+  // present the beats
+  assign first_taken = frm_valid && !frm_last && frm_ready;
+  assign last_taken = frm_valid && frm_last && frm_ready;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      frm_valid <= 1'b0;
+      frm_last <= 1'b0;
+    end else if (loading) begin
+      frm_valid <= 1'b1;
+      frm_last <= 1'b0;
+    end else if (first_taken) begin
+      frm_last <= 1'b1;
+    end else if (last_taken) begin
+      frm_valid <= 1'b0;
+      frm_last <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (loading) begin
+      frm_data <= {bank_data[1], bank_data[0]};
+      frm_queue <= load_queue;
+      frm_cells <= load_cells;
+    end else if (first_taken) begin
+      frm_data <= second_beat;
+    end
+  end
+
+  // report frames sent
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      frame_sent <= 1'b0;
+      flush_sent <= 1'b0;
+    end else begin
+      frame_sent <= last_taken;
+      flush_sent <= last_taken && frm_cells != 3'd4;
+    end
+  end
+
+  // the top takes a second beat in the cycle it is presented
+  assert property (@(posedge clk) !(reset_n && frm_valid && frm_last && !frm_ready));
+
+endmodule
