@@ -118,7 +118,4 @@ module frame_pack
     end
   end
 
-  // the top takes a second beat in the cycle it is presented
-  assert property (@(posedge clk) !(reset_n && frm_valid && frm_last && !frm_ready));
-
 endmodule

@@ -79,7 +79,10 @@ module port_admit
 
   // flush sweep
   logic [QUEUE_BITS-1:0]         sweep_index;
-  logic [STAMP_BITS-1:0]         sweep_age;
+  logic                          visit_valid;
+  logic [QUEUE_BITS-1:0]         visit_index;
+  logic [STAMP_BITS-1:0]         visit_age;
+  logic                          visit_partial;
   logic                          expired;
   logic                          candidate_valid;
   logic [QUEUE_BITS-1:0]         candidate_index;
@@ -207,29 +210,36 @@ module port_admit
   assign register_fill = fill[register_index];
   assign register_threshold = threshold[register_index];
 
-  // Sweep one queue a cycle for an expired partial frame. A candidate
+  // Sweep one queue a cycle for an expired partial frame, in two stages so
+  // that the stamp read and the age compare take a cycle each. A queue
+  // that a cell joins while it is looked at is passed over. A candidate
   // waits for a cycle with no cell and is dropped when a cell joins its
-  // queue first, including a cell accepted in the cycle it was found.
-  assign sweep_age = now - stamp[sweep_index];
-  assign expired = slot[sweep_index] != 2'd0 && sweep_age >= STAMP_BITS'(flush_cycles);
+  // queue first.
+  always_ff @(posedge clk) begin
+    if (!candidate_valid) begin
+      visit_index <= sweep_index;
+      visit_age <= now - stamp[sweep_index];
+      visit_partial <= slot[sweep_index] != 2'd0 && !(accept && index == sweep_index);
+      candidate_index <= visit_index;
+    end
+  end
+
+  assign expired = visit_valid && visit_partial && visit_age >= STAMP_BITS'(flush_cycles);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      visit_valid <= 1'b0;
       candidate_valid <= 1'b0;
       sweep_index <= '0;
     end else if (candidate_valid) begin
+      visit_valid <= 1'b0;
       if (flush_go || (accept && index == candidate_index)) begin
         candidate_valid <= 1'b0;
       end
     end else begin
-      candidate_valid <= expired && !(accept && index == sweep_index);
+      visit_valid <= 1'b1;
+      candidate_valid <= expired && !(accept && index == visit_index);
       sweep_index <= sweep_index + 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!candidate_valid) begin
-      candidate_index <= sweep_index;
     end
   end
 
