@@ -38,7 +38,10 @@ Each port delivers at most one cell per MAC cycle (2560 ps), which is 0.35
 cells per core cycle. Four ports at that rate fill 0.35 frames per core
 cycle, and the write port takes a frame every two core cycles, 0.5 frames per
 cycle, which leaves room for flushed frames and spilled index frames. The
-read side also moves 0.5 frames per cycle with 64 or more queues backlogged.
+read side also moves 0.5 frames per cycle with 64 or more queues backlogged,
+as long as the memory round trip stays within 112 cycles (*Queue protocol*,
+section Round trip R_max). The controller is required to keep it within
+100 cycles, which leaves a margin of 12.
 
 The port partition
 ------------------
@@ -61,12 +64,15 @@ A cell passes through these units in order. You find the ports of
    must not jump.
 
 ``port_admit``
-   Reads one cell per core cycle, checks its parity and class, and decides
-   tail drop. The fill count ``fill[q]``, the threshold ``threshold[q]``, the
+   Reads one cell per core cycle, registers the read data, checks parity and
+   class in the next stage, and decides tail drop in the admit stage after
+   that. The fill count ``fill[q]``, the threshold ``threshold[q]``, the
    slot ``slot[q]`` (cells in the partial frame, 0 to 3) and the count of
    frames in DRAM ``stored[q]`` are flop arrays. The fill count is in cell
    slots. A cell adds one, a flushed frame adds the slots that it leaves
-   unused, and a dequeued frame removes four. The read of ``fill[q]``, the
+   unused, and a dequeued frame removes four whatever its cell count. The
+   queue is addressed by a 5-bit index, its destination and its class bit.
+   The read of ``fill[q]``, the
    compare, the update and the write-back happen in one cycle, so that
    back-to-back cells of one queue see each other, and a dequeue event of any
    queue is merged into the same cycle. This is the fill-count loop, one of
@@ -76,17 +82,23 @@ A cell passes through these units in order. You find the ports of
    Writes cell s (s < 3) of a queue into bank s at the queue's address. On the
    fourth cell it reads the three banks and sends the held fourth cell beside
    their read data, which is the bypass. The banks are three
-   ``fakeram7_64x256``. One completed frame can wait outside the banks. While
-   it waits, cells that only write a bank are still admitted, and the FIFO is
-   stopped at the next cell that would complete another frame. A flush sweep
+   ``fakeram7_64x256``. The fourth
+   cell is written straight into the upper half of the second beat while the
+   banks are read. One completed frame can wait outside the banks. While it
+   waits, cells that only write a bank are still admitted, and the read
+   pipeline stops at the next cell that would complete another frame. A
+   flush sweep
    visits every queue and reads out a partial frame that no cell has joined
    for ``FLUSH_CYCLES``, with its cell count. A flush takes a cycle with no
    cell and passes through ``port_admit`` like a cell, so it keeps its order
    with the cells of its queue.
 
-The frame leaves on ``frm_*`` as two beats. ``stored[q]`` rises on
-``enq_valid``, once the top has written the frame, and falls on
-``deq_valid``. ``backlog[q]`` is high while ``stored[q]`` is not zero.
+The frame leaves on ``frm_*`` as two beats, and the top takes the second
+beat in the cycle after the first. ``stored[q]`` rises on ``enq_valid``,
+once the top has written the frame, and falls on ``deq_valid``.
+``backlog[q]`` is high while ``stored[q]`` is not zero, and it changes in
+the second cycle after ``enq_valid`` or ``deq_valid`` is high at the pin.
+The top's dequeue pipeline counts on that delay, so it must not grow.
 
 The top
 -------
@@ -97,16 +109,19 @@ queue state, with their order and the bounds that they keep, are given in
 
 ``write_arbiter``
    Takes one whole frame at a time, in round robin, from the four partitions
-   and the spill path of ``free_cache``. For each frame it pops a free index
-   A, reads the queue's tail index T, writes the frame at T with successor A,
-   writes A back as the tail, and returns ``enq_valid`` to the partition once
-   ``mem_wr_ready`` has taken the second beat.
+   and the spill queue of ``free_cache``, and grants at most every second
+   cycle. For each data frame it pops a free index A, reads the queue's tail
+   index T, writes the frame at T with successor A, writes A back as the
+   tail, and returns ``enq_valid`` to the partition once ``mem_wr_ready``
+   has taken the second beat. Two frame slots keep the write port busy while
+   the next frame is loaded. The tail is read and written in the two cycles
+   after the grant, so back-to-back frames of one queue need no bypass.
 
 ``tail_state``
    Holds the tail index of each queue in one ``fakeram_256x64``, addressed by
-   ``{port, queue}``. After a core reset an initialization pass writes each
-   queue's first reserved index into its tail and head words before any frame
-   is taken.
+   ``{port, queue}``. After a core reset an initialization pass of 256
+   cycles writes each queue's first reserved index into its tail and head
+   words before any frame is taken.
 
 ``free_cache``
    Holds free frame indexes in one ``fakeram7_2048x39`` as eight rings of
@@ -114,11 +129,15 @@ queue state, with their order and the bounds that they keep, are given in
    7-bit SECDED code. Allocation rotates over the bank groups and skips an
    empty ring, and an empty ring takes indexes that have not yet been used,
    up to ``BUFFER_FRAMES``. At the full rate the macro does one pop and one
-   push every two cycles. A ring above its high mark spills 16 indexes at a
-   time as one frame to DRAM, and a ring below its low mark reads such a
-   frame back. The buffers, the macro cycles and the number of fills in
-   flight that this takes are given in *Queue protocol*, section on spill
-   and fill.
+   push every two cycles and has no cycle to spare. Four 512-bit index
+   buffers are shared between spill and fill. A buffer collects the pushes
+   of a ring above its high mark and is written to DRAM as one frame of 16
+   indexes, and a buffer filled from such a frame serves the pops of a ring
+   below its low mark. Buffers take pushes and pops directly and move other
+   indexes through the macro only in its idle cycles. Each ring keeps its
+   spilled frames on four lists, so up to three fills can be in flight. The
+   states, the macro schedule and the rates are given in *Queue protocol*,
+   section Free-index cache.
 
 ``deq_sched``
    Holds a credit counter for each of the 16 destinations and an eligible
@@ -129,8 +148,12 @@ queue state, with their order and the bounds that they keep, are given in
    picked for all 16 destinations in parallel with the destination
    arbitration, so the grant only selects a pick that is already made. This
    is the credit-pick loop, the second loop that must stay single-cycle. A
-   grant also needs a free tag, room in the read path and ``mem_rd_ready``
-   high, so that its request reaches ``mem_rd_valid`` within 7 cycles.
+   grant also needs a free tag, ``mem_rd_ready`` high in the cycle before,
+   and a free cycle of the head macro. Nothing waits between a grant and its
+   request, which is presented exactly 3 cycles later. No grant is made
+   while a free-index ring is near overflow, because returns cannot be
+   stalled. The grant conditions are listed in *Queue protocol*, section
+   Credit pick.
 
 ``head_state``
    Holds the head index of each queue in the second ``fakeram_256x64``. It
@@ -139,21 +162,26 @@ queue state, with their order and the bounds that they keep, are given in
    new head, the frame's index is pushed to ``free_cache`` and ``deq_valid``
    goes to the partition. The return's head write has priority, and a grant
    waits for the free cycle. ``inflight[q]`` clears only after the head write
-   and after the partition's ``backlog`` bit has taken the event, so a queue
-   has one read at a time and stays in order.
+   and after the partition's ``backlog`` bit has taken the event, 6 cycles
+   after beat 0 returns, so a queue has one read at a time and stays in
+   order. A fill of ``free_cache`` uses a read tag and a request cycle that
+   no grant uses, and its return goes to ``free_cache``.
 
 ``read_buffer``
    Holds returned beats by tag in four ``fakeram7_64x256``, beat 0 in pair A
    and beat 1 in pair B. Returns are written as they arrive. The fabric side
    reads the oldest complete frame one pair per cycle, in the pair that the
-   return path is not writing, and sends it on ``fab_*`` in return order.
+   return path is not writing, into an output queue of three beats, and
+   sends it on ``fab_*`` in return order. A data tag is freed when beat 1
+   of its frame is taken by the fabric.
 
 ``axi_lite_slave`` and the register bus
    The slave runs on ``cfg_clk`` and turns each access into one request on a
    register bus on ``core_clk``. The bus reaches the top's registers and the
    ``cfg_req_*`` ports of the four partitions. A read of a ``TAIL`` or
    ``HEAD`` word waits for an idle cycle of its macro and, after 16 cycles,
-   takes one by holding back one frame or one grant. The behaviour of the
+   takes one by holding back the next frame or the grants, which gives it a
+   cycle within 3 more. The behaviour of the
    port under each reset is given in *Interface of embroider-voq*, section
    Clocks and resets.
 
@@ -456,7 +484,8 @@ backlog       96 and 256 queues backlogged, credit starvation and fabric
               back-pressure
 rd_stall      random ``mem_rd_ready`` stalls, with the grant bound measured
               over every grant
-rmax_64       exactly 64 queues backlogged and every read returned at R_max
+rmax_64       exactly 64 queues backlogged and every read returned 100 cycles
+              after its request, the interface's R_max
 reg_reads     reads of ``TAIL`` and ``HEAD`` at the full rate, register
               accesses meeting traffic
 resets        each reset alone and together at its minimum length, in
@@ -464,7 +493,10 @@ resets        each reset alone and together at its minimum length, in
               crossing, with an access in the first cycle after each reset
 ============  ================================================================
 
-The workload run prints these figure lines, which the locked limits hold:
+The workload run prints these figure lines, which the locked limits hold.
+The testbench rebuilds each grant from the ports by the rules of *Queue
+protocol*, section Earliest grant as seen from the ports, and a run that
+measures the grant bound keeps to the conditions given there.
 
 ======================================  ===========================================  =============
 Figure line                             Meaning                                      Bound
@@ -491,7 +523,7 @@ message that a state does not expect as an error. The pipeline model steps
 the dequeue pipeline cycle by cycle with its tables and only the stalls and
 bypasses stated here. Both check ownership of frame indexes, data, order and
 deadlock. ``make model`` runs them outside CI. What they found, and what they
-leave out, is given in *Queue protocol*.
+leave out, is given in *Queue protocol*, section Model checking.
 
 Project scripts
 ~~~~~~~~~~~~~~~
