@@ -45,7 +45,8 @@ is planned. A testbench run is named by its plusargs (``test=NAME``).
        frees landing in four of eight rings, spills need about 1.2 macro
        accesses a cycle, so the rate falls to about 0.4 or an index is lost.
      - high
-     - Spill and fill pass beside the macro through flop buffers and use
+     - Spill and fill go through flop buffers that take pushes and pops
+       directly and use the macro only in its idle cycles. Their frames use
        memory-port slots, which the throughput runs count.
      - spill_fill, planned
    * - R4
@@ -71,8 +72,9 @@ is planned. A testbench run is named by its plusargs (``test=NAME``).
        is the round trip plus about ten cycles. At a 128-cycle round trip
        the read rate is about 0.47 frames a cycle.
      - medium
-     - R_max (100 cycles) is derived in *Queue protocol* and required of the
-       controller, and the read rate is measured at it.
+     - *Queue protocol* derives the loops and finds that the rate holds up to
+       a round trip of 112 cycles. The interface requires 100 of the
+       controller, and the read rate is measured there.
      - rmax_64, planned
    * - R7
      - A ``TAIL`` or ``HEAD`` read waits for an idle macro cycle, which a
@@ -129,11 +131,13 @@ is planned. A testbench run is named by its plusargs (``test=NAME``).
    * - S2
      - One spill buffer cannot serve eight rings. During a drain all rings
        pass their high marks together and indexes are lost, and one fill per
-       round trip gives 0.15 frames a cycle against the 0.35 that four ports
-       need.
+       round trip supplies indexes for 0.15 frames a cycle against the 0.35
+       that four ports write.
      - high
-     - Spill and fill as in *Queue protocol*: several index buffers, the
-       free-cache macro's idle cycles and several fills in flight.
+     - Four index buffers are shared between spill and fill, indexes move
+       through the macro in its idle cycles, and each ring keeps four lists
+       so that three fills can be in flight (*Queue protocol*, section
+       Free-index cache).
      - spill_fill and the Murphi message model, planned
    * - S3
      - A reset asserted just before a clock edge lets part of a FIFO pointer
