@@ -105,7 +105,10 @@ The top
 
 The top's units are summarized here. The events that each one applies to the
 queue state, with their order and the bounds that they keep, are given in
-*Queue protocol*.
+*Queue protocol*. In the RTL, ``write_arbiter``, ``tail_state`` and
+``free_cache`` are grouped in ``enqueue_path``, and ``deq_sched``,
+``head_state`` and ``read_buffer`` in ``dequeue_path``, which passes freed
+indexes and fill returns to the enqueue group.
 
 ``write_arbiter``
    Takes one whole frame at a time, in round robin, from the four partitions
