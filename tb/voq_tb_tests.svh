@@ -1,0 +1,739 @@
+// Testbench runs
+
+  // Per-port rate from CELLS_ACCEPTED over MAC cycles offered
+  real port_rate;
+  real write_rate;
+  real read_rate;
+
+  // Learn every queue's first reserved index
+  task automatic learn_tails();
+    logic [31:0] tail;
+    logic [31:0] head;
+    int key;
+    u_axi.random_ready = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      for (int queue = 0; queue < QUEUE_CODES; queue++) begin
+        if (queue % 4 >= CLASSES)
+          continue;
+        key = port * QUEUE_CODES + queue;
+        reg_read(REG_TAIL + 16'(4 * key), tail);
+        reg_read(REG_HEAD + 16'(4 * key), head);
+        if (head != tail)
+          fail($sformatf("queue %0d after reset: HEAD %h, TAIL %h", key, head, tail));
+        u_owner.reserve(tail, key);
+      end
+    end
+    u_axi.random_ready = 1;
+  endtask
+
+  function automatic int shortest_chain(int first_dest, int dest_count);
+    int shortest;
+    shortest = 1 << 30;
+    for (int port = 0; port < PORTS; port++)
+      for (int dest = first_dest; dest < first_dest + dest_count; dest++)
+        for (int class_index = 0; class_index < CLASSES; class_index++)
+          if (queue_chain[port * QUEUE_CODES + queue_code(dest, class_index)].size() < shortest)
+            shortest = queue_chain[port * QUEUE_CODES + queue_code(dest, class_index)].size();
+    return shortest;
+  endfunction
+
+  function automatic int backlogged_queues();
+    int count;
+    count = 0;
+    for (int key = 0; key < PORTS * QUEUE_CODES; key++)
+      if (queue_chain[key].size() != 0)
+        count++;
+    return count;
+  endfunction
+
+  // Read rate while every queue of the given class count and destinations
+  // still has a frame in memory that was not yet requested
+  task automatic measure_reads(int first_dest, int dest_count, int class_count, output real rate);
+    longint start_cycle;
+    longint start_reads;
+    start_cycle = core_cycle;
+    start_reads = data_reads;
+    while (1) begin
+      int shortest;
+      shortest = 1 << 30;
+      for (int port = 0; port < PORTS; port++)
+        for (int dest = first_dest; dest < first_dest + dest_count; dest++)
+          for (int class_index = 0; class_index < class_count; class_index++)
+            if (queue_chain[port * QUEUE_CODES + queue_code(dest, class_index)].size() < shortest)
+              shortest = queue_chain[port * QUEUE_CODES + queue_code(dest, class_index)].size();
+      if (shortest == 0 || core_cycle - start_cycle > 20000)
+        break;
+      wait_cycles(1);
+    end
+    rate = (core_cycle > start_cycle) ? real'(data_reads - start_reads) / real'(core_cycle - start_cycle) : 0.0;
+    $display("%0t read %0d frames in %0d cycles", $time, data_reads - start_reads, core_cycle - start_cycle);
+  endtask
+
+  task automatic wait_scripts();
+    for (int port = 0; port < PORTS; port++)
+      while (script_busy[port])
+        wait_cycles(1);
+  endtask
+
+  task automatic start_scripts();
+    for (int port = 0; port < PORTS; port++) begin
+      script_busy[port] = script_queue[port].size() != 0;
+      traffic_mode[port] = TRAFFIC_SCRIPT;
+    end
+  endtask
+
+  task automatic wait_written(longint target, int limit);
+    longint start;
+    start = core_cycle;
+    while (frames_written < target) begin
+      if (core_cycle - start > limit) begin
+        fail($sformatf("%0d frames written, expected %0d", frames_written, target));
+        break;
+      end
+      wait_cycles(1);
+    end
+  endtask
+
+  // Sustained workload and the throughput figures
+  task automatic test_workload();
+    longint accepted_before [PORTS];
+    longint accepted_after [PORTS];
+    longint cycles_before [PORTS];
+    longint start_cycle;
+    longint start_frames;
+    real rate;
+
+    // Fill 64 queues with credit withheld, measuring the ports
+    $display("%0t workload: port rate with 64 queues filling", $time);
+    flush_all(128);
+    credit_all(0);
+    read_accepted(accepted_before);
+    for (int port = 0; port < PORTS; port++) begin
+      use_queues(port, 0, DESTS, 1);
+      cycles_before[port] = offered_cycles[port];
+      stream(port, 100, 0);
+    end
+    wait_mac(0, 1024);
+    stop_traffic();
+    wait_cycles(300);
+    read_accepted(accepted_after);
+    port_rate = 2.0;
+    for (int port = 0; port < PORTS; port++) begin
+      rate = real'(accepted_after[port] - accepted_before[port]) / real'(offered_cycles[port] - cycles_before[port]);
+      $display("%0t port %0d accepted %0d cells in %0d MAC cycles", $time, port,
+               accepted_after[port] - accepted_before[port], offered_cycles[port] - cycles_before[port]);
+      if (rate < port_rate)
+        port_rate = rate;
+    end
+
+    // Drain the 64 queues at R_max
+    $display("%0t workload: read rate with 64 queues backlogged at R_max", $time);
+    latency_min = R_MAX;
+    latency_max = R_MAX;
+    credit_delay_max = 2;
+    credit_all(CREDIT_RESET);
+    measure_reads(0, DESTS, 1, read_rate);
+
+    // Stall the write port so that every partition holds frames
+    $display("%0t workload: write rate with the partitions backlogged", $time);
+    latency_min = 20;
+    write_ready_percent = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      use_queues(port, 4 * port, 4, 1);
+      stream(port, 100, 0);
+    end
+    wait_cycles(400);
+    start_cycle = core_cycle;
+    start_frames = frames_written;
+    write_ready_percent = 100;
+    wait_cycles(200);
+    write_rate = real'(frames_written - start_frames) / real'(core_cycle - start_cycle);
+
+    // Sustained mixed traffic with read stops and fabric back-pressure
+    $display("%0t workload: mixed traffic with read stops", $time);
+    read_stop_percent = 3;
+    read_stop_max = 60;
+    fabric_ready_percent = 90;
+    write_ready_percent = 95;
+    for (int port = 0; port < PORTS; port++) begin
+      use_queues(port, 0, DESTS, CLASSES);
+      stream(port, 100, 1);
+    end
+    wait_cycles(3000);
+    read_stop_percent = 0;
+    fabric_ready_percent = 100;
+    write_ready_percent = 100;
+    drain(20000);
+    check_counters();
+    check_empty();
+
+    $display("FIGURE port_cells_per_mac_cycle %0.3f", port_rate);
+    $display("FIGURE mem_write_frames_per_cycle %0.3f", write_rate);
+    $display("FIGURE mem_read_frames_per_cycle %0.3f", read_rate);
+    $display("FIGURE grant_to_read_max_cycles %0d", u_grant.longest);
+    $display("%0t longest grant bound at cycle %0d, queue %0d", $time, u_grant.longest_edge, u_grant.longest_queue);
+  endtask
+
+  // Four ports in phase over the same queues, so that 128 frames fall due together
+  task automatic test_in_phase();
+    int order [$];
+    longint target;
+    latency_min = 20;
+    for (int round_set = 0; round_set < 3; round_set++) begin
+      order.delete();
+      for (int dest = 0; dest < DESTS; dest++)
+        for (int class_index = 0; class_index < CLASSES; class_index++)
+          order.push_back(queue_code(dest, class_index));
+      if (round_set == 1)
+        order.reverse();
+      if (round_set == 2)
+        order.shuffle();
+      for (int port = 0; port < PORTS; port++)
+        for (int round = 0; round < 4; round++)
+          foreach (order[slot]) begin
+            script_queue[port].push_back(order[slot]);
+            script_count[port].push_back(1);
+            script_gap[port].push_back(0);
+          end
+      target = frames_written + 128;
+      $display("%0t in phase: set %0d", $time, round_set);
+      start_scripts();
+      wait_scripts();
+      wait_written(target, 5000);
+      stop_traffic();
+      wait_cycles(200);
+    end
+    drain(20000);
+    check_counters();
+    for (int port = 0; port < PORTS; port++) begin
+      if (delivered_cells[port] != offered[port])
+        fail($sformatf("port %0d: %0d of %0d cells accepted", port, delivered_cells[port], offered[port]));
+    end
+    check_empty();
+  endtask
+
+  // Deterministic case from the reference model
+  task automatic test_case_file(string file);
+    latency_min = 20;
+    run_case(file);
+    drain(20000);
+    check_counters();
+    check_empty();
+  endtask
+
+  // Frees skewed to four rings, spill, then refill
+  task automatic test_spill();
+    int slots [$];
+    int group_frames [$];
+    int in_top;
+    int sorted [$];
+    logic [31:0] value;
+    longint start_spills;
+
+    reg_write(REG_BUFFER_FRAMES, 2048);
+    buffer_frames = 2048;
+    learn_tails();
+    latency_min = 20;
+    credit_all(0);
+
+    // Even slots go to destinations 0 to 7, odd slots to 8 to 15, so that
+    // each half lands in four consecutive bank groups
+    for (int index = 0; index < DESTS; index++) begin
+      slots.push_back(queue_code(index % 8, index / 8));
+      slots.push_back(queue_code(8 + index % 8, index / 8));
+    end
+    for (int pass = 0; pass < 2; pass++) begin
+      longint target;
+      for (int port = 0; port < PORTS; port++)
+        for (int round = 0; round < 13; round++)
+          foreach (slots[slot]) begin
+            script_queue[port].push_back(slots[slot]);
+            script_count[port].push_back(4);
+            script_gap[port].push_back(0);
+          end
+      target = frames_written + 4 * 13 * 32;
+      $display("%0t spill: pass %0d writing %0d frames", $time, pass, 4 * 13 * 32);
+      start_scripts();
+      wait_scripts();
+      wait_written(target, 20000);
+      stop_traffic();
+
+      // Bank groups of the first half's frames
+      group_frames = '{0, 0, 0, 0, 0, 0, 0, 0};
+      for (int port = 0; port < PORTS; port++)
+        for (int dest = 0; dest < 8; dest++)
+          for (int class_index = 0; class_index < CLASSES; class_index++)
+            foreach (queue_chain[port * QUEUE_CODES + queue_code(dest, class_index)][index])
+              group_frames[queue_chain[port * QUEUE_CODES + queue_code(dest, class_index)][index][2:0]]++;
+      sorted = group_frames;
+      sorted.rsort();
+      in_top = sorted[0] + sorted[1] + sorted[2] + sorted[3];
+      $display("%0t spill: first half has %0d of %0d frames in its four largest bank groups", $time,
+               in_top, sorted.sum());
+
+      // Free the first half, then the second
+      start_spills = spill_writes;
+      for (int dest = 0; dest < 8; dest++)
+        credit_set(dest, CREDIT_RESET);
+      measure_reads(0, 8, CLASSES, read_rate);
+      $display("%0t spill: read rate %0.3f with frees skewed, %0d spill frames", $time, read_rate,
+               spill_writes - start_spills);
+      for (int dest = 8; dest < DESTS; dest++)
+        credit_set(dest, CREDIT_RESET);
+      drain(30000);
+      $display("%0t spill: %0d spill frames written, %0d read back", $time, spill_writes, spill_reads);
+      if (pass == 0 && spill_writes == 0)
+        fail("no spill frame written after the rings passed their high mark");
+      if (pass == 1 && spill_reads == 0)
+        fail("no spill frame read back");
+      credit_all(0);
+    end
+
+    // A lost index shows as a stall, and so as FIFO-full drops
+    for (int port = 0; port < PORTS; port++) begin
+      reg_read(port_reg(port, REG_DROP_FIFO_FULL), value);
+      if (value != 0)
+        fail($sformatf("port %0d dropped %0d cells for a full FIFO with free indexes left", port, value));
+    end
+    credit_all(CREDIT_RESET);
+    check_counters();
+    check_empty();
+  endtask
+
+  // 96 and then 128 queues backlogged, with read stops
+  task automatic test_backlog();
+    longint start;
+    flush_all(64);
+    credit_all(0);
+    for (int port = 0; port < PORTS; port++) begin
+      use_queues(port, 0, DESTS, CLASSES);
+      stream(port, 100, 0);
+    end
+    wait_mac(0, 1024);
+    stop_traffic();
+    wait_cycles(400);
+    $display("%0t backlog: %0d queues hold frames", $time, backlogged_queues());
+
+    latency_min = 60;
+    latency_max = R_MAX;
+    read_stop_percent = 4;
+    read_stop_max = 40;
+    fabric_ready_percent = 80;
+    for (int dest = 0; dest < 12; dest++)
+      credit_set(dest, CREDIT_RESET);
+    start = core_cycle;
+    $display("%0t backlog: 96 queues released", $time);
+    measure_reads(0, 12, CLASSES, read_rate);
+    $display("%0t backlog: read rate %0.3f with 96 queues", $time, read_rate);
+
+    // Refill and release all 128
+    credit_all(0);
+    for (int port = 0; port < PORTS; port++)
+      stream(port, 100, 0);
+    wait_mac(0, 512);
+    stop_traffic();
+    wait_cycles(400);
+    $display("%0t backlog: %0d queues hold frames, 128 released", $time, backlogged_queues());
+    credit_all(CREDIT_RESET);
+    measure_reads(0, DESTS, CLASSES, read_rate);
+    $display("%0t backlog: read rate %0.3f with 128 queues", $time, read_rate);
+    read_stop_percent = 0;
+    fabric_ready_percent = 100;
+    drain(20000);
+    $display("%0t backlog: grant to read bound %0d cycles", $time, u_grant.longest);
+    check_counters();
+    check_empty();
+  endtask
+
+  // Registers, responses, queue-state reads at full rate, cfg_rst_n
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [31:0] other;
+    logic [1:0] resp;
+    logic [1:0] other_resp;
+    logic [15:0] addr;
+    logic [15:0] unmapped [4];
+    int key;
+    longint start;
+    longint longest;
+
+    unmapped = '{16'h5000, 16'h8004, 16'hF000, 16'hFFFC};
+
+    // Reset values
+    $display("%0t registers: reset values", $time);
+    reg_expect(REG_STATUS, 1, "STATUS");
+    reg_expect(REG_BUFFER_FRAMES, 32'h0001_0000, "BUFFER_FRAMES");
+    reg_expect(REG_CLASS_WEIGHT, 32'h0000_0031, "CLASS_WEIGHT");
+    reg_expect(REG_RING_MARKS, 32'h0000_C020, "RING_MARKS");
+    reg_expect(REG_FRAMES_WRITTEN, 0, "FRAMES_WRITTEN");
+    reg_expect(REG_FRAMES_READ, 0, "FRAMES_READ");
+    reg_expect(REG_SPILL_FRAMES, 0, "SPILL_FRAMES");
+    reg_expect(REG_FILL_FRAMES, 0, "FILL_FRAMES");
+    reg_expect(REG_ECC_CORRECTED, 0, "ECC_CORRECTED");
+    reg_expect(REG_ECC_FAILED, 0, "ECC_FAILED");
+    for (int dest = 0; dest < DESTS; dest++)
+      reg_expect(REG_CREDIT + 16'(4 * dest), CREDIT_RESET, $sformatf("CREDIT[%0d]", dest));
+    for (int port = 0; port < PORTS; port++) begin
+      reg_expect(port_reg(port, REG_FLUSH_CYCLES), 1024, "FLUSH_CYCLES");
+      for (logic [15:0] offset = REG_CELLS_ACCEPTED; offset <= REG_FLUSHES; offset += 4)
+        reg_expect(port_reg(port, offset), 0, $sformatf("port %0d counter %h", port, offset));
+      for (int queue = 0; queue < QUEUE_CODES; queue++) begin
+        reg_expect(port_reg(port, REG_THRESHOLD + 16'(4 * queue)), (queue % 4 < CLASSES) ? 1024 : 0,
+                   $sformatf("THRESHOLD port %0d queue %0d", port, queue));
+        reg_expect(port_reg(port, REG_FILL + 16'(4 * queue)), 0, $sformatf("FILL port %0d queue %0d", port, queue));
+      end
+    end
+    learn_tails();
+
+    // Read-only registers ignore writes
+    $display("%0t registers: writes, strobes and decode errors", $time);
+    reg_write(REG_ID, 32'h0);
+    reg_expect(REG_ID, ID_VALUE, "ID after a write");
+    reg_write(port_reg(2, REG_CELLS_ACCEPTED), 32'h55);
+    reg_expect(port_reg(2, REG_CELLS_ACCEPTED), 0, "CELLS_ACCEPTED after a write");
+    reg_write(port_reg(1, REG_FILL + 16'h10), 32'h77);
+    reg_expect(port_reg(1, REG_FILL + 16'h10), 0, "FILL after a write");
+
+    // Byte strobes keep the other bytes
+    addr = port_reg(3, REG_THRESHOLD + 16'(4 * queue_code(5, 1)));
+    u_axi.write(addr, 32'hFFFF_FF34, 4'b0001, resp);
+    reg_expect(addr, 32'h0000_0434, "THRESHOLD after a byte 0 write");
+    u_axi.write(addr, 32'hFFFF_12FF, 4'b0010, resp);
+    reg_expect(addr, 32'h0000_1234, "THRESHOLD after a byte 1 write");
+    u_axi.write(addr, 32'hFF03_FFFF, 4'b0100, resp);
+    reg_expect(addr, 32'h0003_1234, "THRESHOLD after a byte 2 write");
+    reg_write(addr, 32'd1024);
+    u_axi.write(REG_CREDIT + 16'h8, 32'hFFFF_FF05, 4'b0000, resp);
+    reg_expect(REG_CREDIT + 16'h8, CREDIT_RESET, "CREDIT[2] after a write with no strobe");
+
+    // Entries of out-of-range classes
+    reg_write(port_reg(0, REG_THRESHOLD + 16'(4 * queue_code(3, 2))), 32'd5);
+    reg_expect(port_reg(0, REG_THRESHOLD + 16'(4 * queue_code(3, 2))), 0, "THRESHOLD of class 2");
+    reg_write(port_reg(0, REG_THRESHOLD + 16'(4 * queue_code(3, 3))), 32'd5);
+    reg_expect(port_reg(0, REG_THRESHOLD + 16'(4 * queue_code(3, 3))), 0, "THRESHOLD of class 3");
+
+    // Addresses in no range
+    foreach (unmapped[index]) begin
+      u_axi.read(unmapped[index], value, resp);
+      if (resp != RESP_DECERR)
+        fail($sformatf("read of %h answered %0d, expected DECERR", unmapped[index], resp));
+      u_axi.write(unmapped[index], 32'h1, 4'hF, resp);
+      if (resp != RESP_DECERR)
+        fail($sformatf("write to %h answered %0d, expected DECERR", unmapped[index], resp));
+    end
+
+    // Low address bits are ignored
+    reg_expect(REG_ID + 16'h3, ID_VALUE, "ID at byte 3");
+
+    // A read and a write waiting together
+    for (int trial = 0; trial < 4; trial++) begin
+      fork
+        u_axi.read(REG_CLASS_WEIGHT, value, resp);
+        u_axi.write(REG_CLASS_WEIGHT, 32'h0000_0031 + 32'(trial) * 32'h10, 4'hF, other_resp);
+      join
+      if (resp != RESP_OKAY || other_resp != RESP_OKAY)
+        fail("read and write together not both answered OKAY");
+      if (value != 32'h0000_0031 + 32'(trial) * 32'h10 && value != 32'h0000_0031 + 32'(trial - 1) * 32'h10 &&
+          !(trial == 0 && value == 32'h31))
+        fail($sformatf("CLASS_WEIGHT read %h beside a write", value));
+    end
+    reg_write(REG_CLASS_WEIGHT, 32'h0000_0031);
+
+    // Queue-state reads while the block drains at full rate
+    $display("%0t registers: TAIL and HEAD reads at full rate", $time);
+    credit_all(0);
+    for (int port = 0; port < PORTS; port++) begin
+      use_queues(port, 0, DESTS, CLASSES);
+      stream(port, 100, 1);
+    end
+    wait_mac(0, 1024);
+    stop_traffic();
+    wait_cycles(200);
+    latency_min = R_MAX;
+    latency_max = R_MAX;
+    credit_all(CREDIT_RESET);
+    longest = 0;
+    for (int read_index = 0; read_index < 120; read_index++) begin
+      int port;
+      int queue;
+      bit head;
+      port = int'(random_below(PORTS));
+      queue = queue_code(int'(random_below(DESTS)), int'(random_below(CLASSES)));
+      key = port * QUEUE_CODES + queue;
+      head = random_percent(50);
+      start = core_cycle;
+      u_axi.read(head ? REG_HEAD + 16'(4 * key) : REG_TAIL + 16'(4 * key), value, resp);
+      if (core_cycle - start > longest)
+        longest = core_cycle - start;
+      if (resp != RESP_OKAY)
+        fail($sformatf("queue-state read answered %0d", resp));
+      else if (!head && longint'(value) != queue_tail[key])
+        fail($sformatf("TAIL of queue %0d reads %h, expected %h", key, value, queue_tail[key]));
+      else if (head && longint'(value) != queue_tail[key] && !u_grant.written_queue.exists(value))
+        fail($sformatf("HEAD of queue %0d reads %h, which never held a frame of it", key, value));
+      else if (head && longint'(value) != queue_tail[key] && u_grant.written_queue[value] != key)
+        fail($sformatf("HEAD of queue %0d reads %h, a frame of queue %0d", key, value, u_grant.written_queue[value]));
+    end
+    $display("%0t registers: longest queue-state read %0d core cycles, %0d frames read meanwhile",
+             $time, longest, data_reads);
+
+    // cfg_rst_n with an access pending, then an access in the first cycle after it
+    $display("%0t registers: cfg_rst_n with an access pending", $time);
+    for (int trial = 0; trial < 6; trial++) begin
+      key = int'(random_below(PORTS)) * QUEUE_CODES + queue_code(int'(random_below(DESTS)), 0);
+      fork
+        begin
+          if (trial % 2 == 0)
+            u_axi.read(REG_TAIL + 16'(4 * key), value, resp);
+          else
+            u_axi.write(port_reg(1, REG_THRESHOLD), 32'd999, 4'hF, resp);
+        end
+        begin
+          repeat (1 + trial / 2) @(posedge cfg_clk);
+          #0.2;
+          cfg_rst_n = 0;
+          repeat (8) @(posedge cfg_clk);
+          #0.2;
+          cfg_rst_n = 1;
+        end
+      join
+      @(posedge cfg_clk);
+      u_axi.read(REG_ID, value, resp);
+      if (resp != RESP_OKAY || value != ID_VALUE)
+        fail($sformatf("first read after cfg_rst_n: %h answered %0d", value, resp));
+    end
+    reg_write(port_reg(1, REG_THRESHOLD), 32'd1024);
+
+    // Every access during a core reset is answered SLVERR
+    $display("%0t registers: accesses during core reset", $time);
+    reg_write(port_reg(0, REG_THRESHOLD), 32'd77);
+    drain(20000);
+    core_rst_n = 0;
+    wait_cycles(8);
+    u_axi.read(REG_ID, value, resp);
+    if (resp != RESP_SLVERR)
+      fail($sformatf("read during core reset answered %0d", resp));
+    u_axi.write(REG_CLASS_WEIGHT, 32'h0000_0022, 4'hF, resp);
+    if (resp != RESP_SLVERR)
+      fail($sformatf("write during core reset answered %0d", resp));
+    wait_cycles(32);
+    core_rst_n = 1;
+    wait_init(core_cycle);
+    reg_expect(port_reg(0, REG_THRESHOLD), 1024, "THRESHOLD after core reset");
+    reg_expect(REG_CLASS_WEIGHT, 32'h0000_0031, "CLASS_WEIGHT after core reset");
+  endtask
+
+  // Reset every MAC port alone at its minimum length, sweeping the
+  // assertion over a MAC cycle
+  task automatic test_reset_mac();
+    flush_all(64);
+    latency_min = 20;
+    for (int port = 0; port < PORTS; port++) begin
+      use_queues(port, 0, DESTS, CLASSES);
+      stream(port, 100, 1);
+    end
+    wait_cycles(300);
+    for (int step = 0; step < 8; step++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        wait_cycles(60 + int'(random_below(120)));
+        wait_mac(port, 1);
+        #(mac_period_ns[port] * real'(step) / 8.0 + 0.01);
+        mac_rst_n[port] = 0;
+        #(8.0 * mac_period_ns[port] + 0.01);
+        mac_rst_n[port] = 1;
+      end
+      $display("%0t reset_mac: step %0d of 8 done", $time, step + 1);
+    end
+    wait_cycles(300);
+    drain(20000);
+    check_counters();
+    check_empty();
+  endtask
+
+  // Reset the core alone at its minimum length in mid-traffic, with stale
+  // returns and credits arriving while it is low
+  task automatic test_reset_core();
+    logic [31:0] value;
+    logic [1:0] resp;
+    longint frames_before;
+    flush_all(64);
+    latency_min = 20;
+    junk_during_reset = 1;
+    for (int step = 0; step < 8; step++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        use_queues(port, 0, DESTS, CLASSES);
+        stream(port, 100, 1);
+      end
+      wait_cycles(300 + int'(random_below(200)));
+      wait_mac(0, 1);
+      #(mac_period_ns[0] * real'(step) / 8.0 + 0.01);
+      core_rst_n = 0;
+      fork
+        begin
+          wait_cycles(6);
+          u_axi.read(REG_ID, value, resp);
+          if (resp != RESP_SLVERR && !(resp == RESP_OKAY && value == ID_VALUE))
+            fail($sformatf("read during core reset: %h answered %0d", value, resp));
+        end
+        #(32.0 * period_ns + 0.01);
+      join
+      core_rst_n = 1;
+      wait_init(core_cycle);
+      $display("%0t reset_core: step %0d of 8 done", $time, step + 1);
+      flush_all(64);
+    end
+    junk_during_reset = 0;
+
+    // Credit after reset is exactly eight for each destination
+    drain(20000);
+    check_counters();
+    frames_before = dest_frames[0];
+    credit_hold[0] = 1;
+    use_queues(0, 0, 1, 1);
+    stream(0, 100, 0);
+    wait_mac(0, 64);
+    stop_traffic();
+    wait_cycles(1500);
+    if (dest_frames[0] - frames_before != CREDIT_RESET)
+      fail($sformatf("destination 0 took %0d frames on the credit of a reset", dest_frames[0] - frames_before));
+    credit_hold[0] = 0;
+    drain(20000);
+    check_counters();
+    check_empty();
+  endtask
+
+  // All resets together from a random start, cfg_rst_n alone, and
+  // overlapping resets in random order
+  task automatic test_reset_all();
+    logic [31:0] value;
+    logic [1:0] resp;
+    for (int trial = 0; trial < 4; trial++) begin
+      // Random start state
+      flush_all(64 + int'(random_below(400)));
+      for (int change = 0; change < 6; change++)
+        reg_write(port_reg(int'(random_below(PORTS)), REG_THRESHOLD + 16'(4 * queue_code(int'(random_below(DESTS)), int'(random_below(CLASSES))))),
+                  32'(8 + random_below(64)));
+      latency_min = 2 + int'(random_below(60));
+      latency_max = latency_min + int'(random_below(R_MAX - latency_min + 1));
+      fabric_ready_percent = 50 + int'(random_below(51));
+      write_ready_percent = 50 + int'(random_below(51));
+      read_stop_percent = int'(random_below(5));
+      read_stop_max = 30;
+      for (int port = 0; port < PORTS; port++) begin
+        use_queues(port, 0, DESTS, CLASSES);
+        stream(port, 50 + int'(random_below(51)), 1);
+      end
+      wait_cycles(400 + int'(random_below(800)));
+
+      // Every reset at once, each at its minimum length
+      $display("%0t reset_all: trial %0d, all resets", $time, trial);
+      junk_during_reset = 1;
+      if (trial % 2 == 0) begin
+        core_rst_n = 0;
+        cfg_rst_n = 0;
+        set_mac_resets(0);
+      end else begin
+        mac_rst_n[2] = 0;
+        #0.7 cfg_rst_n = 0;
+        #1.1 mac_rst_n[0] = 0;
+        #0.3 core_rst_n = 0;
+        #2.9 mac_rst_n[3] = 0;
+        #0.5 mac_rst_n[1] = 0;
+      end
+      #(32.0 * period_ns + 0.01);
+      set_mac_resets(1);
+      cfg_rst_n = 1;
+      core_rst_n = 1;
+      junk_during_reset = 0;
+      wait_init(core_cycle);
+    end
+
+    // cfg_rst_n alone while traffic and accesses go on
+    $display("%0t reset_all: cfg_rst_n alone", $time);
+    for (int trial = 0; trial < 4; trial++) begin
+      fork
+        begin
+          for (int access = 0; access < 6; access++)
+            u_axi.read(REG_ID, value, resp);
+        end
+        begin
+          wait_cycles(5 + int'(random_below(40)));
+          cfg_rst_n = 0;
+          repeat (8) @(posedge cfg_clk);
+          #0.1;
+          cfg_rst_n = 1;
+        end
+      join
+      u_axi.read(REG_ID, value, resp);
+      if (resp != RESP_OKAY || value != ID_VALUE)
+        fail($sformatf("read after cfg_rst_n: %h answered %0d", value, resp));
+    end
+
+    // A MAC reset that overlaps a core reset
+    $display("%0t reset_all: MAC reset across a core reset", $time);
+    wait_cycles(300);
+    mac_rst_n[1] = 0;
+    wait_cycles(7);
+    core_rst_n = 0;
+    wait_mac(1, 9);
+    mac_rst_n[1] = 1;
+    wait_cycles(33);
+    core_rst_n = 1;
+    wait_init(core_cycle);
+    wait_cycles(300);
+    core_rst_n = 0;
+    wait_cycles(5);
+    mac_rst_n[2] = 0;
+    wait_cycles(33);
+    core_rst_n = 1;
+    wait_mac(2, 8);
+    mac_rst_n[2] = 1;
+    wait_init(core_cycle);
+    wait_cycles(500);
+
+    fabric_ready_percent = 100;
+    write_ready_percent = 100;
+    read_stop_percent = 0;
+    flush_all(64);
+    drain(30000);
+    check_counters();
+    check_empty();
+  endtask
+
+  // Random mix of settings and traffic
+  task automatic test_random();
+    latency_min = 2 + int'(random_below(60));
+    latency_max = latency_min + int'(random_below(R_MAX - latency_min + 1));
+    fabric_ready_percent = 40 + int'(random_below(61));
+    write_ready_percent = 40 + int'(random_below(61));
+    read_stop_percent = int'(random_below(6));
+    read_stop_max = 1 + int'(random_below(80));
+    credit_delay_max = int'(random_below(40));
+    flush_all(64 + int'(random_below(200)));
+    reg_write(REG_CLASS_WEIGHT, 32'(1 + random_below(15)) | (32'(1 + random_below(15)) << 4));
+    for (int change = 0; change < 12; change++)
+      reg_write(port_reg(int'(random_below(PORTS)), REG_THRESHOLD + 16'(4 * queue_code(int'(random_below(DESTS)), int'(random_below(CLASSES))))),
+                32'(4 + random_below(40)));
+    for (int dest = 0; dest < DESTS; dest++)
+      if (random_percent(25))
+        credit_set(dest, 1 + int'(random_below(4)));
+    for (int port = 0; port < PORTS; port++) begin
+      use_queues(port, int'(random_below(8)), 1 + int'(random_below(8)), CLASSES);
+      if (random_percent(50))
+        traffic_queues[port].push_back(queue_code(int'(random_below(DESTS)), 2 + int'(random_below(2))));
+      stream(port, 30 + int'(random_below(71)), random_percent(50));
+    end
+    $display("%0t random: latency %0d to %0d, fabric ready %0d%%, write ready %0d%%, read stops %0d%%",
+             $time, latency_min, latency_max, fabric_ready_percent, write_ready_percent, read_stop_percent);
+    for (int phase = 0; phase < 4; phase++) begin
+      wait_cycles(2000);
+      $display("%0t random: %0d frames written, %0d read", $time, frames_written, data_reads);
+    end
+    fabric_ready_percent = 100;
+    write_ready_percent = 100;
+    read_stop_percent = 0;
+    credit_all(CREDIT_RESET);
+    drain(30000);
+    check_counters();
+    check_empty();
+  endtask
