@@ -1,0 +1,441 @@
+// Head words, read issue and returns
+module head_state
+  import voq_pkg::*;
+  import port_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  input  logic                          init_valid,
+  input  logic [7:0]                    init_word,
+  input  logic [INDEX_BITS-1:0]         init_index,
+  input  logic                          init_done,
+
+  input  logic                          grant,
+  input  logic [1:0]                    grant_port,
+  input  logic [QUEUE_BITS-1:0]         grant_queue,
+  output logic                          allow,
+
+  input  logic                          fill_req_valid,
+  input  logic [INDEX_BITS-1:0]         fill_req_addr,
+  input  logic [1:0]                    fill_req_id,
+  output logic                          fill_issue,
+
+  output logic                          mem_rd_valid,
+  input  logic                          mem_rd_ready,
+  output logic [INDEX_BITS-1:0]         mem_rd_addr,
+  output logic [TAG_BITS-1:0]           mem_rd_tag,
+  input  logic                          mem_rsp_valid,
+  input  logic [TAG_BITS-1:0]           mem_rsp_tag,
+  input  logic                          mem_rsp_last,
+  input  logic [BEAT_BITS-1:0]          mem_rsp_data,
+  input  logic [META_BITS-1:0]          mem_rsp_meta,
+
+  input  logic [7:0][8:0]               ring_count,
+  output logic                          push_valid,
+  output logic [INDEX_BITS-1:0]         push_index,
+  output logic                          fill_rsp_valid,
+  output logic [1:0]                    fill_rsp_id,
+  output logic [BEAT_BITS-1:0]          fill_rsp_data,
+  output logic [META_BITS-1:0]          fill_rsp_meta,
+
+  output logic [PORTS-1:0]              deq_valid,
+  output logic [PORTS-1:0][5:0]         deq_queue,
+  output logic [PORTS-1:0][2:0]         deq_cells,
+  output logic                          release_valid,
+  output logic [1:0]                    release_port,
+  output logic [QUEUE_BITS-1:0]         release_queue,
+
+  output logic                          write_a,
+  output logic                          write_b,
+  output logic [TAG_BITS-1:0]           write_tag,
+  output logic [BEAT_BITS-1:0]          write_data,
+  input  logic [TAG_BITS-1:0]           lookup_tag,
+  output logic [1:0]                    lookup_port,
+  output logic [QUEUE_BITS-1:0]         lookup_queue,
+  output logic [2:0]                    lookup_cells,
+  input  logic                          free_valid,
+  input  logic [TAG_BITS-1:0]           free_tag,
+
+  input  logic                          head_req_valid,
+  input  logic                          head_req_write,
+  input  logic [7:0]                    head_req_addr,
+  output logic                          head_rsp_valid,
+  output logic [31:0]                   head_rsp_rdata
+);
+
+  localparam int GROUPS = 8;
+  localparam int PENDING_BITS = TAG_BITS + 1;
+  localparam int GUARD_LIMIT = 252;
+  localparam int HOLD_CYCLES = 16;
+
+  // port registers
+  logic                          ready_seen;
+  logic                          rsp_valid;
+  logic [TAG_BITS-1:0]           rsp_tag;
+  logic                          rsp_last;
+  logic [BEAT_BITS-1:0]          rsp_data;
+  logic [META_BITS-1:0]          rsp_meta;
+
+  // tag queue
+  logic [TAG_BITS:0]             fresh;
+  logic [TAG_BITS-1:0]           free_list [TAGS];
+  logic [TAG_BITS-1:0]           free_head;
+  logic [TAG_BITS-1:0]           free_tail;
+  logic [TAG_BITS:0]             free_count;
+  logic                          tag_ready;
+  logic [TAG_BITS-1:0]           next_tag;
+  logic                          take;
+  logic                          fill_free;
+  logic [1:0]                    push_count;
+
+  // tag table
+  logic [TAGS-1:0]               outstanding;
+  logic [TAGS-1:0]               entry_fill;
+  logic [1:0]                    entry_port [TAGS];
+  logic [QUEUE_BITS-1:0]         entry_queue [TAGS];
+  logic [2:0]                    entry_cells [TAGS];
+
+  // read issue
+  logic                          issue1_valid;
+  logic                          issue1_fill;
+  logic [TAG_BITS-1:0]           issue1_tag;
+  logic [7:0]                    issue1_word;
+  logic [INDEX_BITS-1:0]         issue1_addr;
+  logic                          issue2_valid;
+  logic                          issue2_fill;
+  logic [TAG_BITS-1:0]           issue2_tag;
+  logic [INDEX_BITS-1:0]         issue2_addr;
+
+  // return
+  logic                          first;
+  logic                          first_data;
+  logic                          second;
+  logic                          expect_valid;
+  logic                          expect_fill;
+  logic [TAG_BITS-1:0]           expect_tag;
+  logic [1:0]                    expect_port;
+  logic [QUEUE_BITS-1:0]         expect_queue;
+  logic [INDEX_BITS-1:0]         successor;
+  logic                          head_write;
+  logic [1:0]                    deq_port;
+  logic [QUEUE_BITS-1:0]         deq_index;
+  logic [2:0]                    deq_count;
+  logic                          wait1_valid;
+  logic [1:0]                    wait1_port;
+  logic [QUEUE_BITS-1:0]         wait1_queue;
+
+  // head macro
+  logic                          head_read;
+  logic                          macro_enable;
+  logic                          macro_write;
+  logic [7:0]                    macro_addr;
+  logic [63:0]                   macro_wdata;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0]                   macro_rdata;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // register reads
+  logic                          reg_pending;
+  logic [7:0]                    reg_addr;
+  logic [4:0]                    reg_wait;
+  logic                          reg_read;
+  logic                          reg_read_done;
+  logic                          reg_write_done;
+  logic                          hold;
+
+  // overflow guard
+  logic [GROUPS-1:0][PENDING_BITS-1:0] pending;
+  logic [GROUPS-1:0]             near_full;
+  logic [2:0]                    rise_group;
+  logic [2:0]                    fall_group;
+  logic                          rise;
+
+  // register the read port
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_seen <= 1'b0;
+      rsp_valid <= 1'b0;
+    end else begin
+      ready_seen <= mem_rd_ready;
+      rsp_valid <= mem_rsp_valid && init_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rsp_tag <= mem_rsp_tag;
+    rsp_last <= mem_rsp_last;
+    rsp_data <= mem_rsp_data;
+    rsp_meta <= mem_rsp_meta;
+  end
+
+  // decide grants and fills
+  assign tag_ready = !fresh[TAG_BITS] || free_count != '0;
+  assign hold = reg_pending && reg_wait == 5'(HOLD_CYCLES);
+  assign allow = init_done && ready_seen && tag_ready && !(rsp_valid && !rsp_last) && !hold && near_full == '0;
+  assign fill_issue = fill_req_valid && init_done && ready_seen && tag_ready && !grant;
+  assign take = grant || fill_issue;
+
+  // Hand out tags 0 to 63 from a counter after reset, then from the queue
+  // of freed tags. This keeps the queue order without reset values in
+  // the list.
+  assign next_tag = fresh[TAG_BITS] ? free_list[free_head] : fresh[TAG_BITS-1:0];
+  assign fill_free = expect_valid && expect_fill;
+  assign push_count = 2'(free_valid) + 2'(fill_free);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fresh <= '0;
+      free_head <= '0;
+      free_tail <= '0;
+      free_count <= '0;
+    end else begin
+      if (take && !fresh[TAG_BITS]) begin
+        fresh <= fresh + 1'b1;
+      end
+      if (take && fresh[TAG_BITS]) begin
+        free_head <= free_head + 1'b1;
+      end
+      free_tail <= free_tail + TAG_BITS'(push_count);
+      free_count <= free_count + (TAG_BITS + 1)'(push_count) - (TAG_BITS + 1)'(take && fresh[TAG_BITS]);
+    end
+  end
+
+  // A data tag and a fill tag freed in one cycle join in that order.
+  always_ff @(posedge clk) begin
+    if (free_valid) begin
+      free_list[free_tail] <= free_tag;
+    end
+    if (fill_free) begin
+      free_list[free_valid ? free_tail + 1'b1 : free_tail] <= expect_tag;
+    end
+  end
+
+  // fill the tag table
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outstanding <= '0;
+    end else begin
+      if (first) begin
+        outstanding[rsp_tag] <= 1'b0;
+      end
+      if (take) begin
+        outstanding[next_tag] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      entry_fill[next_tag] <= fill_issue;
+      entry_port[next_tag] <= fill_issue ? fill_req_id : grant_port;
+      entry_queue[next_tag] <= grant_queue;
+    end
+    if (expect_valid && !expect_fill) begin
+      entry_cells[expect_tag] <= rsp_meta[10:8];
+    end
+  end
+
+  assign lookup_port = entry_port[lookup_tag];
+  assign lookup_queue = entry_queue[lookup_tag];
+  assign lookup_cells = entry_cells[lookup_tag];
+
+  // carry the read to the port register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue1_valid <= 1'b0;
+      issue2_valid <= 1'b0;
+      mem_rd_valid <= 1'b0;
+    end else begin
+      issue1_valid <= take;
+      issue2_valid <= issue1_valid;
+      mem_rd_valid <= issue2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue1_fill <= fill_issue;
+    issue1_tag <= next_tag;
+    issue1_word <= {grant_port, queue_number(grant_queue)};
+    issue1_addr <= fill_req_addr;
+    issue2_fill <= issue1_fill;
+    issue2_tag <= issue1_tag;
+    issue2_addr <= issue1_addr;
+    mem_rd_addr <= issue2_fill ? issue2_addr : macro_rdata[INDEX_BITS-1:0];
+    mem_rd_tag <= issue2_tag;
+  end
+
+  // accept the beats of a return
+  assign first = rsp_valid && !rsp_last && outstanding[rsp_tag];
+  assign first_data = first && !entry_fill[rsp_tag];
+  assign second = rsp_valid && rsp_last && expect_valid && rsp_tag == expect_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      expect_valid <= 1'b0;
+    end else begin
+      expect_valid <= first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    expect_fill <= entry_fill[rsp_tag];
+    expect_tag <= rsp_tag;
+    expect_port <= entry_port[rsp_tag];
+    expect_queue <= entry_queue[rsp_tag];
+    successor <= rsp_meta[INDEX_BITS-1:0];
+  end
+
+  // hand the beats to the read buffer and the free cache
+  assign write_a = first_data;
+  assign write_b = second && !expect_fill;
+  assign write_tag = rsp_tag;
+  assign write_data = rsp_data;
+
+  assign push_valid = first_data;
+  assign push_index = rsp_meta[2*INDEX_BITS-1:INDEX_BITS];
+
+  assign fill_rsp_valid = first && entry_fill[rsp_tag];
+  assign fill_rsp_id = entry_port[rsp_tag];
+  assign fill_rsp_data = rsp_data;
+  assign fill_rsp_meta = rsp_meta;
+
+  // signal the dequeue to the partition
+  assign head_write = expect_valid && !expect_fill;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      deq_valid <= '0;
+    end else begin
+      for (int k = 0; k < PORTS; k++) begin
+        deq_valid[k] <= head_write && int'(expect_port) == k;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    deq_port <= expect_port;
+    deq_index <= expect_queue;
+    deq_count <= rsp_meta[10:8];
+  end
+
+  for (genvar k = 0; k < PORTS; k++) begin : g_deq
+    assign deq_queue[k] = queue_number(deq_index);
+    assign deq_cells[k] = deq_count;
+  end
+
+  // Release the queue two cycles after deq_valid, when the partition's
+  // backlog bit has changed and been registered by the scheduler.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait1_valid <= 1'b0;
+      release_valid <= 1'b0;
+    end else begin
+      wait1_valid <= |deq_valid;
+      release_valid <= wait1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wait1_port <= deq_port;
+    wait1_queue <= deq_index;
+    release_port <= wait1_port;
+    release_queue <= wait1_queue;
+  end
+
+  // share the head macro
+  assign head_read = issue1_valid && !issue1_fill;
+  assign reg_read = reg_pending && !init_valid && !head_write && !head_read;
+  assign macro_enable = init_valid || head_write || head_read || reg_read;
+  assign macro_write = init_valid || head_write;
+
+  always_comb begin
+    if (init_valid) begin
+      macro_addr = init_word;
+    end else if (head_write) begin
+      macro_addr = {expect_port, queue_number(expect_queue)};
+    end else if (head_read) begin
+      macro_addr = issue1_word;
+    end else begin
+      macro_addr = reg_addr;
+    end
+  end
+
+  assign macro_wdata = {32'd0, init_valid ? init_index : successor};
+
+  ram_256x64 u_head (
+    .clk   (clk),
+    .enable(macro_enable),
+    .write (macro_write),
+    .addr  (macro_addr),
+    .wdata (macro_wdata),
+    .rdata (macro_rdata)
+  );
+
+  // serve HEAD register reads
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reg_pending <= 1'b0;
+      reg_read_done <= 1'b0;
+      reg_write_done <= 1'b0;
+      reg_wait <= '0;
+    end else begin
+      reg_read_done <= reg_read;
+      reg_write_done <= head_req_valid && head_req_write;
+      if (head_req_valid && !head_req_write) begin
+        reg_pending <= 1'b1;
+        reg_wait <= '0;
+      end else if (reg_read) begin
+        reg_pending <= 1'b0;
+      end else if (reg_pending && !hold) begin
+        reg_wait <= reg_wait + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_req_valid) begin
+      reg_addr <= head_req_addr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_rsp_valid <= 1'b0;
+    end else begin
+      head_rsp_valid <= reg_read_done || reg_write_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_rsp_rdata <= reg_read_done ? macro_rdata[31:0] : '0;
+  end
+
+  // count data reads in flight by bank group
+  assign rise = issue2_valid && !issue2_fill;
+  assign rise_group = macro_rdata[2:0];
+  assign fall_group = rsp_meta[INDEX_BITS+2:INDEX_BITS];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= '0;
+    end else begin
+      for (int r = 0; r < GROUPS; r++) begin
+        pending[r] <= pending[r] + PENDING_BITS'(rise && int'(rise_group) == r) - PENDING_BITS'(first_data && int'(fall_group) == r);
+      end
+    end
+  end
+
+  for (genvar r = 0; r < GROUPS; r++) begin : g_guard
+    assign near_full[r] = 10'(ring_count[r]) + 10'(pending[r]) >= 10'(GUARD_LIMIT);
+  end
+
+  // check the read issue and the tags
+  assert property (@(posedge clk) disable iff (!rst_n) mem_rd_valid == $past(take, 3));
+  assert property (@(posedge clk) disable iff (!rst_n) !mem_rd_valid || $past(mem_rd_ready, 4));
+  assert property (@(posedge clk) disable iff (!rst_n) !take || !outstanding[next_tag]);
+  assert property (@(posedge clk) disable iff (!rst_n) free_count + (TAG_BITS + 1)'(push_count) <= (TAG_BITS + 1)'(TAGS));
+  assert property (@(posedge clk) disable iff (!rst_n) !(head_read && (head_write || init_valid)));
+  assert property (@(posedge clk) disable iff (!rst_n) !(grant && fill_issue));
+
+endmodule
