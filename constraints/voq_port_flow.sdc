@@ -1,0 +1,15 @@
+# voq_port clocks for implementation
+
+# Leave scan_en and test_mode free here, so that placement and repair see
+# the shift paths and the reset bypass as well as the functional ones.
+create_clock -name core_clk -period 888.9 [get_ports core_clk]
+create_clock -name mac_clk -period 2560.0 [get_ports mac_clk]
+set_clock_uncertainty -setup 25 [get_clocks core_clk]
+set_clock_uncertainty -setup 70 [get_clocks mac_clk]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# scan_en and test_mode are held still in every mode, so their paths into
+# the MAC domain are static. Bound them to one core cycle and drop the hold
+# check, since the ports are timed against core_clk only.
+set_max_delay 888.9 -from [get_ports {scan_en test_mode}] -to [get_clocks mac_clk]
+set_false_path -hold -from [get_ports {scan_en test_mode}] -to [get_clocks mac_clk]

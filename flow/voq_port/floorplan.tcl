@@ -1,0 +1,107 @@
+# voq_port floorplan
+
+set input $::env(NETLIST)
+source flow/load.tcl
+set block [ord::get_db_block]
+
+# Find the macros by master
+set regfiles {}
+set banks {}
+set macro_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+  switch [$master getName] {
+    fakeregfile_64x64 { lappend regfiles $inst }
+    fakeram7_64x256 { lappend banks $inst }
+    default { set cell_area [expr {$cell_area + $area}]; continue }
+  }
+  set macro_area [expr {$macro_area + $area}]
+}
+set regfiles [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $regfiles]
+set banks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $banks]
+if {[llength $regfiles] != 5 || [llength $banks] != 3} {
+  error "expected five FIFO macros and three banks, found [llength $regfiles] and [llength $banks]"
+}
+
+# Size the core at 54% of cells and macros
+# The height is fixed by the top's column of four partitions.
+set utilization 0.54
+set row 0.27
+set site 0.054
+set margin 1.08
+set rows 325
+set core_height [expr {$rows * $row}]
+set core_width [expr {($cell_area + $macro_area) / $utilization / $core_height}]
+set core_width [expr {ceil($core_width / (8 * $site)) * 8 * $site}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+set core_left $margin
+set core_bottom $margin
+set core_right [expr {$margin + $core_width}]
+set core_top [expr {$margin + $core_height}]
+
+# Place the banks at the east end of the south edge
+# Pins face west into a channel, toward the admit and beat logic.
+set channel 6.0
+set bank_width [expr {[[[lindex $banks 0] getMaster] getWidth] / 1e3}]
+set bank_height [expr {[[[lindex $banks 0] getMaster] getHeight] / 1e3}]
+set x [expr {$core_right - 3 * $bank_width - 2 * $channel}]
+foreach bank $banks {
+  place_macro -macro_name [$bank getName] -location [list $x $core_bottom] -orientation R0
+  set x [expr {$x + $bank_width + $channel}]
+}
+
+# Place the FIFO macros as a block near the west pins
+# Three columns of two, each pin edge facing east into its own channel.
+set fifo_width [expr {[[[lindex $regfiles 0] getMaster] getWidth] / 1e3}]
+set fifo_height [expr {[[[lindex $regfiles 0] getMaster] getHeight] / 1e3}]
+set fifo_gap 2.16
+set fifo_left [expr {$core_left + 15.0}]
+set fifo_bottom [expr {$core_bottom + ($core_height - 2 * $fifo_height - $fifo_gap) / 2}]
+set index 0
+foreach regfile $regfiles {
+  set x [expr {$fifo_left + ($index / 2) * ($fifo_width + $channel)}]
+  set y [expr {$fifo_bottom + ($index % 2) * ($fifo_height + $fifo_gap)}]
+  place_macro -macro_name [$regfile getName] -location [list $x $y] -orientation MY
+  incr index
+}
+
+# Cut the rows beside every macro
+# The cut on each side is a full channel, which keeps cells out of the pin
+# channels and leaves room to escape the M4 pins.
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $channel -halo_width_y 1.0
+
+# MAC side along the whole west edge, clock and reset in the middle
+source flow/pins.tcl
+set west {}
+foreach port {mac_valid mac_queue mac_data} {
+  foreach pin [get_ports $port*] {
+    lappend west [get_full_name $pin]
+  }
+}
+set west [linsert $west [expr {[llength $west] / 2}] mac_clk mac_rst_n]
+set step [expr {$core_height / [llength $west]}]
+place_pin_line $west M4 0 [expr {$core_top - $step / 2}] 0 -$step
+
+# Core side on the east edge, from its north end
+# The frame beats come first, because they run to the write arbiter at the
+# notch's corner, and the clock comes last, above the banks.
+set east {}
+foreach port {frm_valid frm_last frm_queue frm_cells frm_data frm_ready backlog enq_ deq_ cfg_ scan_ test_mode core_rst_n core_clk} {
+  foreach pin [get_ports $port*] {
+    lappend east [get_full_name $pin]
+  }
+}
+place_pin_line $east M4 $die_width [expr {$core_top - 0.5}] 0 -0.096
+
+write_db $build/2_floorplan.odb

@@ -1,0 +1,9 @@
+# voq_port implementation settings
+
+set design voq_port
+set macro_masters {fakeregfile_64x64 fakeram7_64x256}
+set block_lefs {}
+set block_libs {}
+set sdc_files {constraints/voq_port_flow.sdc constraints/voq_port.sdc}
+set signal_layers {M2 M5}
+set scan_chains {core_clk {0 1 2} mac_clk {3}}

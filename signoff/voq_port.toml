@@ -1,0 +1,80 @@
+# voq_port sign-off configuration
+include = "signoff/voq_port.limits.toml"
+design = "designs/voq_port.json"
+
+[files]
+synth = "build/voq_port/synth.v"
+odb = "build/voq_port/6_final.odb"
+gds = "build/voq_port/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/voq_port_func.sdc", "constraints/voq_port.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/voq_port_shift.sdc", "constraints/voq_port.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+# Port budgets
+# The MAC inputs reach the top's pins 1.15 ns after mac_clk and cross its
+# west strip through one buffer and 15 um of wire, about 50 ps more.
+[[timing.port]]
+name = ["mac_valid", "mac_queue*", "mac_data*"]
+modes = ["func"]
+input_ns = [0.0, 1.20]
+
+# Enqueue, dequeue and register requests leave a flop of the top and are
+# registered on entry, so 264 ps of the 864 ps path are kept inside.
+[[timing.port]]
+name = ["enq_*", "deq_*", "cfg_req_*"]
+modes = ["func"]
+input_ns = [0.0, 0.60]
+
+# frm_ready comes from the arbiter's grant logic and selects the next beat
+# of 512 flops inside, so it gets 364 ps inside for its buffer tree.
+# The beats leave a flop at the pin and are caught by the arbiter's flop
+# after up to 250 um of wire and a five-way select, given 600 ps outside.
+[[timing.port]]
+name = "frm_*"
+modes = ["func"]
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.60]
+
+# backlog and register responses also leave a flop at the pin and cross the
+# spine to a flop of the top, like the beats.
+[[timing.port]]
+name = ["backlog*", "cfg_rsp_*"]
+modes = ["func"]
+output_ns = [0.0, 0.60]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "mac_rst_n"]
+modes = ["func"]
+reason = "each raw reset is released through the reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "mac_rst_n"]
+modes = ["shift"]
+reason = "test_mode routes each reset port past its synchronizer, and the tester holds the resets high while it shifts"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in after placement, and scan_out is tied low in the RTL"
