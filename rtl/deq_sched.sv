@@ -55,6 +55,14 @@ module deq_sched
   // destination arbitration
   logic [DESTS-1:0][CREDIT_BITS-1:0]         credit;
   logic [DESTS-1:0]                          credit_left;
+  logic [DESTS-1:0]                          credit_back;
+  logic [DESTS-1:0]                          credit_set;
+  logic [DESTS-1:0][CREDIT_BITS-1:0]         credit_down;
+  logic [DESTS-1:0][CREDIT_BITS-1:0]         credit_up;
+  logic [DESTS-1:0][CREDIT_BITS-1:0]         spend_value;
+  logic [DESTS-1:0][CREDIT_BITS-1:0]         keep_value;
+  logic [DESTS-1:0]                          spend_left;
+  logic [DESTS-1:0]                          keep_left;
   logic [DESTS-1:0]                          dest_request;
   logic [DESTS-1:0]                          dest_after;
   logic [DESTS-1:0]                          dest_choice;
@@ -114,7 +122,6 @@ module deq_sched
 
     assign turn_ready[d] = class_ready[d][turn[d]];
     assign turn_done[d] = turn_count[d] + 4'd1 >= weight[turn[d]];
-    assign credit_left[d] = credit[d] != '0;
     assign dest_request[d] = queue_ready[d] && credit_left[d];
   end
 
@@ -216,19 +223,28 @@ module deq_sched
   end
 
   // Count credits. A register write sets the counter and overrides a grant
-  // or a return of the same cycle.
+  // or a return of the same cycle. The value after a grant and the value
+  // without one, and whether each is above zero, are formed from flops, so
+  // the grant only selects.
+  for (genvar d = 0; d < DESTS; d++) begin : g_credit
+    assign credit_back[d] = returned_valid && int'(returned_dest) == d;
+    assign credit_set[d] = credit_write && int'(credit_write_dest) == d;
+    assign credit_down[d] = credit[d] - 1'b1;
+    assign credit_up[d] = credit[d] + 1'b1;
+    assign spend_value[d] = credit_set[d] ? credit_write_value : credit_back[d] ? credit[d] : credit_down[d];
+    assign keep_value[d] = credit_set[d] ? credit_write_value : credit_back[d] ? credit_up[d] : credit[d];
+    assign spend_left[d] = credit_set[d] ? credit_write_value != '0 : credit_back[d] || credit[d] != CREDIT_BITS'(1);
+    assign keep_left[d] = credit_set[d] ? credit_write_value != '0 : credit_back[d] ? credit_up[d] != '0 : credit_left[d];
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit <= {DESTS{CREDIT_BITS'(CREDIT_RESET)}};
+      credit_left <= '1;
     end else begin
       for (int d = 0; d < DESTS; d++) begin
-        if (credit_write && int'(credit_write_dest) == d) begin
-          credit[d] <= credit_write_value;
-        end else if (granted[d] && !(returned_valid && int'(returned_dest) == d)) begin
-          credit[d] <= credit[d] - 1'b1;
-        end else if (!granted[d] && returned_valid && int'(returned_dest) == d) begin
-          credit[d] <= credit[d] + 1'b1;
-        end
+        credit[d] <= granted[d] ? spend_value[d] : keep_value[d];
+        credit_left[d] <= granted[d] ? spend_left[d] : keep_left[d];
       end
     end
   end
@@ -238,6 +254,9 @@ module deq_sched
   // check the pick
   assert property (@(posedge clk) disable iff (!rst_n) (start & inflight) == '0);
   assert property (@(posedge clk) disable iff (!rst_n) (granted & ~credit_left) == '0);
+  for (genvar d = 0; d < DESTS; d++) begin : g_check
+    assert property (@(posedge clk) disable iff (!rst_n) credit_left[d] == (credit[d] != '0));
+  end
   assert property (@(posedge clk) disable iff (!rst_n) !grant || init_done);
 
 endmodule
