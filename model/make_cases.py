@@ -13,8 +13,8 @@ The operation is in bits 63:56:
   07 EXPECT_COUNTER  port 49:48, register offset 47:32, value 31:0
   08 EXPECT_FRAME    port 49:48, queue 45:40, cells 34:32; the next word
                      holds the low 16 bits of each cell's sequence number
-  09 DRAIN           set every credit to 8, wait for every expected frame,
-                     then 31:0 core cycles
+  09 DRAIN           set every credit to 8, wait until the fabric has taken
+                     31:0 frames since the case began, then a little longer
   0A CREDIT_HOLD     dest 35:32, bit 0: the fabric holds back that
                      destination's credit returns
   0B EXPECT_DEST     dest 35:32, frames taken by the fabric since reset 31:0
@@ -101,9 +101,9 @@ class Case:
     def expect_dest(self, dest):
         self.word(0x0B, dest=dest, value=self.block.dest_frames[dest])
 
-    def drain(self, cycles):
+    def drain(self):
         self.block.drain()
-        self.word(0x09, value=cycles)
+        self.word(0x09, value=self.block.frames_read)
 
     def expect_top(self):
         self.word(0x0C, offset=FRAMES_WRITTEN, value=self.block.frames_written)
@@ -129,7 +129,7 @@ class Case:
 def finish(case):
     """Check the totals, drain with credit restored and check again."""
     case.expect_top()
-    case.drain(300)
+    case.drain()
     case.expect_state()
     case.expect_top()
 

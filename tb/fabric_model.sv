@@ -87,6 +87,8 @@ module fabric_model
 
     // Count the credit spent
     dest_frames[dest]++;
+    if (reads_in_flight[dest] > 0)
+      reads_in_flight[dest]--;
     credit_outstanding[dest]++;
     if (credit_outstanding[dest] > credit_limit[dest])
       fail($sformatf("destination %0d holds %0d frames on %0d credits", dest, credit_outstanding[dest], credit_limit[dest]));

@@ -248,11 +248,15 @@ module voq_tb;
     .mem_wr_last      (mem_wr_last),
     .mem_wr_meta      (mem_wr_meta),
     .mem_rd_valid     (mem_rd_valid),
+    .mem_rd_ready     (mem_rd_ready),
     .mem_rd_addr      (mem_rd_addr),
     .mem_rd_tag       (mem_rd_tag),
     .mem_rsp_valid    (mem_rsp_valid),
     .mem_rsp_tag      (mem_rsp_tag),
     .mem_rsp_last     (mem_rsp_last),
+    .fab_valid        (fab_valid),
+    .fab_ready        (fab_ready),
+    .fab_last         (fab_last),
     .fab_credit_valid (fab_credit_valid),
     .fab_credit_dest  (fab_credit_dest)
   );
@@ -338,18 +342,39 @@ module voq_tb;
   endtask
 
   // Set a credit counter while the fabric holds back that destination's
-  // returns, so that no return can land beside the write
+  // returns, so that no return can land beside the write. Reads already in
+  // flight, and up to three grants not yet presented while the block still
+  // held credit, may reach the fabric on top of the new value.
   task automatic credit_set(int dest, int value);
     bit hold;
+    longint start;
+    longint frames_before;
+    int unspent;
     hold = credit_hold[dest];
     credit_hold[dest] = 1;
     wait_cycles(2);
+    start = u_grant.edge_count;
+    frames_before = dest_frames[dest];
+    unspent = credit_limit[dest] - credit_outstanding[dest] - reads_in_flight[dest];
+    unspent = (unspent < 0) ? 0 : (unspent > 3) ? 3 : unspent;
     reg_write(REG_CREDIT + 16'(4 * dest), 32'(value));
-    credit_limit[dest] = value + credit_outstanding[dest];
-    u_grant.credit_written(dest, value);
+    if (dest_backlog(dest) == 0 && dest_frames[dest] == frames_before)
+      unspent = 0;
+    credit_limit[dest] = value + credit_outstanding[dest] + reads_in_flight[dest] +
+                         int'(dest_frames[dest] - frames_before) + unspent;
+    u_grant.credit_written(dest, value, start);
     wait_cycles(2);
     credit_hold[dest] = hold;
   endtask
+
+  function automatic int dest_backlog(int dest);
+    int frames;
+    frames = 0;
+    for (int port = 0; port < PORTS; port++)
+      for (int class_index = 0; class_index < CLASSES; class_index++)
+        frames += queue_chain[port * QUEUE_CODES + dest * 4 + class_index].size();
+    return frames;
+  endfunction
 
   task automatic credit_all(int value);
     for (int dest = 0; dest < DESTS; dest++)
@@ -508,7 +533,9 @@ module voq_tb;
     int port;
     int queue;
     int dest;
+    longint case_frames;
     $display("%0t case %s", $time, file);
+    case_frames = delivered_frames;
     for (int index = 0; index < 4096; index++)
       case_words[index] = 0;
     $readmemh(file, case_words);
@@ -550,21 +577,18 @@ module voq_tb;
         end
         8'h09: begin
           longint start;
-          bit pending;
+          $display("%0t case: draining", $time);
           credit_all(CREDIT_RESET);
           start = core_cycle;
-          do begin
+          while (delivered_frames - case_frames < longint'(word[31:0])) begin
             wait_cycles(100);
-            pending = 0;
-            for (int key = 0; key < PORTS * QUEUE_CODES; key++)
-              if (expected_cells[key].size() != 0)
-                pending = 1;
             if (core_cycle - start > 40000) begin
-              fail("case: expected frames never came");
-              pending = 0;
+              fail($sformatf("case: %0d of %0d frames came", delivered_frames - case_frames, word[31:0]));
+              break;
             end
-          end while (pending);
-          wait_cycles(int'(word[31:0]));
+          end
+          $display("%0t case: drained in %0d cycles", $time, core_cycle - start);
+          wait_cycles(300);
         end
         8'h0A: credit_hold[dest] = word[0];
         8'h0B: if (dest_frames[dest] != longint'(word[31:0]))

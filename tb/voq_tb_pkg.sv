@@ -16,6 +16,10 @@ package voq_tb_pkg;
   localparam int GRANT_TO_READ = 7;
   localparam int HEAD_TAIL_CYCLES = 16;
 
+  // An AXI4-Lite read of TAIL or HEAD: the 16-cycle wait for the macro
+  // plus the register path, which the interface leaves open
+  localparam int QUEUE_STATE_READ_CYCLES = 64;
+
   // Register map
   localparam logic [15:0] REG_ID = 16'h0000;
   localparam logic [15:0] REG_STATUS = 16'h0004;
@@ -164,6 +168,7 @@ package voq_tb_pkg;
   bit credit_hold [DESTS];
   int credit_limit [DESTS];
   int credit_outstanding [DESTS];
+  int reads_in_flight [DESTS];
   longint dest_frames [DESTS];
 
   // Frames returned by memory, in return order
@@ -197,6 +202,9 @@ package voq_tb_pkg;
   // Scoreboard results
   longint delivered_cells [PORTS];
   longint delivered_frames;
+
+  // Fail a read that comes more than GRANT_TO_READ after its earliest grant
+  bit grant_bound_check;
 
   // Throughput and latency counts
   longint frames_written;
@@ -241,6 +249,7 @@ package voq_tb_pkg;
       credit_hold[dest] = 0;
       credit_limit[dest] = CREDIT_RESET;
       credit_outstanding[dest] = 0;
+      reads_in_flight[dest] = 0;
       dest_frames[dest] = 0;
     end
     returned_frames.delete();
@@ -255,6 +264,7 @@ package voq_tb_pkg;
     data_reads = 0;
     spill_writes = 0;
     spill_reads = 0;
+    grant_bound_check = 0;
   endfunction
 
   // Forget what a core reset clears
@@ -269,6 +279,7 @@ package voq_tb_pkg;
     for (int dest = 0; dest < DESTS; dest++) begin
       credit_limit[dest] = CREDIT_RESET;
       credit_outstanding[dest] = 0;
+      reads_in_flight[dest] = 0;
       dest_frames[dest] = 0;
     end
     returned_frames.delete();

@@ -105,6 +105,7 @@
 
     // Fill 64 queues with credit withheld, measuring the ports
     $display("%0t workload: port rate with 64 queues filling", $time);
+    grant_bound_check = 1;
     flush_all(128);
     credit_all(0);
     read_accepted(accepted_before);
@@ -134,20 +135,25 @@
     credit_all(CREDIT_RESET);
     measure_reads(0, DESTS, 1, read_rate);
 
-    // Stall the write port so that every partition holds frames
+    // Four ports in phase, so that 128 frames fall due together and the
+    // partitions hold frames until the write port has taken them all
     $display("%0t workload: write rate with the partitions backlogged", $time);
     latency_min = 20;
-    write_ready_percent = 0;
-    for (int port = 0; port < PORTS; port++) begin
-      use_queues(port, 4 * port, 4, 1);
-      stream(port, 100, 0);
-    end
-    wait_cycles(400);
-    start_cycle = core_cycle;
+    for (int port = 0; port < PORTS; port++)
+      for (int round = 0; round < 4; round++)
+        for (int dest = 0; dest < DESTS; dest++)
+          for (int class_index = 0; class_index < CLASSES; class_index++) begin
+            script_queue[port].push_back(queue_code(dest, class_index));
+            script_count[port].push_back(1);
+            script_gap[port].push_back(0);
+          end
     start_frames = frames_written;
-    write_ready_percent = 100;
-    wait_cycles(200);
-    write_rate = real'(frames_written - start_frames) / real'(core_cycle - start_cycle);
+    start_scripts();
+    wait_written(start_frames + 8, 5000);
+    start_cycle = core_cycle;
+    wait_written(start_frames + 120, 5000);
+    write_rate = real'(frames_written - start_frames - 8) / real'(core_cycle - start_cycle);
+    stop_traffic();
 
     // Sustained mixed traffic with read stops and fabric back-pressure
     $display("%0t workload: mixed traffic with read stops", $time);
@@ -303,6 +309,7 @@
   // 96 and then 128 queues backlogged, with read stops
   task automatic test_backlog();
     longint start;
+    grant_bound_check = 1;
     flush_all(64);
     credit_all(0);
     for (int port = 0; port < PORTS; port++) begin
@@ -327,6 +334,8 @@
     $display("%0t backlog: read rate %0.3f with 96 queues", $time, read_rate);
 
     // Refill and release all 128
+    credit_all(CREDIT_RESET);
+    drain(20000);
     credit_all(0);
     for (int port = 0; port < PORTS; port++)
       stream(port, 100, 0);
@@ -465,6 +474,8 @@
       u_axi.read(head ? REG_HEAD + 16'(4 * key) : REG_TAIL + 16'(4 * key), value, resp);
       if (core_cycle - start > longest)
         longest = core_cycle - start;
+      if (core_cycle - start > QUEUE_STATE_READ_CYCLES)
+        fail($sformatf("queue-state read took %0d core cycles", core_cycle - start));
       if (resp != RESP_OKAY)
         fail($sformatf("queue-state read answered %0d", resp));
       else if (!head && longint'(value) != queue_tail[key])
