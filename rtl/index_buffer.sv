@@ -1,0 +1,71 @@
+// Free-index buffer
+module index_buffer
+  import voq_pkg::*;
+#(
+  localparam int SLOTS = BEAT_BITS / INDEX_BITS,
+  localparam int SLOT_BITS = $clog2(SLOTS),
+  localparam int COUNT_BITS = SLOT_BITS + 1
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  input  logic                  load,
+  input  logic [BEAT_BITS-1:0]  load_data,
+  input  logic                  reserve,
+  input  logic                  land,
+  input  logic                  land_keep,
+  input  logic [INDEX_BITS-1:0] land_index,
+  input  logic                  take,
+  input  logic                  clear,
+
+  output logic [COUNT_BITS-1:0] count,
+  output logic                  pending,
+  output logic [INDEX_BITS-1:0] top,
+  output logic [BEAT_BITS-1:0]  data
+);
+
+  logic [SLOT_BITS-1:0]         top_slot;
+
+  // count and landing flag
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      count <= '0;
+      pending <= 1'b0;
+    end else if (load) begin
+      count <= COUNT_BITS'(SLOTS);
+      pending <= 1'b0;
+    end else begin
+      if (reserve) begin
+        pending <= 1'b1;
+      end else if (land) begin
+        pending <= 1'b0;
+      end
+      if (land && land_keep) begin
+        count <= count + 1'b1;
+      end else if (take) begin
+        count <= count - 1'b1;
+      end
+    end
+  end
+
+  // A landing index goes on top of the stack.
+  always_ff @(posedge clk) begin
+    if (load) begin
+      data <= load_data;
+    end else if (land && land_keep) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (count == COUNT_BITS'(slot)) begin
+          data[slot*INDEX_BITS+:INDEX_BITS] <= land_index;
+        end
+      end
+    end
+  end
+
+  assign top_slot = SLOT_BITS'(count - 1'b1);
+  assign top = data[top_slot*INDEX_BITS+:INDEX_BITS];
+
+  // one index a cycle
+  assert property (@(posedge clk) !(land && land_keep && take));
+  assert property (@(posedge clk) !(reserve && take));
+
+endmodule
