@@ -1,0 +1,796 @@
+// Free-index cache
+module free_cache
+  import voq_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+
+  input  logic [31:0]              buffer_frames,
+  input  logic [7:0]               low_mark,
+  input  logic [7:0]               high_mark,
+
+  output logic                     alloc_valid,
+  output logic [INDEX_BITS-1:0]    alloc_index,
+  input  logic                     alloc_pop,
+
+  input  logic                     push_valid,
+  input  logic [INDEX_BITS-1:0]    push_index,
+
+  output logic                     spill_valid,
+  output logic [INDEX_BITS-1:0]    spill_index,
+  output logic [INDEX_BITS-1:0]    spill_link,
+  input  logic                     spill_grant,
+  output logic [BEAT_BITS-1:0]     spill_data,
+  input  logic                     spill_written,
+
+  output logic                     fill_req_valid,
+  output logic [INDEX_BITS-1:0]    fill_req_addr,
+  output logic [1:0]               fill_req_id,
+  input  logic                     fill_issue,
+  input  logic                     fill_rsp_valid,
+  input  logic [1:0]               fill_rsp_id,
+  input  logic [BEAT_BITS-1:0]     fill_rsp_data,
+  // The fill's own index and the ring bits of its link are known already.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [META_BITS-1:0]     fill_rsp_meta,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  output logic [7:0][8:0]          ring_count,
+  output logic                     fill_frame,
+  output logic                     ecc_corrected,
+  output logic                     ecc_failed
+);
+
+  localparam int RINGS = 8;
+  localparam int RING_BITS = 3;
+  localparam int RING_SLOT_BITS = 8;
+  localparam int RING_COUNT_BITS = RING_SLOT_BITS + 1;
+  localparam int RING_SIZE = 1 << RING_SLOT_BITS;
+  localparam int BUFFERS = 4;
+  localparam int BUFFER_BITS = 2;
+  localparam int BUFFER_SLOTS = BEAT_BITS / INDEX_BITS;
+  localparam int BUFFER_SLOT_BITS = $clog2(BUFFER_SLOTS);
+  localparam int BUFFER_COUNT_BITS = BUFFER_SLOT_BITS + 1;
+  localparam int LISTS = 4;
+  localparam int HIGH_BITS = INDEX_BITS - RING_BITS;
+  localparam int FRAME_COUNT_BITS = HIGH_BITS - BUFFER_SLOT_BITS + 1;
+  localparam int FIRST_FRESH = PORTS * QUEUES_PER_PORT;
+
+  typedef enum logic [2:0] {
+    FREE,
+    COLLECTING,
+    QUEUED,
+    FILLING,
+    SERVING
+  } buffer_state_t;
+
+  typedef enum logic [1:0] {
+    FROM_MACRO,
+    FROM_BUFFER,
+    FROM_FRESH
+  } source_t;
+
+  // rings
+  logic [RING_COUNT_BITS-1:0]   count [RINGS];
+  logic [RING_SLOT_BITS-1:0]    read_pointer [RINGS];
+  logic [RING_SLOT_BITS-1:0]    write_pointer [RINGS];
+  logic [HIGH_BITS-1:0]         fresh [RINGS];
+  logic [RINGS-1:0]             fresh_ok;
+  logic [RINGS-1:0]             above_low;
+  logic [RINGS-1:0]             below_low;
+  logic [RINGS-1:0]             at_low;
+  logic [RINGS-1:0]             below_high;
+  logic [RINGS-1:0]             at_high;
+  logic [RINGS-1:0]             over_high;
+
+  // index buffers
+  buffer_state_t                state [BUFFERS];
+  logic [RING_BITS-1:0]         buffer_ring [BUFFERS];
+  logic [1:0]                   buffer_list [BUFFERS];
+  logic [BUFFER_COUNT_BITS-1:0] buffer_count [BUFFERS];
+  logic [BUFFERS-1:0]           buffer_pending;
+  logic [INDEX_BITS-1:0]        buffer_top [BUFFERS];
+  logic [BEAT_BITS-1:0]         buffer_data [BUFFERS];
+  logic [BUFFERS-1:0]           buffer_room;
+  logic [BUFFERS-1:0]           reserve;
+  logic [BUFFERS-1:0]           land;
+  logic [BUFFERS-1:0]           land_keep;
+  logic [INDEX_BITS-1:0]        land_index [BUFFERS];
+  logic [BUFFERS-1:0]           take;
+  logic [BUFFERS-1:0]           load;
+  logic [BUFFERS-1:0]           clear;
+  buffer_state_t                next_state [BUFFERS];
+
+  // buffers seen from each ring
+  logic [RINGS-1:0]             has_collecting;
+  logic [BUFFER_BITS-1:0]       collecting_buffer [RINGS];
+  logic [RINGS-1:0]             collecting_ready;
+  logic [RINGS-1:0]             has_serving;
+  logic [BUFFER_BITS-1:0]       first_serving [RINGS];
+  logic [RINGS-1:0]             serving_ready;
+  logic [BUFFER_BITS-1:0]       serving_buffer [RINGS];
+  logic [BUFFERS-1:0]           flip;
+
+  // rings waiting for a spill buffer, oldest first
+  logic [RINGS-1:0]             waiting;
+  logic [RINGS-1:0]             was_waiting;
+  logic [RINGS-1:0]             starting;
+  logic [RINGS-1:0]             older [RINGS];
+  logic                         any_waiting;
+  logic [RING_BITS-1:0]         oldest;
+  logic [BUFFERS-1:0]           is_free;
+  logic [BUFFERS-1:0]           collect_free;
+  logic                         free_found;
+  logic [BUFFER_BITS-1:0]       free_buffer;
+  logic                         collect_start;
+
+  // allocation
+  logic [1:0]                   alloc_count;
+  logic                         alloc_landing;
+  source_t                      alloc_land_source;
+  logic [BUFFER_BITS-1:0]       alloc_land_buffer;
+  logic [BUFFER_SLOT_BITS-1:0]  alloc_land_slot;
+  logic [INDEX_BITS-1:0]        alloc_land_fresh;
+  logic                         alloc_append;
+  logic [INDEX_BITS-1:0]        alloc_append_index;
+  logic [RINGS-1:0]             has_index;
+  logic [RING_BITS-1:0]         alloc_rotation;
+  logic                         rotation_found;
+  logic [RING_BITS-1:0]         rotation_ring;
+  logic                         alloc_found;
+  logic [RING_BITS-1:0]         alloc_ring;
+  source_t                      alloc_source;
+  logic [BUFFER_BITS-1:0]       alloc_buffer;
+  logic                         alloc_go;
+  logic                         alloc_read;
+  logic                         alloc_take;
+
+  // returned indexes
+  logic [1:0]                   push_queue_count;
+  logic [INDEX_BITS-1:0]        push_queue_head;
+  logic [RING_BITS-1:0]         push_ring;
+  logic                         push_direct;
+  logic                         push_enter;
+  logic                         push_landing;
+  logic [BUFFER_BITS-1:0]       push_land_buffer;
+  logic [INDEX_BITS-1:0]        push_land_index;
+
+  // macro
+  logic                         push_write;
+  logic [BUFFERS-1:0]           move_in;
+  logic [BUFFERS-1:0]           move_out;
+  logic                         move_found;
+  logic [BUFFER_BITS-1:0]       move_buffer;
+  logic                         move_go;
+  logic                         move_write;
+  logic                         macro_enable;
+  logic                         macro_write;
+  logic [RING_BITS-1:0]         macro_ring;
+  logic [INDEX_BITS-1:0]        macro_index;
+  logic [10:0]                  macro_addr;
+  logic [38:0]                  macro_wdata;
+  logic [38:0]                  macro_rdata;
+  logic                         read_landing;
+  logic                         read_for_alloc;
+  logic [BUFFER_BITS-1:0]       read_buffer;
+  logic [INDEX_BITS-1:0]        read_index;
+  logic                         read_corrected;
+  logic                         read_failed;
+
+  // spill lists
+  logic [FRAME_COUNT_BITS-1:0]  frames [RINGS];
+  logic [HIGH_BITS-1:0]         list_head [RINGS][LISTS];
+  logic [LISTS-1:0]             fill_outstanding [RINGS];
+  logic [BUFFERS-1:0]           spill_ready;
+  logic                         spill_found;
+  logic [BUFFER_BITS-1:0]       spill_candidate;
+  logic [RING_BITS-1:0]         spill_candidate_ring;
+  logic [1:0]                   spill_candidate_list;
+  logic                         spill_active;
+  logic                         spill_copy;
+  logic [BUFFER_BITS-1:0]       spill_buffer;
+  logic [RING_BITS-1:0]         spill_ring;
+  logic [1:0]                   spill_list;
+  logic [HIGH_BITS-1:0]         spill_own;
+
+  // fills
+  logic [RINGS-1:0]             fill_candidate;
+  logic [RING_BITS-1:0]         fill_rotation;
+  logic                         fill_found;
+  logic [RING_BITS-1:0]         fill_ring;
+  logic [RING_BITS-1:0]         fill_req_ring;
+  logic [1:0]                   fill_req_list;
+  logic                         fill_room;
+  logic                         fill_next;
+  logic                         fill_taken;
+  logic                         fill_return;
+  logic [BUFFER_BITS-1:0]       fill_free_buffer;
+  logic                         fill_free_found;
+
+  // marks
+  for (genvar r = 0; r < RINGS; r++) begin : g_marks
+    assign above_low[r] = count[r] > RING_COUNT_BITS'(low_mark);
+    assign below_low[r] = count[r] < RING_COUNT_BITS'(low_mark);
+    assign at_low[r] = !above_low[r];
+    assign below_high[r] = count[r] < RING_COUNT_BITS'(high_mark);
+    assign at_high[r] = !below_high[r];
+    assign over_high[r] = count[r] > RING_COUNT_BITS'(high_mark);
+    assign ring_count[r] = count[r];
+  end
+
+  // index buffers
+  for (genvar b = 0; b < BUFFERS; b++) begin : g_buffer
+    index_buffer u_buffer (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .load       (load[b]),
+      .load_data  (fill_rsp_data),
+      .reserve    (reserve[b]),
+      .land       (land[b]),
+      .land_keep  (land_keep[b]),
+      .land_index (land_index[b]),
+      .take       (take[b]),
+      .clear      (clear[b]),
+      .count      (buffer_count[b]),
+      .pending    (buffer_pending[b]),
+      .top        (buffer_top[b]),
+      .data       (buffer_data[b])
+    );
+
+    assign buffer_room[b] = int'(buffer_count[b]) + int'(buffer_pending[b]) < BUFFER_SLOTS;
+  end
+
+  // find each ring's buffers
+  always_comb begin
+    has_collecting = '0;
+    has_serving = '0;
+    serving_ready = '0;
+    for (int r = 0; r < RINGS; r++) begin
+      collecting_buffer[r] = '0;
+      first_serving[r] = '0;
+      serving_buffer[r] = '0;
+    end
+    for (int b = BUFFERS - 1; b >= 0; b--) begin
+      if (state[b] == COLLECTING) begin
+        has_collecting[buffer_ring[b]] = 1'b1;
+        collecting_buffer[buffer_ring[b]] = BUFFER_BITS'(b);
+      end
+      if (state[b] == SERVING) begin
+        has_serving[buffer_ring[b]] = 1'b1;
+        first_serving[buffer_ring[b]] = BUFFER_BITS'(b);
+      end
+      if (state[b] == SERVING && buffer_count[b] != '0) begin
+        serving_ready[buffer_ring[b]] = 1'b1;
+        serving_buffer[buffer_ring[b]] = BUFFER_BITS'(b);
+      end
+    end
+  end
+
+  for (genvar r = 0; r < RINGS; r++) begin : g_ring_buffers
+    assign collecting_ready[r] = has_collecting[r]
+                              && buffer_count[collecting_buffer[r]] != '0
+                              && !buffer_pending[collecting_buffer[r]];
+    assign waiting[r] = over_high[r] && !has_collecting[r] && !has_serving[r];
+    assign starting[r] = waiting[r] && !was_waiting[r];
+  end
+
+  // A serving buffer of a ring at its high mark collects again.
+  for (genvar b = 0; b < BUFFERS; b++) begin : g_flip
+    assign flip[b] = state[b] == SERVING
+                  && at_high[buffer_ring[b]]
+                  && !has_collecting[buffer_ring[b]]
+                  && first_serving[buffer_ring[b]] == BUFFER_BITS'(b);
+  end
+
+  // age of waiting rings
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      was_waiting <= '0;
+    end else begin
+      was_waiting <= waiting;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < RINGS; r++) begin
+      for (int s = 0; s < RINGS; s++) begin
+        if (starting[r] && starting[s]) begin
+          older[r][s] <= r < s;
+        end else if (starting[r]) begin
+          older[r][s] <= 1'b0;
+        end else if (starting[s]) begin
+          older[r][s] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    any_waiting = |waiting;
+    oldest = '0;
+    for (int r = RINGS - 1; r >= 0; r--) begin
+      logic younger;
+      younger = 1'b0;
+      for (int s = 0; s < RINGS; s++) begin
+        if (s != r && waiting[s] && older[s][r]) begin
+          younger = 1'b1;
+        end
+      end
+      if (waiting[r] && !younger) begin
+        oldest = RING_BITS'(r);
+      end
+    end
+  end
+
+  // give the oldest waiting ring a free buffer
+  for (genvar b = 0; b < BUFFERS; b++) begin : g_free
+    assign is_free[b] = state[b] == FREE;
+    assign collect_free[b] = is_free[b] && !(fill_req_valid && fill_req_id == BUFFER_BITS'(b));
+  end
+
+  rotate_pick #(
+    .WIDTH (BUFFERS)
+  ) u_free_pick (
+    .request (collect_free),
+    .first   ('0),
+    .found   (free_found),
+    .index   (free_buffer)
+  );
+
+  assign collect_start = any_waiting && free_found;
+
+  // choose the ring for the allocation queue
+  for (genvar r = 0; r < RINGS; r++) begin : g_has_index
+    assign has_index[r] = serving_ready[r] || count[r] != '0 || collecting_ready[r] || fresh_ok[r];
+  end
+
+  rotate_pick #(
+    .WIDTH (RINGS)
+  ) u_alloc_pick (
+    .request (has_index),
+    .first   (alloc_rotation),
+    .found   (rotation_found),
+    .index   (rotation_ring)
+  );
+
+  // A ring over its high mark without a collecting buffer goes first, so
+  // that it cannot overflow while it waits.
+  assign alloc_found = any_waiting || rotation_found;
+  assign alloc_ring = any_waiting ? oldest : rotation_ring;
+
+  always_comb begin
+    alloc_source = FROM_FRESH;
+    alloc_buffer = '0;
+    if (serving_ready[alloc_ring]) begin
+      alloc_source = FROM_BUFFER;
+      alloc_buffer = serving_buffer[alloc_ring];
+    end else if (count[alloc_ring] != '0) begin
+      alloc_source = FROM_MACRO;
+    end else if (collecting_ready[alloc_ring]) begin
+      alloc_source = FROM_BUFFER;
+      alloc_buffer = collecting_buffer[alloc_ring];
+    end
+  end
+
+  // A pending push takes the macro first.
+  assign alloc_go = int'(alloc_count) + int'(alloc_landing) < 2
+                 && alloc_found
+                 && (alloc_source != FROM_MACRO || push_queue_count == '0);
+  assign alloc_read = alloc_go && alloc_source == FROM_MACRO;
+  assign alloc_take = alloc_go && alloc_source == FROM_BUFFER;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_rotation <= '0;
+    end else if (alloc_go && !any_waiting) begin
+      alloc_rotation <= alloc_ring + 1'b1;
+    end
+  end
+
+  // fresh indexes
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < RINGS; r++) begin
+      if (!rst_n) begin
+        fresh[r] <= HIGH_BITS'((FIRST_FRESH + r) >> RING_BITS);
+        fresh_ok[r] <= 1'b0;
+      end else if (alloc_go && alloc_source == FROM_FRESH && alloc_ring == RING_BITS'(r)) begin
+        fresh[r] <= fresh[r] + 1'b1;
+        fresh_ok[r] <= {fresh[r] + 1'b1, RING_BITS'(r)} < buffer_frames;
+      end else begin
+        fresh_ok[r] <= {fresh[r], RING_BITS'(r)} < buffer_frames;
+      end
+    end
+  end
+
+  // route a returned index
+  assign push_ring = push_index[RING_BITS-1:0];
+  assign push_direct = push_valid
+                    && has_collecting[push_ring]
+                    && buffer_room[collecting_buffer[push_ring]]
+                    && above_low[push_ring]
+                    && !(alloc_take && alloc_buffer == collecting_buffer[push_ring]);
+  assign push_enter = push_valid && !push_direct;
+
+  index_queue u_push_queue (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       (push_enter),
+    .push_index (push_index),
+    .pop        (push_write),
+    .count      (push_queue_count),
+    .head       (push_queue_head)
+  );
+
+  // buffer moves through the macro
+  for (genvar b = 0; b < BUFFERS; b++) begin : g_move
+    assign move_in[b] = state[b] == COLLECTING
+                     && above_low[buffer_ring[b]]
+                     && buffer_room[b]
+                     && !(push_valid && push_ring == buffer_ring[b])
+                     && !(alloc_take && alloc_buffer == BUFFER_BITS'(b));
+    assign move_out[b] = state[b] == SERVING
+                      && below_high[buffer_ring[b]]
+                      && buffer_count[b] != '0
+                      && !buffer_pending[b]
+                      && !(alloc_take && alloc_buffer == BUFFER_BITS'(b));
+  end
+
+  rotate_pick #(
+    .WIDTH (BUFFERS)
+  ) u_move_pick (
+    .request (move_in | move_out),
+    .first   ('0),
+    .found   (move_found),
+    .index   (move_buffer)
+  );
+
+  // macro schedule: push, then allocation read, then a buffer move
+  assign push_write = push_queue_count != '0;
+  assign move_go = move_found && !push_write && !alloc_read;
+  assign move_write = move_go && move_out[move_buffer];
+
+  always_comb begin
+    macro_ring = buffer_ring[move_buffer];
+    macro_index = buffer_top[move_buffer];
+    if (push_write) begin
+      macro_ring = push_queue_head[RING_BITS-1:0];
+      macro_index = push_queue_head;
+    end else if (alloc_read) begin
+      macro_ring = alloc_ring;
+    end
+  end
+
+  assign macro_enable = push_write || alloc_read || move_go;
+  assign macro_write = push_write || move_write;
+  assign macro_addr = {macro_ring, macro_write ? write_pointer[macro_ring] : read_pointer[macro_ring]};
+  assign macro_wdata = secded_pkg::encode(macro_index);
+
+  ram_2048x39 u_rings (
+    .clk    (clk),
+    .enable (macro_enable),
+    .write  (macro_write),
+    .addr   (macro_addr),
+    .wdata  (macro_wdata),
+    .rdata  (macro_rdata)
+  );
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < RINGS; r++) begin
+      if (!rst_n) begin
+        count[r] <= '0;
+        read_pointer[r] <= '0;
+        write_pointer[r] <= '0;
+      end else if (macro_enable && macro_ring == RING_BITS'(r)) begin
+        if (macro_write) begin
+          count[r] <= count[r] + 1'b1;
+          write_pointer[r] <= write_pointer[r] + 1'b1;
+        end else begin
+          count[r] <= count[r] - 1'b1;
+          read_pointer[r] <= read_pointer[r] + 1'b1;
+        end
+      end
+    end
+  end
+
+  // landing stage, one cycle after each decision
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_landing <= 1'b0;
+      alloc_landing <= 1'b0;
+      push_landing <= 1'b0;
+    end else begin
+      read_landing <= alloc_read || (move_go && !move_write);
+      alloc_landing <= alloc_go;
+      push_landing <= push_direct;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_for_alloc <= alloc_read;
+    read_buffer <= move_buffer;
+    alloc_land_source <= alloc_source;
+    alloc_land_buffer <= alloc_buffer;
+    alloc_land_slot <= BUFFER_SLOT_BITS'(buffer_count[alloc_buffer] - 1'b1);
+    alloc_land_fresh <= {fresh[alloc_ring], alloc_ring};
+    push_land_buffer <= collecting_buffer[push_ring];
+    push_land_index <= push_index;
+  end
+
+  secded_decode u_decode (
+    .word      (macro_rdata),
+    .data      (read_index),
+    .corrected (read_corrected),
+    .failed    (read_failed)
+  );
+
+  // An uncorrectable word is dropped, and its index stays lost until the
+  // next core reset.
+  always_comb begin
+    alloc_append = alloc_landing && !(alloc_land_source == FROM_MACRO && read_failed);
+    case (alloc_land_source)
+      FROM_MACRO:  alloc_append_index = read_index;
+      FROM_BUFFER: alloc_append_index = buffer_data[alloc_land_buffer][alloc_land_slot*INDEX_BITS+:INDEX_BITS];
+      default:     alloc_append_index = alloc_land_fresh;
+    endcase
+  end
+
+  index_queue u_alloc_queue (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       (alloc_append),
+    .push_index (alloc_append_index),
+    .pop        (alloc_pop),
+    .count      (alloc_count),
+    .head       (alloc_index)
+  );
+
+  assign alloc_valid = alloc_count != '0;
+
+  // buffer commands
+  for (genvar b = 0; b < BUFFERS; b++) begin : g_command
+    assign reserve[b] = (push_direct && collecting_buffer[push_ring] == BUFFER_BITS'(b))
+                     || (move_go && !move_write && move_buffer == BUFFER_BITS'(b));
+    assign take[b] = (alloc_take && alloc_buffer == BUFFER_BITS'(b))
+                  || (move_write && move_buffer == BUFFER_BITS'(b));
+    assign load[b] = fill_rsp_valid && fill_rsp_id == BUFFER_BITS'(b) && state[b] == FILLING;
+    assign land[b] = (push_landing && push_land_buffer == BUFFER_BITS'(b))
+                  || (read_landing && !read_for_alloc && read_buffer == BUFFER_BITS'(b));
+    assign land_keep[b] = (push_landing && push_land_buffer == BUFFER_BITS'(b)) || !read_failed;
+    assign land_index[b] = push_landing && push_land_buffer == BUFFER_BITS'(b) ? push_land_index : read_index;
+    assign clear[b] = next_state[b] == FREE && state[b] != FREE;
+  end
+
+  // buffer states
+  always_comb begin
+    for (int b = 0; b < BUFFERS; b++) begin
+      next_state[b] = state[b];
+      case (state[b])
+        FREE: begin
+          if (collect_start && free_buffer == BUFFER_BITS'(b)) begin
+            next_state[b] = COLLECTING;
+          end else if (fill_taken && fill_req_id == BUFFER_BITS'(b)) begin
+            next_state[b] = FILLING;
+          end
+        end
+        COLLECTING: begin
+          if (buffer_count[b] == BUFFER_COUNT_BITS'(BUFFER_SLOTS) && !take[b]) begin
+            next_state[b] = QUEUED;
+          end else if (at_low[buffer_ring[b]] && !buffer_pending[b]) begin
+            next_state[b] = buffer_count[b] != '0 ? SERVING : FREE;
+          end
+        end
+        QUEUED: begin
+          if (spill_copy && spill_buffer == BUFFER_BITS'(b)) begin
+            next_state[b] = FREE;
+          end
+        end
+        FILLING: begin
+          if (load[b]) begin
+            next_state[b] = SERVING;
+          end
+        end
+        SERVING: begin
+          if (buffer_count[b] == '0) begin
+            next_state[b] = FREE;
+          end else if (flip[b]) begin
+            next_state[b] = COLLECTING;
+          end
+        end
+        default: begin
+          next_state[b] = FREE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BUFFERS; b++) begin
+      if (!rst_n) begin
+        state[b] <= FREE;
+      end else begin
+        state[b] <= next_state[b];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BUFFERS; b++) begin
+      if (state[b] == FREE && collect_start && free_buffer == BUFFER_BITS'(b)) begin
+        buffer_ring[b] <= oldest;
+      end else if (state[b] == FREE && fill_taken && fill_req_id == BUFFER_BITS'(b)) begin
+        buffer_ring[b] <= fill_req_ring;
+        buffer_list[b] <= fill_req_list;
+      end
+    end
+  end
+
+  // pick a queued buffer for the next spill frame
+  for (genvar b = 0; b < BUFFERS; b++) begin : g_spill
+    assign spill_ready[b] = state[b] == QUEUED
+                         && fill_outstanding[buffer_ring[b]] == '0
+                         && !(fill_req_valid && fill_req_ring == buffer_ring[b]);
+  end
+
+  rotate_pick #(
+    .WIDTH (BUFFERS)
+  ) u_spill_pick (
+    .request (spill_ready),
+    .first   ('0),
+    .found   (spill_found),
+    .index   (spill_candidate)
+  );
+
+  assign spill_candidate_ring = buffer_ring[spill_candidate];
+  assign spill_candidate_list = 2'(frames[spill_candidate_ring] + 1'b1);
+  assign spill_valid = spill_found && !spill_active;
+  assign spill_index = buffer_data[spill_candidate][INDEX_BITS-1:0];
+  assign spill_link = {list_head[spill_candidate_ring][spill_candidate_list], spill_candidate_ring};
+
+  // Only one spill frame is in the write path at a time. Its buffer is
+  // copied in the cycle after the grant.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spill_active <= 1'b0;
+      spill_copy <= 1'b0;
+    end else begin
+      spill_copy <= spill_grant;
+      if (spill_grant) begin
+        spill_active <= 1'b1;
+      end else if (spill_written) begin
+        spill_active <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (spill_grant) begin
+      spill_buffer <= spill_candidate;
+      spill_ring <= spill_candidate_ring;
+      spill_list <= spill_candidate_list;
+      spill_own <= spill_index[INDEX_BITS-1:RING_BITS];
+    end
+  end
+
+  assign spill_data = buffer_data[spill_buffer];
+
+  // start a fill of the lowest ring in turn
+  for (genvar r = 0; r < RINGS; r++) begin : g_fill_candidate
+    assign fill_candidate[r] = below_low[r]
+                            && frames[r] != '0
+                            && !fill_outstanding[r][frames[r][1:0]]
+                            && !(spill_active && spill_ring == RING_BITS'(r));
+  end
+
+  rotate_pick #(
+    .WIDTH (RINGS)
+  ) u_fill_pick (
+    .request (fill_candidate),
+    .first   (fill_rotation),
+    .found   (fill_found),
+    .index   (fill_ring)
+  );
+
+  // A fill takes a free buffer only while no ring waits for one, and never
+  // the last buffer that spills could use.
+  always_comb begin
+    int busy;
+    busy = 0;
+    for (int b = 0; b < BUFFERS; b++) begin
+      if (state[b] == FILLING || state[b] == SERVING) begin
+        busy++;
+      end
+    end
+    fill_room = busy < BUFFERS - 1;
+  end
+
+  rotate_pick #(
+    .WIDTH (BUFFERS)
+  ) u_fill_free_pick (
+    .request (is_free),
+    .first   ('0),
+    .found   (fill_free_found),
+    .index   (fill_free_buffer)
+  );
+
+  assign fill_taken = fill_req_valid && fill_issue;
+  assign fill_next = fill_found && fill_free_found && fill_room && !any_waiting && !spill_grant && !fill_taken;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_req_valid <= 1'b0;
+      fill_rotation <= '0;
+    end else begin
+      fill_req_valid <= fill_next;
+      if (fill_taken) begin
+        fill_rotation <= fill_req_ring + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_req_ring <= fill_ring;
+    fill_req_list <= frames[fill_ring][1:0];
+    fill_req_id <= fill_free_buffer;
+    fill_req_addr <= {list_head[fill_ring][frames[fill_ring][1:0]], fill_ring};
+  end
+
+  // spill list heads and frame counts
+  assign fill_return = fill_rsp_valid && state[fill_rsp_id] == FILLING;
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < RINGS; r++) begin
+      if (!rst_n) begin
+        frames[r] <= '0;
+        fill_outstanding[r] <= '0;
+      end else begin
+        if (spill_written && spill_ring == RING_BITS'(r)) begin
+          frames[r] <= frames[r] + 1'b1;
+        end else if (fill_taken && fill_req_ring == RING_BITS'(r)) begin
+          frames[r] <= frames[r] - 1'b1;
+        end
+        for (int j = 0; j < LISTS; j++) begin
+          if (fill_taken && fill_req_ring == RING_BITS'(r) && fill_req_list == 2'(j)) begin
+            fill_outstanding[r][j] <= 1'b1;
+          end else if (fill_return && buffer_ring[fill_rsp_id] == RING_BITS'(r) && buffer_list[fill_rsp_id] == 2'(j)) begin
+            fill_outstanding[r][j] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < RINGS; r++) begin
+      for (int j = 0; j < LISTS; j++) begin
+        if (spill_written && spill_ring == RING_BITS'(r) && spill_list == 2'(j)) begin
+          list_head[r][j] <= spill_own;
+        end else if (fill_return && buffer_ring[fill_rsp_id] == RING_BITS'(r) && buffer_list[fill_rsp_id] == 2'(j)) begin
+          list_head[r][j] <= fill_rsp_meta[INDEX_BITS-1:RING_BITS];
+        end
+      end
+    end
+  end
+
+  // counter events
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_frame <= 1'b0;
+      ecc_corrected <= 1'b0;
+      ecc_failed <= 1'b0;
+    end else begin
+      fill_frame <= fill_return;
+      ecc_corrected <= read_landing && read_corrected;
+      ecc_failed <= read_landing && read_failed;
+    end
+  end
+
+  // ring bounds
+  for (genvar r = 0; r < RINGS; r++) begin : g_check
+    assert property (@(posedge clk) disable iff (!rst_n) ring_count[r] <= RING_COUNT_BITS'(RING_SIZE));
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !(macro_enable && macro_write && macro_ring == RING_BITS'(r) && ring_count[r] == RING_COUNT_BITS'(RING_SIZE)));
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !(macro_enable && !macro_write && macro_ring == RING_BITS'(r) && ring_count[r] == '0));
+  end
+
+endmodule
