@@ -66,7 +66,10 @@ Reset              Clears                                       Minimum
                                                                  cycles
 =================  ===========================================  =============
 
-Every clock must run during a reset. The resets may be asserted alone or
+A domain's logic is held in reset from the third rising edge of its clock
+after its reset port falls, and runs again from the fifth rising edge after
+the port rises. Until that third edge a port may still complete a transfer
+that it had begun. Every clock must run during a reset. The resets may be asserted alone or
 together, in any order, and each must be held low for its minimum length.
 
 A core reset empties the buffer. Every frame in DRAM is forgotten, every
@@ -370,6 +373,9 @@ A queue is empty when its ``HEAD`` equals its ``TAIL``. The tail index is
 reserved: it is where the queue's next frame will be written. A read of
 ``TAIL`` or ``HEAD`` waits for an idle cycle of the queue-state memory and
 takes one within 16 core cycles by holding back one frame or one grant.
+The response comes within 20 core cycles of the request inside the block.
+During the initialization pass a read returns the word's first reserved
+index.
 
 Partition k, 0x1000 + 0x1000 x k, k = 0 to 3:
 
