@@ -23,7 +23,7 @@ module axi_driver
   input  logic [1:0]  axi_rresp
 );
 
-  localparam int ENTRY_EDGES = 3;
+  localparam int ENTRY_EDGES = 4;
   localparam int TIMEOUT_EDGES = 4000;
   localparam real DRIVE_DELAY = 0.05;
 

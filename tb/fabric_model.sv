@@ -16,7 +16,7 @@ module fabric_model
   output logic [3:0]   fab_credit_dest
 );
 
-  localparam int ENTRY_EDGES = 3;
+  localparam int ENTRY_EDGES = 4;
 
   bit have_beat0;
   logic [511:0] beat0_data;

@@ -40,6 +40,8 @@ module grant_monitor
   bit tag_fill [TAGS];
   int order [$];
   longint credit_edge [DESTS][$];
+  bit credit_register [DESTS][$];
+  bit credit_writing [DESTS];
   bit blocked [HISTORY];
   longint last_slot;
 
@@ -48,8 +50,10 @@ module grant_monitor
   longint longest_edge;
   int longest_queue;
   longint early_grants;
+  longint unmeasured;
 
   initial begin
+    unmeasured = 0;
     edge_count = 0;
     longest = 0;
     longest_edge = 0;
@@ -73,19 +77,32 @@ module grant_monitor
     end
     for (int dest = 0; dest < DESTS; dest++) begin
       credit_edge[dest].delete();
-      for (int credit = 0; credit < CREDIT_RESET; credit++)
+      credit_register[dest].delete();
+      credit_writing[dest] = 0;
+      for (int credit = 0; credit < CREDIT_RESET; credit++) begin
         credit_edge[dest].push_back(0);
+        credit_register[dest].push_back(0);
+      end
     end
     for (int slot = 0; slot < HISTORY; slot++)
       blocked[slot] = 0;
   endfunction
 
-  // A register write sets one credit counter. The caller gives the cycle
-  // at which the write started, so that the bound stays an upper bound.
-  function automatic void credit_written(int dest, int value, longint start);
+  // A register write sets one credit counter at a cycle that the pins do
+  // not show, not even bounded by the write response. Reads spending such
+  // a credit are left out of the bound.
+  function automatic void credit_write_begin(int dest);
+    credit_writing[dest] = 1;
+  endfunction
+
+  function automatic void credit_written(int dest, int value, longint finish);
+    credit_writing[dest] = 0;
     credit_edge[dest].delete();
-    for (int credit = 0; credit < value; credit++)
-      credit_edge[dest].push_back(start);
+    credit_register[dest].delete();
+    for (int credit = 0; credit < value; credit++) begin
+      credit_edge[dest].push_back(finish);
+      credit_register[dest].push_back(1);
+    end
   endfunction
 
   // Earliest cycle at which the grant of this data read was possible
@@ -107,10 +124,22 @@ module grant_monitor
       earliest = return_edge[queue] + ELIGIBLE_DELAY;
     if (tag_free[tag] > earliest)
       earliest = tag_free[tag];
+    if (credit_writing[dest] || (credit_edge[dest].size() != 0 && credit_register[dest][0])) begin
+      unmeasured++;
+      if (credit_edge[dest].size() != 0) begin
+        void'(credit_edge[dest].pop_front());
+        void'(credit_register[dest].pop_front());
+      end
+      last_slot = slot;
+      tag_queue[tag] = queue;
+      tag_fill[tag] = 0;
+      return;
+    end
     if (credit_edge[dest].size() != 0) begin
       if (credit_edge[dest][0] > earliest)
         earliest = credit_edge[dest][0];
       void'(credit_edge[dest].pop_front());
+      void'(credit_register[dest].pop_front());
     end
     if (last_slot + 1 > earliest)
       earliest = last_slot + 1;
@@ -175,8 +204,10 @@ module grant_monitor
         tag_free[order.pop_front()] = edge_count + 1;
 
       // Credits
-      if (fab_credit_valid)
+      if (fab_credit_valid) begin
         credit_edge[fab_credit_dest].push_back(edge_count + CREDIT_DELAY);
+        credit_register[fab_credit_dest].push_back(0);
+      end
     end
   end
 

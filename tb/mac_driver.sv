@@ -14,7 +14,7 @@ module mac_driver
 
   // Cells near a reset edge may go either way. The margins cover the
   // synchronizer, the two plain stages and the input register.
-  localparam int ENTRY_EDGES = 3;
+  localparam int ENTRY_EDGES = 4;
   localparam int MAC_EXIT_EDGES = 6;
   localparam int CORE_EXIT_EDGES = 10;
 

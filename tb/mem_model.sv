@@ -21,7 +21,9 @@ module mem_model
   output logic [63:0]  mem_rsp_meta
 );
 
-  localparam int ENTRY_EDGES = 3;
+  // Outputs may still move for the synchronizer, its two plain stages and
+  // the output register after core_rst_n falls
+  localparam int ENTRY_EDGES = 4;
 
   // Stored frames
   logic [511:0] stored_beat0 [int unsigned];

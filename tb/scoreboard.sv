@@ -64,7 +64,8 @@ module scoreboard
                          delivery.port, delivery.queue, delivery.cells, seqs, cells, expected));
       end
     end
-    delivered_frames++;
+    if (delivery.cycle > core_reset_fall_cycle)
+      delivered_frames++;
   endfunction
 
   always @(posedge core_clk) begin

@@ -347,22 +347,21 @@ module voq_tb;
   // held credit, may reach the fabric on top of the new value.
   task automatic credit_set(int dest, int value);
     bit hold;
-    longint start;
     longint frames_before;
     int unspent;
     hold = credit_hold[dest];
     credit_hold[dest] = 1;
     wait_cycles(2);
-    start = u_grant.edge_count;
     frames_before = dest_frames[dest];
     unspent = credit_limit[dest] - credit_outstanding[dest] - reads_in_flight[dest];
     unspent = (unspent < 0) ? 0 : (unspent > 3) ? 3 : unspent;
+    u_grant.credit_write_begin(dest);
     reg_write(REG_CREDIT + 16'(4 * dest), 32'(value));
     if (dest_backlog(dest) == 0 && dest_frames[dest] == frames_before)
       unspent = 0;
     credit_limit[dest] = value + credit_outstanding[dest] + reads_in_flight[dest] +
                          int'(dest_frames[dest] - frames_before) + unspent;
-    u_grant.credit_written(dest, value, start);
+    u_grant.credit_written(dest, value, u_grant.edge_count);
     wait_cycles(2);
     credit_hold[dest] = hold;
   endtask

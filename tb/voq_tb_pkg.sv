@@ -1,4 +1,6 @@
 // Testbench shared state
+`timescale 1ns / 1ps
+
 package voq_tb_pkg;
 
   // Sizes and limits of the interface

@@ -173,11 +173,12 @@
     check_counters();
     check_empty();
 
-    $display("FIGURE port_cells_per_mac_cycle %0.3f", port_rate);
-    $display("FIGURE mem_write_frames_per_cycle %0.3f", write_rate);
-    $display("FIGURE mem_read_frames_per_cycle %0.3f", read_rate);
+    $display("FIGURE port_cells_per_mac_cycle %0.4f", port_rate);
+    $display("FIGURE mem_write_frames_per_cycle %0.4f", write_rate);
+    $display("FIGURE mem_read_frames_per_cycle %0.4f", read_rate);
     $display("FIGURE grant_to_read_max_cycles %0d", u_grant.longest);
-    $display("%0t longest grant bound at cycle %0d, queue %0d", $time, u_grant.longest_edge, u_grant.longest_queue);
+    $display("%0t longest grant bound at cycle %0d, queue %0d; %0d reads beside a CREDIT write left out",
+             $time, u_grant.longest_edge, u_grant.longest_queue, u_grant.unmeasured);
   endtask
 
   // Four ports in phase over the same queues, so that 128 frames fall due together
@@ -349,7 +350,8 @@
     read_stop_percent = 0;
     fabric_ready_percent = 100;
     drain(20000);
-    $display("%0t backlog: grant to read bound %0d cycles", $time, u_grant.longest);
+    $display("%0t backlog: grant to read bound %0d cycles, %0d reads beside a CREDIT write left out",
+             $time, u_grant.longest, u_grant.unmeasured);
     check_counters();
     check_empty();
   endtask
@@ -519,7 +521,7 @@
     $display("%0t registers: accesses during core reset", $time);
     reg_write(port_reg(0, REG_THRESHOLD), 32'd77);
     drain(20000);
-    core_rst_n = 0;
+    #0.31 core_rst_n = 0;
     wait_cycles(8);
     u_axi.read(REG_ID, value, resp);
     if (resp != RESP_SLVERR)
@@ -639,6 +641,7 @@
       // Every reset at once, each at its minimum length
       $display("%0t reset_all: trial %0d, all resets", $time, trial);
       junk_during_reset = 1;
+      #(0.37 + 0.1 * trial);
       if (trial % 2 == 0) begin
         core_rst_n = 0;
         cfg_rst_n = 0;
@@ -669,7 +672,7 @@
         end
         begin
           wait_cycles(5 + int'(random_below(40)));
-          cfg_rst_n = 0;
+          #0.2 cfg_rst_n = 0;
           repeat (8) @(posedge cfg_clk);
           #0.1;
           cfg_rst_n = 1;
@@ -683,18 +686,18 @@
     // A MAC reset that overlaps a core reset
     $display("%0t reset_all: MAC reset across a core reset", $time);
     wait_cycles(300);
-    mac_rst_n[1] = 0;
+    #0.29 mac_rst_n[1] = 0;
     wait_cycles(7);
-    core_rst_n = 0;
+    #0.41 core_rst_n = 0;
     wait_mac(1, 9);
     mac_rst_n[1] = 1;
     wait_cycles(33);
     core_rst_n = 1;
     wait_init(core_cycle);
     wait_cycles(300);
-    core_rst_n = 0;
+    #0.53 core_rst_n = 0;
     wait_cycles(5);
-    mac_rst_n[2] = 0;
+    #0.17 mac_rst_n[2] = 0;
     wait_cycles(33);
     core_rst_n = 1;
     wait_mac(2, 8);
