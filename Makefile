@@ -2,62 +2,82 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 8
-export FLOW_HOME THREADS
+NUM_CORES = $(THREADS)
+export FLOW_HOME THREADS NUM_CORES
 export TMPDIR = /tmp
 
 STAGE = python3 flow/stage.py
-OPENROAD = openroad -exit -no_init -threads $(THREADS)
+OPENROAD = openroad -exit -no_init
 SDC_FAULTS = --fail-on 'WARNING STA-[0-9]+\].* not found'
 
 # The platform overwrites DONT_USE_CELLS, so it is given here. DFFHQx4 has
 # no scan twin, which leaves the flops on DFFHQN for the scan swap.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DONT_USE_CELLS="$(DONT_USE)"
 
 PORT_RTL = $(shell python3 flow/design_files.py designs/voq_port.json)
 TOP_RTL = $(shell python3 flow/design_files.py designs/voq.json)
-PORT_TCL = flow/load.tcl flow/voq_port/level.tcl
-TOP_TCL = flow/load.tcl flow/voq/level.tcl
-PORT_SDC = constraints/voq_port_flow.sdc constraints/voq_port.sdc
-TOP_SDC = constraints/voq_flow.sdc constraints/voq.sdc
+PORT_VIEWS = build/voq_port/views/voq_port.lef build/voq_port/views/voq_port_slow.lib
 
 .PHONY: all port port-synth port-floorplan port-pdn port-scan port-place port-views \
-        top top-synth top-floorplan top-pdn top-place early check model clean
+        top top-synth top-floorplan top-pdn top-scan top-place early check model clean
 
 all: top
-
-# Partition
 port: port-place
+top: top-place
 
-port-synth:
-	$(STAGE) voq_port synth --inputs designs/voq_port.json $(PORT_RTL) flow/voq_port/config.mk \
-	  --outputs build/voq_port/synth.v -- sh -c '\
-	  rm -rf build/voq_port/orfs && \
-	  $(ORFS) WORK_HOME=build/voq_port/orfs DESIGN_CONFIG=flow/voq_port/config.mk \
-	    build/voq_port/orfs/results/asap7/voq_port/base/1_2_yosys.v && \
-	  cp build/voq_port/orfs/results/asap7/voq_port/base/1_2_yosys.v build/voq_port/synth.v'
-	@python3 flow/synth_count.py build/voq_port/orfs/reports/asap7/voq_port/base/synth_stat.txt
+# Synthesis in ORFS: LEVEL, target prefix, RTL files
+define synthesis
+$(2)-synth:
+	$$(STAGE) $(1) synth --inputs designs/$(1).json $(3) flow/$(1)/config.mk \
+	  --outputs build/$(1)/synth.v -- sh -c '\
+	  rm -rf build/$(1)/orfs && \
+	  $$(ORFS) WORK_HOME=build/$(1)/orfs DESIGN_CONFIG=flow/$(1)/config.mk \
+	    build/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v && \
+	  cp build/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v build/$(1)/synth.v'
+	@python3 flow/synth_count.py build/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt
+endef
 
-port-floorplan: port-synth
-	$(STAGE) voq_port floorplan --inputs build/voq_port/synth.v $(PORT_TCL) $(PORT_SDC) flow/pins.tcl flow/voq_port/floorplan.tcl \
-	  --outputs build/voq_port/2_floorplan.odb $(SDC_FAULTS) -- \
-	  env LEVEL=voq_port NETLIST=build/voq_port/synth.v $(OPENROAD) flow/voq_port/floorplan.tcl
+# Own stages from the floorplan to placement: LEVEL, target prefix, extra
+# floorplan inputs
+define stages
+$(2)_TCL = flow/load.tcl flow/$(1)/level.tcl $$(shell sed -n 's/^set sdc_files {\(.*\)}/\1/p' flow/$(1)/level.tcl)
 
-port-pdn: port-floorplan
-	$(STAGE) voq_port pdn --inputs build/voq_port/2_floorplan.odb $(PORT_TCL) $(PORT_SDC) flow/voq_port/pdn.tcl \
-	  --outputs build/voq_port/3_pdn.odb $(SDC_FAULTS) -- \
-	  env LEVEL=voq_port $(OPENROAD) flow/voq_port/pdn.tcl
+$(2)-floorplan: $(2)-synth
+	$$(STAGE) $(1) floorplan --inputs build/$(1)/synth.v $(3) $$($(2)_TCL) flow/pins.tcl flow/$(1)/floorplan.tcl \
+	  --outputs build/$(1)/2_floorplan.odb $$(SDC_FAULTS) -- \
+	  env LEVEL=$(1) NETLIST=build/$(1)/synth.v $$(OPENROAD) flow/$(1)/floorplan.tcl
 
-port-scan: port-pdn
-	$(STAGE) voq_port scan --inputs build/voq_port/3_pdn.odb $(PORT_TCL) $(PORT_SDC) flow/scan_swap.tcl \
-	  --outputs build/voq_port/4_scan.odb $(SDC_FAULTS) -- \
-	  env LEVEL=voq_port $(OPENROAD) flow/scan_swap.tcl
+$(2)-pdn: $(2)-floorplan
+	$$(STAGE) $(1) pdn --inputs build/$(1)/2_floorplan.odb $$($(2)_TCL) flow/pdn_rails.tcl flow/$(1)/pdn.tcl \
+	  --outputs build/$(1)/3_pdn.odb $$(SDC_FAULTS) -- \
+	  env LEVEL=$(1) $$(OPENROAD) flow/$(1)/pdn.tcl
 
-port-place: port-scan
-	$(STAGE) voq_port place --inputs build/voq_port/4_scan.odb $(PORT_TCL) $(PORT_SDC) flow/place.tcl flow/scan_stitch.tcl flow/place_reports.tcl \
-	  --outputs build/voq_port/5_place.odb $(SDC_FAULTS) -- \
-	  env LEVEL=voq_port $(OPENROAD) flow/place.tcl
-	@cat build/voq_port/reports/5_place_summary.txt
+$(2)-scan: $(2)-pdn
+	$$(STAGE) $(1) scan --inputs build/$(1)/3_pdn.odb $$($(2)_TCL) flow/scan_swap.tcl \
+	  --outputs build/$(1)/4_scan.odb $$(SDC_FAULTS) -- \
+	  env LEVEL=$(1) $$(OPENROAD) flow/scan_swap.tcl
+
+$(2)-place: $(2)-scan
+	$$(STAGE) $(1) place --inputs build/$(1)/4_scan.odb $$($(2)_TCL) flow/place.tcl flow/scan_stitch.tcl flow/place_reports.tcl \
+	  --outputs build/$(1)/5_place.odb $$(SDC_FAULTS) -- \
+	  env LEVEL=$(1) $$(OPENROAD) flow/place.tcl
+	@cat build/$(1)/reports/5_place_summary.txt
+endef
+
+$(eval $(call synthesis,voq_port,port,$(PORT_RTL)))
+$(eval $(call stages,voq_port,port,))
+$(eval $(call synthesis,voq,top,$(TOP_RTL)))
+$(eval $(call stages,voq,top,$(PORT_VIEWS)))
+top-floorplan: port-views
+
+# Views of the placed partition, one corner a session
+port-views: port-place
+	@for corner in slow:SS fast:FF typical:TT; do \
+	  $(STAGE) voq_port views_$${corner%%:*} --inputs build/voq_port/5_place.odb $(port_TCL) flow/views.tcl \
+	    --outputs build/voq_port/views/voq_port_$${corner%%:*}.lib -- \
+	    env LEVEL=voq_port VIEW_SOURCE=5_place.odb VIEW_CORNER=$${corner%%:*} CORNER=$${corner##*:} $(OPENROAD) flow/views.tcl || exit 1; \
+	done
 
 # Checks
 early:

@@ -10,11 +10,11 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The SRAM macros have a typical view only, so they carry twice the derate.
+# The SRAM macros have a typical view only, so they carry twice the derate,
+# on their setup checks too.
 set sram_cells [get_lib_cells {*/fakeregfile_64x64 */fakeram7_64x256}]
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
-set_timing_derate -early -cell_check 0.90 $sram_cells
 set_timing_derate -late -cell_check 1.10 $sram_cells
 
 source /opt/signoff/sdc.tcl

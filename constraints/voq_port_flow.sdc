@@ -8,8 +8,13 @@ set_clock_uncertainty -setup 25 [get_clocks core_clk]
 set_clock_uncertainty -setup 70 [get_clocks mac_clk]
 set_clock_uncertainty -hold 10 [all_clocks]
 
-# scan_en and test_mode are held still in every mode, so their paths into
-# the MAC domain are static. Bound them to one core cycle and drop the hold
-# check, since the ports are timed against core_clk only.
-set_max_delay 888.9 -from [get_ports {scan_en test_mode}] -to [get_clocks mac_clk]
-set_false_path -hold -from [get_ports {scan_en test_mode}] -to [get_clocks mac_clk]
+# test_mode is held still in every mode, and signoff times none of its
+# paths, so the reset bypass that it selects is left to the raw resets'
+# bounds here.
+set_false_path -from [get_ports test_mode]
+
+# scan_en is held still in every mode, so its paths into the MAC domains
+# are static. Bound them to one core cycle and drop the hold check, since
+# the port is timed against core_clk only.
+set_max_delay 888.9 -from [get_ports scan_en] -to [get_clocks mac_clk]
+set_false_path -hold -from [get_ports scan_en] -to [get_clocks mac_clk]

@@ -4,11 +4,15 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set level $::env(LEVEL)
 set build build/$level
 source flow/$level/level.tcl
+if {[info exists sdc_override]} {
+  set sdc_files $sdc_override
+}
 set_thread_count $::env(THREADS)
 
-# Slow corner, every threshold flavour
+# One corner, every threshold flavour, the slow one unless named
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 source $platform/liberty_suppressions.tcl
-foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{L,R,SL}VT_SS_nldm_2*.lib*]] {
+foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{L,R,SL}VT_${corner}_nldm_2*.lib*]] {
   read_liberty $lib
 }
 foreach master $macro_masters {

@@ -1,8 +1,8 @@
 # Pin placement in lines
 
 # Place each named pin at start + index * step, on the nearest track of its
-# layer, and push it out to the die edge.
-proc place_pin_line {names layer_name start_x start_y step_x step_y} {
+# layer, and push it out to the die edge unless it stands inside the die.
+proc place_pin_line {names layer_name start_x start_y step_x step_y {boundary 1}} {
   set layer [[[ord::get_db] getTech] findLayer $layer_name]
   set tracks [[ord::get_db_block] findTrackGrid $layer]
   set width [expr {[$layer getWidth] / 1e3}]
@@ -27,7 +27,11 @@ proc place_pin_line {names layer_name start_x start_y step_x step_y} {
     } else {
       set x [expr {$offset + round(($x - $offset) / $pitch) * $pitch}]
     }
-    place_pin -pin_name $name -layer $layer_name -location [list $x $y] -pin_size $size -force_to_die_boundary
+    if {$boundary} {
+      place_pin -pin_name $name -layer $layer_name -location [list $x $y] -pin_size $size -force_to_die_boundary
+    } else {
+      place_pin -pin_name $name -layer $layer_name -location [list $x $y] -pin_size $size
+    }
     incr index
   }
 }

@@ -9,6 +9,9 @@ file mkdir $build/reports
 set_routing_layers -signal [join $signal_layers -]
 estimate_parasitics -placement
 
+# Buffer every port, so that each pin has one driver or load beside it
+buffer_ports -inputs -outputs
+
 # Global placement, timing and routability driven
 global_placement -timing_driven -routability_driven -density 0.60
 

@@ -23,6 +23,15 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 name = "fakeram7_64x256"
 model = ["rtl/macros/fakeram7_64x256.sv"]
 
+# The top's memories, for the bench that tests the partition in place
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["rtl/macros/fakeram7_2048x39.sv"]
+
 # Port budgets
 # The MAC inputs reach the top's pins 1.15 ns after mac_clk and cross its
 # west strip through one buffer and 15 um of wire, about 50 ps more.
@@ -55,12 +64,36 @@ name = ["backlog*", "cfg_rsp_*"]
 modes = ["func"]
 output_ns = [0.0, 0.60]
 
+# Scan ports carry the tester's 250 MHz shift, with 300 ps outside.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_ns = [0.0, 0.30]
+output_ns = [0.0, 0.30]
+
+# In shift every other port keeps its functional delay, within the 4 ns.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.30]
+output_ns = [0.0, 0.30]
+
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
 # Crossings
+# Synthesis merges the top bit of the write pointer's Gray code with the same
+# bit of its binary count, so that register crosses under its binary name.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_gray*", "u_fifo.write_pointer[6]", "u_fifo.read_gray*"]
+reason = "the FIFO pointers cross in Gray code, one bit changing per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.block*", "u_mac_reset.hold2*", "u_ingress.drop_toggle*"]
+reason = "the reset indications and the full-drop toggle are single bits that hold for several cycles of the sampling clock"
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "mac_rst_n"]

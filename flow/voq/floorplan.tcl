@@ -1,0 +1,182 @@
+# voq floorplan
+
+set input $::env(NETLIST)
+source flow/load.tcl
+source flow/pins.tcl
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+
+# Find the partitions and macros by master
+set ports {}
+set banks {}
+set queue_state {}
+set free_cache {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    voq_port { lappend ports $inst }
+    fakeram7_64x256 { lappend banks $inst }
+    fakeram_256x64 { lappend queue_state $inst }
+    fakeram7_2048x39 { lappend free_cache $inst }
+  }
+}
+set by_name {apply {{a b} {string compare [$a getName] [$b getName]}}}
+set ports [lsort -command $by_name $ports]
+set banks [lsort -command $by_name $banks]
+if {[llength $ports] != 4 || [llength $banks] != 4 || [llength $queue_state] != 2 || [llength $free_cache] != 1} {
+  error "expected four partitions and seven macros"
+}
+foreach inst $queue_state {
+  if {[string match *tail* [$inst getName]]} {
+    set tail_macro $inst
+  } else {
+    set head_macro $inst
+  }
+}
+
+proc master_size {inst} {
+  set master [$inst getMaster]
+  return [list [expr {[$master getWidth] / 1e3}] [expr {[$master getHeight] / 1e3}]]
+}
+
+# Size the die from the partition column
+# The notch takes a third of the width, so the strip, a partition and the
+# spine make up the other two thirds. Four partitions and three channels
+# set the height.
+set margin 1.08
+set strip 15.0
+set spine 40.0
+set gap 2.7
+lassign [master_size [lindex $ports 0]] port_width port_height
+set notch_left [expr {$margin + $strip + $port_width + $spine}]
+set die_width [expr {ceil(1.5 * $notch_left / 0.432) * 0.432}]
+set die_height [expr {ceil((2 * $margin + 4 * $port_height + 3 * $gap) / 0.27) * 0.27}]
+set notch_bottom [expr {round($die_height * 2.0 / 3.0 / 0.27) * 0.27}]
+set notch_left [expr {round(($die_width - $die_width / 3.0) / 0.054) * 0.054}]
+set core_right [expr {$die_width - $margin}]
+set core_top [expr {$die_height - $margin}]
+puts [format "die %.2f x %.2f um, notch from (%.2f, %.2f), partitions %.2f x %.2f um" \
+  $die_width $die_height $notch_left $notch_bottom $port_width $port_height]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin $core_right $core_top]
+source $platform/openRoad/make_tracks.tcl
+
+# Stand the partitions in a column west of the spine, port 0 southmost
+# Port 3 is mirrored so that its core-side pins face the notch's corner.
+set port_left [expr {$margin + $strip}]
+set index 0
+foreach port $ports {
+  set y [expr {$margin + $index * ($port_height + $gap)}]
+  set orient [expr {$index == 3 ? "MX" : "R0"}]
+  place_macro -macro_name [$port getName] -location [list $port_left $y] -orientation $orient
+  incr index
+}
+
+# Put the free cache upright in the spine below the corner, pins to the west
+set channel 6.0
+lassign [master_size $free_cache] width height
+place_macro -macro_name [$free_cache getName] \
+  -location [list [expr {$notch_left - $width}] [expr {$notch_bottom - $height}]] -orientation R0
+
+# Put the tail state at the corner, south of the notch, pins to the west
+lassign [master_size $tail_macro] width height
+set tail_left [expr {$notch_left + $channel}]
+place_macro -macro_name [$tail_macro getName] \
+  -location [list $tail_left [expr {$notch_bottom - $height - 1.0}]] -orientation R0
+
+# Put the read buffer under the notch's south edge at its east end
+# Two columns of two, pins to the west, with the head state beside them.
+lassign [master_size [lindex $banks 0]] width height
+set column_left [expr {$core_right - 2 * $width - $channel}]
+set index 0
+foreach bank $banks {
+  set x [expr {$column_left + ($index / 2) * ($width + $channel)}]
+  set y [expr {$notch_bottom - 1.0 - ($index % 2 + 1) * $height - ($index % 2) * 2.16}]
+  place_macro -macro_name [$bank getName] -location [list $x $y] -orientation R0
+  incr index
+}
+lassign [master_size $head_macro] head_width head_height
+place_macro -macro_name [$head_macro getName] \
+  -location [list [expr {$column_left - 2 * $channel - $head_width}] [expr {$notch_bottom - $head_height - 1.0}]] -orientation R0
+
+# Block the notch on every layer
+# Rows that reach into it are cut at its west edge, so that no tap or cell
+# stands where the grid is left out.
+set notch_x [expr {round($notch_left * 1000)}]
+set notch_y [expr {round($notch_bottom * 1000)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $notch_y || [$box xMax] <= $notch_x} {
+    continue
+  }
+  set site [$row getSite]
+  set sites [expr {($notch_x - [$box xMin]) / [$site getWidth]}]
+  lassign [$row getOrigin] x y
+  set name [$row getName]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites [$site getWidth]
+}
+create_blockage -region [list $notch_left $notch_bottom $die_width $die_height]
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    odb::dbObstruction_create $block $layer \
+      [expr {round($notch_left * 1000)}] [expr {round($notch_bottom * 1000)}] \
+      [expr {round($die_width * 1000)}] [expr {round($die_height * 1000)}]
+  }
+}
+
+# Cut the rows beside every macro and add taps
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $channel -halo_width_y 1.0
+
+# MAC ports on the west edge, each along its partition, clock in the middle
+for {set k 0} {$k < 4} {incr k} {
+  set names {}
+  foreach pin [get_ports "mac${k}_*"] {
+    lappend names [get_full_name $pin]
+  }
+  set names [linsert $names [expr {[llength $names] / 2}] mac_clk$k mac_rst_n$k]
+  set bottom [expr {$margin + $k * ($port_height + $gap)}]
+  set step [expr {$port_height / [llength $names]}]
+  place_pin_line $names M4 0 [expr {$bottom + $step / 2}] 0 $step
+}
+
+# Fabric port on the east edge below the notch
+set names {}
+foreach pin [get_ports fab_*] {
+  lappend names [get_full_name $pin]
+}
+set step [expr {($notch_bottom - 2 * $margin) / [llength $names]}]
+place_pin_line $names M4 $die_width [expr {$margin + $step / 2}] 0 $step
+
+# Write port on the notch's west inner edge, read port on its south inner edge
+set names {}
+foreach pin [get_ports mem_wr_*] {
+  lappend names [get_full_name $pin]
+}
+set step [expr {($core_top - $notch_bottom - 2.0) / [llength $names]}]
+place_pin_line $names M4 $notch_left [expr {$notch_bottom + 2.0}] 0 $step 0
+set names {}
+foreach pin [get_ports {mem_rd_* mem_rsp_*}] {
+  lappend names [get_full_name $pin]
+}
+set step [expr {($core_right - $notch_left - 6.0) / [llength $names]}]
+place_pin_line $names M5 [expr {$notch_left + 6.0}] $notch_bottom $step 0 0
+
+# Clocks on the notch's south edge beside its inner corner
+place_pin_line {core_clk cfg_clk} M5 [expr {$notch_left + 2.0}] $notch_bottom 1.0 0 0
+
+# AXI4-Lite, resets and test on the south edge
+set names {}
+foreach pattern {axi_* core_rst_n cfg_rst_n scan_en test_mode scan_in* scan_out*} {
+  foreach pin [get_ports $pattern] {
+    lappend names [get_full_name $pin]
+  }
+}
+set south_left [expr {$port_left + $port_width + 2.0}]
+set step [expr {($core_right - $south_left) / [llength $names]}]
+place_pin_line $names M5 $south_left 0 $step 0
+
+write_db $build/2_floorplan.odb
