@@ -1,9 +1,8 @@
 # voq interfaces and exceptions
 
-# Drive and load
+# Drive
+# Loads are set with the clocks, because the memory ports' load differs by mode.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-set_load 10 [all_outputs]
-set_load 4 [get_ports {mem_wr_* mem_rd_*} -filter "direction == output"]
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95

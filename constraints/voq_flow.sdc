@@ -1,4 +1,4 @@
-# voq clocks for implementation
+# voq implementation constraints
 
 # Leave scan_en and test_mode free here, so that placement and repair see
 # the shift paths and the reset bypass as well as the functional ones.
@@ -11,6 +11,10 @@ foreach k {0 1 2 3} {
 set_clock_uncertainty -setup 25 [get_clocks {core_clk cfg_clk}]
 set_clock_uncertainty -setup 70 [get_clocks mac_clk*]
 set_clock_uncertainty -hold 10 [all_clocks]
+
+# Loads, the memory controller's beside the notch
+set_load 10 [all_outputs]
+set_load 4 [get_ports {mem_wr_* mem_rd_*} -filter "direction == output"]
 
 # test_mode is held still in every mode, and signoff times none of its
 # paths, so the reset bypass that it selects is left to the raw resets'

@@ -1,4 +1,4 @@
-# voq clocks, functional mode
+# voq functional mode
 
 create_clock -name core_clk -period 888.9 [get_ports core_clk]
 # cfg_clk is core_clk divided by two in the chip's clock generator, with
@@ -10,6 +10,10 @@ foreach k {0 1 2 3} {
 set_clock_uncertainty -setup 25 [get_clocks {core_clk cfg_clk}]
 set_clock_uncertainty -setup 70 [get_clocks mac_clk*]
 set_clock_uncertainty -hold 10 [all_clocks]
+
+# Loads, the memory controller's beside the notch
+set_load 10 [all_outputs]
+set_load 4 [get_ports {mem_wr_* mem_rd_*} -filter "direction == output"]
 
 # Functional operation holds both test inputs low.
 set_case_analysis 0 [get_ports {scan_en test_mode}]

@@ -70,3 +70,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in after placement, and the top's scan outputs are tied low in the RTL"
+
+# Bumps on the M9 straps, at 43.2 um on every other strap of each rail, the
+# VSS rows half a pitch above the VDD rows, and none over the notch
+[power]
+sources.VDD = [["M9", 8.28, 12.0], ["M9", 8.28, 55.2], ["M9", 8.28, 98.4], ["M9", 8.28, 141.6], ["M9", 8.28, 184.8], ["M9", 8.28, 228.0], ["M9", 8.28, 271.2], ["M9", 8.28, 314.4], ["M9", 8.28, 357.6], ["M9", 51.48, 12.0], ["M9", 51.48, 55.2], ["M9", 51.48, 98.4], ["M9", 51.48, 141.6], ["M9", 51.48, 184.8], ["M9", 51.48, 228.0], ["M9", 51.48, 271.2], ["M9", 51.48, 314.4], ["M9", 51.48, 357.6], ["M9", 94.68, 12.0], ["M9", 94.68, 55.2], ["M9", 94.68, 98.4], ["M9", 94.68, 141.6], ["M9", 94.68, 184.8], ["M9", 94.68, 228.0], ["M9", 94.68, 271.2], ["M9", 94.68, 314.4], ["M9", 94.68, 357.6], ["M9", 137.88, 12.0], ["M9", 137.88, 55.2], ["M9", 137.88, 98.4], ["M9", 137.88, 141.6], ["M9", 137.88, 184.8], ["M9", 137.88, 228.0], ["M9", 137.88, 271.2], ["M9", 137.88, 314.4], ["M9", 137.88, 357.6], ["M9", 181.08, 12.0], ["M9", 181.08, 55.2], ["M9", 181.08, 98.4], ["M9", 181.08, 141.6], ["M9", 181.08, 184.8], ["M9", 181.08, 228.0], ["M9", 181.08, 271.2], ["M9", 181.08, 314.4], ["M9", 181.08, 357.6], ["M9", 224.28, 12.0], ["M9", 224.28, 55.2], ["M9", 224.28, 98.4], ["M9", 224.28, 141.6], ["M9", 224.28, 184.8], ["M9", 224.28, 228.0], ["M9", 224.28, 271.2], ["M9", 224.28, 314.4], ["M9", 224.28, 357.6], ["M9", 267.48, 12.0], ["M9", 267.48, 55.2], ["M9", 267.48, 98.4], ["M9", 267.48, 141.6], ["M9", 267.48, 184.8], ["M9", 267.48, 228.0], ["M9", 310.68, 12.0], ["M9", 310.68, 55.2], ["M9", 310.68, 98.4], ["M9", 310.68, 141.6], ["M9", 310.68, 184.8], ["M9", 310.68, 228.0], ["M9", 353.88, 12.0], ["M9", 353.88, 55.2], ["M9", 353.88, 98.4], ["M9", 353.88, 141.6], ["M9", 353.88, 184.8], ["M9", 353.88, 228.0]]
+sources.VSS = [["M9", 5.08, 33.6], ["M9", 5.08, 76.8], ["M9", 5.08, 120.0], ["M9", 5.08, 163.2], ["M9", 5.08, 206.4], ["M9", 5.08, 249.6], ["M9", 5.08, 292.8], ["M9", 5.08, 336.0], ["M9", 48.28, 33.6], ["M9", 48.28, 76.8], ["M9", 48.28, 120.0], ["M9", 48.28, 163.2], ["M9", 48.28, 206.4], ["M9", 48.28, 249.6], ["M9", 48.28, 292.8], ["M9", 48.28, 336.0], ["M9", 91.48, 33.6], ["M9", 91.48, 76.8], ["M9", 91.48, 120.0], ["M9", 91.48, 163.2], ["M9", 91.48, 206.4], ["M9", 91.48, 249.6], ["M9", 91.48, 292.8], ["M9", 91.48, 336.0], ["M9", 134.68, 33.6], ["M9", 134.68, 76.8], ["M9", 134.68, 120.0], ["M9", 134.68, 163.2], ["M9", 134.68, 206.4], ["M9", 134.68, 249.6], ["M9", 134.68, 292.8], ["M9", 134.68, 336.0], ["M9", 177.88, 33.6], ["M9", 177.88, 76.8], ["M9", 177.88, 120.0], ["M9", 177.88, 163.2], ["M9", 177.88, 206.4], ["M9", 177.88, 249.6], ["M9", 177.88, 292.8], ["M9", 177.88, 336.0], ["M9", 221.08, 33.6], ["M9", 221.08, 76.8], ["M9", 221.08, 120.0], ["M9", 221.08, 163.2], ["M9", 221.08, 206.4], ["M9", 221.08, 249.6], ["M9", 221.08, 292.8], ["M9", 221.08, 336.0], ["M9", 264.28, 33.6], ["M9", 264.28, 76.8], ["M9", 264.28, 120.0], ["M9", 264.28, 163.2], ["M9", 264.28, 206.4], ["M9", 307.48, 33.6], ["M9", 307.48, 76.8], ["M9", 307.48, 120.0], ["M9", 307.48, 163.2], ["M9", 307.48, 206.4], ["M9", 350.68, 33.6], ["M9", 350.68, 76.8], ["M9", 350.68, 120.0], ["M9", 350.68, 163.2], ["M9", 350.68, 206.4]]
