@@ -243,7 +243,8 @@ Requirements on the memory controller
   the data and meta of that write.
 - It returns each tag's two beats back to back, beat 0 first.
 - Its port logic resets with ``core_rst_n``, so that no read issued before
-  a core reset returns after it.
+  a core reset returns after it. A core reset can cut a write between its
+  beats, and the controller then discards the frame.
 - It returns every read within R_max = 100 core cycles, counted from the
   request to beat 0, for the read rate to hold. A slower controller only
   lowers the rate.

@@ -295,7 +295,6 @@ module write_arbiter
     assert property (@(posedge clk) !(fetch0 && fetch0_source == SOURCE_BITS'(k)) || (frm_valid[k] && !frm_last[k]));
     assert property (@(posedge clk) !(fetch1 && fetch1_source == SOURCE_BITS'(k)) || (frm_valid[k] && frm_last[k]));
   end
-  assert property (@(posedge clk) !beat1_out || mem_wr_ready);
   assert property (@(posedge clk) !(grant && granted_last));
   assert property (@(posedge clk) !(fetch0 && fetch1));
 
