@@ -85,5 +85,6 @@ set_output_delay {*}$cfg -min 0 [get_ports {scan_out[23]}]
 # resampled there, so bound the path to one core cycle and drop the hold and
 # removal checks.
 set raw_resets [get_ports {core_rst_n cfg_rst_n mac_rst_n*}]
-set_max_delay -ignore_clock_latency [get_property [get_clocks core_clk] period] -from $raw_resets
+set bound [get_property [get_clocks core_clk] period]
+set_max_delay -ignore_clock_latency $bound -from $raw_resets
 set_false_path -hold -from $raw_resets

@@ -21,12 +21,11 @@ estimate_parasitics -placement
 
 # Buffer long and heavy nets, then legalize
 repair_design
-detailed_placement -max_displacement {1000 200}
+detailed_placement -max_displacement {100 50}
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
 
-# Reports
-source flow/place_reports.tcl
-
+# Save before the checks, so that a failed placement can be looked at
 write_db $build/5_place.odb
+source flow/place_reports.tcl
