@@ -9,8 +9,10 @@ review, and S1 to S6 from a later reading of the plan. Each fix below is in
 *Specification of embroider-voq*, *Interface of embroider-voq* or *Queue
 protocol*.
 
-No test or layout run has been made yet, so every entry in the last column
-is planned. A testbench run is named by its plusargs (``test=NAME``).
+A testbench run is named by its plusargs (``test=NAME``). Every run named
+below passes on the RTL in the bench group of ``signoff run signoff/voq.toml``
+(record *Bench on the RTL* in runs/). Layout runs after placement have not
+been made yet, so the entries that name them are planned.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +31,8 @@ is planned. A testbench run is named by its plusargs (``test=NAME``).
      - The side in reset holds its pointer. The read side takes the crossed
        write pointer while either reset indication is active, and both
        pointers clear only while both sides are in reset.
-     - resets, planned
+     - ``reset_mac`` sweeps the MAC reset over a MAC cycle in mid-traffic,
+       ``reset_all`` overlaps it with a core reset
    * - R2
      - A lone core reset leaves credits at a value the fabric does not
        share, a half-sent frame with a neighbour, and a read returning after
@@ -39,7 +42,8 @@ is planned. A testbench run is named by its plusargs (``test=NAME``).
        ``core_rst_n``. Credit counters restart at 8 on both sides, and
        ``mem_rsp_*`` and ``fab_credit_*`` are ignored until the
        initialization pass ends.
-     - resets, planned
+     - ``reset_core`` in mid-traffic with stale returns and credit pulses
+       while the reset is low, checking eight credits after it
    * - R3
      - The free-cache macro is busy in every cycle at the full rate. With
        frees landing in four of eight rings, spills need about 1.2 macro
@@ -48,7 +52,8 @@ is planned. A testbench run is named by its plusargs (``test=NAME``).
      - Spill and fill go through flop buffers that take pushes and pops
        directly and use the macro only in its idle cycles. Their frames use
        memory-port slots, which the throughput runs count.
-     - spill_fill, planned
+     - ``spill``, with frees skewed to four bank groups and every index
+       checked for ownership
    * - R4
      - With 96 queues backlogged and a 100-cycle round trip a grant waits
        about 64 cycles for a tag. A re-picked queue whose read beats the
@@ -57,8 +62,8 @@ is planned. A testbench run is named by its plusargs (``test=NAME``).
      - A grant needs a free tag and room in the read path. The return's head
        write has priority, and ``inflight`` clears only after the head write
        and the backlog update.
-     - backlog, planned; grant bound checked in every run; Murphi pipeline
-       model, planned
+     - ``backlog`` (96, then all 128 queues at 32 a port), the grant bound
+       checked per read in every run, and the Murphi pipeline model
    * - R5
      - The seven-cycle grant bound was counted only while ``mem_rd_ready``
        is high, so a long stall left granted reads waiting while the figure
@@ -66,7 +71,8 @@ is planned. A testbench run is named by its plusargs (``test=NAME``).
      - medium
      - The bound holds over every grant whatever ``mem_rd_ready`` does, and
        the grant checks room in the read path.
-     - rd_stall, planned
+     - ``workload`` and ``backlog`` with read stops, the grant bound
+       checked per read (longest 3 cycles)
    * - R6
      - With 64 queues and one read per queue, a queue's grant-to-grant loop
        is the round trip plus about ten cycles. At a 128-cycle round trip
@@ -75,7 +81,8 @@ is planned. A testbench run is named by its plusargs (``test=NAME``).
      - *Queue protocol* derives the loops and finds that the rate holds up to
        a round trip of 112 cycles. The interface requires 100 of the
        controller, and the read rate is measured there.
-     - rmax_64, planned
+     - ``workload`` drains 64 queues at a 100-cycle round trip and reads
+       0.50 frames a cycle
    * - R7
      - A ``TAIL`` or ``HEAD`` read waits for an idle macro cycle, which a
        full-rate drain never leaves. A ``cfg_rst_n`` with a read pending
@@ -85,7 +92,8 @@ is planned. A testbench run is named by its plusargs (``test=NAME``).
      - After 16 cycles the read takes a cycle by holding back a frame or a
        grant. After ``cfg_rst_n`` the slave accepts nothing until the
        register bus is idle, and it answers ``SLVERR`` during a core reset.
-     - reg_reads and resets, planned
+     - ``registers``: TAIL and HEAD reads during a full-rate drain,
+       ``cfg_rst_n`` with an access pending, and accesses during a core reset
    * - R8
      - An 18 um spine must carry about 1,290 wires above the notch's corner
        (port 3's core side and the write port) on about 840 usable vertical
@@ -93,7 +101,8 @@ is planned. A testbench run is named by its plusargs (``test=NAME``).
      - high
      - The spine is about 40 um wide, and each partition's core-side pins
        face the corner.
-     - top global route with its congestion map, planned
+     - the spine is placed at 40 um; the top's global route with its
+       congestion map is planned
    * - R9
      - A 475 ps base tree plus a 120 ps offset reaches 625 ps late at SS,
        over the 595 ps limit. Port 0's far bank is about 430 um of clock
@@ -103,7 +112,7 @@ is planned. A testbench run is named by its plusargs (``test=NAME``).
        to 450 ps, and the banks sit at the partition's east end near the
        clock entry.
      - insertion and skew script at each level and flat, with the offsets
-       table, planned
+       table, planned after the clock tree
    * - R10
      - Picking the destination and then the queue inside it is about 26 gate
        levels, about 1,077 ps at SS, and an offset cannot help a loop on the
@@ -111,7 +120,8 @@ is planned. A testbench run is named by its plusargs (``test=NAME``).
      - medium
      - The queue picks of all 16 destinations run in parallel with the
        destination arbitration, and the grant only selects.
-     - placed and routed loop timing at SS, planned
+     - placed loop timing at SS at both levels (runs/), routed timing
+       planned
    * - R11
      - The kit's SRAM models OR a write into the old word or lack the right
        pins. A tail word rewritten from 5 to 10 reads back 15, so the second
@@ -119,7 +129,8 @@ is planned. A testbench run is named by its plusargs (``test=NAME``).
      - high
      - Each wrapper's macro has a model written by the project with the
        kit's pin names.
-     - workload, and every run on both netlists, planned
+     - every bench run on the RTL with the models named under
+       ``[[macro]]``; the netlist runs are planned
    * - S1
      - With in-phase traffic on the four ports, all frames fall due at once
        and the write port serves each partition one frame every 8 cycles. At
@@ -127,7 +138,8 @@ is planned. A testbench run is named by its plusargs (``test=NAME``).
      - high
      - ``QUEUES_PER_PORT`` is 32, where the burst peaks at about 57 of 64
        cells. Cells that only write a bank go ahead while a frame waits.
-     - in_phase, planned
+     - ``in_phase``, every port in phase to every queue in turn with no
+       cell dropped
    * - S2
      - One spill buffer cannot serve eight rings. During a drain all rings
        pass their high marks together and indexes are lost, and one fill per
@@ -138,32 +150,36 @@ is planned. A testbench run is named by its plusargs (``test=NAME``).
        through the macro in its idle cycles, and each ring keeps four lists
        so that three fills can be in flight (*Queue protocol*, section
        Free-index cache).
-     - spill_fill and the Murphi message model, planned
+     - ``spill`` and the Murphi message model
    * - S3
      - A reset asserted just before a clock edge lets part of a FIFO pointer
        hold and part advance, so the read side later forwards stale cells.
      - high
      - Two plain flops follow each reset synchronizer, the domain resets
        only from their output, and the minimum reset lengths cover them.
-     - resets, planned
+     - ``reset_mac`` and ``reset_all`` sweep the assertion over the clock
+       cycle. A simulation cannot show a partial hold, so the cover is the
+       structure: only the synchronizers have an asynchronous pin
    * - S4
      - Initial credits announced by pulses during the initialization pass
        are ignored, so the block hangs with no credit.
      - high
      - Credit counters load 8 at reset, and the fabric does not announce
        credit at reset.
-     - resets, and workload from reset, planned
+     - ``reset_core`` checks eight credits per destination after reset, and
+       every run starts traffic from reset with no credit pulse
    * - S5
      - The seven-cycle grant bound and the full read rate cannot both hold
        while ``mem_rd_ready`` stalls a plain valid/ready port.
      - medium
      - ``mem_rd_ready`` is an early stop. The controller takes every request
        presented, and at most 8 follow its fall.
-     - rd_stall, planned
+     - ``workload`` and ``backlog`` with read stops of up to 60 cycles,
+       grant bound 3 cycles against the limit of 7
    * - S6
      - A threshold that counts cells lets flushed one-cell frames hold four
        times the memory that it intends, and the buffer runs out.
      - high
      - The fill count is in slots. A flush adds its unused slots, and a
        dequeue removes four.
-     - flush and tail_drop, planned
+     - ``flush`` and ``tail_drop``, compared with the reference model
