@@ -10,7 +10,7 @@ HERE = Path(__file__).resolve().parent
 ROOT = HERE.parents[1]
 sys.path.insert(0, str(ROOT / "tests/scan_shift"))
 
-from netlist import CheckError, cell_library, read_netlist, run_logged, say, write_netlist  # noqa: E402
+from netlist import CheckError, cell_library, read_netlist, run_check, run_logged, say, write_netlist  # noqa: E402
 
 LEVELS = {"voq_port": "port_bench", "voq": "top_bench"}
 
@@ -44,6 +44,7 @@ def main():
     parser.add_argument("level", choices=sorted(LEVELS))
     parser.add_argument("--root", default=str(ROOT), help="folder that the RTL file names are read under")
     parser.add_argument("--netlist", help="gate netlist (.v) or database (.odb) of the level, simulated with the kit's cell models")
+    parser.add_argument("--slang", action="store_true", help="elaborate the RTL through slang, as for the top")
     parser.add_argument("--out", help="work folder (default build/four_state/LEVEL)")
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
@@ -65,7 +66,7 @@ def main():
         files = [netlist] + cell_library(out / "cells")
         files += [path for path in design_files(args.level, root) if path.parent.name == "macros"]
         view = f"netlist {netlist}"
-    elif args.level == "voq":
+    elif args.level == "voq" or args.slang:
         # Icarus 13 can't elaborate the top's loops over packed arrays and its
         # arrays of structures, so slang writes the top out as plain Verilog
         # first. Its if statements become muxes, which spread X further.
@@ -101,8 +102,4 @@ def main():
 
 
 if __name__ == "__main__":
-    try:
-        sys.exit(main())
-    except CheckError as error:
-        say(f"four_state: FAIL {error}")
-        sys.exit(1)
+    run_check("four_state", main)

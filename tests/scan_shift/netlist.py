@@ -20,6 +20,16 @@ def say(message):
     print(message, flush=True)
 
 
+def run_check(name, main):
+    """Exit with the check's status, failing on any error that stops it."""
+    try:
+        status = main()
+    except CheckError as error:
+        say(f"{name}: FAIL {error}")
+        status = 1
+    sys.exit(status)
+
+
 def write_netlist(odb, netlist, log):
     """Write the Verilog netlist of a database with OpenROAD."""
     if not Path(odb).is_file():

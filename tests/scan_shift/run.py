@@ -7,7 +7,7 @@ import sys
 import time
 from pathlib import Path
 
-from netlist import CheckError, cell_library, cell_outputs, read_netlist, run_logged, say, write_netlist
+from netlist import CheckError, cell_library, cell_outputs, read_netlist, run_check, run_logged, say, write_netlist
 
 ROOT = Path(__file__).resolve().parents[2]
 PERIOD_NS = 4.0
@@ -289,8 +289,4 @@ def main():
 
 
 if __name__ == "__main__":
-    try:
-        sys.exit(main())
-    except CheckError as error:
-        say(f"scan_shift: FAIL {error}")
-        sys.exit(1)
+    run_check("scan_shift", main)
