@@ -39,11 +39,24 @@ def elaborate(level, files, out):
     return [target]
 
 
+def gate_netlist(path, out):
+    """A gate netlist, written first where a database is given."""
+    if path.suffix == ".odb":
+        netlist = out / f"{path.parent.name}_{path.stem}.v"
+        say(f"four_state: writing the netlist of {path}")
+        write_netlist(path, netlist, out / f"{netlist.stem}.log")
+        path = netlist
+    read_netlist(path)
+    return path
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check that no control output is unknown after reset.")
     parser.add_argument("level", choices=sorted(LEVELS))
     parser.add_argument("--root", default=str(ROOT), help="folder that the RTL file names are read under")
     parser.add_argument("--netlist", help="gate netlist (.v) or database (.odb) of the level, simulated with the kit's cell models")
+    parser.add_argument("--block", action="append", default=[],
+                        help="netlist (.v) or database (.odb) of a hardened block that the netlist instantiates")
     parser.add_argument("--slang", action="store_true", help="elaborate the RTL through slang, as for the top")
     parser.add_argument("--out", help="work folder (default build/four_state/LEVEL)")
     parser.add_argument("--timeout", type=int, default=900)
@@ -57,15 +70,10 @@ def main():
 
     # Sources of the view
     if args.netlist:
-        netlist = Path(args.netlist).resolve()
-        if netlist.suffix == ".odb":
-            say(f"four_state: writing the netlist of {netlist}")
-            write_netlist(netlist, out / f"{args.level}.v", out / "write_netlist.log")
-            netlist = out / f"{args.level}.v"
-        read_netlist(netlist)
-        files = [netlist] + cell_library(out / "cells")
+        netlists = [gate_netlist(Path(path).resolve(), out) for path in [args.netlist] + args.block]
+        files = netlists + cell_library(out / "cells")
         files += [path for path in design_files(args.level, root) if path.parent.name == "macros"]
-        view = f"netlist {netlist}"
+        view = f"netlist {netlists[0]}"
     elif args.level == "voq" or args.slang:
         # Icarus 13 can't elaborate the top's loops over packed arrays and its
         # arrays of structures, so slang writes the top out as plain Verilog
