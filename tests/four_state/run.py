@@ -30,6 +30,8 @@ def elaborate(level, files, out):
     """Write the RTL as plain Verilog through slang in yosys."""
     target = out / f"{level}_rtl.v"
     script = out / "elaborate.ys"
+
+    # Drop the assertions, since they fire on X before the reset reaches them.
     script.write_text(f"read_slang {' '.join(map(str, files))} --top {level}\n"
                       "chformal -remove\n"
                       "bwmuxmap\n"
