@@ -32,7 +32,6 @@ module read_buffer
   localparam int HALF = BEAT_BITS / 2;
 
   typedef struct packed {
-    logic                  last;
     logic [TAG_BITS-1:0]   tag;
     logic [1:0]            port;
     logic [QUEUE_BITS-1:0] queue_index;
@@ -61,6 +60,7 @@ module read_buffer
 
   // output queue
   beat_t                slot [SLOTS];
+  logic [SLOTS-1:0]     slot_last;
   beat_t                arrival;
   logic [1:0]           held;
   logic [1:0]           remain;
@@ -135,7 +135,6 @@ module read_buffer
 
   // assemble the arriving beat
   assign lookup_tag = fetch_tag;
-  assign arrival.last = fetch_last;
   assign arrival.tag = fetch_tag;
   assign arrival.port = lookup_port;
   assign arrival.queue_index = lookup_queue;
@@ -165,6 +164,21 @@ module read_buffer
     end
   end
 
+  // Reset the last flags, so that fab_last is known from reset on
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_last <= '0;
+    end else begin
+      for (int i = 0; i < SLOTS; i++) begin
+        if (take && i + 1 < SLOTS && 2'(i) < remain) begin
+          slot_last[i] <= slot_last[i+1];
+        end else if (fetch_valid && 2'(i) == remain) begin
+          slot_last[i] <= fetch_last;
+        end
+      end
+    end
+  end
+
   // Present beat 0 only once beat 1 is queued or being read. A read of
   // pair B can wait behind a return's write, and beat 1 must follow beat 0
   // in the next cycle.
@@ -172,9 +186,9 @@ module read_buffer
     if (remain == '0) begin
       front_last = fetch_last;
     end else if (take) begin
-      front_last = slot[1].last;
+      front_last = slot_last[1];
     end else begin
-      front_last = slot[0].last;
+      front_last = slot_last[0];
     end
   end
 
@@ -188,7 +202,7 @@ module read_buffer
     end
   end
 
-  assign fab_last = slot[0].last;
+  assign fab_last = slot_last[0];
   assign fab_data = slot[0].data;
   assign fab_dest = slot[0].queue_index[QUEUE_BITS-1:CLASS_BITS];
   assign fab_class = 2'(slot[0].queue_index[CLASS_BITS-1:0]);
@@ -196,7 +210,7 @@ module read_buffer
   assign fab_cells = slot[0].cells;
 
   // free a data tag with its last beat
-  assign free_valid = take && slot[0].last;
+  assign free_valid = take && slot_last[0];
   assign free_tag = slot[0].tag;
 
   assert property (@(posedge clk) disable iff (!rst_n) !(write_a && order_count == (TAG_BITS + 1)'(TAGS)));
