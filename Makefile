@@ -88,7 +88,7 @@ check:
 	openroad -exit -no_init -python tests/check_floorplan.py voq_port
 
 model:
-	model/murphi/run.sh
+	model/murphi/run.sh build/model
 
 clean:
 	rm -rf build/voq_port build/voq

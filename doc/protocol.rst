@@ -457,17 +457,220 @@ fabric reset with the block, so no return or credit from before the reset
 is owed. If one arrives anyway after the pass, a beat on a tag with no read
 outstanding is ignored, and a credit is counted like any other.
 
+
 Model checking
 --------------
 
-Two Murphi models in ``model/murphi`` check this protocol, and ``make
-model`` builds and runs both with Rumur. The message model covers enqueue,
-enqueue done, pick, read, return, dequeue done, spill and fill between the
-partition, the write path, the free cache, the memory, the scheduler and the
-fabric, and stops with an error on any message that its receiver does not
-expect in its state. The pipeline model steps the dequeue pipeline cycle by
-cycle with its tables, and with only the stalls and bypasses given above.
-Both check that every index and tag has exactly one owner, that a read
-returns the frame written, that each queue stays in order, that no credit
-goes negative, that every request follows its grant within 7 cycles, and
-that the protocol cannot deadlock.
+Two Murphi models in ``model/murphi`` check this protocol at the smallest
+sizes at which its requests collide. The message model steps the units
+through the messages that they exchange, one message at a time, and the
+pipeline model steps the dequeue pipeline one ``core_clk`` cycle at a time.
+You run both with ``make model``, which is not part of CI. It needs Rumur
+(the Debian package ``rumur``), compiles each generated verifier with
+``cc -O2 -mcx16``, gives each model 300 s, and fails when a model reports
+an error or a deadlock, is not finished in time, or its summary can't be
+read. ``THREADS`` sets the threads of each verifier. The verifiers and
+their logs are written to ``build/model``, and a failing log ends with the
+trace.
+
+Both models check these properties in every state:
+
+- every frame index has exactly one owner, as in the table of Ownership of
+  a frame index, and every tag is either free or in use,
+- a read returns the frame written at its index, and the frames of each
+  queue reach the fabric in the order in which they were written,
+- every credit is held by the scheduler, by a read or by the fabric,
+- the block never deadlocks: from every state that can be reached, some
+  sequence of steps sends every frame to the fabric.
+
+The last property is a Rumur liveness property. The pipeline model always
+has a next cycle, so Rumur's own deadlock check, which is also on, can
+only catch a stuck message model.
+
+Results
+~~~~~~~
+
+These figures come from ``make model THREADS=2`` with Rumur 2025.02.02 on
+the project's build machine while other jobs were running.
+
+====================  ================================================  ==========  =======  ======
+Model                 Sizes                                             States      Time     Result
+====================  ================================================  ==========  =======  ======
+``queue_messages``    2 queues (2 frames and 1 frame), 6 indexes in     6,720,485   159 s    pass
+                      2 rings of 3 words, low mark 1, high mark 2,
+                      2 buffers of 2 indexes, 2 lists a ring, 2 tags,
+                      1 credit
+``dequeue_pipeline``  2 queues of one destination (2 frames and 1       3,073,248   188 s    pass
+                      frame), 4 indexes, 2 tags, 2 credits, 3-beat
+                      output queue, 1 fill at a time
+====================  ================================================  ==========  =======  ======
+
+Neither model found a fault in the protocol as written.
+
+Message model
+~~~~~~~~~~~~~
+
+The model holds one partition, the write path with its tail words, the free
+cache, the memory, the scheduler with its head words, and the read buffer
+with the fabric. Each message is a step of its own, and a receiver that
+gets a message that its state does not expect stops the run with an error.
+
+=================  ===============  ============================================
+Message            Receiver         Error when it arrives
+=================  ===============  ============================================
+enqueue            write path       never, since the write path takes a frame
+                                    only while it is idle and holds an index
+enqueue done       partition        the partition sent no frame of that queue
+pick and read      head words,      the queue is empty, or the memory has not
+                   memory           taken the frame at the head
+return             head words       the frame is of another queue or out of
+                                    order, or the queue has no read in flight
+dequeue done       partition        the queue has no stored frame
+spill              memory           the frame's location holds a live frame
+fill               free cache       the buffer is not filling, or the frame is
+                                    not a spill frame of the ring at its own
+                                    slot-0 index
+=================  ===============  ============================================
+
+A ring that passes its high mark binds a buffer, the buffer collects, is
+written as a spill frame, and is read back by a fill once the ring runs
+low, while data frames of both queues are written and read through the
+same indexes. The allocation rotation, the out-of-turn rule, the order in
+which a ring draws on its sources, the buffer states, the four-list rule
+(scaled to two lists) and both rules that keep a spill and a fill of one
+ring apart are written as given above, though the last two are not reached
+at these sizes (see What the models leave out).
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+Every rule of the model is one cycle. Its inputs are what the neighbors
+do in that cycle: a frame of a queue finishing its write (at most every
+second cycle), ``mem_rd_ready``, the memory starting a return on a
+requested tag, ``fab_ready``, and the free cache asking for a fill. The
+model holds the credit counter and its returned-credit register, the
+``inflight`` and ``seen`` bits, the tag queue and tag table, the three
+request stages from grant to ``mem_rd_valid``, the two response registers,
+the head words, ``deq_valid`` and the partition's ``stored`` and
+``backlog`` with their delays, both read-buffer pairs, the order queue and
+the three-beat output queue. A grant needs exactly the conditions of
+Credit pick that concern these units, and the return path and the fabric
+side take their cycles from the Read and return table.
+
+Besides the properties above, the model stops with an error when:
+
+- a grant's head read falls in the cycle of a return's head write,
+- a head read finds its queue empty,
+- a request reaches ``mem_rd_valid`` later than 7 cycles after its grant,
+- more than 4 requests are presented from the cycle in which
+  ``mem_rd_ready`` falls, which is the figure of Early stop,
+- a return writes a pair of the read buffer that the fabric side has not
+  yet read,
+- beat 1 on the fabric port is not of the frame of the beat 0 before it.
+
+Decisions made in the models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The following choices were made while writing the models. Where the
+protocol left a point open, the choice is also the intended reading of
+this document.
+
+- The tail read and tail write happen at the grant, and the memory takes
+  the frame in a later step. ``enqueue_done`` is sent only when the memory
+  has taken the frame, so that no read of a frame can arrive before its
+  write.
+- The pick and the head read are one step in the message model, because no
+  other event can write that queue's head word in between. For the same
+  reason its overflow guard is ``count[r] + P[r]`` against the ring size
+  with no margin, since no index is unknown at a pick and a returned index
+  goes to its ring at once.
+- ``inflight[q]`` clears only after the partition has taken the dequeue
+  done. In the message model the partition's ``backlog`` and the
+  scheduler's ``seen`` are one bit, and the delay between them is checked
+  in the pipeline model, where ``inflight[q]`` falls in Q+6 and ``seen``
+  shows the dequeue from Q+6.
+- The queue tails start in ring 1, so that ring 0 holds enough free
+  indexes to pass its high mark. The initialization pass of the RTL gives
+  the tails in rotation instead, which changes no rule.
+- A fill starts while fewer than one buffer of two is filling or serving,
+  which is the rule "fills alone never take the last buffer" at two
+  buffers.
+- A ring is kept as a set and a buffer's indexes in sorted order, because
+  the order of free indexes changes no outcome. The sequence numbers of a
+  queue restart when the queue is empty, because only their order is
+  checked.
+- The fabric returns a credit with the frame (message model) or in the
+  cycle in which it takes beat 1 (pipeline model). A later return adds
+  states without changing the order of any other event.
+- In the pipeline model an input that cannot change the next state (for
+  example ``fab_ready`` with nothing to send) takes one value only, which
+  halves the rules fired.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both models leave out the core reset and the initialization pass, register
+reads of ``TAIL`` and ``HEAD`` and the grants that they hold back, writes
+of ``CREDIT[d]``, ``RING_MARKS`` and ``BUFFER_FRAMES``, ECC errors in the
+free-index macro, and more than one partition and destination.
+
+The message model also leaves out:
+
+- the second frame slot of the write path, so only one frame is between a
+  grant and the memory,
+- the push queue and the macro schedule, so a returned index reaches its
+  ring or collecting buffer at once,
+- more than one data read in flight, since it holds one credit (the
+  pipeline model has two reads in flight),
+- a second fill in flight and the third and fourth list of a ring,
+- ring overflow, because at these sizes a ring can hold every index of its
+  bank group, so the overflow guard is only shown not to deadlock,
+- the two rules that keep a spill and a fill of one ring apart, because a
+  ring of three indexes never holds two spill frames, so a copy without
+  either rule still passes.
+
+The spill and fill rules need a ring that holds two spill frames. With 8
+indexes and buffers of one index, a copy without the first rule stops on
+the ownership check after 4,983,538 states (227 s, one thread), but the
+model itself at that size did not finish within 600 s, so it is not part
+of ``make model``.
+
+The pipeline model also leaves out the free cache behind the fill
+requests, the pick among destinations and classes (two queues of one
+destination take turns), the overflow guard, and the write path before a
+frame's beat 1 is taken.
+
+Seen to fail
+~~~~~~~~~~~~
+
+Each check was seen to fail once on a copy of a model with one rule
+changed. These copies are not kept in the repository.
+
+=========  ==========================================  ===================================
+Model      Rule changed in the copy                    Check that stopped the run
+=========  ==========================================  ===================================
+message    the fresh counter is not stepped            an index with two owners
+message    enqueue done is sent at the grant           read of a frame that the memory has
+                                                       not taken
+message    dequeue done is sent twice for one return   dequeue done for a queue with no
+                                                       stored frame
+message    the read buffer holds a frame until a       deadlock
+           second one returns
+pipeline   the write path keeps the index that it      an index with two owners
+           takes
+pipeline   a grant leaves its tag in the tag queue     a tag both free and in use
+pipeline   a grant does not set ``inflight``           read of a frame that the memory does
+                                                       not hold
+pipeline   a data tag is freed when beat 0 leaves      frames of a queue out of order at
+                                                       the fabric
+pipeline   a returned credit is added twice            the credit count
+pipeline   ``backlog`` changes one cycle later         head read of an empty queue
+pipeline   a grant ignores the beat 0 of the cycle     head read in the cycle of a head
+           before                                      write
+pipeline   a grant ignores ``mem_rd_ready``            more than 4 requests after
+                                                       ``mem_rd_ready`` falls
+pipeline   a request waits in the port register        request later than 7 cycles after
+           while ``mem_rd_ready`` is low               its grant
+pipeline   the memory drops a request presented        no way to empty the queues
+           while ``mem_rd_ready`` is low
+=========  ==========================================  ===================================
