@@ -496,11 +496,11 @@ the project's build machine while other jobs were running.
 ====================  ================================================  ==========  =======  ======
 Model                 Sizes                                             States      Time     Result
 ====================  ================================================  ==========  =======  ======
-``queue_messages``    2 queues (2 frames and 1 frame), 6 indexes in     6,720,485   159 s    pass
+``queue_messages``    2 queues (2 frames and 1 frame), 6 indexes in     6,720,485   146 s    pass
                       2 rings of 3 words, low mark 1, high mark 2,
                       2 buffers of 2 indexes, 2 lists a ring, 2 tags,
                       1 credit
-``dequeue_pipeline``  2 queues of one destination (2 frames and 1       3,073,248   188 s    pass
+``dequeue_pipeline``  2 queues of one destination (2 frames and 1       3,073,248   172 s    pass
                       frame), 4 indexes, 2 tags, 2 credits, 3-beat
                       output queue, 1 fill at a time
 ====================  ================================================  ==========  =======  ======

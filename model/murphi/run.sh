@@ -39,7 +39,8 @@ for model in queue_messages dequeue_pipeline; do
   elif [ "$status" -ne 0 ] || ! grep -q 'No error found' "$out/$model.log" ||
        [ -z "$explored" ]; then
     echo "model: $model: FAIL after $seconds s (exit $status), see $out/$model.log"
-    grep -E -A2 '(error|violated|failed|deadlock|not hit)' "$out/$model.log" | head -20
+    sed -n '/error trace for the error:/{n;n;p;}' "$out/$model.log"
+    grep -E 'violated|not hit' "$out/$model.log" | head -5
     failed=1
   else
     echo "model: $model: PASS, $explored in $seconds s"
