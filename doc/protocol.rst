@@ -571,14 +571,12 @@ Besides the properties above, the model stops with an error when:
 Decisions made in the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The following choices were made while writing the models. Where the
-protocol left a point open, the choice is also the intended reading of
-this document.
+The following choices were made while writing the models.
 
 - The tail read and tail write happen at the grant, and the memory takes
-  the frame in a later step. ``enqueue_done`` is sent only when the memory
-  has taken the frame, so that no read of a frame can arrive before its
-  write.
+  the frame in a later step. Enqueue done (``enq_valid``) is sent only
+  when the memory has taken the frame, so that no read of a frame can
+  arrive before its write.
 - The pick and the head read are one step in the message model, because no
   other event can write that queue's head word in between. For the same
   reason its overflow guard is ``count[r] + P[r]`` against the ring size
@@ -590,8 +588,8 @@ this document.
   in the pipeline model, where ``inflight[q]`` falls in Q+6 and ``seen``
   shows the dequeue from Q+6.
 - The queue tails start in ring 1, so that ring 0 holds enough free
-  indexes to pass its high mark. The initialization pass of the RTL gives
-  the tails in rotation instead, which changes no rule.
+  indexes to pass its high mark. The initialization pass gives the tails
+  in rotation instead, which changes no rule.
 - A fill starts while fewer than one buffer of two is filling or serving,
   which is the rule "fills alone never take the last buffer" at two
   buffers.
@@ -600,8 +598,8 @@ this document.
   queue restart when the queue is empty, because only their order is
   checked.
 - The fabric returns a credit with the frame (message model) or in the
-  cycle in which it takes beat 1 (pipeline model). A later return adds
-  states without changing the order of any other event.
+  cycle in which it takes beat 1 (pipeline model). A later return would
+  only delay grants, and it is left out to save states.
 - In the pipeline model an input that cannot change the next state (for
   example ``fab_ready`` with nothing to send) takes one value only, which
   halves the rules fired.
@@ -630,10 +628,11 @@ The message model also leaves out:
   either rule still passes.
 
 The spill and fill rules need a ring that holds two spill frames. With 8
-indexes and buffers of one index, a copy without the first rule stops on
-the ownership check after 4,983,538 states (227 s, one thread), but the
-model itself at that size did not finish within 600 s, so it is not part
-of ``make model``.
+indexes and buffers of one index, a copy in which a spill frame is granted
+while a fill of its ring is outstanding stops on the ownership check after
+4,983,538 states (227 s, one thread). The model itself at that size did not
+finish within 600 s, so it is not part of ``make model``, and the second
+rule was not tried at that size.
 
 The pipeline model also leaves out the free cache behind the fill
 requests, the pick among destinations and classes (two queues of one
