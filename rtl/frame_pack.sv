@@ -31,6 +31,7 @@ module frame_pack
   logic [NUMBER_BITS-1:0]       load_queue;
   logic [2:0]                   load_cells;
   logic [BEAT_BITS-1:0]         second_beat;
+  logic                         first_waiting;
   logic                         first_taken;
   logic                         last_taken;
 
@@ -70,27 +71,34 @@ module frame_pack
     end
   end
 
+  // Bank 2 is taken in every cycle without a first beat waiting, which
+  // includes the load cycle. The register's value matters only while that
+  // beat waits, and this keeps the 256 enables off the load signal.
   always_ff @(posedge clk) begin
-    if (loading) begin
+    if (!first_waiting) begin
       second_beat[CELL_BITS-1:0] <= bank_data[2];
     end
   end
 
-  assign frame_busy = loading || (frm_valid && !frm_last);
+  assign frame_busy = loading || first_waiting;
 
-  // present the beats
-  assign first_taken = frm_valid && !frm_last && frm_ready;
+  // Present the beats. A first beat waiting is held in its own flop, so
+  // that frm_ready meets a single gate before its buffer tree.
+  assign first_taken = first_waiting && frm_ready;
   assign last_taken = frm_valid && frm_last && frm_ready;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       frm_valid <= 1'b0;
       frm_last <= 1'b0;
+      first_waiting <= 1'b0;
     end else if (loading) begin
       frm_valid <= 1'b1;
       frm_last <= 1'b0;
+      first_waiting <= 1'b1;
     end else if (first_taken) begin
       frm_last <= 1'b1;
+      first_waiting <= 1'b0;
     end else if (last_taken) begin
       frm_valid <= 1'b0;
       frm_last <= 1'b0;

@@ -15,10 +15,9 @@ module port_admit
 
   input  logic [FLUSH_BITS-1:0]  flush_cycles,
   input  logic                   threshold_write,
-  input  logic [QUEUE_BITS-1:0]  threshold_index,
   input  logic [FILL_BITS-1:0]   threshold_value,
   input  logic [QUEUE_BITS-1:0]  register_index,
-  output logic [COUNT_BITS-1:0]  register_fill,
+  output logic [COUNT_BITS:0]    register_headroom,
   output logic [FILL_BITS-1:0]   register_threshold,
 
   input  logic                   frame_busy,
@@ -35,7 +34,15 @@ module port_admit
   output logic                   dropped_threshold
 );
 
+  // Headroom is the threshold less the fill count, signed. One bit more
+  // than the fill count keeps it exact over every legal count.
+  localparam int ROOM_BITS = COUNT_BITS + 1;
   localparam logic [FILL_BITS-1:0] THRESHOLD_RESET = FILL_BITS'(1024);
+  localparam logic [ROOM_BITS-1:0] ROOM_RESET = ROOM_BITS'(THRESHOLD_RESET);
+
+  function automatic logic signed [ROOM_BITS-1:0] slots(input logic signed [3:0] count);
+    return ROOM_BITS'(count);
+  endfunction
 
   // read pipeline
   logic                          fetched;
@@ -43,39 +50,77 @@ module port_admit
   logic [ENTRY_BITS-1:0]         read_entry;
   logic [PARITY_BITS-1:0]        byte_error;
   logic [NUMBER_BITS-1:0]        read_queue;
+  logic                          read_eligible;
   logic                          cell_valid;
+  logic                          cell_eligible;
   logic                          cell_parity_ok;
   logic                          cell_class_ok;
-  logic [QUEUE_BITS-1:0]         cell_index;
   logic [CELL_BITS-1:0]          cell_data;
   logic                          advance;
 
   // queue state
-  logic [COUNT_BITS-1:0]         fill [QUEUES_PER_PORT];
+  logic signed [ROOM_BITS-1:0]   headroom [QUEUES_PER_PORT];
+  logic [QUEUES_PER_PORT-1:0]    room;
   logic [FILL_BITS-1:0]          threshold [QUEUES_PER_PORT];
   logic [1:0]                    slot [QUEUES_PER_PORT];
+  logic [QUEUES_PER_PORT-1:0]    slot_full;
   logic [STAMP_BITS-1:0]         stamp [QUEUES_PER_PORT];
   logic [STAMP_BITS-1:0]         now;
 
   // admit stage
+  logic                          cell_valid_next;
+  logic [QUEUE_BITS-1:0]         candidate_next;
+  logic [QUEUE_BITS-1:0]         index_next;
+  logic [QUEUE_BITS-1:0]         index;
+  logic [QUEUES_PER_PORT-1:0]    selected;
   logic                          busy;
-  logic                          eligible;
+  logic                          full_now;
   logic                          stall;
   logic                          cell_go;
   logic                          flush_go;
   logic                          update;
-  logic [QUEUE_BITS-1:0]         index;
   logic [1:0]                    slot_now;
-  logic [COUNT_BITS-1:0]         fill_now;
-  logic                          below;
+  logic                          room_now;
+  logic signed [ROOM_BITS-1:0]   headroom_now;
   logic                          accept;
+  logic                          grow;
   logic                          dequeue_here;
-  logic [COUNT_BITS-1:0]         keep_step;
-  logic [COUNT_BITS-1:0]         grow_step;
-  logic [COUNT_BITS-1:0]         keep_value;
-  logic [COUNT_BITS-1:0]         grow_value;
-  logic [COUNT_BITS-1:0]         fill_value;
-  logic [COUNT_BITS-1:0]         dequeue_value;
+  logic [2:0]                    used;
+  logic signed [ROOM_BITS-1:0]   keep_value;
+  logic signed [ROOM_BITS-1:0]   keep_dequeued;
+  logic signed [ROOM_BITS-1:0]   grow_value;
+  logic signed [ROOM_BITS-1:0]   grow_dequeued;
+  logic signed [ROOM_BITS-1:0]   admit_value;
+  logic signed [ROOM_BITS-1:0]   compare_base;
+  logic                          grow_room;
+  logic                          grow_dequeued_room;
+  logic                          admit_room;
+
+  // threshold writes
+  logic [FILL_BITS-1:0]          threshold_old;
+  logic                          pending_valid;
+  logic [QUEUE_BITS-1:0]         pending_index;
+  logic [FILL_BITS-1:0]          pending_value;
+  logic [FILL_BITS-1:0]          pending_old;
+  logic                          apply_valid;
+  logic [QUEUE_BITS-1:0]         apply_index;
+  logic [QUEUES_PER_PORT-1:0]    apply_selected;
+  logic                          apply_here;
+  logic [FILL_BITS-1:0]          apply_value;
+  logic signed [ROOM_BITS-1:0]   apply_change;
+  logic signed [ROOM_BITS-1:0]   apply_change_dequeued;
+  logic signed [ROOM_BITS-1:0]   apply_step;
+  logic signed [ROOM_BITS-1:0]   apply_base;
+  logic signed [ROOM_BITS-1:0]   apply_sum;
+  logic signed [ROOM_BITS-1:0]   apply_sum_dequeued;
+  logic                          apply_dequeue;
+  logic signed [ROOM_BITS-1:0]   apply_headroom;
+  logic                          apply_room;
+
+  // dequeue events
+  logic [QUEUES_PER_PORT-1:0]    dequeue_selected;
+  logic signed [ROOM_BITS-1:0]   dequeue_value [QUEUES_PER_PORT];
+  logic [QUEUES_PER_PORT-1:0]    dequeue_room;
 
   // flush sweep
   logic [QUEUE_BITS-1:0]         sweep_index;
@@ -96,11 +141,9 @@ module port_admit
     if (!reset_n) begin
       fetched <= 1'b0;
       read_valid <= 1'b0;
-      cell_valid <= 1'b0;
     end else if (advance) begin
       fetched <= fifo_read;
       read_valid <= fetched;
-      cell_valid <= read_valid;
     end
   end
 
@@ -120,60 +163,210 @@ module port_admit
     end
   end
 
+  assign read_eligible = read_valid && !(|byte_error) && class_valid(read_queue);
+
   always_ff @(posedge clk) begin
     if (advance) begin
       cell_parity_ok <= !(|byte_error);
       cell_class_ok <= class_valid(read_queue);
-      cell_index <= queue_index(read_queue);
       cell_data <= read_entry[CELL_BITS-1:0];
+    end
+  end
+
+  // The admit stage's queue is registered, with a one-hot copy, so that the
+  // state reads start from flops rather than from a select behind
+  // cell_valid.
+  assign cell_valid_next = reset_n && (advance ? read_valid : cell_valid);
+  assign candidate_next = candidate_valid ? candidate_index : visit_index;
+
+  always_comb begin
+    if (!cell_valid_next) begin
+      index_next = candidate_next;
+    end else if (advance) begin
+      index_next = queue_index(read_queue);
+    end else begin
+      index_next = index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cell_valid <= cell_valid_next;
+    cell_eligible <= reset_n && (advance ? read_eligible : cell_eligible);
+    index <= index_next;
+    apply_here <= reset_n && pending_valid && pending_index == index_next;
+    for (int q = 0; q < QUEUES_PER_PORT; q++) begin
+      selected[q] <= index_next == QUEUE_BITS'(q);
+    end
+  end
+
+  // read the selected queue
+  always_comb begin
+    slot_now = '0;
+    full_now = 1'b0;
+    room_now = 1'b0;
+    headroom_now = '0;
+    for (int q = 0; q < QUEUES_PER_PORT; q++) begin
+      slot_now |= selected[q] ? slot[q] : 2'd0;
+      full_now |= selected[q] && slot_full[q];
+      room_now |= selected[q] && room[q];
+      headroom_now |= selected[q] ? headroom[q] : '0;
     end
   end
 
   // choose the operation
   assign busy = frame_busy || (op_valid && op_frame);
-  assign eligible = cell_valid && cell_parity_ok && cell_class_ok;
-  assign index = cell_valid ? cell_index : candidate_index;
-  assign slot_now = slot[index];
-  assign stall = eligible && slot_now == 2'd3 && busy;
+  assign stall = cell_eligible && full_now && busy;
   assign cell_go = cell_valid && !stall;
   assign flush_go = !cell_valid && candidate_valid && !busy;
   assign update = cell_go || flush_go;
+  assign accept = cell_go && cell_eligible && room_now;
+  assign grow = accept || flush_go;
 
-  // Fill loop: compare, add and write back in one cycle. Both sums are
-  // formed beside the compare, and a dequeue of the same queue is folded
-  // into their steps.
-  assign fill_now = fill[index];
-  assign below = fill_now < COUNT_BITS'(threshold[index]);
-  assign accept = cell_go && eligible && below;
+  // Fill loop: the accept decision reads one flag, and the flag's next
+  // value is found by comparing the headroom with small constants beside
+  // the adders. A threshold change of the same queue enters the sums, and
+  // a dequeue of the same queue, which arrives late from the east pins,
+  // only picks between sums formed with and without it.
   assign dequeue_here = dequeue && dequeue_index == index;
-  assign keep_step = dequeue_here ? -COUNT_BITS'(4) : '0;
-  assign grow_step = (flush_go ? COUNT_BITS'(3'd4 - 3'(slot_now)) : COUNT_BITS'(1)) + keep_step;
-  assign keep_value = fill_now + keep_step;
-  assign grow_value = fill_now + grow_step;
-  assign fill_value = (accept || flush_go) ? grow_value : keep_value;
-  assign dequeue_value = fill[dequeue_index] - COUNT_BITS'(4);
+  assign used = flush_go ? 3'd4 - 3'(slot_now) : 3'd1;
+  assign apply_step = apply_here ? apply_change : '0;
+  assign keep_value = headroom_now + apply_step;
+  assign keep_dequeued = headroom_now + apply_step + slots(4);
+  assign grow_value = headroom_now + apply_step - ROOM_BITS'(used);
+  assign grow_dequeued = headroom_now + apply_step + slots(4) - ROOM_BITS'(used);
 
+  always_comb begin
+    if (dequeue_here) begin
+      admit_value = grow ? grow_dequeued : keep_dequeued;
+    end else begin
+      admit_value = grow ? grow_value : keep_value;
+    end
+  end
+
+  assign compare_base = apply_here ? apply_sum : headroom_now;
+
+  always_comb begin
+    case (used)
+      3'd1: grow_room = compare_base > slots(1);
+      3'd2: grow_room = compare_base > slots(2);
+      3'd3: grow_room = compare_base > slots(3);
+      default: grow_room = compare_base > slots(4);
+    endcase
+    case (used)
+      3'd1: grow_dequeued_room = compare_base > slots(-3);
+      3'd2: grow_dequeued_room = compare_base > slots(-2);
+      3'd3: grow_dequeued_room = compare_base > slots(-1);
+      default: grow_dequeued_room = compare_base > slots(0);
+    endcase
+  end
+
+  always_comb begin
+    if (dequeue_here) begin
+      admit_room = grow ? grow_dequeued_room : compare_base > slots(-4);
+    end else begin
+      admit_room = grow ? grow_room : compare_base > slots(0);
+    end
+  end
+
+  // Take a threshold write in three steps: read the old value, form the
+  // change, then apply the threshold and the headroom change together. The
+  // old value of a queue still in the pipeline is taken from there.
+  always_comb begin
+    if (pending_valid && pending_index == register_index) begin
+      threshold_old = pending_value;
+    end else if (apply_valid && apply_index == register_index) begin
+      threshold_old = apply_value;
+    end else begin
+      threshold_old = register_threshold;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_valid <= reset_n && threshold_write;
+    pending_index <= register_index;
+    pending_value <= threshold_value;
+    pending_old <= threshold_old;
+  end
+
+  always_ff @(posedge clk) begin
+    apply_valid <= reset_n && pending_valid;
+    apply_index <= pending_index;
+    apply_value <= pending_value;
+    apply_change <= ROOM_BITS'(pending_value) - ROOM_BITS'(pending_old);
+    apply_change_dequeued <= ROOM_BITS'(pending_value) - ROOM_BITS'(pending_old) + ROOM_BITS'(4);
+    for (int q = 0; q < QUEUES_PER_PORT; q++) begin
+      apply_selected[q] <= reset_n && pending_valid && pending_index == QUEUE_BITS'(q);
+    end
+  end
+
+  always_comb begin
+    apply_base = '0;
+    for (int q = 0; q < QUEUES_PER_PORT; q++) begin
+      apply_base |= apply_selected[q] ? headroom[q] : '0;
+    end
+  end
+
+  assign apply_sum = apply_base + apply_change;
+  assign apply_sum_dequeued = apply_base + apply_change_dequeued;
+  assign apply_dequeue = |(apply_selected & dequeue_selected);
+  assign apply_headroom = apply_dequeue ? apply_sum_dequeued : apply_sum;
+  assign apply_room = apply_dequeue ? apply_sum > slots(-4) : apply_sum > slots(0);
+
+  // Form each queue's dequeued headroom beside its own register, so that
+  // the late dequeue index only selects.
+  always_comb begin
+    for (int q = 0; q < QUEUES_PER_PORT; q++) begin
+      dequeue_selected[q] = dequeue && dequeue_index == QUEUE_BITS'(q);
+      dequeue_value[q] = headroom[q] + slots(4);
+      dequeue_room[q] = headroom[q] > slots(-4);
+    end
+  end
+
+  // write back the headroom and its flag
   always_ff @(posedge clk) begin
     for (int q = 0; q < QUEUES_PER_PORT; q++) begin
       if (!reset_n) begin
-        fill[q] <= '0;
-      end else if (update && index == QUEUE_BITS'(q)) begin
-        fill[q] <= fill_value;
-      end else if (dequeue && dequeue_index == QUEUE_BITS'(q)) begin
-        fill[q] <= dequeue_value;
+        headroom[q] <= ROOM_RESET;
+        room[q] <= 1'b1;
+      end else if (update && selected[q]) begin
+        headroom[q] <= admit_value;
+        room[q] <= admit_room;
+      end else if (apply_selected[q]) begin
+        headroom[q] <= apply_headroom;
+        room[q] <= apply_room;
+      end else if (dequeue_selected[q]) begin
+        headroom[q] <= dequeue_value[q];
+        room[q] <= dequeue_room[q];
       end
     end
   end
+
+  // write thresholds
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < QUEUES_PER_PORT; q++) begin
+      if (!reset_n) begin
+        threshold[q] <= THRESHOLD_RESET;
+      end else if (apply_selected[q]) begin
+        threshold[q] <= apply_value;
+      end
+    end
+  end
+
+  assign register_headroom = headroom[register_index];
+  assign register_threshold = threshold[register_index];
 
   // advance the partial frame
   always_ff @(posedge clk) begin
     for (int q = 0; q < QUEUES_PER_PORT; q++) begin
       if (!reset_n) begin
         slot[q] <= '0;
-      end else if (flush_go && index == QUEUE_BITS'(q)) begin
+        slot_full[q] <= 1'b0;
+      end else if (flush_go && selected[q]) begin
         slot[q] <= '0;
-      end else if (accept && index == QUEUE_BITS'(q)) begin
+        slot_full[q] <= 1'b0;
+      end else if (accept && selected[q]) begin
         slot[q] <= slot_now + 1'b1;
+        slot_full[q] <= slot_now == 2'd2;
       end
     end
   end
@@ -182,7 +375,7 @@ module port_admit
   // not zero.
   always_ff @(posedge clk) begin
     for (int q = 0; q < QUEUES_PER_PORT; q++) begin
-      if (accept && index == QUEUE_BITS'(q)) begin
+      if (accept && selected[q]) begin
         stamp[q] <= now;
       end
     end
@@ -195,20 +388,6 @@ module port_admit
       now <= now + 1'b1;
     end
   end
-
-  // write thresholds
-  always_ff @(posedge clk) begin
-    for (int q = 0; q < QUEUES_PER_PORT; q++) begin
-      if (!reset_n) begin
-        threshold[q] <= THRESHOLD_RESET;
-      end else if (threshold_write && threshold_index == QUEUE_BITS'(q)) begin
-        threshold[q] <= threshold_value;
-      end
-    end
-  end
-
-  assign register_fill = fill[register_index];
-  assign register_threshold = threshold[register_index];
 
   // Sweep one queue a cycle for an expired partial frame, in two stages so
   // that the stamp read and the age compare take a cycle each. A queue
@@ -248,12 +427,12 @@ module port_admit
     if (!reset_n) begin
       op_valid <= 1'b0;
     end else begin
-      op_valid <= accept || flush_go;
+      op_valid <= grow;
     end
   end
 
   always_ff @(posedge clk) begin
-    op_frame <= flush_go || slot_now == 2'd3;
+    op_frame <= flush_go || full_now;
     op_slot <= slot_now;
     op_cells <= flush_go ? {1'b0, slot_now} : 3'd4;
     op_index <= index;
@@ -271,7 +450,7 @@ module port_admit
       accepted <= accept;
       dropped_parity <= cell_go && !cell_parity_ok;
       dropped_class <= cell_go && cell_parity_ok && !cell_class_ok;
-      dropped_threshold <= cell_go && eligible && !below;
+      dropped_threshold <= cell_go && cell_eligible && !room_now;
     end
   end
 

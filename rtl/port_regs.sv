@@ -25,10 +25,9 @@ module port_regs
   output logic [QUEUE_BITS-1:0]  dequeue_index,
   output logic [FLUSH_BITS-1:0]  flush_cycles,
   output logic                   threshold_write,
-  output logic [QUEUE_BITS-1:0]  threshold_index,
   output logic [FILL_BITS-1:0]   threshold_value,
   output logic [QUEUE_BITS-1:0]  register_index,
-  input  logic [COUNT_BITS-1:0]  register_fill,
+  input  logic [COUNT_BITS:0]    register_headroom,
   input  logic [FILL_BITS-1:0]   register_threshold,
 
   input  logic                   drop_toggle,
@@ -66,6 +65,13 @@ module port_regs
   logic                   threshold_word;
   logic                   fill_word;
   logic [31:0]            read_value;
+  logic                   response;
+  logic                   response_write;
+  logic                   response_fill;
+  logic [31:0]            response_value;
+  logic [FILL_BITS-1:0]   response_threshold;
+  logic [COUNT_BITS:0]    response_headroom;
+  logic [COUNT_BITS-1:0]  response_fill_count;
 
   logic                   drop_sync;
   logic                   drop_seen;
@@ -155,10 +161,10 @@ module port_regs
   end
 
   assign threshold_write = request && request_write && threshold_word && queue_valid;
-  assign threshold_index = register_index;
   assign threshold_value = request_wdata;
 
-  // read
+  // Read in two cycles. The first takes the word and the queue's threshold
+  // and headroom, the second forms the fill count as their difference.
   always_comb begin
     read_value = '0;
     if (misc_word) begin
@@ -169,21 +175,37 @@ module port_regs
       end
     end else if (threshold_word && queue_valid) begin
       read_value = 32'(register_threshold);
-    end else if (fill_word && queue_valid) begin
-      read_value = 32'(register_fill);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      response <= 1'b0;
       cfg_rsp_valid <= 1'b0;
     end else begin
-      cfg_rsp_valid <= request;
+      response <= request;
+      cfg_rsp_valid <= response;
     end
   end
 
   always_ff @(posedge clk) begin
-    cfg_rsp_rdata <= request_write ? '0 : read_value;
+    response_write <= request_write;
+    response_fill <= fill_word && queue_valid;
+    response_value <= read_value;
+    response_threshold <= register_threshold;
+    response_headroom <= register_headroom;
+  end
+
+  assign response_fill_count = COUNT_BITS'((COUNT_BITS+1)'(response_threshold) - response_headroom);
+
+  always_ff @(posedge clk) begin
+    if (response_write) begin
+      cfg_rsp_rdata <= '0;
+    end else if (response_fill) begin
+      cfg_rsp_rdata <= 32'(response_fill_count);
+    end else begin
+      cfg_rsp_rdata <= response_value;
+    end
   end
 
   // detect full drops from the MAC side

@@ -60,10 +60,9 @@ module voq_port
   logic [QUEUE_BITS-1:0] dequeue_index;
   logic [FLUSH_BITS-1:0] flush_cycles;
   logic                  threshold_write;
-  logic [QUEUE_BITS-1:0] threshold_index;
   logic [FILL_BITS-1:0]  threshold_value;
   logic [QUEUE_BITS-1:0] register_index;
-  logic [COUNT_BITS-1:0] register_fill;
+  logic [COUNT_BITS:0]   register_headroom;
   logic [FILL_BITS-1:0]  register_threshold;
 
   logic                  frame_busy;
@@ -138,10 +137,9 @@ module voq_port
     .dequeue_index      (dequeue_index),
     .flush_cycles       (flush_cycles),
     .threshold_write    (threshold_write),
-    .threshold_index    (threshold_index),
     .threshold_value    (threshold_value),
     .register_index     (register_index),
-    .register_fill      (register_fill),
+    .register_headroom  (register_headroom),
     .register_threshold (register_threshold),
     .frame_busy         (frame_busy),
     .op_valid           (op_valid),
@@ -194,10 +192,9 @@ module voq_port
     .dequeue_index      (dequeue_index),
     .flush_cycles       (flush_cycles),
     .threshold_write    (threshold_write),
-    .threshold_index    (threshold_index),
     .threshold_value    (threshold_value),
     .register_index     (register_index),
-    .register_fill      (register_fill),
+    .register_headroom  (register_headroom),
     .register_threshold (register_threshold),
     .drop_toggle        (drop_toggle),
     .accepted           (accepted),
