@@ -76,7 +76,11 @@ A cell passes through these units in order. You find the ports of
    compare, the update and the write-back happen in one cycle, so that
    back-to-back cells of one queue see each other, and a dequeue event of any
    queue is merged into the same cycle. This is the fill-count loop, one of
-   the two loops that must stay single-cycle.
+   the two loops that must stay single-cycle. A dequeue event is registered
+   at the east pins and once more beside the arrays, so it lowers the fill
+   count from the third cycle after ``deq_valid`` is high at the pin. A
+   threshold write reads the old threshold, then the headroom, and applies
+   both changes in the third cycle after the request.
 
 ``frame_pack``
    Writes cell s (s < 3) of a queue into bank s at the queue's address. On the
@@ -327,7 +331,10 @@ by 90 um.
 
 The FIFO macros sit as a group near the west pins. The three banks sit at
 the east end of the south edge, near the clock entry and the frame pins,
-which keeps their clock route short. Each macro's pin edge faces the logic
+which keeps their clock route short. A strip of about 15 um is left between
+the last bank and the east edge, so that the core-side pins beside the
+banks have their buffers and entry flops at the pins. ``frm_ready`` stands
+in the middle of the beat pins, because it feeds every beat flop. Each macro's pin edge faces the logic
 with a channel for its pins. Macros are placed R0 or MY only, because their
 pins are on M4 along one vertical edge. The partition routes signals on M1
 to M5 and brings its supply pins out on M6.

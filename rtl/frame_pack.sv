@@ -31,6 +31,7 @@ module frame_pack
   logic [NUMBER_BITS-1:0]       load_queue;
   logic [2:0]                   load_cells;
   logic [BEAT_BITS-1:0]         second_beat;
+  logic [BEAT_BITS-1:0]         beat_next;
   logic                         first_waiting;
   logic                         first_taken;
   logic                         last_taken;
@@ -82,10 +83,10 @@ module frame_pack
 
   assign frame_busy = loading || first_waiting;
 
-  // Present the beats. A first beat waiting is held in its own flop, so
-  // that frm_ready meets a single gate before its buffer tree.
+  // Present the beats. The top takes beat 1 in the cycle after beat 0, so
+  // frm_ready matters only while a first beat waits.
   assign first_taken = first_waiting && frm_ready;
-  assign last_taken = frm_valid && frm_last && frm_ready;
+  assign last_taken = frm_last;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -105,15 +106,26 @@ module frame_pack
     end
   end
 
+  // The beat register holds only while a first beat waits and frm_ready is
+  // low. In every other cycle it loads, since its value outside a beat is
+  // never used. The choice between the banks and the second beat is made
+  // from flops, so frm_ready meets a single mux in front of each flop.
+  assign beat_next = loading ? {bank_data[1], bank_data[0]} : second_beat;
+
   always_ff @(posedge clk) begin
-    if (loading) begin
-      frm_data <= {bank_data[1], bank_data[0]};
-      frm_queue <= load_queue;
-      frm_cells <= load_cells;
-    end else if (first_taken) begin
-      frm_data <= second_beat;
+    if (!first_waiting || frm_ready) begin
+      frm_data <= beat_next;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (loading) begin
+      frm_queue <= load_queue;
+      frm_cells <= load_cells;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_n) frm_last |-> frm_ready);
 
   // report frames sent
   always_ff @(posedge clk) begin

@@ -84,32 +84,30 @@ module port_admit
   logic signed [ROOM_BITS-1:0]   headroom_now;
   logic                          accept;
   logic                          grow;
-  logic                          dequeue_here;
   logic [2:0]                    used;
+  logic signed [ROOM_BITS-1:0]   keep_step;
   logic signed [ROOM_BITS-1:0]   keep_value;
-  logic signed [ROOM_BITS-1:0]   keep_dequeued;
   logic signed [ROOM_BITS-1:0]   grow_value;
-  logic signed [ROOM_BITS-1:0]   grow_dequeued;
   logic signed [ROOM_BITS-1:0]   admit_value;
   logic signed [ROOM_BITS-1:0]   compare_base;
   logic                          grow_room;
-  logic                          grow_dequeued_room;
   logic                          admit_room;
 
   // threshold writes
-  logic [FILL_BITS-1:0]          threshold_old;
   logic                          pending_valid;
+  logic [QUEUES_PER_PORT-1:0]    pending_selected;
   logic [QUEUE_BITS-1:0]         pending_index;
   logic [FILL_BITS-1:0]          pending_value;
   logic [FILL_BITS-1:0]          pending_old;
-  logic                          apply_valid;
-  logic [QUEUE_BITS-1:0]         apply_index;
+  logic signed [ROOM_BITS-1:0]   pending_headroom;
+  logic                          pending_here;
+  logic                          pending_dequeued;
+  logic signed [ROOM_BITS-1:0]   pending_base;
   logic [QUEUES_PER_PORT-1:0]    apply_selected;
   logic                          apply_here;
   logic [FILL_BITS-1:0]          apply_value;
   logic signed [ROOM_BITS-1:0]   apply_change;
   logic signed [ROOM_BITS-1:0]   apply_change_dequeued;
-  logic signed [ROOM_BITS-1:0]   apply_step;
   logic signed [ROOM_BITS-1:0]   apply_base;
   logic signed [ROOM_BITS-1:0]   apply_sum;
   logic signed [ROOM_BITS-1:0]   apply_sum_dequeued;
@@ -119,6 +117,7 @@ module port_admit
 
   // dequeue events
   logic [QUEUES_PER_PORT-1:0]    dequeue_selected;
+  logic                          dequeue_here;
   logic signed [ROOM_BITS-1:0]   dequeue_value [QUEUES_PER_PORT];
   logic [QUEUES_PER_PORT-1:0]    dequeue_room;
 
@@ -224,85 +223,95 @@ module port_admit
 
   // Fill loop: the accept decision reads one flag, and the flag's next
   // value is found by comparing the headroom with small constants beside
-  // the adders. A threshold change of the same queue enters the sums, and
-  // a dequeue of the same queue, which arrives late from the east pins,
-  // only picks between sums formed with and without it.
-  assign dequeue_here = dequeue && dequeue_index == index;
+  // the adders. A threshold change and a dequeue of the same queue come
+  // from flops, so they only pick the step that the adders take.
   assign used = flush_go ? 3'd4 - 3'(slot_now) : 3'd1;
-  assign apply_step = apply_here ? apply_change : '0;
-  assign keep_value = headroom_now + apply_step;
-  assign keep_dequeued = headroom_now + apply_step + slots(4);
-  assign grow_value = headroom_now + apply_step - ROOM_BITS'(used);
-  assign grow_dequeued = headroom_now + apply_step + slots(4) - ROOM_BITS'(used);
 
   always_comb begin
-    if (dequeue_here) begin
-      admit_value = grow ? grow_dequeued : keep_dequeued;
-    end else begin
-      admit_value = grow ? grow_value : keep_value;
-    end
+    case ({apply_here, dequeue_here})
+      2'b11: keep_step = apply_change_dequeued;
+      2'b10: keep_step = apply_change;
+      2'b01: keep_step = slots(4);
+      default: keep_step = '0;
+    endcase
   end
+
+  assign keep_value = headroom_now + keep_step;
+  assign grow_value = headroom_now + keep_step - ROOM_BITS'(used);
+  assign admit_value = grow ? grow_value : keep_value;
 
   assign compare_base = apply_here ? apply_sum : headroom_now;
 
   always_comb begin
-    case (used)
-      3'd1: grow_room = compare_base > slots(1);
-      3'd2: grow_room = compare_base > slots(2);
-      3'd3: grow_room = compare_base > slots(3);
-      default: grow_room = compare_base > slots(4);
-    endcase
-    case (used)
-      3'd1: grow_dequeued_room = compare_base > slots(-3);
-      3'd2: grow_dequeued_room = compare_base > slots(-2);
-      3'd3: grow_dequeued_room = compare_base > slots(-1);
-      default: grow_dequeued_room = compare_base > slots(0);
+    case ({dequeue_here, used})
+      {1'b0, 3'd1}: grow_room = compare_base > slots(1);
+      {1'b0, 3'd2}: grow_room = compare_base > slots(2);
+      {1'b0, 3'd3}: grow_room = compare_base > slots(3);
+      {1'b0, 3'd4}: grow_room = compare_base > slots(4);
+      {1'b1, 3'd1}: grow_room = compare_base > slots(-3);
+      {1'b1, 3'd2}: grow_room = compare_base > slots(-2);
+      {1'b1, 3'd3}: grow_room = compare_base > slots(-1);
+      default: grow_room = compare_base > slots(0);
     endcase
   end
 
   always_comb begin
-    if (dequeue_here) begin
-      admit_room = grow ? grow_dequeued_room : compare_base > slots(-4);
+    if (grow) begin
+      admit_room = grow_room;
+    end else if (dequeue_here) begin
+      admit_room = compare_base > slots(-4);
     end else begin
-      admit_room = grow ? grow_room : compare_base > slots(0);
+      admit_room = compare_base > slots(0);
     end
   end
 
-  // Take a threshold write in three steps: read the old value, form the
-  // change, then apply the threshold and the headroom change together. The
-  // old value of a queue still in the pipeline is taken from there.
-  always_comb begin
-    if (pending_valid && pending_index == register_index) begin
-      threshold_old = pending_value;
-    end else if (apply_valid && apply_index == register_index) begin
-      threshold_old = apply_value;
-    end else begin
-      threshold_old = register_threshold;
-    end
-  end
+  // Take a threshold write in three steps: read the old threshold, read
+  // the headroom as it is written in the next cycle, then apply the
+  // threshold and the headroom change together. The queue is kept as a
+  // one-hot flop word beside the arrays, so the later steps start from
+  // flops. A request never follows the last one's response sooner, so the
+  // steps of two writes never overlap.
+  assign register_headroom = headroom[register_index];
+  assign register_threshold = threshold[register_index];
 
   always_ff @(posedge clk) begin
     pending_valid <= reset_n && threshold_write;
     pending_index <= register_index;
     pending_value <= threshold_value;
-    pending_old <= threshold_old;
-  end
-
-  always_ff @(posedge clk) begin
-    apply_valid <= reset_n && pending_valid;
-    apply_index <= pending_index;
-    apply_value <= pending_value;
-    apply_change <= ROOM_BITS'(pending_value) - ROOM_BITS'(pending_old);
-    apply_change_dequeued <= ROOM_BITS'(pending_value) - ROOM_BITS'(pending_old) + ROOM_BITS'(4);
+    pending_old <= register_threshold;
+    pending_here <= reset_n && threshold_write && register_index == index_next;
     for (int q = 0; q < QUEUES_PER_PORT; q++) begin
-      apply_selected[q] <= reset_n && pending_valid && pending_index == QUEUE_BITS'(q);
+      pending_selected[q] <= reset_n && threshold_write && register_index == QUEUE_BITS'(q);
     end
   end
 
   always_comb begin
-    apply_base = '0;
+    pending_headroom = '0;
     for (int q = 0; q < QUEUES_PER_PORT; q++) begin
-      apply_base |= apply_selected[q] ? headroom[q] : '0;
+      pending_headroom |= pending_selected[q] ? headroom[q] : '0;
+    end
+  end
+
+  assign pending_dequeued = |(pending_selected & dequeue_selected);
+
+  always_comb begin
+    if (update && pending_here) begin
+      pending_base = admit_value;
+    end else if (pending_dequeued) begin
+      pending_base = pending_headroom + slots(4);
+    end else begin
+      pending_base = pending_headroom;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    apply_value <= pending_value;
+    apply_base <= pending_base;
+    apply_change <= ROOM_BITS'(pending_value) - ROOM_BITS'(pending_old);
+    apply_change_dequeued <= ROOM_BITS'(pending_value) - ROOM_BITS'(pending_old) + ROOM_BITS'(4);
+    apply_here <= reset_n && pending_valid && pending_index == index_next;
+    for (int q = 0; q < QUEUES_PER_PORT; q++) begin
+      apply_selected[q] <= reset_n && pending_selected[q];
     end
   end
 
@@ -312,11 +321,19 @@ module port_admit
   assign apply_headroom = apply_dequeue ? apply_sum_dequeued : apply_sum;
   assign apply_room = apply_dequeue ? apply_sum > slots(-4) : apply_sum > slots(0);
 
-  // Form each queue's dequeued headroom beside its own register, so that
-  // the late dequeue index only selects.
+  // Register each dequeue once more beside the arrays as a one-hot word. Its
+  // index crosses the partition from the east pins, and the registered word
+  // lets it reach the fill loop from flops.
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < QUEUES_PER_PORT; q++) begin
+      dequeue_selected[q] <= reset_n && dequeue && dequeue_index == QUEUE_BITS'(q);
+    end
+  end
+
+  assign dequeue_here = |(dequeue_selected & selected);
+
   always_comb begin
     for (int q = 0; q < QUEUES_PER_PORT; q++) begin
-      dequeue_selected[q] = dequeue && dequeue_index == QUEUE_BITS'(q);
       dequeue_value[q] = headroom[q] + slots(4);
       dequeue_room[q] = headroom[q] > slots(-4);
     end
@@ -352,8 +369,6 @@ module port_admit
     end
   end
 
-  assign register_headroom = headroom[register_index];
-  assign register_threshold = threshold[register_index];
 
   // advance the partial frame
   always_ff @(posedge clk) begin

@@ -49,11 +49,15 @@ set core_right [expr {$margin + $core_width}]
 set core_top [expr {$margin + $core_height}]
 
 # Place the banks at the east end of the south edge
-# Pins face west into a channel, toward the admit and beat logic.
+# Pins face west into a channel, toward the admit and beat logic. A strip
+# of rows is kept between the last bank and the east edge, because the
+# core-side pins beside the banks need their buffers and entry flops at the
+# pins. Without it they stood up to 127 um away.
 set channel 6.0
+set east_strip 15.12
 set bank_width [expr {[[[lindex $banks 0] getMaster] getWidth] / 1e3}]
 set bank_height [expr {[[[lindex $banks 0] getMaster] getHeight] / 1e3}]
-set x [expr {$core_right - 3 * $bank_width - 2 * $channel}]
+set x [expr {$core_right - 3 * $bank_width - 2 * $channel - $east_strip}]
 foreach bank $banks {
   place_macro -macro_name [$bank getName] -location [list $x $core_bottom] -orientation R0
   set x [expr {$x + $bank_width + $channel}]
@@ -95,13 +99,17 @@ place_pin_line $west M4 0 [expr {$core_top - $step / 2}] 0 -$step
 
 # Core side on the east edge, from its north end
 # The frame beats come first, because they run to the write arbiter at the
-# notch's corner, and the clock comes last, above the banks.
+# notch's corner, and the clock comes last, above the banks. frm_ready
+# stands in the middle of the beat pins, since it feeds every beat flop.
 set east {}
-foreach port {frm_valid frm_last frm_queue frm_cells frm_data frm_ready backlog enq_ deq_ cfg_ scan_ test_mode core_rst_n core_clk} {
+foreach port {frm_valid frm_last frm_queue frm_cells frm_data backlog enq_ deq_ cfg_ scan_ test_mode core_rst_n core_clk} {
   foreach pin [get_ports $port*] {
     lappend east [get_full_name $pin]
   }
 }
+set beats [lsearch -all $east frm_data*]
+set middle [expr {([lindex $beats 0] + [lindex $beats end] + 1) / 2}]
+set east [linsert $east $middle frm_ready]
 place_pin_line $east M4 $die_width [expr {$core_top - 0.5}] 0 -0.096
 
 write_db $build/2_floorplan.odb
