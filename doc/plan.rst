@@ -331,13 +331,15 @@ by 90 um.
 
 The FIFO macros sit as a group near the west pins. The three banks sit at
 the east end of the south edge, near the clock entry and the frame pins,
-which keeps their clock route short. A strip of about 15 um is left between
-the last bank and the east edge, so that the core-side pins beside the
-banks have their buffers and entry flops at the pins. ``frm_ready`` stands
-in the middle of the beat pins, because it feeds every beat flop. Each macro's pin edge faces the logic
-with a channel for its pins. Macros are placed R0 or MY only, because their
-pins are on M4 along one vertical edge. The partition routes signals on M1
-to M5 and brings its supply pins out on M6.
+which keeps their clock route short. Each macro's pin edge faces the logic
+with a channel for its pins. The banks are placed MY, so their read pins
+face east toward the beat register at the east pins. A strip of about 15 um
+is left between the last bank's channel and the east edge, so that the
+core-side pins beside the banks have their buffers and entry flops at the
+pins. ``frm_ready`` stands in the middle of the beat pins, because it feeds
+every beat flop. Macros are placed R0 or MY only, because their pins are on
+M4 along one vertical edge. The partition routes signals on M1 to M5 and
+brings its supply pins out on M6.
 
 Top size
 ~~~~~~~~

@@ -120,6 +120,12 @@ module port_admit
   logic                          dequeue_here;
   logic signed [ROOM_BITS-1:0]   dequeue_value [QUEUES_PER_PORT];
   logic [QUEUES_PER_PORT-1:0]    dequeue_room;
+  logic signed [ROOM_BITS-1:0]   other_headroom [QUEUES_PER_PORT];
+  logic [QUEUES_PER_PORT-1:0]    other_room;
+  logic [QUEUE_BITS-1:0]         read_index;
+  logic                          from_read;
+  logic                          hold;
+  logic                          same_next;
 
   // flush sweep
   logic [QUEUE_BITS-1:0]         sweep_index;
@@ -202,13 +208,60 @@ module port_admit
   always_comb begin
     slot_now = '0;
     full_now = 1'b0;
-    room_now = 1'b0;
-    headroom_now = '0;
     for (int q = 0; q < QUEUES_PER_PORT; q++) begin
       slot_now |= selected[q] ? slot[q] : 2'd0;
       full_now |= selected[q] && slot_full[q];
-      room_now |= selected[q] && room[q];
-      headroom_now |= selected[q] ? headroom[q] : '0;
+    end
+  end
+
+  // The next queue's headroom and flag are read a cycle ahead into flops,
+  // so that the fill loop starts at the adders. A queue that stays in the
+  // admit stage takes the loop's own result, which is also what its
+  // register receives in a cycle without an update. Any other queue takes
+  // the value that its register receives from a threshold write or a
+  // dequeue.
+  always_comb begin
+    for (int q = 0; q < QUEUES_PER_PORT; q++) begin
+      if (apply_selected[q]) begin
+        other_headroom[q] = apply_headroom;
+        other_room[q] = apply_room;
+      end else if (dequeue_selected[q]) begin
+        other_headroom[q] = dequeue_value[q];
+        other_room[q] = dequeue_room[q];
+      end else begin
+        other_headroom[q] = headroom[q];
+        other_room[q] = room[q];
+      end
+    end
+  end
+
+  assign read_index = queue_index(read_queue);
+  assign from_read = advance && read_valid;
+  assign hold = !advance && cell_valid;
+
+  always_comb begin
+    if (from_read) begin
+      same_next = read_index == index;
+    end else if (hold) begin
+      same_next = 1'b1;
+    end else begin
+      same_next = candidate_next == index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      headroom_now <= ROOM_RESET;
+      room_now <= 1'b1;
+    end else if (same_next) begin
+      headroom_now <= admit_value;
+      room_now <= admit_room;
+    end else if (from_read) begin
+      headroom_now <= other_headroom[read_index];
+      room_now <= other_room[read_index];
+    end else begin
+      headroom_now <= other_headroom[candidate_next];
+      room_now <= other_room[candidate_next];
     end
   end
 
@@ -309,7 +362,6 @@ module port_admit
     apply_base <= pending_base;
     apply_change <= ROOM_BITS'(pending_value) - ROOM_BITS'(pending_old);
     apply_change_dequeued <= ROOM_BITS'(pending_value) - ROOM_BITS'(pending_old) + ROOM_BITS'(4);
-    apply_here <= reset_n && pending_valid && pending_index == index_next;
     for (int q = 0; q < QUEUES_PER_PORT; q++) begin
       apply_selected[q] <= reset_n && pending_selected[q];
     end
@@ -348,12 +400,9 @@ module port_admit
       end else if (update && selected[q]) begin
         headroom[q] <= admit_value;
         room[q] <= admit_room;
-      end else if (apply_selected[q]) begin
-        headroom[q] <= apply_headroom;
-        room[q] <= apply_room;
-      end else if (dequeue_selected[q]) begin
-        headroom[q] <= dequeue_value[q];
-        room[q] <= dequeue_room[q];
+      end else begin
+        headroom[q] <= other_headroom[q];
+        room[q] <= other_room[q];
       end
     end
   end

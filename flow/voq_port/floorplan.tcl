@@ -49,17 +49,18 @@ set core_right [expr {$margin + $core_width}]
 set core_top [expr {$margin + $core_height}]
 
 # Place the banks at the east end of the south edge
-# Pins face west into a channel, toward the admit and beat logic. A strip
-# of rows is kept between the last bank and the east edge, because the
-# core-side pins beside the banks need their buffers and entry flops at the
-# pins. Without it they stood up to 127 um away.
+# Pins face east into a channel, toward the beat register at the east pins,
+# because the read data of banks facing west pulled beat flops up to 170 um
+# from their pins. A strip of rows is kept between the last bank's channel
+# and the east edge, because the core-side pins beside the banks need their
+# buffers and entry flops at the pins.
 set channel 6.0
 set east_strip 15.12
 set bank_width [expr {[[[lindex $banks 0] getMaster] getWidth] / 1e3}]
 set bank_height [expr {[[[lindex $banks 0] getMaster] getHeight] / 1e3}]
 set x [expr {$core_right - 3 * $bank_width - 2 * $channel - $east_strip}]
 foreach bank $banks {
-  place_macro -macro_name [$bank getName] -location [list $x $core_bottom] -orientation R0
+  place_macro -macro_name [$bank getName] -location [list $x $core_bottom] -orientation MY
   set x [expr {$x + $bank_width + $channel}]
 }
 
