@@ -333,7 +333,9 @@ The FIFO macros sit as a group near the west pins. The three banks sit at
 the east end of the south edge, near the clock entry and the frame pins,
 which keeps their clock route short. Each macro's pin edge faces the logic
 with a channel for its pins. The banks are placed MY, so their read pins
-face east toward the beat register at the east pins. A strip of about 15 um
+face east toward the beat register at the east pins. Bank 0 is eastmost and
+bank 2 westmost, because banks 0 and 1 feed the first beat straight from
+their read pins, while bank 2 only loads the second-beat register. A strip of about 15 um
 is left between the last bank's channel and the east edge, so that the
 core-side pins beside the banks have their buffers and entry flops at the
 pins. ``frm_ready`` stands in the middle of the beat pins, because it feeds

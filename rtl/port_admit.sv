@@ -80,6 +80,8 @@ module port_admit
   logic                          flush_go;
   logic                          update;
   logic [1:0]                    slot_now;
+  logic [1:0]                    slot_next;
+  logic                          full_next;
   logic                          room_now;
   logic signed [ROOM_BITS-1:0]   headroom_now;
   logic                          accept;
@@ -204,22 +206,12 @@ module port_admit
     end
   end
 
-  // read the selected queue
-  always_comb begin
-    slot_now = '0;
-    full_now = 1'b0;
-    for (int q = 0; q < QUEUES_PER_PORT; q++) begin
-      slot_now |= selected[q] ? slot[q] : 2'd0;
-      full_now |= selected[q] && slot_full[q];
-    end
-  end
-
-  // The next queue's headroom and flag are read a cycle ahead into flops,
-  // so that the fill loop starts at the adders. A queue that stays in the
-  // admit stage takes the loop's own result, which is also what its
-  // register receives in a cycle without an update. Any other queue takes
-  // the value that its register receives from a threshold write or a
-  // dequeue.
+  // The next queue's state is read a cycle ahead into flops, so that the
+  // fill loop starts at the adders and the stall at a flop. A queue that
+  // stays in the admit stage takes the loop's own result, which is also
+  // what its registers receive in a cycle without an update. Any other
+  // queue takes the value that its register receives from a threshold write
+  // or a dequeue, and its slot as it is.
   always_comb begin
     for (int q = 0; q < QUEUES_PER_PORT; q++) begin
       if (apply_selected[q]) begin
@@ -253,15 +245,23 @@ module port_admit
     if (!reset_n) begin
       headroom_now <= ROOM_RESET;
       room_now <= 1'b1;
+      slot_now <= '0;
+      full_now <= 1'b0;
     end else if (same_next) begin
       headroom_now <= admit_value;
       room_now <= admit_room;
+      slot_now <= slot_next;
+      full_now <= full_next;
     end else if (from_read) begin
       headroom_now <= other_headroom[read_index];
       room_now <= other_room[read_index];
+      slot_now <= slot[read_index];
+      full_now <= slot_full[read_index];
     end else begin
       headroom_now <= other_headroom[candidate_next];
       room_now <= other_room[candidate_next];
+      slot_now <= slot[candidate_next];
+      full_now <= slot_full[candidate_next];
     end
   end
 
@@ -278,7 +278,10 @@ module port_admit
   // value is found by comparing the headroom with small constants beside
   // the adders. A threshold change and a dequeue of the same queue come
   // from flops, so they only pick the step that the adders take.
-  assign used = flush_go ? 3'd4 - 3'(slot_now) : 3'd1;
+  // A cell in the stage uses one slot, and only a flush grows an empty
+  // stage, so the slot count is chosen by cell_valid, not by the late
+  // flush_go.
+  assign used = cell_valid ? 3'd1 : 3'd4 - 3'(slot_now);
 
   always_comb begin
     case ({apply_here, dequeue_here})
@@ -420,17 +423,27 @@ module port_admit
 
 
   // advance the partial frame
+  always_comb begin
+    if (flush_go) begin
+      slot_next = '0;
+      full_next = 1'b0;
+    end else if (accept) begin
+      slot_next = slot_now + 1'b1;
+      full_next = slot_now == 2'd2;
+    end else begin
+      slot_next = slot_now;
+      full_next = full_now;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int q = 0; q < QUEUES_PER_PORT; q++) begin
       if (!reset_n) begin
         slot[q] <= '0;
         slot_full[q] <= 1'b0;
-      end else if (flush_go && selected[q]) begin
-        slot[q] <= '0;
-        slot_full[q] <= 1'b0;
-      end else if (accept && selected[q]) begin
-        slot[q] <= slot_now + 1'b1;
-        slot_full[q] <= slot_now == 2'd2;
+      end else if (update && selected[q]) begin
+        slot[q] <= slot_next;
+        slot_full[q] <= full_next;
       end
     end
   end

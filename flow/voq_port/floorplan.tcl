@@ -59,7 +59,12 @@ set east_strip 15.12
 set bank_width [expr {[[[lindex $banks 0] getMaster] getWidth] / 1e3}]
 set bank_height [expr {[[[lindex $banks 0] getMaster] getHeight] / 1e3}]
 set x [expr {$core_right - 3 * $bank_width - 2 * $channel - $east_strip}]
-foreach bank $banks {
+
+# Place bank 2 westmost and bank 0 eastmost. Banks 0 and 1 feed the first
+# beat straight from their read pins, which lie at the banks' south end, so
+# they go nearest the beat pins. Bank 2 only loads the second-beat register,
+# which has a whole cycle to reach the beat register.
+foreach bank [lreverse $banks] {
   place_macro -macro_name [$bank getName] -location [list $x $core_bottom] -orientation MY
   set x [expr {$x + $bank_width + $channel}]
 }
