@@ -18,3 +18,9 @@ set_false_path -from [get_ports test_mode]
 # the port is timed against core_clk only.
 set_max_delay 888.9 -from [get_ports scan_en] -to [get_clocks mac_clk]
 set_false_path -hold -from [get_ports scan_en] -to [get_clocks mac_clk]
+
+# scan_en is low through functional operation and changes only between the
+# tester's shift and capture cycles, which run at 250 MHz. Its tree to the
+# scan flops of core_clk is therefore bounded by one shift period, not by a
+# core cycle, so that placement does not spend the fill loop's room on it.
+set_max_delay 4000.0 -from [get_ports scan_en] -to [get_clocks core_clk]

@@ -31,7 +31,7 @@ module frame_pack
   logic [NUMBER_BITS-1:0]       load_queue;
   logic [2:0]                   load_cells;
   logic [BEAT_BITS-1:0]         second_beat;
-  logic [BEAT_BITS-1:0]         beat_next;
+  logic [CELL_BITS-1:0]         beat_next;
   logic                         first_waiting;
   logic                         first_taken;
   logic                         last_taken;
@@ -108,13 +108,24 @@ module frame_pack
 
   // The beat register holds only while a first beat waits and frm_ready is
   // low. In every other cycle it loads, since its value outside a beat is
-  // never used. The choice between the banks and the second beat is made
-  // from flops, so frm_ready meets a single mux in front of each flop.
-  assign beat_next = loading ? {bank_data[1], bank_data[0]} : second_beat;
+  // never used. Each half takes the bank read data in the load cycle and the
+  // second beat once the first is taken. The lower half picks the bank by
+  // the load flag and the upper half by the absence of a waiting first
+  // beat, which also holds in the load cycle, so that each of these control
+  // flops drives half of the register.
+  assign beat_next = loading ? bank_data[0] : second_beat[CELL_BITS-1:0];
 
   always_ff @(posedge clk) begin
     if (!first_waiting || frm_ready) begin
-      frm_data <= beat_next;
+      frm_data[CELL_BITS-1:0] <= beat_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!first_waiting) begin
+      frm_data[BEAT_BITS-1:CELL_BITS] <= bank_data[1];
+    end else if (frm_ready) begin
+      frm_data[BEAT_BITS-1:CELL_BITS] <= second_beat[BEAT_BITS-1:CELL_BITS];
     end
   end
 
