@@ -90,7 +90,10 @@ A cell passes through these units in order. You find the ports of
    cell is written straight into the upper half of the second beat while the
    banks are read. One completed frame can wait outside the banks. While it
    waits, cells that only write a bank are still admitted, and the read
-   pipeline stops at the next cell that would complete another frame. A
+   pipeline stops at the next cell that would complete another frame. The
+   admit stage keeps its own copy of the beat register's busy state, in
+   which a first beat taken in the last cycle still counts as waiting, so a
+   frame starts at most every four cycles. A
    flush sweep
    visits every queue and reads out a partial frame that no cell has joined
    for ``FLUSH_CYCLES``, with its cell count. A flush takes a cycle with no

@@ -74,6 +74,8 @@ module port_admit
   logic [QUEUE_BITS-1:0]         index;
   logic [QUEUES_PER_PORT-1:0]    selected;
   logic                          busy;
+  logic                          loading_copy;
+  logic                          busy_before;
   logic                          full_now;
   logic                          stall;
   logic                          cell_go;
@@ -105,6 +107,8 @@ module port_admit
   logic                          pending_here;
   logic                          pending_dequeued;
   logic signed [ROOM_BITS-1:0]   pending_base;
+  logic                          apply_valid;
+  logic [QUEUE_BITS-1:0]         apply_index;
   logic [QUEUES_PER_PORT-1:0]    apply_selected;
   logic                          apply_here;
   logic [FILL_BITS-1:0]          apply_value;
@@ -119,11 +123,15 @@ module port_admit
 
   // dequeue events
   logic [QUEUES_PER_PORT-1:0]    dequeue_selected;
+  logic                          dequeue_next;
   logic                          dequeue_here;
   logic signed [ROOM_BITS-1:0]   dequeue_value [QUEUES_PER_PORT];
   logic [QUEUES_PER_PORT-1:0]    dequeue_room;
+  logic signed [ROOM_BITS-1:0]   queue_headroom [QUEUES_PER_PORT];
+  logic [QUEUES_PER_PORT-1:0]    queue_room;
   logic signed [ROOM_BITS-1:0]   other_headroom [QUEUES_PER_PORT];
   logic [QUEUES_PER_PORT-1:0]    other_room;
+  logic                          apply_next;
   logic [QUEUE_BITS-1:0]         read_index;
   logic                          from_read;
   logic                          hold;
@@ -133,7 +141,8 @@ module port_admit
   logic [QUEUE_BITS-1:0]         sweep_index;
   logic                          visit_valid;
   logic [QUEUE_BITS-1:0]         visit_index;
-  logic [STAMP_BITS-1:0]         visit_age;
+  logic [STAMP_BITS-1:0]         visit_time;
+  logic [STAMP_BITS-1:0]         visit_stamp;
   logic                          visit_partial;
   logic                          expired;
   logic                          candidate_valid;
@@ -211,18 +220,23 @@ module port_admit
   // stays in the admit stage takes the loop's own result, which is also
   // what its registers receive in a cycle without an update. Any other
   // queue takes the value that its register receives from a threshold write
-  // or a dequeue, and its slot as it is.
+  // or a dequeue, and its slot as it is. The threshold write's sum arrives
+  // late, so it is chosen after the select by a compare of queue indexes.
   always_comb begin
     for (int q = 0; q < QUEUES_PER_PORT; q++) begin
+      if (dequeue_selected[q]) begin
+        queue_headroom[q] = dequeue_value[q];
+        queue_room[q] = dequeue_room[q];
+      end else begin
+        queue_headroom[q] = headroom[q];
+        queue_room[q] = room[q];
+      end
       if (apply_selected[q]) begin
         other_headroom[q] = apply_headroom;
         other_room[q] = apply_room;
-      end else if (dequeue_selected[q]) begin
-        other_headroom[q] = dequeue_value[q];
-        other_room[q] = dequeue_room[q];
       end else begin
-        other_headroom[q] = headroom[q];
-        other_room[q] = room[q];
+        other_headroom[q] = queue_headroom[q];
+        other_room[q] = queue_room[q];
       end
     end
   end
@@ -234,10 +248,13 @@ module port_admit
   always_comb begin
     if (from_read) begin
       same_next = read_index == index;
+      apply_next = apply_valid && apply_index == read_index;
     end else if (hold) begin
       same_next = 1'b1;
+      apply_next = 1'b0;
     end else begin
       same_next = candidate_next == index;
+      apply_next = apply_valid && apply_index == candidate_next;
     end
   end
 
@@ -253,20 +270,30 @@ module port_admit
       slot_now <= slot_next;
       full_now <= full_next;
     end else if (from_read) begin
-      headroom_now <= other_headroom[read_index];
-      room_now <= other_room[read_index];
+      headroom_now <= apply_next ? apply_headroom : queue_headroom[read_index];
+      room_now <= apply_next ? apply_room : queue_room[read_index];
       slot_now <= slot[read_index];
       full_now <= slot_full[read_index];
     end else begin
-      headroom_now <= other_headroom[candidate_next];
-      room_now <= other_room[candidate_next];
+      headroom_now <= apply_next ? apply_headroom : queue_headroom[candidate_next];
+      room_now <= apply_next ? apply_room : queue_room[candidate_next];
       slot_now <= slot[candidate_next];
       full_now <= slot_full[candidate_next];
     end
   end
 
+  // Keep the frame output's busy state in local flops, because the beat
+  // register stands at the east pins and the stall enables the whole read
+  // pipeline. A frame loads in the cycle after its operation, and a first
+  // beat that waited in the last cycle is taken as still waiting. That costs
+  // one cycle between frames and never lets a frame start early.
+  always_ff @(posedge clk) begin
+    loading_copy <= reset_n && op_valid && op_frame;
+    busy_before <= reset_n && frame_busy;
+  end
+
   // choose the operation
-  assign busy = frame_busy || (op_valid && op_frame);
+  assign busy = loading_copy || busy_before || (op_valid && op_frame);
   assign stall = cell_eligible && full_now && busy;
   assign cell_go = cell_valid && !stall;
   assign flush_go = !cell_valid && candidate_valid && !busy;
@@ -361,6 +388,8 @@ module port_admit
   end
 
   always_ff @(posedge clk) begin
+    apply_valid <= reset_n && pending_valid;
+    apply_index <= pending_index;
     apply_value <= pending_value;
     apply_base <= pending_base;
     apply_change <= ROOM_BITS'(pending_value) - ROOM_BITS'(pending_old);
@@ -385,7 +414,21 @@ module port_admit
     end
   end
 
-  assign dequeue_here = |(dequeue_selected & selected);
+  // Register whether the dequeue meets the admit stage's next queue, so
+  // that the fill loop takes it from a flop.
+  always_comb begin
+    if (from_read) begin
+      dequeue_next = dequeue && dequeue_index == read_index;
+    end else if (hold) begin
+      dequeue_next = dequeue && dequeue_index == index;
+    end else begin
+      dequeue_next = dequeue && dequeue_index == candidate_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    dequeue_here <= reset_n && dequeue_next;
+  end
 
   always_comb begin
     for (int q = 0; q < QUEUES_PER_PORT; q++) begin
@@ -474,13 +517,14 @@ module port_admit
   always_ff @(posedge clk) begin
     if (!candidate_valid) begin
       visit_index <= sweep_index;
-      visit_age <= now - stamp[sweep_index];
+      visit_time <= now;
+      visit_stamp <= stamp[sweep_index];
       visit_partial <= slot[sweep_index] != 2'd0 && !(accept && index == sweep_index);
       candidate_index <= visit_index;
     end
   end
 
-  assign expired = visit_valid && visit_partial && visit_age >= STAMP_BITS'(flush_cycles);
+  assign expired = visit_valid && visit_partial && visit_time - visit_stamp >= STAMP_BITS'(flush_cycles);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
