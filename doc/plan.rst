@@ -76,7 +76,12 @@ A cell passes through these units in order. You find the ports of
    compare, the update and the write-back happen in one cycle, so that
    back-to-back cells of one queue see each other, and a dequeue event of any
    queue is merged into the same cycle. This is the fill-count loop, one of
-   the two loops that must stay single-cycle. A dequeue event is registered
+   the two loops that must stay single-cycle. The RTL keeps the fill count
+   as a signed headroom, the threshold less the fill count, with a flag for
+   a headroom above zero, so the accept decision reads one flag. ``FILL[q]``
+   is read as the threshold less the headroom. The next queue's headroom,
+   flag and slot are read a cycle ahead into flops, and a queue that stays
+   in the stage takes the loop's own result. A dequeue event is registered
    at the east pins and once more beside the arrays, so it lowers the fill
    count from the third cycle after ``deq_valid`` is high at the pin. A
    threshold write reads the old threshold, then the headroom, and applies
@@ -338,13 +343,13 @@ which keeps their clock route short. Each macro's pin edge faces the logic
 with a channel for its pins. The banks are placed MY, so their read pins
 face east toward the beat register at the east pins. Bank 0 is eastmost and
 bank 2 westmost, because banks 0 and 1 feed the first beat straight from
-their read pins, while bank 2 only loads the second-beat register. A strip of about 15 um
-is left between the last bank's channel and the east edge, so that the
-core-side pins beside the banks have their buffers and entry flops at the
-pins. ``frm_ready`` stands in the middle of the beat pins, because it feeds
-every beat flop. Macros are placed R0 or MY only, because their pins are on
-M4 along one vertical edge. The partition routes signals on M1 to M5 and
-brings its supply pins out on M6.
+their read pins, while bank 2 only loads the second-beat register. A strip
+of about 15 um is left between the last bank's channel and the east edge,
+so that the core-side pins beside the banks have their buffers and entry
+flops at the pins. ``frm_ready`` stands in the middle of the beat pins,
+because it feeds every beat flop. Macros are placed R0 or MY only, because
+their pins are on M4 along one vertical edge. The partition routes signals
+on M1 to M5 and brings its supply pins out on M6.
 
 Top size
 ~~~~~~~~
