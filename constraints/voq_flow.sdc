@@ -21,6 +21,17 @@ set_load 4 [get_ports {mem_wr_* mem_rd_*} -filter "direction == output"]
 # bounds here.
 set_false_path -from [get_ports test_mode]
 
+# Raw resets
+# Each partition's view checks its raw reset pins against the clocks that
+# they reach through the test-mode bypass. Give every raw reset an arrival on
+# its own domain's clock, so that those checks have clocked data and count as
+# constrained. The bounds in voq.sdc still govern every path from these ports.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock cfg_clk [get_ports cfg_rst_n]
+foreach k {0 1 2 3} {
+  set_input_delay 0 -clock mac_clk$k [get_ports mac_rst_n$k]
+}
+
 # scan_en is held still in every mode, so its paths into the MAC domains
 # are static. Bound them to one core cycle and drop the hold check, since
 # the port is timed against core_clk only.

@@ -14,11 +14,11 @@ foreach sdc $sdc_files {
 }
 regsub -all -line {^set_driving_cell .*$} $sdc_text {} sdc_text
 
-# Time the raw resets and test_mode against the core clock in the view, so
-# that the model keeps a check on their pins for the level above to bound.
+# Drop the raw resets' bounds, so that the model keeps a check on their pins
+# against the clocks that they reach. The level above bounds the whole path
+# from its own ports. test_mode keeps its false path and gets no check,
+# because neither level times it.
 regsub -all -line {^set_(max_delay|false_path) .*raw_resets.*$} $sdc_text {} sdc_text
-regsub -all -line {^set_false_path -from \[get_ports test_mode\]$} $sdc_text {} sdc_text
-append sdc_text "set_input_delay 0 -clock core_clk \[get_ports {core_rst_n mac_rst_n test_mode}\]\n"
 set handle [open $views/views.sdc w]
 puts $handle $sdc_text
 close $handle
