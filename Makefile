@@ -20,7 +20,7 @@ TOP_RTL = $(shell python3 flow/design_files.py designs/voq.json)
 PORT_VIEWS = build/voq_port/views/voq_port.lef build/voq_port/views/voq_port_slow.lib
 
 .PHONY: all port port-synth port-floorplan port-pdn port-scan port-place port-views \
-        top top-synth top-floorplan top-pdn top-scan top-place early check model clean
+        top top-synth top-floorplan top-pdn top-scan top-place early check images model clean
 
 all: top
 port: port-place
@@ -78,6 +78,15 @@ port-views: port-place
 	    --outputs build/voq_port/views/voq_port_$${corner%%:*}.lib -- \
 	    env LEVEL=voq_port VIEW_SOURCE=5_place.odb VIEW_CORNER=$${corner%%:*} CORNER=$${corner##*:} $(OPENROAD) flow/views.tcl || exit 1; \
 	done
+
+# Layout pictures of the placed levels
+# The PNGs under runs/ are generated files, made here and committed.
+PYTHON_EXE ?= python3
+images: runs/voq_port_place.png runs/voq_place.png
+
+runs/%_place.png: build/%/5_place.odb flow/place_def.tcl flow/layout_image.py
+	env LEVEL=$* $(OPENROAD) flow/place_def.tcl
+	$(PYTHON_EXE) flow/layout_image.py $* build/$*/5_place.def $@
 
 # Checks
 early:
