@@ -20,8 +20,13 @@ source flow/scan_stitch.tcl
 estimate_parasitics -placement
 
 # Buffer long and heavy nets, then legalize
+# A cell that finds no site within reach stops the stage, and the database
+# is saved as it stands, so that the cell's place can be looked at.
 repair_design
-detailed_placement -max_displacement {100 50}
+if {[catch {detailed_placement -max_displacement {100 50} -report_file_name $build/reports/5_place_legalize.json} message]} {
+  write_db $build/5_place_failed.odb
+  error $message
+}
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
