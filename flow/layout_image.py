@@ -109,16 +109,16 @@ canvas.shapes(partition_layer).insert(partitions)
 canvas.shapes(macro_layer).insert(macros)
 
 # Style the layers, bottom first
+# Blockages go under the density, so that a cell left in the notch shows.
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.show_layout(picture, False)
 view.clear_layers()
-styles = [(die_layer, 0xf4f4f4, 0x000000, 0)]
+styles = [(die_layer, 0xf4f4f4, 0x000000, 0), (blockage_layer, 0xbdbdbd, 0x606060, 5)]
 styles += [(layer, color, color, 0) for layer, color in zip(step_layers, step_colors)]
 styles += [
-    (blockage_layer, 0xbdbdbd, 0x606060, 5),
     (partition_layer, 0xc9d8ea, 0x2f4f7f, 0),
     (macro_layer, 0x3d6fb6, 0x1c3560, 0),
 ]
