@@ -3,6 +3,7 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set level $::env(LEVEL)
 set build build/$level
+set placement_options {}
 source flow/$level/level.tcl
 if {[info exists sdc_override]} {
   set sdc_files $sdc_override

@@ -13,7 +13,7 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
 # Global placement, timing and routability driven
-global_placement -timing_driven -routability_driven -density 0.60
+global_placement -timing_driven -routability_driven -density 0.60 {*}$placement_options
 
 # Stitch the chains now that every flop has a place
 source flow/scan_stitch.tcl

@@ -8,3 +8,8 @@ set block_libs [list build/voq_port/views/voq_port_$view_corner.lib]
 set sdc_files {constraints/voq_flow.sdc constraints/voq.sdc}
 set signal_layers {M2 M7}
 set scan_chains {core_clk {16 17 18 19 20 21 22} cfg_clk {23}}
+
+# Keep no buffers from the placer's timing iterations. The buffers kept at
+# an overflow of 0.19 set global placement diverging, which left a flop in
+# the notch, and repair_design buffers the placed netlist anyway.
+set placement_options {-keep_resize_below_overflow 0}
