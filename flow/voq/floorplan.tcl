@@ -49,7 +49,9 @@ set gap 2.7
 lassign [master_size [lindex $ports 0]] port_width port_height
 set notch_left [expr {$margin + $strip + $port_width + $spine}]
 set die_width [expr {ceil(1.5 * $notch_left / 0.432) * 0.432}]
-set die_height [expr {ceil((2 * $margin + 4 * $port_height + 3 * $gap) / 0.27) * 0.27}]
+# Leave one row more, because place_macro snaps each partition to its pin
+# grid, which lifted port 3's top edge 36 nm above the core.
+set die_height [expr {ceil((2 * $margin + 4 * $port_height + 3 * $gap + 0.27) / 0.27) * 0.27}]
 set notch_bottom [expr {round($die_height * 2.0 / 3.0 / 0.27) * 0.27}]
 set notch_left [expr {round(($die_width - $die_width / 3.0) / 0.054) * 0.054}]
 set core_right [expr {$die_width - $margin}]
