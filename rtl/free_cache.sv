@@ -55,6 +55,7 @@ module free_cache
   localparam int HIGH_BITS = INDEX_BITS - RING_BITS;
   localparam int FRAME_COUNT_BITS = HIGH_BITS - BUFFER_SLOT_BITS + 1;
   localparam int FIRST_FRESH = PORTS * QUEUES_PER_PORT;
+  localparam int ALLOC_DEPTH = 3;
 
   typedef enum logic [2:0] {
     FREE,
@@ -76,6 +77,9 @@ module free_cache
   logic [RING_SLOT_BITS-1:0]    write_pointer [RINGS];
   logic [HIGH_BITS-1:0]         fresh [RINGS];
   logic [RINGS-1:0]             fresh_ok;
+  logic [RINGS-1:0]             ring_write;
+  logic [RINGS-1:0]             ring_read;
+  logic [RINGS-1:0]             nonzero;
   logic [RINGS-1:0]             above_low;
   logic [RINGS-1:0]             below_low;
   logic [RINGS-1:0]             at_low;
@@ -88,10 +92,11 @@ module free_cache
   logic [RING_BITS-1:0]         buffer_ring [BUFFERS];
   logic [1:0]                   buffer_list [BUFFERS];
   logic [BUFFER_COUNT_BITS-1:0] buffer_count [BUFFERS];
-  logic [BUFFERS-1:0]           buffer_pending;
+  logic [1:0]                   buffer_pending [BUFFERS];
   logic [INDEX_BITS-1:0]        buffer_top [BUFFERS];
   logic [BEAT_BITS-1:0]         buffer_data [BUFFERS];
   logic [BUFFERS-1:0]           buffer_room;
+  logic [BUFFERS-1:0]           buffer_usable;
   logic [BUFFERS-1:0]           reserve;
   logic [BUFFERS-1:0]           land;
   logic [BUFFERS-1:0]           land_keep;
@@ -124,26 +129,39 @@ module free_cache
   logic [BUFFER_BITS-1:0]       free_buffer;
   logic                         collect_start;
 
-  // allocation
-  logic [1:0]                   alloc_count;
-  logic                         alloc_landing;
-  source_t                      alloc_land_source;
-  logic [BUFFER_BITS-1:0]       alloc_land_buffer;
-  logic [BUFFER_SLOT_BITS-1:0]  alloc_land_slot;
-  logic [INDEX_BITS-1:0]        alloc_land_fresh;
-  logic                         alloc_append;
-  logic [INDEX_BITS-1:0]        alloc_append_index;
+  // allocation plan, made one cycle ahead
   logic [RINGS-1:0]             has_index;
   logic [RING_BITS-1:0]         alloc_rotation;
-  logic                         rotation_found;
-  logic [RING_BITS-1:0]         rotation_ring;
-  logic                         alloc_found;
-  logic [RING_BITS-1:0]         alloc_ring;
-  source_t                      alloc_source;
-  logic [BUFFER_BITS-1:0]       alloc_buffer;
+  logic                         rotation_moves;
+  logic [RING_BITS-1:0]         rotation_after;
+  logic                         stay_found;
+  logic [RING_BITS-1:0]         stay_ring;
+  logic                         move_on_found;
+  logic [RING_BITS-1:0]         move_on_ring;
+  logic                         next_found;
+  logic [RING_BITS-1:0]         next_ring;
+  source_t                      next_source;
+  logic [BUFFER_BITS-1:0]       next_buffer;
+  logic                         plan_valid;
+  logic                         plan_override;
+  logic [RING_BITS-1:0]         plan_ring;
+  source_t                      plan_source;
+  logic [BUFFER_BITS-1:0]       plan_buffer;
+  logic                         plan_ok;
+  logic [BUFFERS-1:0]           plan_take;
+
+  // allocation
+  logic [1:0]                   alloc_count;
+  logic                         alloc_room;
   logic                         alloc_go;
   logic                         alloc_read;
   logic                         alloc_take;
+  logic                         alloc_fresh;
+  logic [1:0]                   alloc_stage;
+  source_t                      alloc_stage_source [2];
+  logic [INDEX_BITS-1:0]        alloc_stage_index [2];
+  logic                         alloc_append;
+  logic [INDEX_BITS-1:0]        alloc_append_index;
 
   // returned indexes
   logic [1:0]                   push_queue_count;
@@ -151,9 +169,9 @@ module free_cache
   logic [RING_BITS-1:0]         push_ring;
   logic                         push_direct;
   logic                         push_enter;
-  logic                         push_landing;
-  logic [BUFFER_BITS-1:0]       push_land_buffer;
-  logic [INDEX_BITS-1:0]        push_land_index;
+  logic [1:0]                   push_landing;
+  logic [BUFFER_BITS-1:0]       push_land_buffer [2];
+  logic [INDEX_BITS-1:0]        push_land_index [2];
 
   // macro
   logic                         push_write;
@@ -163,13 +181,19 @@ module free_cache
   logic [BUFFER_BITS-1:0]       move_buffer;
   logic                         move_go;
   logic                         move_write;
+  logic                         access;
+  logic                         access_write;
+  logic [RING_BITS-1:0]         access_ring;
+  logic [INDEX_BITS-1:0]        access_index;
   logic                         macro_enable;
   logic                         macro_write;
-  logic [RING_BITS-1:0]         macro_ring;
-  logic [INDEX_BITS-1:0]        macro_index;
   logic [10:0]                  macro_addr;
+  logic [INDEX_BITS-1:0]        macro_index;
   logic [38:0]                  macro_wdata;
   logic [38:0]                  macro_rdata;
+  logic [1:0]                   read_stage;
+  logic [1:0]                   read_stage_alloc;
+  logic [BUFFER_BITS-1:0]       read_stage_buffer [2];
   logic                         read_landing;
   logic                         read_for_alloc;
   logic [BUFFER_BITS-1:0]       read_buffer;
@@ -186,6 +210,10 @@ module free_cache
   logic [BUFFER_BITS-1:0]       spill_candidate;
   logic [RING_BITS-1:0]         spill_candidate_ring;
   logic [1:0]                   spill_candidate_list;
+  logic                         offer_valid;
+  logic [BUFFER_BITS-1:0]       offer_buffer;
+  logic [RING_BITS-1:0]         offer_ring;
+  logic [1:0]                   offer_list;
   logic                         spill_active;
   logic                         spill_copy;
   logic [BUFFER_BITS-1:0]       spill_buffer;
@@ -207,14 +235,42 @@ module free_cache
   logic [BUFFER_BITS-1:0]       fill_free_buffer;
   logic                         fill_free_found;
 
-  // marks
+  // Keep each ring's mark flags in flops. The flags of the count after a
+  // write, after a read and unchanged are formed from the flops, and the
+  // macro decision only selects among them.
+  function automatic logic [4:0] mark_flags(input logic [RING_COUNT_BITS:0] level,
+                                            input logic [7:0] low,
+                                            input logic [7:0] high);
+    mark_flags[0] = level != '0;
+    mark_flags[1] = level > (RING_COUNT_BITS + 1)'(low);
+    mark_flags[2] = level < (RING_COUNT_BITS + 1)'(low);
+    mark_flags[3] = level < (RING_COUNT_BITS + 1)'(high);
+    mark_flags[4] = level > (RING_COUNT_BITS + 1)'(high);
+  endfunction
+
   for (genvar r = 0; r < RINGS; r++) begin : g_marks
-    assign above_low[r] = count[r] > RING_COUNT_BITS'(low_mark);
-    assign below_low[r] = count[r] < RING_COUNT_BITS'(low_mark);
+    logic [4:0] flags_up;
+    logic [4:0] flags_down;
+    logic [4:0] flags_same;
+
+    assign flags_up = mark_flags({1'b0, count[r]} + 1'b1, low_mark, high_mark);
+    assign flags_down = mark_flags({1'b0, count[r]} - 1'b1, low_mark, high_mark);
+    assign flags_same = mark_flags({1'b0, count[r]}, low_mark, high_mark);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        {over_high[r], below_high[r], below_low[r], above_low[r], nonzero[r]} <= mark_flags('0, low_mark, high_mark);
+      end else if (ring_write[r]) begin
+        {over_high[r], below_high[r], below_low[r], above_low[r], nonzero[r]} <= flags_up;
+      end else if (ring_read[r]) begin
+        {over_high[r], below_high[r], below_low[r], above_low[r], nonzero[r]} <= flags_down;
+      end else begin
+        {over_high[r], below_high[r], below_low[r], above_low[r], nonzero[r]} <= flags_same;
+      end
+    end
+
     assign at_low[r] = !above_low[r];
-    assign below_high[r] = count[r] < RING_COUNT_BITS'(high_mark);
     assign at_high[r] = !below_high[r];
-    assign over_high[r] = count[r] > RING_COUNT_BITS'(high_mark);
     assign ring_count[r] = count[r];
   end
 
@@ -238,6 +294,9 @@ module free_cache
     );
 
     assign buffer_room[b] = int'(buffer_count[b]) + int'(buffer_pending[b]) < BUFFER_SLOTS;
+    assign buffer_usable[b] = (state[b] == SERVING || state[b] == COLLECTING)
+                           && buffer_count[b] != '0
+                           && buffer_pending[b] == '0;
   end
 
   // find each ring's buffers
@@ -269,7 +328,7 @@ module free_cache
   for (genvar r = 0; r < RINGS; r++) begin : g_ring_buffers
     assign collecting_ready[r] = has_collecting[r]
                               && buffer_count[collecting_buffer[r]] != '0
-                              && !buffer_pending[collecting_buffer[r]];
+                              && buffer_pending[collecting_buffer[r]] == '0;
     assign waiting[r] = over_high[r] && !has_collecting[r] && !has_serving[r];
     assign starting[r] = waiting[r] && !was_waiting[r];
   end
@@ -339,53 +398,107 @@ module free_cache
 
   assign collect_start = any_waiting && free_found;
 
-  // choose the ring for the allocation queue
+  // plan the next allocation
   for (genvar r = 0; r < RINGS; r++) begin : g_has_index
-    assign has_index[r] = serving_ready[r] || count[r] != '0 || collecting_ready[r] || fresh_ok[r];
+    assign has_index[r] = serving_ready[r] || nonzero[r] || collecting_ready[r] || fresh_ok[r];
   end
+
+  // The plan is made against the rotation as it stands after this cycle's
+  // allocation, so the two picks run side by side and the grant selects.
+  assign rotation_moves = alloc_go && !plan_override;
+  assign rotation_after = plan_ring + 1'b1;
 
   rotate_pick #(
     .WIDTH (RINGS)
   ) u_alloc_pick (
     .request (has_index),
     .first   (alloc_rotation),
-    .found   (rotation_found),
-    .index   (rotation_ring)
+    .found   (stay_found),
+    .index   (stay_ring)
+  );
+
+  rotate_pick #(
+    .WIDTH (RINGS)
+  ) u_alloc_next_pick (
+    .request (has_index),
+    .first   (rotation_after),
+    .found   (move_on_found),
+    .index   (move_on_ring)
   );
 
   // A ring over its high mark without a collecting buffer goes first, so
   // that it cannot overflow while it waits.
-  assign alloc_found = any_waiting || rotation_found;
-  assign alloc_ring = any_waiting ? oldest : rotation_ring;
-
   always_comb begin
-    alloc_source = FROM_FRESH;
-    alloc_buffer = '0;
-    if (serving_ready[alloc_ring]) begin
-      alloc_source = FROM_BUFFER;
-      alloc_buffer = serving_buffer[alloc_ring];
-    end else if (count[alloc_ring] != '0) begin
-      alloc_source = FROM_MACRO;
-    end else if (collecting_ready[alloc_ring]) begin
-      alloc_source = FROM_BUFFER;
-      alloc_buffer = collecting_buffer[alloc_ring];
+    if (any_waiting) begin
+      next_found = 1'b1;
+      next_ring = oldest;
+    end else if (rotation_moves) begin
+      next_found = move_on_found;
+      next_ring = move_on_ring;
+    end else begin
+      next_found = stay_found;
+      next_ring = stay_ring;
     end
   end
 
-  // A pending push takes the macro first.
-  assign alloc_go = int'(alloc_count) + int'(alloc_landing) < 2
-                 && alloc_found
-                 && (alloc_source != FROM_MACRO || push_queue_count == '0);
-  assign alloc_read = alloc_go && alloc_source == FROM_MACRO;
-  assign alloc_take = alloc_go && alloc_source == FROM_BUFFER;
+  always_comb begin
+    next_source = FROM_FRESH;
+    next_buffer = '0;
+    if (serving_ready[next_ring]) begin
+      next_source = FROM_BUFFER;
+      next_buffer = serving_buffer[next_ring];
+    end else if (nonzero[next_ring]) begin
+      next_source = FROM_MACRO;
+    end else if (collecting_ready[next_ring]) begin
+      next_source = FROM_BUFFER;
+      next_buffer = collecting_buffer[next_ring];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      plan_valid <= 1'b0;
       alloc_rotation <= '0;
-    end else if (alloc_go && !any_waiting) begin
-      alloc_rotation <= alloc_ring + 1'b1;
+    end else begin
+      plan_valid <= next_found;
+      if (rotation_moves) begin
+        alloc_rotation <= rotation_after;
+      end
     end
   end
+
+  always_ff @(posedge clk) begin
+    plan_override <= any_waiting;
+    plan_ring <= next_ring;
+    plan_source <= next_source;
+    plan_buffer <= next_buffer;
+  end
+
+  // Check the plan against the state that the last cycle left. A source
+  // that has run dry in the meantime costs a cycle, and a new plan follows.
+  always_comb begin
+    case (plan_source)
+      FROM_MACRO:  plan_ok = nonzero[plan_ring];
+      FROM_BUFFER: plan_ok = buffer_usable[plan_buffer];
+      default:     plan_ok = fresh_ok[plan_ring];
+    endcase
+  end
+
+  for (genvar b = 0; b < BUFFERS; b++) begin : g_plan_take
+    assign plan_take[b] = plan_valid && plan_source == FROM_BUFFER && plan_buffer == BUFFER_BITS'(b);
+  end
+
+  // allocate, counting the indexes still on their way to the queue
+  assign alloc_room = int'(alloc_count) + int'(alloc_stage[0]) + int'(alloc_stage[1]) < ALLOC_DEPTH;
+
+  // A pending push takes the macro first.
+  assign alloc_go = plan_valid
+                 && plan_ok
+                 && alloc_room
+                 && (plan_source != FROM_MACRO || push_queue_count == '0);
+  assign alloc_read = alloc_go && plan_source == FROM_MACRO;
+  assign alloc_take = alloc_go && plan_source == FROM_BUFFER;
+  assign alloc_fresh = alloc_go && plan_source == FROM_FRESH;
 
   // fresh indexes
   always_ff @(posedge clk) begin
@@ -393,7 +506,7 @@ module free_cache
       if (!rst_n) begin
         fresh[r] <= HIGH_BITS'((FIRST_FRESH + r) >> RING_BITS);
         fresh_ok[r] <= 1'b0;
-      end else if (alloc_go && alloc_source == FROM_FRESH && alloc_ring == RING_BITS'(r)) begin
+      end else if (alloc_fresh && plan_ring == RING_BITS'(r)) begin
         fresh[r] <= fresh[r] + 1'b1;
         fresh_ok[r] <= {fresh[r] + 1'b1, RING_BITS'(r)} < buffer_frames;
       end else begin
@@ -408,7 +521,7 @@ module free_cache
                     && has_collecting[push_ring]
                     && buffer_room[collecting_buffer[push_ring]]
                     && above_low[push_ring]
-                    && !(alloc_take && alloc_buffer == collecting_buffer[push_ring]);
+                    && !plan_take[collecting_buffer[push_ring]];
   assign push_enter = push_valid && !push_direct;
 
   index_queue u_push_queue (
@@ -427,12 +540,12 @@ module free_cache
                      && above_low[buffer_ring[b]]
                      && buffer_room[b]
                      && !(push_valid && push_ring == buffer_ring[b])
-                     && !(alloc_take && alloc_buffer == BUFFER_BITS'(b));
+                     && !plan_take[b];
     assign move_out[b] = state[b] == SERVING
                       && below_high[buffer_ring[b]]
                       && buffer_count[b] != '0
-                      && !buffer_pending[b]
-                      && !(alloc_take && alloc_buffer == BUFFER_BITS'(b));
+                      && buffer_pending[b] == '0
+                      && !plan_take[b];
   end
 
   rotate_pick #(
@@ -450,19 +563,56 @@ module free_cache
   assign move_write = move_go && move_out[move_buffer];
 
   always_comb begin
-    macro_ring = buffer_ring[move_buffer];
-    macro_index = buffer_top[move_buffer];
+    access_ring = buffer_ring[move_buffer];
+    access_index = buffer_top[move_buffer];
     if (push_write) begin
-      macro_ring = push_queue_head[RING_BITS-1:0];
-      macro_index = push_queue_head;
+      access_ring = push_queue_head[RING_BITS-1:0];
+      access_index = push_queue_head;
     end else if (alloc_read) begin
-      macro_ring = alloc_ring;
+      access_ring = plan_ring;
     end
   end
 
-  assign macro_enable = push_write || alloc_read || move_go;
-  assign macro_write = push_write || move_write;
-  assign macro_addr = {macro_ring, macro_write ? write_pointer[macro_ring] : read_pointer[macro_ring]};
+  assign access = push_write || alloc_read || move_go;
+  assign access_write = push_write || move_write;
+
+  for (genvar r = 0; r < RINGS; r++) begin : g_ring_access
+    assign ring_write[r] = access && access_write && access_ring == RING_BITS'(r);
+    assign ring_read[r] = access && !access_write && access_ring == RING_BITS'(r);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < RINGS; r++) begin
+      if (!rst_n) begin
+        count[r] <= '0;
+        read_pointer[r] <= '0;
+        write_pointer[r] <= '0;
+      end else if (ring_write[r]) begin
+        count[r] <= count[r] + 1'b1;
+        write_pointer[r] <= write_pointer[r] + 1'b1;
+      end else if (ring_read[r]) begin
+        count[r] <= count[r] - 1'b1;
+        read_pointer[r] <= read_pointer[r] + 1'b1;
+      end
+    end
+  end
+
+  // The access is decided a cycle ahead of the macro, which takes its
+  // address and index from flops. Counts and pointers move at the decision.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      macro_enable <= 1'b0;
+    end else begin
+      macro_enable <= access;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    macro_write <= access_write;
+    macro_addr <= {access_ring, access_write ? write_pointer[access_ring] : read_pointer[access_ring]};
+    macro_index <= access_index;
+  end
+
   assign macro_wdata = secded_pkg::encode(macro_index);
 
   ram_2048x39 u_rings (
@@ -474,47 +624,38 @@ module free_cache
     .rdata  (macro_rdata)
   );
 
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < RINGS; r++) begin
-      if (!rst_n) begin
-        count[r] <= '0;
-        read_pointer[r] <= '0;
-        write_pointer[r] <= '0;
-      end else if (macro_enable && macro_ring == RING_BITS'(r)) begin
-        if (macro_write) begin
-          count[r] <= count[r] + 1'b1;
-          write_pointer[r] <= write_pointer[r] + 1'b1;
-        end else begin
-          count[r] <= count[r] - 1'b1;
-          read_pointer[r] <= read_pointer[r] + 1'b1;
-        end
-      end
-    end
-  end
-
-  // landing stage, one cycle after each decision
+  // Landing two cycles after each decision, when read data is out of the
+  // macro. Pushes and buffer indexes wait as long, so that every buffer
+  // lands in reserve order.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_landing <= 1'b0;
-      alloc_landing <= 1'b0;
-      push_landing <= 1'b0;
+      read_stage <= '0;
+      alloc_stage <= '0;
+      push_landing <= '0;
     end else begin
-      read_landing <= alloc_read || (move_go && !move_write);
-      alloc_landing <= alloc_go;
-      push_landing <= push_direct;
+      read_stage <= {read_stage[0], alloc_read || (move_go && !move_write)};
+      alloc_stage <= {alloc_stage[0], alloc_go};
+      push_landing <= {push_landing[0], push_direct};
     end
   end
 
   always_ff @(posedge clk) begin
-    read_for_alloc <= alloc_read;
-    read_buffer <= move_buffer;
-    alloc_land_source <= alloc_source;
-    alloc_land_buffer <= alloc_buffer;
-    alloc_land_slot <= BUFFER_SLOT_BITS'(buffer_count[alloc_buffer] - 1'b1);
-    alloc_land_fresh <= {fresh[alloc_ring], alloc_ring};
-    push_land_buffer <= collecting_buffer[push_ring];
-    push_land_index <= push_index;
+    read_stage_alloc <= {read_stage_alloc[0], alloc_read};
+    read_stage_buffer[0] <= move_buffer;
+    read_stage_buffer[1] <= read_stage_buffer[0];
+    alloc_stage_source[0] <= plan_source;
+    alloc_stage_source[1] <= alloc_stage_source[0];
+    alloc_stage_index[0] <= plan_source == FROM_BUFFER ? buffer_top[plan_buffer] : {fresh[plan_ring], plan_ring};
+    alloc_stage_index[1] <= alloc_stage_index[0];
+    push_land_buffer[0] <= collecting_buffer[push_ring];
+    push_land_buffer[1] <= push_land_buffer[0];
+    push_land_index[0] <= push_index;
+    push_land_index[1] <= push_land_index[0];
   end
+
+  assign read_landing = read_stage[1];
+  assign read_for_alloc = read_stage_alloc[1];
+  assign read_buffer = read_stage_buffer[1];
 
   secded_decode u_decode (
     .word      (macro_rdata),
@@ -525,16 +666,12 @@ module free_cache
 
   // An uncorrectable word is dropped, and its index stays lost until the
   // next core reset.
-  always_comb begin
-    alloc_append = alloc_landing && !(alloc_land_source == FROM_MACRO && read_failed);
-    case (alloc_land_source)
-      FROM_MACRO:  alloc_append_index = read_index;
-      FROM_BUFFER: alloc_append_index = buffer_data[alloc_land_buffer][alloc_land_slot*INDEX_BITS+:INDEX_BITS];
-      default:     alloc_append_index = alloc_land_fresh;
-    endcase
-  end
+  assign alloc_append = alloc_stage[1] && !(alloc_stage_source[1] == FROM_MACRO && read_failed);
+  assign alloc_append_index = alloc_stage_source[1] == FROM_MACRO ? read_index : alloc_stage_index[1];
 
-  index_queue u_alloc_queue (
+  index_queue #(
+    .DEPTH (ALLOC_DEPTH)
+  ) u_alloc_queue (
     .clk        (clk),
     .rst_n      (rst_n),
     .push       (alloc_append),
@@ -550,13 +687,13 @@ module free_cache
   for (genvar b = 0; b < BUFFERS; b++) begin : g_command
     assign reserve[b] = (push_direct && collecting_buffer[push_ring] == BUFFER_BITS'(b))
                      || (move_go && !move_write && move_buffer == BUFFER_BITS'(b));
-    assign take[b] = (alloc_take && alloc_buffer == BUFFER_BITS'(b))
+    assign take[b] = (alloc_take && plan_buffer == BUFFER_BITS'(b))
                   || (move_write && move_buffer == BUFFER_BITS'(b));
     assign load[b] = fill_rsp_valid && fill_rsp_id == BUFFER_BITS'(b) && state[b] == FILLING;
-    assign land[b] = (push_landing && push_land_buffer == BUFFER_BITS'(b))
+    assign land[b] = (push_landing[1] && push_land_buffer[1] == BUFFER_BITS'(b))
                   || (read_landing && !read_for_alloc && read_buffer == BUFFER_BITS'(b));
-    assign land_keep[b] = (push_landing && push_land_buffer == BUFFER_BITS'(b)) || !read_failed;
-    assign land_index[b] = push_landing && push_land_buffer == BUFFER_BITS'(b) ? push_land_index : read_index;
+    assign land_keep[b] = (push_landing[1] && push_land_buffer[1] == BUFFER_BITS'(b)) || !read_failed;
+    assign land_index[b] = push_landing[1] && push_land_buffer[1] == BUFFER_BITS'(b) ? push_land_index[1] : read_index;
     assign clear[b] = next_state[b] == FREE && state[b] != FREE;
   end
 
@@ -575,7 +712,7 @@ module free_cache
         COLLECTING: begin
           if (buffer_count[b] == BUFFER_COUNT_BITS'(BUFFER_SLOTS) && !take[b]) begin
             next_state[b] = QUEUED;
-          end else if (at_low[buffer_ring[b]] && !buffer_pending[b]) begin
+          end else if (at_low[buffer_ring[b]] && buffer_pending[b] == '0) begin
             next_state[b] = buffer_count[b] != '0 ? SERVING : FREE;
           end
         end
@@ -642,9 +779,28 @@ module free_cache
 
   assign spill_candidate_ring = buffer_ring[spill_candidate];
   assign spill_candidate_list = 2'(frames[spill_candidate_ring] + 1'b1);
-  assign spill_valid = spill_found && !spill_active;
-  assign spill_index = buffer_data[spill_candidate][INDEX_BITS-1:0];
-  assign spill_link = {list_head[spill_candidate_ring][spill_candidate_list], spill_candidate_ring};
+
+  // Offer the spill frame to the write arbiter from flops. An offer is made
+  // only from a cycle without a spill frame in the write path, so it never
+  // shows a list head from before the last spill. A fill of its ring that
+  // was requested since then withdraws it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offer_valid <= 1'b0;
+    end else begin
+      offer_valid <= spill_found && !spill_active && !spill_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    offer_buffer <= spill_candidate;
+    offer_ring <= spill_candidate_ring;
+    offer_list <= spill_candidate_list;
+    spill_index <= buffer_data[spill_candidate][INDEX_BITS-1:0];
+    spill_link <= {list_head[spill_candidate_ring][spill_candidate_list], spill_candidate_ring};
+  end
+
+  assign spill_valid = offer_valid && !spill_active && !(fill_req_valid && fill_req_ring == offer_ring);
 
   // Only one spill frame is in the write path at a time. Its buffer is
   // copied in the cycle after the grant.
@@ -664,9 +820,9 @@ module free_cache
 
   always_ff @(posedge clk) begin
     if (spill_grant) begin
-      spill_buffer <= spill_candidate;
-      spill_ring <= spill_candidate_ring;
-      spill_list <= spill_candidate_list;
+      spill_buffer <= offer_buffer;
+      spill_ring <= offer_ring;
+      spill_list <= offer_list;
       spill_own <= spill_index[INDEX_BITS-1:RING_BITS];
     end
   end
@@ -788,9 +944,9 @@ module free_cache
   for (genvar r = 0; r < RINGS; r++) begin : g_check
     assert property (@(posedge clk) disable iff (!rst_n) ring_count[r] <= RING_COUNT_BITS'(RING_SIZE));
     assert property (@(posedge clk) disable iff (!rst_n)
-      !(macro_enable && macro_write && macro_ring == RING_BITS'(r) && ring_count[r] == RING_COUNT_BITS'(RING_SIZE)));
-    assert property (@(posedge clk) disable iff (!rst_n)
-      !(macro_enable && !macro_write && macro_ring == RING_BITS'(r) && ring_count[r] == '0));
+      !(ring_write[r] && ring_count[r] == RING_COUNT_BITS'(RING_SIZE)));
+    assert property (@(posedge clk) disable iff (!rst_n) !(ring_read[r] && ring_count[r] == '0));
+    assert property (@(posedge clk) disable iff (!rst_n) nonzero[r] == (ring_count[r] != '0));
   end
 
 endmodule

@@ -66,7 +66,7 @@ module head_state
 
   localparam int GROUPS = 8;
   localparam int PENDING_BITS = TAG_BITS + 1;
-  localparam int GUARD_LIMIT = 252;
+  localparam int GUARD_LIMIT = 251;
   localparam int HOLD_CYCLES = 16;
 
   // port registers
@@ -426,8 +426,15 @@ module head_state
     end
   end
 
-  for (genvar r = 0; r < GROUPS; r++) begin : g_guard
-    assign near_full[r] = 10'(ring_count[r]) + 10'(pending[r]) >= 10'(GUARD_LIMIT);
+  // The guard acts a cycle late, so its limit is one lower.
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < GROUPS; r++) begin
+      if (!rst_n) begin
+        near_full[r] <= 1'b0;
+      end else begin
+        near_full[r] <= 10'(ring_count[r]) + 10'(pending[r]) >= 10'(GUARD_LIMIT);
+      end
+    end
   end
 
   // check the read issue and the tags

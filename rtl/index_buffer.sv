@@ -19,27 +19,23 @@ module index_buffer
   input  logic                  clear,
 
   output logic [COUNT_BITS-1:0] count,
-  output logic                  pending,
+  output logic [1:0]            pending,
   output logic [INDEX_BITS-1:0] top,
   output logic [BEAT_BITS-1:0]  data
 );
 
   logic [SLOT_BITS-1:0]         top_slot;
 
-  // count and landing flag
+  // count and landings in flight
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       count <= '0;
-      pending <= 1'b0;
+      pending <= '0;
     end else if (load) begin
       count <= COUNT_BITS'(SLOTS);
-      pending <= 1'b0;
+      pending <= '0;
     end else begin
-      if (reserve) begin
-        pending <= 1'b1;
-      end else if (land) begin
-        pending <= 1'b0;
-      end
+      pending <= pending + 2'(reserve) - 2'(land);
       if (land && land_keep) begin
         count <= count + 1'b1;
       end else if (take) begin
@@ -67,5 +63,6 @@ module index_buffer
   // one index a cycle
   assert property (@(posedge clk) !(land && land_keep && take));
   assert property (@(posedge clk) !(reserve && take));
+  assert property (@(posedge clk) disable iff (!rst_n) !(reserve && !land && pending == 2'd3));
 
 endmodule

@@ -1,40 +1,48 @@
-// Two-entry index queue
+// Index queue
 module index_queue
   import voq_pkg::*;
-(
+#(
+  parameter int DEPTH = 2,
+  localparam int COUNT_BITS = $clog2(DEPTH + 1)
+) (
   input  logic                  clk,
   input  logic                  rst_n,
 
   input  logic                  push,
   input  logic [INDEX_BITS-1:0] push_index,
   input  logic                  pop,
-  output logic [1:0]            count,
+  output logic [COUNT_BITS-1:0] count,
   output logic [INDEX_BITS-1:0] head
 );
 
-  logic [INDEX_BITS-1:0] second;
+  logic [INDEX_BITS-1:0] entry [DEPTH];
+  logic [COUNT_BITS-1:0] kept;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
     end else begin
-      count <= count + 2'(push) - 2'(pop);
+      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
     end
   end
 
-  // A push lands behind the entries that stay.
+  // A pop shifts the entries down, and a push lands behind the entries that
+  // stay.
+  assign kept = count - COUNT_BITS'(pop);
+
   always_ff @(posedge clk) begin
-    if (pop) begin
-      head <= count == 2'd2 ? second : push_index;
-    end else if (push && count == 2'd0) begin
-      head <= push_index;
-    end
-    if (push && count - 2'(pop) == 2'd1) begin
-      second <= push_index;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      if (push && kept == COUNT_BITS'(slot)) begin
+        entry[slot] <= push_index;
+      end else if (pop && slot + 1 < DEPTH) begin
+        entry[slot] <= entry[(slot + 1) % DEPTH];
+      end
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && count == 2'd0));
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && count == 2'd2));
+  assign head = entry[0];
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(pop && count == '0));
+  assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && count == COUNT_BITS'(DEPTH)));
 
 endmodule
