@@ -32,7 +32,8 @@ allocation queue             popped for the next data frame
 write path                   A of a frame between its grant and its tail write
 queue                        its reserved tail T and every frame of its list
 read in flight               the frame between its head read and its return
-push queue                   returned, waiting for a ring
+push queue                   returned, in the push register or waiting for a
+                             ring
 spill frame in DRAM          the 16 indexes that the frame holds, its own
                              location among them
 ===========================  ==================================================
@@ -44,8 +45,9 @@ Write path
 robin: partitions 0 to 3 and the spill queue of ``free_cache``. The pointer
 moves past the source served. A partition is a candidate while it presents
 beat 0 (``frm_valid`` high and ``frm_last`` low). The spill queue is a
-candidate while it holds a buffer whose ring has no fill outstanding and no
-other spill frame is between its grant and the acceptance of its beat 1.
+candidate while it offers a frame, which needs a queued buffer whose ring has
+no fill outstanding and no other spill frame between its grant and the
+acceptance of its beat 1 (see Spill frames).
 
 A grant in cycle G needs all of these:
 
@@ -113,23 +115,35 @@ Each ring also has a fresh counter, which starts at r and steps by 8. A ring
 with no free index takes the counter's value as long as it is below
 ``BUFFER_FRAMES``.
 
-The allocation queue holds two indexes ready for the write arbiter. While
-it has room, counting a macro read in flight, the next index is taken from
-the first ring in rotation order that has one, and the rotation moves past
-it. A ring supplies an index from, in this order, a serving buffer of the
-ring, the macro, a collecting buffer of the ring, and its fresh counter.
-One exception keeps a ring from overflowing: a ring above its high mark
-that has no collecting buffer is taken out of turn.
+The allocation queue holds three indexes ready for the write arbiter. The
+next allocation is planned one cycle ahead: in cycle t-1 the first ring in
+rotation order that has an index is chosen, with its source. A ring supplies
+an index from, in this order, a serving buffer of the ring, the macro, a
+collecting buffer of the ring, and its fresh counter. One exception keeps a
+ring from overflowing: a ring above its high mark that has no collecting
+buffer is taken out of turn. In cycle t the plan is carried out if the
+queue has room, counting the indexes on their way to it, and if its source
+still holds an index: the ring's count is not zero, the buffer is serving
+or collecting with no landing in flight, or the fresh counter is below
+``BUFFER_FRAMES``. The rotation then moves past the ring, and the plan made
+in cycle t already counts from there. A plan whose source has run dry is
+dropped and costs one cycle. Whatever its source, the index joins the queue
+at the end of cycle t+2 and can be popped from t+3.
 
-A returned index enters the push queue (two entries), unless its ring has a
-collecting buffer with room, which then takes it directly.
+A returned index passes the push register, which ``head_state`` loads in
+the cycle after beat 0 arrives, and then enters the push queue (two
+entries), unless its ring has a collecting buffer with room, which then
+takes it directly.
 
 Index buffers
 ~~~~~~~~~~~~~
 
 Four index buffers of 512 bits, each holding up to 16 indexes of one ring,
 are shared between spill and fill. A buffer moves at most one index a cycle,
-whether by a direct push, a direct pop or a move through the macro.
+whether by a direct push, a direct pop or a move through the macro. An index
+that enters a buffer, by a direct push or by a read of the macro, lands at
+the end of the second cycle after the decision, so up to two landings can be
+in flight for one buffer. A buffer with a landing in flight gives no index.
 
 ============  =================  =============================================
 State         Holds              Leaves when
@@ -159,7 +173,15 @@ The macro does one access a cycle, chosen in this order:
 3. a move for the lowest-numbered buffer that can move: a read from the
    ring into a collecting buffer while the ring's count is above the low
    mark, or a write from a serving buffer into the ring while the ring's
-   count is below the high mark.
+   count is below the high mark. The buffer of the plan being carried out
+   does not move.
+
+The access is decided in cycle t, when the ring's count and pointer move,
+and is made in cycle t+1 from registered address and index. Read data is
+out of the macro in t+2. Each ring's flags (count not zero, above and below
+the low mark, below and above the high mark) are held in flops and follow
+the count in the same cycle, so a change of ``RING_MARKS`` reaches them one
+cycle after the write.
 
 Returns arrive at most once every two cycles, because each takes two
 beats, and the write arbiter grants at most once every two cycles. At the
@@ -212,6 +234,12 @@ by ``free_cache`` and never reaches the read buffer or the fabric. Beat 0's
 head. ``SPILL_FRAMES`` counts spill frames written and ``FILL_FRAMES`` fill
 returns.
 
+The spill queue offers its frame to the write arbiter from flops. The
+buffer, its link and X are chosen in the cycle before the offer, and only in
+a cycle with no spill frame in the write path, so the offer never shows a
+list head from before the last spill. A fill request of the same ring that
+appears meanwhile withdraws the offer.
+
 A spill frame of ring r is not granted while a fill of r is outstanding,
 and a fill of r does not start while a spill frame of r is in the write
 path. Otherwise a fill could read the list head that the spill has just
@@ -244,11 +272,13 @@ Overflow guard
 ~~~~~~~~~~~~~~
 
 Returns cannot be stalled, so ``deq_sched`` makes no grant while any ring r
-has ``count[r] + P[r] >= 252``, where ``P[r]`` counts the data reads in
+has ``count[r] + P[r] >= 250``, where ``P[r]`` counts the data reads in
 flight whose frame index lies in bank group r. ``P[r]`` rises in the cycle
 after the head read gives the index and falls when the return's index is
-pushed. The margin of four covers the two grants whose index is not yet
-known and the push queue. With the marks at their reset values the guard
+loaded into the push register. The compare is registered, so the guard acts
+one cycle late. The margin of six covers the two grants whose index is not
+yet known, the grant made while the guard is a cycle late, the push register
+and the push queue, and leaves one word spare. With the marks at their reset values the guard
 acts only after a long stall of the write port, which keeps spill frames
 from leaving, or when the reads in flight crowd into one bank group whose
 ring is already above its high mark.
@@ -297,9 +327,10 @@ register             no head-register read is holding grants
 guard                no ring is near overflow (see Overflow guard)
 ===================  ==========================================================
 
-A grant decrements ``credit[d]``, sets ``inflight[q]``, takes a tag and
-writes the tag table entry (queue, data read) in cycle G, so the pick in
-cycle G+1 already sees the new credit and the new ``inflight``. A pulse on
+A grant decrements ``credit[d]``, sets ``inflight[q]`` and takes a tag in
+cycle G, so the pick in cycle G+1 already sees the new credit and the new
+``inflight``. The tag table entry (queue, data read) is written in G+1, which
+is before any return can name the tag. A pulse on
 ``fab_credit_valid`` is registered at the port and added in the following
 cycle, in the same update as any grant of its destination.
 
@@ -319,7 +350,7 @@ G+2     H into the ``mem_rd_*`` port register with the tag, ``P[r]`` of H's
 G+3     ``mem_rd_valid`` with address H
 Q       beat 0 at the pins
 Q+1     beat 0 in the response register, tag entry read, beat 0 written to
-        pair A at the tag, H to the push queue, the tag joins the order
+        pair A at the tag, H to the push register, the tag joins the order
         queue of the read buffer
 Q+2     head write of the successor, beat 1 in the response register and
         written to pair B, ``deq_valid`` register loaded

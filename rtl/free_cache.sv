@@ -97,6 +97,9 @@ module free_cache
   logic [BEAT_BITS-1:0]         buffer_data [BUFFERS];
   logic [BUFFERS-1:0]           buffer_room;
   logic [BUFFERS-1:0]           buffer_usable;
+  logic [BUFFERS-1:0]           buffer_serves;
+  logic [BUFFERS-1:0]           buffer_collects;
+  logic [BUFFERS-1:0]           buffer_of_ring [RINGS];
   logic [BUFFERS-1:0]           reserve;
   logic [BUFFERS-1:0]           land;
   logic [BUFFERS-1:0]           land_keep;
@@ -140,6 +143,8 @@ module free_cache
   logic [RING_BITS-1:0]         move_on_ring;
   logic                         next_found;
   logic [RING_BITS-1:0]         next_ring;
+  source_t                      ring_source [RINGS];
+  logic [BUFFER_BITS-1:0]       ring_buffer [RINGS];
   source_t                      next_source;
   logic [BUFFER_BITS-1:0]       next_buffer;
   logic                         plan_valid;
@@ -203,6 +208,7 @@ module free_cache
 
   // spill lists
   logic [FRAME_COUNT_BITS-1:0]  frames [RINGS];
+  logic [RINGS-1:0]             has_frames;
   logic [HIGH_BITS-1:0]         list_head [RINGS][LISTS];
   logic [LISTS-1:0]             fill_outstanding [RINGS];
   logic [BUFFERS-1:0]           spill_ready;
@@ -223,6 +229,7 @@ module free_cache
 
   // fills
   logic [RINGS-1:0]             fill_candidate;
+  logic [HIGH_BITS-1:0]         fill_head [RINGS];
   logic [RING_BITS-1:0]         fill_rotation;
   logic                         fill_found;
   logic [RING_BITS-1:0]         fill_ring;
@@ -294,16 +301,17 @@ module free_cache
     );
 
     assign buffer_room[b] = int'(buffer_count[b]) + int'(buffer_pending[b]) < BUFFER_SLOTS;
-    assign buffer_usable[b] = (state[b] == SERVING || state[b] == COLLECTING)
-                           && buffer_count[b] != '0
-                           && buffer_pending[b] == '0;
+    assign buffer_serves[b] = state[b] == SERVING && buffer_count[b] != '0;
+    assign buffer_collects[b] = state[b] == COLLECTING && buffer_count[b] != '0 && buffer_pending[b] == '0;
+    assign buffer_usable[b] = buffer_collects[b] || (buffer_serves[b] && buffer_pending[b] == '0);
+
+    for (genvar r = 0; r < RINGS; r++) begin : g_of_ring
+      assign buffer_of_ring[r][b] = buffer_ring[b] == RING_BITS'(r);
+    end
   end
 
   // find each ring's buffers
   always_comb begin
-    has_collecting = '0;
-    has_serving = '0;
-    serving_ready = '0;
     for (int r = 0; r < RINGS; r++) begin
       collecting_buffer[r] = '0;
       first_serving[r] = '0;
@@ -311,24 +319,31 @@ module free_cache
     end
     for (int b = BUFFERS - 1; b >= 0; b--) begin
       if (state[b] == COLLECTING) begin
-        has_collecting[buffer_ring[b]] = 1'b1;
         collecting_buffer[buffer_ring[b]] = BUFFER_BITS'(b);
       end
       if (state[b] == SERVING) begin
-        has_serving[buffer_ring[b]] = 1'b1;
         first_serving[buffer_ring[b]] = BUFFER_BITS'(b);
       end
-      if (state[b] == SERVING && buffer_count[b] != '0) begin
-        serving_ready[buffer_ring[b]] = 1'b1;
+      if (buffer_serves[b]) begin
         serving_buffer[buffer_ring[b]] = BUFFER_BITS'(b);
       end
     end
   end
 
+  // A ring has at most one collecting buffer, so its flags are plain ORs.
   for (genvar r = 0; r < RINGS; r++) begin : g_ring_buffers
-    assign collecting_ready[r] = has_collecting[r]
-                              && buffer_count[collecting_buffer[r]] != '0
-                              && buffer_pending[collecting_buffer[r]] == '0;
+    logic [BUFFERS-1:0] collecting;
+    logic [BUFFERS-1:0] serving;
+
+    for (genvar b = 0; b < BUFFERS; b++) begin : g_state
+      assign collecting[b] = state[b] == COLLECTING;
+      assign serving[b] = state[b] == SERVING;
+    end
+
+    assign has_collecting[r] = |(collecting & buffer_of_ring[r]);
+    assign has_serving[r] = |(serving & buffer_of_ring[r]);
+    assign serving_ready[r] = |(buffer_serves & buffer_of_ring[r]);
+    assign collecting_ready[r] = |(buffer_collects & buffer_of_ring[r]);
     assign waiting[r] = over_high[r] && !has_collecting[r] && !has_serving[r];
     assign starting[r] = waiting[r] && !was_waiting[r];
   end
@@ -441,19 +456,25 @@ module free_cache
     end
   end
 
-  always_comb begin
-    next_source = FROM_FRESH;
-    next_buffer = '0;
-    if (serving_ready[next_ring]) begin
-      next_source = FROM_BUFFER;
-      next_buffer = serving_buffer[next_ring];
-    end else if (nonzero[next_ring]) begin
-      next_source = FROM_MACRO;
-    end else if (collecting_ready[next_ring]) begin
-      next_source = FROM_BUFFER;
-      next_buffer = collecting_buffer[next_ring];
+  // Form each ring's source beside the picks, and select it by the ring.
+  for (genvar r = 0; r < RINGS; r++) begin : g_ring_source
+    always_comb begin
+      ring_source[r] = FROM_FRESH;
+      ring_buffer[r] = '0;
+      if (serving_ready[r]) begin
+        ring_source[r] = FROM_BUFFER;
+        ring_buffer[r] = serving_buffer[r];
+      end else if (nonzero[r]) begin
+        ring_source[r] = FROM_MACRO;
+      end else if (collecting_ready[r]) begin
+        ring_source[r] = FROM_BUFFER;
+        ring_buffer[r] = collecting_buffer[r];
+      end
     end
   end
+
+  assign next_source = ring_source[next_ring];
+  assign next_buffer = ring_buffer[next_ring];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -831,8 +852,9 @@ module free_cache
 
   // start a fill of the lowest ring in turn
   for (genvar r = 0; r < RINGS; r++) begin : g_fill_candidate
+    assign fill_head[r] = list_head[r][frames[r][1:0]];
     assign fill_candidate[r] = below_low[r]
-                            && frames[r] != '0
+                            && has_frames[r]
                             && !fill_outstanding[r][frames[r][1:0]]
                             && !(spill_active && spill_ring == RING_BITS'(r));
   end
@@ -887,7 +909,7 @@ module free_cache
     fill_req_ring <= fill_ring;
     fill_req_list <= frames[fill_ring][1:0];
     fill_req_id <= fill_free_buffer;
-    fill_req_addr <= {list_head[fill_ring][frames[fill_ring][1:0]], fill_ring};
+    fill_req_addr <= {fill_head[fill_ring], fill_ring};
   end
 
   // spill list heads and frame counts
@@ -897,12 +919,15 @@ module free_cache
     for (int r = 0; r < RINGS; r++) begin
       if (!rst_n) begin
         frames[r] <= '0;
+        has_frames[r] <= 1'b0;
         fill_outstanding[r] <= '0;
       end else begin
         if (spill_written && spill_ring == RING_BITS'(r)) begin
           frames[r] <= frames[r] + 1'b1;
+          has_frames[r] <= 1'b1;
         end else if (fill_taken && fill_req_ring == RING_BITS'(r)) begin
           frames[r] <= frames[r] - 1'b1;
+          has_frames[r] <= frames[r] != FRAME_COUNT_BITS'(1);
         end
         for (int j = 0; j < LISTS; j++) begin
           if (fill_taken && fill_req_ring == RING_BITS'(r) && fill_req_list == 2'(j)) begin
@@ -947,6 +972,7 @@ module free_cache
       !(ring_write[r] && ring_count[r] == RING_COUNT_BITS'(RING_SIZE)));
     assert property (@(posedge clk) disable iff (!rst_n) !(ring_read[r] && ring_count[r] == '0));
     assert property (@(posedge clk) disable iff (!rst_n) nonzero[r] == (ring_count[r] != '0));
+    assert property (@(posedge clk) disable iff (!rst_n) has_frames[r] == (frames[r] != '0));
   end
 
 endmodule

@@ -66,7 +66,7 @@ module head_state
 
   localparam int GROUPS = 8;
   localparam int PENDING_BITS = TAG_BITS + 1;
-  localparam int GUARD_LIMIT = 251;
+  localparam int GUARD_LIMIT = 250;
   localparam int HOLD_CYCLES = 16;
 
   // port registers
@@ -90,6 +90,11 @@ module head_state
   logic [1:0]                    push_count;
 
   // tag table
+  logic                          table_write;
+  logic                          table_fill;
+  logic [TAG_BITS-1:0]           table_tag;
+  logic [1:0]                    table_port;
+  logic [QUEUE_BITS-1:0]         table_queue;
   logic [TAGS-1:0]               outstanding;
   logic [TAGS-1:0]               entry_fill;
   logic [1:0]                    entry_port [TAGS];
@@ -172,8 +177,10 @@ module head_state
   // decide grants and fills
   assign tag_ready = !fresh[TAG_BITS] || free_count != '0;
   assign hold = reg_pending && reg_wait == 5'(HOLD_CYCLES);
-  assign allow = init_done && ready_seen && tag_ready && !(rsp_valid && !rsp_last) && !hold && near_full == '0;
-  assign fill_issue = fill_req_valid && init_done && ready_seen && tag_ready && !grant;
+  // A fill goes ahead of a grant, so that the grant stays out of the free
+  // cache's fill bookkeeping.
+  assign fill_issue = fill_req_valid && init_done && ready_seen && tag_ready;
+  assign allow = init_done && ready_seen && tag_ready && !(rsp_valid && !rsp_last) && !hold && near_full == '0 && !fill_req_valid;
   assign take = grant || fill_issue;
 
   // Hand out tags 0 to 63 from a counter after reset, then from the queue
@@ -211,7 +218,24 @@ module head_state
     end
   end
 
-  // fill the tag table
+  // Fill the tag table in the cycle after the grant, which keeps the
+  // table's decode out of the credit-pick loop. No return can name the
+  // tag before its request leaves in G+3.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_write <= 1'b0;
+    end else begin
+      table_write <= take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    table_fill <= fill_issue;
+    table_tag <= next_tag;
+    table_port <= fill_issue ? fill_req_id : grant_port;
+    table_queue <= grant_queue;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       outstanding <= '0;
@@ -219,17 +243,17 @@ module head_state
       if (first) begin
         outstanding[rsp_tag] <= 1'b0;
       end
-      if (take) begin
-        outstanding[next_tag] <= 1'b1;
+      if (table_write) begin
+        outstanding[table_tag] <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take) begin
-      entry_fill[next_tag] <= fill_issue;
-      entry_port[next_tag] <= fill_issue ? fill_req_id : grant_port;
-      entry_queue[next_tag] <= grant_queue;
+    if (table_write) begin
+      entry_fill[table_tag] <= table_fill;
+      entry_port[table_tag] <= table_port;
+      entry_queue[table_tag] <= table_queue;
     end
     if (expect_valid && !expect_fill) begin
       entry_cells[expect_tag] <= rsp_meta[10:8];
@@ -292,8 +316,19 @@ module head_state
   assign write_tag = rsp_tag;
   assign write_data = rsp_data;
 
-  assign push_valid = first_data;
-  assign push_index = rsp_meta[2*INDEX_BITS-1:INDEX_BITS];
+  // Register the freed index, because the free cache sits across the
+  // notch's corner.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_valid <= 1'b0;
+    end else begin
+      push_valid <= first_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    push_index <= rsp_meta[2*INDEX_BITS-1:INDEX_BITS];
+  end
 
   assign fill_rsp_valid = first && entry_fill[rsp_tag];
   assign fill_rsp_id = entry_port[rsp_tag];
@@ -441,6 +476,7 @@ module head_state
   assert property (@(posedge clk) disable iff (!rst_n) mem_rd_valid == $past(take, 3));
   assert property (@(posedge clk) disable iff (!rst_n) !mem_rd_valid || $past(mem_rd_ready, 4));
   assert property (@(posedge clk) disable iff (!rst_n) !take || !outstanding[next_tag]);
+  assert property (@(posedge clk) disable iff (!rst_n) !(first && table_write && rsp_tag == table_tag));
   assert property (@(posedge clk) disable iff (!rst_n) free_count + (TAG_BITS + 1)'(push_count) <= (TAG_BITS + 1)'(TAGS));
   assert property (@(posedge clk) disable iff (!rst_n) !(head_read && (head_write || init_valid)));
   assert property (@(posedge clk) disable iff (!rst_n) !(grant && fill_issue));
