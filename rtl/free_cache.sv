@@ -93,6 +93,8 @@ module free_cache
   logic [1:0]                   buffer_list [BUFFERS];
   logic [BUFFER_COUNT_BITS-1:0] buffer_count [BUFFERS];
   logic [1:0]                   buffer_pending [BUFFERS];
+  logic [BUFFERS-1:0]           buffer_nonempty;
+  logic [BUFFERS-1:0]           buffer_settled;
   logic [INDEX_BITS-1:0]        buffer_top [BUFFERS];
   logic [BEAT_BITS-1:0]         buffer_data [BUFFERS];
   logic [BUFFERS-1:0]           buffer_room;
@@ -183,12 +185,14 @@ module free_cache
   logic [BUFFERS-1:0]           move_in;
   logic [BUFFERS-1:0]           move_out;
   logic                         move_found;
+  logic [BUFFERS-1:0]           move_grant;
   logic [BUFFER_BITS-1:0]       move_buffer;
   logic                         move_go;
   logic                         move_write;
   logic                         access;
   logic                         access_write;
   logic [RING_BITS-1:0]         access_ring;
+  logic [RING_SLOT_BITS-1:0]    access_pointer;
   logic [INDEX_BITS-1:0]        access_index;
   logic                         macro_enable;
   logic                         macro_write;
@@ -216,6 +220,8 @@ module free_cache
   logic [BUFFER_BITS-1:0]       spill_candidate;
   logic [RING_BITS-1:0]         spill_candidate_ring;
   logic [1:0]                   spill_candidate_list;
+  logic [1:0]                   spill_next_list [RINGS];
+  logic [HIGH_BITS-1:0]         spill_head [RINGS];
   logic                         offer_valid;
   logic [BUFFER_BITS-1:0]       offer_buffer;
   logic [RING_BITS-1:0]         offer_ring;
@@ -296,14 +302,16 @@ module free_cache
       .clear      (clear[b]),
       .count      (buffer_count[b]),
       .pending    (buffer_pending[b]),
+      .nonempty   (buffer_nonempty[b]),
+      .settled    (buffer_settled[b]),
       .top        (buffer_top[b]),
       .data       (buffer_data[b])
     );
 
     assign buffer_room[b] = int'(buffer_count[b]) + int'(buffer_pending[b]) < BUFFER_SLOTS;
-    assign buffer_serves[b] = state[b] == SERVING && buffer_count[b] != '0;
-    assign buffer_collects[b] = state[b] == COLLECTING && buffer_count[b] != '0 && buffer_pending[b] == '0;
-    assign buffer_usable[b] = buffer_collects[b] || (buffer_serves[b] && buffer_pending[b] == '0);
+    assign buffer_serves[b] = state[b] == SERVING && buffer_nonempty[b];
+    assign buffer_collects[b] = state[b] == COLLECTING && buffer_nonempty[b] && buffer_settled[b];
+    assign buffer_usable[b] = buffer_collects[b] || (buffer_serves[b] && buffer_settled[b]);
 
     for (genvar r = 0; r < RINGS; r++) begin : g_of_ring
       assign buffer_of_ring[r][b] = buffer_ring[b] == RING_BITS'(r);
@@ -564,19 +572,25 @@ module free_cache
                      && !plan_take[b];
     assign move_out[b] = state[b] == SERVING
                       && below_high[buffer_ring[b]]
-                      && buffer_count[b] != '0
-                      && buffer_pending[b] == '0
+                      && buffer_nonempty[b]
+                      && buffer_settled[b]
                       && !plan_take[b];
   end
 
-  rotate_pick #(
-    .WIDTH (BUFFERS)
-  ) u_move_pick (
-    .request (move_in | move_out),
-    .first   ('0),
-    .found   (move_found),
-    .index   (move_buffer)
-  );
+  // The lowest-numbered buffer moves. Its grant is kept one-hot, so that
+  // the ring that it touches decodes without an index in between.
+  always_comb begin
+    move_found = 1'b0;
+    move_buffer = '0;
+    move_grant = '0;
+    for (int b = BUFFERS - 1; b >= 0; b--) begin
+      if (move_in[b] || move_out[b]) begin
+        move_found = 1'b1;
+        move_buffer = BUFFER_BITS'(b);
+        move_grant = BUFFERS'(1) << b;
+      end
+    end
+  end
 
   // macro schedule: push, then allocation read, then a buffer move
   assign push_write = push_queue_count != '0;
@@ -598,8 +612,15 @@ module free_cache
   assign access_write = push_write || move_write;
 
   for (genvar r = 0; r < RINGS; r++) begin : g_ring_access
-    assign ring_write[r] = access && access_write && access_ring == RING_BITS'(r);
-    assign ring_read[r] = access && !access_write && access_ring == RING_BITS'(r);
+    logic push_here;
+    logic move_write_here;
+    logic move_read_here;
+
+    assign push_here = push_queue_head[RING_BITS-1:0] == RING_BITS'(r);
+    assign move_write_here = |(move_grant & move_out & buffer_of_ring[r]);
+    assign move_read_here = |(move_grant & ~move_out & buffer_of_ring[r]);
+    assign ring_write[r] = push_write ? push_here : !alloc_read && move_write_here;
+    assign ring_read[r] = !push_write && (alloc_read ? plan_ring == RING_BITS'(r) : move_read_here);
   end
 
   always_ff @(posedge clk) begin
@@ -628,9 +649,17 @@ module free_cache
     end
   end
 
+  always_comb begin
+    access_pointer = '0;
+    for (int r = 0; r < RINGS; r++) begin
+      access_pointer |= ring_write[r] ? write_pointer[r] : '0;
+      access_pointer |= ring_read[r] ? read_pointer[r] : '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     macro_write <= access_write;
-    macro_addr <= {access_ring, access_write ? write_pointer[access_ring] : read_pointer[access_ring]};
+    macro_addr <= {access_ring, access_pointer};
     macro_index <= access_index;
   end
 
@@ -733,8 +762,8 @@ module free_cache
         COLLECTING: begin
           if (buffer_count[b] == BUFFER_COUNT_BITS'(BUFFER_SLOTS) && !take[b]) begin
             next_state[b] = QUEUED;
-          end else if (at_low[buffer_ring[b]] && buffer_pending[b] == '0) begin
-            next_state[b] = buffer_count[b] != '0 ? SERVING : FREE;
+          end else if (at_low[buffer_ring[b]] && buffer_settled[b]) begin
+            next_state[b] = buffer_nonempty[b] ? SERVING : FREE;
           end
         end
         QUEUED: begin
@@ -748,7 +777,7 @@ module free_cache
           end
         end
         SERVING: begin
-          if (buffer_count[b] == '0) begin
+          if (!buffer_nonempty[b]) begin
             next_state[b] = FREE;
           end else if (flip[b]) begin
             next_state[b] = COLLECTING;
@@ -798,8 +827,13 @@ module free_cache
     .index   (spill_candidate)
   );
 
+  for (genvar r = 0; r < RINGS; r++) begin : g_spill_head
+    assign spill_next_list[r] = 2'(frames[r] + 1'b1);
+    assign spill_head[r] = list_head[r][spill_next_list[r]];
+  end
+
   assign spill_candidate_ring = buffer_ring[spill_candidate];
-  assign spill_candidate_list = 2'(frames[spill_candidate_ring] + 1'b1);
+  assign spill_candidate_list = spill_next_list[spill_candidate_ring];
 
   // Offer the spill frame to the write arbiter from flops. An offer is made
   // only from a cycle without a spill frame in the write path, so it never
@@ -818,7 +852,7 @@ module free_cache
     offer_ring <= spill_candidate_ring;
     offer_list <= spill_candidate_list;
     spill_index <= buffer_data[spill_candidate][INDEX_BITS-1:0];
-    spill_link <= {list_head[spill_candidate_ring][spill_candidate_list], spill_candidate_ring};
+    spill_link <= {spill_head[spill_candidate_ring], spill_candidate_ring};
   end
 
   assign spill_valid = offer_valid && !spill_active && !(fill_req_valid && fill_req_ring == offer_ring);
@@ -972,6 +1006,10 @@ module free_cache
       !(ring_write[r] && ring_count[r] == RING_COUNT_BITS'(RING_SIZE)));
     assert property (@(posedge clk) disable iff (!rst_n) !(ring_read[r] && ring_count[r] == '0));
     assert property (@(posedge clk) disable iff (!rst_n) nonzero[r] == (ring_count[r] != '0));
+    assert property (@(posedge clk) disable iff (!rst_n)
+      ring_write[r] == (access && access_write && access_ring == RING_BITS'(r)));
+    assert property (@(posedge clk) disable iff (!rst_n)
+      ring_read[r] == (access && !access_write && access_ring == RING_BITS'(r)));
     assert property (@(posedge clk) disable iff (!rst_n) has_frames[r] == (frames[r] != '0));
   end
 

@@ -20,6 +20,8 @@ module index_buffer
 
   output logic [COUNT_BITS-1:0] count,
   output logic [1:0]            pending,
+  output logic                  nonempty,
+  output logic                  settled,
   output logic [INDEX_BITS-1:0] top,
   output logic [BEAT_BITS-1:0]  data
 );
@@ -44,6 +46,29 @@ module index_buffer
     end
   end
 
+  // Keep the empty and settled states in flops, so that the free cache's
+  // decisions do not decode the count.
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      nonempty <= 1'b0;
+      settled <= 1'b1;
+    end else if (load) begin
+      nonempty <= 1'b1;
+      settled <= 1'b1;
+    end else begin
+      if (land && land_keep) begin
+        nonempty <= 1'b1;
+      end else if (take) begin
+        nonempty <= count != COUNT_BITS'(1);
+      end
+      if (reserve && !land) begin
+        settled <= 1'b0;
+      end else if (land && !reserve) begin
+        settled <= pending == 2'd1;
+      end
+    end
+  end
+
   // A landing index goes on top of the stack.
   always_ff @(posedge clk) begin
     if (load) begin
@@ -64,5 +89,7 @@ module index_buffer
   assert property (@(posedge clk) !(land && land_keep && take));
   assert property (@(posedge clk) !(reserve && take));
   assert property (@(posedge clk) disable iff (!rst_n) !(reserve && !land && pending == 2'd3));
+  assert property (@(posedge clk) disable iff (!rst_n) nonempty == (count != '0));
+  assert property (@(posedge clk) disable iff (!rst_n) settled == (pending == '0));
 
 endmodule
