@@ -139,10 +139,9 @@ module free_cache
   logic [RING_BITS-1:0]         alloc_rotation;
   logic                         rotation_moves;
   logic [RING_BITS-1:0]         rotation_after;
-  logic                         stay_found;
-  logic [RING_BITS-1:0]         stay_ring;
-  logic                         move_on_found;
-  logic [RING_BITS-1:0]         move_on_ring;
+  logic [RINGS-1:0]             stay_grant;
+  logic [RINGS-1:0]             move_on_grant;
+  logic [RINGS-1:0]             next_grant;
   logic                         next_found;
   logic [RING_BITS-1:0]         next_ring;
   source_t                      ring_source [RINGS];
@@ -431,36 +430,48 @@ module free_cache
   assign rotation_moves = alloc_go && !plan_override;
   assign rotation_after = plan_ring + 1'b1;
 
-  rotate_pick #(
-    .WIDTH (RINGS)
-  ) u_alloc_pick (
-    .request (has_index),
-    .first   (alloc_rotation),
-    .found   (stay_found),
-    .index   (stay_ring)
-  );
+  // Pick one-hot, so that the ring's source is selected by an AND-OR. Ring
+  // j comes before ring i when the rotation starts in i+1 to j.
+  function automatic logic [RINGS-1:0] rotate_grant(input logic [RINGS-1:0] request,
+                                                    input logic [RING_BITS-1:0] first);
+    logic [RINGS-1:0] start;
+    start = RINGS'(1) << first;
+    for (int i = 0; i < RINGS; i++) begin
+      logic blocked;
+      blocked = 1'b0;
+      for (int distance = 1; distance < RINGS; distance++) begin
+        logic between;
+        between = 1'b0;
+        for (int step = 1; step <= RINGS - distance; step++) begin
+          between |= start[(i + step) % RINGS];
+        end
+        blocked |= request[(i + RINGS - distance) % RINGS] && between;
+      end
+      rotate_grant[i] = request[i] && !blocked;
+    end
+  endfunction
 
-  rotate_pick #(
-    .WIDTH (RINGS)
-  ) u_alloc_next_pick (
-    .request (has_index),
-    .first   (rotation_after),
-    .found   (move_on_found),
-    .index   (move_on_ring)
-  );
+  assign stay_grant = rotate_grant(has_index, alloc_rotation);
+  assign move_on_grant = rotate_grant(has_index, rotation_after);
 
   // A ring over its high mark without a collecting buffer goes first, so
   // that it cannot overflow while it waits.
   always_comb begin
     if (any_waiting) begin
-      next_found = 1'b1;
-      next_ring = oldest;
+      next_grant = RINGS'(1) << oldest;
     end else if (rotation_moves) begin
-      next_found = move_on_found;
-      next_ring = move_on_ring;
+      next_grant = move_on_grant;
     end else begin
-      next_found = stay_found;
-      next_ring = stay_ring;
+      next_grant = stay_grant;
+    end
+    next_found = next_grant != '0;
+    next_ring = '0;
+    next_source = source_t'('0);
+    next_buffer = '0;
+    for (int r = 0; r < RINGS; r++) begin
+      next_ring |= next_grant[r] ? RING_BITS'(r) : '0;
+      next_source = source_t'(next_source | (next_grant[r] ? ring_source[r] : source_t'('0)));
+      next_buffer |= next_grant[r] ? ring_buffer[r] : '0;
     end
   end
 
@@ -481,8 +492,6 @@ module free_cache
     end
   end
 
-  assign next_source = ring_source[next_ring];
-  assign next_buffer = ring_buffer[next_ring];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
