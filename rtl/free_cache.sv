@@ -236,6 +236,9 @@ module free_cache
   logic [RINGS-1:0]             fill_candidate;
   logic [HIGH_BITS-1:0]         fill_head [RINGS];
   logic [RING_BITS-1:0]         fill_rotation;
+  logic [RINGS-1:0]             fill_grant;
+  logic [1:0]                   fill_list;
+  logic [INDEX_BITS-1:0]        fill_address;
   logic                         fill_found;
   logic [RING_BITS-1:0]         fill_ring;
   logic [RING_BITS-1:0]         fill_req_ring;
@@ -244,6 +247,10 @@ module free_cache
   logic                         fill_next;
   logic                         fill_taken;
   logic                         fill_return;
+  logic [BUFFER_BITS-1:0]       fill_return_buffer;
+  logic [HIGH_BITS-1:0]         fill_return_link;
+  logic [RING_BITS-1:0]         fill_return_ring;
+  logic [1:0]                   fill_return_list;
   logic [BUFFER_BITS-1:0]       fill_free_buffer;
   logic                         fill_free_found;
 
@@ -781,7 +788,7 @@ module free_cache
           end
         end
         FILLING: begin
-          if (load[b]) begin
+          if (fill_return && fill_return_buffer == BUFFER_BITS'(b)) begin
             next_state[b] = SERVING;
           end
         end
@@ -902,14 +909,19 @@ module free_cache
                             && !(spill_active && spill_ring == RING_BITS'(r));
   end
 
-  rotate_pick #(
-    .WIDTH (RINGS)
-  ) u_fill_pick (
-    .request (fill_candidate),
-    .first   (fill_rotation),
-    .found   (fill_found),
-    .index   (fill_ring)
-  );
+  assign fill_grant = rotate_grant(fill_candidate, fill_rotation);
+
+  always_comb begin
+    fill_found = fill_grant != '0;
+    fill_ring = '0;
+    fill_list = '0;
+    fill_address = '0;
+    for (int r = 0; r < RINGS; r++) begin
+      fill_ring |= fill_grant[r] ? RING_BITS'(r) : '0;
+      fill_list |= fill_grant[r] ? frames[r][1:0] : '0;
+      fill_address |= fill_grant[r] ? {fill_head[r], RING_BITS'(r)} : '0;
+    end
+  end
 
   // A fill takes a free buffer only while no ring waits for one, and never
   // the last buffer that spills could use.
@@ -950,13 +962,29 @@ module free_cache
 
   always_ff @(posedge clk) begin
     fill_req_ring <= fill_ring;
-    fill_req_list <= frames[fill_ring][1:0];
+    fill_req_list <= fill_list;
     fill_req_id <= fill_free_buffer;
-    fill_req_addr <= {fill_head[fill_ring], fill_ring};
+    fill_req_addr <= fill_address;
   end
 
   // spill list heads and frame counts
-  assign fill_return = fill_rsp_valid && state[fill_rsp_id] == FILLING;
+  // Take the return's bookkeeping a cycle after its data is loaded, so
+  // that the tag table's lookup stays out of the list decode.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_return <= 1'b0;
+    end else begin
+      fill_return <= fill_rsp_valid && state[fill_rsp_id] == FILLING;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_return_buffer <= fill_rsp_id;
+    fill_return_link <= fill_rsp_meta[INDEX_BITS-1:RING_BITS];
+  end
+
+  assign fill_return_ring = buffer_ring[fill_return_buffer];
+  assign fill_return_list = buffer_list[fill_return_buffer];
 
   always_ff @(posedge clk) begin
     for (int r = 0; r < RINGS; r++) begin
@@ -975,7 +1003,7 @@ module free_cache
         for (int j = 0; j < LISTS; j++) begin
           if (fill_taken && fill_req_ring == RING_BITS'(r) && fill_req_list == 2'(j)) begin
             fill_outstanding[r][j] <= 1'b1;
-          end else if (fill_return && buffer_ring[fill_rsp_id] == RING_BITS'(r) && buffer_list[fill_rsp_id] == 2'(j)) begin
+          end else if (fill_return && fill_return_ring == RING_BITS'(r) && fill_return_list == 2'(j)) begin
             fill_outstanding[r][j] <= 1'b0;
           end
         end
@@ -988,8 +1016,8 @@ module free_cache
       for (int j = 0; j < LISTS; j++) begin
         if (spill_written && spill_ring == RING_BITS'(r) && spill_list == 2'(j)) begin
           list_head[r][j] <= spill_own;
-        end else if (fill_return && buffer_ring[fill_rsp_id] == RING_BITS'(r) && buffer_list[fill_rsp_id] == 2'(j)) begin
-          list_head[r][j] <= fill_rsp_meta[INDEX_BITS-1:RING_BITS];
+        end else if (fill_return && fill_return_ring == RING_BITS'(r) && fill_return_list == 2'(j)) begin
+          list_head[r][j] <= fill_return_link;
         end
       end
     end

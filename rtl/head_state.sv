@@ -209,12 +209,14 @@ module head_state
   end
 
   // A data tag and a fill tag freed in one cycle join in that order.
+  // Decode both places from flops, so that fab_ready only selects.
   always_ff @(posedge clk) begin
-    if (free_valid) begin
-      free_list[free_tail] <= free_tag;
-    end
-    if (fill_free) begin
-      free_list[free_valid ? free_tail + 1'b1 : free_tail] <= expect_tag;
+    for (int i = 0; i < TAGS; i++) begin
+      if (free_valid && free_tail == TAG_BITS'(i)) begin
+        free_list[i] <= free_tag;
+      end else if (fill_free && (free_valid ? free_tail + 1'b1 == TAG_BITS'(i) : free_tail == TAG_BITS'(i))) begin
+        free_list[i] <= expect_tag;
+      end
     end
   end
 
