@@ -149,7 +149,9 @@ indexes and fill returns to the enqueue group.
    of a ring above its high mark and is written to DRAM as one frame of 16
    indexes, and a buffer filled from such a frame serves the pops of a ring
    below its low mark. Buffers take pushes and pops directly and move other
-   indexes through the macro only in its idle cycles. Each ring keeps its
+   indexes through the macro only in its idle cycles. Each allocation is
+   planned a cycle ahead, and each macro access is decided a cycle ahead and
+   made from registered address and index. Each ring keeps its
    spilled frames on four lists, so up to three fills can be in flight. The
    states, the macro schedule and the rates are given in *Queue protocol*,
    section Free-index cache.
@@ -164,7 +166,7 @@ indexes and fill returns to the enqueue group.
    arbitration, so the grant only selects a pick that is already made. This
    is the credit-pick loop, the second loop that must stay single-cycle. A
    grant also needs a free tag, ``mem_rd_ready`` high in the cycle before,
-   and a free cycle of the head macro. Nothing waits between a grant and its
+   a free cycle of the head macro and no fill request waiting. Nothing waits between a grant and its
    request, which is presented exactly 3 cycles later. No grant is made
    while a free-index ring is near overflow, because returns cannot be
    stalled. The grant conditions are listed in *Queue protocol*, section

@@ -230,8 +230,9 @@ is free for it (see Index buffers), no spill frame of r is between its grant
 and the acceptance of its beat 1, and a read tag is free. It reads
 ``LIST[r][N[r] mod 4]`` and lowers ``N[r]`` at once. Its return is captured
 by ``free_cache`` and never reaches the read buffer or the fabric. Beat 0's
-16 indexes fill the buffer, X among them, and the link becomes the list's
-head. ``SPILL_FRAMES`` counts spill frames written and ``FILL_FRAMES`` fill
+16 indexes fill the buffer, X among them, in the cycle after beat 0 arrives
+(Q+1). In Q+2 the link becomes the list's head, the list has no fill
+outstanding and the buffer starts serving. ``SPILL_FRAMES`` counts spill frames written and ``FILL_FRAMES`` fill
 returns.
 
 The spill queue offers its frame to the write arbiter from flops. The
@@ -325,6 +326,7 @@ head macro           no beat 0 arrived on ``mem_rsp_*`` in cycle G-1, since
                      its head write takes the macro in G+1
 register             no head-register read is holding grants
 guard                no ring is near overflow (see Overflow guard)
+fill                 no fill request of ``free_cache`` is waiting
 ===================  ==========================================================
 
 A grant decrements ``credit[d]``, sets ``inflight[q]`` and takes a tag in
@@ -370,8 +372,11 @@ return the reserved tail index.
 
 A fill issued in cycle F takes a tag and the request slot that a grant in F
 would have used, and its request is presented in F+3 with address
-``LIST[r][j]``. A fill is issued only in a cycle without a grant, with the
-read path condition and a free tag. It does not use the head macro.
+``LIST[r][j]``. A fill is issued in the first cycle with the read path
+condition and a free tag after its request appears, ahead of any grant, so
+that the grant stays out of the free cache's list bookkeeping. Fills are
+rare, and each holds back grants for one cycle at most. A fill does not use
+the head macro.
 
 Early stop
 ~~~~~~~~~~
@@ -426,7 +431,7 @@ these rules, counting cycles at the block's pins:
   taken 3 cycles before its request, and a fill's request can be told from
   its address, which is the location of a spill frame written earlier.
 - No grant is made in a cycle that follows a cycle with ``mem_rd_ready`` low
-  or a beat 0 on ``mem_rsp_*``. A fill never takes a grant's cycle.
+  or a beat 0 on ``mem_rsp_*``. No grant is made in a fill's cycle.
 - Among the eligible queues the arbitration of Credit pick decides.
 
 Each request then appears exactly 3 cycles after its grant. These rules
