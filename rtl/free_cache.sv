@@ -158,6 +158,7 @@ module free_cache
 
   // allocation
   logic [1:0]                   alloc_count;
+  logic                         alloc_popped;
   logic                         alloc_room;
   logic                         alloc_go;
   logic                         alloc_read;
@@ -227,7 +228,6 @@ module free_cache
   logic [1:0]                   offer_list;
   logic                         spill_active;
   logic                         spill_copy;
-  logic [BUFFER_BITS-1:0]       spill_buffer;
   logic [RING_BITS-1:0]         spill_ring;
   logic [1:0]                   spill_list;
   logic [HIGH_BITS-1:0]         spill_own;
@@ -742,12 +742,23 @@ module free_cache
     .rst_n      (rst_n),
     .push       (alloc_append),
     .push_index (alloc_append_index),
-    .pop        (alloc_pop),
+    .pop        (alloc_popped),
     .count      (alloc_count),
     .head       (alloc_index)
   );
 
-  assign alloc_valid = alloc_count != '0;
+  // Take the pop in a cycle late, because the arbiter sits away from the
+  // cache. Grants are two cycles apart, so the next grant sees the queue
+  // after the pop.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_popped <= 1'b0;
+    end else begin
+      alloc_popped <= alloc_pop;
+    end
+  end
+
+  assign alloc_valid = alloc_count != '0 && !alloc_popped;
 
   // buffer commands
   for (genvar b = 0; b < BUFFERS; b++) begin : g_command
@@ -783,7 +794,7 @@ module free_cache
           end
         end
         QUEUED: begin
-          if (spill_copy && spill_buffer == BUFFER_BITS'(b)) begin
+          if (spill_copy && offer_buffer == BUFFER_BITS'(b)) begin
             next_state[b] = FREE;
           end
         end
@@ -851,37 +862,44 @@ module free_cache
   assign spill_candidate_ring = buffer_ring[spill_candidate];
   assign spill_candidate_list = spill_next_list[spill_candidate_ring];
 
-  // Offer the spill frame to the write arbiter from flops. An offer is made
-  // only from a cycle without a spill frame in the write path, so it never
-  // shows a list head from before the last spill. A fill of its ring that
-  // was requested since then withdraws it.
+  // Offer the spill frame to the write arbiter from flops, and hold the
+  // offer until the grant has been taken in. An offer is made only from a
+  // cycle without a spill frame in the write path, so it never shows a list
+  // head from before the last spill. No fill of its ring starts while it
+  // stands.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || spill_copy || spill_active) begin
       offer_valid <= 1'b0;
-    end else begin
-      offer_valid <= spill_found && !spill_active && !spill_grant;
+    end else if (!offer_valid) begin
+      offer_valid <= spill_found;
     end
   end
 
   always_ff @(posedge clk) begin
-    offer_buffer <= spill_candidate;
-    offer_ring <= spill_candidate_ring;
-    offer_list <= spill_candidate_list;
-    spill_index <= buffer_data[spill_candidate][INDEX_BITS-1:0];
-    spill_link <= {spill_head[spill_candidate_ring], spill_candidate_ring};
+    if (!offer_valid) begin
+      offer_buffer <= spill_candidate;
+      offer_ring <= spill_candidate_ring;
+      offer_list <= spill_candidate_list;
+      spill_index <= buffer_data[spill_candidate][INDEX_BITS-1:0];
+      spill_link <= {spill_head[spill_candidate_ring], spill_candidate_ring};
+    end
   end
 
-  assign spill_valid = offer_valid && !spill_active && !(fill_req_valid && fill_req_ring == offer_ring);
+  assign spill_valid = offer_valid
+                    && !spill_copy
+                    && !spill_active
+                    && !(fill_req_valid && fill_req_ring == offer_ring);
 
-  // Only one spill frame is in the write path at a time. Its buffer is
-  // copied in the cycle after the grant.
+  // Take the grant in a cycle late, because the arbiter sits away from the
+  // cache. Only one spill frame is in the write path at a time, and its
+  // buffer is copied in the cycle after the grant.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       spill_active <= 1'b0;
       spill_copy <= 1'b0;
     end else begin
       spill_copy <= spill_grant;
-      if (spill_grant) begin
+      if (spill_copy) begin
         spill_active <= 1'b1;
       end else if (spill_written) begin
         spill_active <= 1'b0;
@@ -890,15 +908,14 @@ module free_cache
   end
 
   always_ff @(posedge clk) begin
-    if (spill_grant) begin
-      spill_buffer <= offer_buffer;
+    if (spill_copy) begin
       spill_ring <= offer_ring;
       spill_list <= offer_list;
       spill_own <= spill_index[INDEX_BITS-1:RING_BITS];
     end
   end
 
-  assign spill_data = buffer_data[spill_buffer];
+  assign spill_data = buffer_data[offer_buffer];
 
   // start a fill of the lowest ring in turn
   for (genvar r = 0; r < RINGS; r++) begin : g_fill_candidate
@@ -906,7 +923,8 @@ module free_cache
     assign fill_candidate[r] = below_low[r]
                             && has_frames[r]
                             && !fill_outstanding[r][frames[r][1:0]]
-                            && !(spill_active && spill_ring == RING_BITS'(r));
+                            && !(spill_active && spill_ring == RING_BITS'(r))
+                            && !(offer_valid && offer_ring == RING_BITS'(r));
   end
 
   assign fill_grant = rotate_grant(fill_candidate, fill_rotation);
@@ -946,7 +964,7 @@ module free_cache
   );
 
   assign fill_taken = fill_req_valid && fill_issue;
-  assign fill_next = fill_found && fill_free_found && fill_room && !any_waiting && !spill_grant && !fill_taken;
+  assign fill_next = fill_found && fill_free_found && fill_room && !any_waiting && !fill_taken;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
