@@ -92,7 +92,6 @@ module free_cache
   logic [RING_BITS-1:0]         buffer_ring [BUFFERS];
   logic [1:0]                   buffer_list [BUFFERS];
   logic [BUFFER_COUNT_BITS-1:0] buffer_count [BUFFERS];
-  logic [1:0]                   buffer_pending [BUFFERS];
   logic [BUFFERS-1:0]           buffer_nonempty;
   logic [BUFFERS-1:0]           buffer_settled;
   logic [INDEX_BITS-1:0]        buffer_top [BUFFERS];
@@ -307,14 +306,13 @@ module free_cache
       .take       (take[b]),
       .clear      (clear[b]),
       .count      (buffer_count[b]),
-      .pending    (buffer_pending[b]),
       .nonempty   (buffer_nonempty[b]),
       .settled    (buffer_settled[b]),
+      .room       (buffer_room[b]),
       .top        (buffer_top[b]),
       .data       (buffer_data[b])
     );
 
-    assign buffer_room[b] = int'(buffer_count[b]) + int'(buffer_pending[b]) < BUFFER_SLOTS;
     assign buffer_serves[b] = state[b] == SERVING && buffer_nonempty[b];
     assign buffer_collects[b] = state[b] == COLLECTING && buffer_nonempty[b] && buffer_settled[b];
     assign buffer_usable[b] = buffer_collects[b] || (buffer_serves[b] && buffer_settled[b]);

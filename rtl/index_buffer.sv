@@ -19,13 +19,14 @@ module index_buffer
   input  logic                  clear,
 
   output logic [COUNT_BITS-1:0] count,
-  output logic [1:0]            pending,
   output logic                  nonempty,
   output logic                  settled,
+  output logic                  room,
   output logic [INDEX_BITS-1:0] top,
   output logic [BEAT_BITS-1:0]  data
 );
 
+  logic [1:0]                   pending;
   logic [SLOT_BITS-1:0]         top_slot;
 
   // count and landings in flight
@@ -69,6 +70,20 @@ module index_buffer
     end
   end
 
+  // Keep the room for one more reservation in a flop. A landing that is
+  // dropped for an ECC failure gives its place back.
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      room <= 1'b1;
+    end else if (load) begin
+      room <= 1'b0;
+    end else if (reserve && !(land && !land_keep)) begin
+      room <= (COUNT_BITS + 1)'(count) + (COUNT_BITS + 1)'(pending) < (COUNT_BITS + 1)'(SLOTS - 1);
+    end else if (!reserve && (take || (land && !land_keep))) begin
+      room <= 1'b1;
+    end
+  end
+
   // A landing index goes on top of the stack.
   always_ff @(posedge clk) begin
     if (load) begin
@@ -91,5 +106,7 @@ module index_buffer
   assert property (@(posedge clk) disable iff (!rst_n) !(reserve && !land && pending == 2'd3));
   assert property (@(posedge clk) disable iff (!rst_n) nonempty == (count != '0));
   assert property (@(posedge clk) disable iff (!rst_n) settled == (pending == '0));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    room == ((COUNT_BITS + 1)'(count) + (COUNT_BITS + 1)'(pending) < (COUNT_BITS + 1)'(SLOTS)));
 
 endmodule
