@@ -62,6 +62,8 @@ module read_buffer
   beat_t                slot [SLOTS];
   logic [SLOTS-1:0]     slot_last;
   beat_t                arrival;
+  beat_t                slot_kept [SLOTS];
+  beat_t                slot_moved [SLOTS];
   logic [1:0]           held;
   logic [1:0]           remain;
   logic [1:0]           held_next;
@@ -154,13 +156,24 @@ module read_buffer
     end
   end
 
+  // Form each slot's next beat with and without a take from flops, so that
+  // fab_ready only selects between them.
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      slot_kept[i] = fetch_valid && 2'(i) == held ? arrival : slot[i];
+      if (i + 1 < SLOTS && 2'(i + 1) < held) begin
+        slot_moved[i] = slot[(i + 1) % SLOTS];
+      end else if (fetch_valid && 2'(i + 1) == held) begin
+        slot_moved[i] = arrival;
+      end else begin
+        slot_moved[i] = slot[i];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < SLOTS; i++) begin
-      if (take && i + 1 < SLOTS && 2'(i) < remain) begin
-        slot[i] <= slot[i+1];
-      end else if (fetch_valid && 2'(i) == remain) begin
-        slot[i] <= arrival;
-      end
+      slot[i] <= take ? slot_moved[i] : slot_kept[i];
     end
   end
 
