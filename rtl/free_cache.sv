@@ -55,7 +55,8 @@ module free_cache
   localparam int HIGH_BITS = INDEX_BITS - RING_BITS;
   localparam int FRAME_COUNT_BITS = HIGH_BITS - BUFFER_SLOT_BITS + 1;
   localparam int FIRST_FRESH = PORTS * QUEUES_PER_PORT;
-  localparam int ALLOC_DEPTH = 3;
+  localparam int ALLOC_DEPTH = 4;
+  localparam int ALLOC_COUNT_BITS = $clog2(ALLOC_DEPTH + 1);
 
   typedef enum logic [2:0] {
     FREE,
@@ -156,7 +157,7 @@ module free_cache
   logic [BUFFERS-1:0]           plan_take;
 
   // allocation
-  logic [1:0]                   alloc_count;
+  logic [ALLOC_COUNT_BITS-1:0]  alloc_count;
   logic                         alloc_popped;
   logic                         alloc_room;
   logic                         alloc_go;
@@ -221,6 +222,7 @@ module free_cache
   logic [1:0]                   spill_candidate_list;
   logic [1:0]                   spill_next_list [RINGS];
   logic [HIGH_BITS-1:0]         spill_head [RINGS];
+  logic [INDEX_BITS-1:0]        buffer_link [BUFFERS];
   logic                         offer_valid;
   logic [BUFFER_BITS-1:0]       offer_buffer;
   logic [RING_BITS-1:0]         offer_ring;
@@ -532,7 +534,8 @@ module free_cache
   end
 
   // allocate, counting the indexes still on their way to the queue
-  assign alloc_room = int'(alloc_count) + int'(alloc_stage[0]) + int'(alloc_stage[1]) < ALLOC_DEPTH;
+  assign alloc_room = alloc_count + ALLOC_COUNT_BITS'(alloc_stage[0]) + ALLOC_COUNT_BITS'(alloc_stage[1])
+                   < ALLOC_COUNT_BITS'(ALLOC_DEPTH) + ALLOC_COUNT_BITS'(alloc_popped);
 
   // A pending push takes the macro first.
   assign alloc_go = plan_valid
@@ -747,7 +750,8 @@ module free_cache
 
   // Take the pop in a cycle late, because the arbiter sits away from the
   // cache. Grants are two cycles apart, so the next grant sees the queue
-  // after the pop.
+  // after the pop. The arbiter picks a cycle ahead of its grant, so it is
+  // told whether an index stays once the pop in progress is done.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       alloc_popped <= 1'b0;
@@ -756,7 +760,7 @@ module free_cache
     end
   end
 
-  assign alloc_valid = alloc_count != '0 && !alloc_popped;
+  assign alloc_valid = alloc_count > ALLOC_COUNT_BITS'(alloc_popped);
 
   // buffer commands
   for (genvar b = 0; b < BUFFERS; b++) begin : g_command
@@ -857,6 +861,11 @@ module free_cache
     assign spill_head[r] = list_head[r][spill_next_list[r]];
   end
 
+  // Form each buffer's link beside the pick, and select it by the buffer.
+  for (genvar b = 0; b < BUFFERS; b++) begin : g_buffer_link
+    assign buffer_link[b] = {spill_head[buffer_ring[b]], buffer_ring[b]};
+  end
+
   assign spill_candidate_ring = buffer_ring[spill_candidate];
   assign spill_candidate_list = spill_next_list[spill_candidate_ring];
 
@@ -879,7 +888,7 @@ module free_cache
       offer_ring <= spill_candidate_ring;
       offer_list <= spill_candidate_list;
       spill_index <= buffer_data[spill_candidate][INDEX_BITS-1:0];
-      spill_link <= {spill_head[spill_candidate_ring], spill_candidate_ring};
+      spill_link <= buffer_link[spill_candidate];
     end
   end
 

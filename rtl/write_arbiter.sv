@@ -53,7 +53,10 @@ module write_arbiter
   // grant
   logic [SOURCES-1:0]           candidate;
   logic [SOURCE_BITS-1:0]       pointer;
+  logic [SOURCES-1:0]           presents;
   logic                         found;
+  logic [SOURCE_BITS-1:0]       pick;
+  logic                         picked;
   logic [SOURCE_BITS-1:0]       source;
   logic                         grant;
   logic                         grant_spill;
@@ -93,10 +96,14 @@ module write_arbiter
   logic [1:0]                   out_port;
   logic [5:0]                   out_queue;
 
-  // candidates
+  // Pick the source a cycle ahead of the grant. A partition whose beat 0 is
+  // being taken is left out, and an index must stand in the allocation
+  // queue after the pop in progress.
   for (genvar k = 0; k < PORTS; k++) begin : g_candidate
-    assign candidate[k] = frm_valid[k] && !frm_last[k] && alloc_valid;
+    assign presents[k] = frm_valid[k] && !frm_last[k];
+    assign candidate[k] = presents[k] && alloc_valid && !(fetch0 && fetch0_source == SOURCE_BITS'(k));
   end
+  assign presents[SPILL_SOURCE] = spill_valid;
   assign candidate[SPILL_SOURCE] = spill_valid;
 
   rotate_pick #(
@@ -105,10 +112,28 @@ module write_arbiter
     .request (candidate),
     .first   (pointer),
     .found   (found),
-    .index   (source)
+    .index   (pick)
   );
 
-  assign grant = found && init_done && !granted_last && !slot_busy[grant_slot] && !tail_hold;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      picked <= 1'b0;
+    end else begin
+      picked <= found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    source <= pick;
+  end
+
+  // The grant confirms the pick, since a spill offer can be withdrawn.
+  assign grant = picked
+              && presents[source]
+              && init_done
+              && !granted_last
+              && !slot_busy[grant_slot]
+              && !tail_hold;
   assign grant_spill = grant && source == SPILL_SOURCE;
   assign alloc_pop = grant && !grant_spill;
   assign spill_grant = grant_spill;
@@ -296,6 +321,7 @@ module write_arbiter
     assert property (@(posedge clk) !(fetch1 && fetch1_source == SOURCE_BITS'(k)) || (frm_valid[k] && frm_last[k]));
   end
   assert property (@(posedge clk) !(grant && granted_last));
+  assert property (@(posedge clk) disable iff (!rst_n) !(grant && !grant_spill && !alloc_valid));
   assert property (@(posedge clk) !(fetch0 && fetch1));
 
 endmodule
