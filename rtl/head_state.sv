@@ -332,10 +332,21 @@ module head_state
     push_index <= rsp_meta[2*INDEX_BITS-1:INDEX_BITS];
   end
 
-  assign fill_rsp_valid = first && entry_fill[rsp_tag];
-  assign fill_rsp_id = entry_port[rsp_tag];
-  assign fill_rsp_data = rsp_data;
-  assign fill_rsp_meta = rsp_meta;
+  // Pass a fill's beat 0 through its own register, so that the port
+  // register stays at the pins and only this one reaches the free cache.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_rsp_valid <= 1'b0;
+    end else begin
+      fill_rsp_valid <= first && entry_fill[rsp_tag];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_rsp_id <= entry_port[rsp_tag];
+    fill_rsp_data <= rsp_data;
+    fill_rsp_meta <= rsp_meta;
+  end
 
   // signal the dequeue to the partition
   assign head_write = expect_valid && !expect_fill;
