@@ -124,8 +124,8 @@ indexes and fill returns to the enqueue group.
 
 ``write_arbiter``
    Takes one whole frame at a time, in round robin, from the four partitions
-   and the spill queue of ``free_cache``, and grants at most every second
-   cycle. For each data frame it pops a free index A, reads the queue's tail
+   and the spill queue of ``free_cache``, picks the source a cycle ahead of
+   its grant, and grants at most every second cycle. For each data frame it pops a free index A, reads the queue's tail
    index T, writes the frame at T with successor A, writes A back as the
    tail, and returns ``enq_valid`` to the partition once ``mem_wr_ready``
    has taken the second beat. Two frame slots keep the write port busy while

@@ -49,13 +49,17 @@ candidate while it offers a frame, which needs a queued buffer whose ring has
 no fill outstanding and no other spill frame between its grant and the
 acceptance of its beat 1 (see Spill frames).
 
-A grant in cycle G needs all of these:
+The source is picked in cycle G-1 and granted in cycle G. The pick leaves
+out a partition whose beat 0 is being taken in G-1, and it takes a partition
+only while the allocation queue will still hold an index once the pop in
+progress is done. A grant in cycle G needs all of these:
 
+- the source picked in G-1 still presents beat 0 or still offers a spill
+  frame,
 - the initialization pass has ended,
 - no grant was made in cycle G-1,
 - one of the two frame slots is free,
-- no tail-register read is holding the arbiter (see Register reads),
-- for a data frame, an index in the allocation queue.
+- no tail-register read is holding the arbiter (see Register reads).
 
 A data frame granted in cycle G moves as follows. The tail macro is
 addressed ``{port, queue}``.
@@ -63,7 +67,8 @@ addressed ``{port, queue}``.
 ======  ===================================================  ======================
 Cycle   Arbiter and tail macro                               Write port
 ======  ===================================================  ======================
-G       pick the source, pop A from the allocation queue,
+G-1     pick the source
+G       take A from the head of the allocation queue,
         load ``frm_queue`` into the slot, set ``frm_ready``
         of that partition for the next two cycles
 G+1     beat 0 is taken into the slot, tail read of
@@ -115,7 +120,9 @@ Each ring also has a fresh counter, which starts at r and steps by 8. A ring
 with no free index takes the counter's value as long as it is below
 ``BUFFER_FRAMES``.
 
-The allocation queue holds three indexes ready for the write arbiter. The
+The allocation queue holds four indexes ready for the write arbiter. The
+pop of a grant in cycle G is taken in by ``free_cache`` in G+1, and the
+queue shifts at the end of G+1, before the next grant. The
 next allocation is planned one cycle ahead: in cycle t-1 the first ring in
 rotation order that has an index is chosen, with its source. A ring supplies
 an index from, in this order, a serving buffer of the ring, the macro, a
@@ -226,20 +233,25 @@ The link is taken at the spill frame's grant. When beat 1 is taken,
 
 A fill of ring r starts while the ring's count is below its low mark,
 ``N[r]`` is not zero, list ``N[r] mod 4`` has no fill outstanding, a buffer
-is free for it (see Index buffers), no spill frame of r is between its grant
-and the acceptance of its beat 1, and a read tag is free. It reads
+is free for it (see Index buffers), no spill frame of r is offered or between
+its grant and the acceptance of its beat 1, and a read tag is free. It reads
 ``LIST[r][N[r] mod 4]`` and lowers ``N[r]`` at once. Its return is captured
 by ``free_cache`` and never reaches the read buffer or the fabric. Beat 0's
-16 indexes fill the buffer, X among them, in the cycle after beat 0 arrives
-(Q+1). In Q+2 the link becomes the list's head, the list has no fill
-outstanding and the buffer starts serving. ``SPILL_FRAMES`` counts spill frames written and ``FILL_FRAMES`` fill
+16 indexes fill the buffer, X among them, in Q+2, after beat 0 has passed
+the response register (Q+1) and a register of its own. In Q+3 the link
+becomes the list's head, the list has no fill outstanding and the buffer
+starts serving. ``SPILL_FRAMES`` counts spill frames written and ``FILL_FRAMES`` fill
 returns.
 
 The spill queue offers its frame to the write arbiter from flops. The
 buffer, its link and X are chosen in the cycle before the offer, and only in
 a cycle with no spill frame in the write path, so the offer never shows a
-list head from before the last spill. A fill request of the same ring that
-appears meanwhile withdraws the offer.
+list head from before the last spill. The offer then stands unchanged, and no
+fill of its ring starts, until the arbiter's grant is taken in by
+``free_cache`` in the cycle after the grant (G+1). In that cycle the buffer's
+data is copied into the frame slot and the spill frame counts as being in the
+write path. A fill request of the same ring made before the offer withdraws
+it.
 
 A spill frame of ring r is not granted while a fill of r is outstanding,
 and a fill of r does not start while a spill frame of r is in the write
