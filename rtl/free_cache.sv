@@ -223,6 +223,9 @@ module free_cache
   logic [1:0]                   spill_next_list [RINGS];
   logic [HIGH_BITS-1:0]         spill_head [RINGS];
   logic [INDEX_BITS-1:0]        buffer_link [BUFFERS];
+  logic [1:0]                   buffer_spill_list [BUFFERS];
+  logic [INDEX_BITS-1:0]        spill_candidate_link;
+  logic [INDEX_BITS-1:0]        spill_candidate_index;
   logic                         offer_valid;
   logic [BUFFER_BITS-1:0]       offer_buffer;
   logic [RING_BITS-1:0]         offer_ring;
@@ -847,27 +850,41 @@ module free_cache
                          && !(fill_req_valid && fill_req_ring == buffer_ring[b]);
   end
 
-  rotate_pick #(
-    .WIDTH (BUFFERS)
-  ) u_spill_pick (
-    .request (spill_ready),
-    .first   ('0),
-    .found   (spill_found),
-    .index   (spill_candidate)
-  );
 
   for (genvar r = 0; r < RINGS; r++) begin : g_spill_head
     assign spill_next_list[r] = 2'(frames[r] + 1'b1);
     assign spill_head[r] = list_head[r][spill_next_list[r]];
   end
 
-  // Form each buffer's link beside the pick, and select it by the buffer.
+  // Form each buffer's offer beside the pick, where the lowest-numbered
+  // queued buffer wins, and select it by an AND-OR.
   for (genvar b = 0; b < BUFFERS; b++) begin : g_buffer_link
     assign buffer_link[b] = {spill_head[buffer_ring[b]], buffer_ring[b]};
+    assign buffer_spill_list[b] = spill_next_list[buffer_ring[b]];
   end
 
-  assign spill_candidate_ring = buffer_ring[spill_candidate];
-  assign spill_candidate_list = spill_next_list[spill_candidate_ring];
+  always_comb begin
+    spill_found = spill_ready != '0;
+    spill_candidate = '0;
+    spill_candidate_ring = '0;
+    spill_candidate_list = '0;
+    spill_candidate_link = '0;
+    spill_candidate_index = '0;
+    for (int b = 0; b < BUFFERS; b++) begin
+      logic lower;
+      lower = 1'b0;
+      for (int a = 0; a < b; a++) begin
+        lower |= spill_ready[a];
+      end
+      if (spill_ready[b] && !lower) begin
+        spill_candidate |= BUFFER_BITS'(b);
+        spill_candidate_ring |= buffer_ring[b];
+        spill_candidate_list |= buffer_spill_list[b];
+        spill_candidate_link |= buffer_link[b];
+        spill_candidate_index |= buffer_data[b][INDEX_BITS-1:0];
+      end
+    end
+  end
 
   // Offer the spill frame to the write arbiter from flops, and hold the
   // offer until the grant has been taken in. An offer is made only from a
@@ -887,8 +904,8 @@ module free_cache
       offer_buffer <= spill_candidate;
       offer_ring <= spill_candidate_ring;
       offer_list <= spill_candidate_list;
-      spill_index <= buffer_data[spill_candidate][INDEX_BITS-1:0];
-      spill_link <= buffer_link[spill_candidate];
+      spill_index <= spill_candidate_index;
+      spill_link <= spill_candidate_link;
     end
   end
 
