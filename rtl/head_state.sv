@@ -83,6 +83,9 @@ module head_state
   logic [TAG_BITS-1:0]           free_head;
   logic [TAG_BITS-1:0]           free_tail;
   logic [TAG_BITS:0]             free_count;
+  logic [TAG_BITS:0]             free_count_kept;
+  logic [TAG_BITS:0]             free_count_taken;
+  logic [TAG_BITS:0]             free_count_less;
   logic                          tag_ready;
   logic [TAG_BITS-1:0]           next_tag;
   logic                          take;
@@ -190,6 +193,12 @@ module head_state
   assign fill_free = expect_valid && expect_fill;
   assign push_count = 2'(free_valid) + 2'(fill_free);
 
+  // Form the free count with and without a take, so that the grant only
+  // selects.
+  assign free_count_kept = free_count + (TAG_BITS + 1)'(push_count);
+  assign free_count_taken = free_count_less + (TAG_BITS + 1)'(push_count);
+  assign free_count_less = free_count - 1'b1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fresh <= '0;
@@ -204,7 +213,7 @@ module head_state
         free_head <= free_head + 1'b1;
       end
       free_tail <= free_tail + TAG_BITS'(push_count);
-      free_count <= free_count + (TAG_BITS + 1)'(push_count) - (TAG_BITS + 1)'(take && fresh[TAG_BITS]);
+      free_count <= take && fresh[TAG_BITS] ? free_count_taken : free_count_kept;
     end
   end
 
