@@ -38,8 +38,8 @@ place run time              1054 s              1428 s
 ==========================  ==================  ==================
 
 The target of about -44 ps is not reached. The free cache's own decision
-paths, which started at -1217 ps placed, no longer appear among the failing
-paths. What fails now is mostly wire: the 512-bit frame beats cross up to
+paths, at -1012 ps in the synthesized netlist of the starting RTL, no longer
+appear among the failing paths. What fails now is mostly wire: the 512-bit frame beats cross up to
 about 250 um from the partitions through a five-way multiplexer, the write
 port register and the fill register drive 512 or more flops spread along the
 spine, and ``mem_wr_ready`` and ``fab_ready`` fan out to whole beats. Not
