@@ -136,7 +136,7 @@ module frame_pack
     end
   end
 
-  assert property (@(posedge clk) disable iff (!reset_n) frm_last |-> frm_ready);
+  assert property (@(posedge clk) disable iff (!reset_n) !frm_last || frm_ready);
 
   // report frames sent
   always_ff @(posedge clk) begin

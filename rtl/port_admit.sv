@@ -399,7 +399,7 @@ module port_admit
     end
   end
 
-  assert property (@(posedge clk) disable iff (!reset_n) threshold_write |-> !pending_valid && !apply_valid);
+  assert property (@(posedge clk) disable iff (!reset_n) !threshold_write || !pending_valid && !apply_valid);
 
   assign apply_sum = apply_base + apply_change;
   assign apply_sum_dequeued = apply_base + apply_change_dequeued;

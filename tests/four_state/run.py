@@ -32,7 +32,7 @@ def elaborate(level, files, out):
     script = out / "elaborate.ys"
 
     # Drop the assertions, since they fire on X before the reset reaches them.
-    script.write_text(f"read_slang {' '.join(map(str, files))} --top {level}\n"
+    script.write_text(f"read_slang {' '.join(map(str, files))} --top {level} --ignore-assertions\n"
                       "chformal -remove\n"
                       "bwmuxmap\n"
                       f"write_verilog -noattr {target}\n")
