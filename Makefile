@@ -20,7 +20,7 @@ TOP_RTL = $(shell python3 flow/design_files.py designs/voq.json)
 PORT_VIEWS = build/voq_port/views/voq_port.lef build/voq_port/views/voq_port_slow.lib
 
 .PHONY: all port port-synth port-floorplan port-pdn port-scan port-place port-views \
-        top top-synth top-floorplan top-pdn top-scan top-place early check images model clean
+        top top-synth top-floorplan top-pdn top-scan top-place early check scan-check xcheck xcheck-netlist images model clean
 
 all: top
 port: port-place
@@ -95,6 +95,19 @@ early:
 
 check:
 	openroad -exit -no_init -python tests/check_floorplan.py voq_port
+
+# Scan shift through every chain of the placed partition
+scan-check: port-place
+	python3 tests/scan_shift/run.py voq_port
+
+# No control output unknown after reset, on the RTL and on the netlists
+xcheck:
+	python3 tests/four_state/run.py voq_port
+	python3 tests/four_state/run.py voq
+
+xcheck-netlist: port-place top-synth
+	python3 tests/four_state/run.py voq_port --netlist build/voq_port/5_place.odb --out build/four_state/voq_port_place
+	python3 tests/four_state/run.py voq --netlist build/voq/synth.v --block build/voq_port/5_place.odb --out build/four_state/voq_netlist
 
 model:
 	model/murphi/run.sh build/model
