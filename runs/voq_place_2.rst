@@ -1,7 +1,7 @@
 Top placement, free cache pipelined
 ===================================
 
-Commit 30c031f, ``make top THREADS=4``. Synthesis gave 91,493 cells, and
+Commit 4a91ed6, ``make top THREADS=4``. Synthesis gave 91,493 cells, and
 placement ran for 1366 s. This time the design legalized (no placement
 failure, largest displacement 140 um). The stage then stopped on the check
 of unconstrained endpoints, which the pending list already carries for the
@@ -28,7 +28,7 @@ back to the spill registers of the free cache (-260 ps on
 ``u_free_cache/spill_own``), about 350 ps of it wire between the two units.
 
 =====================  =================  ==================
-Figure                 commit 95275c8     commit 30c031f
+Figure                 commit 95275c8     commit 4a91ed6
 =====================  =================  ==================
 stage reached          legalization       placed
 core_clk WNS, flow     none placed        -345 ps

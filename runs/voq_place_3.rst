@@ -1,7 +1,7 @@
 Top placement, arbiter grant taken in late
 ==========================================
 
-Commit fdd82d2, ``make top THREADS=4``. Synthesis gave 91,139 cells, and
+Commit 8f470ac, ``make top THREADS=4``. Synthesis gave 91,139 cells, and
 placement ran for 1979 s and again stopped only on the pending check of the
 partitions' unconstrained reset and test pins::
 
@@ -21,7 +21,7 @@ the register was pulled into the spine by the fill path, ``fab_ready`` into
 the freed-tag list (-38 ps) and ``fab_data`` outputs (-138 ps).
 
 =====================  =================  ==================
-Figure                 commit 30c031f     commit fdd82d2
+Figure                 commit 4a91ed6     commit 8f470ac
 =====================  =================  ==================
 core_clk WNS, flow     -345 ps            -372 ps
 WNS, scan held low     -295 ps            -278 ps

@@ -1,7 +1,7 @@
 Top placement, arbiter picks ahead
 ==================================
 
-Commit 405b8bf, ``make top THREADS=4``. Synthesis gave 95,837 cells in
+Commit 71d0600, ``make top THREADS=4``. Synthesis gave 95,837 cells in
 157 s, and placement ran for 1054 s, stopping again only on the pending
 check of the partitions' unconstrained reset and test pins::
 
@@ -27,7 +27,7 @@ number into the tag table (-160 ps) and the credit-pick loop itself in
 clustering and scheduled clock offsets.
 
 =====================  =================  ==================
-Figure                 commit fdd82d2     commit 405b8bf
+Figure                 commit 8f470ac     commit 71d0600
 =====================  =================  ==================
 core_clk WNS, flow     -372 ps            -486 ps
 worst register path    -271 ps            -346 ps

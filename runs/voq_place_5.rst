@@ -1,7 +1,7 @@
 Top placement, branch head
 ==========================
 
-Commit e55a27d, ``make top THREADS=4``. Synthesis gave 96,046 cells in
+Commit f605090, ``make top THREADS=4``. Synthesis gave 96,046 cells in
 115 s, and placement ran for 1428 s, stopping only on the pending check of
 the partitions' unconstrained reset and test pins::
 
@@ -28,7 +28,7 @@ credit-pick loop into ``inflight``            -33 ps    63
 ============================================  ========  ==========
 
 ==========================  ==================  ==================
-Figure                      commit 405b8bf      commit e55a27d
+Figure                      commit 71d0600      commit f605090
 ==========================  ==================  ==================
 core_clk WNS, flow          -486 ps             -544 ps
 WNS, scan held low          -486 ps             -482 ps

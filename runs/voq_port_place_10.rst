@@ -23,7 +23,7 @@ reached the next-headroom flops through the per-queue selects and then the
 32-way read.
 
 =========================  ====================  =====================
-figure                     run 9 (d51bc2a)       run 10
+figure                     run 9 (9cd934f)       run 10
 =========================  ====================  =====================
 WNS, core_clk (ps)         -37                   -104
 TNS (ns)                   -0.13                 -0.77

@@ -53,7 +53,7 @@ Figures
 -------
 
 =========================  ====================  =====================
-figure                     run 1 (1b25c35)       run 2
+figure                     run 1 (98edaad)       run 2
 =========================  ====================  =====================
 WNS, core_clk (ps)         -244                  -39
 TNS (ns)                   -110                  -3.6

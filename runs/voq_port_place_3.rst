@@ -29,7 +29,7 @@ bank read pins and the east pins, and run 2's -6 ps was not a stable
 figure. Run 4 addresses that.
 
 =========================  ====================  =====================
-figure                     run 2 (6b325ac)       run 3
+figure                     run 2 (2237820)       run 3
 =========================  ====================  =====================
 WNS, core_clk (ps)         -39                   -176
 TNS (ns)                   -3.6                  -9.8

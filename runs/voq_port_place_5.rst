@@ -25,7 +25,7 @@ through the one-hot select, and ``advance`` then enables about 550 flops of
 the read pipeline.
 
 =========================  ====================  =====================
-figure                     run 4 (29a946f)       run 5
+figure                     run 4 (3d034b3)       run 5
 =========================  ====================  =====================
 WNS, core_clk (ps)         -25                   -158
 TNS (ns)                   -1.9                  -11.2

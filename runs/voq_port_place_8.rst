@@ -37,7 +37,7 @@ series, so these nets move by tens of picoseconds between placements.
 Run 9 halves them.
 
 =========================  ====================  =====================
-figure                     run 7 (c63e7d5)       run 8
+figure                     run 7 (4cc7b84)       run 8
 =========================  ====================  =====================
 WNS, core_clk (ps)         -40                   -80
 TNS (ns)                   -4.2                  -7.3
