@@ -461,7 +461,10 @@ all. Cell power comes from the workload run's activity.
 Queues per port
 ---------------
 
-``QUEUES_PER_PORT`` is 32, which gives 16 destinations by 2 classes. The
+``QUEUES_PER_PORT`` is 32, which gives 16 destinations by 2 classes. At
+the first synthesis the partition came to 53,017 cells with 64 queues and
+30,088 with 32, and 32 is the allowed size nearest the planned 24,000 cells
+(run record *Partition size against queues per port*). The
 6-bit queue number of the interface is kept, so classes 2 and 3 are out of
 range and their cells are dropped and counted.
 

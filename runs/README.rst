@@ -1,0 +1,53 @@
+Runs of embroider-voq
+=====================
+
+Every layout run that decided something has a record beside this table, named
+in the first column. Placement figures are at SS (0.63 V, 100 C) with ideal
+clocks, scan flops, 5% OCV and the specification's uncertainty, before
+``repair_timing``, as the place stage reports them. Each run is ``make port``
+or ``make top`` at the commit named. Figures that rest on the SRAMs'
+typical-only views are estimates. A dash means that the run does not reach
+the stage that gives the figure.
+
+Partition ``voq_port``
+----------------------
+
+=======================  =======  ==========  ========  ========  ====  ========  ===  ======  =====
+Record                   Commit   Stage       WNS (ps)  TNS (ns)  Hold  Overflow  DRC  Cells   Util.
+=======================  =======  ==========  ========  ========  ====  ========  ===  ======  =====
+voq_port_place_1         98edaad  placement   -244      -110.2    --    --        --   34,664  57.1%
+voq_port_place_2         2237820  placement   -39       -3.56     --    --        --   34,266  57.0%
+voq_port_place_3         none     placement   -176      -9.83     --    --        --   34,377  57.2%
+voq_port_place_4         3d034b3  placement   -25       -1.90     --    --        --   34,179  56.9%
+voq_port_place_5         none     placement   -158      -11.2     --    --        --   35,174  57.4%
+voq_port_place_6         none     placement   -143      -19.3     --    --        --   34,641  57.0%
+voq_port_place_7         4cc7b84  placement   -40       -4.24     --    --        --   34,760  57.0%
+voq_port_place_8         none     placement   -80       -7.31     --    --        --   34,686  57.0%
+voq_port_place_9         9cd934f  placement   -37       -0.13     --    --        --   33,735  56.7%
+voq_port_place_10        none     placement   -105      -0.77     --    --        --   34,691  57.1%
+voq_port_place_11        none     placement   -107      -17.3     --    --        --   34,558  57.1%
+voq_port_place_12        none     placement   -62       -0.68     --    --        --   33,990  56.7%
+voq_port_place_13        a4bd05e  placement   -15       -0.14     --    --        --   34,018  56.8%
+=======================  =======  ==========  ========  ========  ====  ========  ===  ======  =====
+
+Runs without a commit tried a change that was not kept; their records say
+what it was.
+
+Top ``voq``
+-----------
+
+=======================  =======  ==========  ========  ===========  ====  ========  ===  ======  =====
+Record                   Commit   Stage       WNS (ps)  TNS (ns)     Hold  Overflow  DRC  Cells   Util.
+=======================  =======  ==========  ========  ===========  ====  ========  ===  ======  =====
+voq_place_1              95275c8  synthesis   -1,012    -444.5       --    --        --   92,934  --
+voq_place_2              4a91ed6  placement   -345      -838.8       --    --        --   94,802  68.0%
+voq_place_3              8f470ac  placement   -372      -1,024.4     --    --        --   93,694  68.0%
+voq_place_4              71d0600  placement   -486      -1,447.4     --    --        --   97,999  68.3%
+voq_place_5              f605090  placement   -544      -1,314.9     --    --        --   99,209  68.4%
+=======================  =======  ==========  ========  ===========  ====  ========  ===  ======  =====
+
+The first top placement (record voq_place_1) stopped in legalization, so its
+row gives the synthesized netlist's timing. At the top the worst endpoints of
+every placed run are the scan enable pins, which the flow leaves free. With
+``scan_en`` and ``test_mode`` held low, run voq_place_5 reads -482 ps, and its
+worst register path -341 ps, on the 512-bit frame beats from the partitions.
