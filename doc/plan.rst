@@ -470,31 +470,51 @@ with credits, and runs the AXI4-Lite port. Each run checks every cell and
 frame against the reference model and checks on every grant that its read
 request comes within 7 cycles.
 
-============  ================================================================
-Run           What it drives and checks
-============  ================================================================
-workload      sustained traffic on all ports with random latency, printing
-              the figure lines below and giving the activity for power
-in_phase      every port sending to each of its queues in turn, so that all
-              frames fall due together, with no FIFO drop
-tail_drop     thresholds reached on several queues, drops counted by cause,
-              fill counts in slots
-flush         single cells and partial frames left to flush, mixed with cells
-              arriving at the flush
-spill_fill    frees skewed to a few bank groups at the full rate, with
-              ownership of every frame index checked
-backlog       96 and 256 queues backlogged, credit starvation and fabric
-              back-pressure
-rd_stall      random ``mem_rd_ready`` stalls, with the grant bound measured
-              over every grant
-rmax_64       exactly 64 queues backlogged and every read returned 100 cycles
-              after its request, the interface's R_max
-reg_reads     reads of ``TAIL`` and ``HEAD`` at the full rate, register
-              accesses meeting traffic
-resets        each reset alone and together at its minimum length, in
-              mid-traffic, from a random start and in each cycle of a
-              crossing, with an access in the first cycle after each reset
-============  ================================================================
+=============  ================================================================
+Run            What it drives and checks
+=============  ================================================================
+workload       sustained traffic on all ports with random latency, printing
+               the figure lines below and giving the activity for power
+in_phase       every port sending to each of its queues in turn, 16 rounds
+               without a pause, so that 128 frames fall due together every
+               fourth round, and every cell must be accepted
+tail_drop      the reference model's threshold case, then the write port
+               stalled until every FIFO drops cells, with each drop counter
+               against the cells offered
+flush          the reference model's flush case, a second cell 196 core
+               cycles after the first with ``FLUSH_CYCLES`` at 200 (it must
+               join the frame), and partial frames flushed while cells keep
+               coming to the other class
+spill          frees skewed to four bank groups, then every ring past its
+               high mark at once with the read rate held at 0.5, then every
+               index taken again so that all four spill lists are read back
+backlog        the credit pick checked grant by grant over port sets and
+               class weights, then 96 and 128 queues backlogged with read
+               stops and fabric back-pressure
+registers      reset values, strobes, decode errors, a read and a write
+               waiting together, a distinct threshold in every queue,
+               ``TAIL`` and ``HEAD`` reads at the full rate, ``cfg_rst_n``
+               with an access pending, and every register back at its reset
+               value after a core reset in mid-traffic
+random         two seeds of random settings and traffic
+reset_core     core reset alone at its minimum length in mid-traffic, swept
+               over a MAC cycle, with stale returns and credits
+reset_mac      each MAC reset alone at its minimum length, swept over a MAC
+               cycle
+reset_all      all resets together from a random start, ``cfg_rst_n`` alone,
+               and MAC resets that fall from 10.75 to 0.5 MAC cycles before
+               the end of a core reset
+=============  ================================================================
+
+Every run also checks the ownership of every frame index. The flush
+checks allow 400 core cycles beyond ``FLUSH_CYCLES`` for the sweep and the
+write port.
+
+The credit-pick check holds each destination's credit at one, so that
+every queue with a frame left is eligible at each grant of its destination.
+The testbench then rebuilds the class turn, the weight count and the port
+pointers from the reads that it sees and compares every grant with the
+rules of *Queue protocol*, section Credit pick.
 
 The workload run prints these figure lines, which the locked limits hold.
 The testbench rebuilds each grant from the ports by the rules of *Queue

@@ -29,6 +29,12 @@ module axi_driver
 
   // Longest wait for a response, in cfg_clk cycles, seen by the driver
   int longest_read;
+
+  // Edges at which the last read address and the last write's first
+  // address or data phase were taken
+  longint edge_count;
+  longint read_taken_edge;
+  longint write_taken_edge;
   int low_edges;
   bit random_ready;
 
@@ -43,6 +49,9 @@ module axi_driver
     axi_araddr = 0;
     axi_rready = 0;
     longest_read = 0;
+    edge_count = 0;
+    read_taken_edge = 0;
+    write_taken_edge = 0;
     low_edges = 0;
     random_ready = 1;
     aw_taken = 0;
@@ -180,6 +189,7 @@ module axi_driver
   logic [1:0] last_rresp;
 
   always @(posedge cfg_clk) begin
+    edge_count++;
     low_edges = cfg_rst_n ? 0 : low_edges + 1;
     if (!cfg_rst_n) begin
       // No ready and no response in reset, and nothing owed after it
@@ -200,6 +210,10 @@ module axi_driver
         fail("write response with no write taken");
       if (axi_rvalid && !read_open)
         fail("read response with no read taken");
+      if ((axi_awvalid && axi_awready && !w_taken) || (axi_wvalid && axi_wready && !aw_taken))
+        write_taken_edge = edge_count;
+      if (axi_arvalid && axi_arready)
+        read_taken_edge = edge_count;
       if (axi_awvalid && axi_awready) begin
         if (aw_taken || write_open || read_open)
           fail("write address taken while another access is open");

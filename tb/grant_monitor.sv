@@ -42,8 +42,22 @@ module grant_monitor
   longint credit_edge [DESTS][$];
   bit credit_register [DESTS][$];
   bit credit_writing [DESTS];
+  int credit_spent_writing [DESTS];
   bit blocked [HISTORY];
   longint last_slot;
+
+  // Credit pick as the rules give it, rebuilt from the data reads. The
+  // state follows every grant since reset. A run that sets pick_check
+  // keeps each destination's credit at one, so that every queue with a
+  // frame left is eligible at each of its destination's grants, and sets
+  // pick_left to the frames that it wrote to each queue.
+  bit pick_check;
+  int pick_weight [CLASSES];
+  int pick_turn [DESTS];
+  int pick_count [DESTS];
+  logic [PORTS-1:0] pick_after [DESTS][CLASSES];
+  int pick_left [PORTS * QUEUE_CODES];
+  longint picks_checked;
 
   // Longest bound over the run, with the request that gave it
   longint longest;
@@ -59,6 +73,8 @@ module grant_monitor
     longest_edge = 0;
     longest_queue = 0;
     early_grants = 0;
+    pick_check = 0;
+    picks_checked = 0;
     clear();
   end
 
@@ -79,6 +95,7 @@ module grant_monitor
       credit_edge[dest].delete();
       credit_register[dest].delete();
       credit_writing[dest] = 0;
+      credit_spent_writing[dest] = 0;
       for (int credit = 0; credit < CREDIT_RESET; credit++) begin
         credit_edge[dest].push_back(0);
         credit_register[dest].push_back(0);
@@ -86,6 +103,59 @@ module grant_monitor
     end
     for (int slot = 0; slot < HISTORY; slot++)
       blocked[slot] = 0;
+    pick_weight[0] = 1;
+    pick_weight[1] = 3;
+    for (int dest = 0; dest < DESTS; dest++) begin
+      pick_turn[dest] = 0;
+      pick_count[dest] = 0;
+      for (int class_index = 0; class_index < CLASSES; class_index++)
+        pick_after[dest][class_index] = '0;
+    end
+    for (int queue = 0; queue < PORTS * QUEUE_CODES; queue++)
+      pick_left[queue] = 0;
+  endfunction
+
+  // Check one grant against the pick rules, then step the pick state
+  function automatic void pick_seen(int queue);
+    int port;
+    int dest;
+    int class_index;
+    logic [PORTS-1:0] ready [CLASSES];
+    logic [PORTS-1:0] upper;
+    int expect_class;
+    int expect_port;
+    port = queue / QUEUE_CODES;
+    dest = (queue % QUEUE_CODES) / 4;
+    class_index = queue % 4;
+    if (pick_check) begin
+      for (int each = 0; each < CLASSES; each++) begin
+        ready[each] = '0;
+        for (int each_port = 0; each_port < PORTS; each_port++)
+          ready[each][each_port] = pick_left[each_port * QUEUE_CODES + dest * 4 + each] > 0;
+      end
+      expect_class = (ready[pick_turn[dest]] != 0) ? pick_turn[dest] : 1 - pick_turn[dest];
+      upper = ready[expect_class] & pick_after[dest][expect_class];
+      if (upper == 0)
+        upper = ready[expect_class];
+      expect_port = 0;
+      while (expect_port < PORTS - 1 && !upper[expect_port])
+        expect_port++;
+      if (class_index != expect_class || port != expect_port)
+        fail($sformatf("destination %0d granted port %0d class %0d, the pick rules give port %0d class %0d",
+                       dest, port, class_index, expect_port, expect_class));
+      if (pick_left[queue] > 0)
+        pick_left[queue]--;
+      picks_checked++;
+    end
+    if (class_index == pick_turn[dest]) begin
+      if (pick_count[dest] + 1 >= pick_weight[class_index]) begin
+        pick_turn[dest] = 1 - pick_turn[dest];
+        pick_count[dest] = 0;
+      end else begin
+        pick_count[dest]++;
+      end
+    end
+    pick_after[dest][class_index] = PORTS'(4'hF << (port + 1));
   endfunction
 
   // A register write sets one credit counter at a cycle that the pins do
@@ -93,13 +163,16 @@ module grant_monitor
   // a credit are left out of the bound.
   function automatic void credit_write_begin(int dest);
     credit_writing[dest] = 1;
+    credit_spent_writing[dest] = 0;
   endfunction
 
+  // A read during the write that found no credit left has spent the
+  // written value.
   function automatic void credit_written(int dest, int value, longint finish);
     credit_writing[dest] = 0;
     credit_edge[dest].delete();
     credit_register[dest].delete();
-    for (int credit = 0; credit < value; credit++) begin
+    for (int credit = credit_spent_writing[dest]; credit < value; credit++) begin
       credit_edge[dest].push_back(finish);
       credit_register[dest].push_back(1);
     end
@@ -119,6 +192,7 @@ module grant_monitor
     queue = written_queue[index];
     dest = (queue % QUEUE_CODES) / 4;
     reads_in_flight[dest]++;
+    pick_seen(queue);
     earliest = written_edge[index] + COUNT_DELAY;
     if (return_edge[queue] + ELIGIBLE_DELAY > earliest)
       earliest = return_edge[queue] + ELIGIBLE_DELAY;
@@ -126,6 +200,8 @@ module grant_monitor
       earliest = tag_free[tag];
     if (credit_writing[dest] || (credit_edge[dest].size() != 0 && credit_register[dest][0])) begin
       unmeasured++;
+      if (credit_writing[dest] && credit_edge[dest].size() == 0)
+        credit_spent_writing[dest]++;
       if (credit_edge[dest].size() != 0) begin
         void'(credit_edge[dest].pop_front());
         void'(credit_register[dest].pop_front());

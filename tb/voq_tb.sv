@@ -628,8 +628,8 @@ module voq_tb;
     case (test_name)
       "workload": test_workload();
       "in_phase": test_in_phase();
-      "tail_drop": test_case_file("tests/cases/tail_drop.hex");
-      "flush": test_case_file("tests/cases/flush.hex");
+      "tail_drop": test_tail_drop();
+      "flush": test_flush();
       "spill": test_spill();
       "backlog": test_backlog();
       "registers": test_registers();

@@ -94,6 +94,15 @@
     end
   endtask
 
+  // Read one counter of every port
+  task automatic read_port_counter(logic [15:0] offset, output longint values [PORTS]);
+    logic [31:0] data;
+    for (int port = 0; port < PORTS; port++) begin
+      reg_read(port_reg(port, offset), data);
+      values[port] = data;
+    end
+  endtask
+
   // Sustained workload and the throughput figures
   task automatic test_workload();
     longint accepted_before [PORTS];
@@ -181,8 +190,11 @@
              $time, u_grant.longest_edge, u_grant.longest_queue, u_grant.unmeasured);
   endtask
 
-  // Four ports in phase over the same queues, so that 128 frames fall due together
+  // Four ports in phase over the same queues, so that 128 frames fall due
+  // together every fourth round, with no pause between rounds
   task automatic test_in_phase();
+    localparam int IN_PHASE_ROUNDS = 16;
+    longint full_drops [PORTS];
     int order [$];
     longint target;
     latency_min = 20;
@@ -196,13 +208,13 @@
       if (round_set == 2)
         order.shuffle();
       for (int port = 0; port < PORTS; port++)
-        for (int round = 0; round < 4; round++)
+        for (int round = 0; round < IN_PHASE_ROUNDS; round++)
           foreach (order[slot]) begin
             script_queue[port].push_back(order[slot]);
             script_count[port].push_back(1);
             script_gap[port].push_back(0);
           end
-      target = frames_written + 128;
+      target = frames_written + PORTS * order.size() * IN_PHASE_ROUNDS / 4;
       $display("%0t in phase: set %0d", $time, round_set);
       start_scripts();
       wait_scripts();
@@ -212,9 +224,11 @@
     end
     drain(20000);
     check_counters();
+    read_port_counter(REG_DROP_FIFO_FULL, full_drops);
     for (int port = 0; port < PORTS; port++) begin
-      if (delivered_cells[port] != offered[port])
-        fail($sformatf("port %0d: %0d of %0d cells accepted", port, delivered_cells[port], offered[port]));
+      if (delivered_cells[port] != offered[port] || full_drops[port] != 0)
+        fail($sformatf("port %0d: %0d of %0d cells accepted, %0d dropped for a full FIFO", port,
+                       delivered_cells[port], offered[port], full_drops[port]));
     end
     check_empty();
   endtask
@@ -228,6 +242,117 @@
     check_empty();
   endtask
 
+  // Tail-drop case, then FIFO-full drops behind a stalled write port
+  task automatic test_tail_drop();
+    longint full_drops [PORTS];
+    test_case_file("tests/cases/tail_drop.hex");
+
+    // Stop the write port so that every FIFO fills, then let it go
+    $display("%0t tail_drop: write port stalled with every port streaming", $time);
+    write_ready_percent = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      use_queues(port, 0, DESTS, CLASSES);
+      stream(port, 100, 1);
+    end
+    wait_mac(0, 300);
+    stop_traffic();
+    wait_cycles(20);
+    write_ready_percent = 100;
+    drain(20000);
+    read_port_counter(REG_DROP_FIFO_FULL, full_drops);
+    for (int port = 0; port < PORTS; port++) begin
+      $display("%0t port %0d dropped %0d cells for a full FIFO", $time, port, full_drops[port]);
+      if (full_drops[port] == 0)
+        fail($sformatf("port %0d: no FIFO-full drop with the write port stalled", port));
+    end
+    check_counters();
+    check_empty();
+  endtask
+
+  // Flush case, then the flush age against FLUSH_CYCLES
+  task automatic test_flush();
+    localparam int FLUSH_AGE = 200;
+    localparam int FLUSH_SLACK = 400;
+    longint flushes_before [PORTS];
+    longint frames_before [PORTS];
+    longint flushes_after [PORTS];
+    longint frames_after [PORTS];
+    int order [$];
+
+    test_case_file("tests/cases/flush.hex");
+    flush_all(FLUSH_AGE);
+    wait_cycles(20);
+
+    // A second cell that comes 196 core cycles after the first joins its
+    // frame. 68 MAC cycles are 195.8 core cycles, so the crossing's jitter
+    // of a cycle still leaves the first cell short of the flush age.
+    $display("%0t flush: second cell just inside FLUSH_CYCLES %0d", $time, FLUSH_AGE);
+    read_port_counter(REG_FLUSHES, flushes_before);
+    read_port_counter(REG_FRAMES_OUT, frames_before);
+    for (int port = 0; port < PORTS; port++) begin
+      order.delete();
+      for (int dest = 0; dest < DESTS; dest++)
+        for (int class_index = 0; class_index < CLASSES; class_index++)
+          order.push_back(queue_code(dest, class_index));
+      order.shuffle();
+      foreach (order[slot]) begin
+        script_queue[port].push_back(order[slot]);
+        script_count[port].push_back(1);
+        script_gap[port].push_back(67);
+        script_queue[port].push_back(order[slot]);
+        script_count[port].push_back(1);
+        script_gap[port].push_back(3 + port + int'(random_below(9)));
+      end
+    end
+    start_scripts();
+    wait_scripts();
+    wait_cycles(FLUSH_AGE + FLUSH_SLACK);
+    read_port_counter(REG_FLUSHES, flushes_after);
+    read_port_counter(REG_FRAMES_OUT, frames_after);
+    for (int port = 0; port < PORTS; port++)
+      if (flushes_after[port] - flushes_before[port] != CLASSES * DESTS ||
+          frames_after[port] - frames_before[port] != CLASSES * DESTS)
+        fail($sformatf("port %0d: %0d frames and %0d flushes for %0d pairs of cells, expected one two-cell frame each",
+                       port, frames_after[port] - frames_before[port], flushes_after[port] - flushes_before[port],
+                       CLASSES * DESTS));
+
+    // A partial frame is flushed while cells keep coming to other queues.
+    // The bench allows FLUSH_SLACK core cycles for the sweep and the write
+    // port beyond the flush age.
+    for (int victim_class = 0; victim_class < CLASSES; victim_class++) begin
+      $display("%0t flush: class %0d partial frames among traffic to the other class", $time, victim_class);
+      read_port_counter(REG_FLUSHES, flushes_before);
+      for (int port = 0; port < PORTS; port++) begin
+        for (int dest = 0; dest < DESTS; dest++) begin
+          script_queue[port].push_back(queue_code(dest, victim_class));
+          script_count[port].push_back(1 + int'(random_below(3)));
+          script_gap[port].push_back(0);
+        end
+        for (int burst = 0; burst < 16; burst++) begin
+          script_queue[port].push_back(queue_code(int'(random_below(DESTS)), 1 - victim_class));
+          script_count[port].push_back(4);
+          script_gap[port].push_back(16);
+        end
+      end
+      start_scripts();
+      wait_mac(0, 3 * DESTS + 12);
+      wait_cycles(FLUSH_AGE + FLUSH_SLACK);
+      read_port_counter(REG_FLUSHES, flushes_after);
+      for (int port = 0; port < PORTS; port++) begin
+        if (!script_busy[port])
+          fail($sformatf("port %0d: traffic ended before the flush check", port));
+        if (flushes_after[port] - flushes_before[port] != DESTS)
+          fail($sformatf("port %0d: %0d of %0d partial frames flushed %0d cycles after their last cell",
+                         port, flushes_after[port] - flushes_before[port], DESTS, FLUSH_AGE + FLUSH_SLACK));
+      end
+      wait_scripts();
+      wait_cycles(FLUSH_AGE + FLUSH_SLACK);
+    end
+    drain(20000);
+    check_counters();
+    check_empty();
+  endtask
+
   // Frees skewed to four rings, spill, then refill
   task automatic test_spill();
     int slots [$];
@@ -236,6 +361,9 @@
     int sorted [$];
     logic [31:0] value;
     longint start_spills;
+    longint held;
+    longint start_cycle;
+    longint start_reads;
 
     reg_write(REG_BUFFER_FRAMES, 2048);
     buffer_frames = 2048;
@@ -302,14 +430,122 @@
       if (value != 0)
         fail($sformatf("port %0d dropped %0d cells for a full FIFO with free indexes left", port, value));
     end
+
+    // Every ring past its high mark at once: about 2,700 frames written with
+    // credit held back, then read at the full rate with input stopped
+    $display("%0t spill: every ring past its high mark", $time);
+    reg_write(REG_BUFFER_FRAMES, 32'h0001_0000);
+    buffer_frames = 32'h0001_0000;
+    start_spills = spill_writes;
+    for (int port = 0; port < PORTS; port++) begin
+      use_queues(port, 0, DESTS, CLASSES);
+      stream(port, 100, 1);
+    end
+    wait_mac(0, 2700);
+    stop_traffic();
+    wait_cycles(300);
+    $display("%0t spill: %0d queues hold frames", $time, backlogged_queues());
+    held = 0;
+    for (int key = 0; key < PORTS * QUEUE_CODES; key++)
+      held += queue_chain[key].size();
     credit_all(CREDIT_RESET);
+    start_cycle = core_cycle;
+    start_reads = data_reads;
+    while (data_reads - start_reads < held * 9 / 10 && core_cycle - start_cycle < 20000)
+      wait_cycles(1);
+    read_rate = real'(data_reads - start_reads) / real'(core_cycle - start_cycle);
+    $display("%0t spill: read %0d of %0d frames at %0.3f a cycle, %0d spill frames", $time,
+             data_reads - start_reads, held, read_rate, spill_writes - start_spills);
+    if (read_rate < 0.49)
+      fail($sformatf("read rate %0.3f while the rings spill, below 0.5 frames a cycle", read_rate));
+    drain(30000);
+    $display("%0t spill: %0d spill frames written, %0d read back", $time, spill_writes, spill_reads);
+
+    // Take every free index again, so that the rings fall below their low
+    // marks and read back the spill frames of every list
+    $display("%0t spill: input restarted with credit held back", $time);
+    credit_all(0);
+    for (int port = 0; port < PORTS; port++)
+      stream(port, 100, 1);
+    wait_mac(0, 3000);
+    stop_traffic();
+    wait_cycles(300);
+    for (int port = 0; port < PORTS; port++) begin
+      reg_read(port_reg(port, REG_DROP_FIFO_FULL), value);
+      if (value != 0)
+        fail($sformatf("port %0d dropped %0d cells for a full FIFO while the rings fill", port, value));
+    end
+    credit_all(CREDIT_RESET);
+    drain(30000);
+    $display("%0t spill: %0d spill frames written, %0d read back", $time, spill_writes, spill_reads);
     check_counters();
     check_empty();
+  endtask
+
+  // Grant order of every destination with its credit held at one, over
+  // port sets and class weights, checked grant by grant by the pick rules
+  task automatic test_pick_order();
+    localparam int PASSES = 6;
+    localparam int FRAMES = 2;
+    int port_sets [11];
+    logic [7:0] weights [PASSES];
+    longint target;
+    port_sets = '{3, 5, 6, 7, 9, 10, 11, 12, 13, 14, 15};
+    weights = '{8'h31, 8'h25, 8'h40, 8'h13, 8'h62, 8'h07};
+    latency_min = 40;
+    latency_max = 40;
+    credit_delay_max = 0;
+    for (int pass = 0; pass < PASSES; pass++) begin
+      credit_all(0);
+      reg_write(REG_CLASS_WEIGHT, 32'(weights[pass]));
+      u_grant.pick_weight[0] = int'(weights[pass][3:0]);
+      u_grant.pick_weight[1] = int'(weights[pass][7:4]);
+
+      // Write every queue of each destination's port set
+      target = frames_written;
+      for (int dest = 0; dest < DESTS; dest++)
+        for (int class_index = 0; class_index < CLASSES; class_index++) begin
+          int ports;
+          ports = port_sets[(dest + 3 * class_index + 2 * pass) % 11];
+          for (int port = 0; port < PORTS; port++)
+            if (ports[port]) begin
+              script_queue[port].push_back(queue_code(dest, class_index));
+              script_count[port].push_back(4 * FRAMES);
+              script_gap[port].push_back(0);
+              u_grant.pick_left[port * QUEUE_CODES + queue_code(dest, class_index)] = FRAMES;
+              target += FRAMES;
+            end
+        end
+      $display("%0t pick order: pass %0d, CLASS_WEIGHT %h", $time, pass, weights[pass]);
+      start_scripts();
+      wait_scripts();
+      wait_written(target, 5000);
+      wait_cycles(20);
+
+      // Release one credit for each destination and follow the grants
+      u_grant.pick_check = 1;
+      for (int dest = 0; dest < DESTS; dest++)
+        credit_set(dest, 1);
+      drain(20000);
+      u_grant.pick_check = 0;
+      for (int key = 0; key < PORTS * QUEUE_CODES; key++)
+        if (u_grant.pick_left[key] != 0)
+          fail($sformatf("pick order: queue %0d still holds %0d frames", key, u_grant.pick_left[key]));
+    end
+    $display("%0t pick order: %0d grants checked, longest %0d at %0d queue %0d", $time, u_grant.picks_checked, u_grant.longest, u_grant.longest_edge, u_grant.longest_queue);
+    reg_write(REG_CLASS_WEIGHT, 32'h0000_0031);
+    u_grant.pick_weight[0] = 1;
+    u_grant.pick_weight[1] = 3;
+    credit_all(CREDIT_RESET);
+    credit_delay_max = 4;
+    latency_min = 20;
+    latency_max = R_MAX;
   endtask
 
   // 96 and then 128 queues backlogged, with read stops
   task automatic test_backlog();
     longint start;
+    test_pick_order();
     grant_bound_check = 1;
     flush_all(64);
     credit_all(0);
@@ -356,22 +592,15 @@
     check_empty();
   endtask
 
-  // Registers, responses, queue-state reads at full rate, cfg_rst_n
-  task automatic test_registers();
-    logic [31:0] value;
-    logic [31:0] other;
-    logic [1:0] resp;
-    logic [1:0] other_resp;
-    logic [15:0] addr;
-    logic [15:0] unmapped [4];
-    int key;
-    longint start;
-    longint longest;
+  // An 18-bit value, different for every queue and in every bit position
+  function automatic logic [31:0] threshold_pattern(int port, int queue);
+    logic [17:0] value;
+    value = 18'(32'h9E37 * 32'(port * QUEUE_CODES + queue + 1)) ^ 18'h2A5A5;
+    return 32'(value);
+  endfunction
 
-    unmapped = '{16'h5000, 16'h8004, 16'hF000, 16'hFFFC};
-
-    // Reset values
-    $display("%0t registers: reset values", $time);
+  // Every register at its reset value, and every queue empty
+  task automatic check_reset_values();
     reg_expect(REG_STATUS, 1, "STATUS");
     reg_expect(REG_BUFFER_FRAMES, 32'h0001_0000, "BUFFER_FRAMES");
     reg_expect(REG_CLASS_WEIGHT, 32'h0000_0031, "CLASS_WEIGHT");
@@ -394,6 +623,25 @@
         reg_expect(port_reg(port, REG_FILL + 16'(4 * queue)), 0, $sformatf("FILL port %0d queue %0d", port, queue));
       end
     end
+  endtask
+
+  // Registers, responses, queue-state reads at full rate, cfg_rst_n
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [31:0] other;
+    logic [1:0] resp;
+    logic [1:0] other_resp;
+    logic [15:0] addr;
+    logic [15:0] unmapped [4];
+    int key;
+    longint start;
+    longint longest;
+
+    unmapped = '{16'h5000, 16'h8004, 16'hF000, 16'hFFFC};
+
+    // Reset values
+    $display("%0t registers: reset values", $time);
+    check_reset_values();
     learn_tails();
 
     // Read-only registers ignore writes
@@ -436,19 +684,48 @@
     // Low address bits are ignored
     reg_expect(REG_ID + 16'h3, ID_VALUE, "ID at byte 3");
 
-    // A read and a write waiting together
-    for (int trial = 0; trial < 4; trial++) begin
+    // A read and a write waiting together, after a lone read or a lone
+    // write: the kind not taken last goes first
+    for (int trial = 0; trial < 8; trial++) begin
+      bit read_last;
+      bit write_first;
+      read_last = trial % 2 == 0;
+      if (read_last)
+        reg_read(REG_ID, value);
+      else
+        reg_write(REG_RING_MARKS, 32'h0000_C020);
+      repeat (trial / 2) @(posedge cfg_clk);
       fork
         u_axi.read(REG_CLASS_WEIGHT, value, resp);
         u_axi.write(REG_CLASS_WEIGHT, 32'h0000_0031 + 32'(trial) * 32'h10, 4'hF, other_resp);
       join
       if (resp != RESP_OKAY || other_resp != RESP_OKAY)
         fail("read and write together not both answered OKAY");
-      if (value != 32'h0000_0031 + 32'(trial) * 32'h10 && value != 32'h0000_0031 + 32'(trial - 1) * 32'h10 &&
+      write_first = u_axi.write_taken_edge < u_axi.read_taken_edge;
+      if (write_first != read_last)
+        fail($sformatf("read and write waiting together after a %s: the %s went first",
+                       read_last ? "read" : "write", write_first ? "write" : "read"));
+      if (value != (write_first ? 32'h0000_0031 + 32'(trial) * 32'h10 : 32'h0000_0031 + 32'(trial - 1) * 32'h10) &&
           !(trial == 0 && value == 32'h31))
         fail($sformatf("CLASS_WEIGHT read %h beside a write", value));
     end
     reg_write(REG_CLASS_WEIGHT, 32'h0000_0031);
+
+    // Every threshold holds its own value
+    $display("%0t registers: a distinct threshold in every queue", $time);
+    for (int port = 0; port < PORTS; port++)
+      for (int queue = 0; queue < QUEUE_CODES; queue++)
+        if (queue % 4 < CLASSES)
+          reg_write(port_reg(port, REG_THRESHOLD + 16'(4 * queue)), threshold_pattern(port, queue));
+    for (int port = 0; port < PORTS; port++)
+      for (int queue = 0; queue < QUEUE_CODES; queue++)
+        if (queue % 4 < CLASSES)
+          reg_expect(port_reg(port, REG_THRESHOLD + 16'(4 * queue)), threshold_pattern(port, queue),
+                     $sformatf("THRESHOLD port %0d queue %0d", port, queue));
+    for (int port = 0; port < PORTS; port++)
+      for (int queue = 0; queue < QUEUE_CODES; queue++)
+        if (queue % 4 < CLASSES)
+          reg_write(port_reg(port, REG_THRESHOLD + 16'(4 * queue)), 32'd1024);
 
     // Queue-state reads while the block drains at full rate
     $display("%0t registers: TAIL and HEAD reads at full rate", $time);
@@ -517,10 +794,25 @@
     end
     reg_write(port_reg(1, REG_THRESHOLD), 32'd1024);
 
-    // Every access during a core reset is answered SLVERR
+    // Every access during a core reset is answered SLVERR. The reset comes
+    // with every queue holding cells and every setting changed.
     $display("%0t registers: accesses during core reset", $time);
-    reg_write(port_reg(0, REG_THRESHOLD), 32'd77);
     drain(20000);
+    credit_all(0);
+    for (int port = 0; port < PORTS; port++) begin
+      use_queues(port, 0, DESTS, CLASSES);
+      stream(port, 100, 1);
+    end
+    wait_mac(0, 400);
+    stop_traffic();
+    for (int port = 0; port < PORTS; port++)
+      for (int queue = 0; queue < QUEUE_CODES; queue++)
+        if (queue % 4 < CLASSES)
+          reg_write(port_reg(port, REG_THRESHOLD + 16'(4 * queue)), threshold_pattern(port, queue));
+    flush_all(300);
+    reg_write(REG_CLASS_WEIGHT, 32'h0000_0057);
+    reg_write(REG_RING_MARKS, 32'h0000_6010);
+    reg_write(REG_BUFFER_FRAMES, 32'h0000_8000);
     #0.31 core_rst_n = 0;
     wait_cycles(8);
     u_axi.read(REG_ID, value, resp);
@@ -532,8 +824,8 @@
     wait_cycles(32);
     core_rst_n = 1;
     wait_init(core_cycle);
-    reg_expect(port_reg(0, REG_THRESHOLD), 1024, "THRESHOLD after core reset");
-    reg_expect(REG_CLASS_WEIGHT, 32'h0000_0031, "CLASS_WEIGHT after core reset");
+    $display("%0t registers: reset values after traffic", $time);
+    check_reset_values();
   endtask
 
   // Reset every MAC port alone at its minimum length, sweeping the
@@ -704,6 +996,58 @@
     mac_rst_n[2] = 1;
     wait_init(core_cycle);
     wait_cycles(500);
+
+    // MAC resets that fall late in a core reset, from 10.75 to 0.5 MAC
+    // cycles before it ends, so that the MAC side clears its write pointer
+    // around the cycle in which the core side leaves reset
+    $display("%0t reset_all: MAC resets late in a core reset", $time);
+    for (int trial = 0; trial < 12; trial++) begin
+      real core_length;
+      real now_ns;
+      real event_times [$];
+      int event_pins [$];
+      flush_all(64);
+      for (int port = 0; port < PORTS; port++) begin
+        use_queues(port, 0, DESTS, CLASSES);
+        stream(port, 100, 1);
+      end
+      wait_cycles(200 + int'(random_below(200)));
+      core_length = 32.0 * period_ns + 0.01;
+
+      // Apply the nine reset edges in time order
+      event_times.delete();
+      event_pins.delete();
+      for (int port = 0; port < PORTS; port++) begin
+        real lead;
+        lead = (0.5 + 0.25 * real'((4 * trial + port) % 42)) * mac_period_ns[port];
+        event_times.push_back(core_length - lead);
+        event_pins.push_back(port);
+        event_times.push_back(core_length - lead + 8.0 * mac_period_ns[port] + 0.01);
+        event_pins.push_back(PORTS + port);
+      end
+      event_times.push_back(core_length);
+      event_pins.push_back(2 * PORTS);
+      now_ns = 0.0;
+      #0.23 core_rst_n = 0;
+      while (event_times.size() != 0) begin
+        int first;
+        first = 0;
+        foreach (event_times[index])
+          if (event_times[index] < event_times[first])
+            first = index;
+        #(event_times[first] - now_ns);
+        now_ns = event_times[first];
+        if (event_pins[first] < PORTS)
+          mac_rst_n[event_pins[first]] = 0;
+        else if (event_pins[first] < 2 * PORTS)
+          mac_rst_n[event_pins[first] - PORTS] = 1;
+        else
+          core_rst_n = 1;
+        event_times.delete(first);
+        event_pins.delete(first);
+      end
+      wait_init(core_cycle);
+    end
 
     fabric_ready_percent = 100;
     write_ready_percent = 100;
