@@ -486,8 +486,10 @@ flush          the reference model's flush case, a second cell 196 core
                join the frame), and partial frames flushed while cells keep
                coming to the other class
 spill          frees skewed to four bank groups, then every ring past its
-               high mark at once with the read rate held at 0.5, then every
-               index taken again so that all four spill lists are read back
+               high mark at once, with marks of 8 and 24, the read rate held
+               at 0.5 and no ring gaining more than 103 indexes above its
+               high mark, then every index taken again so that all four
+               spill lists are read back
 backlog        the credit pick checked grant by grant over port sets and
                class weights, then 96 and 128 queues backlogged with read
                stops and fabric back-pressure

@@ -362,6 +362,14 @@
     logic [31:0] value;
     longint start_spills;
     longint held;
+    localparam int SPILL_LOW = 8;
+    localparam int SPILL_HIGH = 24;
+    // A waiting ring grows by about 21 indexes before it has a buffer
+    // (Queue protocol, Marks and rates). Two buffers of 16 and the reads in
+    // flight, which the bench counts from their request, come on top.
+    localparam int RING_GROWTH = 21 + 2 * 16 + 50;
+    int ring_gain [8];
+    int ring_most [8];
     longint start_cycle;
     longint start_reads;
 
@@ -432,8 +440,10 @@
     end
 
     // Every ring past its high mark at once: about 2,700 frames written with
-    // credit held back, then read at the full rate with input stopped
+    // credit held back, then read at the full rate with input stopped. The
+    // marks of 8 and 24 make every ring spill and fill many times.
     $display("%0t spill: every ring past its high mark", $time);
+    reg_write(REG_RING_MARKS, 32'(SPILL_HIGH << 8 | SPILL_LOW));
     reg_write(REG_BUFFER_FRAMES, 32'h0001_0000);
     buffer_frames = 32'h0001_0000;
     start_spills = spill_writes;
@@ -451,8 +461,37 @@
     credit_all(CREDIT_RESET);
     start_cycle = core_cycle;
     start_reads = data_reads;
-    while (data_reads - start_reads < held * 9 / 10 && core_cycle - start_cycle < 20000)
-      wait_cycles(1);
+    for (int ring = 0; ring < 8; ring++) begin
+      ring_gain[ring] = 0;
+      ring_most[ring] = 0;
+    end
+    fork
+      begin
+        while (data_reads - start_reads < held * 9 / 10 && core_cycle - start_cycle < 20000)
+          wait_cycles(1);
+      end
+      begin
+        while (data_reads - start_reads < held * 9 / 10 && core_cycle - start_cycle < 20000) begin
+          @(negedge core_clk);
+          if (mem_rd_valid) begin
+            if (u_mem.stored_meta1.exists(mem_rd_addr) && u_mem.stored_meta1[mem_rd_addr][11])
+              ring_gain[mem_rd_addr[2:0]] += 16;
+            else
+              ring_gain[mem_rd_addr[2:0]]++;
+          end
+          if (mem_wr_valid && mem_wr_ready && mem_wr_last && mem_wr_meta[11])
+            ring_gain[mem_wr_meta[2:0]] -= 16;
+          for (int ring = 0; ring < 8; ring++)
+            if (ring_gain[ring] > ring_most[ring])
+              ring_most[ring] = ring_gain[ring];
+        end
+      end
+    join
+    $display("%0t spill: most indexes gained by a ring %0d %0d %0d %0d %0d %0d %0d %0d", $time,
+             ring_most[0], ring_most[1], ring_most[2], ring_most[3], ring_most[4], ring_most[5], ring_most[6], ring_most[7]);
+    for (int ring = 0; ring < 8; ring++)
+      if (ring_most[ring] > SPILL_HIGH + RING_GROWTH)
+        fail($sformatf("ring %0d gained %0d indexes with its high mark at %0d", ring, ring_most[ring], SPILL_HIGH));
     read_rate = real'(data_reads - start_reads) / real'(core_cycle - start_cycle);
     $display("%0t spill: read %0d of %0d frames at %0.3f a cycle, %0d spill frames", $time,
              data_reads - start_reads, held, read_rate, spill_writes - start_spills);
