@@ -687,6 +687,12 @@ requests, the pick among destinations and classes (two queues of one
 destination take turns), the overflow guard, and the write path before a
 frame's beat 1 is taken.
 
+The models follow the protocol as it stood before the free cache and the
+head state were pipelined. They do not yet have a fill's request ahead of a
+grant, the tag table written a cycle after the grant, the registered
+overflow guard at 250 or the push register, so these cycles are covered by
+the testbench alone.
+
 Seen to fail
 ~~~~~~~~~~~~
 
