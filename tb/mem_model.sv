@@ -168,6 +168,14 @@ module mem_model
           stored_meta0[beat0_addr] = beat0_meta;
           stored_meta1[beat0_addr] = mem_wr_meta;
           if (mem_wr_meta[11]) begin
+            int most;
+            most = 0;
+            foreach (group_returns[group])
+              if (group_returns[group] > most)
+                most = group_returns[group];
+            if (most <= high_mark_least)
+              fail($sformatf("spill frame at %0h with no bank group past %0d returned frames, the high mark",
+                             beat0_addr, high_mark_least));
             spill_writes++;
           end else begin
             frames_written++;
@@ -257,6 +265,7 @@ module mem_model
           tag_busy[tag] = 0;
           tag_free_edge[tag] = edge_count + 2;
           if (!tag_meta1[tag][11]) begin
+            group_returns[tag_index[tag][2:0]]++;
             frame.index = tag_index[tag];
             frame.meta = tag_meta1[tag];
             frame.beat0 = tag_beat0[tag];

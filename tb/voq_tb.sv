@@ -325,6 +325,8 @@ module voq_tb;
     u_axi.write(addr, data, 4'hF, resp);
     if (resp != RESP_OKAY)
       fail($sformatf("write of %h to %h answered %0d", data, addr, resp));
+    if (addr == REG_RING_MARKS && int'(data[15:8]) < high_mark_least)
+      high_mark_least = int'(data[15:8]);
   endtask
 
   task automatic reg_read(logic [15:0] addr, output logic [31:0] data);

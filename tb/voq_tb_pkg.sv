@@ -28,6 +28,7 @@ package voq_tb_pkg;
   localparam logic [15:0] REG_BUFFER_FRAMES = 16'h0008;
   localparam logic [15:0] REG_CLASS_WEIGHT = 16'h000C;
   localparam logic [15:0] REG_RING_MARKS = 16'h0010;
+  localparam int RING_HIGH_RESET = 192;
   localparam logic [15:0] REG_FRAMES_WRITTEN = 16'h0020;
   localparam logic [15:0] REG_FRAMES_READ = 16'h0024;
   localparam logic [15:0] REG_SPILL_FRAMES = 16'h0028;
@@ -214,6 +215,19 @@ package voq_tb_pkg;
   longint spill_writes;
   longint spill_reads;
 
+  // Data frames returned in each bank group since the core reset, and the
+  // lowest high mark of RING_MARKS since then. A ring holds no more indexes
+  // than its bank group has had returned until its first fill, so no spill
+  // frame may be written before some group's count passes that mark.
+  int group_returns [8];
+  int high_mark_least;
+
+  function automatic void clear_ring_bounds();
+    for (int group = 0; group < 8; group++)
+      group_returns[group] = 0;
+    high_mark_least = RING_HIGH_RESET;
+  endfunction
+
   function automatic void reset_state(int unsigned seed);
     error_count = 0;
     error_limit = 20;
@@ -267,6 +281,7 @@ package voq_tb_pkg;
     spill_writes = 0;
     spill_reads = 0;
     grant_bound_check = 0;
+    clear_ring_bounds();
   endfunction
 
   // Forget what a core reset clears
@@ -291,6 +306,7 @@ package voq_tb_pkg;
     data_reads = 0;
     spill_writes = 0;
     spill_reads = 0;
+    clear_ring_bounds();
   endfunction
 
   function automatic bit ignored_seq(int port, int unsigned seq);

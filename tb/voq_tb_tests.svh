@@ -439,6 +439,31 @@
         fail($sformatf("port %0d dropped %0d cells for a full FIFO with free indexes left", port, value));
     end
 
+    // Fill the buffer to its last index. Every index below BUFFER_FRAMES
+    // except the 128 tails must come back from the rings, buffers and
+    // spill frames, and the twelve frames offered beyond that must wait.
+    $display("%0t spill: filling all %0d frames of the buffer", $time, 2048 - 128);
+    for (int port = 0; port < PORTS; port++)
+      for (int frame = 0; frame < (2048 - 128 + 12) / PORTS; frame++) begin
+        script_queue[port].push_back(slots[frame % slots.size()]);
+        script_count[port].push_back(4);
+        script_gap[port].push_back(0);
+      end
+    start_scripts();
+    wait_scripts();
+    wait_written(2048 - 128, 20000);
+    wait_cycles(2000);
+    held = 0;
+    for (int key = 0; key < PORTS * QUEUE_CODES; key++)
+      held += queue_chain[key].size();
+    $display("%0t spill: %0d frames held, %0d spill frames written, %0d read back", $time, held,
+             spill_writes, spill_reads);
+    if (held != 2048 - 128)
+      fail($sformatf("%0d frames held with BUFFER_FRAMES at 2048, expected %0d", held, 2048 - 128));
+    credit_all(CREDIT_RESET);
+    drain(30000);
+    credit_all(0);
+
     // Every ring past its high mark at once: about 2,700 frames written with
     // credit held back, then read at the full rate with input stopped. The
     // marks of 8 and 24 make every ring spill and fill many times.
@@ -517,20 +542,40 @@
     credit_all(CREDIT_RESET);
     drain(30000);
     $display("%0t spill: %0d spill frames written, %0d read back", $time, spill_writes, spill_reads);
+
+    // Input again with credit for half the destinations, so that the
+    // rings run low and fill returns free their tags while the fabric
+    // frees data tags
+    $display("%0t spill: input restarted with credit for destinations 0 to 7", $time);
+    start_spills = spill_reads;
+    credit_all(0);
+    for (int dest = 0; dest < 8; dest++)
+      credit_set(dest, CREDIT_RESET);
+    for (int port = 0; port < PORTS; port++)
+      stream(port, 100, 1);
+    wait_mac(0, 3000);
+    stop_traffic();
+    $display("%0t spill: %0d spill frames read back beside fabric traffic", $time, spill_reads - start_spills);
+    if (spill_reads == start_spills)
+      fail("no spill frame read back beside fabric traffic");
+    credit_all(CREDIT_RESET);
+    drain(30000);
     check_counters();
     check_empty();
   endtask
 
   // Grant order of every destination with its credit held at one, over
-  // port sets and class weights, checked grant by grant by the pick rules
+  // port sets and class weights, checked grant by grant by the pick rules.
+  // Each queue pair of a destination sees every port set once, and the
+  // second round of each pass starts from the lowest port of its set.
   task automatic test_pick_order();
-    localparam int PASSES = 6;
+    localparam int PASSES = 11;
     localparam int FRAMES = 2;
     int port_sets [11];
     logic [7:0] weights [PASSES];
     longint target;
     port_sets = '{3, 5, 6, 7, 9, 10, 11, 12, 13, 14, 15};
-    weights = '{8'h31, 8'h25, 8'h40, 8'h13, 8'h62, 8'h07};
+    weights = '{8'h31, 8'h25, 8'h40, 8'h13, 8'h62, 8'h07, 8'h52, 8'h11, 8'h34, 8'h06, 8'h23};
     latency_min = 40;
     latency_max = 40;
     credit_delay_max = 0;
