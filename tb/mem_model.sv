@@ -225,10 +225,14 @@ module mem_model
           tag_beat1[tag] = stored_beat1[mem_rd_addr];
           tag_meta0[tag] = stored_meta0[mem_rd_addr];
           tag_meta1[tag] = stored_meta1[mem_rd_addr];
-          if (stored_meta1[mem_rd_addr][11])
+          if (stored_meta1[mem_rd_addr][11]) begin
             spill_reads++;
-          else
+          end else begin
             data_reads++;
+            group_reads[mem_rd_addr[2:0]]++;
+            if (group_reads[mem_rd_addr[2:0]] > group_reads_most[mem_rd_addr[2:0]])
+              group_reads_most[mem_rd_addr[2:0]] = group_reads[mem_rd_addr[2:0]];
+          end
         end
         tag_busy[tag] = 1;
         tag_index[tag] = mem_rd_addr;
@@ -266,6 +270,7 @@ module mem_model
           tag_free_edge[tag] = edge_count + 2;
           if (!tag_meta1[tag][11]) begin
             group_returns[tag_index[tag][2:0]]++;
+            group_reads[tag_index[tag][2:0]]--;
             frame.index = tag_index[tag];
             frame.meta = tag_meta1[tag];
             frame.beat0 = tag_beat0[tag];

@@ -222,9 +222,17 @@ package voq_tb_pkg;
   int group_returns [8];
   int high_mark_least;
 
+  // Data reads in flight in each bank group, from request to beat 1, and
+  // the most seen since the core reset
+  int group_reads [8];
+  int group_reads_most [8];
+
   function automatic void clear_ring_bounds();
-    for (int group = 0; group < 8; group++)
+    for (int group = 0; group < 8; group++) begin
       group_returns[group] = 0;
+      group_reads[group] = 0;
+      group_reads_most[group] = 0;
+    end
     high_mark_least = RING_HIGH_RESET;
   endfunction
 

@@ -414,7 +414,11 @@
       $display("%0t spill: first half has %0d of %0d frames in its four largest bank groups", $time,
                in_top, sorted.sum());
 
-      // Free the first half, then the second
+      // Free the first half, then the second. Returns at 140 cycles keep
+      // every tag in flight, about 16 reads in each of four bank groups,
+      // which takes the overflow guard's counts past 15.
+      latency_min = 140;
+      latency_max = 140;
       start_spills = spill_writes;
       for (int dest = 0; dest < 8; dest++)
         credit_set(dest, CREDIT_RESET);
@@ -430,7 +434,15 @@
       if (pass == 1 && spill_reads == 0)
         fail("no spill frame read back");
       credit_all(0);
+      latency_min = 20;
+      latency_max = R_MAX;
     end
+    $display("%0t spill: most data reads in flight by bank group %0d %0d %0d %0d %0d %0d %0d %0d", $time,
+             group_reads_most[0], group_reads_most[1], group_reads_most[2], group_reads_most[3],
+             group_reads_most[4], group_reads_most[5], group_reads_most[6], group_reads_most[7]);
+    foreach (group_reads_most[group])
+      if (group_reads_most[group] < 16)
+        fail($sformatf("bank group %0d had at most %0d reads in flight, short of 16", group, group_reads_most[group]));
 
     // A lost index shows as a stall, and so as FIFO-full drops
     for (int port = 0; port < PORTS; port++) begin
