@@ -451,6 +451,15 @@
         fail($sformatf("port %0d dropped %0d cells for a full FIFO with free indexes left", port, value));
     end
 
+    // Lower the marks to 16 and 24, closer than one buffer, so that the
+    // rings spill down to the high mark and a collecting buffer reaches
+    // the low mark part full and turns serving
+    reg_write(REG_RING_MARKS, 32'(SPILL_HIGH << 8 | 16));
+    start_spills = spill_writes;
+    wait_cycles(3000);
+    $display("%0t spill: %0d spill frames written with the marks at 16 and 24", $time,
+             spill_writes - start_spills);
+
     // Fill the buffer to its last index. Every index below BUFFER_FRAMES
     // except the 128 tails must come back from the rings, buffers and
     // spill frames, and the twelve frames offered beyond that must wait.
@@ -557,8 +566,11 @@
 
     // Input again with credit for half the destinations, so that the
     // rings run low and fill returns free their tags while the fabric
-    // frees data tags
+    // frees data tags. Returns at 140 cycles then keep every tag in
+    // flight, so that a tag queued twice is reused before its return.
     $display("%0t spill: input restarted with credit for destinations 0 to 7", $time);
+    latency_min = 140;
+    latency_max = 140;
     start_spills = spill_reads;
     credit_all(0);
     for (int dest = 0; dest < 8; dest++)
@@ -572,6 +584,8 @@
       fail("no spill frame read back beside fabric traffic");
     credit_all(CREDIT_RESET);
     drain(30000);
+    latency_min = 20;
+    latency_max = R_MAX;
     check_counters();
     check_empty();
   endtask
@@ -1188,6 +1202,8 @@
     read_stop_percent = 0;
     credit_all(CREDIT_RESET);
     drain(30000);
+    latency_min = 20;
+    latency_max = R_MAX;
     check_counters();
     check_empty();
   endtask
