@@ -47,8 +47,8 @@ run of the testbench on the RTL.
 | hold buffers, partition | under 10% of cell area | 6.4% | voq_port_cts_1 |
 | SLVT share | at most 28% of cells | partition 14.9% placed, top 25.9% placed (34.5% at synthesis) | voq_port_place_13, voq_place_5 |
 | partition utilization | 54% at the floorplan | 56.8% placed | voq_port_place_13 |
-| mutants, partition | sign-off bars 85% and 70% | 26 of 30, 20 of 20 | `signoff run` mutants, 080ae25 |
-| mutants, top | sign-off bars 85% and 70% | TOP_MUTANTS | `signoff run` mutants, 080ae25 |
+| mutants, partition | sign-off bars 85% and 70% | 26 of 30, 20 of 20 | `signoff run` mutants, 70c1a5d |
+| mutants, top | sign-off bars 85% and 70% | 25 of 30 (**miss**), control draw passes | `signoff run` mutants, 70c1a5d |
 | scan chains, partition | every flop on a chain of one clock | 4 chains, 4,922 flops, shift simulation passes | `make scan-check`, f281f55 |
 | routing, IR drop, DRC, LVS, insertion and skew across the hierarchy | see `signoff/voq.limits.toml` | not run | |
 
@@ -116,7 +116,7 @@ Open, each with its figure in `signoff/pending` or below:
   The worst register paths are the 512-bit frame beats from the partitions
   (-341 ps), the `mem_wr_ready` fan-out into the write port register and the
   scan enable tree. The flow runs no `repair_timing` at placement yet.
-- The top's mutants miss the bar of the full draw (TOP_MUTANTS). The
+- The top's mutants miss the bar of the full draw (25 of 30 caught against 26). The
   survivors are listed by `signoff run` in its report.
 - The partition's global route overflows in the channels between the
   banks, so it has no detailed route or GDS yet, and neither level has a
