@@ -79,6 +79,28 @@ port-views: port-place
 	    env LEVEL=voq_port VIEW_SOURCE=5_place.odb VIEW_CORNER=$${corner%%:*} CORNER=$${corner##*:} $(OPENROAD) flow/views.tcl || exit 1; \
 	done
 
+# Clock tree, routing and layout of the partition, at both corners
+.PHONY: port-cts port-route port-final
+PORT_LAYOUT_TCL = $(filter-out flow/load.tcl,$(port_TCL)) flow/corners.tcl flow/route_reports.tcl
+PORT_LAYOUT = env LEVEL=voq_port DONT_USE="$(DONT_USE)" $(OPENROAD)
+
+port-cts: port-place
+	$(STAGE) voq_port cts --inputs build/voq_port/5_place.odb $(PORT_LAYOUT_TCL) flow/cts.tcl \
+	  --outputs build/voq_port/6_1_cts.odb $(SDC_FAULTS) -- $(PORT_LAYOUT) flow/cts.tcl
+	@cat build/voq_port/reports/6_cts_summary.txt
+
+port-route: port-cts
+	$(STAGE) voq_port route --inputs build/voq_port/6_1_cts.odb $(PORT_LAYOUT_TCL) flow/route.tcl \
+	  --outputs build/voq_port/6_2_global_route.odb $(SDC_FAULTS) -- $(PORT_LAYOUT) flow/route.tcl
+	@grep -A14 'Final congestion report' build/voq_port/logs/route.log | grep -i 'total\|overflow'
+	@cat build/voq_port/reports/7_global_route_summary.txt
+
+port-final: port-route
+	$(STAGE) voq_port final --inputs build/voq_port/6_2_global_route.odb $(PORT_LAYOUT_TCL) flow/final.tcl flow/gds.sh \
+	  --outputs build/voq_port/6_final.odb build/voq_port/6_final.gds $(SDC_FAULTS) -- sh -c '\
+	  $(PORT_LAYOUT) flow/final.tcl && flow/gds.sh voq_port fakeregfile_64x64 fakeram7_64x256'
+	@cat build/voq_port/reports/8_final_summary.txt
+
 # Checks
 early:
 	signoff run signoff/voq_port.toml --early build/voq_port/5_place.odb

@@ -1,0 +1,38 @@
+# Two-corner loading
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set level $::env(LEVEL)
+set build build/$level
+source flow/$level/level.tcl
+set_thread_count $::env(THREADS)
+
+# Slow corner for setup, fast corner for hold
+# The kit links its fast SIMPLE RVT library under a second date, so only
+# the names of 2021 and 2022 are read.
+define_corners slow fast
+source $platform/liberty_suppressions.tcl
+
+# Silence the arcs that the fast SIMPLE RVT library has beyond the slow one
+suppress_message STA 1111
+foreach {corner kit} {slow SS fast FF} {
+  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{L,R,SL}VT_${kit}_nldm_2\[12\]*.lib*]] {
+    read_liberty -corner $corner $lib
+  }
+
+  # Give the macros' typical view to both corners, under the SDC's derate
+  foreach master $macro_masters {
+    read_liberty -corner $corner $platform/lib/NLDM/$master.lib
+  }
+  foreach lib $block_libs {
+    read_liberty -corner $corner $lib
+  }
+}
+
+read_db $input
+
+foreach sdc $sdc_files {
+  read_sdc $sdc
+}
+source $platform/setRC.tcl
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal [join $signal_layers -] -clock M4-M5

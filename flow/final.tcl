@@ -1,0 +1,34 @@
+# Detailed route and fill
+
+set input build/$::env(LEVEL)/6_2_global_route.odb
+set ::clock_tree_built 1
+source flow/corners.tcl
+set block [ord::get_db_block]
+set reports $build/reports
+
+# Route every net on the level's own layers
+lassign $signal_layers bottom top
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+  -output_drc $reports/8_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Fill the rows
+# Decap cells are left out, because cells added after routing can break
+# spacing to the wires above them.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+write_db $build/6_final.odb
+write_def $build/6_final.def
+
+# Time the routed layout on its extracted parasitics
+# The kit has one set of extraction rules, so both corners read the same
+# SPEF, once each.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/6_final.spef
+}
+set stage 8_final
+source flow/route_reports.tcl
