@@ -34,6 +34,8 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L}
   -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
 # Hang each macro clock pin on the nearest leaf net of its own tree
+# The walk passes every buffer, since the net repair after the tree puts
+# plain buffers on long clock wires.
 proc tree_leaves {root} {
   set leaves {}
   set nets [list $root]
@@ -49,7 +51,7 @@ proc tree_leaves {root} {
       if {[[$inst getMaster] isBlock]} {
         continue
       }
-      if {[string match clkbuf* [$inst getName]]} {
+      if {[string match {BUF*} [[$inst getMaster] getName]] || [string match {INV*} [[$inst getMaster] getName]]} {
         foreach output [$inst getITerms] {
           if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
             lappend fanout [$output getNet]
