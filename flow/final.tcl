@@ -6,10 +6,8 @@ source flow/corners.tcl
 set block [ord::get_db_block]
 set reports $build/reports
 
-# Route every net on the level's own layers
-lassign $signal_layers bottom top
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
-  -output_drc $reports/8_route_drc.rpt -droute_end_iter 64 -verbose 1
+# Route every net on the level's own layers, which the loading sets
+detailed_route -output_drc $reports/8_route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Fill the rows
 # Decap cells are left out, because cells added after routing can break
