@@ -9,10 +9,17 @@ set reports $build/reports
 # Route every net on the level's own layers, which the loading sets
 detailed_route -output_drc $reports/8_route_drc.rpt -droute_end_iter 64 -verbose 1
 
-# Fill the rows
-# Decap cells are left out, because cells added after routing can break
-# spacing to the wires above them.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Save the routed layout before it is filled
+write_db $build/6_3_route.odb
+
+# Fill the rows in every threshold flavour
+# Each row takes fill of its own implant. Decap cells are left out, because
+# cells added after routing can break spacing to the wires above them.
+set fillers {}
+foreach flavour {R L SL} {
+  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
