@@ -50,3 +50,31 @@ tree is in the routed wires themselves and not in the global router's
 estimate. The worst paths run from ``u_regs`` through ``u_admit`` and have
 wire stages of several hundred picoseconds. Nothing was repaired after the
 tree, because the stages repair only a layout that fits.
+
+A sign-off run of the groups logic, timing, layout and decks on this layout
+(``signoff run signoff/voq_port.toml --only logic,timing,layout,decks``,
+from the scratch copy) gave these figures. They are those of an unfinished
+route on a floorplan that the repository does not hold.
+
+=========================  ===========================================
+figure                     value
+=========================  ===========================================
+setup slack, func, SS      -0.614 ns (2,112 of 11,970 endpoints)
+output setup, func, SS     -0.078 ns (``frm_data[353]``)
+hold slack, func, FF       -0.028 ns (179 endpoints, ``cfg_req_addr``)
+shift setup, SS            +2.452 ns
+clock latency              0.351 ns
+clock skew                 0.090 ns
+port skew                  0.037 ns
+clock slew                 152 ps on 18 pins (at most 60)
+signal slew, SS            802 pins over 320 ps
+router violations          34,927
+DRC markers judged         about 1,500 in 9 rules, on 40 of 198 windows
+LVS                        1,150 shorts
+IR drop                    1.07% VDD, 1.56% VSS (at most 1%)
+power                      55.8 mW, 38.2 mW of it in the macros
+utilization                59.7%, 40,264 cells
+=========================  ===========================================
+
+The function group (bench, coverage, mutants, gate simulation) was not run
+here, since it does not read the layout.
