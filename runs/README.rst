@@ -12,26 +12,33 @@ the stage that gives the figure.
 Partition ``voq_port``
 ----------------------
 
-=======================  =======  ==========  ========  ========  ====  ========  ===  ======  =====
-Record                   Commit   Stage       WNS (ps)  TNS (ns)  Hold  Overflow  DRC  Cells   Util.
-=======================  =======  ==========  ========  ========  ====  ========  ===  ======  =====
-voq_port_place_1         98edaad  placement   -244      -110.2    --    --        --   34,664  57.1%
-voq_port_place_2         2237820  placement   -39       -3.56     --    --        --   34,266  57.0%
-voq_port_place_3         none     placement   -176      -9.83     --    --        --   34,377  57.2%
-voq_port_place_4         3d034b3  placement   -25       -1.90     --    --        --   34,179  56.9%
-voq_port_place_5         none     placement   -158      -11.2     --    --        --   35,174  57.4%
-voq_port_place_6         none     placement   -143      -19.3     --    --        --   34,641  57.0%
-voq_port_place_7         4cc7b84  placement   -40       -4.24     --    --        --   34,760  57.0%
-voq_port_place_8         none     placement   -80       -7.31     --    --        --   34,686  57.0%
-voq_port_place_9         9cd934f  placement   -37       -0.13     --    --        --   33,735  56.7%
-voq_port_place_10        none     placement   -105      -0.77     --    --        --   34,691  57.1%
-voq_port_place_11        none     placement   -107      -17.3     --    --        --   34,558  57.1%
-voq_port_place_12        none     placement   -62       -0.68     --    --        --   33,990  56.7%
-voq_port_place_13        a4bd05e  placement   -15       -0.14     --    --        --   34,018  56.8%
-=======================  =======  ==========  ========  ========  ====  ========  ===  ======  =====
+=================  =======  ==============  ========  ========  ====  ========  ======  ======  =====
+Record             Commit   Stage           WNS (ps)  TNS (ns)  Hold  Overflow  DRC     Cells   Util.
+=================  =======  ==============  ========  ========  ====  ========  ======  ======  =====
+voq_port_place_1   98edaad  placement       -244      -110.2    --    --        --      34,664  57.1%
+voq_port_place_2   2237820  placement       -39       -3.56     --    --        --      34,266  57.0%
+voq_port_place_3   none     placement       -176      -9.83     --    --        --      34,377  57.2%
+voq_port_place_4   3d034b3  placement       -25       -1.90     --    --        --      34,179  56.9%
+voq_port_place_5   none     placement       -158      -11.2     --    --        --      35,174  57.4%
+voq_port_place_6   none     placement       -143      -19.3     --    --        --      34,641  57.0%
+voq_port_place_7   4cc7b84  placement       -40       -4.24     --    --        --      34,760  57.0%
+voq_port_place_8   none     placement       -80       -7.31     --    --        --      34,686  57.0%
+voq_port_place_9   9cd934f  placement       -37       -0.13     --    --        --      33,735  56.7%
+voq_port_place_10  none     placement       -105      -0.77     --    --        --      34,691  57.1%
+voq_port_place_11  none     placement       -107      -17.3     --    --        --      34,558  57.1%
+voq_port_place_12  none     placement       -62       -0.68     --    --        --      33,990  56.7%
+voq_port_place_13  a4bd05e  placement       -15       -0.14     --    --        --      34,018  56.8%
+voq_port_cts_1     58a18fd  clock tree      -24       -0.69     +13   --        --      39,502  59.4%
+voq_port_route_1   74b04af  global route    -576      -912.3    -48   46,191    --      39,502  59.4%
+voq_port_route_2   none     global route    -583      -422.8    -57   5,444     --      --      --
+voq_port_route_3   none     detailed route  -614      -416.4    -20   --        34,927  --      59.7%
+=================  =======  ==============  ========  ========  ====  ========  ======  ======  =====
 
 Runs without a commit tried a change that was not kept; their records say
-what it was.
+what it was. Hold is at FF, in ps. Route 2 gives the best of three floorplan
+trials (trial C), which route 3 took to a GDS with a single detailed routing
+pass, so its 34,927 router violations and its slack from extracted
+parasitics describe a trial layout, not the repository's floorplan.
 
 Top ``voq``
 -----------

@@ -17,10 +17,11 @@ on port 3 lying 36 nm above the core, which the next commit fixed. It is made
 by `make images`, which also draws one placed partition
 (`runs/voq_port_place.png`).
 
-The design is not signed off. The partition is carried through placement and
-a first clock tree, and the top through placement. Routing, GDS and the
-sign-off runs after placement have not been made, so most sign-off checks
-stand open in `signoff/pending`.
+The design is not signed off. The partition is carried through a first
+clock tree to global route, which overflows in the channels between its
+banks, and the top through placement. Neither level has a routed database,
+GDS or a sign-off run after placement, so most sign-off checks stand open in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -49,6 +50,7 @@ run of the testbench on the RTL.
 | partition utilization | 54% at the floorplan | 56.8% placed | voq_port_place_13 |
 | mutants, partition | sign-off bars 85% and 70% | 26 of 30, 20 of 20 | `signoff run` mutants, 70c1a5d |
 | mutants, top | sign-off bars 85% and 70% | 25 of 30 (**miss**), control draw passes | `signoff run` mutants, 70c1a5d |
+| partition global route | no overflow | 46,191 (**miss**); 5,444 on a floorplan trial | voq_port_route_1, voq_port_route_2 |
 | scan chains, partition | every flop on a chain of one clock | 4 chains, 4,922 flops, shift simulation passes | `make scan-check`, f281f55 |
 | routing, IR drop, DRC, LVS, insertion and skew across the hierarchy | see `signoff/voq.limits.toml` | not run | |
 
@@ -78,6 +80,7 @@ installs what the image lacks.
 | `.ci/run` | the test command: bench and mutants at both levels, the partition's flow through placement with its gates, the floorplan check and its bad case, the partition's views, the top's synthesis and the early checks of both levels |
 | `make port` | the partition from synthesis through placement, each stage saved in `build/voq_port/` |
 | `make top` | the top through placement, on the placed partition's views |
+| `make port-cts`, `make port-route`, `make port-final` | the partition's clock tree with setup and hold repair, its global route, and its detailed route, fill and GDS |
 | `make images` | the layout pictures of both placed levels |
 | `make scan-check` | the scan shift simulation through every chain of the placed partition |
 | `make xcheck`, `make xcheck-netlist` | the four-state simulation of both levels, on the RTL or on the netlists |
@@ -118,9 +121,11 @@ Open, each with its figure in `signoff/pending` or below:
   scan enable tree. The flow runs no `repair_timing` at placement yet.
 - The top's mutants miss the bar of the full draw (25 of 30 caught against 26). The
   survivors are listed by `signoff run` in its report.
-- The partition's global route overflows in the channels between the
-  banks, so it has no detailed route or GDS yet, and neither level has a
-  sign-off run after placement. Scheduled clock offsets, the offsets table,
+- The partition's global route overflows (46,191) where the banks' read
+  and write data cross the neighbouring banks, so it has no detailed route
+  or GDS yet, and neither level has a sign-off run after placement. A
+  floorplan trial that lifts the banks off the south edge cut the overflow
+  to 5,444 (record voq_port_route_2) and is not yet in the repository. Scheduled clock offsets, the offsets table,
   flat timing across the hierarchy, IR drop and the hand-off views are not
   made.
 - The bound on the raw resets spans both levels, and the partition's view
