@@ -43,8 +43,8 @@ run of the testbench on the RTL.
 | partition hold at FF after the tree | 0 ps | +13 ps | voq_port_cts_1 |
 | top setup, core_clk, placed | within about 44 ps of the period | -544 ps, -482 ps with scan held low (**miss**) | voq_place_5, f605090 |
 | core_clk insertion, partition | at most 595 ps | 320 ps | voq_port_cts_1 |
-| core_clk skew in a partition | at most 80 ps | 69 ps (the tool's setup skew of 94 ps less 25 ps of uncertainty) | voq_port_cts_1 |
-| mac_clk insertion and skew | at most 350 ps and 80 ps | 139 ps and 54 ps (setup skew of 124 ps less 70 ps of uncertainty) | voq_port_cts_1 |
+| core_clk skew in a partition | at most 80 ps | 81 ps on the worst launch and capture pair, 89 ps across all sinks (**miss**) | voq_port_cts_1 |
+| mac_clk insertion and skew | at most 350 ps and 80 ps | 139 ps and 64 ps on the worst pair | voq_port_cts_1 |
 | hold buffers, partition | under 10% of cell area | 6.4% | voq_port_cts_1 |
 | SLVT share | at most 28% of cells | partition 14.9% placed, top 25.9% placed (34.5% at synthesis) | voq_port_place_13, voq_place_5 |
 | partition utilization | 54% at the floorplan | 56.8% placed | voq_port_place_13 |
@@ -104,7 +104,8 @@ Closed in this state of the design:
 - The partition's mutants pass both bars.
 - The partition is placed on its designed floorplan within the timing target
   (-15 ps), with scan chains that the shift simulation passes, and has a
-  first clock tree within the insertion, skew and hold-buffer targets.
+  first clock tree within the insertion and hold-buffer targets, with
+  core_clk skew 1 to 9 ps over its target.
 - The four-state check passes at both levels on the RTL and on the placed
   or synthesized netlists.
 - CI runs on a clean clone in about 13 minutes.
