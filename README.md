@@ -51,6 +51,7 @@ run of the testbench on the RTL.
 | mutants, partition | sign-off bars 85% and 70% | 26 of 30, 20 of 20 | `signoff run` mutants, 70c1a5d |
 | mutants, top | sign-off bars 85% and 70% | 25 of 30 (**miss**), control draw passes | `signoff run` mutants, 70c1a5d |
 | partition global route | no overflow | 46,191 (**miss**); 5,444 on a floorplan trial | voq_port_route_1, voq_port_route_2 |
+| line and branch coverage | at least 90% each, from RTL freeze | top 99.3% and 98.1%, partition 98.8% and 94.7% | `signoff run --only coverage`, 70c1a5d and 0781706 |
 | scan chains, partition | every flop on a chain of one clock | 4 chains, 4,922 flops, shift simulation passes | `make scan-check`, f281f55 |
 | routing, IR drop, DRC, LVS, insertion and skew across the hierarchy | see `signoff/voq.limits.toml` | not run | |
 
