@@ -53,20 +53,25 @@ set core_top [expr {$margin + $core_height}]
 # because the read data of banks facing west pulled beat flops up to 170 um
 # from their pins. A strip of rows is kept between the last bank's channel
 # and the east edge, because the core-side pins beside the banks need their
-# buffers and entry flops at the pins.
+# buffers and entry flops at the pins. The banks stand 12 um apart and
+# 21.6 um above the core's south edge, because the read and write data that
+# cross a neighbouring bank overflowed 6 um channels closed at the edge, and
+# the router then cut through the banks.
 set channel 6.0
 set east_strip 15.12
 set bank_width [expr {[[[lindex $banks 0] getMaster] getWidth] / 1e3}]
 set bank_height [expr {[[[lindex $banks 0] getMaster] getHeight] / 1e3}]
-set x [expr {$core_right - 3 * $bank_width - 2 * $channel - $east_strip}]
+set bank_gap 12.0
+set corridor 21.6
+set x [expr {$core_right - 3 * $bank_width - 2 * $bank_gap - $east_strip}]
 
 # Place bank 2 westmost and bank 0 eastmost. Banks 0 and 1 feed the first
 # beat straight from their read pins, which lie at the banks' south end, so
 # they go nearest the beat pins. Bank 2 only loads the second-beat register,
 # which has a whole cycle to reach the beat register.
 foreach bank [lreverse $banks] {
-  place_macro -macro_name [$bank getName] -location [list $x $core_bottom] -orientation MY
-  set x [expr {$x + $bank_width + $channel}]
+  place_macro -macro_name [$bank getName] -location [list $x [expr {$core_bottom + $corridor}]] -orientation MY
+  set x [expr {$x + $bank_width + $bank_gap}]
 }
 
 # Place the FIFO macros as a block near the west pins
