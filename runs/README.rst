@@ -28,6 +28,7 @@ voq_port_place_10  none     placement       -105      -0.77     --    --        
 voq_port_place_11  none     placement       -107      -17.3     --    --        --      34,558  57.1%
 voq_port_place_12  none     placement       -62       -0.68     --    --        --      33,990  56.7%
 voq_port_place_13  a4bd05e  placement       -15       -0.14     --    --        --      34,018  56.8%
+voq_port_place_14  67e3108  placement       -34       -1.45     --    --        --      34,338  57.0%
 voq_port_cts_1     58a18fd  clock tree      -24       -0.69     +13   --        --      39,502  59.4%
 voq_port_route_1   74b04af  global route    -576      -912.3    -48   46,191    --      39,502  59.4%
 voq_port_route_2   none     global route    -583      -422.8    -57   5,444     --      --      --

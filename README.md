@@ -38,19 +38,19 @@ run of the testbench on the RTL.
 | grant to read request | at most 7 core cycles | 3 | bench `workload`, 080ae25 |
 | partition cells | about 24,000 (at most 1.5 times 48,000 at synthesis) | 33,876 at synthesis, 34,018 placed | CI run of 733c733, voq_port_place_13 |
 | top cells | about 17,000 (at most 1.5 times 34,000 at synthesis) | 95,964 at synthesis, 99,209 placed (**miss**) | CI run of 733c733, voq_place_5 |
-| partition setup, core_clk, placed | within about 44 ps of the period | -15 ps | voq_port_place_13, a4bd05e |
-| partition setup after the clock tree | 0 ps at sign-off | -24 ps (-3 ps apart from `scan_en`) | voq_port_cts_1 |
-| partition hold at FF after the tree | 0 ps | +13 ps | voq_port_cts_1 |
+| partition setup, core_clk, placed | within about 44 ps of the period | -34 ps (-15 ps on the earlier floorplan) | voq_port_place_14, 67e3108 |
+| partition setup after the clock tree | 0 ps at sign-off | -24 ps (-3 ps apart from `scan_en`) on the earlier floorplan, -7 ps on the committed one | voq_port_cts_1, voq_port_route_2 |
+| partition hold at FF after the tree | 0 ps | +13 ps, +14 ps on the committed floorplan | voq_port_cts_1, voq_port_route_2 |
 | top setup, core_clk, placed | within about 44 ps of the period | -544 ps, -482 ps with scan held low (**miss**) | voq_place_5, f605090 |
 | core_clk insertion, partition | at most 595 ps | 320 ps | voq_port_cts_1 |
 | core_clk skew in a partition | at most 80 ps | 81 ps on the worst launch and capture pair, 89 ps across all sinks (**miss**) | voq_port_cts_1 |
 | mac_clk insertion and skew | at most 350 ps and 80 ps | 139 ps and 64 ps on the worst pair | voq_port_cts_1 |
-| hold buffers, partition | under 10% of cell area | 6.4% | voq_port_cts_1 |
+| hold buffers, partition | under 10% of cell area | 6.4%, 7.0% on the committed floorplan | voq_port_cts_1, voq_port_route_2 |
 | SLVT share | at most 28% of cells | partition 14.9% placed, top 25.9% placed (34.5% at synthesis) | voq_port_place_13, voq_place_5 |
 | partition utilization | 54% at the floorplan | 56.8% placed | voq_port_place_13 |
 | mutants, partition | sign-off bars 85% and 70% | 26 of 30, 20 of 20 | `signoff run` mutants, 70c1a5d |
 | mutants, top | sign-off bars 85% and 70% | 25 of 30 (**miss**), control draw passes | `signoff run` mutants, 70c1a5d |
-| partition global route | no overflow | 46,191 (**miss**); 5,444 on a floorplan trial | voq_port_route_1, voq_port_route_2 |
+| partition global route | no overflow | 5,444 on the committed floorplan (**miss**), 46,191 before | voq_port_route_2 (trial C), voq_port_route_1 |
 | line and branch coverage | at least 90% each, from RTL freeze | top 99.3% and 98.1%, partition 98.8% and 94.7% | `signoff run --only coverage`, 70c1a5d and 0781706 |
 | scan chains, partition | every flop on a chain of one clock | 4 chains, 4,922 flops, shift simulation passes | `make scan-check`, f281f55 |
 | routing, IR drop, DRC, LVS, insertion and skew across the hierarchy | see `signoff/voq.limits.toml` | not run | |
@@ -104,7 +104,7 @@ Closed in this state of the design:
   (`make model`).
 - The partition's mutants pass both bars.
 - The partition is placed on its designed floorplan within the timing target
-  (-15 ps), with scan chains that the shift simulation passes, and has a
+  (-34 ps), with scan chains that the shift simulation passes, and has a
   first clock tree within the insertion and hold-buffer targets, with
   core_clk skew 1 to 9 ps over its target.
 - The four-state check passes at both levels on the RTL and on the placed
@@ -123,19 +123,19 @@ Open, each with its figure in `signoff/pending` or below:
   scan enable tree. The flow runs no `repair_timing` at placement yet.
 - The top's mutants miss the bar of the full draw (25 of 30 caught against 26). The
   survivors are listed by `signoff run` in its report.
-- The partition's global route overflows (46,191) where the banks' read
-  and write data cross the neighbouring banks, so it has no detailed route
-  or GDS yet, and neither level has a sign-off run after placement. A
-  floorplan trial that lifts the banks off the south edge cut the overflow
-  to 5,444 (record voq_port_route_2) and is not yet in the repository. Scheduled clock offsets, the offsets table,
+- The partition's global route still overflows. Where the banks' read and
+  write data cross the neighbouring banks it overflowed by 46,191, and the
+  committed floorplan, which lifts the banks off the south edge, cut that to
+  5,444 in its trial (record voq_port_route_2). It has no clean detailed
+  route or GDS yet, and neither level has a sign-off run after placement. Scheduled clock offsets, the offsets table,
   flat timing across the hierarchy, IR drop and the hand-off views are not
   made.
 - The bound on the raw resets spans both levels, and the partition's view
   leaves only 178 ps of the 888.9 ps for the top, so `core_rst_n` to
   `u_port3` reads -988 ps. The bound must be split between the levels.
 - Placement of the partition moves by tens of picoseconds when its netlist
-  changes slightly (records voq_port_place_9 to 13), so its -15 ps is one
-  good sample.
+  changes slightly (records voq_port_place_9 to 14), so its -34 ps is one
+  sample.
 - The RTL's assertions are not compiled into the sign-off bench, and the
   three added last (frame beats, threshold writes, free-cache frame flags)
   have not been seen to fail.
