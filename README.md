@@ -136,9 +136,12 @@ Open, each with its figure in `signoff/pending` or below:
 - Placement of the partition moves by tens of picoseconds when its netlist
   changes slightly (records voq_port_place_9 to 14), so its -34 ps is one
   sample.
-- The RTL's assertions are not compiled into the sign-off bench, and the
-  three added last (frame beats, threshold writes, free-cache frame flags)
-  have not been seen to fail.
+- The RTL's assertions are not compiled into the bench runs on the RTL,
+  and the three added last (frame beats, threshold writes, free-cache frame
+  flags) have not been seen to fail. In the gate-level runs of the
+  partition, where the top stays RTL, the write arbiter's assertions fire at
+  time 0 on the random start state before the reset reaches them, so every
+  such run stops there (`voq_port:gatesim` in the pending list).
 - Four partition mutants survive although the bar is met: the reset of the
   admit stage's slot, a class constant in the dequeue decode, bit 13 of a
   pending threshold and the pending-write hit.
