@@ -109,7 +109,7 @@ Closed in this state of the design:
   core_clk skew 1 to 9 ps over its target.
 - The four-state check passes at both levels on the RTL and on the placed
   or synthesized netlists.
-- CI runs on a clean clone in about 13 minutes.
+- CI runs on a clean clone in about 10 to 13 minutes.
 
 Open, each with its figure in `signoff/pending` or below:
 
