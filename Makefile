@@ -59,7 +59,7 @@ $(2)-scan: $(2)-pdn
 	  env LEVEL=$(1) $$(OPENROAD) flow/scan_swap.tcl
 
 $(2)-place: $(2)-scan
-	$$(STAGE) $(1) place --inputs build/$(1)/4_scan.odb $$($(2)_TCL) flow/place.tcl flow/scan_stitch.tcl flow/place_reports.tcl \
+	$$(STAGE) $(1) place --inputs build/$(1)/4_scan.odb $$($(2)_TCL) flow/place.tcl flow/scan_stitch.tcl flow/place_reports.tcl flow/cell_census.tcl \
 	  --outputs build/$(1)/5_place.odb $$(SDC_FAULTS) -- \
 	  env LEVEL=$(1) $$(OPENROAD) flow/place.tcl
 	@cat build/$(1)/reports/5_place_summary.txt
@@ -90,7 +90,7 @@ runs/%_place.png: build/%/5_place.odb flow/place_def.tcl flow/layout_image.py
 
 # Clock tree, routing and layout of the partition, at both corners
 .PHONY: port-cts port-route port-final
-PORT_LAYOUT_TCL = $(filter-out flow/load.tcl,$(port_TCL)) flow/corners.tcl flow/route_reports.tcl
+PORT_LAYOUT_TCL = $(filter-out flow/load.tcl,$(port_TCL)) flow/corners.tcl flow/route_reports.tcl flow/cell_census.tcl
 PORT_LAYOUT = env LEVEL=voq_port DONT_USE="$(DONT_USE)" $(OPENROAD)
 
 port-cts: port-place

@@ -35,31 +35,12 @@ dict for {key count} $units {
 }
 
 # Area, utilization and threshold flavours
+source flow/cell_census.tcl
 set core [$block getCoreArea]
-set core_area [expr {[$core dx] * [$core dy] / 1e6}]
-set cell_area 0.0
-set macro_area 0.0
-set cells 0
-set slvt 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-    continue
-  }
-  set cell_area [expr {$cell_area + $area}]
-  if {[string match TAPCELL* [$master getName]]} {
-    continue
-  }
-  incr cells
-  if {[string match *_SL [$master getName]]} {
-    incr slvt
-  }
-}
+set census [cell_census $block]
 set summary [open $reports/5_place_summary.txt w]
 puts $summary [format "core %.1f um2, cells %d (%.0f um2), macros %.0f um2, utilization %.1f%%, SLVT %.1f%%" \
-  $core_area $cells $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / $core_area}] [expr {100.0 * $slvt / $cells}]]
+  {*}[lmap key {core_area cells cell_area macro_area utilization slvt_share} {dict get $census $key}]]
 close $summary
 puts [exec cat $reports/5_place_summary.txt]
 

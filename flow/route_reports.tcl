@@ -54,47 +54,10 @@ foreach clock {core_clk mac_clk} {
 }
 
 # Count cells, hold buffers, threshold flavours and utilization
-set block [ord::get_db_block]
-set core [$block getCoreArea]
-set core_area [expr {[$core dx] * [$core dy] / 1e6}]
-set cell_area 0.0
-set macro_area 0.0
-set hold_area 0.0
-set tap_area 0.0
-set cells 0
-set holds 0
-set clock_buffers 0
-set slvt 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-    continue
-  }
-  if {[string match TAPCELL* [$master getName]]} {
-    set tap_area [expr {$tap_area + $area}]
-    continue
-  }
-  if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
-    continue
-  }
-  set cell_area [expr {$cell_area + $area}]
-  incr cells
-  if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
-    incr holds
-    set hold_area [expr {$hold_area + $area}]
-  }
-  if {[regexp {(^|/)clkbuf} [$inst getName]]} {
-    incr clock_buffers
-  }
-  if {[string match *_SL [$master getName]]} {
-    incr slvt
-  }
-}
+source flow/cell_census.tcl
+set census [cell_census [ord::get_db_block]]
 lappend summary [format "cells %d (%.0f um2), clock buffers %d, hold buffers %d (%.1f um2, %.2f%% of cell area), SLVT %.1f%%, utilization %.1f%%" \
-  $cells $cell_area $clock_buffers $holds $hold_area [expr {100 * $hold_area / $cell_area}] \
-  [expr {100.0 * $slvt / $cells}] [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
+  {*}[lmap key {cells cell_area clock_buffers holds hold_area hold_share slvt_share utilization} {dict get $census $key}]]
 
 set handle [open $reports/${stage}_summary.txt w]
 puts $handle [join $summary \n]
