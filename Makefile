@@ -136,3 +136,9 @@ model:
 
 clean:
 	rm -rf build/voq_port build/voq
+
+# Targets that sign-off does not measure, each script also run on its bad
+# cases: make targets LEVEL=voq_port or LEVEL=voq
+.PHONY: targets
+targets:
+	python3 tests/targets/run.py $(LEVEL)
