@@ -24,8 +24,19 @@ if {$tree_built} {
 }
 
 # Read the layout's parasitics, or estimate them from placement
+# A database whose cells are not placed yet gives no wire figures, so its
+# timing is shown with ideal wires and the run fails.
+set unplaced 0
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+}
 set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "[file rootname $input].spef"}]
-if {[file exists $spef]} {
+if {$unplaced} {
+  judge 0 "$unplaced cells of $input are not placed, so its wires have no delay"
+  set parasitics "no"
+} elseif {[file exists $spef]} {
   puts "$target: parasitics from $spef"
   read_spef $spef
   set parasitics extracted
