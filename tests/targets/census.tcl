@@ -27,6 +27,7 @@ if {[file exists $floorplan] && [file normalize $floorplan] ne [file normalize $
   odb::read_db $floorplan_db $floorplan
   set start_census [cell_census [[$floorplan_db getChip] getBlock]]
   set start_utilization [expr {100 * ([dict get $start_census cell_area] + [dict get $start_census macro_area]) / [dict get $start_census core_area]}]
-  puts [format "note  utilization %.1f%% at the floorplan, cells and macros over the core (54%% planned in the partition)" $start_utilization]
+  puts [format "note  utilization %.1f%% at the floorplan, cells and macros over the core%s" $start_utilization \
+    [expr {$level eq "voq_port" ? " (54% planned)" : ""}]]
 }
 finish
