@@ -46,6 +46,17 @@ module grant_monitor
   bit blocked [HISTORY];
   longint last_slot;
 
+  // Free tag queue as Tags gives it: 0 to 63 in order after reset, each
+  // freed tag joins at the tail and every request takes the head. Two tags
+  // freed in one cycle share a group and may join in either order.
+  int free_tags [$];
+  longint free_group [$];
+  bit tag_out [TAGS];
+  int data_order [$];
+  int fill_freeing;
+  longint tag_pairs;
+  longint tags_checked;
+
   // Credit pick as the rules give it, rebuilt from the data reads. The
   // state follows every grant since reset. A run that sets pick_check
   // keeps each destination's credit at one, so that every queue with a
@@ -75,6 +86,8 @@ module grant_monitor
     early_grants = 0;
     pick_check = 0;
     picks_checked = 0;
+    tag_pairs = 0;
+    tags_checked = 0;
     clear();
   end
 
@@ -86,10 +99,17 @@ module grant_monitor
     last_slot = 0;
     for (int queue = 0; queue < PORTS * QUEUE_CODES; queue++)
       return_edge[queue] = -ELIGIBLE_DELAY;
+    free_tags.delete();
+    free_group.delete();
+    data_order.delete();
+    fill_freeing = -1;
     for (int tag = 0; tag < TAGS; tag++) begin
       tag_free[tag] = 0;
       tag_queue[tag] = -1;
       tag_fill[tag] = 0;
+      tag_out[tag] = 0;
+      free_tags.push_back(tag);
+      free_group.push_back(-1 - tag);
     end
     for (int dest = 0; dest < DESTS; dest++) begin
       credit_edge[dest].delete();
@@ -178,6 +198,45 @@ module grant_monitor
     end
   endfunction
 
+  // Take a request's tag from the head of the queue
+  function automatic void tag_taken(int tag);
+    int place;
+    place = -1;
+    if (free_tags.size() != 0 && free_tags[0] == tag)
+      place = 0;
+    else if (free_tags.size() > 1 && free_tags[1] == tag && free_group[1] == free_group[0])
+      place = 1;
+    if (place < 0) begin
+      if (free_tags.size() == 0)
+        fail($sformatf("read on tag %0d with no tag free", tag));
+      else
+        fail($sformatf("read on tag %0d, the head of the free tag queue is %0d", tag, free_tags[0]));
+      foreach (free_tags[index])
+        if (free_tags[index] == tag)
+          place = index;
+    end
+    if (place >= 0) begin
+      free_tags.delete(place);
+      free_group.delete(place);
+    end
+    tag_out[tag] = 1;
+    tags_checked++;
+  endfunction
+
+  // Free a data tag and a fill tag of one cycle together
+  function automatic void tags_freed(int data_tag, int fill_tag);
+    if (data_tag >= 0) begin
+      free_tags.push_back(data_tag);
+      free_group.push_back(edge_count);
+    end
+    if (fill_tag >= 0) begin
+      free_tags.push_back(fill_tag);
+      free_group.push_back(edge_count);
+    end
+    if (data_tag >= 0 && fill_tag >= 0)
+      tag_pairs++;
+  endfunction
+
   // Earliest cycle at which the grant of this data read was possible
   function automatic void data_request(logic [31:0] index, int tag);
     int queue;
@@ -257,6 +316,8 @@ module grant_monitor
       end
 
       // Requests; a fill takes its cycle too
+      if (mem_rd_valid)
+        tag_taken(int'(mem_rd_tag));
       if (mem_rd_valid) begin
         if (spill_index.exists(mem_rd_addr)) begin
           spill_index.delete(mem_rd_addr);
@@ -268,7 +329,7 @@ module grant_monitor
         end
       end
 
-      // Returns and tags
+      // Returns and tags; a beat on a tag with no read outstanding is ignored
       if (mem_rsp_valid && !mem_rsp_last && !tag_fill[mem_rsp_tag]) begin
         if (tag_queue[mem_rsp_tag] >= 0)
           return_edge[tag_queue[mem_rsp_tag]] = edge_count;
@@ -278,6 +339,26 @@ module grant_monitor
         tag_free[mem_rsp_tag] = edge_count + 2;
       if (fab_valid && fab_ready && fab_last && order.size() != 0)
         tag_free[order.pop_front()] = edge_count + 1;
+
+      // Free a data tag when the fabric takes beat 1, a fill tag in the
+      // cycle after its beat 1 arrives
+      begin
+        int data_tag;
+        data_tag = -1;
+        if (fab_valid && fab_ready && fab_last && data_order.size() != 0)
+          data_tag = data_order.pop_front();
+        tags_freed(data_tag, fill_freeing);
+        fill_freeing = -1;
+        if (mem_rsp_valid && tag_out[mem_rsp_tag]) begin
+          if (!mem_rsp_last && !tag_fill[mem_rsp_tag])
+            data_order.push_back(int'(mem_rsp_tag));
+          if (mem_rsp_last) begin
+            tag_out[mem_rsp_tag] = 0;
+            if (tag_fill[mem_rsp_tag])
+              fill_freeing = int'(mem_rsp_tag);
+          end
+        end
+      end
 
       // Credits
       if (fab_credit_valid) begin

@@ -372,6 +372,7 @@
     int ring_most [8];
     longint start_cycle;
     longint start_reads;
+    longint start_pairs;
 
     reg_write(REG_BUFFER_FRAMES, 2048);
     buffer_frames = 2048;
@@ -459,6 +460,29 @@
     wait_cycles(3000);
     $display("%0t spill: %0d spill frames written with the marks at 16 and 24", $time,
              spill_writes - start_spills);
+
+    // Take a few indexes from every ring and give them back, round by
+    // round, so that the rings pass the high mark by less than a buffer
+    // and their collecting buffers reach the low mark part full. An index
+    // lost there shows in the capacity check below.
+    for (int round = 0; round < 6; round++) begin
+      longint target;
+      target = frames_written + PORTS * (10 + 4 * round);
+      for (int port = 0; port < PORTS; port++)
+        for (int frame = 0; frame < 10 + 4 * round; frame++) begin
+          script_queue[port].push_back(slots[(frame + 7 * port) % slots.size()]);
+          script_count[port].push_back(4);
+          script_gap[port].push_back(0);
+        end
+      start_scripts();
+      wait_scripts();
+      wait_written(target, 5000);
+      credit_all(CREDIT_RESET);
+      drain(30000);
+      credit_all(0);
+    end
+    $display("%0t spill: %0d spill frames written, %0d read back after rings crossed their marks by a few indexes",
+             $time, spill_writes, spill_reads);
 
     // Fill the buffer to its last index. Every index below BUFFER_FRAMES
     // except the 128 tails must come back from the rings, buffers and
@@ -567,11 +591,16 @@
     // Input again with credit for half the destinations, so that the
     // rings run low and fill returns free their tags while the fabric
     // frees data tags. Returns at 140 cycles then keep every tag in
-    // flight, so that a tag queued twice is reused before its return.
+    // flight, so that a tag queued twice is reused before its return. The
+    // fabric takes beats at random, so that a fill tag and a data tag are
+    // often freed in one cycle, and the order in which every tag is taken
+    // again is checked.
     $display("%0t spill: input restarted with credit for destinations 0 to 7", $time);
     latency_min = 140;
     latency_max = 140;
+    fabric_ready_percent = 80;
     start_spills = spill_reads;
+    start_pairs = u_grant.tag_pairs;
     credit_all(0);
     for (int dest = 0; dest < 8; dest++)
       credit_set(dest, CREDIT_RESET);
@@ -579,9 +608,11 @@
       stream(port, 100, 1);
     wait_mac(0, 3000);
     stop_traffic();
-    $display("%0t spill: %0d spill frames read back beside fabric traffic", $time, spill_reads - start_spills);
+    $display("%0t spill: %0d spill frames read back beside fabric traffic, %0d fill tags freed beside a data tag",
+             $time, spill_reads - start_spills, u_grant.tag_pairs - start_pairs);
     if (spill_reads == start_spills)
       fail("no spill frame read back beside fabric traffic");
+    fabric_ready_percent = 100;
     credit_all(CREDIT_RESET);
     drain(30000);
     latency_min = 20;
