@@ -135,6 +135,17 @@ module mem_model
         return slot;
   endfunction
 
+  // Put a fill's return three cycles after a data frame's, so that with
+  // the fabric ready the fill tag is freed in the cycle in which that
+  // frame's beat 1 is taken (Queue protocol, Read buffer and Tags)
+  function automatic longint slot_beside_data(longint earliest, longint latest);
+    foreach (slot_tag[slot])
+      if (slot >= earliest - 3 && slot + 3 <= latest && !slot_last[slot] && !tag_meta1[slot_tag[slot]][11] &&
+          !slot_tag.exists(slot + 3) && !slot_tag.exists(slot + 4))
+        return slot + 3;
+    return -1;
+  endfunction
+
   always @(posedge core_clk) begin
     edge_count++;
     low_edges = core_rst_n ? 0 : low_edges + 1;
@@ -237,7 +248,11 @@ module mem_model
         tag_busy[tag] = 1;
         tag_index[tag] = mem_rd_addr;
         latency = latency_min + int'(random_below(latency_max - latency_min + 1));
-        slot = find_slot(edge_count + 1, edge_count + latency - 1);
+        slot = -1;
+        if (fill_beside_data && tag_meta1[tag][11])
+          slot = slot_beside_data(edge_count + latency_min - 1, edge_count + latency_max - 1);
+        if (slot < 0)
+          slot = find_slot(edge_count + 1, edge_count + latency - 1);
         slot_tag[slot] = tag;
         slot_last[slot] = 0;
         slot_tag[slot + 1] = tag;

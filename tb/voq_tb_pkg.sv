@@ -162,6 +162,7 @@ package voq_tb_pkg;
   int read_stop_max;
   int latency_min;
   int latency_max;
+  bit fill_beside_data;
   bit junk_during_reset;
   longint buffer_frames;
 
@@ -265,6 +266,7 @@ package voq_tb_pkg;
     read_stop_max = 0;
     latency_min = 20;
     latency_max = R_MAX;
+    fill_beside_data = 0;
     junk_during_reset = 0;
     buffer_frames = 32'h0001_0000;
     fabric_ready_percent = 100;

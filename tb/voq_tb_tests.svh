@@ -590,31 +590,34 @@
 
     // Input again with credit for half the destinations, so that the
     // rings run low and fill returns free their tags while the fabric
-    // frees data tags. Returns at 140 cycles then keep every tag in
-    // flight, so that a tag queued twice is reused before its return. The
-    // fabric takes beats at random, so that a fill tag and a data tag are
-    // often freed in one cycle, and the order in which every tag is taken
-    // again is checked.
-    $display("%0t spill: input restarted with credit for destinations 0 to 7", $time);
-    latency_min = 140;
-    latency_max = 140;
-    fabric_ready_percent = 80;
-    start_spills = spill_reads;
-    start_pairs = u_grant.tag_pairs;
-    credit_all(0);
-    for (int dest = 0; dest < 8; dest++)
-      credit_set(dest, CREDIT_RESET);
-    for (int port = 0; port < PORTS; port++)
-      stream(port, 100, 1);
-    wait_mac(0, 3000);
-    stop_traffic();
-    $display("%0t spill: %0d spill frames read back beside fabric traffic, %0d fill tags freed beside a data tag",
-             $time, spill_reads - start_spills, u_grant.tag_pairs - start_pairs);
-    if (spill_reads == start_spills)
-      fail("no spill frame read back beside fabric traffic");
-    fabric_ready_percent = 100;
-    credit_all(CREDIT_RESET);
-    drain(30000);
+    // frees data tags. Returns at 120 to 140 cycles then keep nearly every
+    // tag in flight, so that a tag queued twice is reused before its
+    // return. Fill returns come three cycles after a data return, so that
+    // a fill tag and a data tag are often freed in one cycle, and three
+    // rounds put such pairs at every place in the tag queue. The drain
+    // after each round spills the rings again for the next.
+    for (int round = 0; round < 3; round++) begin
+      $display("%0t spill: input restarted with credit for destinations 0 to 7, round %0d", $time, round);
+      latency_min = 120;
+      latency_max = 140;
+      fill_beside_data = 1;
+      start_spills = spill_reads;
+      start_pairs = u_grant.tag_pairs;
+      credit_all(0);
+      for (int dest = 0; dest < 8; dest++)
+        credit_set(dest, CREDIT_RESET);
+      for (int port = 0; port < PORTS; port++)
+        stream(port, 100, 1);
+      wait_mac(0, 3000);
+      stop_traffic();
+      $display("%0t spill: %0d spill frames read back beside fabric traffic, %0d fill tags freed beside a data tag",
+               $time, spill_reads - start_spills, u_grant.tag_pairs - start_pairs);
+      if (spill_reads == start_spills)
+        fail("no spill frame read back beside fabric traffic");
+      fill_beside_data = 0;
+      credit_all(CREDIT_RESET);
+      drain(30000);
+    end
     latency_min = 20;
     latency_max = R_MAX;
     check_counters();
@@ -774,6 +777,7 @@
     logic [1:0] other_resp;
     logic [15:0] addr;
     logic [15:0] unmapped [4];
+    int busy_queue [PORTS];
     int key;
     longint start;
     longint longest;
@@ -867,6 +871,32 @@
       for (int queue = 0; queue < QUEUE_CODES; queue++)
         if (queue % 4 < CLASSES)
           reg_write(port_reg(port, REG_THRESHOLD + 16'(4 * queue)), 32'd1024);
+
+    // Write thresholds while their own queues take a cell every MAC cycle
+    // and give up frames every few core cycles, so that writes meet cells
+    // and dequeues of their queue. The values keep bit 13 set and stay far
+    // above the fill, so nothing is dropped, and each fill count must read
+    // zero once its queue has drained.
+    $display("%0t registers: thresholds written while their queues take cells and frames leave", $time);
+    latency_min = 2;
+    latency_max = 6;
+    for (int port = 0; port < PORTS; port++) begin
+      busy_queue[port] = queue_code(3 + 4 * port, port % CLASSES);
+      traffic_queues[port].delete();
+      traffic_queues[port].push_back(busy_queue[port]);
+      stream(port, 100, 0);
+    end
+    for (int write = 0; write < 48 * PORTS; write++)
+      reg_write(port_reg(write % PORTS, REG_THRESHOLD + 16'(4 * busy_queue[write % PORTS])),
+                32'h0000_2100 + 32'((write / PORTS) % 3) * 32'h0000_0040);
+    drain(20000);
+    for (int port = 0; port < PORTS; port++) begin
+      reg_expect(port_reg(port, REG_FILL + 16'(4 * busy_queue[port])), 0,
+                 $sformatf("FILL port %0d queue %0d after threshold writes under traffic", port, busy_queue[port]));
+      reg_write(port_reg(port, REG_THRESHOLD + 16'(4 * busy_queue[port])), 32'd1024);
+    end
+    latency_min = 20;
+    latency_max = R_MAX;
 
     // Queue-state reads while the block drains at full rate
     $display("%0t registers: TAIL and HEAD reads at full rate", $time);
