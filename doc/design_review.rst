@@ -52,8 +52,9 @@ been made yet, so the entries that name them are planned.
      - Spill and fill go through flop buffers that take pushes and pops
        directly and use the macro only in its idle cycles. Their frames use
        memory-port slots, which the throughput runs count.
-     - ``spill``, with frees skewed to four bank groups and every index
-       checked for ownership
+     - ``spill``, with frees skewed to four bank groups, every index
+       checked for ownership, and the buffer filled to its last index after
+       collecting buffers were left part full at the low mark
    * - R4
      - With 96 queues backlogged and a 100-cycle round trip a grant waits
        about 64 cycles for a tag. A re-picked queue whose read beats the
@@ -63,7 +64,9 @@ been made yet, so the entries that name them are planned.
        write has priority, and ``inflight`` clears only after the head write
        and the backlog update.
      - ``backlog`` (96, then all 128 queues at 32 a port), the grant bound
-       checked per read in every run, and the Murphi pipeline model
+       and the tag's place in the free tag queue checked per read in every
+       run, ``spill`` with fill tags freed beside data tags, and the Murphi
+       pipeline model
    * - R5
      - The seven-cycle grant bound was counted only while ``mem_rd_ready``
        is high, so a long stall left granted reads waiting while the figure
