@@ -56,6 +56,8 @@ module grant_monitor
   int fill_freeing;
   longint tag_pairs;
   longint tags_checked;
+  longint tags_freed;
+  bit pair_place [TAGS];
 
   // Credit pick as the rules give it, rebuilt from the data reads. The
   // state follows every grant since reset. A run that sets pick_check
@@ -103,6 +105,7 @@ module grant_monitor
     free_group.delete();
     data_order.delete();
     fill_freeing = -1;
+    tags_freed = 0;
     for (int tag = 0; tag < TAGS; tag++) begin
       tag_free[tag] = 0;
       tag_queue[tag] = -1;
@@ -224,7 +227,7 @@ module grant_monitor
   endfunction
 
   // Free a data tag and a fill tag of one cycle together
-  function automatic void tags_freed(int data_tag, int fill_tag);
+  function automatic void free_tags_now(int data_tag, int fill_tag);
     if (data_tag >= 0) begin
       free_tags.push_back(data_tag);
       free_group.push_back(edge_count);
@@ -233,8 +236,19 @@ module grant_monitor
       free_tags.push_back(fill_tag);
       free_group.push_back(edge_count);
     end
-    if (data_tag >= 0 && fill_tag >= 0)
+    if (data_tag >= 0 && fill_tag >= 0) begin
       tag_pairs++;
+      pair_place[int'(tags_freed % TAGS)] = 1;
+    end
+    tags_freed += (data_tag >= 0) + (fill_tag >= 0);
+  endfunction
+
+  function automatic int pair_places();
+    int places;
+    places = 0;
+    foreach (pair_place[place])
+      places += pair_place[place];
+    return places;
   endfunction
 
   // Earliest cycle at which the grant of this data read was possible
@@ -347,7 +361,7 @@ module grant_monitor
         data_tag = -1;
         if (fab_valid && fab_ready && fab_last && data_order.size() != 0)
           data_tag = data_order.pop_front();
-        tags_freed(data_tag, fill_freeing);
+        free_tags_now(data_tag, fill_freeing);
         fill_freeing = -1;
         if (mem_rsp_valid && tag_out[mem_rsp_tag]) begin
           if (!mem_rsp_last && !tag_fill[mem_rsp_tag])

@@ -642,8 +642,8 @@ module voq_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
-    $display("%0t %0d read tags taken in queue order, %0d times a data tag and a fill tag freed together",
-             $time, u_grant.tags_checked, u_grant.tag_pairs);
+    $display("%0t %0d read tags taken in queue order, %0d times a data tag and a fill tag freed together, at %0d of %0d places",
+             $time, u_grant.tags_checked, u_grant.tag_pairs, u_grant.pair_places(), TAGS);
     $display("FIGURE cycles %0d", core_cycle);
     if (error_count == 0) begin
       $display("BENCH PASS");

@@ -618,6 +618,12 @@
       credit_all(CREDIT_RESET);
       drain(30000);
     end
+
+    // A tag list kept as a ring of 64 places can lose a fill tag freed
+    // beside a data tag at one place alone, so every place must see a pair
+    if (u_grant.pair_places() < TAGS)
+      fail($sformatf("a fill tag freed beside a data tag at only %0d of %0d places of the tag queue",
+                     u_grant.pair_places(), TAGS));
     latency_min = 20;
     latency_max = R_MAX;
     check_counters();
