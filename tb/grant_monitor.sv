@@ -330,9 +330,8 @@ module grant_monitor
       end
 
       // Requests; a fill takes its cycle too
-      if (mem_rd_valid)
-        tag_taken(int'(mem_rd_tag));
       if (mem_rd_valid) begin
+        tag_taken(int'(mem_rd_tag));
         if (spill_index.exists(mem_rd_addr)) begin
           spill_index.delete(mem_rd_addr);
           tag_fill[mem_rd_tag] = 1;
