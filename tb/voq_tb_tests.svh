@@ -372,6 +372,7 @@
     int ring_most [8];
     longint start_cycle;
     longint start_reads;
+    longint start_pairs;
 
     reg_write(REG_BUFFER_FRAMES, 2048);
     buffer_frames = 2048;
@@ -459,6 +460,29 @@
     wait_cycles(3000);
     $display("%0t spill: %0d spill frames written with the marks at 16 and 24", $time,
              spill_writes - start_spills);
+
+    // Take a few indexes from every ring and give them back, round by
+    // round, so that the rings pass the high mark by less than a buffer
+    // and their collecting buffers reach the low mark part full. An index
+    // lost there shows in the capacity check below.
+    for (int round = 0; round < 6; round++) begin
+      longint target;
+      target = frames_written + PORTS * (10 + 4 * round);
+      for (int port = 0; port < PORTS; port++)
+        for (int frame = 0; frame < 10 + 4 * round; frame++) begin
+          script_queue[port].push_back(slots[(frame + 7 * port) % slots.size()]);
+          script_count[port].push_back(4);
+          script_gap[port].push_back(0);
+        end
+      start_scripts();
+      wait_scripts();
+      wait_written(target, 5000);
+      credit_all(CREDIT_RESET);
+      drain(30000);
+      credit_all(0);
+    end
+    $display("%0t spill: %0d spill frames written, %0d read back after rings crossed their marks by a few indexes",
+             $time, spill_writes, spill_reads);
 
     // Fill the buffer to its last index. Every index below BUFFER_FRAMES
     // except the 128 tails must come back from the rings, buffers and
@@ -566,24 +590,40 @@
 
     // Input again with credit for half the destinations, so that the
     // rings run low and fill returns free their tags while the fabric
-    // frees data tags. Returns at 140 cycles then keep every tag in
-    // flight, so that a tag queued twice is reused before its return.
-    $display("%0t spill: input restarted with credit for destinations 0 to 7", $time);
-    latency_min = 140;
-    latency_max = 140;
-    start_spills = spill_reads;
-    credit_all(0);
-    for (int dest = 0; dest < 8; dest++)
-      credit_set(dest, CREDIT_RESET);
-    for (int port = 0; port < PORTS; port++)
-      stream(port, 100, 1);
-    wait_mac(0, 3000);
-    stop_traffic();
-    $display("%0t spill: %0d spill frames read back beside fabric traffic", $time, spill_reads - start_spills);
-    if (spill_reads == start_spills)
-      fail("no spill frame read back beside fabric traffic");
-    credit_all(CREDIT_RESET);
-    drain(30000);
+    // frees data tags. Returns at 120 to 140 cycles then keep nearly every
+    // tag in flight, so that a tag queued twice is reused before its
+    // return. Fill returns come three cycles after a data return, so that
+    // a fill tag and a data tag are often freed in one cycle, and three
+    // rounds put such pairs at every place in the tag queue. The drain
+    // after each round spills the rings again for the next.
+    for (int round = 0; round < 3; round++) begin
+      $display("%0t spill: input restarted with credit for destinations 0 to 7, round %0d", $time, round);
+      latency_min = 120;
+      latency_max = 140;
+      fill_beside_data = 1;
+      start_spills = spill_reads;
+      start_pairs = u_grant.tag_pairs;
+      credit_all(0);
+      for (int dest = 0; dest < 8; dest++)
+        credit_set(dest, CREDIT_RESET);
+      for (int port = 0; port < PORTS; port++)
+        stream(port, 100, 1);
+      wait_mac(0, 3000);
+      stop_traffic();
+      $display("%0t spill: %0d spill frames read back beside fabric traffic, %0d fill tags freed beside a data tag",
+               $time, spill_reads - start_spills, u_grant.tag_pairs - start_pairs);
+      if (spill_reads == start_spills)
+        fail("no spill frame read back beside fabric traffic");
+      fill_beside_data = 0;
+      credit_all(CREDIT_RESET);
+      drain(30000);
+    end
+
+    // A tag list kept as a ring of 64 places can lose a fill tag freed
+    // beside a data tag at one place alone, so every place must see a pair
+    if (u_grant.pair_places() < TAGS)
+      fail($sformatf("a fill tag freed beside a data tag at only %0d of %0d places of the tag queue",
+                     u_grant.pair_places(), TAGS));
     latency_min = 20;
     latency_max = R_MAX;
     check_counters();
@@ -743,6 +783,7 @@
     logic [1:0] other_resp;
     logic [15:0] addr;
     logic [15:0] unmapped [4];
+    int busy_queue [PORTS];
     int key;
     longint start;
     longint longest;
@@ -836,6 +877,32 @@
       for (int queue = 0; queue < QUEUE_CODES; queue++)
         if (queue % 4 < CLASSES)
           reg_write(port_reg(port, REG_THRESHOLD + 16'(4 * queue)), 32'd1024);
+
+    // Write thresholds while their own queues take a cell every MAC cycle
+    // and give up frames every few core cycles, so that writes meet cells
+    // and dequeues of their queue. The values keep bit 13 set and stay far
+    // above the fill, so nothing is dropped, and each fill count must read
+    // zero once its queue has drained.
+    $display("%0t registers: thresholds written while their queues take cells and frames leave", $time);
+    latency_min = 2;
+    latency_max = 6;
+    for (int port = 0; port < PORTS; port++) begin
+      busy_queue[port] = queue_code(3 + 4 * port, port % CLASSES);
+      traffic_queues[port].delete();
+      traffic_queues[port].push_back(busy_queue[port]);
+      stream(port, 100, 0);
+    end
+    for (int write = 0; write < 48 * PORTS; write++)
+      reg_write(port_reg(write % PORTS, REG_THRESHOLD + 16'(4 * busy_queue[write % PORTS])),
+                32'h0000_2100 + 32'((write / PORTS) % 3) * 32'h0000_0040);
+    drain(20000);
+    for (int port = 0; port < PORTS; port++) begin
+      reg_expect(port_reg(port, REG_FILL + 16'(4 * busy_queue[port])), 0,
+                 $sformatf("FILL port %0d queue %0d after threshold writes under traffic", port, busy_queue[port]));
+      reg_write(port_reg(port, REG_THRESHOLD + 16'(4 * busy_queue[port])), 32'd1024);
+    end
+    latency_min = 20;
+    latency_max = R_MAX;
 
     // Queue-state reads while the block drains at full rate
     $display("%0t registers: TAIL and HEAD reads at full rate", $time);
