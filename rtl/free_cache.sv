@@ -213,21 +213,23 @@ module free_cache
   // spill lists
   logic [FRAME_COUNT_BITS-1:0]  frames [RINGS];
   logic [RINGS-1:0]             has_frames;
-  logic [HIGH_BITS-1:0]         list_head [RINGS][LISTS];
+  logic [RINGS*LISTS-1:0][HIGH_BITS-1:0] list_head;
+  logic [RINGS*LISTS-1:0]       list_spill;
+  logic [RINGS*LISTS-1:0]       list_fill;
+  logic [RINGS*LISTS-1:0]       list_keep;
   logic [LISTS-1:0]             fill_outstanding [RINGS];
   logic [BUFFERS-1:0]           spill_ready;
   logic                         spill_found;
-  logic [BUFFER_BITS-1:0]       spill_candidate;
+  logic [BUFFERS-1:0]           spill_candidate;
   logic [RING_BITS-1:0]         spill_candidate_ring;
   logic [1:0]                   spill_candidate_list;
   logic [1:0]                   spill_next_list [RINGS];
-  logic [HIGH_BITS-1:0]         spill_head [RINGS];
-  logic [INDEX_BITS-1:0]        buffer_link [BUFFERS];
-  logic [1:0]                   buffer_spill_list [BUFFERS];
+  logic [RINGS-1:0]             spill_candidate_rings;
+  logic [RINGS*LISTS-1:0]       spill_head_select;
   logic [INDEX_BITS-1:0]        spill_candidate_link;
   logic [INDEX_BITS-1:0]        spill_candidate_index;
   logic                         offer_valid;
-  logic [BUFFER_BITS-1:0]       offer_buffer;
+  logic [BUFFERS-1:0]           offer_buffer;
   logic [RING_BITS-1:0]         offer_ring;
   logic [1:0]                   offer_list;
   logic                         spill_active;
@@ -238,7 +240,7 @@ module free_cache
 
   // fills
   logic [RINGS-1:0]             fill_candidate;
-  logic [HIGH_BITS-1:0]         fill_head [RINGS];
+  logic [RINGS*LISTS-1:0]       fill_head_select;
   logic [RING_BITS-1:0]         fill_rotation;
   logic [RINGS-1:0]             fill_grant;
   logic [1:0]                   fill_list;
@@ -799,7 +801,7 @@ module free_cache
           end
         end
         QUEUED: begin
-          if (spill_copy && offer_buffer == BUFFER_BITS'(b)) begin
+          if (spill_copy && offer_buffer[b]) begin
             next_state[b] = FREE;
           end
         end
@@ -850,25 +852,16 @@ module free_cache
                          && !(fill_req_valid && fill_req_ring == buffer_ring[b]);
   end
 
-
-  for (genvar r = 0; r < RINGS; r++) begin : g_spill_head
+  for (genvar r = 0; r < RINGS; r++) begin : g_spill_next
     assign spill_next_list[r] = 2'(frames[r] + 1'b1);
-    assign spill_head[r] = list_head[r][spill_next_list[r]];
   end
 
-  // Form each buffer's offer beside the pick, where the lowest-numbered
-  // queued buffer wins, and select it by an AND-OR.
-  for (genvar b = 0; b < BUFFERS; b++) begin : g_buffer_link
-    assign buffer_link[b] = {spill_head[buffer_ring[b]], buffer_ring[b]};
-    assign buffer_spill_list[b] = spill_next_list[buffer_ring[b]];
-  end
-
+  // The lowest-numbered queued buffer wins. Its ring and that ring's next
+  // list select the link among all list heads by one AND-OR.
   always_comb begin
     spill_found = spill_ready != '0;
     spill_candidate = '0;
     spill_candidate_ring = '0;
-    spill_candidate_list = '0;
-    spill_candidate_link = '0;
     spill_candidate_index = '0;
     for (int b = 0; b < BUFFERS; b++) begin
       logic lower;
@@ -877,13 +870,25 @@ module free_cache
         lower |= spill_ready[a];
       end
       if (spill_ready[b] && !lower) begin
-        spill_candidate |= BUFFER_BITS'(b);
+        spill_candidate[b] = 1'b1;
         spill_candidate_ring |= buffer_ring[b];
-        spill_candidate_list |= buffer_spill_list[b];
-        spill_candidate_link |= buffer_link[b];
         spill_candidate_index |= buffer_data[b][INDEX_BITS-1:0];
       end
     end
+  end
+
+  always_comb begin
+    spill_candidate_list = '0;
+    spill_candidate_link = '0;
+    for (int r = 0; r < RINGS; r++) begin
+      spill_candidate_rings[r] = |(spill_candidate & buffer_of_ring[r]);
+      spill_candidate_list |= spill_candidate_rings[r] ? spill_next_list[r] : '0;
+      for (int j = 0; j < LISTS; j++) begin
+        spill_head_select[r*LISTS+j] = spill_candidate_rings[r] && spill_next_list[r] == 2'(j);
+        spill_candidate_link[INDEX_BITS-1:RING_BITS] |= spill_head_select[r*LISTS+j] ? list_head[r*LISTS+j] : '0;
+      end
+    end
+    spill_candidate_link[RING_BITS-1:0] = spill_candidate_ring;
   end
 
   // Offer the spill frame to the write arbiter from flops, and hold the
@@ -939,11 +944,16 @@ module free_cache
     end
   end
 
-  assign spill_data = buffer_data[offer_buffer];
+  // The offer is one-hot, so the 512-bit copy is a plain AND-OR.
+  always_comb begin
+    spill_data = '0;
+    for (int b = 0; b < BUFFERS; b++) begin
+      spill_data |= offer_buffer[b] ? buffer_data[b] : '0;
+    end
+  end
 
   // start a fill of the lowest ring in turn
   for (genvar r = 0; r < RINGS; r++) begin : g_fill_candidate
-    assign fill_head[r] = list_head[r][frames[r][1:0]];
     assign fill_candidate[r] = below_low[r]
                             && has_frames[r]
                             && !fill_outstanding[r][frames[r][1:0]]
@@ -961,8 +971,12 @@ module free_cache
     for (int r = 0; r < RINGS; r++) begin
       fill_ring |= fill_grant[r] ? RING_BITS'(r) : '0;
       fill_list |= fill_grant[r] ? frames[r][1:0] : '0;
-      fill_address |= fill_grant[r] ? {fill_head[r], RING_BITS'(r)} : '0;
+      for (int j = 0; j < LISTS; j++) begin
+        fill_head_select[r*LISTS+j] = fill_grant[r] && frames[r][1:0] == 2'(j);
+        fill_address[INDEX_BITS-1:RING_BITS] |= fill_head_select[r*LISTS+j] ? list_head[r*LISTS+j] : '0;
+      end
     end
+    fill_address[RING_BITS-1:0] = fill_ring;
   end
 
   // A fill takes a free buffer only while no ring waits for one, and never
@@ -1053,17 +1067,29 @@ module free_cache
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int r = 0; r < RINGS; r++) begin
       for (int j = 0; j < LISTS; j++) begin
-        if (spill_written && spill_ring == RING_BITS'(r) && spill_list == 2'(j)) begin
-          list_head[r][j] <= spill_own;
-        end else if (fill_return && fill_return_ring == RING_BITS'(r) && fill_return_list == 2'(j)) begin
-          list_head[r][j] <= fill_return_link;
-        end
+        list_spill[r*LISTS+j] = spill_written && spill_ring == RING_BITS'(r) && spill_list == 2'(j);
+        list_fill[r*LISTS+j] = fill_return && fill_return_ring == RING_BITS'(r) && fill_return_list == 2'(j)
+                            && !list_spill[r*LISTS+j];
+        list_keep[r*LISTS+j] = !list_spill[r*LISTS+j] && !list_fill[r*LISTS+j];
       end
     end
   end
+
+  index_store #(
+    .ENTRIES (RINGS * LISTS),
+    .WIDTH   (HIGH_BITS)
+  ) u_lists (
+    .clk        (clk),
+    .load       (list_spill),
+    .load_data  ({(RINGS * LISTS){spill_own}}),
+    .write      (list_fill),
+    .write_data (fill_return_link),
+    .keep       (list_keep),
+    .data       (list_head)
+  );
 
   // counter events
   always_ff @(posedge clk) begin

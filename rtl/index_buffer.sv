@@ -27,7 +27,9 @@ module index_buffer
 );
 
   logic [1:0]                   pending;
-  logic [SLOT_BITS-1:0]         top_slot;
+  logic [SLOTS-1:0]             write_slot;
+  logic [SLOTS-1:0]             keep_slot;
+  logic [SLOTS-1:0]             top_slot;
 
   // count and landings in flight
   always_ff @(posedge clk) begin
@@ -85,20 +87,33 @@ module index_buffer
   end
 
   // A landing index goes on top of the stack.
-  always_ff @(posedge clk) begin
-    if (load) begin
-      data <= load_data;
-    end else if (land && land_keep) begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        if (count == COUNT_BITS'(slot)) begin
-          data[slot*INDEX_BITS+:INDEX_BITS] <= land_index;
-        end
-      end
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      write_slot[slot] = land && land_keep && !load && count == COUNT_BITS'(slot);
+      keep_slot[slot] = !load && !write_slot[slot];
+      top_slot[slot] = count == COUNT_BITS'(slot + 1);
     end
   end
 
-  assign top_slot = SLOT_BITS'(count - 1'b1);
-  assign top = data[top_slot*INDEX_BITS+:INDEX_BITS];
+  index_store #(
+    .ENTRIES (SLOTS),
+    .WIDTH   (INDEX_BITS)
+  ) u_store (
+    .clk        (clk),
+    .load       ({SLOTS{load}}),
+    .load_data  (load_data),
+    .write      (write_slot),
+    .write_data (land_index),
+    .keep       (keep_slot),
+    .data       (data)
+  );
+
+  always_comb begin
+    top = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      top |= top_slot[slot] ? data[slot*INDEX_BITS+:INDEX_BITS] : '0;
+    end
+  end
 
   // one index a cycle
   assert property (@(posedge clk) !(land && land_keep && take));
