@@ -262,29 +262,58 @@ module free_cache
 
   // Keep each ring's mark flags in flops. The flags of the count after a
   // write, after a read and unchanged are formed from the flops, and the
-  // macro decision only selects among them.
-  function automatic logic [4:0] mark_flags(input logic [RING_COUNT_BITS:0] level,
-                                            input logic [7:0] low,
-                                            input logic [7:0] high);
-    mark_flags[0] = level != '0;
-    mark_flags[1] = level > (RING_COUNT_BITS + 1)'(low);
-    mark_flags[2] = level < (RING_COUNT_BITS + 1)'(low);
-    mark_flags[3] = level < (RING_COUNT_BITS + 1)'(high);
-    mark_flags[4] = level > (RING_COUNT_BITS + 1)'(high);
-  endfunction
+  // macro decision only selects among them. Each count is compared once
+  // with each mark and with its neighbours, from which all three sets
+  // follow, since a read never finds its ring empty.
+  localparam int LEVEL_BITS = RING_COUNT_BITS + 1;
+
+  logic [LEVEL_BITS-1:0] low_level;
+  logic [LEVEL_BITS-1:0] low_below;
+  logic [LEVEL_BITS-1:0] low_above;
+  logic [LEVEL_BITS-1:0] high_level;
+  logic [LEVEL_BITS-1:0] high_below;
+  logic [LEVEL_BITS-1:0] high_above;
+
+  assign low_level = LEVEL_BITS'(low_mark);
+  assign low_below = low_level - 1'b1;
+  assign low_above = low_level + 1'b1;
+  assign high_level = LEVEL_BITS'(high_mark);
+  assign high_below = high_level - 1'b1;
+  assign high_above = high_level + 1'b1;
 
   for (genvar r = 0; r < RINGS; r++) begin : g_marks
-    logic [4:0] flags_up;
-    logic [4:0] flags_down;
-    logic [4:0] flags_same;
+    logic [LEVEL_BITS-1:0] level;
+    logic                  under_low;
+    logic                  on_low;
+    logic                  next_to_low;
+    logic                  past_low;
+    logic                  under_high;
+    logic                  on_high;
+    logic                  next_to_high;
+    logic                  past_high;
+    logic [4:0]            flags_up;
+    logic [4:0]            flags_down;
+    logic [4:0]            flags_same;
 
-    assign flags_up = mark_flags({1'b0, count[r]} + 1'b1, low_mark, high_mark);
-    assign flags_down = mark_flags({1'b0, count[r]} - 1'b1, low_mark, high_mark);
-    assign flags_same = mark_flags({1'b0, count[r]}, low_mark, high_mark);
+    assign level = LEVEL_BITS'(count[r]);
+    assign under_low = level < low_level;
+    assign on_low = level == low_level;
+    assign next_to_low = level == low_below;
+    assign past_low = level == low_above;
+    assign under_high = level < high_level;
+    assign on_high = level == high_level;
+    assign next_to_high = level == high_below;
+    assign past_high = level == high_above;
+
+    // over high, below high, below low, above low, nonzero
+    assign flags_same = {!under_high && !on_high, under_high, under_low, !under_low && !on_low, level != '0};
+    assign flags_up = {!under_high, under_high && !next_to_high, under_low && !next_to_low, !under_low, 1'b1};
+    assign flags_down = {!under_high && !on_high && !past_high, under_high || on_high, under_low || on_low,
+                         !under_low && !on_low && !past_low, level != LEVEL_BITS'(1)};
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        {over_high[r], below_high[r], below_low[r], above_low[r], nonzero[r]} <= mark_flags('0, low_mark, high_mark);
+        {over_high[r], below_high[r], below_low[r], above_low[r], nonzero[r]} <= {1'b0, high_mark != '0, low_mark != '0, 2'b00};
       end else if (ring_write[r]) begin
         {over_high[r], below_high[r], below_low[r], above_low[r], nonzero[r]} <= flags_up;
       end else if (ring_read[r]) begin
@@ -552,16 +581,43 @@ module free_cache
   assign alloc_fresh = alloc_go && plan_source == FROM_FRESH;
 
   // fresh indexes
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < RINGS; r++) begin
+  // Ring r may issue {fresh, r} while it is below BUFFER_FRAMES, that is
+  // while fresh is below the limit's upper bits, or equal to them with r
+  // below its low bits. One compare with the limit less one and two
+  // equalities give the flag for the counter as it stands and after a step.
+  logic [HIGH_BITS-1:0] limit;
+  logic [HIGH_BITS-1:0] limit_below;
+  logic                 limit_zero;
+  logic [HIGH_BITS-1:0] fresh_step;
+
+  assign limit = buffer_frames[INDEX_BITS-1:RING_BITS];
+  assign limit_below = limit - 1'b1;
+  assign limit_zero = limit == '0;
+
+  // One incrementer serves the ring of the plan, which is the only one to
+  // step.
+  assign fresh_step = fresh[plan_ring] + 1'b1;
+
+  for (genvar r = 0; r < RINGS; r++) begin : g_fresh
+    logic below_last;
+    logic on_last;
+    logic on_limit;
+    logic low_bits_allow;
+
+    assign below_last = fresh[r] < limit_below;
+    assign on_last = fresh[r] == limit_below;
+    assign on_limit = fresh[r] == limit;
+    assign low_bits_allow = RING_BITS'(r) < buffer_frames[RING_BITS-1:0];
+
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
         fresh[r] <= HIGH_BITS'((FIRST_FRESH + r) >> RING_BITS);
         fresh_ok[r] <= 1'b0;
       end else if (alloc_fresh && plan_ring == RING_BITS'(r)) begin
-        fresh[r] <= fresh[r] + 1'b1;
-        fresh_ok[r] <= {fresh[r] + 1'b1, RING_BITS'(r)} < buffer_frames;
+        fresh[r] <= fresh_step;
+        fresh_ok[r] <= !limit_zero && (below_last || (on_last && low_bits_allow));
       end else begin
-        fresh_ok[r] <= {fresh[r], RING_BITS'(r)} < buffer_frames;
+        fresh_ok[r] <= (!limit_zero && (below_last || on_last)) || (on_limit && low_bits_allow);
       end
     end
   end
