@@ -96,7 +96,7 @@ module free_cache
   logic [BUFFERS-1:0]           buffer_nonempty;
   logic [BUFFERS-1:0]           buffer_settled;
   logic [INDEX_BITS-1:0]        buffer_top [BUFFERS];
-  logic [BEAT_BITS-1:0]         buffer_data [BUFFERS];
+  logic [BUFFERS-1:0][BEAT_BITS-1:0] buffer_data;
   logic [BUFFERS-1:0]           buffer_room;
   logic [BUFFERS-1:0]           buffer_usable;
   logic [BUFFERS-1:0]           buffer_serves;
@@ -227,6 +227,7 @@ module free_cache
   logic [RINGS-1:0]             spill_candidate_rings;
   logic [RINGS*LISTS-1:0]       spill_head_select;
   logic [INDEX_BITS-1:0]        spill_candidate_link;
+  logic [HIGH_BITS-1:0]         spill_candidate_head;
   logic [INDEX_BITS-1:0]        spill_candidate_index;
   logic                         offer_valid;
   logic [BUFFERS-1:0]           offer_buffer;
@@ -245,6 +246,7 @@ module free_cache
   logic [RINGS-1:0]             fill_grant;
   logic [1:0]                   fill_list;
   logic [INDEX_BITS-1:0]        fill_address;
+  logic [HIGH_BITS-1:0]         fill_head;
   logic                         fill_found;
   logic [RING_BITS-1:0]         fill_ring;
   logic [RING_BITS-1:0]         fill_req_ring;
@@ -935,17 +937,25 @@ module free_cache
 
   always_comb begin
     spill_candidate_list = '0;
-    spill_candidate_link = '0;
     for (int r = 0; r < RINGS; r++) begin
       spill_candidate_rings[r] = |(spill_candidate & buffer_of_ring[r]);
       spill_candidate_list |= spill_candidate_rings[r] ? spill_next_list[r] : '0;
       for (int j = 0; j < LISTS; j++) begin
         spill_head_select[r*LISTS+j] = spill_candidate_rings[r] && spill_next_list[r] == 2'(j);
-        spill_candidate_link[INDEX_BITS-1:RING_BITS] |= spill_head_select[r*LISTS+j] ? list_head[r*LISTS+j] : '0;
       end
     end
-    spill_candidate_link[RING_BITS-1:0] = spill_candidate_ring;
   end
+
+  onehot_select #(
+    .ENTRIES (RINGS * LISTS),
+    .WIDTH   (HIGH_BITS)
+  ) u_spill_head (
+    .select (spill_head_select),
+    .data   (list_head),
+    .result (spill_candidate_head)
+  );
+
+  assign spill_candidate_link = {spill_candidate_head, spill_candidate_ring};
 
   // Offer the spill frame to the write arbiter from flops, and hold the
   // offer until the grant has been taken in. An offer is made only from a
@@ -1000,13 +1010,14 @@ module free_cache
     end
   end
 
-  // The offer is one-hot, so the 512-bit copy is a plain AND-OR.
-  always_comb begin
-    spill_data = '0;
-    for (int b = 0; b < BUFFERS; b++) begin
-      spill_data |= offer_buffer[b] ? buffer_data[b] : '0;
-    end
-  end
+  onehot_select #(
+    .ENTRIES (BUFFERS),
+    .WIDTH   (BEAT_BITS)
+  ) u_spill_data (
+    .select (offer_buffer),
+    .data   (buffer_data),
+    .result (spill_data)
+  );
 
   // start a fill of the lowest ring in turn
   for (genvar r = 0; r < RINGS; r++) begin : g_fill_candidate
@@ -1023,17 +1034,25 @@ module free_cache
     fill_found = fill_grant != '0;
     fill_ring = '0;
     fill_list = '0;
-    fill_address = '0;
     for (int r = 0; r < RINGS; r++) begin
       fill_ring |= fill_grant[r] ? RING_BITS'(r) : '0;
       fill_list |= fill_grant[r] ? frames[r][1:0] : '0;
       for (int j = 0; j < LISTS; j++) begin
         fill_head_select[r*LISTS+j] = fill_grant[r] && frames[r][1:0] == 2'(j);
-        fill_address[INDEX_BITS-1:RING_BITS] |= fill_head_select[r*LISTS+j] ? list_head[r*LISTS+j] : '0;
       end
     end
-    fill_address[RING_BITS-1:0] = fill_ring;
   end
+
+  onehot_select #(
+    .ENTRIES (RINGS * LISTS),
+    .WIDTH   (HIGH_BITS)
+  ) u_fill_head (
+    .select (fill_head_select),
+    .data   (list_head),
+    .result (fill_head)
+  );
+
+  assign fill_address = {fill_head, fill_ring};
 
   // A fill takes a free buffer only while no ring waits for one, and never
   // the last buffer that spills could use.

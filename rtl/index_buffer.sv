@@ -108,12 +108,14 @@ module index_buffer
     .data       (data)
   );
 
-  always_comb begin
-    top = '0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      top |= top_slot[slot] ? data[slot*INDEX_BITS+:INDEX_BITS] : '0;
-    end
-  end
+  onehot_select #(
+    .ENTRIES (SLOTS),
+    .WIDTH   (INDEX_BITS)
+  ) u_top (
+    .select (top_slot),
+    .data   (data),
+    .result (top)
+  );
 
   // one index a cycle
   assert property (@(posedge clk) !(land && land_keep && take));

@@ -15,8 +15,12 @@ module index_queue
   output logic [INDEX_BITS-1:0] head
 );
 
-  logic [INDEX_BITS-1:0] entry [DEPTH];
-  logic [COUNT_BITS-1:0] kept;
+  logic [DEPTH-1:0][INDEX_BITS-1:0] entry;
+  logic [DEPTH-1:0][INDEX_BITS-1:0] entry_above;
+  logic [COUNT_BITS-1:0]            kept;
+  logic [DEPTH-1:0]                 shift;
+  logic [DEPTH-1:0]                 write;
+  logic [DEPTH-1:0]                 keep;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -30,15 +34,27 @@ module index_queue
   // stay.
   assign kept = count - COUNT_BITS'(pop);
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int slot = 0; slot < DEPTH; slot++) begin
-      if (push && kept == COUNT_BITS'(slot)) begin
-        entry[slot] <= push_index;
-      end else if (pop && slot + 1 < DEPTH) begin
-        entry[slot] <= entry[(slot + 1) % DEPTH];
-      end
+      entry_above[slot] = entry[(slot + 1) % DEPTH];
+      write[slot] = push && kept == COUNT_BITS'(slot);
+      shift[slot] = pop && slot + 1 < DEPTH && !write[slot];
+      keep[slot] = !write[slot] && !shift[slot];
     end
   end
+
+  index_store #(
+    .ENTRIES (DEPTH),
+    .WIDTH   (INDEX_BITS)
+  ) u_entries (
+    .clk        (clk),
+    .load       (shift),
+    .load_data  (entry_above),
+    .write      (write),
+    .write_data (push_index),
+    .keep       (keep),
+    .data       (entry)
+  );
 
   assign head = entry[0];
 
