@@ -332,7 +332,9 @@ module free_cache
 
   // index buffers
   for (genvar b = 0; b < BUFFERS; b++) begin : g_buffer
-    index_buffer u_buffer (
+    index_buffer #(
+      .RING_BITS (RING_BITS)
+    ) u_buffer (
       .clk        (clk),
       .rst_n      (rst_n),
       .load       (load[b]),
@@ -343,6 +345,7 @@ module free_cache
       .land_index (land_index[b]),
       .take       (take[b]),
       .clear      (clear[b]),
+      .ring       (buffer_ring[b]),
       .count      (buffer_count[b]),
       .nonempty   (buffer_nonempty[b]),
       .settled    (buffer_settled[b]),

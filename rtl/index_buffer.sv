@@ -2,21 +2,28 @@
 module index_buffer
   import voq_pkg::*;
 #(
+  parameter int RING_BITS = 3,
   localparam int SLOTS = BEAT_BITS / INDEX_BITS,
   localparam int SLOT_BITS = $clog2(SLOTS),
-  localparam int COUNT_BITS = SLOT_BITS + 1
+  localparam int COUNT_BITS = SLOT_BITS + 1,
+  localparam int HIGH_BITS = INDEX_BITS - RING_BITS
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
 
+  // Every index of a buffer is of the buffer's ring, so only the bits above
+  // the ring are kept, and the ring bits of a loaded frame are not read.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                  load,
   input  logic [BEAT_BITS-1:0]  load_data,
   input  logic                  reserve,
   input  logic                  land,
   input  logic                  land_keep,
   input  logic [INDEX_BITS-1:0] land_index,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                  take,
   input  logic                  clear,
+  input  logic [RING_BITS-1:0]  ring,
 
   output logic [COUNT_BITS-1:0] count,
   output logic                  nonempty,
@@ -30,6 +37,9 @@ module index_buffer
   logic [SLOTS-1:0]             write_slot;
   logic [SLOTS-1:0]             keep_slot;
   logic [SLOTS-1:0]             top_slot;
+  logic [SLOTS-1:0][HIGH_BITS-1:0] load_high;
+  logic [SLOTS-1:0][HIGH_BITS-1:0] slot_high;
+  logic [HIGH_BITS-1:0]         top_high;
 
   // count and landings in flight
   always_ff @(posedge clk) begin
@@ -89,6 +99,8 @@ module index_buffer
   // A landing index goes on top of the stack.
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
+      load_high[slot] = load_data[slot*INDEX_BITS+RING_BITS+:HIGH_BITS];
+      data[slot*INDEX_BITS+:INDEX_BITS] = {slot_high[slot], ring};
       write_slot[slot] = land && land_keep && !load && count == COUNT_BITS'(slot);
       keep_slot[slot] = !load && !write_slot[slot];
       top_slot[slot] = count == COUNT_BITS'(slot + 1);
@@ -97,25 +109,27 @@ module index_buffer
 
   index_store #(
     .ENTRIES (SLOTS),
-    .WIDTH   (INDEX_BITS)
+    .WIDTH   (HIGH_BITS)
   ) u_store (
     .clk        (clk),
     .load       ({SLOTS{load}}),
-    .load_data  (load_data),
+    .load_data  (load_high),
     .write      (write_slot),
-    .write_data (land_index),
+    .write_data (land_index[INDEX_BITS-1:RING_BITS]),
     .keep       (keep_slot),
-    .data       (data)
+    .data       (slot_high)
   );
 
   onehot_select #(
     .ENTRIES (SLOTS),
-    .WIDTH   (INDEX_BITS)
+    .WIDTH   (HIGH_BITS)
   ) u_top (
     .select (top_slot),
-    .data   (data),
-    .result (top)
+    .data   (slot_high),
+    .result (top_high)
   );
+
+  assign top = {top_high, ring};
 
   // one index a cycle
   assert property (@(posedge clk) !(land && land_keep && take));
