@@ -211,7 +211,13 @@ module free_cache
   logic                         read_failed;
 
   // spill lists
-  logic [FRAME_COUNT_BITS-1:0]  frames [RINGS];
+  logic [RINGS-1:0][FRAME_COUNT_BITS-1:0] frames;
+  logic [FRAME_COUNT_BITS-1:0]  frames_up;
+  logic [FRAME_COUNT_BITS-1:0]  frames_down;
+  logic [FRAME_COUNT_BITS-1:0]  frames_load;
+  logic [RINGS-1:0]             frames_rise;
+  logic [RINGS-1:0]             frames_fall;
+  logic [RINGS-1:0]             frames_keep;
   logic [RINGS-1:0]             has_frames;
   logic [RINGS*LISTS-1:0][HIGH_BITS-1:0] list_head;
   logic [RINGS*LISTS-1:0]       list_spill;
@@ -1120,19 +1126,45 @@ module free_cache
   assign fill_return_ring = buffer_ring[fill_return_buffer];
   assign fill_return_list = buffer_list[fill_return_buffer];
 
+  // Only the spill ring's count rises and only the fill ring's falls, so
+  // one incrementer and one decrementer serve every ring, both fed from
+  // registers. The late spill_written from the write arbiter then only
+  // selects. A reset loads zero through the falling side.
+  assign frames_up = frames[spill_ring] + 1'b1;
+  assign frames_down = frames[fill_req_ring] - 1'b1;
+  assign frames_load = rst_n ? frames_down : '0;
+
+  always_comb begin
+    for (int r = 0; r < RINGS; r++) begin
+      frames_rise[r] = rst_n && spill_written && spill_ring == RING_BITS'(r);
+      frames_fall[r] = !rst_n || (fill_taken && fill_req_ring == RING_BITS'(r) && !frames_rise[r]);
+      frames_keep[r] = !frames_rise[r] && !frames_fall[r];
+    end
+  end
+
+  index_store #(
+    .ENTRIES (RINGS),
+    .WIDTH   (FRAME_COUNT_BITS)
+  ) u_frames (
+    .clk        (clk),
+    .load       (frames_fall),
+    .load_data  ({RINGS{frames_load}}),
+    .write      (frames_rise),
+    .write_data (frames_up),
+    .keep       (frames_keep),
+    .data       (frames)
+  );
+
   always_ff @(posedge clk) begin
     for (int r = 0; r < RINGS; r++) begin
       if (!rst_n) begin
-        frames[r] <= '0;
         has_frames[r] <= 1'b0;
         fill_outstanding[r] <= '0;
       end else begin
-        if (spill_written && spill_ring == RING_BITS'(r)) begin
-          frames[r] <= frames[r] + 1'b1;
+        if (frames_rise[r]) begin
           has_frames[r] <= 1'b1;
-        end else if (fill_taken && fill_req_ring == RING_BITS'(r)) begin
-          frames[r] <= frames[r] - 1'b1;
-          has_frames[r] <= frames[r] != FRAME_COUNT_BITS'(1);
+        end else if (frames_fall[r]) begin
+          has_frames[r] <= frames_down != '0;
         end
         for (int j = 0; j < LISTS; j++) begin
           if (fill_taken && fill_req_ring == RING_BITS'(r) && fill_req_list == 2'(j)) begin

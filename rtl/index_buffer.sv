@@ -96,12 +96,14 @@ module index_buffer
     end
   end
 
-  // A landing index goes on top of the stack.
+  // A landing index goes on top of the stack. A landing dropped for an ECC
+  // failure still writes the slot above the top, which no read sees, so the
+  // late ECC decode stays out of the slot selects.
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       load_high[slot] = load_data[slot*INDEX_BITS+RING_BITS+:HIGH_BITS];
       data[slot*INDEX_BITS+:INDEX_BITS] = {slot_high[slot], ring};
-      write_slot[slot] = land && land_keep && !load && count == COUNT_BITS'(slot);
+      write_slot[slot] = land && !load && count == COUNT_BITS'(slot);
       keep_slot[slot] = !load && !write_slot[slot];
       top_slot[slot] = count == COUNT_BITS'(slot + 1);
     end
