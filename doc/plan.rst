@@ -145,16 +145,22 @@ indexes and fill returns to the enqueue group.
    empty ring, and an empty ring takes indexes that have not yet been used,
    up to ``BUFFER_FRAMES``. At the full rate the macro does one pop and one
    push every two cycles and has no cycle to spare. Four 512-bit index
-   buffers are shared between spill and fill. A buffer collects the pushes
-   of a ring above its high mark and is written to DRAM as one frame of 16
-   indexes, and a buffer filled from such a frame serves the pops of a ring
-   below its low mark. Buffers take pushes and pops directly and move other
-   indexes through the macro only in its idle cycles. Each allocation is
-   planned a cycle ahead, and each macro access is decided a cycle ahead and
-   made from registered address and index. Each ring keeps its
-   spilled frames on four lists, so up to three fills can be in flight. The
-   states, the macro schedule and the rates are given in *Queue protocol*,
-   section Free-index cache.
+   buffers are shared between spill and fill. Since a buffer holds indexes of
+   one ring only, its flops keep bits 31:3 of each index and the ring bits
+   are added on output. A buffer collects the pushes of a ring above its high
+   mark and is written to DRAM as one frame of 16 indexes, and a buffer
+   filled from such a frame serves the pops of a ring below its low mark.
+   Buffers take pushes and pops directly and move other indexes through the
+   macro only in its idle cycles. Each allocation is planned a cycle ahead,
+   and each macro access is decided a cycle ahead and made from registered
+   address and index. Each ring keeps its spilled frames on four lists, so up
+   to three fills can be in flight. The buffers, the 32 list heads and the
+   allocation and push queues are flop arrays written through one-hot
+   selects, and the list heads and each buffer's top are read through one-hot
+   selects as well, so each stored bit costs one AND-OR cell beside its flop
+   (run record *Free-cache area at top synthesis*). The states, the macro
+   schedule and the rates are given in *Queue protocol*, section Free-index
+   cache.
 
 ``deq_sched``
    Holds a credit counter for each of the 16 destinations and an eligible

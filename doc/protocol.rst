@@ -238,7 +238,9 @@ its grant and the acceptance of its beat 1, and a read tag is free. It reads
 ``LIST[r][N[r] mod 4]`` and lowers ``N[r]`` at once. Its return is captured
 by ``free_cache`` and never reaches the read buffer or the fabric. Beat 0's
 16 indexes fill the buffer, X among them, in Q+2, after beat 0 has passed
-the response register (Q+1) and a register of its own. In Q+3 the link
+the response register (Q+1) and a register of its own. The buffer keeps
+bits 31:3 of each index and takes the ring bits from r, so the ring bits
+of the frame are not read. In Q+3 the link
 becomes the list's head, the list has no fill outstanding and the buffer
 starts serving. ``SPILL_FRAMES`` counts spill frames written and ``FILL_FRAMES`` fill
 returns.

@@ -52,6 +52,8 @@ voq_place_2              4a91ed6  placement   -345      -838.8       --    --   
 voq_place_3              8f470ac  placement   -372      -1,024.4     --    --        --   93,694  68.0%
 voq_place_4              71d0600  placement   -486      -1,447.4     --    --        --   97,999  68.3%
 voq_place_5              f605090  placement   -544      -1,314.9     --    --        --   99,209  68.4%
+voq_synth_area           c9978f1  placement   -2,716    -10,220.2    --    --        --   84,214  67.4%
+voq_synth_area           0809ca4  placement   -2,768    -9,547.7     --    --        --   84,107  67.4%
 =======================  =======  ==========  ========  ===========  ====  ========  ===  ======  =====
 
 The first top placement (record voq_place_1) stopped in legalization, so its
@@ -59,3 +61,7 @@ row gives the synthesized netlist's timing. At the top the worst endpoints of
 every placed run are the scan enable pins, which the flow leaves free. With
 ``scan_en`` and ``test_mode`` held low, run voq_place_5 reads -482 ps, and its
 worst register path -341 ps, on the 512-bit frame beats from the partitions.
+The two runs of record voq_synth_area, at two threads on the floorplan of
+commit 3ed127a, read -621 and -809 ps with the scan inputs held low, on the
+raw reset into ``u_port3``, and their worst register paths are -321 and
+-275 ps, from ``head_state``'s write tag into a read-buffer macro.
