@@ -157,7 +157,8 @@ Not checked
 -----------
 
 The top still misses its bar of 51,000 by 27,336 cells. Hold, the clock
-tree, routing and the early checks were not run on either placement. The SLVT share at
+tree, routing and the early checks were not run on either placement. The four-state check (``make xcheck``) passes at both levels on
+the RTL of commit 0809ca4. Gate-level simulation was not run. The SLVT share at
 synthesis rose from 34.5% to 39.0% (35.5% placed at c9978f1), because ABC picks SLVT AO222 cells for
 the stores, and its placed figure is what the specification limits. No
 equivalence check compares the old and new free cache, so the change rests
