@@ -96,7 +96,7 @@ module free_cache
   logic [BUFFERS-1:0]           buffer_nonempty;
   logic [BUFFERS-1:0]           buffer_settled;
   logic [INDEX_BITS-1:0]        buffer_top [BUFFERS];
-  logic [BEAT_BITS-1:0]         buffer_data [BUFFERS];
+  logic [BUFFERS-1:0][BEAT_BITS-1:0] buffer_data;
   logic [BUFFERS-1:0]           buffer_room;
   logic [BUFFERS-1:0]           buffer_usable;
   logic [BUFFERS-1:0]           buffer_serves;
@@ -211,23 +211,32 @@ module free_cache
   logic                         read_failed;
 
   // spill lists
-  logic [FRAME_COUNT_BITS-1:0]  frames [RINGS];
+  logic [RINGS-1:0][FRAME_COUNT_BITS-1:0] frames;
+  logic [FRAME_COUNT_BITS-1:0]  frames_up;
+  logic [FRAME_COUNT_BITS-1:0]  frames_down;
+  logic [FRAME_COUNT_BITS-1:0]  frames_load;
+  logic [RINGS-1:0]             frames_rise;
+  logic [RINGS-1:0]             frames_fall;
+  logic [RINGS-1:0]             frames_keep;
   logic [RINGS-1:0]             has_frames;
-  logic [HIGH_BITS-1:0]         list_head [RINGS][LISTS];
+  logic [RINGS*LISTS-1:0][HIGH_BITS-1:0] list_head;
+  logic [RINGS*LISTS-1:0]       list_spill;
+  logic [RINGS*LISTS-1:0]       list_fill;
+  logic [RINGS*LISTS-1:0]       list_keep;
   logic [LISTS-1:0]             fill_outstanding [RINGS];
   logic [BUFFERS-1:0]           spill_ready;
   logic                         spill_found;
-  logic [BUFFER_BITS-1:0]       spill_candidate;
+  logic [BUFFERS-1:0]           spill_candidate;
   logic [RING_BITS-1:0]         spill_candidate_ring;
   logic [1:0]                   spill_candidate_list;
   logic [1:0]                   spill_next_list [RINGS];
-  logic [HIGH_BITS-1:0]         spill_head [RINGS];
-  logic [INDEX_BITS-1:0]        buffer_link [BUFFERS];
-  logic [1:0]                   buffer_spill_list [BUFFERS];
+  logic [RINGS-1:0]             spill_candidate_rings;
+  logic [RINGS*LISTS-1:0]       spill_head_select;
   logic [INDEX_BITS-1:0]        spill_candidate_link;
+  logic [HIGH_BITS-1:0]         spill_candidate_head;
   logic [INDEX_BITS-1:0]        spill_candidate_index;
   logic                         offer_valid;
-  logic [BUFFER_BITS-1:0]       offer_buffer;
+  logic [BUFFERS-1:0]           offer_buffer;
   logic [RING_BITS-1:0]         offer_ring;
   logic [1:0]                   offer_list;
   logic                         spill_active;
@@ -238,11 +247,12 @@ module free_cache
 
   // fills
   logic [RINGS-1:0]             fill_candidate;
-  logic [HIGH_BITS-1:0]         fill_head [RINGS];
+  logic [RINGS*LISTS-1:0]       fill_head_select;
   logic [RING_BITS-1:0]         fill_rotation;
   logic [RINGS-1:0]             fill_grant;
   logic [1:0]                   fill_list;
   logic [INDEX_BITS-1:0]        fill_address;
+  logic [HIGH_BITS-1:0]         fill_head;
   logic                         fill_found;
   logic [RING_BITS-1:0]         fill_ring;
   logic [RING_BITS-1:0]         fill_req_ring;
@@ -260,29 +270,58 @@ module free_cache
 
   // Keep each ring's mark flags in flops. The flags of the count after a
   // write, after a read and unchanged are formed from the flops, and the
-  // macro decision only selects among them.
-  function automatic logic [4:0] mark_flags(input logic [RING_COUNT_BITS:0] level,
-                                            input logic [7:0] low,
-                                            input logic [7:0] high);
-    mark_flags[0] = level != '0;
-    mark_flags[1] = level > (RING_COUNT_BITS + 1)'(low);
-    mark_flags[2] = level < (RING_COUNT_BITS + 1)'(low);
-    mark_flags[3] = level < (RING_COUNT_BITS + 1)'(high);
-    mark_flags[4] = level > (RING_COUNT_BITS + 1)'(high);
-  endfunction
+  // macro decision only selects among them. Each count is compared once
+  // with each mark and with its neighbours, from which all three sets
+  // follow, since a read never finds its ring empty.
+  localparam int LEVEL_BITS = RING_COUNT_BITS + 1;
+
+  logic [LEVEL_BITS-1:0] low_level;
+  logic [LEVEL_BITS-1:0] low_below;
+  logic [LEVEL_BITS-1:0] low_above;
+  logic [LEVEL_BITS-1:0] high_level;
+  logic [LEVEL_BITS-1:0] high_below;
+  logic [LEVEL_BITS-1:0] high_above;
+
+  assign low_level = LEVEL_BITS'(low_mark);
+  assign low_below = low_level - 1'b1;
+  assign low_above = low_level + 1'b1;
+  assign high_level = LEVEL_BITS'(high_mark);
+  assign high_below = high_level - 1'b1;
+  assign high_above = high_level + 1'b1;
 
   for (genvar r = 0; r < RINGS; r++) begin : g_marks
-    logic [4:0] flags_up;
-    logic [4:0] flags_down;
-    logic [4:0] flags_same;
+    logic [LEVEL_BITS-1:0] level;
+    logic                  under_low;
+    logic                  on_low;
+    logic                  next_to_low;
+    logic                  past_low;
+    logic                  under_high;
+    logic                  on_high;
+    logic                  next_to_high;
+    logic                  past_high;
+    logic [4:0]            flags_up;
+    logic [4:0]            flags_down;
+    logic [4:0]            flags_same;
 
-    assign flags_up = mark_flags({1'b0, count[r]} + 1'b1, low_mark, high_mark);
-    assign flags_down = mark_flags({1'b0, count[r]} - 1'b1, low_mark, high_mark);
-    assign flags_same = mark_flags({1'b0, count[r]}, low_mark, high_mark);
+    assign level = LEVEL_BITS'(count[r]);
+    assign under_low = level < low_level;
+    assign on_low = level == low_level;
+    assign next_to_low = level == low_below;
+    assign past_low = level == low_above;
+    assign under_high = level < high_level;
+    assign on_high = level == high_level;
+    assign next_to_high = level == high_below;
+    assign past_high = level == high_above;
+
+    // over high, below high, below low, above low, nonzero
+    assign flags_same = {!under_high && !on_high, under_high, under_low, !under_low && !on_low, level != '0};
+    assign flags_up = {!under_high, under_high && !next_to_high, under_low && !next_to_low, !under_low, 1'b1};
+    assign flags_down = {!under_high && !on_high && !past_high, under_high || on_high, under_low || on_low,
+                         !under_low && !on_low && !past_low, level != LEVEL_BITS'(1)};
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        {over_high[r], below_high[r], below_low[r], above_low[r], nonzero[r]} <= mark_flags('0, low_mark, high_mark);
+        {over_high[r], below_high[r], below_low[r], above_low[r], nonzero[r]} <= {1'b0, high_mark != '0, low_mark != '0, 2'b00};
       end else if (ring_write[r]) begin
         {over_high[r], below_high[r], below_low[r], above_low[r], nonzero[r]} <= flags_up;
       end else if (ring_read[r]) begin
@@ -299,7 +338,9 @@ module free_cache
 
   // index buffers
   for (genvar b = 0; b < BUFFERS; b++) begin : g_buffer
-    index_buffer u_buffer (
+    index_buffer #(
+      .RING_BITS (RING_BITS)
+    ) u_buffer (
       .clk        (clk),
       .rst_n      (rst_n),
       .load       (load[b]),
@@ -310,6 +351,7 @@ module free_cache
       .land_index (land_index[b]),
       .take       (take[b]),
       .clear      (clear[b]),
+      .ring       (buffer_ring[b]),
       .count      (buffer_count[b]),
       .nonempty   (buffer_nonempty[b]),
       .settled    (buffer_settled[b]),
@@ -550,16 +592,43 @@ module free_cache
   assign alloc_fresh = alloc_go && plan_source == FROM_FRESH;
 
   // fresh indexes
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < RINGS; r++) begin
+  // Ring r may issue {fresh, r} while it is below BUFFER_FRAMES, that is
+  // while fresh is below the limit's upper bits, or equal to them with r
+  // below its low bits. One compare with the limit less one and two
+  // equalities give the flag for the counter as it stands and after a step.
+  logic [HIGH_BITS-1:0] limit;
+  logic [HIGH_BITS-1:0] limit_below;
+  logic                 limit_zero;
+  logic [HIGH_BITS-1:0] fresh_step;
+
+  assign limit = buffer_frames[INDEX_BITS-1:RING_BITS];
+  assign limit_below = limit - 1'b1;
+  assign limit_zero = limit == '0;
+
+  // One incrementer serves the ring of the plan, which is the only one to
+  // step.
+  assign fresh_step = fresh[plan_ring] + 1'b1;
+
+  for (genvar r = 0; r < RINGS; r++) begin : g_fresh
+    logic below_last;
+    logic on_last;
+    logic on_limit;
+    logic low_bits_allow;
+
+    assign below_last = fresh[r] < limit_below;
+    assign on_last = fresh[r] == limit_below;
+    assign on_limit = fresh[r] == limit;
+    assign low_bits_allow = RING_BITS'(r) < buffer_frames[RING_BITS-1:0];
+
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
         fresh[r] <= HIGH_BITS'((FIRST_FRESH + r) >> RING_BITS);
         fresh_ok[r] <= 1'b0;
       end else if (alloc_fresh && plan_ring == RING_BITS'(r)) begin
-        fresh[r] <= fresh[r] + 1'b1;
-        fresh_ok[r] <= {fresh[r] + 1'b1, RING_BITS'(r)} < buffer_frames;
+        fresh[r] <= fresh_step;
+        fresh_ok[r] <= !limit_zero && (below_last || (on_last && low_bits_allow));
       end else begin
-        fresh_ok[r] <= {fresh[r], RING_BITS'(r)} < buffer_frames;
+        fresh_ok[r] <= (!limit_zero && (below_last || on_last)) || (on_limit && low_bits_allow);
       end
     end
   end
@@ -799,7 +868,7 @@ module free_cache
           end
         end
         QUEUED: begin
-          if (spill_copy && offer_buffer == BUFFER_BITS'(b)) begin
+          if (spill_copy && offer_buffer[b]) begin
             next_state[b] = FREE;
           end
         end
@@ -850,25 +919,16 @@ module free_cache
                          && !(fill_req_valid && fill_req_ring == buffer_ring[b]);
   end
 
-
-  for (genvar r = 0; r < RINGS; r++) begin : g_spill_head
+  for (genvar r = 0; r < RINGS; r++) begin : g_spill_next
     assign spill_next_list[r] = 2'(frames[r] + 1'b1);
-    assign spill_head[r] = list_head[r][spill_next_list[r]];
   end
 
-  // Form each buffer's offer beside the pick, where the lowest-numbered
-  // queued buffer wins, and select it by an AND-OR.
-  for (genvar b = 0; b < BUFFERS; b++) begin : g_buffer_link
-    assign buffer_link[b] = {spill_head[buffer_ring[b]], buffer_ring[b]};
-    assign buffer_spill_list[b] = spill_next_list[buffer_ring[b]];
-  end
-
+  // The lowest-numbered queued buffer wins. Its ring and that ring's next
+  // list select the link among all list heads by one AND-OR.
   always_comb begin
     spill_found = spill_ready != '0;
     spill_candidate = '0;
     spill_candidate_ring = '0;
-    spill_candidate_list = '0;
-    spill_candidate_link = '0;
     spill_candidate_index = '0;
     for (int b = 0; b < BUFFERS; b++) begin
       logic lower;
@@ -877,14 +937,34 @@ module free_cache
         lower |= spill_ready[a];
       end
       if (spill_ready[b] && !lower) begin
-        spill_candidate |= BUFFER_BITS'(b);
+        spill_candidate[b] = 1'b1;
         spill_candidate_ring |= buffer_ring[b];
-        spill_candidate_list |= buffer_spill_list[b];
-        spill_candidate_link |= buffer_link[b];
         spill_candidate_index |= buffer_data[b][INDEX_BITS-1:0];
       end
     end
   end
+
+  always_comb begin
+    spill_candidate_list = '0;
+    for (int r = 0; r < RINGS; r++) begin
+      spill_candidate_rings[r] = |(spill_candidate & buffer_of_ring[r]);
+      spill_candidate_list |= spill_candidate_rings[r] ? spill_next_list[r] : '0;
+      for (int j = 0; j < LISTS; j++) begin
+        spill_head_select[r*LISTS+j] = spill_candidate_rings[r] && spill_next_list[r] == 2'(j);
+      end
+    end
+  end
+
+  onehot_select #(
+    .ENTRIES (RINGS * LISTS),
+    .WIDTH   (HIGH_BITS)
+  ) u_spill_head (
+    .select (spill_head_select),
+    .data   (list_head),
+    .result (spill_candidate_head)
+  );
+
+  assign spill_candidate_link = {spill_candidate_head, spill_candidate_ring};
 
   // Offer the spill frame to the write arbiter from flops, and hold the
   // offer until the grant has been taken in. An offer is made only from a
@@ -939,11 +1019,17 @@ module free_cache
     end
   end
 
-  assign spill_data = buffer_data[offer_buffer];
+  onehot_select #(
+    .ENTRIES (BUFFERS),
+    .WIDTH   (BEAT_BITS)
+  ) u_spill_data (
+    .select (offer_buffer),
+    .data   (buffer_data),
+    .result (spill_data)
+  );
 
   // start a fill of the lowest ring in turn
   for (genvar r = 0; r < RINGS; r++) begin : g_fill_candidate
-    assign fill_head[r] = list_head[r][frames[r][1:0]];
     assign fill_candidate[r] = below_low[r]
                             && has_frames[r]
                             && !fill_outstanding[r][frames[r][1:0]]
@@ -957,13 +1043,25 @@ module free_cache
     fill_found = fill_grant != '0;
     fill_ring = '0;
     fill_list = '0;
-    fill_address = '0;
     for (int r = 0; r < RINGS; r++) begin
       fill_ring |= fill_grant[r] ? RING_BITS'(r) : '0;
       fill_list |= fill_grant[r] ? frames[r][1:0] : '0;
-      fill_address |= fill_grant[r] ? {fill_head[r], RING_BITS'(r)} : '0;
+      for (int j = 0; j < LISTS; j++) begin
+        fill_head_select[r*LISTS+j] = fill_grant[r] && frames[r][1:0] == 2'(j);
+      end
     end
   end
+
+  onehot_select #(
+    .ENTRIES (RINGS * LISTS),
+    .WIDTH   (HIGH_BITS)
+  ) u_fill_head (
+    .select (fill_head_select),
+    .data   (list_head),
+    .result (fill_head)
+  );
+
+  assign fill_address = {fill_head, fill_ring};
 
   // A fill takes a free buffer only while no ring waits for one, and never
   // the last buffer that spills could use.
@@ -1028,19 +1126,45 @@ module free_cache
   assign fill_return_ring = buffer_ring[fill_return_buffer];
   assign fill_return_list = buffer_list[fill_return_buffer];
 
+  // Only the spill ring's count rises and only the fill ring's falls, so
+  // one incrementer and one decrementer serve every ring, both fed from
+  // registers. The late spill_written from the write arbiter then only
+  // selects. A reset loads zero through the falling side.
+  assign frames_up = frames[spill_ring] + 1'b1;
+  assign frames_down = frames[fill_req_ring] - 1'b1;
+  assign frames_load = rst_n ? frames_down : '0;
+
+  always_comb begin
+    for (int r = 0; r < RINGS; r++) begin
+      frames_rise[r] = rst_n && spill_written && spill_ring == RING_BITS'(r);
+      frames_fall[r] = !rst_n || (fill_taken && fill_req_ring == RING_BITS'(r) && !frames_rise[r]);
+      frames_keep[r] = !frames_rise[r] && !frames_fall[r];
+    end
+  end
+
+  index_store #(
+    .ENTRIES (RINGS),
+    .WIDTH   (FRAME_COUNT_BITS)
+  ) u_frames (
+    .clk        (clk),
+    .load       (frames_fall),
+    .load_data  ({RINGS{frames_load}}),
+    .write      (frames_rise),
+    .write_data (frames_up),
+    .keep       (frames_keep),
+    .data       (frames)
+  );
+
   always_ff @(posedge clk) begin
     for (int r = 0; r < RINGS; r++) begin
       if (!rst_n) begin
-        frames[r] <= '0;
         has_frames[r] <= 1'b0;
         fill_outstanding[r] <= '0;
       end else begin
-        if (spill_written && spill_ring == RING_BITS'(r)) begin
-          frames[r] <= frames[r] + 1'b1;
+        if (frames_rise[r]) begin
           has_frames[r] <= 1'b1;
-        end else if (fill_taken && fill_req_ring == RING_BITS'(r)) begin
-          frames[r] <= frames[r] - 1'b1;
-          has_frames[r] <= frames[r] != FRAME_COUNT_BITS'(1);
+        end else if (frames_fall[r]) begin
+          has_frames[r] <= frames_down != '0;
         end
         for (int j = 0; j < LISTS; j++) begin
           if (fill_taken && fill_req_ring == RING_BITS'(r) && fill_req_list == 2'(j)) begin
@@ -1053,17 +1177,29 @@ module free_cache
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int r = 0; r < RINGS; r++) begin
       for (int j = 0; j < LISTS; j++) begin
-        if (spill_written && spill_ring == RING_BITS'(r) && spill_list == 2'(j)) begin
-          list_head[r][j] <= spill_own;
-        end else if (fill_return && fill_return_ring == RING_BITS'(r) && fill_return_list == 2'(j)) begin
-          list_head[r][j] <= fill_return_link;
-        end
+        list_spill[r*LISTS+j] = spill_written && spill_ring == RING_BITS'(r) && spill_list == 2'(j);
+        list_fill[r*LISTS+j] = fill_return && fill_return_ring == RING_BITS'(r) && fill_return_list == 2'(j)
+                            && !list_spill[r*LISTS+j];
+        list_keep[r*LISTS+j] = !list_spill[r*LISTS+j] && !list_fill[r*LISTS+j];
       end
     end
   end
+
+  index_store #(
+    .ENTRIES (RINGS * LISTS),
+    .WIDTH   (HIGH_BITS)
+  ) u_lists (
+    .clk        (clk),
+    .load       (list_spill),
+    .load_data  ({(RINGS * LISTS){spill_own}}),
+    .write      (list_fill),
+    .write_data (fill_return_link),
+    .keep       (list_keep),
+    .data       (list_head)
+  );
 
   // counter events
   always_ff @(posedge clk) begin

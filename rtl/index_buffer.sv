@@ -2,21 +2,28 @@
 module index_buffer
   import voq_pkg::*;
 #(
+  parameter int RING_BITS = 3,
   localparam int SLOTS = BEAT_BITS / INDEX_BITS,
   localparam int SLOT_BITS = $clog2(SLOTS),
-  localparam int COUNT_BITS = SLOT_BITS + 1
+  localparam int COUNT_BITS = SLOT_BITS + 1,
+  localparam int HIGH_BITS = INDEX_BITS - RING_BITS
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
 
+  // Every index of a buffer is of the buffer's ring, so only the bits above
+  // the ring are kept, and the ring bits of a loaded frame are not read.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                  load,
   input  logic [BEAT_BITS-1:0]  load_data,
   input  logic                  reserve,
   input  logic                  land,
   input  logic                  land_keep,
   input  logic [INDEX_BITS-1:0] land_index,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                  take,
   input  logic                  clear,
+  input  logic [RING_BITS-1:0]  ring,
 
   output logic [COUNT_BITS-1:0] count,
   output logic                  nonempty,
@@ -27,7 +34,12 @@ module index_buffer
 );
 
   logic [1:0]                   pending;
-  logic [SLOT_BITS-1:0]         top_slot;
+  logic [SLOTS-1:0]             write_slot;
+  logic [SLOTS-1:0]             keep_slot;
+  logic [SLOTS-1:0]             top_slot;
+  logic [SLOTS-1:0][HIGH_BITS-1:0] load_high;
+  logic [SLOTS-1:0][HIGH_BITS-1:0] slot_high;
+  logic [HIGH_BITS-1:0]         top_high;
 
   // count and landings in flight
   always_ff @(posedge clk) begin
@@ -84,21 +96,42 @@ module index_buffer
     end
   end
 
-  // A landing index goes on top of the stack.
-  always_ff @(posedge clk) begin
-    if (load) begin
-      data <= load_data;
-    end else if (land && land_keep) begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        if (count == COUNT_BITS'(slot)) begin
-          data[slot*INDEX_BITS+:INDEX_BITS] <= land_index;
-        end
-      end
+  // A landing index goes on top of the stack. A landing dropped for an ECC
+  // failure still writes the slot above the top, which no read sees, so the
+  // late ECC decode stays out of the slot selects.
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      load_high[slot] = load_data[slot*INDEX_BITS+RING_BITS+:HIGH_BITS];
+      data[slot*INDEX_BITS+:INDEX_BITS] = {slot_high[slot], ring};
+      write_slot[slot] = land && !load && count == COUNT_BITS'(slot);
+      keep_slot[slot] = !load && !write_slot[slot];
+      top_slot[slot] = count == COUNT_BITS'(slot + 1);
     end
   end
 
-  assign top_slot = SLOT_BITS'(count - 1'b1);
-  assign top = data[top_slot*INDEX_BITS+:INDEX_BITS];
+  index_store #(
+    .ENTRIES (SLOTS),
+    .WIDTH   (HIGH_BITS)
+  ) u_store (
+    .clk        (clk),
+    .load       ({SLOTS{load}}),
+    .load_data  (load_high),
+    .write      (write_slot),
+    .write_data (land_index[INDEX_BITS-1:RING_BITS]),
+    .keep       (keep_slot),
+    .data       (slot_high)
+  );
+
+  onehot_select #(
+    .ENTRIES (SLOTS),
+    .WIDTH   (HIGH_BITS)
+  ) u_top (
+    .select (top_slot),
+    .data   (slot_high),
+    .result (top_high)
+  );
+
+  assign top = {top_high, ring};
 
   // one index a cycle
   assert property (@(posedge clk) !(land && land_keep && take));
