@@ -13,14 +13,15 @@ set_clock_uncertainty -hold 10 [all_clocks]
 # bounds here.
 set_false_path -from [get_ports test_mode]
 
-# scan_en is held still in every mode, so its paths into the MAC domains
-# are static. Bound them to one core cycle and drop the hold check, since
-# the port is timed against core_clk only.
-set_max_delay 888.9 -from [get_ports scan_en] -to [get_clocks mac_clk]
-set_false_path -hold -from [get_ports scan_en] -to [get_clocks mac_clk]
-
 # scan_en is low through functional operation and changes only between the
 # tester's shift and capture cycles, which run at 250 MHz. Its tree to the
-# scan flops of core_clk is therefore bounded by one shift period, not by a
-# core cycle, so that placement does not spend the fill loop's room on it.
-set_max_delay 4000.0 -from [get_ports scan_en] -to [get_clocks core_clk]
+# scan flops of both clocks is therefore bounded by one shift period, not by
+# a core cycle, so that placement does not spend the fill loop's room on it.
+# The bound leaves out clock latency, because after the tree the input delay
+# counts from the core_clk mean arrival (about 370 ps), which a one-cycle
+# bound into the MAC flops could not absorb.
+set_max_delay 4000.0 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks {core_clk mac_clk}]
+
+# The port is timed against core_clk only, so drop its hold check into the
+# MAC domain.
+set_false_path -hold -from [get_ports scan_en] -to [get_clocks mac_clk]
