@@ -9,14 +9,40 @@ file mkdir $build/reports
 set_routing_layers -signal [join $signal_layers -]
 estimate_parasitics -placement
 
+# Bar the same cells as synthesis and the later stages
+set_dont_use $::env(DONT_USE)
+
 # Buffer every port, so that each pin has one driver or load beside it
 buffer_ports -inputs -outputs
 
 # Global placement, timing and routability driven
 global_placement -timing_driven -routability_driven -density 0.60 {*}$placement_options
 
+# Drop the partial blockages once the cells are spread
+# The legalizer takes a partial blockage as a full one and fails the taps
+# inside it, so such blockages only guide global placement.
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # Stitch the chains now that every flop has a place
 source flow/scan_stitch.tcl
+
+# Give each scan output a buffer of its own at the pin
+# A chain ends on a flop whose output also feeds logic, and the ports were
+# buffered before the chains existed.
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_out*} [$bterm getName]]} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set x [expr {min(max([$pin xCenter], [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax]) / 1e3}]
+  set y [expr {[$pin yCenter] / 1e3}]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -buffer_name scan_out_buffer \
+    -load_pins [get_ports [$bterm getName]] -location [list $x $y]
+}
 estimate_parasitics -placement
 
 # Buffer long and heavy nets, then legalize
