@@ -9,25 +9,73 @@ file mkdir $reports
 
 # Route on the level's own layers
 # M2 to M5 carry signals, and the tree stays on M4 and M5 as it was built.
-# A few rounds of rip-up serve to show where the routing overflows; a
-# layout that overflows after them is not repaired.
+# A few rounds of rip-up serve to show where the routing overflows.
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+
+# Derate the horizontal layers least, then M3 and M5
+# The data flows from the west pins to the east pins past the banks, so
+# M2 and M4 bind first. At the kit's 0.25 on every layer the same tree
+# overflowed by 5,444, and at 0.15 on M3 and M5 the vertical turns at the
+# banks' corners still fit while M3 stays under 60% used.
+set_global_routing_layer_adjustment M2 0.10
+set_global_routing_layer_adjustment M3 0.15
+set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M5 0.15
 pin_access
-file delete -force $reports/7_congestion.rpt
+file delete -force $reports/7_congestion.rpt $reports/7_congestion_repaired.rpt
 global_route -congestion_report_file $reports/7_congestion.rpt -congestion_iterations 10 -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Repair against global-route parasitics, once the routing fits
-set congested [expr {[file exists $reports/7_congestion.rpt] && [file size $reports/7_congestion.rpt] > 0}]
-if {!$congested} {
+# Sum the overflow of the report's edges
+proc overflow_of {path} {
+  set total 0
+  if {[file exists $path]} {
+    set handle [open $path]
+    foreach {match count} [regexp -all -inline {overflow:(\d+)} [read $handle]] {
+      incr total $count
+    }
+    close $handle
+  }
+  return $total
+}
+
+# Repair against global-route parasitics when only a few edges overflow
+# The layout counts as routed only when the route after the repair leaves
+# its report empty. A layout that overflows widely is left unrepaired,
+# since the repair would chase detours.
+set overflow [overflow_of $reports/7_congestion.rpt]
+puts "overflow after global route: $overflow"
+if {$overflow <= 50} {
+  global_route -start_incremental
   repair_design
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+
+  global_route -start_incremental
   repair_timing -setup -repair_tns 100
   repair_timing -hold -hold_margin 10
-  global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/7_congestion_repaired.rpt
+  global_route -end_incremental -allow_congestion
+  check_placement -verbose
+  global_connect
+
+  # Route every net again, since the incremental route leaves the nets
+  # that the repair did not touch, and with them any overflow, as it was.
+  global_route -congestion_report_file $reports/7_congestion_repaired.rpt -congestion_iterations 10 -allow_congestion -verbose
+  estimate_parasitics -global_routing
+  puts "overflow after repair: [overflow_of $reports/7_congestion_repaired.rpt]"
+
+  # Repair once more on the new routes
+  # The clock nets are routed again too, which moved the beat flops' clock
+  # by tens of picoseconds at the fast corner (hold -48 ps on frm_ready).
+  global_route -start_incremental
+  repair_timing -setup -repair_tns 100
+  repair_timing -hold -hold_margin 10
+  detailed_placement
+  global_route -end_incremental -allow_congestion
   check_placement -verbose
   global_connect
   estimate_parasitics -global_routing
