@@ -53,15 +53,17 @@ set core_top [expr {$margin + $core_height}]
 # because the read data of banks facing west pulled beat flops up to 170 um
 # from their pins. A strip of rows is kept between the last bank's channel
 # and the east edge, because the core-side pins beside the banks need their
-# buffers and entry flops at the pins. The banks stand 12 um apart and
+# buffers and entry flops at the pins. The banks stand 9.6 um apart and
 # 21.6 um above the core's south edge, because the read and write data that
 # cross a neighbouring bank overflowed 6 um channels closed at the edge, and
-# the router then cut through the banks.
+# the router then cut through the banks. The east strip is about 20 um
+# wide, because bank 0's read data and the beat flops share it, and a strip
+# of 15 um overflowed on M3 and M5 at the bank's south-east corner.
 set channel 6.0
-set east_strip 15.12
+set east_strip 19.92
 set bank_width [expr {[[[lindex $banks 0] getMaster] getWidth] / 1e3}]
 set bank_height [expr {[[[lindex $banks 0] getMaster] getHeight] / 1e3}]
-set bank_gap 12.0
+set bank_gap 9.6
 set corridor 21.6
 set x [expr {$core_right - 3 * $bank_width - 2 * $bank_gap - $east_strip}]
 
@@ -91,10 +93,27 @@ foreach regfile $regfiles {
 
 # Cut the rows beside every macro
 # The cut on each side is a full channel, which keeps cells out of the pin
-# channels and leaves room to escape the M4 pins.
+# channels and leaves room to escape the M4 pins. The 2 um above and below
+# each macro leave tracks free where the read data, at the foot of each pin
+# edge, turns round the macro's corner.
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-  -halo_width_x $channel -halo_width_y 1.0
+  -halo_width_x $channel -halo_width_y 2.0
+
+# Thin the cells along the banks' long edges
+# Buses leave the pin channels at both ends and turn east along the banks'
+# top and bottom edges, where full rows left no tracks for the turn and the
+# global router cut across the bank corners instead.
+set edge_band 4.0
+foreach bank $banks {
+  set box [$bank getBBox]
+  set left [expr {[$box xMin] / 1e3 - $channel}]
+  set right [expr {[$box xMax] / 1e3 + $channel}]
+  set bottom [expr {[$box yMin] / 1e3}]
+  set top [expr {[$box yMax] / 1e3}]
+  create_blockage -region [list $left $top $right [expr {$top + $edge_band}]] -max_density 30
+  create_blockage -region [list $left [expr {$bottom - $edge_band}] $right $bottom] -max_density 30
+}
 
 # MAC side along the whole west edge, clock and reset in the middle
 source flow/pins.tcl
