@@ -67,6 +67,7 @@ proc tree_leaves {root} {
   }
   return $leaves
 }
+set far_clocks {}
 foreach {iterm net_name} $macro_clocks {
   set root [$block findNet $net_name]
   lassign [$iterm getAvgXY] found x y
@@ -90,6 +91,22 @@ foreach {iterm net_name} $macro_clocks {
   $iterm connect $best
   puts [format "%s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
     [$best getName] [expr {$best_distance / 1e3}]]
+  if {$best_distance > 20000} {
+    lappend far_clocks $iterm
+  }
+}
+
+# Drive a macro clock pin far from every leaf from a buffer of its own
+# The pins face a channel without rows, and a leaf wire of 47 um around the
+# FIFO block gave up to 330 ps of clock slew. Near pins stay on their leaf,
+# since the extra buffer makes the macro the latest sink of the tree.
+foreach iterm $far_clocks {
+  set inst [$iterm getInst]
+  lassign [$iterm getAvgXY] found x y
+  set name [string map {/ _ . _ \\ {} [ {} ] {}} [$inst getName]]_[[$iterm getMTerm] getName]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -buffer_name clkbuf_$name \
+    -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+    -location [list [expr {$x / 1e3}] [expr {$y / 1e3}]]
 }
 estimate_parasitics -placement
 
