@@ -32,6 +32,23 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 name = "fakeram7_2048x39"
 model = ["rtl/macros/fakeram7_2048x39.sv"]
 
+# Ports left constant or unread
+[[allow]]
+what = "constant_output"
+names = [
+  "backlog[2]", "backlog[3]", "backlog[6]", "backlog[7]", "backlog[10]", "backlog[11]", "backlog[14]", "backlog[15]",
+  "backlog[18]", "backlog[19]", "backlog[22]", "backlog[23]", "backlog[26]", "backlog[27]", "backlog[30]", "backlog[31]",
+  "backlog[34]", "backlog[35]", "backlog[38]", "backlog[39]", "backlog[42]", "backlog[43]", "backlog[46]", "backlog[47]",
+  "backlog[50]", "backlog[51]", "backlog[54]", "backlog[55]", "backlog[58]", "backlog[59]", "backlog[62]", "backlog[63]",
+  "frm_queue[1]",
+]
+reason = "with two classes no queue has class bit 1 set, so the backlog bits of those queue numbers and bit 1 of the frame's queue stay low"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_req_wdata[18]", "cfg_req_wdata[19]", "cfg_req_wdata[20]", "cfg_req_wdata[21]", "cfg_req_wdata[22]", "cfg_req_wdata[23]", "cfg_req_wdata[24]", "cfg_req_wdata[25]", "cfg_req_wdata[26]", "cfg_req_wdata[27]", "cfg_req_wdata[28]", "cfg_req_wdata[29]", "cfg_req_wdata[30]", "cfg_req_wdata[31]", "deq_cells"]
+reason = "registers hold at most 18 bits, and a dequeue always lowers the fill count by a whole frame of four cell slots, since a flush pads a partial frame's count to four"
+
 # Port budgets
 # The MAC inputs reach the top's pins 1.15 ns after mac_clk and cross its
 # west strip through one buffer and 15 um of wire, about 50 ps more.
