@@ -34,7 +34,7 @@ voq_port_route_1   74b04af  global route    -576      -912.3    -48   46,191    
 voq_port_route_2   none     global route    -583      -422.8    -57   5,444     --      --      --
 voq_port_route_3   none     detailed route  -614      -416.4    -20   --        34,927  --      59.7%
 voq_port_route_4   f4ca6f0  global route    -10       -0.02     +5    2         --      41,726  60.4%
-voq_port_route_5   1bcfad1  detailed route  -115      -17.4     -2    --        1       41,726  60.4%
+voq_port_route_5   f4ca6f0  detailed route  -115      -17.4     -2    --        1       41,726  60.4%
 =================  =======  ==============  ========  ========  ====  ========  ======  ======  =====
 
 Runs without a commit tried a change that was not kept; their records say
