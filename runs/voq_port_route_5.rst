@@ -70,3 +70,44 @@ most of it wire::
 
 The stage does not repair after detailed routing, so the 105 ps lost from
 global route to extraction stand.
+
+Sign-off
+--------
+
+``signoff run signoff/voq_port.toml --out build/signoff_port -j 6`` on
+this layout, at commit 611c12f, ended in SIGNOFF FAIL only because rows of
+the pending list had nothing left under them. The checks themselves gave:
+
+===========================  ===============================================
+check                        result
+===========================  ===============================================
+design, bench, coverage      pass
+mutants                      pass (four survivors, as before)
+size, structure              pass, with the 33 constant outputs and 17
+                             unread inputs listed under ``[[allow]]``
+equiv, rtl, crossings        pass
+placement, macros, grid      pass
+antenna, power, drc, lvs     pass (power 55.9 mW)
+corners, parasitics          pass
+sdc, constrained, exceptions pass
+slack                        setup -0.115 ns (694 of 11,970 endpoints),
+                             output setup -0.008 ns on ``frm_data[370]``,
+                             hold +0.003 ns
+clocks                       port skew 63 ps against 44 ps (97 of 637 port
+                             registers), clock slew 73 ps at TT on one flop
+electrical                   227 pins over 320 ps of slew at SS, and
+                             ``scan_in[2]`` without a port buffer
+routing                      the one M4 spacing marker
+ir                           1.07% on VDD, 1.39% on VSS (at most 1.0%)
+gatesim                      every run stops at time 0 on a write-arbiter
+                             assertion, on both netlists
+record                       no row in ``runs/signoff.csv``
+===========================  ===============================================
+
+Against the trial layout of record voq_port_route_3, the router's markers
+fell from 34,927 to 1, LVS shorts from 1,150 to none, the pins over the
+clock slew limit from 18 to one, and the drop on VSS from 1.56% to 1.39%.
+Both IR peaks lie in the FIFO block, where each macro is crossed by only
+one or two M5 straps of each net. ``scan_in[2]`` has no buffer because the
+chains are stitched after ``buffer_ports``, which skips inputs that have
+no load yet. No repair or ECO was made on this layout.
