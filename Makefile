@@ -59,7 +59,7 @@ $(2)-scan: $(2)-pdn
 	  env LEVEL=$(1) $$(OPENROAD) flow/scan_swap.tcl
 
 $(2)-place: $(2)-scan
-	$$(STAGE) $(1) place --inputs build/$(1)/4_scan.odb $$($(2)_TCL) flow/place.tcl flow/scan_stitch.tcl flow/place_reports.tcl \
+	$$(STAGE) $(1) place --inputs build/$(1)/4_scan.odb $$($(2)_TCL) flow/place.tcl flow/scan_stitch.tcl flow/place_reports.tcl $$(wildcard flow/$(1)/place_*.tcl) \
 	  --outputs build/$(1)/5_place.odb $$(SDC_FAULTS) -- \
 	  env LEVEL=$(1) $$(OPENROAD) flow/place.tcl
 	@cat build/$(1)/reports/5_place_summary.txt

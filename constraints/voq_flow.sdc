@@ -32,8 +32,10 @@ foreach k {0 1 2 3} {
   set_input_delay 0 -clock mac_clk$k [get_ports mac_rst_n$k]
 }
 
-# scan_en is held still in every mode, so its paths into the MAC domains
-# are static. Bound them to one core cycle and drop the hold check, since
-# the port is timed against core_clk only.
-set_max_delay 888.9 -from [get_ports scan_en] -to [get_clocks mac_clk*]
+# scan_en is low through functional operation and changes only between the
+# tester's shift and capture cycles, which run at 250 MHz on every clock.
+# Bound its tree by one shift period, so that placement and repair spend no
+# core cycle on it, and drop the hold check into the MAC domains, since the
+# port is timed against core_clk only.
+set_max_delay 4000.0 -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en] -to [get_clocks mac_clk*]

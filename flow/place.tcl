@@ -5,6 +5,13 @@ source flow/load.tcl
 set block [ord::get_db_block]
 file mkdir $build/reports
 
+# Run a step of the level's own, where its settings name one
+proc level_step {name} {
+  if {[info exists ::placement_steps] && [dict exists $::placement_steps $name]} {
+    uplevel #0 [dict get $::placement_steps $name]
+  }
+}
+
 # Signals stay on the level's own layers
 set_routing_layers -signal [join $signal_layers -]
 estimate_parasitics -placement
@@ -13,7 +20,9 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
 # Global placement, timing and routability driven
+level_step before_global
 global_placement -timing_driven -routability_driven -density 0.60 {*}$placement_options
+level_step after_global
 
 # Stitch the chains now that every flop has a place
 source flow/scan_stitch.tcl
@@ -23,6 +32,7 @@ estimate_parasitics -placement
 # A cell that finds no site within reach stops the stage, and the database
 # is saved as it stands, so that the cell's place can be looked at.
 repair_design
+level_step repair
 if {[catch {detailed_placement -max_displacement {100 50} -report_file_name $build/reports/5_place_legalize.json} message]} {
   write_db $build/5_place_failed.odb
   error $message
@@ -33,4 +43,5 @@ estimate_parasitics -placement
 
 # Save before the checks, so that a failed placement can be looked at
 write_db $build/5_place.odb
+level_step reports
 source flow/place_reports.tcl

@@ -145,13 +145,17 @@ for {set k 0} {$k < 4} {incr k} {
   place_pin_line $names M4 0 [expr {$bottom + $step / 2}] 0 $step
 }
 
-# Fabric port on the east edge below the notch
+# Fabric port on the east edge below the read buffer
+# The pins stand four M4 tracks apart, so that the port registers fit in a
+# band beside them under the read buffer's macros.
 set names {}
 foreach pin [get_ports fab_*] {
   lappend names [get_full_name $pin]
 }
-set step [expr {($notch_bottom - 2 * $margin) / [llength $names]}]
-place_pin_line $names M4 $die_width [expr {$margin + $step / 2}] 0 $step
+set step 0.192
+lassign [master_size [lindex $banks 0]] bank_width bank_height
+set read_buffer_bottom [expr {$notch_bottom - 1.0 - 2 * $bank_height - 2.16}]
+place_pin_line $names M4 $die_width [expr {$read_buffer_bottom - 2.0 - [llength $names] * $step}] 0 $step
 
 # Write port on the notch's west inner edge, read port on its south inner edge
 set names {}
