@@ -128,9 +128,12 @@ indexes and fill returns to the enqueue group.
    its grant, and grants at most every second cycle. For each data frame it pops a free index A, reads the queue's tail
    index T, writes the frame at T with successor A, writes A back as the
    tail, and returns ``enq_valid`` to the partition once ``mem_wr_ready``
-   has taken the second beat. Two frame slots keep the write port busy while
-   the next frame is loaded. The tail is read and written in the two cycles
-   after the grant, so back-to-back frames of one queue need no bypass.
+   has taken the second beat. The beats go from the partition straight into
+   the write port register, and a beat that finds the port register busy
+   waits in a hold register beside it. Two frame slots, which keep only a
+   frame's indexes, queue and cell count, let the next frame be granted
+   while one is sent. The tail is read and written in the two cycles after
+   the grant, so back-to-back frames of one queue need no bypass.
 
 ``tail_state``
    Holds the tail index of each queue in one ``fakeram_256x64``, addressed by
@@ -330,6 +333,13 @@ under the notch's south edge where read data enters, with ``head_state`` and
 ``deq_sched`` beside it, the fabric port along the east edge and the
 AXI4-Lite logic along the south edge.
 
+The fabric pins stand on the east edge just below the read buffer's macros,
+four M4 tracks apart, and the write port's pins line the notch's west edge.
+The registers of both ports are held beside their pins during global
+placement, so that the placer draws their logic toward the port. The read
+port's pins face the macros along the notch's south edge, which leaves no
+room for a band of registers, so its registers are placed freely.
+
 Partition size
 ~~~~~~~~~~~~~~
 
@@ -417,8 +427,9 @@ queue-state update            macro to logic to macro, two cycles per frame
 bank read and bypass          bank read data and the held fourth cell meet
                               in the beat register
 frame beats to the top        launched from a flop at the partition's pin,
-                              caught by the arbiter's flop after up to about
-                              250 um of wire
+                              caught by the write port register or the hold
+                              register beside it after up to about 280 um of
+                              wire, through a one-hot select by ``frm_ready``
 memory and fabric ports       a flop at each port, placed at the pins
 ============================  ================================================
 

@@ -50,7 +50,7 @@ no fill outstanding and no other spill frame between its grant and the
 acceptance of its beat 1 (see Spill frames).
 
 The source is picked in cycle G-1 and granted in cycle G. The pick leaves
-out a partition whose beat 0 is being taken in G-1, and it takes a partition
+out a partition that already has a frame in a slot, and it takes a partition
 only while the allocation queue will still hold an index once the pop in
 progress is done. A grant in cycle G needs all of these:
 
@@ -59,24 +59,31 @@ progress is done. A grant in cycle G needs all of these:
 - the initialization pass has ended,
 - no grant was made in cycle G-1,
 - one of the two frame slots is free,
-- no tail-register read is holding the arbiter (see Register reads).
+- no tail-register read is holding the arbiter (see Register reads),
+- for a spill frame, both slots are free and the hold register is empty.
 
 A data frame granted in cycle G moves as follows. The tail macro is
-addressed ``{port, queue}``.
+addressed ``{port, queue}``. The beats go from the partition straight into
+the write port register, or into the hold register beside it when the
+port register is still busy, so the frame slots keep only the frame's
+indexes, queue and cell count.
 
 ======  ===================================================  ======================
 Cycle   Arbiter and tail macro                               Write port
 ======  ===================================================  ======================
 G-1     pick the source
 G       take A from the head of the allocation queue,
-        load ``frm_queue`` into the slot, set ``frm_ready``
-        of that partition for the next two cycles
-G+1     beat 0 is taken into the slot, tail read of
-        ``{port, queue}``
-G+2     beat 1 is taken into the slot, T is captured from    beat 0 with its meta
-        the macro, tail write of A                           loaded into the port
-                                                             register
-G+3                                                          beat 0 presented
+        load ``frm_queue`` into the slot
+G+1     tail read of ``{port, queue}``, ``frm_ready`` set
+        for G+2 if the port register will be free then
+G+2     T arrives from the macro and is kept in the slot,    beat 0 with address T
+        tail write of A, beat 0 is taken from the            and meta {T, A} into
+        partition                                            the port register
+G+3     beat 1 is taken from the partition                   beat 0 presented, beat
+                                                             1 into the port
+                                                             register if beat 0 is
+                                                             taken, else into the
+                                                             hold register
 G+4                                                          beat 1 presented, if
                                                              beat 0 was taken in
                                                              G+3
@@ -85,12 +92,26 @@ W+1     ``enq_valid`` to the partition, with its queue       (W is the cycle in
 ======  ===================================================  ======================
 
 Beat 0 goes out at address T with meta successor A and own index T. Beat 1
-carries port, queue, cell count and a clear free flag. A frame slot is freed
-in the cycle in which its beat 1 moves into the port register and can be
-granted from the next cycle, so two slots keep the port busy with a grant
-every second cycle. While ``mem_wr_ready`` is low, beat 0 waits in the port
-register, both slots fill, and grants stop. Beat 1 always follows beat 0 in
-the next cycle, as the interface requires.
+carries port, queue, cell count and a clear free flag. Beat 0 is taken from
+the partition in a cycle B0, G+2 at the earliest, only when the port register
+will be free at the end of that cycle, that is when it is empty or holds a
+beat 1, and the hold register is empty. The decision is made one cycle
+ahead, because ``frm_ready`` comes from a flop. Beat 1 follows in cycle
+B0+1, as the partition requires, and goes into the hold register while beat
+0 still waits for ``mem_wr_ready``. A frame slot is freed when beat 1 has
+been taken from the partition and can be granted from the next cycle, so
+two slots keep the port busy with a grant every second cycle. While
+``mem_wr_ready`` is low, beat 0 waits in the port register and beat 1 in
+the hold register, no further beat is taken, both slots fill, and grants
+stop. Beat 1 always follows beat 0 at the port in the next cycle, as the
+interface requires, and the arbiter counts on the controller taking it
+there when it decides a take one cycle ahead.
+
+A spill frame is granted only when both slots are free and the hold
+register is empty. Its beat 0 is copied from ``free_cache`` into the hold
+register in G+1, the only cycle in which the buffer is shown, and moves into
+the port register when that is free. Its beat 1 carries no data and is
+loaded into the port register when beat 0 is taken.
 
 The tail macro is read in G+1 and written in G+2, and the next grant is G+2
 at the earliest, so its read is in G+3. Back-to-back frames of one queue
@@ -249,8 +270,8 @@ a cycle with no spill frame in the write path, so the offer never shows a
 list head from before the last spill. The offer then stands unchanged, and no
 fill of its ring starts, until the arbiter's grant is taken in by
 ``free_cache`` in the cycle after the grant (G+1). In that cycle the buffer's
-data is copied into the frame slot and the spill frame counts as being in the
-write path. A fill request of the same ring made before the offer withdraws
+data is copied into the write arbiter's hold register and the spill frame
+counts as being in the write path. A fill request of the same ring made before the offer withdraws
 it.
 
 A spill frame of ring r is not granted while a fill of r is outstanding,

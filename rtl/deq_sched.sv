@@ -251,12 +251,17 @@ module deq_sched
 
   assign credit_count = credit;
 
+  // Checks start with the first reset, because the start state is random.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) checking <= checking || !rst_n;
+
   // check the pick
-  assert property (@(posedge clk) disable iff (!rst_n) (start & inflight) == '0);
-  assert property (@(posedge clk) disable iff (!rst_n) (granted & ~credit_left) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n || !checking) (start & inflight) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n || !checking) (granted & ~credit_left) == '0);
   for (genvar d = 0; d < DESTS; d++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n) credit_left[d] == (credit[d] != '0));
+    assert property (@(posedge clk) disable iff (!rst_n || !checking) credit_left[d] == (credit[d] != '0));
   end
-  assert property (@(posedge clk) disable iff (!rst_n) !grant || init_done);
+  assert property (@(posedge clk) disable iff (!rst_n || !checking) !grant || init_done);
 
 endmodule

@@ -494,13 +494,18 @@ module head_state
     end
   end
 
+  // Checks start with the first reset, because the start state is random.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) checking <= checking || !rst_n;
+
   // check the read issue and the tags
-  assert property (@(posedge clk) disable iff (!rst_n) mem_rd_valid == $past(take, 3));
-  assert property (@(posedge clk) disable iff (!rst_n) !mem_rd_valid || $past(mem_rd_ready, 4));
-  assert property (@(posedge clk) disable iff (!rst_n) !take || !outstanding[next_tag]);
-  assert property (@(posedge clk) disable iff (!rst_n) !(first && table_write && rsp_tag == table_tag));
-  assert property (@(posedge clk) disable iff (!rst_n) free_count + (TAG_BITS + 1)'(push_count) <= (TAG_BITS + 1)'(TAGS));
-  assert property (@(posedge clk) disable iff (!rst_n) !(head_read && (head_write || init_valid)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(grant && fill_issue));
+  assert property (@(posedge clk) disable iff (!rst_n || !checking) mem_rd_valid == $past(take, 3));
+  assert property (@(posedge clk) disable iff (!rst_n || !checking) !mem_rd_valid || $past(mem_rd_ready, 4));
+  assert property (@(posedge clk) disable iff (!rst_n || !checking) !take || !outstanding[next_tag]);
+  assert property (@(posedge clk) disable iff (!rst_n || !checking) !(first && table_write && rsp_tag == table_tag));
+  assert property (@(posedge clk) disable iff (!rst_n || !checking) free_count + (TAG_BITS + 1)'(push_count) <= (TAG_BITS + 1)'(TAGS));
+  assert property (@(posedge clk) disable iff (!rst_n || !checking) !(head_read && (head_write || init_valid)));
+  assert property (@(posedge clk) disable iff (!rst_n || !checking) !(grant && fill_issue));
 
 endmodule

@@ -226,7 +226,12 @@ module read_buffer
   assign free_valid = take && slot_last[0];
   assign free_tag = slot[0].tag;
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(write_a && order_count == (TAG_BITS + 1)'(TAGS)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(read_a && read_b));
+  // Checks start with the first reset, because the start state is random.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) checking <= checking || !rst_n;
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checking) !(write_a && order_count == (TAG_BITS + 1)'(TAGS)));
+  assert property (@(posedge clk) disable iff (!rst_n || !checking) !(read_a && read_b));
 
 endmodule
