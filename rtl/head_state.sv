@@ -76,6 +76,9 @@ module head_state
   logic                          rsp_last;
   logic [BEAT_BITS-1:0]          rsp_data;
   logic [META_BITS-1:0]          rsp_meta;
+  logic                          rsp_outstanding;
+  logic                          rsp_fill;
+  logic                          rsp_repeat;
 
   // tag queue
   logic [TAG_BITS:0]             fresh;
@@ -175,6 +178,16 @@ module head_state
     rsp_last <= mem_rsp_last;
     rsp_data <= mem_rsp_data;
     rsp_meta <= mem_rsp_meta;
+  end
+
+  // Look up the returned tag as it enters, in the tag table as it will
+  // stand in the next cycle, so that the response register's tag does not
+  // index the table on the way to the read buffer's macros.
+  always_ff @(posedge clk) begin
+    rsp_outstanding <= (outstanding[mem_rsp_tag] && !(first && rsp_tag == mem_rsp_tag))
+                    || (table_write && table_tag == mem_rsp_tag);
+    rsp_fill <= table_write && table_tag == mem_rsp_tag ? table_fill : entry_fill[mem_rsp_tag];
+    rsp_repeat <= mem_rsp_tag == rsp_tag;
   end
 
   // decide grants and fills
@@ -301,9 +314,9 @@ module head_state
   end
 
   // accept the beats of a return
-  assign first = rsp_valid && !rsp_last && outstanding[rsp_tag];
-  assign first_data = first && !entry_fill[rsp_tag];
-  assign second = rsp_valid && rsp_last && expect_valid && rsp_tag == expect_tag;
+  assign first = rsp_valid && !rsp_last && rsp_outstanding;
+  assign first_data = first && !rsp_fill;
+  assign second = rsp_valid && rsp_last && expect_valid && rsp_repeat;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -314,7 +327,7 @@ module head_state
   end
 
   always_ff @(posedge clk) begin
-    expect_fill <= entry_fill[rsp_tag];
+    expect_fill <= rsp_fill;
     expect_tag <= rsp_tag;
     expect_port <= entry_port[rsp_tag];
     expect_queue <= entry_queue[rsp_tag];
@@ -347,7 +360,7 @@ module head_state
     if (!rst_n) begin
       fill_rsp_valid <= 1'b0;
     end else begin
-      fill_rsp_valid <= first && entry_fill[rsp_tag];
+      fill_rsp_valid <= first && rsp_fill;
     end
   end
 
@@ -507,5 +520,7 @@ module head_state
   assert property (@(posedge clk) disable iff (!rst_n || !checking) free_count + (TAG_BITS + 1)'(push_count) <= (TAG_BITS + 1)'(TAGS));
   assert property (@(posedge clk) disable iff (!rst_n || !checking) !(head_read && (head_write || init_valid)));
   assert property (@(posedge clk) disable iff (!rst_n || !checking) !(grant && fill_issue));
+  assert property (@(posedge clk) disable iff (!rst_n || !checking)
+    !rsp_valid || rsp_outstanding == outstanding[rsp_tag] && rsp_fill == entry_fill[rsp_tag] && rsp_repeat == (rsp_tag == expect_tag));
 
 endmodule
