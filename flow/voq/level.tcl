@@ -14,11 +14,12 @@ set scan_chains {core_clk {16 17 18 19 20 21 22} cfg_clk {23}}
 # the notch, and repair_design buffers the placed netlist anyway.
 set placement_options {-keep_resize_below_overflow 0}
 
-# Fix the memory and fabric port registers at their pins for global
-# placement, repair setup before legalizing, and report the functional mode.
+# Fix the port buffers and the write and fabric port registers at their
+# pins for global placement, keep every cell out of the notch, repair setup
+# before legalizing, and report the functional mode.
 set placement_steps {
   before_global {source flow/voq/place_ports.tcl}
-  after_global {release_port_registers}
-  repair {repair_timing -setup -repair_tns 100}
+  after_global {release_port_registers; clear_notch}
+  repair {repair_timing -setup -repair_tns 100; clear_notch}
   reports {source flow/voq/place_func.tcl}
 }

@@ -1,4 +1,4 @@
-# voq port registers at their pins
+# voq port buffers and registers at their pins
 
 # Registers of the write and fabric ports are fixed beside their pins during
 # global placement, so that the placer draws their logic toward the port
@@ -93,21 +93,83 @@ set core [$block getCoreArea]
 set notch [[lindex [$block getBlockages] 0] getBBox]
 set notch_x [$notch xMin]
 set notch_y [$notch yMin]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [$inst getBBox]
+  }
+}
 
-# Put each register just inside the core from its pin
+# Fix a cell at a given distance inside the core from a pin, unless that
+# spot lies on a macro
+proc fix_beside {inst bterm inset} {
+  global core notch_x notch_y macros
+  set pin [$bterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set step [expr {round($inset * 1000)}]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  if {$x <= [$core xMin]} {
+    set x [expr {[$core xMin] + $step}]
+  } elseif {$x >= [$core xMax]} {
+    set x [expr {[$core xMax] - $step - $width}]
+  } elseif {$y <= [$core yMin]} {
+    set y [expr {[$core yMin] + $step}]
+  } elseif {$y >= [$core yMax]} {
+    set y [expr {[$core yMax] - $step - $height}]
+  } elseif {$y > $notch_y} {
+    set x [expr {$notch_x - $step - $width}]
+  } else {
+    set y [expr {$notch_y - $step - $height}]
+  }
+  foreach box $macros {
+    if {$x + $width > [$box xMin] && $x < [$box xMax] && $y + $height > [$box yMin] && $y < [$box yMax]} {
+      return 0
+    }
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  lappend ::port_registers $inst
+  return 1
+}
+
+# Put each port's buffer at its pin, and the write and fabric ports'
+# registers just inside it
+# buffer_ports leaves its buffers to the placer, which drew some of them to
+# the partitions' pins and left a long unbuffered wire to the port.
 set port_patterns {mem_wr_* fab_*}
 set reach 3
-set step [expr {round(1.5 * 1000)}]
 set port_registers {}
+set buffers 0
+set registers 0
 foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    set buffer NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+  } else {
+    set loads [signal_loads $net]
+    set buffer [expr {[llength $loads] == 1 ? [[lindex $loads 0] getInst] : "NULL"}]
+  }
+  if {$buffer ne "NULL" && [single_input $buffer] ne "NULL" && [lsearch -exact $port_registers $buffer] < 0} {
+    incr buffers [fix_beside $buffer $bterm 0.5]
+  }
+
   set matched 0
   foreach pattern $port_patterns {
     if {[string match $pattern [$bterm getName]]} {
       set matched 1
     }
   }
-  set net [$bterm getNet]
-  if {!$matched || $net eq "NULL"} {
+  if {!$matched} {
     continue
   }
   if {[$bterm getIoType] eq "OUTPUT"} {
@@ -115,27 +177,42 @@ foreach bterm [$block getBTerms] {
   } else {
     set inst [input_register $net $reach]
   }
-  if {$inst eq "NULL" || [lsearch -exact $port_registers $inst] >= 0} {
-    continue
+  if {$inst ne "NULL" && [lsearch -exact $port_registers $inst] < 0} {
+    incr registers [fix_beside $inst $bterm 3.0]
   }
-  set pin [$bterm getBBox]
-  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  set width [[$inst getMaster] getWidth]
-  set height [[$inst getMaster] getHeight]
-  if {$x >= [$core xMax]} {
-    set x [expr {[$core xMax] - $step - $width}]
-  } else {
-    set x [expr {$notch_x - $step - $width}]
-  }
-  $inst setLocation $x $y
-  $inst setPlacementStatus FIRM
-  lappend port_registers $inst
 }
-puts "port registers fixed at their pins: [llength $port_registers]"
+puts "port buffers fixed at their pins: $buffers, port registers: $registers"
 
 proc release_port_registers {} {
   foreach inst $::port_registers {
     $inst setPlacementStatus PLACED
   }
+}
+
+# Move cells out of the notch
+# Global placement has left a register of the read port inside the notch,
+# pulled there by the pins on its edges, which legalization cannot undo.
+# Each such cell is put just outside the nearer inner edge.
+proc clear_notch {} {
+  set block [ord::get_db_block]
+  set notch [[lindex [$block getBlockages] 0] getBBox]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed]} {
+      continue
+    }
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x y
+    if {$x + [$master getWidth] <= [$notch xMin] || $y + [$master getHeight] <= [$notch yMin]} {
+      continue
+    }
+    if {$x - [$notch xMin] < $y - [$notch yMin]} {
+      set x [expr {[$notch xMin] - [$master getWidth] - 500}]
+    } else {
+      set y [expr {[$notch yMin] - [$master getHeight] - 500}]
+    }
+    $inst setLocation $x $y
+    incr moved
+  }
+  puts "cells moved out of the notch: $moved"
 }
