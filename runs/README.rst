@@ -44,18 +44,24 @@ parasitics describe a trial layout, not the repository's floorplan.
 Top ``voq``
 -----------
 
-=======================  =======  ==========  ========  ===========  ====  ========  ===  ======  =====
-Record                   Commit   Stage       WNS (ps)  TNS (ns)     Hold  Overflow  DRC  Cells   Util.
-=======================  =======  ==========  ========  ===========  ====  ========  ===  ======  =====
-voq_place_1              95275c8  synthesis   -1,012    -444.5       --    --        --   92,934  --
-voq_place_2              4a91ed6  placement   -345      -838.8       --    --        --   94,802  68.0%
-voq_place_3              8f470ac  placement   -372      -1,024.4     --    --        --   93,694  68.0%
-voq_place_4              71d0600  placement   -486      -1,447.4     --    --        --   97,999  68.3%
-voq_place_5              f605090  placement   -544      -1,314.9     --    --        --   99,209  68.4%
-=======================  =======  ==========  ========  ===========  ====  ========  ===  ======  =====
+=======================  =======  ==========  ========  ===========  ====  ========  ===  =======  =====
+Record                   Commit   Stage       WNS (ps)  TNS (ns)     Hold  Overflow  DRC  Cells    Util.
+=======================  =======  ==========  ========  ===========  ====  ========  ===  =======  =====
+voq_place_1              95275c8  synthesis   -1,012    -444.5       --    --        --   92,934   --
+voq_place_2              4a91ed6  placement   -345      -838.8       --    --        --   94,802   68.0%
+voq_place_3              8f470ac  placement   -372      -1,024.4     --    --        --   93,694   68.0%
+voq_place_4              71d0600  placement   -486      -1,447.4     --    --        --   97,999   68.3%
+voq_place_5              f605090  placement   -544      -1,314.9     --    --        --   99,209   68.4%
+voq_place_6              97cfed6  placement   -463      -12.7        --    --        --   102,188  68.3%
+=======================  =======  ==========  ========  ===========  ====  ========  ===  =======  =====
 
 The first top placement (record voq_place_1) stopped in legalization, so its
 row gives the synthesized netlist's timing. At the top the worst endpoints of
-every placed run are the scan enable pins, which the flow leaves free. With
-``scan_en`` and ``test_mode`` held low, run voq_place_5 reads -482 ps, and its
-worst register path -341 ps, on the 512-bit frame beats from the partitions.
+every placed run up to voq_place_5 are the scan enable pins, which the flow
+left free. With ``scan_en`` and ``test_mode`` held low, run voq_place_5 reads
+-482 ps, and its worst register path -341 ps, on the 512-bit frame beats from
+the partitions. From voq_place_6 on, the top's placement fixes its port
+registers at the pins and runs ``repair_timing``, the flow bounds ``scan_en``
+by the shift period, and the figures are those of the functional mode.
+Run voq_place_6 stopped in legalization and was legalized by hand, as its
+record says.
