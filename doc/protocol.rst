@@ -208,8 +208,9 @@ The access is decided in cycle t, when the ring's count and pointer move,
 and is made in cycle t+1 from registered address and index. Read data is
 out of the macro in t+2. Each ring's flags (count not zero, above and below
 the low mark, below and above the high mark) are held in flops and follow
-the count in the same cycle, so a change of ``RING_MARKS`` reaches them one
-cycle after the write.
+the count in the same cycle. The marks reach ``free_cache`` through a copy
+register beside it, so a change of ``RING_MARKS`` reaches the flags two
+cycles after the write.
 
 Returns arrive at most once every two cycles, because each takes two
 beats, and the write arbiter grants at most once every two cycles. At the

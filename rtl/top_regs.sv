@@ -53,6 +53,8 @@ module top_regs
   logic [COUNTERS-1:0][31:0] count;
   logic [COUNTERS-1:0]      low_full;
   logic [31:0]              read_data;
+  logic [7:0]               low_mark;
+  logic [7:0]               high_mark;
 
   assign write = req_valid && req_write;
 
@@ -82,8 +84,8 @@ module top_regs
     if (!core_rst_n_sync) begin
       buffer_frames <= BUFFER_FRAMES_RESET;
       class_weight <= CLASS_WEIGHT_RESET;
-      ring_low_mark <= RING_LOW_RESET;
-      ring_high_mark <= RING_HIGH_RESET;
+      low_mark <= RING_LOW_RESET;
+      high_mark <= RING_HIGH_RESET;
     end else if (write) begin
       for (int b = 0; b < 4; b++) begin
         if (req_addr == ADDR_BUFFER_FRAMES && req_strobe[b]) begin
@@ -94,11 +96,24 @@ module top_regs
         class_weight <= req_wdata[7:0];
       end
       if (req_addr == ADDR_RING_MARKS && req_strobe[0]) begin
-        ring_low_mark <= req_wdata[7:0];
+        low_mark <= req_wdata[7:0];
       end
       if (req_addr == ADDR_RING_MARKS && req_strobe[1]) begin
-        ring_high_mark <= req_wdata[15:8];
+        high_mark <= req_wdata[15:8];
       end
+    end
+  end
+
+  // Copy the ring marks into registers of their own, which the placer puts
+  // beside the free cache, because the flags that compare against them there
+  // are too far from the register bus for one cycle.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n_sync) begin
+      ring_low_mark <= RING_LOW_RESET;
+      ring_high_mark <= RING_HIGH_RESET;
+    end else begin
+      ring_low_mark <= low_mark;
+      ring_high_mark <= high_mark;
     end
   end
 
@@ -131,7 +146,7 @@ module top_regs
         ADDR_STATUS: read_data[0] = init_done;
         ADDR_BUFFER_FRAMES: read_data = buffer_frames;
         ADDR_CLASS_WEIGHT: read_data[7:0] = class_weight;
-        ADDR_RING_MARKS: read_data[15:0] = {ring_high_mark, ring_low_mark};
+        ADDR_RING_MARKS: read_data[15:0] = {high_mark, low_mark};
         default: read_data = '0;
       endcase
     end
