@@ -21,8 +21,8 @@ module deq_sched
 
   input  logic                              allow,
   output logic                              grant,
-  output logic [1:0]                        grant_port,
-  output logic [QUEUE_BITS-1:0]             grant_queue,
+  output logic [1:0]                        taken_port,
+  output logic [QUEUE_BITS-1:0]             taken_queue,
 
   input  logic                              release_valid,
   input  logic [1:0]                        release_port,
@@ -68,6 +68,8 @@ module deq_sched
   logic [DESTS-1:0]                          dest_choice;
   logic [DESTS-1:0]                          dest_next;
   logic                                      dest_found;
+  logic [1:0]                                grant_port;
+  logic [QUEUE_BITS-1:0]                     grant_queue;
   logic [DESTS-1:0]                          granted;
 
   // credit return
@@ -164,6 +166,13 @@ module deq_sched
         end
       end
     end
+  end
+
+  // Register the picked queue here, beside the loop, for the head state's
+  // tag table and head read in the next cycle.
+  always_ff @(posedge clk) begin
+    taken_port <= grant_port;
+    taken_queue <= grant_queue;
   end
 
   // release a queue once its backlog bit has caught up

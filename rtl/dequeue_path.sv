@@ -69,8 +69,8 @@ module dequeue_path
   logic [CLASSES-1:0][3:0]   weight;
   logic                      allow;
   logic                      grant;
-  logic [1:0]                grant_port;
-  logic [QUEUE_BITS-1:0]     grant_queue;
+  logic [1:0]                taken_port;
+  logic [QUEUE_BITS-1:0]     taken_queue;
   logic                      release_valid;
   logic [1:0]                release_port;
   logic [QUEUE_BITS-1:0]     release_queue;
@@ -104,8 +104,8 @@ module dequeue_path
     .credit_count      (credit_count),
     .allow             (allow),
     .grant             (grant),
-    .grant_port        (grant_port),
-    .grant_queue       (grant_queue),
+    .taken_port        (taken_port),
+    .taken_queue       (taken_queue),
     .release_valid     (release_valid),
     .release_port      (release_port),
     .release_queue     (release_queue)
@@ -119,8 +119,8 @@ module dequeue_path
     .init_index    (init_index),
     .init_done     (init_done),
     .grant         (grant),
-    .grant_port    (grant_port),
-    .grant_queue   (grant_queue),
+    .taken_port    (taken_port),
+    .taken_queue   (taken_queue),
     .allow         (allow),
     .fill_req_valid(fill_req_valid),
     .fill_req_addr (fill_req_addr),

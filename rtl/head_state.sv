@@ -12,8 +12,8 @@ module head_state
   input  logic                          init_done,
 
   input  logic                          grant,
-  input  logic [1:0]                    grant_port,
-  input  logic [QUEUE_BITS-1:0]         grant_queue,
+  input  logic [1:0]                    taken_port,
+  input  logic [QUEUE_BITS-1:0]         taken_queue,
   output logic                          allow,
 
   input  logic                          fill_req_valid,
@@ -99,6 +99,7 @@ module head_state
   logic                          table_write;
   logic                          table_fill;
   logic [TAG_BITS-1:0]           table_tag;
+  logic [1:0]                    table_fill_id;
   logic [1:0]                    table_port;
   logic [QUEUE_BITS-1:0]         table_queue;
   logic [TAGS-1:0]               outstanding;
@@ -256,9 +257,12 @@ module head_state
   always_ff @(posedge clk) begin
     table_fill <= fill_issue;
     table_tag <= next_tag;
-    table_port <= fill_issue ? fill_req_id : grant_port;
-    table_queue <= grant_queue;
+    table_fill_id <= fill_req_id;
   end
+
+  // The scheduler registers the granted queue, and a fill's id is kept here.
+  assign table_port = table_fill ? table_fill_id : taken_port;
+  assign table_queue = taken_queue;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -304,7 +308,6 @@ module head_state
   always_ff @(posedge clk) begin
     issue1_fill <= fill_issue;
     issue1_tag <= next_tag;
-    issue1_word <= {grant_port, queue_number(grant_queue)};
     issue1_addr <= fill_req_addr;
     issue2_fill <= issue1_fill;
     issue2_tag <= issue1_tag;
@@ -312,6 +315,8 @@ module head_state
     mem_rd_addr <= issue2_fill ? issue2_addr : macro_rdata[INDEX_BITS-1:0];
     mem_rd_tag <= issue2_tag;
   end
+
+  assign issue1_word = {taken_port, queue_number(taken_queue)};
 
   // accept the beats of a return
   assign first = rsp_valid && !rsp_last && rsp_outstanding;
