@@ -53,6 +53,7 @@ voq_place_3              8f470ac  placement   -372      -1,024.4     --    --   
 voq_place_4              71d0600  placement   -486      -1,447.4     --    --        --   97,999   68.3%
 voq_place_5              f605090  placement   -544      -1,314.9     --    --        --   99,209   68.4%
 voq_place_6              97cfed6  placement   -463      -12.7        --    --        --   102,188  68.3%
+voq_place_7              b744f4e  placement   -465      -114.2       --    --        --   91,976   67.4%
 =======================  =======  ==========  ========  ===========  ====  ========  ===  =======  =====
 
 The first top placement (record voq_place_1) stopped in legalization, so its
