@@ -93,17 +93,26 @@ set core [$block getCoreArea]
 set notch [[lindex [$block getBlockages] 0] getBBox]
 set notch_x [$notch xMin]
 set notch_y [$notch yMin]
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macros [$inst getBBox]
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc on_row {x y width} {
+  foreach box $::rows {
+    lassign $box left bottom right top
+    if {$x >= $left && $x + $width <= $right && $y >= $bottom && $y < $top} {
+      return 1
+    }
   }
+  return 0
 }
 
 # Fix a cell at a given distance inside the core from a pin, unless that
-# spot lies on a macro
+# spot lies off the rows, on a macro or in the channel around it
 proc fix_beside {inst bterm inset} {
-  global core notch_x notch_y macros
+  global core notch_x notch_y rows
   set pin [$bterm getBBox]
   set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
@@ -123,10 +132,8 @@ proc fix_beside {inst bterm inset} {
   } else {
     set y [expr {$notch_y - $step - $height}]
   }
-  foreach box $macros {
-    if {$x + $width > [$box xMin] && $x < [$box xMax] && $y + $height > [$box yMin] && $y < [$box yMax]} {
-      return 0
-    }
+  if {![on_row $x $y $width]} {
+    return 0
   }
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
@@ -192,7 +199,8 @@ proc release_port_registers {} {
 # Move cells out of the notch
 # Global placement has left a register of the read port inside the notch,
 # pulled there by the pins on its edges, which legalization cannot undo.
-# Each such cell is put just outside the nearer inner edge.
+# Each such cell is put just outside the nearer inner edge, or outside the
+# west one where the macros under the south edge leave no row.
 proc clear_notch {} {
   set block [ord::get_db_block]
   set notch [[lindex [$block getBlockages] 0] getBBox]
@@ -206,10 +214,11 @@ proc clear_notch {} {
     if {$x + [$master getWidth] <= [$notch xMin] || $y + [$master getHeight] <= [$notch yMin]} {
       continue
     }
-    if {$x - [$notch xMin] < $y - [$notch yMin]} {
+    set below [expr {[$notch yMin] - [$master getHeight] - 500}]
+    if {$x - [$notch xMin] < $y - [$notch yMin] || ![on_row $x $below [$master getWidth]]} {
       set x [expr {[$notch xMin] - [$master getWidth] - 500}]
     } else {
-      set y [expr {[$notch yMin] - [$master getHeight] - 500}]
+      set y $below
     }
     $inst setLocation $x $y
     incr moved
