@@ -54,6 +54,7 @@ voq_place_4              71d0600  placement   -486      -1,447.4     --    --   
 voq_place_5              f605090  placement   -544      -1,314.9     --    --        --   99,209   68.4%
 voq_place_6              97cfed6  placement   -463      -12.7        --    --        --   102,188  68.3%
 voq_place_7              b744f4e  placement   -465      -114.2       --    --        --   91,976   67.4%
+voq_place_8              8f36f5b  repair      -440      -285.6       --    --        --   --       --
 =======================  =======  ==========  ========  ===========  ====  ========  ===  =======  =====
 
 The first top placement (record voq_place_1) stopped in legalization, so its
@@ -65,4 +66,5 @@ the partitions. From voq_place_6 on, the top's placement fixes its port
 registers at the pins and runs ``repair_timing``, the flow bounds ``scan_en``
 by the shift period, and the figures are those of the functional mode.
 Run voq_place_6 stopped in legalization and was legalized by hand, as its
-record says.
+record says. Run voq_place_8 stopped in legalization, so its row gives the
+slack after repair with the scan inputs free.
