@@ -79,6 +79,10 @@ module head_state
   logic                          rsp_outstanding;
   logic                          rsp_fill;
   logic                          rsp_repeat;
+  logic                          outstanding_ahead;
+  logic                          fill_ahead;
+  logic                          write_a_ahead;
+  logic                          write_b_ahead;
 
   // tag queue
   logic [TAG_BITS:0]             fresh;
@@ -184,11 +188,30 @@ module head_state
   // Look up the returned tag as it enters, in the tag table as it will
   // stand in the next cycle, so that the response register's tag does not
   // index the table on the way to the read buffer's macros.
+  assign outstanding_ahead = (outstanding[mem_rsp_tag] && !(first && rsp_tag == mem_rsp_tag))
+                          || (table_write && table_tag == mem_rsp_tag);
+  assign fill_ahead = table_write && table_tag == mem_rsp_tag ? table_fill : entry_fill[mem_rsp_tag];
+
   always_ff @(posedge clk) begin
-    rsp_outstanding <= (outstanding[mem_rsp_tag] && !(first && rsp_tag == mem_rsp_tag))
-                    || (table_write && table_tag == mem_rsp_tag);
-    rsp_fill <= table_write && table_tag == mem_rsp_tag ? table_fill : entry_fill[mem_rsp_tag];
+    rsp_outstanding <= outstanding_ahead;
+    rsp_fill <= fill_ahead;
     rsp_repeat <= mem_rsp_tag == rsp_tag;
+  end
+
+  // Decide the read buffer's writes as the beats enter, so that the writes
+  // leave flops on their way to the read buffer's macro enables, which stand
+  // at the far east.
+  assign write_a_ahead = mem_rsp_valid && init_done && !mem_rsp_last && outstanding_ahead && !fill_ahead;
+  assign write_b_ahead = mem_rsp_valid && init_done && mem_rsp_last && first && mem_rsp_tag == rsp_tag && !rsp_fill;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_a <= 1'b0;
+      write_b <= 1'b0;
+    end else begin
+      write_a <= write_a_ahead;
+      write_b <= write_b_ahead;
+    end
   end
 
   // decide grants and fills
@@ -340,8 +363,6 @@ module head_state
   end
 
   // hand the beats to the read buffer and the free cache
-  assign write_a = first_data;
-  assign write_b = second && !expect_fill;
   assign write_tag = rsp_tag;
   assign write_data = rsp_data;
 
@@ -525,6 +546,7 @@ module head_state
   assert property (@(posedge clk) disable iff (!rst_n || !checking) free_count + (TAG_BITS + 1)'(push_count) <= (TAG_BITS + 1)'(TAGS));
   assert property (@(posedge clk) disable iff (!rst_n || !checking) !(head_read && (head_write || init_valid)));
   assert property (@(posedge clk) disable iff (!rst_n || !checking) !(grant && fill_issue));
+  assert property (@(posedge clk) disable iff (!rst_n || !checking) write_a == first_data && write_b == (second && !expect_fill));
   assert property (@(posedge clk) disable iff (!rst_n || !checking)
     !rsp_valid || rsp_outstanding == outstanding[rsp_tag] && rsp_fill == entry_fill[rsp_tag] && rsp_repeat == (rsp_tag == expect_tag));
 
