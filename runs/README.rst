@@ -56,6 +56,7 @@ voq_place_6              97cfed6  placement   -463      -12.7        --    --   
 voq_place_7              b744f4e  placement   -465      -114.2       --    --        --   91,976   67.4%
 voq_place_8              8f36f5b  repair      -440      -285.6       --    --        --   --       --
 voq_place_9              be550da  placement   -440      -204.0       --    --        --   92,948   67.4%
+voq_place_10             a1fa35c  placement   -440      -182.8       --    --        --   92,693   67.4%
 =======================  =======  ==========  ========  ===========  ====  ========  ===  =======  =====
 
 The first top placement (record voq_place_1) stopped in legalization, so its
