@@ -21,8 +21,8 @@ module deq_sched
 
   input  logic                              allow,
   output logic                              grant,
-  output logic [1:0]                        grant_port,
-  output logic [QUEUE_BITS-1:0]             grant_queue,
+  output logic [1:0]                        taken_port,
+  output logic [QUEUE_BITS-1:0]             taken_queue,
 
   input  logic                              release_valid,
   input  logic [1:0]                        release_port,
@@ -68,6 +68,8 @@ module deq_sched
   logic [DESTS-1:0]                          dest_choice;
   logic [DESTS-1:0]                          dest_next;
   logic                                      dest_found;
+  logic [1:0]                                grant_port;
+  logic [QUEUE_BITS-1:0]                     grant_queue;
   logic [DESTS-1:0]                          granted;
 
   // credit return
@@ -166,6 +168,13 @@ module deq_sched
     end
   end
 
+  // Register the picked queue here, beside the loop, for the head state's
+  // tag table and head read in the next cycle.
+  always_ff @(posedge clk) begin
+    taken_port <= grant_port;
+    taken_queue <= grant_queue;
+  end
+
   // release a queue once its backlog bit has caught up
   always_comb begin
     done = '0;
@@ -251,12 +260,17 @@ module deq_sched
 
   assign credit_count = credit;
 
+  // Checks start with the first reset, because the start state is random.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) checking <= checking || !rst_n;
+
   // check the pick
-  assert property (@(posedge clk) disable iff (!rst_n) (start & inflight) == '0);
-  assert property (@(posedge clk) disable iff (!rst_n) (granted & ~credit_left) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n || !checking) (start & inflight) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n || !checking) (granted & ~credit_left) == '0);
   for (genvar d = 0; d < DESTS; d++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n) credit_left[d] == (credit[d] != '0));
+    assert property (@(posedge clk) disable iff (!rst_n || !checking) credit_left[d] == (credit[d] != '0));
   end
-  assert property (@(posedge clk) disable iff (!rst_n) !grant || init_done);
+  assert property (@(posedge clk) disable iff (!rst_n || !checking) !grant || init_done);
 
 endmodule

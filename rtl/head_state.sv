@@ -12,8 +12,8 @@ module head_state
   input  logic                          init_done,
 
   input  logic                          grant,
-  input  logic [1:0]                    grant_port,
-  input  logic [QUEUE_BITS-1:0]         grant_queue,
+  input  logic [1:0]                    taken_port,
+  input  logic [QUEUE_BITS-1:0]         taken_queue,
   output logic                          allow,
 
   input  logic                          fill_req_valid,
@@ -76,6 +76,13 @@ module head_state
   logic                          rsp_last;
   logic [BEAT_BITS-1:0]          rsp_data;
   logic [META_BITS-1:0]          rsp_meta;
+  logic                          rsp_outstanding;
+  logic                          rsp_fill;
+  logic                          rsp_repeat;
+  logic                          outstanding_ahead;
+  logic                          fill_ahead;
+  logic                          write_a_ahead;
+  logic                          write_b_ahead;
 
   // tag queue
   logic [TAG_BITS:0]             fresh;
@@ -96,6 +103,7 @@ module head_state
   logic                          table_write;
   logic                          table_fill;
   logic [TAG_BITS-1:0]           table_tag;
+  logic [1:0]                    table_fill_id;
   logic [1:0]                    table_port;
   logic [QUEUE_BITS-1:0]         table_queue;
   logic [TAGS-1:0]               outstanding;
@@ -177,6 +185,35 @@ module head_state
     rsp_meta <= mem_rsp_meta;
   end
 
+  // Look up the returned tag as it enters, in the tag table as it will
+  // stand in the next cycle, so that the response register's tag does not
+  // index the table on the way to the read buffer's macros.
+  assign outstanding_ahead = (outstanding[mem_rsp_tag] && !(first && rsp_tag == mem_rsp_tag))
+                          || (table_write && table_tag == mem_rsp_tag);
+  assign fill_ahead = table_write && table_tag == mem_rsp_tag ? table_fill : entry_fill[mem_rsp_tag];
+
+  always_ff @(posedge clk) begin
+    rsp_outstanding <= outstanding_ahead;
+    rsp_fill <= fill_ahead;
+    rsp_repeat <= mem_rsp_tag == rsp_tag;
+  end
+
+  // Decide the read buffer's writes as the beats enter, so that the writes
+  // leave flops on their way to the read buffer's macro enables, which stand
+  // at the far east.
+  assign write_a_ahead = mem_rsp_valid && init_done && !mem_rsp_last && outstanding_ahead && !fill_ahead;
+  assign write_b_ahead = mem_rsp_valid && init_done && mem_rsp_last && first && mem_rsp_tag == rsp_tag && !rsp_fill;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_a <= 1'b0;
+      write_b <= 1'b0;
+    end else begin
+      write_a <= write_a_ahead;
+      write_b <= write_b_ahead;
+    end
+  end
+
   // decide grants and fills
   assign tag_ready = !fresh[TAG_BITS] || free_count != '0;
   assign hold = reg_pending && reg_wait == 5'(HOLD_CYCLES);
@@ -243,9 +280,12 @@ module head_state
   always_ff @(posedge clk) begin
     table_fill <= fill_issue;
     table_tag <= next_tag;
-    table_port <= fill_issue ? fill_req_id : grant_port;
-    table_queue <= grant_queue;
+    table_fill_id <= fill_req_id;
   end
+
+  // The scheduler registers the granted queue, and a fill's id is kept here.
+  assign table_port = table_fill ? table_fill_id : taken_port;
+  assign table_queue = taken_queue;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -291,7 +331,6 @@ module head_state
   always_ff @(posedge clk) begin
     issue1_fill <= fill_issue;
     issue1_tag <= next_tag;
-    issue1_word <= {grant_port, queue_number(grant_queue)};
     issue1_addr <= fill_req_addr;
     issue2_fill <= issue1_fill;
     issue2_tag <= issue1_tag;
@@ -300,10 +339,12 @@ module head_state
     mem_rd_tag <= issue2_tag;
   end
 
+  assign issue1_word = {taken_port, queue_number(taken_queue)};
+
   // accept the beats of a return
-  assign first = rsp_valid && !rsp_last && outstanding[rsp_tag];
-  assign first_data = first && !entry_fill[rsp_tag];
-  assign second = rsp_valid && rsp_last && expect_valid && rsp_tag == expect_tag;
+  assign first = rsp_valid && !rsp_last && rsp_outstanding;
+  assign first_data = first && !rsp_fill;
+  assign second = rsp_valid && rsp_last && expect_valid && rsp_repeat;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -314,7 +355,7 @@ module head_state
   end
 
   always_ff @(posedge clk) begin
-    expect_fill <= entry_fill[rsp_tag];
+    expect_fill <= rsp_fill;
     expect_tag <= rsp_tag;
     expect_port <= entry_port[rsp_tag];
     expect_queue <= entry_queue[rsp_tag];
@@ -322,8 +363,6 @@ module head_state
   end
 
   // hand the beats to the read buffer and the free cache
-  assign write_a = first_data;
-  assign write_b = second && !expect_fill;
   assign write_tag = rsp_tag;
   assign write_data = rsp_data;
 
@@ -347,7 +386,7 @@ module head_state
     if (!rst_n) begin
       fill_rsp_valid <= 1'b0;
     end else begin
-      fill_rsp_valid <= first && entry_fill[rsp_tag];
+      fill_rsp_valid <= first && rsp_fill;
     end
   end
 
@@ -494,13 +533,21 @@ module head_state
     end
   end
 
+  // Checks start with the first reset, because the start state is random.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) checking <= checking || !rst_n;
+
   // check the read issue and the tags
-  assert property (@(posedge clk) disable iff (!rst_n) mem_rd_valid == $past(take, 3));
-  assert property (@(posedge clk) disable iff (!rst_n) !mem_rd_valid || $past(mem_rd_ready, 4));
-  assert property (@(posedge clk) disable iff (!rst_n) !take || !outstanding[next_tag]);
-  assert property (@(posedge clk) disable iff (!rst_n) !(first && table_write && rsp_tag == table_tag));
-  assert property (@(posedge clk) disable iff (!rst_n) free_count + (TAG_BITS + 1)'(push_count) <= (TAG_BITS + 1)'(TAGS));
-  assert property (@(posedge clk) disable iff (!rst_n) !(head_read && (head_write || init_valid)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(grant && fill_issue));
+  assert property (@(posedge clk) disable iff (!rst_n || !checking) mem_rd_valid == $past(take, 3));
+  assert property (@(posedge clk) disable iff (!rst_n || !checking) !mem_rd_valid || $past(mem_rd_ready, 4));
+  assert property (@(posedge clk) disable iff (!rst_n || !checking) !take || !outstanding[next_tag]);
+  assert property (@(posedge clk) disable iff (!rst_n || !checking) !(first && table_write && rsp_tag == table_tag));
+  assert property (@(posedge clk) disable iff (!rst_n || !checking) free_count + (TAG_BITS + 1)'(push_count) <= (TAG_BITS + 1)'(TAGS));
+  assert property (@(posedge clk) disable iff (!rst_n || !checking) !(head_read && (head_write || init_valid)));
+  assert property (@(posedge clk) disable iff (!rst_n || !checking) !(grant && fill_issue));
+  assert property (@(posedge clk) disable iff (!rst_n || !checking) write_a == first_data && write_b == (second && !expect_fill));
+  assert property (@(posedge clk) disable iff (!rst_n || !checking)
+    !rsp_valid || rsp_outstanding == outstanding[rsp_tag] && rsp_fill == entry_fill[rsp_tag] && rsp_repeat == (rsp_tag == expect_tag));
 
 endmodule
