@@ -136,7 +136,12 @@ module frame_pack
     end
   end
 
-  assert property (@(posedge clk) disable iff (!reset_n) !frm_last || frm_ready);
+  // Checks start with the first reset, because the start state is random.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) checking <= checking || !reset_n;
+
+  assert property (@(posedge clk) disable iff (!reset_n || !checking) !frm_last || frm_ready);
 
   // report frames sent
   always_ff @(posedge clk) begin

@@ -1214,18 +1214,23 @@ module free_cache
     end
   end
 
+  // Checks start with the first reset, because the start state is random.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) checking <= checking || !rst_n;
+
   // ring bounds
   for (genvar r = 0; r < RINGS; r++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n) ring_count[r] <= RING_COUNT_BITS'(RING_SIZE));
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !checking) ring_count[r] <= RING_COUNT_BITS'(RING_SIZE));
+    assert property (@(posedge clk) disable iff (!rst_n || !checking)
       !(ring_write[r] && ring_count[r] == RING_COUNT_BITS'(RING_SIZE)));
-    assert property (@(posedge clk) disable iff (!rst_n) !(ring_read[r] && ring_count[r] == '0));
-    assert property (@(posedge clk) disable iff (!rst_n) nonzero[r] == (ring_count[r] != '0));
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !checking) !(ring_read[r] && ring_count[r] == '0));
+    assert property (@(posedge clk) disable iff (!rst_n || !checking) nonzero[r] == (ring_count[r] != '0));
+    assert property (@(posedge clk) disable iff (!rst_n || !checking)
       ring_write[r] == (access && access_write && access_ring == RING_BITS'(r)));
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !checking)
       ring_read[r] == (access && !access_write && access_ring == RING_BITS'(r)));
-    assert property (@(posedge clk) disable iff (!rst_n) has_frames[r] == (frames[r] != '0));
+    assert property (@(posedge clk) disable iff (!rst_n || !checking) has_frames[r] == (frames[r] != '0));
   end
 
 endmodule

@@ -133,13 +133,18 @@ module index_buffer
 
   assign top = {top_high, ring};
 
+  // Checks start with the first reset, because the start state is random.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) checking <= checking || !rst_n;
+
   // one index a cycle
-  assert property (@(posedge clk) !(land && land_keep && take));
-  assert property (@(posedge clk) !(reserve && take));
-  assert property (@(posedge clk) disable iff (!rst_n) !(reserve && !land && pending == 2'd3));
-  assert property (@(posedge clk) disable iff (!rst_n) nonempty == (count != '0));
-  assert property (@(posedge clk) disable iff (!rst_n) settled == (pending == '0));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!checking) !(land && land_keep && take));
+  assert property (@(posedge clk) disable iff (!checking) !(reserve && take));
+  assert property (@(posedge clk) disable iff (!rst_n || !checking) !(reserve && !land && pending == 2'd3));
+  assert property (@(posedge clk) disable iff (!rst_n || !checking) nonempty == (count != '0));
+  assert property (@(posedge clk) disable iff (!rst_n || !checking) settled == (pending == '0));
+  assert property (@(posedge clk) disable iff (!rst_n || !checking)
     room == ((COUNT_BITS + 1)'(count) + (COUNT_BITS + 1)'(pending) < (COUNT_BITS + 1)'(SLOTS)));
 
 endmodule

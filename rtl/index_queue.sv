@@ -58,7 +58,12 @@ module index_queue
 
   assign head = entry[0];
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && count == '0));
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && count == COUNT_BITS'(DEPTH)));
+  // Checks start with the first reset, because the start state is random.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) checking <= checking || !rst_n;
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checking) !(pop && count == '0));
+  assert property (@(posedge clk) disable iff (!rst_n || !checking) !(push && !pop && count == COUNT_BITS'(DEPTH)));
 
 endmodule

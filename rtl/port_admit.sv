@@ -399,7 +399,12 @@ module port_admit
     end
   end
 
-  assert property (@(posedge clk) disable iff (!reset_n) !threshold_write || !pending_valid && !apply_valid);
+  // Checks start with the first reset, because the start state is random.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) checking <= checking || !reset_n;
+
+  assert property (@(posedge clk) disable iff (!reset_n || !checking) !threshold_write || !pending_valid && !apply_valid);
 
   assign apply_sum = apply_base + apply_change;
   assign apply_sum_dequeued = apply_base + apply_change_dequeued;
