@@ -54,7 +54,9 @@ been made yet, so the entries that name them are planned.
        memory-port slots, which the throughput runs count.
      - ``spill``, with frees skewed to four bank groups, every index
        checked for ownership, and the buffer filled to its last index after
-       collecting buffers were left part full at the low mark
+       collecting buffers were left part full at the low mark, and
+       ``registers``, with the fresh counters run out at a ``BUFFER_FRAMES``
+       of 256 and then raised by one index into an empty allocation queue
    * - R4
      - With 96 queues backlogged and a 100-cycle round trip a grant waits
        about 64 cycles for a tag. A re-picked queue whose read beats the

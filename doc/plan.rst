@@ -524,10 +524,13 @@ backlog        the credit pick checked grant by grant over port sets and
                class weights, then 96 and 128 queues backlogged with read
                stops and fabric back-pressure
 registers      reset values, strobes, decode errors, a read and a write
-               waiting together, a distinct threshold in every queue,
-               ``TAIL`` and ``HEAD`` reads at the full rate, ``cfg_rst_n``
-               with an access pending, and every register back at its reset
-               value after a core reset in mid-traffic
+               waiting together, ``BUFFER_FRAMES`` at 256 until the fresh
+               indexes run out (exactly 128 frames held, the write port idle
+               and every FIFO dropping cells), then at 257 (exactly one more
+               frame, whose successor is 256), a distinct threshold in every
+               queue, ``TAIL`` and ``HEAD`` reads at the full rate,
+               ``cfg_rst_n`` with an access pending, and every register back
+               at its reset value after a core reset in mid-traffic
 random         two seeds of random settings and traffic
 reset_core     core reset alone at its minimum length in mid-traffic, swept
                over a MAC cycle, with stale returns and credits
@@ -538,7 +541,9 @@ reset_all      all resets together from a random start, ``cfg_rst_n`` alone,
                the end of a core reset
 =============  ================================================================
 
-Every run also checks the ownership of every frame index. The flush
+Every run also checks the ownership of every frame index, and that no
+frame is written at, or names as its successor, an index at or above
+``BUFFER_FRAMES``. The flush
 checks allow 400 core cycles beyond ``FLUSH_CYCLES`` for the sweep and the
 write port.
 

@@ -66,6 +66,8 @@ module frame_owner
       fail($sformatf("data frame of queue %0d written at %0h, its tail is %0h", queue, index, queue_tail[queue]));
     if (successor == index || owner.exists(successor))
       fail($sformatf("frame %0h names successor %0h, owned as %s", index, successor, owner_name(successor)));
+    if (64'(successor) >= buffer_frames)
+      fail($sformatf("frame %0h names successor %0h, at or above BUFFER_FRAMES", index, successor));
     owner[index] = DATA;
     owner_queue[index] = queue;
     owner[successor] = RESERVED;

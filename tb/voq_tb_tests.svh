@@ -37,6 +37,14 @@
     return shortest;
   endfunction
 
+  function automatic longint held_frames();
+    longint held;
+    held = 0;
+    for (int key = 0; key < PORTS * QUEUE_CODES; key++)
+      held += queue_chain[key].size();
+    return held;
+  endfunction
+
   function automatic int backlogged_queues();
     int count;
     count = 0;
@@ -498,9 +506,7 @@
     wait_scripts();
     wait_written(2048 - 128, 20000);
     wait_cycles(2000);
-    held = 0;
-    for (int key = 0; key < PORTS * QUEUE_CODES; key++)
-      held += queue_chain[key].size();
+    held = held_frames();
     $display("%0t spill: %0d frames held, %0d spill frames written, %0d read back", $time, held,
              spill_writes, spill_reads);
     if (held != 2048 - 128)
@@ -525,9 +531,7 @@
     stop_traffic();
     wait_cycles(300);
     $display("%0t spill: %0d queues hold frames", $time, backlogged_queues());
-    held = 0;
-    for (int key = 0; key < PORTS * QUEUE_CODES; key++)
-      held += queue_chain[key].size();
+    held = held_frames();
     credit_all(CREDIT_RESET);
     start_cycle = core_cycle;
     start_reads = data_reads;
@@ -775,6 +779,73 @@
     end
   endtask
 
+  // Lower BUFFER_FRAMES so that the fresh counters run out, watch the
+  // write port stand still, then raise the limit by one index. Only ring 0
+  // gains an index then, so a ring that keeps issuing past the limit does
+  // so in consecutive cycles into an empty allocation queue.
+  task automatic check_fresh_limit();
+    localparam int LIMIT = 256;
+    localparam int TAILS = PORTS * DESTS * CLASSES;
+    longint written;
+    longint held;
+    int busy_cycles;
+    logic [31:0] value;
+
+    $display("%0t registers: BUFFER_FRAMES at %0d until the fresh indexes run out", $time, LIMIT);
+    reg_write(REG_BUFFER_FRAMES, LIMIT);
+    buffer_frames = LIMIT;
+    reg_expect(REG_BUFFER_FRAMES, LIMIT, "BUFFER_FRAMES");
+    credit_all(0);
+    for (int port = 0; port < PORTS; port++) begin
+      use_queues(port, 0, 2, CLASSES);
+      stream(port, 100, 1);
+    end
+    wait_written(LIMIT - TAILS, 5000);
+
+    // Count write beats while every port still offers cells
+    wait_cycles(100);
+    written = frames_written;
+    busy_cycles = 0;
+    for (int cycle = 0; cycle < 600; cycle++) begin
+      @(negedge core_clk);
+      if (mem_wr_valid)
+        busy_cycles++;
+    end
+    stop_traffic();
+    held = held_frames();
+    $display("%0t registers: %0d frames held, write port valid in %0d of 600 cycles with no free index",
+             $time, held, busy_cycles);
+    if (held != LIMIT - TAILS)
+      fail($sformatf("%0d frames held with BUFFER_FRAMES at %0d, expected %0d", held, LIMIT, LIMIT - TAILS));
+    if (busy_cycles != 0 || frames_written != written)
+      fail($sformatf("write port valid in %0d cycles with every index below BUFFER_FRAMES taken", busy_cycles));
+    for (int port = 0; port < PORTS; port++) begin
+      reg_read(port_reg(port, REG_DROP_FIFO_FULL), value);
+      if (value == 0)
+        fail($sformatf("port %0d dropped no cell for a full FIFO while its frames waited for an index", port));
+    end
+
+    // Raise the limit by one, which frees index LIMIT alone. The bench's
+    // limit moves first, because the block may name that index before the
+    // write's response arrives.
+    buffer_frames = LIMIT + 1;
+    reg_write(REG_BUFFER_FRAMES, LIMIT + 1);
+    wait_cycles(300);
+    held = held_frames();
+    $display("%0t registers: %0d frames held with BUFFER_FRAMES at %0d", $time, held, LIMIT + 1);
+    if (held != LIMIT + 1 - TAILS || frames_written != written + 1)
+      fail($sformatf("%0d frames held, %0d written after BUFFER_FRAMES rose to %0d, expected %0d and one",
+                     held, frames_written - written, LIMIT + 1, LIMIT + 1 - TAILS));
+    if (!u_owner.owner.exists(LIMIT) || u_owner.owner[LIMIT] != u_owner.RESERVED)
+      fail($sformatf("index %0h is not a reserved tail after BUFFER_FRAMES rose to %0d", LIMIT, LIMIT + 1));
+
+    // Restore the reset value and drain the waiting frames
+    buffer_frames = 32'h0001_0000;
+    reg_write(REG_BUFFER_FRAMES, 32'h0001_0000);
+    credit_all(CREDIT_RESET);
+    drain(20000);
+  endtask
+
   // Registers, responses, queue-state reads at full rate, cfg_rst_n
   task automatic test_registers();
     logic [31:0] value;
@@ -861,6 +932,8 @@
         fail($sformatf("CLASS_WEIGHT read %h beside a write", value));
     end
     reg_write(REG_CLASS_WEIGHT, 32'h0000_0031);
+
+    check_fresh_limit();
 
     // Every threshold holds its own value
     $display("%0t registers: a distinct threshold in every queue", $time);
