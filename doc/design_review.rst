@@ -56,7 +56,8 @@ been made yet, so the entries that name them are planned.
        checked for ownership, and the buffer filled to its last index after
        collecting buffers were left part full at the low mark, and
        ``registers``, with the fresh counters run out at a ``BUFFER_FRAMES``
-       of 256 and then raised by one index into an empty allocation queue
+       of 256 and then raised one index at a time, so that each ring alone
+       issues into an empty allocation queue
    * - R4
      - With 96 queues backlogged and a 100-cycle round trip a grant waits
        about 64 cycles for a tag. A re-picked queue whose read beats the

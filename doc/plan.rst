@@ -526,8 +526,9 @@ backlog        the credit pick checked grant by grant over port sets and
 registers      reset values, strobes, decode errors, a read and a write
                waiting together, ``BUFFER_FRAMES`` at 256 until the fresh
                indexes run out (exactly 128 frames held, the write port idle
-               and every FIFO dropping cells), then at 257 (exactly one more
-               frame, whose successor is 256), a distinct threshold in every
+               and every FIFO dropping cells), then raised one index at a
+               time to 264 (exactly one more frame at each step, naming the
+               new index of one ring alone), a distinct threshold in every
                queue, ``TAIL`` and ``HEAD`` reads at the full rate,
                ``cfg_rst_n`` with an access pending, and every register back
                at its reset value after a core reset in mid-traffic

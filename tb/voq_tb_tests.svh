@@ -780,9 +780,10 @@
   endtask
 
   // Lower BUFFER_FRAMES so that the fresh counters run out, watch the
-  // write port stand still, then raise the limit by one index. Only ring 0
-  // gains an index then, so a ring that keeps issuing past the limit does
-  // so in consecutive cycles into an empty allocation queue.
+  // write port stand still, then raise the limit by one index at a time.
+  // Only one ring gains an index at each step, so a ring that keeps
+  // issuing past the limit does so in consecutive cycles into an empty
+  // allocation queue.
   task automatic check_fresh_limit();
     localparam int LIMIT = 256;
     localparam int TAILS = PORTS * DESTS * CLASSES;
@@ -825,19 +826,22 @@
         fail($sformatf("port %0d dropped no cell for a full FIFO while its frames waited for an index", port));
     end
 
-    // Raise the limit by one, which frees index LIMIT alone. The bench's
-    // limit moves first, because the block may name that index before the
-    // write's response arrives.
-    buffer_frames = LIMIT + 1;
-    reg_write(REG_BUFFER_FRAMES, LIMIT + 1);
-    wait_cycles(300);
-    held = held_frames();
-    $display("%0t registers: %0d frames held with BUFFER_FRAMES at %0d", $time, held, LIMIT + 1);
-    if (held != LIMIT + 1 - TAILS || frames_written != written + 1)
-      fail($sformatf("%0d frames held, %0d written after BUFFER_FRAMES rose to %0d, expected %0d and one",
-                     held, frames_written - written, LIMIT + 1, LIMIT + 1 - TAILS));
-    if (!u_owner.owner.exists(LIMIT) || u_owner.owner[LIMIT] != u_owner.RESERVED)
-      fail($sformatf("index %0h is not a reserved tail after BUFFER_FRAMES rose to %0d", LIMIT, LIMIT + 1));
+    // Raise the limit one index at a time. Each step frees index LIMIT + r
+    // of ring r alone, since every ring before it has used its own. The
+    // bench's limit moves first, because the block may name that index
+    // before the write's response arrives.
+    for (int ring = 0; ring < 8; ring++) begin
+      buffer_frames = LIMIT + ring + 1;
+      reg_write(REG_BUFFER_FRAMES, 32'(LIMIT + ring + 1));
+      wait_cycles(200);
+      held = held_frames();
+      $display("%0t registers: %0d frames held with BUFFER_FRAMES at %0d", $time, held, LIMIT + ring + 1);
+      if (held != LIMIT + ring + 1 - TAILS || frames_written != written + ring + 1)
+        fail($sformatf("%0d frames held, %0d written after BUFFER_FRAMES rose to %0d, expected %0d and %0d",
+                       held, frames_written - written, LIMIT + ring + 1, LIMIT + ring + 1 - TAILS, ring + 1));
+      if (!u_owner.owner.exists(LIMIT + ring) || u_owner.owner[LIMIT + ring] != u_owner.RESERVED)
+        fail($sformatf("index %0h is not a reserved tail after BUFFER_FRAMES rose to %0d", LIMIT + ring, LIMIT + ring + 1));
+    end
 
     // Restore the reset value and drain the waiting frames
     buffer_frames = 32'h0001_0000;
