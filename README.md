@@ -12,48 +12,54 @@ macros and 32 queues per port.
 
 ![The placed top: four partitions on the west, the top's macros and logic east of them, and the memory controller's notch in the northeast](runs/voq_place.png)
 
-The picture shows the top placed at commit 485951e, a run that stopped only
-on port 3 lying 36 nm above the core, which the next commit fixed. It is made
-by `make images`, which also draws one placed partition
+The picture shows the top placed at commit a1fa35c (record voq_place_10).
+It is made by `make images`, which also draws the placed partition
 (`runs/voq_port_place.png`).
 
-The design is not signed off. The partition is carried through a first
-clock tree to global route, which overflows in the channels between its
-banks, and the top through placement. Neither level has a routed database,
-GDS or a sign-off run after placement, so most sign-off checks stand open in
-`signoff/pending`.
+The design is not signed off. The partition is routed to GDS and has had
+one whole sign-off run, which leaves setup, port skew, slew, IR drop, one
+router marker and the gate-level runs open. The top is placed and is not
+yet within its timing or size targets, and it has no clock tree, routing or
+sign-off run after placement. Every miss stands in `signoff/pending` with
+its figure.
 
 ## Targets and results
 
 Layout figures are at SS (0.63 V, 100 C) with 5% OCV and the specification's
-uncertainty. They rest on the SRAMs' typical-only views and on placement
-parasitics, so they are estimates. The bench figures come from the workload
-run of the testbench on the RTL.
+uncertainty, hold at FF. They rest on the SRAMs' typical-only views, so they
+are estimates. The bench figures come from the workload run of the
+testbench on the RTL. Records are in `runs/`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| port rate | at least 1 cell per MAC cycle | 1.0 | bench `workload`, 080ae25 |
-| memory write rate | at least 0.5 frames per cycle | 0.5 | bench `workload`, 080ae25 |
-| memory read rate, 64 queues, R_max 100 cycles | at least 0.5 frames per cycle | 0.5016 | bench `workload`, 080ae25 |
-| grant to read request | at most 7 core cycles | 3 | bench `workload`, 080ae25 |
-| partition cells | about 24,000 (at most 1.5 times 48,000 at synthesis) | 33,876 at synthesis, 34,018 placed | CI run of 733c733, voq_port_place_13 |
-| top cells | about 17,000 (at most 1.5 times 34,000 at synthesis) | 95,964 at synthesis, 99,209 placed (**miss**) | CI run of 733c733, voq_place_5 |
-| partition setup, core_clk, placed | within about 44 ps of the period | -34 ps (-15 ps on the earlier floorplan) | voq_port_place_14, 67e3108 |
-| partition setup after the clock tree | 0 ps at sign-off | -24 ps (-3 ps apart from `scan_en`) on the earlier floorplan, -7 ps on the committed one | voq_port_cts_1, voq_port_route_2 |
-| partition hold at FF after the tree | 0 ps | +13 ps, +14 ps on the committed floorplan | voq_port_cts_1, voq_port_route_2 |
-| top setup, core_clk, placed | within about 44 ps of the period | -544 ps, -482 ps with scan held low (**miss**) | voq_place_5, f605090 |
-| core_clk insertion, partition | at most 595 ps | 320 ps | voq_port_cts_1 |
-| core_clk skew in a partition | at most 80 ps | 81 ps on the worst launch and capture pair, 89 ps across all sinks (**miss**) | voq_port_cts_1 |
-| mac_clk insertion and skew | at most 350 ps and 80 ps | 139 ps and 64 ps on the worst pair | voq_port_cts_1 |
-| hold buffers, partition | under 10% of cell area | 6.4%, 7.0% on the committed floorplan | voq_port_cts_1, voq_port_route_2 |
-| SLVT share | at most 28% of cells | partition 14.9% placed, top 25.9% placed (34.5% at synthesis) | voq_port_place_13, voq_place_5 |
-| partition utilization | 54% at the floorplan | 56.8% placed | voq_port_place_13 |
-| mutants, partition | sign-off bars 85% and 70% | 26 of 30, 20 of 20 | `signoff run` mutants, 70c1a5d |
-| mutants, top | sign-off bars 85% and 70% | 25 of 30 (**miss**), control draw passes | `signoff run` mutants, 70c1a5d |
-| partition global route | no overflow | 5,444 on the committed floorplan (**miss**), 46,191 before | voq_port_route_2 (trial C), voq_port_route_1 |
-| line and branch coverage | at least 90% each, from RTL freeze | top 99.3% and 98.1%, partition 98.8% and 94.7% | `signoff run --only coverage`, 70c1a5d and 0781706 |
-| scan chains, partition | every flop on a chain of one clock | 4 chains, 4,922 flops, shift simulation passes | `make scan-check`, f281f55 |
-| routing, IR drop, DRC, LVS, insertion and skew across the hierarchy | see `signoff/voq.limits.toml` | not run | |
+| port rate | at least 1 cell per MAC cycle | 1.0 | bench `workload`, 77fc024 |
+| memory write rate | at least 0.5 frames per cycle | 0.5 | bench `workload`, 77fc024 |
+| memory read rate, 64 queues, R_max 100 cycles | at least 0.5 frames per cycle | 0.5016 | bench `workload`, 77fc024 |
+| grant to read request | at most 7 core cycles | 3 | bench `workload`, 77fc024 |
+| partition cells | about 24,000 (at most 1.5 times 48,000 at synthesis) | 33,876 at synthesis, 34,396 placed, 41,726 routed | CI trial of ed55ff9, voq_port_route_5 |
+| top cells | about 17,000 (at most 1.5 times 34,000 at synthesis) | 68,625 at synthesis (**miss**), from 95,964 | CI trial of ed55ff9, voq_synth_area |
+| partition setup, placed | within about 44 ps of the period | -37 ps | voq_port_route_4, f4ca6f0 |
+| partition setup, routed | 0 ps | -115 ps on extracted parasitics (**miss**), -10 ps at global route | voq_port_route_5, 611c12f |
+| partition hold, routed | 0 ps | +3 ps at sign-off | voq_port_route_5, 611c12f |
+| top setup, placed, functional mode | within about 44 ps of the period | -440 ps on partition 3's scan ports and the raw resets, -137 ps in the top's own paths (**miss**) | voq_place_10, a1fa35c |
+| fill-count loop, routed | one cycle | -12.6 ps (**miss**) | `make targets`, voq_port_route_5 |
+| credit-pick loop, placed | one cycle | -122 ps (**miss**), -2 ps in an earlier placement of the same logic | voq_place_10, voq_place_7 |
+| partition global route | no overflow | 2 edges over by one track (**miss**), from 5,444 | voq_port_route_4 |
+| partition detailed route | no violation | 1 M4 spacing marker (**miss**), from 34,927 on the trial | voq_port_route_5 |
+| core_clk insertion, partition | at most 595 ps, base tree 450 ps | 398 ps | `make targets`, voq_port_route_5 |
+| core_clk skew in a partition | at most 80 ps | 97 ps (**miss**) | `make targets`, voq_port_route_5 |
+| port skew at the partition's port registers | sign-off bar 44 ps | 63 ps (**miss**) | voq_port_route_5 |
+| mac_clk insertion and skew | at most 350 ps and 80 ps | 128 ps and 19 ps | `make targets`, voq_port_route_5 |
+| hold buffers, partition | under 10% of cell area | 8.4% | `make targets`, voq_port_route_5 |
+| SLVT share | at most 28% of cells | partition 13.3% routed, top 36.9% at synthesis and 32.6% placed (**miss**) | voq_port_route_5, voq_place_10 |
+| static IR drop, partition | at most 1.0% from its pins | 1.07% on VDD, 1.39% on VSS (**miss**) | voq_port_route_5 |
+| partition DRC, LVS, antennas | clean | clean | voq_port_route_5 |
+| partition utilization | 54% at the floorplan | 54.0% at the floorplan, 60.4% routed | `make targets`, voq_port_route_5 |
+| mutants, partition | sign-off bars 85% and 70% | 28 of 30, 20 of 20 | CI trial of ed55ff9 |
+| mutants, top | sign-off bars 85% and 70% | 27 of 30, 19 of 20 | `signoff run` mutants, 8968df5 |
+| line and branch coverage | at least 90% each, from RTL freeze | partition passes (voq_port_route_5); top 99.3% and 98.1% at 70c1a5d, not measured since | `signoff run --only coverage` |
+| scan chains, partition | every flop on a chain of one clock | 4 chains, shift simulation passes at f281f55, not run on the new placement | `make scan-check` |
+| top routing, IR drop, DRC, LVS, offsets, flat timing | see `signoff/voq.limits.toml` | not run | |
 
 ## Documents
 
@@ -81,7 +87,10 @@ installs what the image lacks.
 | `.ci/run` | the test command: bench and mutants at both levels, the partition's flow through placement with its gates, the floorplan check and its bad case, the partition's views, the top's synthesis and the early checks of both levels |
 | `make port` | the partition from synthesis through placement, each stage saved in `build/voq_port/` |
 | `make top` | the top through placement, on the placed partition's views |
-| `make port-cts`, `make port-route`, `make port-final` | the partition's clock tree with setup and hold repair, its global route, and its detailed route, fill and GDS |
+| `make port-cts`, `make port-route`, `make port-final` | the partition's clock tree with setup and hold repair, its global route with repair, and its detailed route, fill, extraction and GDS (about 85 minutes at six threads) |
+| `signoff run signoff/voq_port.toml` | the whole sign-off run of the routed partition |
+| `make targets LEVEL=voq_port` or `LEVEL=voq` | the project's own target scripts (clock trees, offsets, hold-buffer and SLVT shares, loops, channels, flat timing) and their bad cases, described in `tests/targets/README.rst` |
+| `make check` | the floorplan and scan check of the placed partition |
 | `make images` | the layout pictures of both placed levels |
 | `make scan-check` | the scan shift simulation through every chain of the placed partition |
 | `make xcheck`, `make xcheck-netlist` | the four-state simulation of both levels, on the RTL or on the netlists |
@@ -102,51 +111,72 @@ Closed in this state of the design:
   at both levels and hold every throughput figure. The Python reference
   model gives the tail-drop and flush cases, and both Murphi models pass
   (`make model`).
-- The partition's mutants pass both bars.
-- The partition is placed on its designed floorplan within the timing target
-  (-34 ps), with scan chains that the shift simulation passes, and has a
-  first clock tree within the insertion and hold-buffer targets, with
-  core_clk skew 1 to 9 ps over its target.
-- The four-state check passes at both levels on the RTL and on the placed
-  or synthesized netlists.
-- CI runs on a clean clone in about 10 to 13 minutes.
+- Mutants pass both bars at both levels. The RTL's assertions run in every
+  bench run, since Verilator compiles concurrent assertions, and start
+  checking with the first reset. Each of the three added last (frame beats,
+  threshold writes, free-cache frame flags) and the index buffers' nonempty
+  check were seen to fail once in a bench run on a scratch copy of the RTL
+  with the property broken. Mutant runs leave the assertions out, and the
+  four-state check removes them.
+- The partition is placed on its floorplan within the timing target
+  (-37 ps), routed globally with 2 edges over by one track and repaired to
+  -10 ps, routed in detail to one marker, streamed to GDS, and run through
+  every sign-off check. Of these, design, bench, coverage, mutants, size,
+  structure, equivalence, RTL match, crossings, placement, macros, grid,
+  antennas, power, DRC, LVS, corners, parasitics, constraints and
+  exceptions pass (record voq_port_route_5).
+- The project's target scripts run at both levels and each fails on its bad
+  case (`make targets`). On the routed partition, insertion, the MAC clock,
+  hold buffers and SLVT pass.
+- CI runs on a clean clone in about 9 to 13 minutes.
 
-Open, each with its figure in `signoff/pending` or below:
+Open, each with its figure in `signoff/pending`:
 
-- The top has 95,964 cells at synthesis against at most 51,000 (1.5 times 34,000). Most of
-  it is flop storage of 512-bit beats and 32-bit frame indexes (index
-  buffers, the write arbiter's frame slots, the write port register and the
-  read buffer's output queue), which the plan's estimate did not count.
-- The top's placed setup is -544 ps, -482 ps with the scan inputs held low.
-  The worst register paths are the 512-bit frame beats from the partitions
-  (-341 ps), the `mem_wr_ready` fan-out into the write port register and the
-  scan enable tree. The flow runs no `repair_timing` at placement yet.
-- The top's mutants miss the bar of the full draw (25 of 30 caught against 26). The
-  survivors are listed by `signoff run` in its report.
-- The partition's global route still overflows. Where the banks' read and
-  write data cross the neighbouring banks it overflowed by 46,191, and the
-  committed floorplan, which lifts the banks off the south edge, cut that to
-  5,444 in its trial (record voq_port_route_2). It has no clean detailed
-  route or GDS yet, and neither level has a sign-off run after placement. Scheduled clock offsets, the offsets table,
-  flat timing across the hierarchy, IR drop and the hand-off views are not
-  made.
-- The bound on the raw resets spans both levels, and the partition's view
-  leaves only 178 ps of the 888.9 ps for the top, so `core_rst_n` to
-  `u_port3` reads -988 ps. The bound must be split between the levels.
-- Placement of the partition moves by tens of picoseconds when its netlist
-  changes slightly (records voq_port_place_9 to 14), so its -34 ps is one
-  sample.
-- The RTL's assertions are not compiled into the bench runs on the RTL,
-  and the three added last (frame beats, threshold writes, free-cache frame
-  flags) have not been seen to fail. In the gate-level runs of the
-  partition, where the top stays RTL, the write arbiter's assertions fire at
-  time 0 on the random start state before the reset reaches them, so every
-  such run stops there (`voq_port:gatesim` in the pending list).
-- Four partition mutants survive although the bar is met: the reset of the
-  admit stage's slot, a class constant in the dequeue decode, bit 13 of a
-  pending threshold and the pending-write hit.
-- The ring overflow margin has been reasoned through but not run at its
-  limit: no bench run sets the high mark to 224 with the reads in flight
-  crowded into one bank group.
-- The Murphi models do not yet have the cycles that the pipelined free
-  cache and head state added (*Queue protocol*, section Model checking).
+- The routed partition misses setup by 115 ps, on the register read of a
+  threshold through the admit stage's 64-way select, where a buffer drives
+  108 loads. About 105 ps are lost from global route to extraction, and the
+  flow has no repair or ECO after detailed routing yet. The fill-count loop
+  reads -12.6 ps there.
+- Inside the partition, core_clk skew is 97 ps against 80 ps and the port
+  registers' skew 63 ps against 44 ps. 227 pins exceed the 320 ps slew
+  limit, and `scan_in[2]` has no port buffer, because the chains are
+  stitched after the port buffers are inserted.
+- The partition's static IR drop is 1.07% on VDD and 1.39% on VSS against
+  its 1.0% share, with both peaks in the FIFO block, which only one or two
+  M5 straps of each net cross. One M4 spacing marker is left in bank 1's
+  9.6 um pin channel.
+- The top has 68,625 cells at synthesis against at most 51,000. The free
+  cache and the write arbiter were cut from 95,964 (record
+  voq_synth_area); the read buffer and head state still hold 512-bit beats
+  in flops.
+- The top's placed setup is -440 ps in the functional mode. The worst paths
+  cross the levels: partition 3's scan ports, which the partition's view
+  times in the functional mode, and the raw resets, whose bound is not yet
+  split between the levels (the partition's view leaves 178 ps of the
+  888.9 ps to the top). In the top's own logic the worst are a top scan
+  chain's end (-137 ps) and the credit-pick loop (-122 ps), which read
+  -2 ps in another placement of the same logic. The top's SLVT share is
+  36.9% at synthesis against 28%.
+- The top has no clock tree, routing, GDS or sign-off run after placement,
+  so flat timing, the offsets table and the top's IR drop are not measured.
+  No scheduled offsets are applied at either level yet.
+- The gate-level runs of the partition stopped at time 0 on the write
+  arbiter's assertions in the sign-off run of the routed partition. The
+  top's assertions now start with the first reset, and no gate-level run
+  has been made since.
+- Two partition mutants survive although the bar is met: the reset of the
+  admit stage's slot, which lets an update win over the clear only in the
+  first cycle of a reset that clears it again every cycle, and a class bound
+  in the dequeue decode that no port can reach. Three top mutants survive:
+  the ring macro's enable and a tail-address bit, which appear equivalent,
+  and the SECDED syndrome, which only a check-bit error inside the macro
+  could show.
+- Placement moves by tens of picoseconds between small netlist changes at
+  both levels, and the top's global placement puts hundreds of cells in the
+  notch, which the flow then moves out.
+- The ring overflow margin at the highest high mark (224) has been reasoned
+  through but not run. The Murphi models do not have the cycles that the
+  pipelined free cache, head state and write arbiter added (*Queue
+  protocol*, section Model checking). The bench's tag-order check follows
+  the free cycles that *Queue protocol* gives, so a change of those cycles
+  needs the bench changed with it.
