@@ -117,8 +117,10 @@ been made yet, so the entries that name them are planned.
      - Insertion is measured late at SS with derates, the base tree is held
        to 450 ps, and the banks sit at the partition's east end near the
        clock entry.
-     - insertion and skew script at each level and flat, with the offsets
-       table, planned after the clock tree
+     - ``make targets`` (``clock_tree``, ``offsets``, ``flat_timing``):
+       the routed partition gives 398 ps of core_clk insertion
+       (voq_port_route_5); the top's tree, the offsets and the flat run
+       are planned
    * - R10
      - Picking the destination and then the queue inside it is about 26 gate
        levels, about 1,077 ps at SS, and an offset cannot help a loop on the
@@ -126,8 +128,9 @@ been made yet, so the entries that name them are planned.
      - medium
      - The queue picks of all 16 destinations run in parallel with the
        destination arbitration, and the grant only selects.
-     - placed loop timing at SS at both levels (runs/), routed timing
-       planned
+     - ``make targets`` (``loops``) and the placement records: the
+       credit-pick loop reads -2 ps and -122 ps in two top placements of the
+       same logic (voq_place_7, voq_place_10); routed timing is planned
    * - R11
      - The kit's SRAM models OR a write into the old word or lack the right
        pins. A tail word rewritten from 5 to 10 reads back 15, so the second

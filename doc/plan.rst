@@ -362,9 +362,13 @@ with a channel for its pins. The banks are placed MY, so their read pins
 face east toward the beat register at the east pins. Bank 0 is eastmost and
 bank 2 westmost, because banks 0 and 1 feed the first beat straight from
 their read pins, while bank 2 only loads the second-beat register. A strip
-of about 15 um is left between the last bank's channel and the east edge,
+of about 20 um is left between the last bank's channel and the east edge,
 so that the core-side pins beside the banks have their buffers and entry
-flops at the pins. ``frm_ready`` stands in the middle of the beat pins,
+flops at the pins and bank 0's read data has room to reach the beat flops.
+The banks stand 9.6 um apart and 21.6 um above the south edge, so that the
+read and write data that pass a neighbouring bank run in the rows below
+the banks instead of across them. Cells along the banks' long edges are
+held to 30% density, because the rows there carry the data of every bank. ``frm_ready`` stands in the middle of the beat pins,
 because it feeds every beat flop. Macros are placed R0 or MY only, because
 their pins are on M4 along one vertical edge. The partition routes signals
 on M1 to M5 and brings its supply pins out on M6.
