@@ -36,8 +36,8 @@ testbench on the RTL. Records are in `runs/`.
 | memory write rate | at least 0.5 frames per cycle | 0.5 | bench `workload`, 77fc024 |
 | memory read rate, 64 queues, R_max 100 cycles | at least 0.5 frames per cycle | 0.5016 | bench `workload`, 77fc024 |
 | grant to read request | at most 7 core cycles | 3 | bench `workload`, 77fc024 |
-| partition cells | about 24,000 (at most 1.5 times 48,000 at synthesis) | 33,876 at synthesis, 34,396 placed, 41,726 routed | CI trial of ed55ff9, voq_port_route_5 |
-| top cells | about 17,000 (at most 1.5 times 34,000 at synthesis) | 68,625 at synthesis (**miss**), from 95,964 | CI trial of ed55ff9, voq_synth_area |
+| partition cells | about 24,000 (at most 1.5 times 48,000 at synthesis) | 33,894 at synthesis, 34,396 placed, 41,726 routed | CI trial of c7db9b1, voq_port_route_5 |
+| top cells | about 17,000 (at most 1.5 times 34,000 at synthesis) | 68,585 at synthesis (**miss**), from 95,964 | CI trial of c7db9b1, voq_synth_area |
 | partition setup, placed | within about 44 ps of the period | -37 ps | voq_port_route_4, f4ca6f0 |
 | partition setup, routed | 0 ps | -115 ps on extracted parasitics (**miss**), -10 ps at global route | voq_port_route_5, 611c12f |
 | partition hold, routed | 0 ps | +3 ps at sign-off | voq_port_route_5, 611c12f |
@@ -51,12 +51,12 @@ testbench on the RTL. Records are in `runs/`.
 | port skew at the partition's port registers | sign-off bar 44 ps | 63 ps (**miss**) | voq_port_route_5 |
 | mac_clk insertion and skew | at most 350 ps and 80 ps | 128 ps and 19 ps | `make targets`, voq_port_route_5 |
 | hold buffers, partition | under 10% of cell area | 8.4% | `make targets`, voq_port_route_5 |
-| SLVT share | at most 28% of cells | partition 13.3% routed, top 36.9% at synthesis and 32.6% placed (**miss**) | voq_port_route_5, voq_place_10 |
+| SLVT share | at most 28% of cells | partition 13.3% routed, top 37.9% at synthesis and 32.6% placed (**miss**) | voq_port_route_5, voq_place_10 |
 | static IR drop, partition | at most 1.0% from its pins | 1.07% on VDD, 1.39% on VSS (**miss**) | voq_port_route_5 |
 | partition DRC, LVS, antennas | clean | clean | voq_port_route_5 |
 | partition utilization | 54% at the floorplan | 54.0% at the floorplan, 60.4% routed | `make targets`, voq_port_route_5 |
-| mutants, partition | sign-off bars 85% and 70% | 28 of 30, 20 of 20 | CI trial of ed55ff9 |
-| mutants, top | sign-off bars 85% and 70% | 27 of 30, 19 of 20 | `signoff run` mutants, 8968df5 |
+| mutants, partition | sign-off bars 85% and 70% | 28 of 30, 20 of 20 | CI trial of c7db9b1 |
+| mutants, top | sign-off bars 85% and 70% | 27 of 30, 19 of 20 | CI trial of c7db9b1 |
 | line and branch coverage | at least 90% each, from RTL freeze | partition passes (voq_port_route_5); top 99.3% and 98.1% at 70c1a5d, not measured since | `signoff run --only coverage` |
 | scan chains, partition | every flop on a chain of one clock | 4 chains, shift simulation passes at f281f55, not run on the new placement | `make scan-check` |
 | top routing, IR drop, DRC, LVS, offsets, flat timing | see `signoff/voq.limits.toml` | not run | |
@@ -128,7 +128,7 @@ Closed in this state of the design:
 - The project's target scripts run at both levels and each fails on its bad
   case (`make targets`). On the routed partition, insertion, the MAC clock,
   hold buffers and SLVT pass.
-- CI runs on a clean clone in about 9 to 13 minutes.
+- CI runs on a clean clone in about 8 to 13 minutes.
 
 Open, each with its figure in `signoff/pending`:
 
@@ -145,7 +145,7 @@ Open, each with its figure in `signoff/pending`:
   its 1.0% share, with both peaks in the FIFO block, which only one or two
   M5 straps of each net cross. One M4 spacing marker is left in bank 1's
   9.6 um pin channel.
-- The top has 68,625 cells at synthesis against at most 51,000. The free
+- The top has 68,585 cells at synthesis against at most 51,000. The free
   cache and the write arbiter were cut from 95,964 (record
   voq_synth_area); the read buffer and head state still hold 512-bit beats
   in flops.
@@ -156,7 +156,7 @@ Open, each with its figure in `signoff/pending`:
   888.9 ps to the top). In the top's own logic the worst are a top scan
   chain's end (-137 ps) and the credit-pick loop (-122 ps), which read
   -2 ps in another placement of the same logic. The top's SLVT share is
-  36.9% at synthesis against 28%.
+  37.9% at synthesis against 28%.
 - The top has no clock tree, routing, GDS or sign-off run after placement,
   so flat timing, the offsets table and the top's IR drop are not measured.
   No scheduled offsets are applied at either level yet.
@@ -170,7 +170,9 @@ Open, each with its figure in `signoff/pending`:
   in the dequeue decode that no port can reach. Three top mutants survive:
   the ring macro's enable and a tail-address bit, which appear equivalent,
   and the SECDED syndrome, which only a check-bit error inside the macro
-  could show.
+  could show. In the control draw the write arbiter's hold register's last
+  flag stuck at 1 survives, and no proof has settled whether it is
+  equivalent.
 - Placement moves by tens of picoseconds between small netlist changes at
   both levels, and the top's global placement puts hundreds of cells in the
   notch, which the flow then moves out.
