@@ -58,7 +58,8 @@ testbench on the RTL. Records are in `runs/`.
 | mutants, partition | sign-off bars 85% and 70% | 28 of 30, 20 of 20 | CI trial of c7db9b1 |
 | mutants, top | sign-off bars 85% and 70% | 27 of 30, 19 of 20 | CI trial of c7db9b1 |
 | line and branch coverage | at least 90% each, from RTL freeze | partition passes (voq_port_route_5); top 99.3% and 98.1% at 70c1a5d, not measured since | `signoff run --only coverage` |
-| scan chains, partition | every flop on a chain of one clock | 4 chains, shift simulation passes at f281f55, not run on the new placement | `make scan-check` |
+| scan chains, partition | every flop on a chain of one clock | 4 chains, 5,389 flops, shift simulation passes | `make scan-check`, 7aed1c6 |
+| no control output unknown after reset | four-state simulation | passes at both levels on the RTL | `make xcheck`, 7aed1c6 |
 | top routing, IR drop, DRC, LVS, offsets, flat timing | see `signoff/voq.limits.toml` | not run | |
 
 ## Documents
@@ -125,6 +126,8 @@ Closed in this state of the design:
   structure, equivalence, RTL match, crossings, placement, macros, grid,
   antennas, power, DRC, LVS, corners, parasitics, constraints and
   exceptions pass (record voq_port_route_5).
+- The scan shift simulation passes through every chain of the placed
+  partition, and the four-state check passes at both levels on the RTL.
 - The project's target scripts run at both levels and each fails on its bad
   case (`make targets`). On the routed partition, insertion, the MAC clock,
   hold buffers and SLVT pass.
