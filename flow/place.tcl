@@ -39,18 +39,40 @@ foreach blockage [$block getBlockages] {
 # Stitch the chains now that every flop has a place
 source flow/scan_stitch.tcl
 
+# Insert a buffer at a port's pin, inside the core
+proc buffer_at_pin {block bterm name args} {
+  set pin [$bterm getBBox]
+  set x [expr {min(max([$pin xCenter], [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax]) / 1e3}]
+  set y [expr {[$pin yCenter] / 1e3}]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -buffer_name $name {*}$args -location [list $x $y]
+}
+
 # Give each scan output a buffer of its own at the pin
 # A chain ends on a flop whose output also feeds logic, and the ports were
 # buffered before the chains existed.
 foreach bterm [$block getBTerms] {
-  if {![string match {scan_out*} [$bterm getName]]} {
+  if {[string match {scan_out*} [$bterm getName]]} {
+    buffer_at_pin $block $bterm scan_out_buffer -load_pins [get_ports [$bterm getName]]
+  }
+}
+
+# Give each scan input that drives a flop directly a buffer at the pin
+# A scan input without a load in the RTL gets no buffer from buffer_ports.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {![string match {scan_in*} [$bterm getName]] || $net eq "NULL"} {
     continue
   }
-  set pin [$bterm getBBox]
-  set x [expr {min(max([$pin xCenter], [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax]) / 1e3}]
-  set y [expr {[$pin yCenter] / 1e3}]
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -buffer_name scan_out_buffer \
-    -load_pins [get_ports [$bterm getName]] -location [list $x $y]
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] ne "SI"} {
+      set buffered 1
+    }
+  }
+  if {$buffered} {
+    continue
+  }
+  buffer_at_pin $block $bterm scan_in_buffer -net [get_nets [$net getName]]
 }
 estimate_parasitics -placement
 

@@ -142,8 +142,10 @@ Open, each with its figure in `signoff/pending`:
   reads -12.6 ps there.
 - Inside the partition, core_clk skew is 97 ps against 80 ps and the port
   registers' skew 63 ps against 44 ps. 227 pins exceed the 320 ps slew
-  limit, and `scan_in[2]` has no port buffer, because the chains are
-  stitched after the port buffers are inserted.
+  limit. `scan_in[2]` had no port buffer in that run, because the chains
+  are stitched after the port buffers are inserted; placement now gives
+  every scan input that drives a flop directly a buffer at its pin, which
+  no routed run has judged yet.
 - The partition's static IR drop is 1.07% on VDD and 1.39% on VSS against
   its 1.0% share, with both peaks in the FIFO block, which only one or two
   M5 straps of each net cross. One M4 spacing marker is left in bank 1's
