@@ -36,9 +36,9 @@ testbench on the RTL. Records are in `runs/`.
 | memory write rate | at least 0.5 frames per cycle | 0.5 | bench `workload`, 77fc024 |
 | memory read rate, 64 queues, R_max 100 cycles | at least 0.5 frames per cycle | 0.5016 | bench `workload`, 77fc024 |
 | grant to read request | at most 7 core cycles | 3 | bench `workload`, 77fc024 |
-| partition cells | about 24,000 (at most 1.5 times 48,000 at synthesis) | 33,894 at synthesis, 34,396 placed, 41,726 routed | CI trial of c7db9b1, voq_port_route_5 |
+| partition cells | about 24,000 (at most 1.5 times 48,000 at synthesis) | 33,894 at synthesis, 34,866 placed, 41,726 routed | CI trial of c7db9b1, `make port` at 80febf3, voq_port_route_5 |
 | top cells | about 17,000 (at most 1.5 times 34,000 at synthesis) | 68,585 at synthesis (**miss**), from 95,964 | CI trial of c7db9b1, voq_synth_area |
-| partition setup, placed | within about 44 ps of the period | -37 ps | voq_port_route_4, f4ca6f0 |
+| partition setup, placed | within about 44 ps of the period | -37 ps, -34 ps with the scan inputs buffered | voq_port_route_4 at f4ca6f0, `make port THREADS=6` at 80febf3 |
 | partition setup, routed | 0 ps | -115 ps on extracted parasitics (**miss**), -10 ps at global route | voq_port_route_5, 611c12f |
 | partition hold, routed | 0 ps | +3 ps at sign-off | voq_port_route_5, 611c12f |
 | top setup, placed, functional mode | within about 44 ps of the period | -440 ps on partition 3's scan ports and the raw resets, -137 ps in the top's own paths (**miss**) | voq_place_10, a1fa35c |
