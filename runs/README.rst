@@ -78,6 +78,8 @@ voq_synth_area           c9978f1  placement       -2,716    -10,220.2    --    -
 voq_synth_area           0809ca4  placement       -2,768    -9,547.7     --    --        --   84,107   67.4%
 voq_cts_1                41d3e79  clock tree      -317      -3.8         -190  --        --   76,595   66.8%
 voq_route_1              41d3e79  global route    -653      -134.3       -304  50,674    --   76,595   66.8%
+voq_cts_2                4ff6ca7  clock tree      -21       -0.10        -61   --        --   76,415   66.8%
+voq_route_2              4ff6ca7  global route    -678      -10.60       -121  36,871    --   76,415   66.8%
 =======================  =======  ==============  ========  ===========  ====  ========  ===  =======  =====
 
 The first top placement (record voq_place_1) stopped in legalization, so its
