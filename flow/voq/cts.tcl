@@ -123,13 +123,18 @@ proc register_mean {} {
 
 # Connect a buffer input to the nearest tree net early enough for its sink
 # A net is early enough when its driver's arrival leaves the buffer's own
-# delay before the target.
+# delay before the target. The partitions' trunks are left out, since the
+# register tree is delayed later and they are not.
 proc hang_input {iterm root_name target buffer_delay} {
   set block [ord::get_db_block]
   lassign [$iterm getAvgXY] found x y
   set best [$block findNet $root_name]
   set best_distance 1e12
   foreach net [tree_nets $best] {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match clkbuf_u_port* [[$driver getInst] getName]]} {
+      continue
+    }
     lassign [net_source $net] arrival dx dy
     set distance [expr {abs($dx - $x) + abs($dy - $y)}]
     if {$arrival <= $target - $buffer_delay && $distance < $best_distance} {
@@ -153,7 +158,7 @@ proc pad_clock {buffer sink target place label} {
   set count 0
   set step 0.0
   while {$arrival < $target - 10.0 && $count < 30} {
-    set wanted [expr {$step > 0 ? max(1, round(($target - $arrival) / $step)) : 1}]
+    set wanted [expr {$step > 0 ? max(1, min(30 - $count, round(($target - $arrival) / $step))) : 1}]
     for {set k 0} {$k < $wanted} {incr k} {
       set input [get_pins -of_objects [get_cells $buffer] -filter "direction == input"]
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -buffer_name clkbuf_${label}_delay_$count \
@@ -168,43 +173,97 @@ proc pad_clock {buffer sink target place label} {
   return [list $count $arrival]
 }
 
+# Drive each partition's core_clk pin from a trunk of its own
+# The pins hung on the root net came 188 to 241 ps after the clock pin,
+# since the root carried a 270 um wire to port 0. Each pin now gets the
+# strongest buffer beside it and a chain of repeaters every 60 um back to
+# the root, up the spine and along the notch's edge, and the earlier pins
+# are delayed to the latest.
+proc hang_partition_trunks {report} {
+  set block [ord::get_db_block]
+  set box [[$block findBTerm core_clk] getBBox]
+  set root_x [expr {[$box xCenter] / 1e3}]
+  set root_y [expr {[$box yCenter] / 1e3 - 1.0}]
+  set spacing 60.0
+  set heads {}
+  foreach {iterm root_name} $::partition_clocks {
+    set inst [$iterm getInst]
+    set pin [$inst getName]/core_clk
+    set label [string map {/ _} $pin]
+    $iterm connect [$block findNet $root_name]
+    estimate_parasitics -placement
+    lassign [$iterm getAvgXY] found x y
+    set x [expr {$x / 1e3}]
+    set y [expr {$y / 1e3}]
+    insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -buffer_name clkbuf_$label -net_name clkbuf_${label}_net \
+      -load_pins [get_pins $pin] -location [list [expr {$x + 1.0}] $y]
+    partition_clock_loads
+
+    # Add repeaters from the pin back toward the root
+    set column [expr {$x + 4.0}]
+    set rise [expr {$root_y - $y}]
+    set run [expr {$root_x - $column}]
+    set length [expr {abs($rise) + abs($run)}]
+    set head [[[$iterm getNet] getFirstOutput] getInst]
+    set count 0
+    for {set distance $spacing} {$distance < $length - $spacing / 2} {set distance [expr {$distance + $spacing}]} {
+      if {$distance <= abs($rise)} {
+        set point [list $column [expr {$y + ($rise < 0 ? -$distance : $distance)}]]
+      } else {
+        set point [list [expr {$column + ($run < 0 ? -1 : 1) * ($distance - abs($rise))}] $root_y]
+      }
+      set input [$head findITerm A]
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -buffer_name clkbuf_${label}_trunk_$count \
+        -load_pins [get_pins [$head getName]/A] -location $point
+      set head [[[$input getNet] getFirstOutput] getInst]
+      incr count
+    }
+    lappend heads $pin [$head getName] $count $label
+  }
+
+  # Delay the earlier pins to the latest
+  time_tree
+  set latest 0.0
+  foreach {pin head count label} $heads {
+    set latest [expr {max($latest, [late_arrival $pin])}]
+  }
+  foreach {pin head count label} $heads {
+    lassign [[[ord::get_db_block] findInst $head] getLocation] x y
+    set place [list [expr {$x / 1e3}] [expr {$y / 1e3}]]
+    lassign [pad_clock $head $pin $latest $place $label] delays arrival
+    set line [format "%s on its own trunk, %d repeaters, %d delay buffers, late arrival %.1f ps" \
+      $pin $count $delays $arrival]
+    puts $line
+    puts $report $line
+  }
+}
+
 # Hang the partitions' core_clk pins and the SRAM clock pins on the tree
-# Each pin is driven by a buffer of its own beside it. A partition pin gets
-# the strongest buffer there is, since the view gives the pin the load of
-# the partition's whole clock net, and is aimed at the registers' mean
-# less the partition's own insertion. An SRAM pin is aimed at the mean.
+# Each SRAM pin is driven by a buffer of its own beside it, aimed at the
+# registers' mean.
 proc hang_partition_clocks {} {
   set block [ord::get_db_block]
   time_tree
   lassign [register_mean] mean registers
   set insertion [view_insertion [[[lindex [partitions] 0] getMaster] getName]]
-  set target [expr {$mean - $insertion}]
-  puts [format "core_clk registers at the top: %d, mean late arrival %.1f ps, partition pins aimed at %.1f ps" \
-    $registers $mean $target]
+  puts [format "core_clk registers at the top: %d, mean late arrival %.1f ps" $registers $mean]
   set report [open $::reports/6_cts_partition_clocks.txt w]
-  puts $report [format "top registers %d, mean late arrival at SS %.1f ps, view insertion %.1f ps, target %.1f ps" \
-    $registers $mean $insertion $target]
+  puts $report [format "top registers %d, mean late arrival at SS %.1f ps, view insertion %.1f ps" \
+    $registers $mean $insertion]
+  hang_partition_trunks $report
 
-  set sinks {}
-  foreach {iterm root_name} $::partition_clocks {
-    lappend sinks $iterm $root_name BUFx24_ASAP7_75t_L 40.0 $target
-  }
   foreach {iterm root_name} $::sram_clocks {
-    lappend sinks $iterm $root_name BUFx4_ASAP7_75t_L 25.0 $mean
-  }
-  foreach {iterm root_name cell buffer_delay goal} $sinks {
     set inst [$iterm getInst]
     set pin [$inst getName]/[[$iterm getMTerm] getName]
     set label [string map {/ _ . _ \\ {} [ {} ] {}} $pin]
     lassign [$iterm getAvgXY] found x y
     set place [list [expr {($x + 1000) / 1e3}] [expr {$y / 1e3}]]
-    lassign [hang_input $iterm $root_name $goal $buffer_delay] net distance
+    lassign [hang_input $iterm $root_name $mean 25.0] net distance
     set buffer clkbuf_$label
-    insert_buffer -buffer_cell $cell -buffer_name $buffer -net_name ${buffer}_net \
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -buffer_name $buffer -net_name ${buffer}_net \
       -load_pins [get_pins $pin] -location $place
-    partition_clock_loads
     set buffer [[[[$iterm getNet] getFirstOutput] getInst] getName]
-    lassign [pad_clock $buffer $pin $goal $place $label] count arrival
+    lassign [pad_clock $buffer $pin $mean $place $label] count arrival
     set line [format "%s on %s, %.1f um from its driver, %d delay buffers, late arrival %.1f ps" \
       $pin $net $distance $count $arrival]
     puts $line

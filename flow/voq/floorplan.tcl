@@ -74,41 +74,52 @@ foreach port $ports {
   incr index
 }
 
-# Put the free cache upright in the spine below the corner, pins to the west
+# Leave a band under the notch's south edge for the read port
+# The read data comes down from the pins on that edge, so its registers and
+# wires need rows there before the macros start.
 set channel 6.0
+set band 20.0
+set macro_top [expr {$notch_bottom - $band}]
+
+# Put the free cache upright on the south edge, east of the spine
+# In the spine it left the frame buses of ports 0 and 1 half the width on
+# their way to the corner.
 lassign [master_size $free_cache] width height
+set free_cache_left [expr {$notch_left + $channel}]
 place_macro -macro_name [$free_cache getName] \
-  -location [list [expr {$notch_left - $width}] [expr {$notch_bottom - $height}]] -orientation R0
+  -location [list $free_cache_left $margin] -orientation R0
+set free_cache_top [expr {$margin + $height}]
 
-# Put the tail state at the corner, south of the notch, pins to the west
-lassign [master_size $tail_macro] width height
-set tail_left [expr {$notch_left + $channel}]
+# Put the tail state on the free cache, pins to the west
+# Stacked there, it leaves the corner's southeast side to the write
+# arbiter's logic.
 place_macro -macro_name [$tail_macro getName] \
-  -location [list $tail_left [expr {$notch_bottom - $height - 1.0}]] -orientation R0
+  -location [list $free_cache_left [expr {$free_cache_top + $channel}]] -orientation R0
 
-# Put the read buffer under the notch's south edge at its east end
+# Put the read buffer below the band at the east end
 # Two columns of two, pins to the west, with the head state beside them.
 lassign [master_size [lindex $banks 0]] width height
 set column_left [expr {$core_right - 2 * $width - $channel}]
 set index 0
 foreach bank $banks {
   set x [expr {$column_left + ($index / 2) * ($width + $channel)}]
-  set y [expr {$notch_bottom - 1.0 - ($index % 2 + 1) * $height - ($index % 2) * 2.16}]
+  set y [expr {$macro_top - ($index % 2 + 1) * $height - ($index % 2) * 2.16}]
   place_macro -macro_name [$bank getName] -location [list $x $y] -orientation R0
   incr index
 }
 lassign [master_size $head_macro] head_width head_height
 place_macro -macro_name [$head_macro getName] \
-  -location [list [expr {$column_left - 2 * $channel - $head_width}] [expr {$notch_bottom - $head_height - 1.0}]] -orientation R0
+  -location [list [expr {$column_left - 2 * $channel - $head_width}] [expr {$macro_top - $head_height}]] -orientation R0
 
 # Block the notch on every layer
-# Rows that reach into it are cut at its west edge, so that no tap or cell
-# stands where the grid is left out.
+# Rows that reach into it or end on its south edge are cut at its west edge,
+# so that no tap or cell stands where the grid is left out and no rail runs
+# along the edge out of the straps' reach.
 set notch_x [expr {round($notch_left * 1000)}]
 set notch_y [expr {round($notch_bottom * 1000)}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= $notch_y || [$box xMax] <= $notch_x} {
+  if {[$box yMax] < $notch_y || [$box xMax] <= $notch_x} {
     continue
   }
   set site [$row getSite]
@@ -154,35 +165,52 @@ foreach pin [get_ports fab_*] {
 }
 set step 0.192
 lassign [master_size [lindex $banks 0]] bank_width bank_height
-set read_buffer_bottom [expr {$notch_bottom - 1.0 - 2 * $bank_height - 2.16}]
+set read_buffer_bottom [expr {$macro_top - 2 * $bank_height - 2.16}]
 place_pin_line $names M4 $die_width [expr {$read_buffer_bottom - 2.0 - [llength $names] * $step}] 0 $step
 
 # Write port on the notch's west inner edge, read port on its south inner edge
+# Each pin lies wholly outside the notch's obstruction, with one end on its
+# edge, because a pin that straddles it leaves its gcell no free track.
+proc pin_length {layer_name} {
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  set width [expr {[$layer getWidth] / 1e3}]
+  return [expr {max(2 * $width, ceil([$layer getArea] / $width / 0.012) * 0.012)}]
+}
 set names {}
 foreach pin [get_ports mem_wr_*] {
   lappend names [get_full_name $pin]
 }
 set step [expr {($core_top - $notch_bottom - 2.0) / [llength $names]}]
-place_pin_line $names M4 $notch_left [expr {$notch_bottom + 2.0}] 0 $step 0
+set x [expr {$notch_left - [pin_length M4] / 2}]
+place_pin_line $names M4 $x [expr {$notch_bottom + 2.0}] 0 $step 0
 set names {}
 foreach pin [get_ports {mem_rd_* mem_rsp_*}] {
   lappend names [get_full_name $pin]
 }
 set step [expr {($core_right - $notch_left - 6.0) / [llength $names]}]
-place_pin_line $names M5 [expr {$notch_left + 6.0}] $notch_bottom $step 0 0
+set y [expr {$notch_bottom - [pin_length M5] / 2}]
+place_pin_line $names M5 [expr {$notch_left + 6.0}] $y $step 0 0
 
 # Clocks on the notch's south edge beside its inner corner
-place_pin_line {core_clk cfg_clk} M5 [expr {$notch_left + 2.0}] $notch_bottom 1.0 0 0
+place_pin_line {core_clk cfg_clk} M5 [expr {$notch_left + 2.0}] $y 1.0 0 0
 
-# AXI4-Lite, resets and test on the south edge
+# Resets and test on the south edge under the spine, AXI4-Lite east of the free cache
 set names {}
-foreach pattern {axi_* core_rst_n cfg_rst_n scan_en test_mode scan_in* scan_out*} {
+foreach pattern {core_rst_n cfg_rst_n scan_en test_mode scan_in* scan_out*} {
   foreach pin [get_ports $pattern] {
     lappend names [get_full_name $pin]
   }
 }
 set south_left [expr {$port_left + $port_width + 2.0}]
-set step [expr {($core_right - $south_left) / [llength $names]}]
+set step [expr {($free_cache_left - 2.0 - $south_left) / [llength $names]}]
 place_pin_line $names M5 $south_left 0 $step 0
+set names {}
+foreach pin [get_ports axi_*] {
+  lappend names [get_full_name $pin]
+}
+lassign [master_size $free_cache] width height
+set axi_left [expr {$free_cache_left + $width + $channel}]
+set step [expr {($core_right - $axi_left) / [llength $names]}]
+place_pin_line $names M5 $axi_left 0 $step 0
 
 write_db $build/2_floorplan.odb
