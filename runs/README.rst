@@ -80,6 +80,8 @@ voq_cts_1                41d3e79  clock tree      -317      -3.8         -190  -
 voq_route_1              41d3e79  global route    -653      -134.3       -304  50,674    --   76,595   66.8%
 voq_cts_2                4ff6ca7  clock tree      -21       -0.10        -61   --        --   76,415   66.8%
 voq_route_2              4ff6ca7  global route    -678      -10.60       -121  36,871    --   76,415   66.8%
+voq_place_14             1a4b53d  placement       -18       -1.55        --    --        --   74,084   66.5%
+voq_cts_3                1a4b53d  clock tree      -10       -0.25        -52   --        --   76,432   66.8%
 =======================  =======  ==============  ========  ===========  ====  ========  ===  =======  =====
 
 The first top placement (record voq_place_1) stopped in legalization, so its
