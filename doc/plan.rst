@@ -331,20 +331,30 @@ layer and left out of the grid. The memory ports face its two inner edges.
 The four partitions stand in a column along the west edge, port 0
 southmost, each about 90 um high. A strip about 15 um wide west of them
 holds the top's MAC input buffers. The spine, between the partitions and
-the notch, holds ``write_arbiter``, ``tail_state`` and ``free_cache`` at the
-notch's southwest corner, where the four frame buses converge and the write
+the notch, holds the logic of ``write_arbiter``, ``tail_state`` and
+``free_cache`` at the notch's southwest corner, where the four frame buses converge and the write
 port leaves. Each partition's core-side pins sit on the part of its east
 edge nearest that corner. South of the notch, ``read_buffer`` is placed
 under the notch's south edge where read data enters, with ``head_state`` and
 ``deq_sched`` beside it, the fabric port along the east edge and the
 AXI4-Lite logic along the south edge.
 
+The top's macros stand south of the notch, none of them in the spine. The
+free cache's macro stands upright on the south edge, 6 um east of the
+spine, with its pins to the west, and the tail state's macro stands 6 um
+above it. The head state's and read buffer's macros start 20 um under the
+notch's south edge. That band of rows holds the read port's registers and
+the wires that come down from its pins. Every pin on the notch's edges lies
+just outside the notch's obstruction, with one end on the edge, so that the
+gcell holding it keeps its tracks.
+
 The fabric pins stand on the east edge just below the read buffer's macros,
 four M4 tracks apart, and the write port's pins line the notch's west edge.
 The registers of both ports are held beside their pins during global
 placement, so that the placer draws their logic toward the port. The read
-port's pins face the macros along the notch's south edge, which leaves no
-room for a band of registers, so its registers are placed freely.
+port's registers are placed freely in the band. The resets and the test
+pins stand on the south edge under the spine, and the AXI4-Lite pins east
+of the free cache.
 
 Partition size
 ~~~~~~~~~~~~~~
@@ -389,8 +399,9 @@ The spine is about 40 um wide because of its routing. Above the notch's
 corner it carries port 3's core-side signals (about 680 wires) beside the
 write port (about 610 wires), 1,290 wires in all. The vertical layers M3, M5
 and M7 give about 840 usable tracks in 18 um and about 1,870 in 40 um, so
-the wires take about 70% of them. The free-cache macro (20.3 by 166.6 um)
-fits upright in the spine below the corner.
+the wires take about 70% of them. Below the corner the spine carries the
+frame buses of ports 0 to 2 (about 530 wires each) up to the write arbiter,
+so it is kept free of macros along its whole height.
 
 The top routes signals up to M7. These sizes are starting figures, and the
 first synthesis replaces them.
