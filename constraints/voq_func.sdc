@@ -19,10 +19,5 @@ set_load 4 [get_ports {mem_wr_* mem_rd_*} -filter "direction == output"]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Scan ports
-# The tester drives scan_in and samples scan_out only while it shifts. With
-# scan_en at 0 every scan flop loads D, so no flop samples scan_in, but
-# neither the scan flops' SI checks nor the partitions' views follow
-# scan_en. scan_out shows the last flop of its chain and nothing samples it
-# here. Drop the setup checks of these ports and keep their hold checks.
-set_false_path -setup -from [get_ports scan_in*]
-set_false_path -setup -to [get_ports scan_out*]
+# Every scan port is gated by test_mode beside its pin, so the case analysis
+# above holds each one at 0 and none is timed here. The shift mode times them.

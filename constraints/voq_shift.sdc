@@ -11,5 +11,6 @@ set_load 10 [all_outputs]
 
 # The tester holds scan_en high for the whole shift.
 set_case_analysis 1 [get_ports scan_en]
-# The tester holds test_mode high, which routes each reset port past its synchronizer.
+# The tester holds test_mode high, which routes each reset port past its
+# synchronizer and opens the scan ports' gates.
 set_case_analysis 1 [get_ports test_mode]

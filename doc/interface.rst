@@ -415,7 +415,7 @@ Port                  Width  Meaning
                              domain directly, past its synchronizer
 ``scan_in``           24     chains 4k to 4k+3 run through partition k,
                              chains 16 to 23 through the top
-``scan_out``          24     0 until scan insertion
+``scan_out``          24     0 while ``test_mode`` is 0
 ====================  =====  =================================================
 
 Both are 0 in functional operation.

@@ -481,13 +481,17 @@ partition placed at commit 80febf3. The top's longest half, to partition
 3, is 401 ps (run record voq_place_13).
 
 The tester drives ``scan_in`` and reads ``scan_out`` only while it shifts,
-and the chip must not use ``scan_out`` while ``test_mode`` is 0. With
-``scan_en`` at 0 a scan flop's next state is its D input alone, so no flop
-samples ``scan_in``. The timer does not see this, because the kit's SI
-checks and the partition's views keep their arcs whatever ``scan_en`` is.
-The functional mode's constraints therefore drop the setup checks from
-``scan_in`` and to ``scan_out`` and keep their hold checks, and the shift
-mode times these ports at 250 MHz with 300 ps outside the block.
+with ``test_mode`` at 1. At the top every scan port passes through an AND
+gate with ``test_mode`` beside its pin (``scan_in_gate_N``,
+``scan_out_gate_N``, fed by the buffer ``scan_gate_enable``), which the
+placement stage puts in after it stitches the chains. With ``test_mode``
+held at 0 in the functional mode, every ``scan_out`` reads 0 and the first
+scan input of every chain sees 0, so the timer finds no path on these ports
+and the functional constraints need no exception for them. Without the
+gates the ports would be timed in that mode, because the kit's SI checks and
+the partition's views keep their arcs whatever ``scan_en`` is. The shift
+mode times the ports through the gates at 250 MHz with 300 ps outside the
+block.
 
 Power
 -----

@@ -147,8 +147,8 @@ Closed in this state of the design:
   bench's monitors start checking with the first reset of their domain.
 - The top is placed within its timing target (+6.7 ps in the functional
   mode, record voq_place_13) and its SLVT limit (26.0%). A raw reset's
-  cycle is split at the partitions' reset pins, the functional mode drops
-  the scan ports' setup checks, and repair may swap cells to SLVT before
+  cycle is split at the partitions' reset pins, the scan ports are gated
+  by `test_mode`, so the functional mode times none of them, and repair may swap cells to SLVT before
   those with slack to spare go back to LVT. The credit-pick loop reads
   +74.3 ps.
 - Line and branch coverage run in CI at both levels, and the RTL is frozen.
@@ -198,10 +198,10 @@ Open, each with its figure in `signoff/pending`:
   register tree to the partitions' registers; no run of that tree is
   recorded yet. Hold repair at the top is switched off, because it put in
   about 14,700 buffers that did not fit.
-- The functional mode's false path to `scan_out` rests on the interface's
-  rule that `scan_out` is not used while `test_mode` is low. No proof or
-  bench assertion covers it. The partition's own constraints still bound a
-  raw reset by a whole cycle inside, although the top takes half.
+- The scan ports' gates are put in by the placement stage, which has been
+  run once with them (record voq_scan_ports_1), but no later stage of the
+  top has. The partition's own constraints still bound a raw reset by a
+  whole cycle inside, although the top takes half.
 - The partition's reworked tree (record voq_port_cts_2) applies 64
   scheduled offsets of at most 104 ps to the admit stage's registers around
   the fill-count loop, and reads core_clk skew 75.6 ps and the fill-count
