@@ -212,6 +212,12 @@ clean:
 targets:
 	python3 tests/targets/run.py $(LEVEL)
 
+# Both levels timed flat at SS and FF in both modes, from the hand-off
+# netlists and parasitics, then the run's bad cases
+.PHONY: flat-timing
+flat-timing:
+	python3 tests/flat_timing/run.py
+
 # The routed partition's views, which the top's tree and routing read
 PORT_HANDOFF = build/voq_port/handoff/voq_port.lef build/voq_port/handoff/voq_port_slow.lib build/voq_port/handoff/voq_port_fast.lib
 .PHONY: port-handoff
@@ -251,6 +257,7 @@ signoff: top-final
 	signoff run signoff/voq.toml --out build/signoff/voq -j $(THREADS) || status=1; \
 	python3 tests/targets/run.py voq_port || status=1; \
 	python3 tests/targets/run.py voq || status=1; \
+	python3 tests/flat_timing/run.py || status=1; \
 	python3 tests/scan_shift/run.py voq_port || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	exit $$status

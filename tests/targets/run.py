@@ -18,7 +18,7 @@ SCRIPTS = {
                  ("loops", OPENROAD, {})],
     "voq": [("census", OPENROAD, {}), ("clock_tree", OPENROAD, {}), ("offsets", OPENROAD, {}),
             ("loops", OPENROAD, {}), ("channels", OPENROAD, {}),
-            ("flat_timing", STA, {"CORNER": "SS"}), ("flat_timing", STA, {"CORNER": "FF"})],
+            ("flat_timing", STA, {})],
 }
 
 # Bad cases: the script that builds the database, and for each target script
