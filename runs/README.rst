@@ -78,6 +78,7 @@ voq_synth_area           c9978f1  placement       -2,716    -10,220.2    --    -
 voq_synth_area           0809ca4  placement       -2,768    -9,547.7     --    --        --   84,107   67.4%
 voq_cts_1                41d3e79  clock tree      -317      -3.8         -190  --        --   76,595   66.8%
 voq_route_1              41d3e79  global route    -653      -134.3       -304  50,674    --   76,595   66.8%
+voq_scan_ports_1         f3104c1  placement       +7        0            --    --        --   74,375   66.6%
 =======================  =======  ==============  ========  ===========  ====  ========  ===  =======  =====
 
 The first top placement (record voq_place_1) stopped in legalization, so its
@@ -106,3 +107,7 @@ tree's figures are in record voq_cts_1. The detailed route of voq_route_1
 was stopped after its first pass with 164,519 violations, so the top has no
 DRC count yet. The congestion picture at the notch's corner is
 ``runs/voq_congestion.png`` (``make congestion``).
+Record voq_scan_ports_1 gives the first placement with the scan ports gated
+by ``test_mode``. Its stage stopped in its reports on a new check that
+counted the flow's own bound on the scan inputs, and its figures come from
+the reports run again on its saved database with the corrected check.

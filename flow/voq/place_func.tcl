@@ -4,12 +4,19 @@
 # leave out the shift paths that the flow keeps in view.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-# Count the paths left on the scan ports, which their gates hold constant
-set scan_paths [llength [find_timing_paths -from [get_ports scan_in*] -path_delay min_max -group_path_count 100]]
-incr scan_paths [llength [find_timing_paths -to [get_ports scan_out*] -path_delay min_max -group_path_count 100]]
-puts "scan ports, functional mode: $scan_paths timed paths"
-if {$scan_paths > 0} {
-  error "the functional mode times $scan_paths paths on the scan ports"
+# Count the checks left on the scan ports, which their gates hold constant
+# The flow's own bound on the scan inputs now ends at each gate's input, so
+# such path delays are left out of the count.
+set scan_checks 0
+foreach path [find_timing_paths -from [get_ports scan_in*] -path_delay min_max -group_path_count 100] {
+  incr scan_checks [expr {![$path is_path_delay]}]
+}
+foreach path [find_timing_paths -to [get_ports scan_out*] -path_delay min_max -group_path_count 100] {
+  incr scan_checks [expr {![$path is_path_delay]}]
+}
+puts "scan ports, functional mode: $scan_checks timed checks"
+if {$scan_checks > 0} {
+  error "the functional mode times $scan_checks checks on the scan ports"
 }
 
 report_worst_slack -max > $build/reports/5_place_func_wns.txt
