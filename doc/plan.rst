@@ -493,6 +493,17 @@ the partition's views keep their arcs whatever ``scan_en`` is. The shift
 mode times the ports through the gates at 250 MHz with 300 ps outside the
 block.
 
+The views leave out every path inside a partition and fix its clock
+arrivals, so both levels are also timed flat (``make flat-timing``). That
+run links both levels' final netlists, reads each level's SPEF, the
+partition's into every copy, and reads the top's sign-off constraints of
+both modes on the built tree. Inside each copy it adds what the partition's
+own constraints set there: the 10% derate of the two-clock macros and the
+one-cycle bound on the synchronizers' first stages. It judges setup at SS
+and hold at FF, and compares the paths inside each copy with the partition
+timed alone, because hold inside a block can read a few picoseconds worse
+flat. The guide *Flat timing* beside the script lists what fails it.
+
 Power
 -----
 

@@ -79,6 +79,7 @@ voq_synth_area           0809ca4  placement       -2,768    -9,547.7     --    -
 voq_cts_1                41d3e79  clock tree      -317      -3.8         -190  --        --   76,595   66.8%
 voq_route_1              41d3e79  global route    -653      -134.3       -304  50,674    --   76,595   66.8%
 voq_scan_ports_1         f3104c1  placement       +7        0            --    --        --   74,375   66.6%
+voq_flat_1               8dbede8  flat timing     -1,449    -84.1        -118  --        --   --       --
 =======================  =======  ==============  ========  ===========  ====  ========  ===  =======  =====
 
 The first top placement (record voq_place_1) stopped in legalization, so its
@@ -107,6 +108,10 @@ tree's figures are in record voq_cts_1. The detailed route of voq_route_1
 was stopped after its first pass with 164,519 violations, so the top has no
 DRC count yet. The congestion picture at the notch's corner is
 ``runs/voq_congestion.png`` (``make congestion``).
+Record voq_flat_1 times both levels flat on the top's second global route,
+with the top's parasitics estimated from that route and the routed
+partition's extraction; its WNS is on a scan input of that placement, which
+has no gates, and the worst path that a register launches reads -280 ps.
 Record voq_scan_ports_1 gives the first placement with the scan ports gated
 by ``test_mode``. Its stage stopped in its reports on a new check that
 counted the flow's own bound on the scan inputs, and its figures come from

@@ -65,7 +65,8 @@ testbench on the RTL. Records are in `runs/`.
 | scan chains, partition | every flop on a chain of one clock | 4 chains, 5,389 flops, shift simulation passes | `make scan-check`, 7aed1c6 |
 | no control output unknown after reset | four-state simulation | passes at both levels on the RTL | `make xcheck`, 7aed1c6 |
 | partition gate-level runs | every bench run on both netlists | pass from three random power-up states and all ones | `signoff run --only gatesim`, 50f87d1 |
-| top routing, IR drop, DRC, LVS, offsets, flat timing | see `signoff/voq.limits.toml` | not run | |
+| flat timing across the hierarchy | setup at SS and hold at FF met flat | -280 ps setup and -118 ps hold on the top's global route with estimated parasitics (**miss**) | voq_flat_1, 8dbede8 |
+| top routing, IR drop, DRC, LVS, offsets | see `signoff/voq.limits.toml` | not run | |
 
 ## Documents
 
@@ -100,7 +101,8 @@ installs what the image lacks.
 | `make handoff` | the hand-off views of each routed level: GDS, LEF (the top's without obstructions over the notch), Liberty at SS, FF and TT written one corner a session, netlist, SPEF and the sign-off SDC |
 | `make signoff` | both levels from a clean checkout to GDS, both sign-off runs, the hand-off views and the project's scripts |
 | `signoff run signoff/voq_port.toml` | the whole sign-off run of the routed partition |
-| `make targets LEVEL=voq_port` or `LEVEL=voq` | the project's own target scripts (clock trees, offsets, hold-buffer and SLVT shares, loops, channels, flat timing) and their bad cases, described in `tests/targets/README.rst` |
+| `make targets LEVEL=voq_port` or `LEVEL=voq` | the project's own target scripts (clock trees, offsets, hold-buffer and SLVT shares, loops, channels, clocks across the hierarchy) and their bad cases, described in `tests/targets/README.rst` |
+| `make flat-timing` | both levels timed flat from the hand-off netlists and SPEFs, at SS and FF in both modes, and its bad cases, described in `tests/flat_timing/README.rst` |
 | `make check` | the floorplan and scan check of the placed partition |
 | `make images` | the layout pictures of both placed levels |
 | `make scan-check` | the scan shift simulation through every chain of the placed partition |
@@ -189,8 +191,11 @@ Open, each with its figure in `signoff/pending`:
   80 um of the notch's corner, where wires to the memory ports' pins cross
   the notch's obstruction (record voq_route_1, `runs/voq_congestion.png`).
   The pins and the spine at the corner need a floorplan change. The top
-  therefore has no detailed route, GDS or sign-off run, and flat timing, the
-  offsets table and the top's IR drop are not measured.
+  therefore has no detailed route, GDS or sign-off run, and the offsets
+  table and the top's IR drop are not measured. Flat timing has only a
+  trial on the top's global route (record voq_flat_1), whose hold misses at
+  the partitions' pins come from 246 ps of skew between the top's and the
+  partitions' flops at FF.
 - The top's clock tree on the placed partition's views balanced the
   partitions' pins to the top's registers, since those views carry no clock
   insertion and give each clock pin 2.57 pF (record voq_cts_1). The tree
