@@ -1,9 +1,7 @@
 # Flat timing session
 
-# One corner and one mode a session, in sta. run.py sets the environment:
-# FLAT_LEVEL voq (both levels flat) or voq_port (the partition alone),
-# FLAT_CORNER SS or FF, FLAT_MODE func or shift, FLAT_OUT, FLAT_PORT_NETLIST,
-# FLAT_PORT_SPEF, and at the top FLAT_TOP_NETLIST and FLAT_TOP_SPEF.
+# One corner and one mode a session, in sta, on the files that run.py names
+# in the FLAT_* variables. FLAT_LEVEL voq_port times the partition alone.
 set level $::env(FLAT_LEVEL)
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
