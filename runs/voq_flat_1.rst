@@ -100,6 +100,21 @@ module renamed (``4 cells are not linked``), and
 ``tests/cases/flat_wrong_design.spef`` read as the top's parasitics
 (``8 names ... not found in the netlist``).
 
+The clock script of the target scripts was run on the same files
+(``tests/targets/flat_timing.tcl`` in ``sta`` with ``PORT_NETLIST``,
+``PORT_SPEF``, ``TOP_NETLIST`` and ``TOP_SPEF`` set), at SS:
+
+===========  ==============  ==============  =================================
+Clock        insertion       skew            limit
+===========  ==============  ==============  =================================
+core_clk     830.8 ps        337.2 ps        595 ps (450 base tree), 100 ps
+cfg_clk      791.1 ps        7.7 ps          595 ps, 100 ps
+mac_clk0..3  156.3-156.7 ps  18.8 ps         350 ps, 80 ps
+===========  ==============  ==============  =================================
+
+The latest core_clk sink is ``u_port0/u_pack/frm_data[215]`` and the
+earliest ``u_port3/u_admit/headroom[28][8]``, 396.3 ps apart from the
+earliest early arrival to the latest late one.
+
 Not run: the top's detailed route and extraction, so no flat figure here
-is a sign-off figure; the clock figures across the hierarchy
-(``make targets LEVEL=voq``), which need the top's hand-off files.
+is a sign-off figure.
