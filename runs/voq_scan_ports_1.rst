@@ -58,7 +58,12 @@ share, and the placement check's count on the placement without the gates. The 4
 (``u_axi/core_in_reset$_DFF_P_/D``), which the gates do not touch; it was
 not looked into here.
 
-Not run: the scan shift simulation at the top (``tests/scan_shift`` serves
-the partition alone, and its tracer passes only buffers and inverters, so
-it would stop at the gates), the top's later stages with the gates, hold
-at FF, and a sign-off run.
+The scan shift simulation does not run at the top. On this placement
+``python3 tests/scan_shift/run.py voq`` stops before simulating::
+
+  scan_shift: FAIL the plan names chains [16, 17, 18, 19, 20, 21, 22, 23], the netlist has 24 scan inputs
+
+because the partitions' chains 0 to 15 pass through the blocks, and its
+tracer follows only buffers and inverters, so it would also stop at the
+gates. Not run: the top's later stages with the gates, hold at FF, and a
+sign-off run.
