@@ -7,7 +7,10 @@ set block [ord::get_db_block]
 set reports $build/reports
 
 # Route every net on the level's own layers, which the loading sets
-detailed_route -output_drc $reports/8_route_drc.rpt -droute_end_iter 64 -verbose 1
+if {![info exists route_passes]} {
+  set route_passes 64
+}
+detailed_route -output_drc $reports/8_route_drc.rpt -droute_end_iter $route_passes -verbose 1
 
 # Save the routed layout before it is filled
 write_db $build/6_3_route.odb
