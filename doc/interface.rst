@@ -340,8 +340,9 @@ to a read-only register is ignored and answered ``OKAY``.
 Registers
 ---------
 
-Addresses are byte addresses. Counters are 32 bits, count up from 0 at a
-core reset, wrap, and are read-only.
+Addresses are byte addresses of 32-bit words, so their two low bits are
+ignored. Counters are 32 bits, count up from 0 at a core reset, wrap, and
+are read-only.
 
 Top registers, 0x0000 to 0x0FFF:
 

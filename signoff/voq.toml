@@ -42,6 +42,17 @@ lef = "build/voq_port/handoff/voq_port.lef"
 gds = "build/voq_port/6_final.gds"
 lib = { slow = "build/voq_port/handoff/voq_port_slow.lib", typical = "build/voq_port/handoff/voq_port_typical.lib", fast = "build/voq_port/handoff/voq_port_fast.lib" }
 
+# Ports left constant or unread
+[[allow]]
+what = "constant_output"
+names = ["fab_class[1]"]
+reason = "the block has two classes at 32 queues per port, so the class field's upper bit is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "the registers are 32 bits wide and addressed by word, so the byte offset of an AXI4-Lite address is not used"
+
 # Port budgets beyond the specification's
 # Scan ports carry the tester's 250 MHz shift, with 300 ps outside.
 [[timing.port]]

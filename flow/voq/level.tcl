@@ -41,8 +41,8 @@ set placement_steps {
 # 732 of them found no site (DPL-0036), most beside the read buffer's macros.
 set repair_hold 0
 
-# Stop the detailed route after eight passes
-# From the fifth pass on, the count fell by about 2% a pass (1,806 to 1,626
-# over four passes of 3.3 minutes), which would have taken hours to the
-# 64th. The markers left are read at sign-off.
+# Stop the detailed route after its eighth rip-up pass
+# From the fifth on, the count fell by about 2% a pass (1,806 to 1,626 over
+# four passes of 3.3 minutes), which would have taken hours to the 64th.
+# The markers left are read at sign-off.
 set route_passes 8
