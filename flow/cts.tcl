@@ -9,6 +9,7 @@ file mkdir $reports
 # Take the level's own steps around the tree, where it has them
 set tree_options {}
 set clock_steps {}
+set delay_block_leaves 1
 if {[file exists flow/$level/cts.tcl]} {
   source flow/$level/cts.tcl
 }
@@ -243,6 +244,7 @@ proc latest_arrival {pins} {
 }
 foreach clock_net $clock_nets {
   set leaf_arrivals {}
+  set block_leaves {}
   set latest 0.0
   dict for {net leaves} [leaf_parents [$block findNet $clock_net]] {
     foreach leaf $leaves {
@@ -251,11 +253,16 @@ foreach clock_net $clock_nets {
       dict set leaf_arrivals $leaf $arrival
       if {![llength [lmap term [$leaf_net getITerms] {expr {[[[$term getInst] getMaster] isBlock] ? 1 : [continue]}}]]} {
         set latest [expr {max($latest, $arrival)}]
+      } else {
+        dict set block_leaves $leaf 1
       }
     }
   }
   set delayed 0
   dict for {leaf arrival} $leaf_arrivals {
+    if {!$delay_block_leaves && [dict exists $block_leaves $leaf]} {
+      continue
+    }
     if {$arrival < $latest - $leaf_spread} {
       lassign [$leaf getLocation] x y
       insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -buffer_name clkbuf_delay \

@@ -5,6 +5,11 @@
 # gets a buffer of its own in the west strip after the tree.
 set tree_options {-clk_nets {core_clk cfg_clk}}
 
+# Leave the partitions' and SRAMs' own buffers undelayed by the flow
+# Their pins are aimed here, and a partition's pin must come early by the
+# partition's own insertion.
+set delay_block_leaves 0
+
 set clock_steps {
   before_tree {take_partition_clocks}
   after_tree {
@@ -184,7 +189,7 @@ proc hang_partition_trunks {report} {
   set box [[$block findBTerm core_clk] getBBox]
   set root_x [expr {[$box xCenter] / 1e3}]
   set root_y [expr {[$box yCenter] / 1e3 - 1.0}]
-  set spacing 60.0
+  set spacing 100.0
   set heads {}
   foreach {iterm root_name} $::partition_clocks {
     set inst [$iterm getInst]
@@ -199,21 +204,23 @@ proc hang_partition_trunks {report} {
       -load_pins [get_pins $pin] -location [list [expr {$x + 1.0}] $y]
     partition_clock_loads
 
-    # Add repeaters from the pin back toward the root
+    # Add repeaters from the pin back toward the root, the last beside it
     set column [expr {$x + 4.0}]
     set rise [expr {$root_y - $y}]
     set run [expr {$root_x - $column}]
     set length [expr {abs($rise) + abs($run)}]
+    set segments [expr {max(1, int(ceil($length / $spacing)))}]
     set head [[[$iterm getNet] getFirstOutput] getInst]
     set count 0
-    for {set distance $spacing} {$distance < $length - $spacing / 2} {set distance [expr {$distance + $spacing}]} {
+    for {set k 1} {$k <= $segments} {incr k} {
+      set distance [expr {$k < $segments ? $length * $k / $segments : $length - 2.0}]
       if {$distance <= abs($rise)} {
         set point [list $column [expr {$y + ($rise < 0 ? -$distance : $distance)}]]
       } else {
         set point [list [expr {$column + ($run < 0 ? -1 : 1) * ($distance - abs($rise))}] $root_y]
       }
       set input [$head findITerm A]
-      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -buffer_name clkbuf_${label}_trunk_$count \
+      insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -buffer_name clkbuf_${label}_trunk_$count \
         -load_pins [get_pins [$head getName]/A] -location $point
       set head [[[$input getNet] getFirstOutput] getInst]
       incr count
