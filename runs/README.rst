@@ -82,6 +82,7 @@ voq_cts_2                4ff6ca7  clock tree      -21       -0.10        -61   -
 voq_route_2              4ff6ca7  global route    -678      -10.60       -121  36,871    --   76,415   66.8%
 voq_place_14             1a4b53d  placement       -18       -1.55        --    --        --   74,084   66.5%
 voq_cts_3                1a4b53d  clock tree      -10       -0.25        -52   --        --   76,432   66.8%
+voq_cts_4                c6b34ff  clock tree      -21       -0.50        +10   --        --   90,868   67.5%
 voq_scan_ports_1         f3104c1  placement       +7        0            --    --        --   74,375   66.6%
 voq_flat_1               8dbede8  flat timing     -1,449    -84.1        -118  --        --   --       --
 =======================  =======  ==============  ========  ===========  ====  ========  ===  =======  =====

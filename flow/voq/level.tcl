@@ -36,10 +36,11 @@ set placement_steps {
   reports {source flow/voq/place_func.tcl}
 }
 
-# Leave hold unrepaired after the tree and at global route
-# Hold repair after the tree put 14,686 buffers into 9,978 endpoints, and
-# 732 of them found no site (DPL-0036), most beside the read buffer's macros.
-set repair_hold 0
+# Repair hold after the tree and at global route
+# On the floorplan with the read port's band, hold repair after the tree
+# put in 7,149 buffers and legalized them all. Before the band, 732 of
+# 14,686 found no site beside the read buffer's macros (DPL-0036).
+set repair_hold 1
 
 # Stop the detailed route after its eighth rip-up pass
 # From the fifth on, the count fell by about 2% a pass (1,806 to 1,626 over
