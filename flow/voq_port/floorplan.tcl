@@ -92,13 +92,70 @@ foreach regfile $regfiles {
 }
 
 # Cut the rows beside every macro
-# The cut on each side is a full channel, which keeps cells out of the pin
-# channels and leaves room to escape the M4 pins. The 2 um above and below
-# each macro leave tracks free where the read data, at the foot of each pin
-# edge, turns round the macro's corner.
+# The cut on the pin side is a full channel, which keeps cells out of the
+# pin channel and leaves room to escape the M4 pins. The backs of the
+# westmost FIFO column and of bank 2 face no channel, so they keep 1.08 and
+# 3 um instead, which gives placement 460 um2 more rows in a core that it
+# otherwise fills to 62%. Bank 2 keeps 3 um, because the admit stage's
+# wires run up its west edge and turn at its south-west corner. The 2 um
+# above and below each macro leave tracks free where the read data, at the
+# foot of each pin edge, turns round the macro's corner.
+set back_gaps [list $regfiles 1.08 $banks 3.0]
+set macro_gap_y 2.0
+set cuts {}
+foreach {group back_gap} $back_gaps {
+  set west_edge [tcl::mathfunc::min {*}[lmap macro $group {[$macro getBBox] xMin}]]
+  foreach macro $group {
+    set box [$macro getBBox]
+    set back [expr {[$box xMin] == $west_edge ? $back_gap : $channel}]
+    if {[$macro getOrient] eq "MY"} {
+      set left $back
+      set right $channel
+    } else {
+      set left $channel
+      set right $back
+    }
+    lappend cuts [list [expr {[$box xMin] - round($left * 1e3)}] [expr {[$box yMin] - round($macro_gap_y * 1e3)}] \
+      [expr {[$box xMax] + round($right * 1e3)}] [expr {[$box yMax] + round($macro_gap_y * 1e3)}]]
+  }
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set shortest [expr {20 * $site_width}]
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  set spans {}
+  foreach cut $cuts {
+    lassign $cut x1 y1 x2 y2
+    if {$y1 < [$row_box yMax] && [$row_box yMin] < $y2 && $x1 < [$row_box xMax] && [$row_box xMin] < $x2} {
+      lappend spans [list $x1 $x2]
+    }
+  }
+  if {![llength $spans]} {
+    continue
+  }
+  set origin [$row_box xMin]
+  set start $origin
+  set pieces {}
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span x1 x2
+    lappend pieces [list $start [expr {$origin + ($x1 - $origin) / $site_width * $site_width}]]
+    set start [expr {max($start, $origin + ($x2 - $origin + $site_width - 1) / $site_width * $site_width)}]
+  }
+  lappend pieces [list $start [$row_box xMax]]
+  set index 0
+  foreach piece $pieces {
+    lassign $piece x1 x2
+    set sites [expr {($x2 - $x1) / $site_width}]
+    if {$sites * $site_width >= $shortest} {
+      odb::dbRow_create $block [$row getName]_[incr index] [$row getSite] $x1 [$row_box yMin] \
+        [$row getOrient] [$row getDirection] $sites $site_width
+    }
+  }
+  odb::dbRow_destroy $row
+}
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-  -halo_width_x $channel -halo_width_y 2.0
+  -halo_width_x 0 -halo_width_y 0
 
 # Thin the cells along the banks' long edges
 # Buses leave the pin channels at both ends and turn east along the banks'
@@ -114,6 +171,16 @@ foreach bank $banks {
   create_blockage -region [list $left $top $right [expr {$top + $edge_band}]] -max_density 30
   create_blockage -region [list $left [expr {$bottom - $edge_band}] $right $bottom] -max_density 30
 }
+
+# Thin the cells west of the FIFO block
+# The macros' M2 and M4 obstructions close the block to horizontal wires,
+# so every net between these rows and the admit stage east of the block
+# runs through the rows below or above it. Filled like the rest of the
+# core, the west rows took 2,247 admit cells, and the route below the block
+# overflowed by 362, with wires cut through the macros. At 30% they hold
+# the MAC side's registers and the FIFO's write-side buffers.
+set fifo_west [expr {[[[lindex $regfiles 0] getBBox] xMin] / 1e3 - [lindex $back_gaps 1]}]
+create_blockage -region [list $core_left $core_bottom $fifo_west $core_top] -max_density 30
 
 # MAC side along the whole west edge, clock and reset in the middle
 source flow/pins.tcl
