@@ -22,7 +22,7 @@ set_global_routing_layer_adjustment M3 0.15
 set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5 0.15
 pin_access
-file delete -force $reports/7_congestion.rpt $reports/7_congestion_repaired.rpt
+file delete -force $reports/7_congestion.rpt $reports/7_congestion_repaired.rpt $reports/7_congestion_final.rpt
 global_route -congestion_report_file $reports/7_congestion.rpt -congestion_iterations 10 -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
@@ -48,24 +48,22 @@ proc overflow_of {path} {
 set overflow [overflow_of $reports/7_congestion.rpt]
 puts "overflow after global route: $overflow"
 if {$overflow <= 50} {
-  global_route -start_incremental
+  # Route every net again after each repair
+  # The incremental route stops with GRT-0232 on a layout that still
+  # overflows by a few tracks, even with -allow_congestion, so each repair
+  # is followed by a whole route (about 90 s).
   repair_design
   detailed_placement
-  global_route -end_incremental -allow_congestion
+  global_route -congestion_iterations 10 -allow_congestion
   estimate_parasitics -global_routing
 
-  global_route -start_incremental
   repair_timing -setup -repair_tns 100
   if {$repair_hold} {
     repair_timing -hold -hold_margin 10
   }
   detailed_placement
-  global_route -end_incremental -allow_congestion
   check_placement -verbose
   global_connect
-
-  # Route every net again, since the incremental route leaves the nets
-  # that the repair did not touch, and with them any overflow, as it was.
   global_route -congestion_report_file $reports/7_congestion_repaired.rpt -congestion_iterations 10 -allow_congestion -verbose
   estimate_parasitics -global_routing
   puts "overflow after repair: [overflow_of $reports/7_congestion_repaired.rpt]"
@@ -73,16 +71,16 @@ if {$overflow <= 50} {
   # Repair once more on the new routes
   # The clock nets are routed again too, which moved the beat flops' clock
   # by tens of picoseconds at the fast corner (hold -48 ps on frm_ready).
-  global_route -start_incremental
   repair_timing -setup -repair_tns 100
   if {$repair_hold} {
     repair_timing -hold -hold_margin 10
   }
   detailed_placement
-  global_route -end_incremental -allow_congestion
   check_placement -verbose
   global_connect
+  global_route -congestion_report_file $reports/7_congestion_final.rpt -congestion_iterations 10 -allow_congestion
   estimate_parasitics -global_routing
+  puts "overflow after the second repair: [overflow_of $reports/7_congestion_final.rpt]"
 }
 
 write_guides $build/route.guide
