@@ -39,6 +39,7 @@ voq_port_cts_2     cd7dcb4  clock tree      +0.1      0.00      +8    --        
 voq_port_route_6   cd7dcb4  global route    -177      -52.0     -116  362       --      40,934  60.0%
 voq_port_eco_1     08c9f5d  ECO route       -99       -9.70     -1    --        154     41,851  60.5%
 voq_port_eco_2     2bb61e1  ECO route       -73       -14.4     -5    --        397     41,878  60.6%
+voq_port_route_7   84c101e  global route    -113      -0.36     -1    23        --      40,777  60.2%
 =================  =======  ==============  ========  ========  ====  ========  ======  ======  =====
 
 Runs without a commit tried a change that was not kept; their records say
@@ -54,6 +55,9 @@ after ten passes at 1,695 violations. ECO 1 repaired route 5 in place, and its
 row gives a route cut short after 6 passes, extracted, as its record says.
 ECO 2 gives the first round of the two-round stage, with the changed nets
 estimated at the extraction's capacitance, after its 6-pass trial route.
+Route 7 gives the placement that keeps the admit stage out of the rows
+west of the FIFO block, after the repair at global route, which now routes
+every net again after each repair.
 
 Top ``voq``
 -----------
