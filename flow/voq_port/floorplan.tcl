@@ -99,7 +99,9 @@ foreach regfile $regfiles {
 # otherwise fills to 62%. Bank 2 keeps 3 um, because the admit stage's
 # wires run up its west edge and turn at its south-west corner. The 2 um
 # above and below each macro leave tracks free where the read data, at the
-# foot of each pin edge, turns round the macro's corner.
+# foot of each pin edge, turns round the macro's corner. The rows are cut
+# here, because tapcell cuts the same halo on every side of a macro, and
+# tapcell then only inserts its cells.
 set back_gaps [list $regfiles 1.08 $banks 3.0]
 set macro_gap_y 2.0
 set cuts {}
