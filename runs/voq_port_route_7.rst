@@ -124,3 +124,67 @@ utilization                    60.4%             60.0%             60.2%
 
 After its tree (T4 before routing) the partition read setup +2.6 ps and
 hold +8.7 ps, with core_clk insertion 388.4 ps and 4,815 hold buffers.
+
+Targets at global route
+-----------------------
+
+``make targets LEVEL=voq_port`` on this global route, with placement
+parasitics and the platform's clock wire figure as in record
+voq_port_route_6, passes every script, and each bad case fails on its own
+fault:
+
+=====================================  ================  ================
+figure                                 global route 6    global route 7
+=====================================  ================  ================
+core_clk skew, offsets aside           75.6 ps           70.5 ps
+core_clk base tree insertion           370.1 ps          368.3 ps
+core_clk insertion with offsets        452.1 ps          416.4 ps
+mac_clk insertion, skew                142.7, 29.0 ps    156.5, 39.2 ps
+fill-count loop setup slack            +9.8 ps           +30.7 ps
+scheduled offsets                      64                60
+hold buffers                           6.84%             6.70%
+SLVT share                             12.4%             13.3%
+=====================================  ================  ================
+
+The loop reads +30.7 ps here and -112.7 ps in the stage's own report,
+because the target script estimates wires from placement and so does not
+see the detour of the last global route.
+
+Detailed route
+--------------
+
+``make port-final THREADS=4`` at commit 84c101e started from this global
+route. Pin access and the first pass took about 20 minutes, and the first
+pass left 29,503 violations, against 27,392 in record voq_port_route_5 and
+32,809 in route 6::
+
+   [INFO DRT-0199]   Number of violations = 379.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   Short                0     82      2     13      2     22      0      0
+
+=====  ==========  ==========  ==========
+pass   route 5     route 6     route 7
+=====  ==========  ==========  ==========
+0      27,392      32,809      29,503
+1      9,350       --          11,335
+3      2,678       --          3,595
+8      475         --          1,006
+9      --          1,695       882
+10     284         --          625
+12     237         --          412
+13     --          --          379
+=====  ==========  ==========  ==========
+
+The count fell by a fifth to a quarter a pass up to pass 11, more slowly
+after it, and pass 12 alone took 8 minutes. The route had not finished
+when this record was written, so the markers, the extraction, the GDS, the
+ECO and the sign-off run of this layout are not in it.
+
+Open
+----
+
+The global route still overflows by 23 at bank 2's south-west corner and
+at the south mouth of its pin channel. The repair at global route ends on
+detours of its last whole route (-112.7 ps), which only a repair on the
+extracted layout (``make port-eco``) can take out. Placed setup is
+-61.9 ps, outside the plan's 44 ps.
