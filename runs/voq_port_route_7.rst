@@ -158,9 +158,10 @@ route. Pin access and the first pass took about 20 minutes, and the first
 pass left 29,503 violations, against 27,392 in record voq_port_route_5 and
 32,809 in route 6::
 
-   [INFO DRT-0199]   Number of violations = 379.
-   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
-   Short                0     82      2     13      2     22      0      0
+   [INFO DRT-0199]   Number of violations = 210.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4
+   Short                0     50      1      4      0     11      0
+   eolKeepOut           0     51      0      9      0     28      0
 
 =====  ==========  ==========  ==========
 pass   route 5     route 6     route 7
@@ -173,11 +174,14 @@ pass   route 5     route 6     route 7
 10     284         --          625
 12     237         --          412
 13     --          --          379
+15     46          --          279
+17     --          --          210
 =====  ==========  ==========  ==========
 
-The count fell by a fifth to a quarter a pass up to pass 11, more slowly
-after it, and pass 12 alone took 8 minutes. The route had not finished
-when this record was written, so the markers, the extraction, the GDS, the
+The count fell by a fifth to a quarter a pass up to pass 11, by a tenth
+to a quarter after it, and passes 12 to 15 took 6 to 8 minutes each at
+four threads, so the route stood at 210 after 18 passes and 107 minutes.
+It had not finished when this record was written, so the markers, the extraction, the GDS, the
 ECO and the sign-off run of this layout are not in it.
 
 Open
