@@ -22,7 +22,8 @@ set_global_routing_layer_adjustment M3 0.15
 set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5 0.15
 pin_access
-file delete -force $reports/7_congestion.rpt $reports/7_congestion_repaired.rpt $reports/7_congestion_final.rpt
+file delete -force $reports/7_congestion.rpt $reports/7_congestion_design.rpt $reports/7_congestion_repaired.rpt \
+  $reports/7_congestion_final.rpt
 global_route -congestion_report_file $reports/7_congestion.rpt -congestion_iterations 10 -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
@@ -54,7 +55,7 @@ if {$overflow <= 50} {
   # is followed by a whole route (about 90 s).
   repair_design
   detailed_placement
-  global_route -congestion_iterations 10 -allow_congestion
+  global_route -congestion_report_file $reports/7_congestion_design.rpt -congestion_iterations 10 -allow_congestion
   estimate_parasitics -global_routing
 
   repair_timing -setup -repair_tns 100
