@@ -176,13 +176,17 @@ pass   route 5     route 6     route 7
 13     --          --          379
 15     46          --          279
 17     --          --          210
+18     --          --          175
 =====  ==========  ==========  ==========
 
 The count fell by a fifth to a quarter a pass up to pass 11, by a tenth
 to a quarter after it, and passes 12 to 15 took 6 to 8 minutes each at
 four threads, so the route stood at 210 after 18 passes and 107 minutes.
-It had not finished when this record was written, so the markers, the extraction, the GDS, the
-ECO and the sign-off run of this layout are not in it.
+The route was stopped in pass 19, at 175 violations after pass 18 and
+about 120 minutes, when the session that ran it ended, so this layout has
+no routed database, extraction, GDS, ECO or sign-off run. Its global route
+is kept as ``6_2_global_route.odb`` in the build folder, from which the
+detailed route can start again.
 
 Open
 ----
