@@ -86,6 +86,7 @@ voq_cts_2                4ff6ca7  clock tree      -21       -0.10        -61   -
 voq_route_2              4ff6ca7  global route    -678      -10.60       -121  36,871    --   76,415   66.8%
 voq_place_14             1a4b53d  placement       -18       -1.55        --    --        --   74,084   66.5%
 voq_cts_3                1a4b53d  clock tree      -10       -0.25        -52   --        --   76,432   66.8%
+voq_route_3              1a4b53d  detailed route  -134      -116.2       -64   716       1,632  76,432   66.8%
 voq_cts_4                c6b34ff  clock tree      -21       -0.50        +10   --        --   90,868   67.5%
 voq_scan_ports_1         f3104c1  placement       +7        0            --    --        --   74,375   66.6%
 voq_flat_1               8dbede8  flat timing     -1,449    -84.1        -118  --        --   --       --
@@ -114,9 +115,12 @@ Records voq_cts_1 and voq_route_1 start from a placement at commit c52091e
 (functional WNS -299 ps, 74,474 cells, 66.6%). Their slack is that of the
 flow's two-corner session at SS, with hold at FF left unrepaired, and the
 tree's figures are in record voq_cts_1. The detailed route of voq_route_1
-was stopped after its first pass with 164,519 violations, so the top has no
-DRC count yet. The congestion picture at the notch's corner is
-``runs/voq_congestion.png`` (``make congestion``).
+was stopped after its first pass with 164,519 violations. Route 3's row
+gives the sign-off run of the top's first routed layout: setup and hold at
+SS, TNS of setup, global-route overflow and the router's markers. Trial
+voq_cts_4 repaired hold after the tree, and its detailed route was stopped
+in its second pass. The congestion picture at the notch's corner is
+``runs/voq_congestion.png`` (``make congestion``), drawn from route 3.
 Record voq_flat_1 times both levels flat on the top's second global route,
 with the top's parasitics estimated from that route and the routed
 partition's extraction; its WNS is on a scan input of that placement, which

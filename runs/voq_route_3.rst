@@ -83,3 +83,48 @@ setup WNS at SS, own paths     -339.0              -125.0
 hold WNS at FF (ps)            -120.8              -69.2
 cells                          76,415              76,432
 =============================  ==================  ==================
+
+Sign-off
+--------
+
+``signoff run signoff/voq.toml -j 6 --record`` ran on this layout with the
+files of commit 1a4b53d and the routed partition of record voq_port_route_5
+(56 minutes). Its figures are the ``voq`` rows of ``runs/signoff.csv``::
+
+   SIGNOFF FAIL voq (not signed off): 6 passed; failed: gatesim, equiv, placement, grid, antenna, power, corners, parasitics, clocks, sdc, constrained, exceptions, record; open: size, rtl, structure, crossings, macros, routing, ir, drc, lvs, slack, electrical, levels
+
+Every check under "failed" failed only because its pending row stood
+while nothing under it failed, so gate-level runs, equivalence, placement,
+grid, antennas, power, corners, parasitics, clocks, constraints and
+exceptions pass on this layout, and their rows are removed. The open ones:
+
+==============  ==========================================================
+check           figure
+==============  ==========================================================
+slack           setup -133.6 ps at SS (``mem_wr_ready`` to the write
+                arbiter), hold -102.0 ps at SS and -64.1 ps at FF
+                (``mem_rsp_data`` into ``head_state``), hold unrepaired
+electrical      2,149 pins over 320 ps slew, worst 2.54 ns in
+                ``head_state``, since the repair at global route did not run
+ir              6.91% on VDD and 6.17% on VSS against 2.0%
+routing, drc    the router's 1,632 markers; 13 DRC rule groups
+lvs             21 shorts from the same markers
+crossings       641 crossings with no entry
+rtl             ``axi_bresp`` and 4,515 register next states differ in the
+                check's simulation, not yet explained
+structure       ``fab_class[1]`` constant and four AXI4-Lite byte-offset
+                inputs unread, now listed with their reasons
+macros          the partition's hand-off LEF differs from the one the
+                floorplan read
+size, levels    as in ``signoff/pending``
+==============  ==========================================================
+
+Flat timing (``tests/flat_timing/run.py`` with this layout's hand-off
+netlist and SPEF and the partition's of route 5, at commit a35f93e) reads
+setup -180.7 ps from a register at SS (``u_router`` into ``u_port3``'s
+threshold registers) and hold -54.4 ps at FF. Its functional mode also
+times 96 scan-port paths, since this layout predates the scan ports'
+gates, and its shift mode leaves 9 reset indications unconstrained. Inside
+each partition copy the worst paths equal the partition's own (setup
+-114.7 ps, hold +3.1 ps). ``make targets LEVEL=voq`` reads core_clk
+insertion 709.8 ps and skew 138.2 ps across the hierarchy.
