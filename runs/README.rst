@@ -119,7 +119,7 @@ was stopped after its first pass with 164,519 violations. Route 3's row
 gives the sign-off run of the top's first routed layout: setup and hold at
 SS, TNS of setup, global-route overflow and the router's markers. Trial
 voq_cts_4 repaired hold after the tree, and its detailed route was stopped
-in its second pass. The congestion picture at the notch's corner is
+in pass 6 at 2,557 markers after pass 5. The congestion picture at the notch's corner is
 ``runs/voq_congestion.png`` (``make congestion``), drawn from route 3.
 Record voq_flat_1 times both levels flat on the top's second global route,
 with the top's parasitics estimated from that route and the routed

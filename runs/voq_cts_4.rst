@@ -53,4 +53,7 @@ named by the hold repair (14,310 against the 7,149 that RSZ-0032 gives),
 under the 10% target. The worst setup path after the tree is the free
 cache's read data into its index buffers, and at global route it is
 ``u_read_buffer/fetch_last`` into the slot registers. The detailed route of
-this trial was started on the same stage settings as route 3.
+this trial, on the settings of route 3, read 56,094, 17,204, 15,284, 4,271,
+2,875 and 2,557 markers after passes 0 to 5, against 50,420 to 1,806 in
+route 3. It was stopped in pass 6, so that its cores could serve the
+partition's sign-off run, and its global route is kept in the build folder.
