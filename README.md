@@ -12,17 +12,19 @@ macros and 32 queues per port.
 
 ![The placed top: four partitions on the west, the top's macros and logic east of them, and the memory controller's notch in the northeast](runs/voq_place.png)
 
-The picture shows the top placed at commit 1018c27, with the settings of
-record voq_place_13 (the same figures as that record).
+The picture shows the top placed at commit 1a4b53d (record voq_place_14),
+with the free cache's and tail state's macros on the south edge and a band
+of rows under the notch's south edge for the read port.
 It is made by `make images`, which also draws the placed partition
 (`runs/voq_port_place.png`).
 
-The design is not signed off. The partition is routed to GDS and has had
-one whole sign-off run, which leaves setup, port skew, slew, IR drop and one
-router marker open; its gate-level runs now pass. The top is placed within
-its timing and SLVT targets but not its size, and its clock tree and global
-route are built. Its global route overflows at the notch's corner, so the
-top has no detailed route, GDS or sign-off run yet. Every miss stands in
+The design is not signed off. Both levels are routed to GDS and have had a
+whole sign-off run, recorded in `runs/signoff.csv`. The partition's run
+leaves setup, port skew, slew, IR drop and one router marker open. The
+top's first routed layout (record voq_route_3) passes the gate-level runs,
+equivalence, grid, power, clocks and constraints, and leaves setup, hold,
+slew, IR drop, crossings and the router's markers at the notch's corner
+open. The top also misses its size target. Every miss stands in
 `signoff/pending` with its figure.
 
 ## Targets and results
@@ -43,12 +45,16 @@ testbench on the RTL. Records are in `runs/`.
 | partition setup, placed | within about 44 ps of the period | -37 ps, -34 ps with the scan inputs buffered | voq_port_route_4 at f4ca6f0, `make port THREADS=6` at 80febf3 |
 | partition setup, routed | 0 ps | -115 ps on extracted parasitics (**miss**), -10 ps at global route; -72.5 ps after a post-route repair with a 6-pass trial route | voq_port_route_5, 611c12f; voq_port_eco_2 |
 | partition hold, routed | 0 ps | +3 ps at sign-off | voq_port_route_5, 611c12f |
-| top setup, placed, functional mode | within about 44 ps of the period | +6.7 ps, TNS 0 | voq_place_13, afb3972 |
-| top setup and hold after the tree | 0 ps | -317 ps and -190 ps on the placed partition's views, hold not repaired (**miss**) | voq_cts_1, 41d3e79 |
-| top global route at the notch's corner | no overflow | 50,674, 99% of it within 80 um of the corner (**miss**) | voq_route_1, 41d3e79 |
+| top setup, placed, functional mode | within about 44 ps of the period | -17.7 ps on the cleared corner (+6.7 ps before) | voq_place_14, 1a4b53d |
+| top setup and hold after the tree | 0 ps | -9.9 ps and -52.3 ps, hold not repaired (**miss**); -21.0 ps and +9.7 ps with hold repair | voq_cts_3, 1a4b53d; voq_cts_4, c6b34ff |
+| top global route | no overflow | 716 (**miss**), from 36,871 and 50,674 | voq_route_3, 1a4b53d |
+| top detailed route | no violation | 1,632 markers after pass 8, 1,514 within 20 um of the notch's corner (**miss**) | voq_route_3, 1a4b53d |
+| top setup and hold at sign-off | 0 ps | -133.6 ps setup at SS, -102.0 ps hold at SS and -64.1 ps at FF, hold unrepaired (**miss**) | voq_route_3, 1a4b53d |
+| static IR drop, top | at most 2.0% | 6.91% on VDD, 6.17% on VSS (**miss**) | voq_route_3, 1a4b53d |
+| core_clk across both levels | insertion at most 595 ps, base tree 450 ps, skew 100 ps | 709.8 ps and 138.2 ps flat (**miss**); the partitions' registers at 591.6 ps after trial 4's tree | `make targets LEVEL=voq` on voq_route_3; voq_cts_4 |
 | fill-count loop | one cycle | -12.6 ps routed (**miss**), +9.8 ps at global route with scheduled offsets | `make targets`, voq_port_route_5; voq_port_route_6 |
 | credit-pick loop, placed | one cycle | +74.3 ps | `make targets`, voq_place_11 |
-| partition global route | no overflow | 2 edges over by one track (**miss**), from 5,444; 362 on the placement of 80febf3 | voq_port_route_4; voq_port_route_6 |
+| partition global route | no overflow | 2 edges over by one track (**miss**), from 5,444; 23 on the placement of 746dbcf, from 362 | voq_port_route_4; voq_port_route_7 |
 | partition detailed route | no violation | 1 M4 spacing marker (**miss**), from 34,927 on the trial | voq_port_route_5 |
 | core_clk insertion, partition | at most 595 ps, base tree 450 ps | 398 ps | `make targets`, voq_port_route_5 |
 | core_clk skew in a partition | at most 80 ps | 97 ps routed (**miss**), 75.6 ps at global route with the reworked tree | `make targets`, voq_port_route_5; voq_port_route_6 |
@@ -65,8 +71,10 @@ testbench on the RTL. Records are in `runs/`.
 | scan chains, partition | every flop on a chain of one clock | 4 chains, 5,389 flops, shift simulation passes | `make scan-check`, 7aed1c6 |
 | no control output unknown after reset | four-state simulation | passes at both levels on the RTL | `make xcheck`, 7aed1c6 |
 | partition gate-level runs | every bench run on both netlists | pass from three random power-up states and all ones | `signoff run --only gatesim`, 50f87d1 |
-| flat timing across the hierarchy | setup at SS and hold at FF met flat | -280 ps setup and -118 ps hold on the top's global route with estimated parasitics (**miss**) | voq_flat_1, 8dbede8 |
-| top routing, IR drop, DRC, LVS, offsets | see `signoff/voq.limits.toml` | not run | |
+| flat timing across the hierarchy | setup at SS and hold at FF met flat | -180.7 ps setup from a register and -54.4 ps hold on the routed top (**miss**); -280 ps and -118 ps on global route 2 | voq_route_3, `make flat-timing` at a35f93e; voq_flat_1 |
+| top DRC, LVS, routing rules | clean | 13 DRC rule groups, 21 LVS shorts and 34 routing rule groups fail, all from the router's markers (**miss**) | voq_route_3, 1a4b53d |
+| top gate-level runs, equivalence, grid, power, antennas | pass | pass | voq_route_3, 1a4b53d |
+| scheduled offsets at the top | at most 120 ps each | none applied | `make targets LEVEL=voq` |
 
 ## Documents
 
@@ -141,18 +149,30 @@ Closed in this state of the design:
   every sign-off check. Of these, design, bench, coverage, mutants, size,
   structure, equivalence, RTL match, crossings, placement, macros, grid,
   antennas, power, DRC, LVS, corners, parasitics, constraints and
-  exceptions pass (record voq_port_route_5).
+  exceptions pass (record voq_port_route_5). The recorded run of the
+  same layout at commit a35f93e gives the same figures.
 - The scan shift simulation passes through every chain of the placed
   partition, and the four-state check passes at both levels on the RTL.
 - Every gate-level run of the partition passes on the synthesized and the
   routed netlist, from three random power-up states and from all ones. The
   bench's monitors start checking with the first reset of their domain.
-- The top is placed within its timing target (+6.7 ps in the functional
-  mode, record voq_place_13) and its SLVT limit (26.0%). A raw reset's
+- The top is placed within its timing target (-17.7 ps in the functional
+  mode, record voq_place_14) and its SLVT limit (26.0%). A raw reset's
   cycle is split at the partitions' reset pins, the scan ports are gated
-  by `test_mode`, so the functional mode times none of them, and repair may swap cells to SLVT before
-  those with slack to spare go back to LVT. The credit-pick loop reads
-  +74.3 ps.
+  by `test_mode`, so the functional mode times none of them, and repair
+  may swap cells to SLVT before those with slack to spare go back to LVT.
+  The credit-pick loop reads +74.3 ps.
+- The top's notch corner is cleared: no macro stands in the spine, a band
+  of rows under the notch's south edge takes the read port, and the pins
+  on the notch's edges lie outside its obstruction. Global route fell from
+  36,871 to 716 of overflow, and the top is routed in detail, streamed to
+  GDS with the partition merged, and run through every sign-off check
+  (record voq_route_3). Gate-level runs, equivalence, placement, grid,
+  antennas, power, corners, parasitics, clocks, constraints and exceptions
+  pass there.
+- Each partition's core_clk pin has its own repeated trunk from the clock
+  pin, and hold repair after the top's tree now fits (record voq_cts_4:
+  hold +9.7 ps, 7,149 buffers, partitions' registers at 591.6 ps).
 - Line and branch coverage run in CI at both levels, and the RTL is frozen.
 - The project's target scripts run at both levels and each fails on its bad
   case (`make targets`). On the routed partition, insertion, the MAC clock,
@@ -169,10 +189,13 @@ Open, each with its figure in `signoff/pending`:
   fall short of their extraction (records voq_port_eco_1 and _2). No full
   ECO route and no sign-off run of a repaired layout have been made. The
   fill-count loop reads -12.6 ps on the routed layout.
-- The partition's placement of commit 80febf3 overflows at global route
-  by 229 in the admit stage beside the FIFO block, which skips the repair at
-  global route (-264 ps). The routed layout of record voq_port_route_5
-  comes from an earlier placement.
+- The partition's committed placement (commit 746dbcf) holds the admit
+  stage out of the rows west of the FIFO block, which brings global route
+  to 23 of overflow from 362, and the stage's repair ends at -112.7 ps on
+  the detours of its last route (record voq_port_route_7). Its detailed
+  route was stopped in pass 19 at 175 violations, so the routed layout
+  that the top merges and both sign-off runs judge is still route 5's,
+  from commit f4ca6f0.
 - Inside the partition, core_clk skew is 97 ps against 80 ps and the port
   registers' skew 63 ps against 44 ps. 227 pins exceed the 320 ps slew
   limit. `scan_in[2]` had no port buffer in that run, because the chains
@@ -187,35 +210,36 @@ Open, each with its figure in `signoff/pending`:
   cache and the write arbiter were cut from 95,964 (record
   voq_synth_area); the read buffer and head state still hold 512-bit beats
   in flops.
-- The top's global route overflows by 50,674, nearly all of it within
-  80 um of the notch's corner, where wires to the memory ports' pins cross
-  the notch's obstruction (record voq_route_1, `runs/voq_congestion.png`).
-  The pins and the spine at the corner need a floorplan change. The top
-  therefore has no detailed route, GDS or sign-off run, and the offsets
-  table and the top's IR drop are not measured. Flat timing has only a
-  trial on the top's global route (record voq_flat_1), whose hold misses at
-  the partitions' pins come from 246 ps of skew between the top's and the
-  partitions' flops at FF.
-- The top's clock tree on the placed partition's views balanced the
-  partitions' pins to the top's registers, since those views carry no clock
-  insertion and give each clock pin 2.57 pF (record voq_cts_1). The tree
-  stage now reads the routed partition's views and delays the top's
-  register tree to the partitions' registers; no run of that tree is
-  recorded yet. Hold repair at the top is switched off, because it put in
-  about 14,700 buffers that did not fit.
-- The scan ports' gates are put in by the placement stage, which has been
-  run once with them (record voq_scan_ports_1), but no later stage of the
-  top has. The partition's own constraints still bound a raw reset by a
-  whole cycle inside, although the top takes half.
-- The partition's reworked tree (record voq_port_cts_2) applies 64
-  scheduled offsets of at most 104 ps to the admit stage's registers around
-  the fill-count loop, and reads core_clk skew 75.6 ps and the fill-count
-  loop +9.8 ps at global route. Its global route overflows by 362 south of
-  the FIFO block (record voq_port_route_6), mostly from the placement of
-  commit 80febf3, so its detailed route was stopped at 1,695 violations and
-  none of these figures has been measured on a routed layout. The straps
-  over the FIFO block that should bring IR drop under 1.0% have not been
-  judged either, since the IR check needs a routed layout.
+- The top's first routed layout (record voq_route_3) misses setup by
+  133.6 ps and hold by 102 ps at SS, since it was made before hold repair
+  was turned on and its global route overflowed by 716, which skips the
+  repair at global route. The router leaves 1,632 markers, 1,514 of them
+  within 20 um of the notch's corner, where the placement packs the free
+  cache's index buffers, its spill data and the write arbiter, and these
+  give the DRC, routing and LVS misses (21 shorts). The next step is a
+  density limit at the corner during placement. Static IR drop is 6.9%
+  against 2.0%, within 45 um of the notch's south edge. 641 crossings
+  have no entry, and the RTL-match check finds 4,515 register next states
+  that differ, although equivalence and every gate-level run pass; neither
+  has been explained yet.
+- core_clk reaches the top's registers at about 597 to 629 ps and the
+  partitions' registers at 592 to 628 ps, so insertion is 709.8 ps flat
+  against 595 ps, and the base tree misses 450 ps because the partition's
+  own tree takes 346 ps of it. Port 0's clock pin stands 266 um from the
+  clock pin, at the south end of its east edge.
+- The scan ports' gates, the BUFx24 trunks and hold repair after the tree
+  (records voq_scan_ports_1 and voq_cts_4) are in the committed flow but
+  in no routed layout: route 3 predates them. Trial 4's detailed route was
+  stopped in pass 6 at 2,557 markers. The partition's own constraints
+  still bound a raw reset by a whole cycle inside, although the top takes
+  half.
+- The partition's reworked tree applies scheduled offsets of at most
+  104 ps to the admit stage's registers around the fill-count loop, and
+  reads core_clk skew 70.5 ps and the fill-count loop +30.7 ps on
+  placement parasitics at global route (records voq_port_cts_2 and
+  voq_port_route_7). None of these figures has been measured on a routed
+  layout, nor have the straps over the FIFO block that should bring IR
+  drop under 1.0%.
 - Two partition mutants survive although the bar is met: the reset of the
   admit stage's slot, which lets an update win over the clear only in the
   first cycle of a reset that clears it again every cycle, and a class bound
