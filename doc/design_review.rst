@@ -107,8 +107,10 @@ been made yet, so the entries that name them are planned.
      - high
      - The spine is about 40 um wide, and each partition's core-side pins
        face the corner.
-     - the spine is placed at 40 um; the top's global route with its
-       congestion map is planned
+     - the top's global routes and ``runs/voq_congestion.png``: with no
+       macro in the spine and the notch pins outside its obstruction, the
+       overflow fell from 36,871 to 716, and the router's markers lie at
+       the corner itself (voq_route_3)
    * - R9
      - A 475 ps base tree plus a 120 ps offset reaches 625 ps late at SS,
        over the 595 ps limit. Port 0's far bank is about 430 um of clock
@@ -119,8 +121,8 @@ been made yet, so the entries that name them are planned.
        clock entry.
      - ``make targets`` (``clock_tree``, ``offsets``, ``flat_timing``):
        the routed partition gives 398 ps of core_clk insertion
-       (voq_port_route_5); the top's tree, the offsets and the flat run
-       are planned
+       (voq_port_route_5), and the routed top 709.8 ps flat, over the limit
+       (voq_route_3); the top has no offsets yet
    * - R10
      - Picking the destination and then the queue inside it is about 26 gate
        levels, about 1,077 ps at SS, and an offset cannot help a loop on the
@@ -130,7 +132,8 @@ been made yet, so the entries that name them are planned.
        destination arbitration, and the grant only selects.
      - ``make targets`` (``loops``) and the placement records: the
        credit-pick loop reads -2 ps and -122 ps in two top placements of the
-       same logic (voq_place_7, voq_place_10); routed timing is planned
+       same logic (voq_place_7, voq_place_10), and +69.6 ps at SS on the
+       routed top's extracted parasitics (voq_route_3)
    * - R11
      - The kit's SRAM models OR a write into the old word or lack the right
        pins. A tail word rewritten from 5 to 10 reads back 15, so the second
