@@ -53,7 +53,7 @@ testbench on the RTL. Records are in `runs/`.
 | static IR drop, top | at most 2.0% | 6.91% on VDD, 6.17% on VSS (**miss**) | voq_route_3, 1a4b53d |
 | core_clk across both levels | insertion at most 595 ps, base tree 450 ps, skew 100 ps | 709.8 ps and 138.2 ps flat (**miss**); the partitions' registers at 591.6 ps after trial 4's tree | `make targets LEVEL=voq` on voq_route_3; voq_cts_4 |
 | fill-count loop | one cycle | -12.6 ps routed (**miss**), +9.8 ps at global route with scheduled offsets | `make targets`, voq_port_route_5; voq_port_route_6 |
-| credit-pick loop, placed | one cycle | +74.3 ps | `make targets`, voq_place_11 |
+| credit-pick loop | one cycle | +74.3 ps placed, +69.6 ps routed with extracted parasitics | `make targets`, voq_place_11; voq_route_3 |
 | partition global route | no overflow | 2 edges over by one track (**miss**), from 5,444; 23 on the placement of 746dbcf, from 362 | voq_port_route_4; voq_port_route_7 |
 | partition detailed route | no violation | 1 M4 spacing marker (**miss**), from 34,927 on the trial | voq_port_route_5 |
 | core_clk insertion, partition | at most 595 ps, base tree 450 ps | 398 ps | `make targets`, voq_port_route_5 |
