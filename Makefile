@@ -18,6 +18,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DONT_USE_CELLS="$(D
 PORT_RTL = $(shell python3 flow/design_files.py designs/voq_port.json)
 TOP_RTL = $(shell python3 flow/design_files.py designs/voq.json)
 PORT_VIEWS = build/voq_port/views/voq_port.lef build/voq_port/views/voq_port_slow.lib
+PORT_HANDOFF = build/voq_port/handoff/voq_port.lef build/voq_port/handoff/voq_port_slow.lib build/voq_port/handoff/voq_port_fast.lib
 
 .PHONY: all port port-synth port-floorplan port-pdn port-scan port-place port-views \
         top top-synth top-floorplan top-pdn top-scan top-place early check scan-check xcheck xcheck-netlist images model clean
@@ -68,8 +69,8 @@ endef
 $(eval $(call synthesis,voq_port,port,$(PORT_RTL)))
 $(eval $(call stages,voq_port,port,))
 $(eval $(call synthesis,voq,top,$(TOP_RTL)))
-$(eval $(call stages,voq,top,$(PORT_VIEWS)))
-top-floorplan: port-views
+$(eval $(call stages,voq,top,$(PORT_HANDOFF)))
+top-floorplan: port-handoff
 
 # Views of the placed partition, one corner a session
 port-views: port-place
@@ -218,8 +219,7 @@ targets:
 flat-timing:
 	python3 tests/flat_timing/run.py
 
-# The routed partition's views, which the top's tree and routing read
-PORT_HANDOFF = build/voq_port/handoff/voq_port.lef build/voq_port/handoff/voq_port_slow.lib build/voq_port/handoff/voq_port_fast.lib
+# The routed partition's views, which the top reads from its floorplan on
 .PHONY: port-handoff
 port-handoff: port-eco
 	$(MAKE) --no-print-directory handoff HANDOFF_LEVELS=voq_port

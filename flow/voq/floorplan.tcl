@@ -131,6 +131,23 @@ foreach row [$block getRows] {
   odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites [$site getWidth]
 }
 create_blockage -region [list $notch_left $notch_bottom $die_width $die_height]
+
+# Limit the cell density around the notch's corner during global placement
+# On the first routed top, 1,514 of 1,632 router markers, and 304 of 379 of
+# the global route's overflow on trial voq_cts_4, lay within 5 to 20 um of
+# the corner, among the free cache's index buffers, the spill data and the
+# write arbiter, which the write port's pins on the notch's west edge and
+# the clock pins beside the corner draw together. The same holds for the 12
+# um gap between the head state's macro and the read buffer's first column,
+# where the read data turns from the band into the gap. The placement stage
+# drops these partial blockages after global placement.
+set corner_reach 15.0
+create_blockage -region [list [expr {$notch_left - $corner_reach}] [expr {$notch_bottom - $corner_reach}] \
+  [expr {$notch_left + $corner_reach}] $notch_bottom] -max_density 30
+create_blockage -region [list [expr {$notch_left - $corner_reach}] $notch_bottom \
+  $notch_left [expr {$notch_bottom + $corner_reach}]] -max_density 30
+set head_right [expr {$column_left - 2 * $channel}]
+create_blockage -region [list $head_right [expr {$macro_top - $head_height}] $column_left $macro_top] -max_density 30
 foreach layer [$tech getLayers] {
   if {[$layer getType] eq "ROUTING"} {
     odb::dbObstruction_create $block $layer \

@@ -3,8 +3,10 @@
 set design voq
 set macro_masters {fakeram7_64x256 fakeram_256x64 fakeram7_2048x39}
 set view_corner [dict get {SS slow FF fast TT typical} [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]]
-set block_lefs {build/voq_port/views/voq_port.lef}
-set block_libs [list build/voq_port/views/voq_port_$view_corner.lib]
+# The routed partition's hand-off views, from the floorplan on, so that the
+# top is placed and signed off on one abstract and one timing view
+set block_lefs {build/voq_port/handoff/voq_port.lef}
+set block_libs [list build/voq_port/handoff/voq_port_$view_corner.lib]
 set sdc_files {constraints/voq_flow.sdc constraints/voq.sdc}
 set signal_layers {M2 M7}
 set scan_chains {core_clk {16 17 18 19 20 21 22} cfg_clk {23}}
