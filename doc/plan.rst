@@ -524,7 +524,14 @@ partition is allowed 1.0% from its supply pins, and the top 2.0% from its
 sources to the partition pins. The sources are the chip's bumps on M9.
 
 The top carries power on M8 and M9 and drops it to the partitions' M6 pins
-through M7. Macro power is taken as the specification gives it:
+through M7. M8 and M9 hold no signals, so each carries straps of 1.7 um, a
+pair every 5.4 um, the widest that the design rules allow (2 um) at the
+spacing that they ask of wide metal (1 um). M7 keeps a pair of 0.544 um
+straps every 10.8 um, because the top's signals also route on it. The bumps
+of each rail stand 43.2 um apart in both directions, with the VSS rows half
+a pitch above the VDD rows and none over the notch. Each bump is a 16 um pad
+that meets the M9 straps of its own net under it, so sign-off feeds each
+such strap at three points along the pad. Macro power is taken as the specification gives it:
 
 =====================  =====  ============  ===========  ===============
 Macro                  Power  Per           Per top      Block

@@ -48,7 +48,10 @@ proc overflow_of {path} {
 # since the repair would chase detours.
 set overflow [overflow_of $reports/7_congestion.rpt]
 puts "overflow after global route: $overflow"
-if {$overflow <= 50} {
+if {![info exists repair_overflow_limit]} {
+  set repair_overflow_limit 50
+}
+if {$overflow <= $repair_overflow_limit} {
   # Route every net again after each repair
   # The incremental route stops with GRT-0232 on a layout that still
   # overflows by a few tracks, even with -allow_congestion, so each repair

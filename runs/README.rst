@@ -88,6 +88,7 @@ voq_place_14             1a4b53d  placement       -18       -1.55        --    -
 voq_cts_3                1a4b53d  clock tree      -10       -0.25        -52   --        --   76,432   66.8%
 voq_route_3              1a4b53d  detailed route  -134      -116.2       -64   716       1,632  76,432   66.8%
 voq_cts_4                c6b34ff  clock tree      -21       -0.50        +10   --        --   90,868   67.5%
+voq_route_4              ba386e6  global route    -625      -70.58       +3    229       --   91,471   67.6%
 voq_scan_ports_1         f3104c1  placement       +7        0            --    --        --   74,375   66.6%
 voq_flat_1               8dbede8  flat timing     -1,449    -84.1        -118  --        --   --       --
 =======================  =======  ==============  ========  ===========  ====  ========  ===  =======  =====
@@ -119,7 +120,9 @@ was stopped after its first pass with 164,519 violations. Route 3's row
 gives the sign-off run of the top's first routed layout: setup and hold at
 SS, TNS of setup, global-route overflow and the router's markers. Trial
 voq_cts_4 repaired hold after the tree, and its detailed route was stopped
-in pass 6 at 2,557 markers after pass 5. The congestion picture at the notch's corner is
+in pass 6 at 2,557 markers after pass 5. Route 4's row gives the flow's figures at global route with ``scan_en``
+free (its worst path from other starts reads -296 ps), and no detailed route
+was run on it. The congestion picture at the notch's corner is
 ``runs/voq_congestion.png`` (``make congestion``), drawn from route 3.
 Record voq_flat_1 times both levels flat on the top's second global route,
 with the top's parasitics estimated from that route and the routed

@@ -92,9 +92,10 @@ set free_cache_top [expr {$margin + $height}]
 
 # Put the tail state on the free cache, pins to the west
 # Stacked there, it leaves the corner's southeast side to the write
-# arbiter's logic.
+# arbiter's logic. It stands flush with the notch's west edge, 6 um west of
+# the free cache, to leave the head state's pins room beside it.
 place_macro -macro_name [$tail_macro getName] \
-  -location [list $free_cache_left [expr {$free_cache_top + $channel}]] -orientation R0
+  -location [list $notch_left [expr {$free_cache_top + $channel}]] -orientation R0
 
 # Put the read buffer below the band at the east end
 # Two columns of two, pins to the west, with the head state beside them.
@@ -108,8 +109,13 @@ foreach bank $banks {
   incr index
 }
 lassign [master_size $head_macro] head_width head_height
+# Leave 18 um between the head state and the read buffer's pin edge
+# The read data from the notch's south edge turns there into the pins of the
+# read buffer's first column. With 12 um, 200 of the 229 edges that the
+# global route of trial voq_route_4 left over lay in that gap.
+set head_gap [expr {3 * $channel}]
 place_macro -macro_name [$head_macro getName] \
-  -location [list [expr {$column_left - 2 * $channel - $head_width}] [expr {$macro_top - $head_height}]] -orientation R0
+  -location [list [expr {$column_left - $head_gap - $head_width}] [expr {$macro_top - $head_height}]] -orientation R0
 
 # Block the notch on every layer
 # Rows that reach into it or end on its south edge are cut at its west edge,
@@ -146,7 +152,7 @@ create_blockage -region [list [expr {$notch_left - $corner_reach}] [expr {$notch
   [expr {$notch_left + $corner_reach}] $notch_bottom] -max_density 30
 create_blockage -region [list [expr {$notch_left - $corner_reach}] $notch_bottom \
   $notch_left [expr {$notch_bottom + $corner_reach}]] -max_density 30
-set head_right [expr {$column_left - 2 * $channel}]
+set head_right [expr {$column_left - $head_gap}]
 create_blockage -region [list $head_right [expr {$macro_top - $head_height}] $column_left $macro_top] -max_density 30
 foreach layer [$tech getLayers] {
   if {[$layer getType] eq "ROUTING"} {
