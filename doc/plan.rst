@@ -279,7 +279,48 @@ between them is a single core-clock cycle and needs no exception. For that
 to hold, the ``cfg_clk`` tree must reach the ``axi_lite_slave`` registers at
 the same time as the ``core_clk`` tree reaches the register-bus registers on
 the other side. The MAC clocks are asynchronous to the core and to each
-other, and only the FIFO pointers and the reset indications cross.
+other.
+
+Crossings
+~~~~~~~~~
+
+Every signal that passes between clocks, or from a raw reset into a clock
+domain, is in the table below. The last column gives the scheme under which
+the sign-off configuration of its level lists it.
+
+===============================  ==============  ==============  ====================================  ================
+Signal                           From            To              Structure                             Listed as
+===============================  ==============  ==============  ====================================  ================
+*Top*
+``core_rst_n``                   port            ``core_clk``    ``u_core_reset``, two flops cleared   reset
+                                                                 by the raw reset, then two plain
+                                                                 flops
+``cfg_rst_n``                    port            ``cfg_clk``     ``u_axi.u_cfg_reset``, the same       reset
+``u_axi.reg_req_*``              ``cfg_clk``     ``core_clk``    flops held from the request toggle    related clocks
+                                                                 to the response, timed in one cycle
+``u_router.reg_rsp_*``           ``core_clk``    ``cfg_clk``     flops held beside the response        related clocks
+                                                                 toggle, timed in one cycle
+``u_core_reset.hold2``           ``core_clk``    ``cfg_clk``     one flop (``u_axi.core_in_reset``),   related clocks
+                                                                 timed in one cycle
+``u_port*.frm_queue[1]``         partition       ``core_clk``    tie cell in the partition             static
+*Partition*
+``core_rst_n``, ``mac_rst_n``    port            own domain      ``u_core_reset``, ``u_mac_reset``     reset
+FIFO write pointer               ``mac_clk``     ``core_clk``    Gray code, two-flop synchronizer      synchroniser
+FIFO read pointer                ``core_clk``    ``mac_clk``     Gray code, two-flop synchronizer      synchroniser
+FIFO drain (``block``)           ``core_clk``    ``mac_clk``     two-flop synchronizer                 synchroniser
+MAC reset indication             ``mac_clk``     ``core_clk``    two-flop synchronizer                 synchroniser
+full-drop toggle                 ``mac_clk``     ``core_clk``    two-flop synchronizer, each level     synchroniser
+                                                                 held one MAC cycle (2.56 ns)
+FIFO words                       ``mac_clk``     ``core_clk``    inside the two-clock macros, read     not judged
+                                                                 only below the crossed write pointer
+===============================  ==============  ==============  ====================================  ================
+
+``cfg_clk`` and ``core_clk`` are declared related at the top, so their paths
+are left to the timer. The partition's views carry no check on its reset
+pins, so the top sees no crossing on ``mac_rst_nk`` or on a partition's copy
+of ``core_rst_n``, and the partition's configuration lists those
+synchronizers. The check reads structure only. Gray coding, the toggle's
+pulse width and the stability of the register fields are not judged by it.
 
 Scheduled offsets
 ~~~~~~~~~~~~~~~~~

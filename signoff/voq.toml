@@ -6,6 +6,12 @@ design = "designs/voq.json"
 # every tool gets three times its time-out.
 patience = 3
 
+# cfg_clk is core_clk divided by two with rising edges aligned, and the SDC
+# times the two together. The register bus between u_axi and u_router and
+# the core reset indication into u_axi are therefore single-cycle paths that
+# the timer checks, and carry no synchronizer.
+related_clocks = [["cfg_clk", "core_clk"]]
+
 [files]
 synth = "build/voq/synth.v"
 odb = "build/voq/6_final.odb"
@@ -68,17 +74,26 @@ input_ns = [0.0, 0.30]
 output_ns = [0.0, 0.30]
 
 # Crossings
+# The MAC resets and the partitions' copies of core_rst_n end on partition
+# pins, whose views carry no check. The synchronizers behind those pins are
+# listed in the partition's own configuration.
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "cfg_rst_n", "mac_rst_n0", "mac_rst_n1", "mac_rst_n2", "mac_rst_n3"]
+from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "each raw reset is released through a reset synchronizer of its own domain, at the top or inside a partition"
+reason = "core_rst_n is released through u_core_reset on core_clk and cfg_rst_n through u_axi.u_cfg_reset on cfg_clk, each two flops that the raw reset clears at once and that release on the clock"
 
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "cfg_rst_n", "mac_rst_n0", "mac_rst_n1", "mac_rst_n2", "mac_rst_n3"]
+from = ["core_rst_n", "cfg_rst_n"]
 modes = ["shift"]
 reason = "test_mode routes each reset port past its synchronizer, and the tester holds the resets high while it shifts"
+
+# The views give a tied output no arc, so the timer takes it as asynchronous.
+[[crossing]]
+scheme = "static"
+from = ["u_port*.frm_queue[1]"]
+reason = "each partition drives bit 1 of frm_queue from a tie cell, because with two classes at 32 queues per port the upper class bit of a queue number is always 0"
 
 [[inserted]]
 hold = { scan_en = 0 }
