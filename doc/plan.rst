@@ -322,6 +322,15 @@ of ``core_rst_n``, and the partition's configuration lists those
 synchronizers. The check reads structure only. Gray coding, the toggle's
 pulse width and the stability of the register fields are not judged by it.
 
+The FIFO pointers move one Gray step at a time except around a reset. When
+a drain starts, the read pointer jumps to the crossed write pointer, and a
+clear of the write side sets the write pointer to 0. The other side is then
+draining or blocked. The drain indication crosses through a synchronizer
+of its own, however, so for one MAC cycle the write side can judge ``full``
+from a read pointer that mixes bits of its old and new values before it
+sees the block. A cell written or dropped in that cycle is one that the
+core reset discards anyway.
+
 Scheduled offsets
 ~~~~~~~~~~~~~~~~~
 
