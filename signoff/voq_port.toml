@@ -105,7 +105,7 @@ load_ff = 10
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_fifo.write_gray*", "u_fifo.write_pointer[6]", "u_fifo.read_gray*"]
-reason = "the FIFO pointers cross in Gray code, one bit changing per step"
+reason = "the FIFO pointers cross in Gray code, one bit changing per step; around a core reset the read pointer jumps to the crossed write pointer, and a cell written or dropped in that MAC cycle is one that the reset discards"
 
 [[crossing]]
 scheme = "synchroniser"
