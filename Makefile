@@ -187,9 +187,10 @@ early:
 check:
 	openroad -exit -no_init -python tests/check_floorplan.py voq_port
 
-# Scan shift through every chain of the placed partition
-scan-check: port-place
-	python3 tests/scan_shift/run.py voq_port
+# Scan shift through every chain of the placed partition, or with LEVEL=voq
+# of the routed top with its partitions, from both levels' hand-off netlists
+scan-check: $(if $(filter voq,$(LEVEL)),,port-place)
+	python3 tests/scan_shift/run.py $(or $(LEVEL),voq_port)
 
 # No control output unknown after reset, on the RTL and on the netlists
 xcheck:

@@ -85,8 +85,31 @@ def cell_outputs(files):
     return outputs
 
 
+def bus_bits(pin, value):
+    """Split a pin's net or concatenation into one net a bit, keyed pin[i]."""
+    value = value.strip()
+    items = value[1:-1].split(",") if value.startswith("{") else [value]
+    nets = []
+    for item in items:
+        item = item.strip()
+        match = re.match(r"([^\\\s\[]+)\[(\d+):(\d+)\]$", item)
+        if match:
+            high, low = int(match.group(2)), int(match.group(3))
+            step = -1 if high >= low else 1
+            nets += [f"{match.group(1)}[{bit}]" for bit in range(high, low + step, step)]
+        else:
+            nets.append(item)
+    if not value.startswith("{") and len(nets) == 1:
+        return {pin: value}
+    return {f"{pin}[{len(nets) - 1 - index}]": net for index, net in enumerate(nets)}
+
+
 def read_netlist(path):
-    """Read an OpenROAD netlist into its ports, instances and assigns."""
+    """Read an OpenROAD netlist into its ports, instances and assigns.
+
+    Instances without pins (fillers and taps) are left out, and a bus pin
+    gets one entry for each bit.
+    """
     text = Path(path).read_text()
     ports = {}
     instances = []
@@ -104,11 +127,65 @@ def read_netlist(path):
             continue
         match = re.match(r"(\w+)\s+(\\\S+\s|\S+)\s*\((.*)\)$", statement, re.S)
         if match and match.group(1) not in ("module", "wire", "input", "output"):
-            pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^(){}]*)\)", match.group(3))}
-            instances.append((match.group(1), match.group(2).strip(), pins))
+            pins = {}
+            for pin, value in re.findall(r"\.(\w+)\((\{[^{}]*\}|[^(){}]*)\)", match.group(3)):
+                pins.update(bus_bits(pin, value))
+            if pins:
+                instances.append((match.group(1), match.group(2).strip(), pins))
     if not instances:
         raise CheckError(f"no instances read from {path}")
     return ports, instances, aliases
+
+
+def port_bits(ports):
+    """Names of every bit of a module's ports."""
+    bits = set()
+    for port, (_, width) in ports.items():
+        bits.update([f"{port}[{bit}]" for bit in range(width)] if width else [port])
+    return bits
+
+
+def flatten(top, blocks):
+    """Replace each block instance of a netlist by the block's own cells.
+
+    A block's cells and inner nets take the instance's name as a prefix, and
+    its port nets become the nets that the instance's pins connect.
+    """
+    ports, instances, aliases = top
+    flat = []
+    flat_aliases = list(aliases)
+    for cell, name, pins in instances:
+        if cell not in blocks:
+            flat.append((cell, name, pins))
+            continue
+        block_ports, block_instances, block_aliases = blocks[cell]
+        bits = port_bits(block_ports)
+        prefix = name.lstrip("\\") + "/"
+
+        def outside(net):
+            if net in bits and net in pins:
+                return pins[net]
+            if net.startswith(("1'b", "1'h")):
+                return net
+            return prefix + net.lstrip("\\")
+
+        for inner_cell, inner_name, inner_pins in block_instances:
+            flat.append((inner_cell, prefix + inner_name.lstrip("\\"),
+                         {pin: outside(net) for pin, net in inner_pins.items()}))
+        flat_aliases += [(outside(left), outside(right)) for left, right in block_aliases]
+    return ports, flat, flat_aliases
+
+
+def simulation_copy(path, target):
+    """Copy a netlist without its pinless cells, which only slow Icarus down."""
+    dropped = 0
+    with open(path) as source, open(target, "w") as copy:
+        for line in source:
+            if re.match(r"\s*\w+\s+\S+\s*\(\);\s*$", line):
+                dropped += 1
+            else:
+                copy.write(line)
+    return dropped
 
 
 def run_logged(command, log, timeout, echo=True):
