@@ -260,5 +260,6 @@ signoff: top-final
 	python3 tests/targets/run.py voq || status=1; \
 	python3 tests/flat_timing/run.py || status=1; \
 	python3 tests/scan_shift/run.py voq_port || status=1; \
+	python3 tests/scan_shift/run.py voq || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	exit $$status

@@ -326,7 +326,8 @@ def shift_check(level, netlist, block_netlists, out, seed, timeout, label="scan_
     command = ["iverilog", "-g2012", "-o", str(out / "shift.vvp"), "-s", "shift_bench", str(bench)]
     command += [str(path) for path in sources + library + macro_models]
     if run_logged(command, out / "compile.log", timeout, echo=False) != 0:
-        raise CheckError(f"iverilog failed, see {out / 'compile.log'}")
+        errors = [line for line in (out / "compile.log").read_text().splitlines() if "error" in line]
+        raise CheckError(f"iverilog failed, see {out / 'compile.log'}{': ' + errors[0] if errors else ''}")
     say(f"{label}: simulating")
     if run_logged(["vvp", "-n", str(out / "shift.vvp")], out / "simulate.log", timeout) != 0:
         raise CheckError(f"vvp failed, see {out / 'simulate.log'}")
