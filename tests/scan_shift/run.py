@@ -240,7 +240,7 @@ def netlist_file(source, out):
 
 
 def shift_check(level, netlist, block_netlists, out, seed, timeout, label="scan_shift"):
-    """Trace and shift every chain; return the failures, each with its chain, and the traced chains."""
+    """Trace and shift every chain; return the failures, each with its chain, the traced chains and the plan."""
     start = time.time()
     top = read_netlist(netlist)
     blocks = {block: read_netlist(path) for block, path in block_netlists.items()}
