@@ -35,8 +35,10 @@ if {[llength $loads] == 1 && [[[lindex $loads 0] getInst] findITerm Y] ne "NULL"
 }
 
 # Drive the gates from a buffer of their own beside the test_mode pin
+# The buffer and its net take different names, since a Verilog reader
+# rejects an instance and a net of one name in one module.
 set enable_master [[ord::get_db] findMaster $enable_cell]
-set enable [odb::dbInst_create $block $enable_master scan_gate_enable]
+set enable [odb::dbInst_create $block $enable_master scan_gate_enable_buffer]
 set enable_net [odb::dbNet_create $block scan_gate_enable]
 [$enable findITerm A] connect $test_net
 [$enable findITerm Y] connect $enable_net

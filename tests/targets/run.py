@@ -18,7 +18,7 @@ SCRIPTS = {
                  ("loops", OPENROAD, {})],
     "voq": [("census", OPENROAD, {}), ("clock_tree", OPENROAD, {}), ("offsets", OPENROAD, {}),
             ("loops", OPENROAD, {}), ("channels", OPENROAD, {}),
-            ("flat_timing", STA, {})],
+            ("flat_timing", STA, {}), ("ir_split", OPENROAD, {})],
 }
 
 # Bad cases: the script that builds the database, and for each target script
@@ -35,6 +35,8 @@ CASES = {
     "voq": [
         ("bad_channels", "build/voq/cases/bad_channels.odb",
          {"channels": [r"channel u_port1 to u_port2 "]}),
+        ("bad_ir", "build/voq/cases/bad_ir",
+         {"ir_split": [r"VDD drop at the top's cells 2\.29%", r"VSS drop at the top's cells 2\.29%"]}),
     ],
 }
 
