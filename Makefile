@@ -30,7 +30,7 @@ top: top-place
 # Synthesis in ORFS: LEVEL, target prefix, RTL files
 define synthesis
 $(2)-synth:
-	$$(STAGE) $(1) synth --inputs designs/$(1).json $(3) flow/$(1)/config.mk \
+	$$(STAGE) $(1) synth --inputs designs/$(1).json $(3) flow/$(1)/config.mk $$(wildcard flow/$(1)/canonicalize.tcl) \
 	  --outputs build/$(1)/synth.v -- sh -c '\
 	  rm -rf build/$(1)/orfs && \
 	  $$(ORFS) WORK_HOME=build/$(1)/orfs DESIGN_CONFIG=flow/$(1)/config.mk \

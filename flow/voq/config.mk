@@ -27,6 +27,7 @@ export ADDITIONAL_LIBS += $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export SYNTH_HIERARCHICAL = 1
+export SYNTH_CANONICALIZE_TCL = flow/voq/canonicalize.tcl
 
 # Keep every module. Sizing modules for flattening needs a cost for the
 # partition's black box, which it does not have before its views exist.
