@@ -219,9 +219,11 @@ Open, each with its figure in `signoff/pending`:
   give the DRC, routing and LVS misses (21 shorts). The next step is a
   density limit at the corner during placement. Static IR drop is 6.9%
   against 2.0%, within 45 um of the notch's south edge. 641 crossings
-  have no entry, and the RTL-match check finds 4,515 register next states
-  that differ, although equivalence and every gate-level run pass; neither
-  has been explained yet.
+  have no entry, which has not been explained yet. The RTL-match check
+  leaves 4,515 register next states unproved, because that synthesis
+  stored some arrays as wider words and renamed their flops. Synthesis now
+  keeps the RTL's names, and the check passes on the synthesized netlist
+  alone (record voq_rtl_1).
 - core_clk reaches the top's registers at about 597 to 629 ps and the
   partitions' registers at 592 to 628 ps, so insertion is 709.8 ps flat
   against 595 ps, and the base tree misses 450 ps because the partition's
