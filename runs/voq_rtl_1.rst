@@ -19,8 +19,8 @@ Cause
 
 The routed netlist's 11,517 flops carry exactly the instance names of the
 synthesized netlist, so the scan swap, repair and routing renamed nothing.
-The names were lost in synthesis. Yosys reads every unpacked array as a
-memory, and in the free cache and the read buffer each port of these arrays
+The names were lost in synthesis. The slang reader takes every unpacked
+array as a memory, and in the free cache and the read buffer each port of these arrays
 reads or writes whole groups of words, so ``opt_mem_widen`` stored them as
 fewer, wider words before ``memory_map`` turned them into flops:
 
