@@ -219,7 +219,7 @@ Open, each with its figure in `signoff/pending`:
   give the DRC, routing and LVS misses (21 shorts). The next step is a
   density limit at the corner during placement. Static IR drop is 6.9%
   against 2.0%, within 45 um of the notch's south edge. 641 crossings
-  have no entry, which has not been explained yet. The RTL-match check
+  have no entry in that run (record voq_crossings_1). The RTL-match check
   leaves 4,515 register next states unproved, because that synthesis
   stored some arrays as wider words and renamed their flops. Synthesis now
   keeps the RTL's names, and the check passes on the synthesized netlist
