@@ -48,10 +48,12 @@ proc overflow_of {path} {
 # since the repair would chase detours.
 set overflow [overflow_of $reports/7_congestion.rpt]
 puts "overflow after global route: $overflow"
-if {![info exists repair_overflow_limit]} {
-  set repair_overflow_limit 50
+# A level may repair slew and load at a higher overflow, where the timing
+# repair is still left out.
+if {![info exists repair_design_overflow_limit]} {
+  set repair_design_overflow_limit 50
 }
-if {$overflow <= $repair_overflow_limit} {
+if {$overflow <= max(50, $repair_design_overflow_limit)} {
   # Route every net again after each repair
   # The incremental route stops with GRT-0232 on a layout that still
   # overflows by a few tracks, even with -allow_congestion, so each repair
@@ -60,7 +62,9 @@ if {$overflow <= $repair_overflow_limit} {
   detailed_placement
   global_route -congestion_report_file $reports/7_congestion_design.rpt -congestion_iterations 10 -allow_congestion
   estimate_parasitics -global_routing
-
+  puts "overflow after repair_design: [overflow_of $reports/7_congestion_design.rpt]"
+}
+if {$overflow <= 50} {
   repair_timing -setup -repair_tns 100
   if {$repair_hold} {
     repair_timing -hold -hold_margin 10

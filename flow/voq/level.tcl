@@ -44,11 +44,13 @@ set placement_steps {
 # 14,686 found no site beside the read buffer's macros (DPL-0036).
 set repair_hold 1
 
-# Repair at global route while the overflow stays in one place
+# Repair slew and load at global route while the overflow stays in one place
 # On trial voq_route_4, 200 of its 229 edges over lay in one 5 by 25 um
-# spot at the read buffer's pin edge, and the unrepaired route read -296 ps
-# of setup from register starts against -51.8 ps after the tree.
-set repair_overflow_limit 400
+# spot at the read buffer's pin edge. On trial voq_route_5, repair_design
+# left 137 edges over, but the timing repair's 671 buffers and 622 resized
+# cells, once legalized, took the next route to 1,368, with hold at -125
+# ps on its detours, so the timing repair waits for an overflow of 50.
+set repair_design_overflow_limit 400
 
 # Stop the detailed route after its eighth rip-up pass
 # From the fifth on, the count fell by about 2% a pass (1,806 to 1,626 over
