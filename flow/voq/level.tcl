@@ -49,8 +49,10 @@ set repair_hold 1
 # spot at the read buffer's pin edge. On trial voq_route_5, repair_design
 # left 137 edges over, but the timing repair's 671 buffers and 622 resized
 # cells, once legalized, took the next route to 1,368, with hold at -125
-# ps on its detours, so the timing repair waits for an overflow of 50.
-set repair_design_overflow_limit 400
+# ps on its detours, so the timing repair waits for an overflow of 50. The
+# synthesis that keeps the RTL's register names left 415 edges over, 297 of
+# them at that pin edge, and nothing near the corner.
+set repair_design_overflow_limit 600
 
 # Stop the detailed route after its eighth rip-up pass
 # From the fifth on, the count fell by about 2% a pass (1,806 to 1,626 over
