@@ -122,29 +122,34 @@ port-final: port-route
 # extraction (6_3_fill:6 6_4_eco:64) stops in its repair_design with
 # RSZ-0074 on a net that the global route leaves short of a pin, so the
 # stage runs one round.
-.PHONY: port-eco
-PORT_ECO = build/voq_port/6_4_eco
-PORT_ECO_ROUNDS ?= 6_3_fill:64
-port-eco: port-final
+# LEVEL, target prefix, layout command, GDS macros, rounds
+define eco
+.PHONY: $(2)-eco
+$(2)_ECO = build/$(1)/6_4_eco
+$(2)-eco: $(2)-final
 	@for kind in odb def gds spef; do \
-	  cmp -s build/voq_port/6_final.$$kind $(PORT_ECO).$$kind || cp build/voq_port/6_final.$$kind build/voq_port/6_3_fill.$$kind || exit 1; \
+	  cmp -s build/$(1)/6_final.$$$$kind $$($(2)_ECO).$$$$kind || cp build/$(1)/6_final.$$$$kind build/$(1)/6_3_fill.$$$$kind || exit 1; \
 	done
-	$(STAGE) voq_port eco --inputs build/voq_port/6_3_fill.odb build/voq_port/6_3_fill.spef build/voq_port/reports/8_route_drc.rpt \
-	  $(PORT_LAYOUT_TCL) flow/eco.tcl flow/eco_route.tcl flow/eco_timing.tcl flow/gds.sh \
-	  --outputs $(PORT_ECO).odb $(PORT_ECO).def $(PORT_ECO).spef $(PORT_ECO).gds $(SDC_FAULTS) -- sh -c '\
-	  for round in $(PORT_ECO_ROUNDS); do \
-	    export ECO_SOURCE=$${round%%:*} ECO_PASSES=$${round##*:}; \
-	    $(PORT_LAYOUT) flow/eco.tcl || exit 1; \
+	$$(STAGE) $(1) eco --inputs build/$(1)/6_3_fill.odb build/$(1)/6_3_fill.spef build/$(1)/reports/8_route_drc.rpt \
+	  $$($(3)_TCL) flow/eco.tcl flow/eco_route.tcl flow/eco_timing.tcl flow/gds.sh \
+	  --outputs $$($(2)_ECO).odb $$($(2)_ECO).def $$($(2)_ECO).spef $$($(2)_ECO).gds $$(SDC_FAULTS) -- sh -c '\
+	  for round in $(5); do \
+	    export ECO_SOURCE=$$$${round%%:*} ECO_PASSES=$$$${round##*:}; \
+	    $$($(3)) flow/eco.tcl || exit 1; \
 	    for attempt in 1 2 3 4 5 6 7 8; do \
-	      $(PORT_LAYOUT) flow/eco_route.tcl && break; \
-	      test $$? -eq 3 -a $$attempt -lt 8 || exit 1; \
+	      $$($(3)) flow/eco_route.tcl && break; \
+	      test $$$$? -eq 3 -a $$$$attempt -lt 8 || exit 1; \
 	    done; \
-	  done && cp $(PORT_ECO).def build/voq_port/6_final.def && \
-	  flow/gds.sh voq_port fakeregfile_64x64 fakeram7_64x256 && cp build/voq_port/6_final.gds $(PORT_ECO).gds'
+	  done && cp $$($(2)_ECO).def build/$(1)/6_final.def && \
+	  flow/gds.sh $(1) $(4) && cp build/$(1)/6_final.gds $$($(2)_ECO).gds'
 	@for kind in odb def gds spef; do \
-	  cmp -s $(PORT_ECO).$$kind build/voq_port/6_final.$$kind || cp $(PORT_ECO).$$kind build/voq_port/6_final.$$kind || exit 1; \
+	  cmp -s $$($(2)_ECO).$$$$kind build/$(1)/6_final.$$$$kind || cp $$($(2)_ECO).$$$$kind build/$(1)/6_final.$$$$kind || exit 1; \
 	done
-	@cat build/voq_port/reports/9_eco_summary.txt
+	@cat build/$(1)/reports/9_eco_summary.txt
+endef
+
+PORT_ECO_ROUNDS ?= 6_3_fill:64
+$(eval $(call eco,voq_port,port,PORT_LAYOUT,fakeregfile_64x64 fakeram7_64x256,$$(PORT_ECO_ROUNDS)))
 
 # Clock tree, routing and layout of the top, on the partition's views and
 # the routed partition's GDS
@@ -170,6 +175,12 @@ top-final: top-route
 	  --outputs build/voq/6_final.odb build/voq/6_final.gds $(SDC_FAULTS) -- sh -c '\
 	  $(TOP_LAYOUT) flow/final.tcl && flow/gds.sh voq $(TOP_MACROS)'
 	@cat build/voq/reports/8_final_summary.txt
+
+# Repair of the routed top on its extracted parasitics, as for the
+# partition, with the router stopped after its eighth pass as in the final
+# stage
+TOP_ECO_ROUNDS ?= 6_3_fill:8
+$(eval $(call eco,voq,top,TOP_LAYOUT,$(TOP_MACROS),$$(TOP_ECO_ROUNDS)))
 
 # Global-route usage at the top's notch corner
 # The PNG under runs/ is a generated file, made here and committed.
