@@ -95,11 +95,14 @@ scheme = "static"
 from = ["u_port*.frm_queue[1]"]
 reason = "each partition drives bit 1 of frm_queue from a tie cell, because with two classes at 32 queues per port the upper class bit of a queue number is always 0"
 
+# The layout gates every scan port with test_mode, which the RTL does not,
+# so the netlists match the RTL in the functional mode, with test_mode low
+# and the scan inputs at 0. The scan shift run exercises the gates.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0, scan_in = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are put in after placement, and the top's scan outputs are tied low in the RTL"
+reason = "scan flops, chains and the scan ports' test_mode gates are put in after placement, and the top's scan outputs are tied low in the RTL"
 
 # Bumps on the M9 straps: each rail's bumps 43.2 um apart, the VSS rows half
 # a pitch above the VDD rows, none over the notch, each a 16 um pad fed at
