@@ -109,8 +109,10 @@ been made yet, so the entries that name them are planned.
        face the corner.
      - the top's global routes and ``runs/voq_congestion.png``: with no
        macro in the spine and the notch pins outside its obstruction, the
-       overflow fell from 36,871 to 716, and the router's markers lie at
-       the corner itself (voq_route_3)
+       overflow fell from 36,871 to 716, and the router's markers lay at
+       the corner itself (voq_route_3); with density limits at the corner
+       its overflow is gone and one marker is left there, and the markers
+       have moved to the band above the read buffer (voq_route_6)
    * - R9
      - A 475 ps base tree plus a 120 ps offset reaches 625 ps late at SS,
        over the 595 ps limit. Port 0's far bank is about 430 um of clock
@@ -121,8 +123,9 @@ been made yet, so the entries that name them are planned.
        clock entry.
      - ``make targets`` (``clock_tree``, ``offsets``, ``flat_timing``):
        the routed partition gives 398 ps of core_clk insertion
-       (voq_port_route_5), and the routed top 709.8 ps flat, over the limit
-       (voq_route_3); the top has no offsets yet
+       (voq_port_route_5), and the routed top 781.9 ps flat at the read
+       buffer's macro pins, over the limit (voq_route_6); the top has no
+       offsets yet
    * - R10
      - Picking the destination and then the queue inside it is about 26 gate
        levels, about 1,077 ps at SS, and an offset cannot help a loop on the
@@ -132,8 +135,9 @@ been made yet, so the entries that name them are planned.
        destination arbitration, and the grant only selects.
      - ``make targets`` (``loops``) and the placement records: the
        credit-pick loop reads -2 ps and -122 ps in two top placements of the
-       same logic (voq_place_7, voq_place_10), and +69.6 ps at SS on the
-       routed top's extracted parasitics (voq_route_3)
+       same logic (voq_place_7, voq_place_10), and +69.6 ps and +49.1 ps
+       at SS on the routed tops' extracted parasitics (voq_route_3,
+       voq_route_6)
    * - R11
      - The kit's SRAM models OR a write into the old word or lack the right
        pins. A tail word rewritten from 5 to 10 reads back 15, so the second

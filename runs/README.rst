@@ -89,6 +89,8 @@ voq_cts_3                1a4b53d  clock tree      -10       -0.25        -52   -
 voq_route_3              1a4b53d  detailed route  -134      -116.2       -64   716       1,632  76,432   66.8%
 voq_cts_4                c6b34ff  clock tree      -21       -0.50        +10   --        --   90,868   67.5%
 voq_route_4              ba386e6  global route    -625      -70.58       +3    229       --   91,471   67.6%
+voq_route_5              bcc4bc6  global route    -98       -17.08       -125  1,368     --   --       --
+voq_route_6              ace9ff3  detailed route  -333      -164.7       -92   415       7,280  91,952   67.6%
 voq_scan_ports_1         f3104c1  placement       +7        0            --    --        --   74,375   66.6%
 voq_flat_1               8dbede8  flat timing     -1,449    -84.1        -118  --        --   --       --
 =======================  =======  ==============  ========  ===========  ====  ========  ===  =======  =====
@@ -120,10 +122,15 @@ was stopped after its first pass with 164,519 violations. Route 3's row
 gives the sign-off run of the top's first routed layout: setup and hold at
 SS, TNS of setup, global-route overflow and the router's markers. Trial
 voq_cts_4 repaired hold after the tree, and its detailed route was stopped
-in pass 6 at 2,557 markers after pass 5. Route 4's row gives the flow's figures at global route with ``scan_en``
+in pass 6 at 2,557 markers after pass 5. Route 5's row gives the slack
+after the timing repair at global route, and the hold and overflow of the
+route after it, when the run was stopped. Route 6's row gives the sign-off run of the top built by the
+committed flow: setup and TNS at SS, hold at FF, the global route's
+overflow before repair_design and the router's markers.
+Route 4's row gives the flow's figures at global route with ``scan_en``
 free (its worst path from other starts reads -296 ps), and no detailed route
 was run on it. The congestion picture at the notch's corner is
-``runs/voq_congestion.png`` (``make congestion``), drawn from route 3.
+``runs/voq_congestion.png`` (``make congestion``), drawn from route 6.
 Record voq_flat_1 times both levels flat on the top's second global route,
 with the top's parasitics estimated from that route and the routed
 partition's extraction; its WNS is on a scan input of that placement, which

@@ -1,4 +1,22 @@
 name,figure,value
+voq,bench_cycles,15323
+voq,bench_grant_to_read_max_cycles,3
+voq,bench_mem_read_frames_per_cycle,0.5016
+voq,bench_mem_write_frames_per_cycle,0.5
+voq,bench_port_cells_per_mac_cycle,1
+voq,cell_area_um2,12106.7
+voq,core_area_um2,149283
+voq,die_area_um2,150958
+voq,excepted_endpoints,3804
+voq,exceptions,6
+voq,hold_slack_ns,-0.091767
+voq,max_delays_ns,7.33335
+voq,period_ns,0.8889
+voq,power_mw,299.487
+voq,setup_slack_ns,-0.332876
+voq,synth_cells,68374
+voq,timed_endpoints,53330
+voq,wire_length_um,1.23405e+06
 voq_port,bench_cycles,15323
 voq_port,bench_grant_to_read_max_cycles,3
 voq_port,bench_mem_read_frames_per_cycle,0.5016
@@ -17,21 +35,3 @@ voq_port,setup_slack_ns,-0.114715
 voq_port,synth_cells,33894
 voq_port,timed_endpoints,25127
 voq_port,wire_length_um,461947
-voq,bench_cycles,15323
-voq,bench_grant_to_read_max_cycles,3
-voq,bench_mem_read_frames_per_cycle,0.5016
-voq,bench_mem_write_frames_per_cycle,0.5
-voq,bench_port_cells_per_mac_cycle,1
-voq,cell_area_um2,10866.1
-voq,core_area_um2,149283
-voq,die_area_um2,150958
-voq,excepted_endpoints,3878
-voq,exceptions,8
-voq,hold_slack_ns,-0.101977
-voq,max_delays_ns,7.33335
-voq,period_ns,0.8889
-voq,power_mw,73.7019
-voq,setup_slack_ns,-0.133621
-voq,synth_cells,68585
-voq,timed_endpoints,53382
-voq,wire_length_um,1.12569e+06

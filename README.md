@@ -12,19 +12,23 @@ macros and 32 queues per port.
 
 ![The placed top: four partitions on the west, the top's macros and logic east of them, and the memory controller's notch in the northeast](runs/voq_place.png)
 
-The picture shows the top placed at commit 1a4b53d (record voq_place_14),
-with the free cache's and tail state's macros on the south edge and a band
-of rows under the notch's south edge for the read port.
+The picture shows the top placed at commit e7a8e83 (record voq_route_6),
+with the free cache's and tail state's macros on the south edge, the head
+state and the read buffer east of them, and a band of rows under the
+notch's south edge for the read port.
 It is made by `make images`, which also draws the placed partition
 (`runs/voq_port_place.png`).
 
 The design is not signed off. Both levels are routed to GDS and have had a
 whole sign-off run, recorded in `runs/signoff.csv`. The partition's run
-leaves setup, port skew, slew, IR drop and one router marker open. The
-top's first routed layout (record voq_route_3) passes the gate-level runs,
-equivalence, grid, power, clocks and constraints, and leaves setup, hold,
-slew, IR drop, crossings and the router's markers at the notch's corner
-open. The top also misses its size target. Every miss stands in
+(route 5) leaves setup, port skew, slew, IR drop and one router marker
+open. The top's run on its layout from the committed flow (record
+voq_route_6) passes the gate-level runs, grid, power, crossings, structure,
+placement, macros, corners, parasitics and constraints; equivalence passes
+with the scan inputs held at 0 as the configuration now says. It leaves
+setup, hold, slew, port skew, the router's markers in the band above the
+read buffer and the size target open, and the IR check's figure at the
+partitions' feed nodes stands as a tool item. Every miss stands in
 `signoff/pending` with its figure.
 
 ## Targets and results
@@ -41,19 +45,19 @@ testbench on the RTL. Records are in `runs/`.
 | memory read rate, 64 queues, R_max 100 cycles | at least 0.5 frames per cycle | 0.5016 | bench `workload`, 77fc024 |
 | grant to read request | at most 7 core cycles | 3 | bench `workload`, 77fc024 |
 | partition cells | about 24,000 (at most 1.5 times 48,000 at synthesis) | 33,894 at synthesis, 34,866 placed, 41,726 routed | CI trial of c7db9b1, `make port` at 80febf3, voq_port_route_5 |
-| top cells | about 17,000 (at most 1.5 times 34,000 at synthesis) | 68,585 at synthesis (**miss**), from 95,964 | CI trial of c7db9b1, voq_synth_area |
+| top cells | about 17,000 (at most 1.5 times 34,000 at synthesis) | 68,374 at synthesis, 60,818 counted by sign-off (**miss**), from 95,964 | voq_route_6, ed7200f; voq_synth_area |
 | partition setup, placed | within about 44 ps of the period | -37 ps, -34 ps with the scan inputs buffered | voq_port_route_4 at f4ca6f0, `make port THREADS=6` at 80febf3 |
 | partition setup, routed | 0 ps | -115 ps on extracted parasitics (**miss**), -10 ps at global route; -72.5 ps after a post-route repair with a 6-pass trial route | voq_port_route_5, 611c12f; voq_port_eco_2 |
 | partition hold, routed | 0 ps | +3 ps at sign-off | voq_port_route_5, 611c12f |
-| top setup, placed, functional mode | within about 44 ps of the period | -17.7 ps on the cleared corner (+6.7 ps before) | voq_place_14, 1a4b53d |
-| top setup and hold after the tree | 0 ps | -9.9 ps and -52.3 ps, hold not repaired (**miss**); -21.0 ps and +9.7 ps with hold repair | voq_cts_3, 1a4b53d; voq_cts_4, c6b34ff |
-| top global route | no overflow | 716 (**miss**), from 36,871 and 50,674 | voq_route_3, 1a4b53d |
-| top detailed route | no violation | 1,632 markers after pass 8, 1,514 within 20 um of the notch's corner (**miss**) | voq_route_3, 1a4b53d |
-| top setup and hold at sign-off | 0 ps | -133.6 ps setup at SS, -102.0 ps hold at SS and -64.1 ps at FF, hold unrepaired (**miss**) | voq_route_3, 1a4b53d |
-| static IR drop, top | at most 2.0% | 6.91% on VDD, 6.17% on VSS (**miss**) | voq_route_3, 1a4b53d |
-| core_clk across both levels | insertion at most 595 ps, base tree 450 ps, skew 100 ps | 709.8 ps and 138.2 ps flat (**miss**); the partitions' registers at 591.6 ps after trial 4's tree | `make targets LEVEL=voq` on voq_route_3; voq_cts_4 |
+| top setup, placed, functional mode | within about 44 ps of the period | -51.7 ps (**miss**) with the synthesis that keeps the RTL's register names; -17.7 ps and -18.7 ps before it | voq_route_6, e7a8e83; voq_place_14; voq_route_5 |
+| top setup and hold after the tree | 0 ps | -69.8 ps and +8.9 ps, 14,404 hold buffers (8.7% of cell area) | voq_route_6, e7a8e83 |
+| top global route | no overflow | 415 (**miss**), 388 after repair_design, none within 5 um of the notch's corner; from 716 and 36,871 | voq_route_6, ace9ff3; voq_route_3 |
+| top detailed route | no violation | 7,280 markers after pass 8, 7,271 of them in the band above the read buffer's first column, 1 at the notch's corner (**miss**) | voq_route_6, ace9ff3 |
+| top setup and hold at sign-off | 0 ps | -332.9 ps setup at SS, -27.1 ps hold at SS and -91.8 ps at FF (**miss**), no timing repair at global route | voq_route_6, ed7200f |
+| static IR drop, top | at most 2.0% | 0.76% on VDD and 0.89% on VSS at the top's cells; 2.13% and 2.64% at the partitions' feed nodes, which the check draws each partition's power into (tool item) | voq_route_6, ed7200f, `make targets LEVEL=voq` |
+| core_clk across both levels | insertion at most 595 ps, base tree 450 ps, skew 100 ps | 781.9 ps at the read buffer's macro pins and 288.1 ps flat (**miss**) | `make targets LEVEL=voq` on voq_route_6 |
 | fill-count loop | one cycle | -12.6 ps routed (**miss**), +9.8 ps at global route with scheduled offsets | `make targets`, voq_port_route_5; voq_port_route_6 |
-| credit-pick loop | one cycle | +74.3 ps placed, +69.6 ps routed with extracted parasitics | `make targets`, voq_place_11; voq_route_3 |
+| credit-pick loop | one cycle | +74.3 ps placed, +49.1 ps routed with extracted parasitics | `make targets`, voq_place_11; voq_route_6 |
 | partition global route | no overflow | 2 edges over by one track (**miss**), from 5,444; 23 on the placement of 746dbcf, from 362 | voq_port_route_4; voq_port_route_7 |
 | partition detailed route | no violation | 1 M4 spacing marker (**miss**), from 34,927 on the trial | voq_port_route_5 |
 | core_clk insertion, partition | at most 595 ps, base tree 450 ps | 398 ps | `make targets`, voq_port_route_5 |
@@ -69,11 +73,12 @@ testbench on the RTL. Records are in `runs/`.
 | mutants, top | sign-off bars 85% and 70% | 27 of 30, 19 of 20 | CI trial of c7db9b1 |
 | line and branch coverage | at least 90% each, from RTL freeze | partition 100% and 99.3%, top 99.6% and 98.7%, in CI | `signoff run --only coverage` at 71dc6b4 |
 | scan chains, partition | every flop on a chain of one clock | 4 chains, 5,389 flops, shift simulation passes | `make scan-check`, 7aed1c6 |
+| scan chains, top | every flop on a chain of one clock | 24 chains, 33,056 flops with the partitions', shift simulation passes through the test_mode gates | `make scan-check LEVEL=voq` on voq_route_6 |
 | no control output unknown after reset | four-state simulation | passes at both levels on the RTL | `make xcheck`, 7aed1c6 |
 | partition gate-level runs | every bench run on both netlists | pass from three random power-up states and all ones | `signoff run --only gatesim`, 50f87d1 |
-| flat timing across the hierarchy | setup at SS and hold at FF met flat | -180.7 ps setup from a register and -54.4 ps hold on the routed top (**miss**); -280 ps and -118 ps on global route 2 | voq_route_3, `make flat-timing` at a35f93e; voq_flat_1 |
-| top DRC, LVS, routing rules | clean | 13 DRC rule groups, 21 LVS shorts and 34 routing rule groups fail, all from the router's markers (**miss**) | voq_route_3, 1a4b53d |
-| top gate-level runs, equivalence, grid, power, antennas | pass | pass | voq_route_3, 1a4b53d |
+| flat timing across the hierarchy | setup at SS and hold at FF met flat | -332.9 ps setup and -91.8 ps hold on the routed top (**miss**), 3.1 ps hold inside each partition flat and alone | `make flat-timing` on voq_route_6 |
+| top DRC, LVS, routing rules | clean | 15 DRC rule groups, 135 LVS shorts and 34 routing rule groups fail, all from the router's markers in the band above the read buffer (**miss**) | voq_route_6, ed7200f |
+| top gate-level runs, equivalence, grid, power, crossings | pass | pass, equivalence with the scan inputs held at 0 | voq_route_6, ed7200f; voq_crossings_1 |
 | scheduled offsets at the top | at most 120 ps each | none applied | `make targets LEVEL=voq` |
 
 ## Documents
@@ -101,19 +106,19 @@ installs what the image lacks.
 |---|---|
 | `.ci/run` | the test command: bench, coverage and mutants at both levels, the partition's flow through placement with its gates, the floorplan check and its bad case, the partition's views, the top's synthesis and the early checks of both levels |
 | `make port` | the partition from synthesis through placement, each stage saved in `build/voq_port/` |
-| `make top` | the top through placement, on the placed partition's views |
+| `make top` | the top through placement, on the routed partition's hand-off views, which it builds first |
 | `make port-cts`, `make port-route`, `make port-final` | the partition's clock tree with setup and hold repair, its global route with repair, and its detailed route, fill, extraction and GDS (about 85 minutes at six threads) |
-| `make port-eco` | the repair of the routed partition on its extracted parasitics, its route and a new GDS, which then replace `build/voq_port/6_final.*` |
+| `make port-eco`, `make top-eco` | the repair of the routed partition or top on its extracted parasitics, its route and a new GDS, which then replace `build/LEVEL/6_final.*` |
 | `make top-cts`, `make top-route`, `make top-final` | the top's clock tree on the routed partition's views, its global route and its detailed route, fill and GDS with the partition's GDS merged in |
 | `make congestion` | the picture of the top's global-route usage at the notch's corner (`runs/voq_congestion.png`) |
 | `make handoff` | the hand-off views of each routed level: GDS, LEF (the top's without obstructions over the notch), Liberty at SS, FF and TT written one corner a session, netlist, SPEF and the sign-off SDC |
 | `make signoff` | both levels from a clean checkout to GDS, both sign-off runs, the hand-off views and the project's scripts |
 | `signoff run signoff/voq_port.toml` | the whole sign-off run of the routed partition |
-| `make targets LEVEL=voq_port` or `LEVEL=voq` | the project's own target scripts (clock trees, offsets, hold-buffer and SLVT shares, loops, channels, clocks across the hierarchy) and their bad cases, described in `tests/targets/README.rst` |
+| `make targets LEVEL=voq_port` or `LEVEL=voq` | the project's own target scripts (clock trees, offsets, hold-buffer and SLVT shares, loops, channels, clocks across the hierarchy, the top's IR-drop share) and their bad cases, described in `tests/targets/README.rst` |
 | `make flat-timing` | both levels timed flat from the hand-off netlists and SPEFs, at SS and FF in both modes, and its bad cases, described in `tests/flat_timing/README.rst` |
 | `make check` | the floorplan and scan check of the placed partition |
 | `make images` | the layout pictures of both placed levels |
-| `make scan-check` | the scan shift simulation through every chain of the placed partition |
+| `make scan-check`, `make scan-check LEVEL=voq` | the scan shift simulation through every chain of the placed partition, or of the routed top with its four partitions, each with a bad case |
 | `make xcheck`, `make xcheck-netlist` | the four-state simulation of both levels, on the RTL or on the netlists |
 | `make model` | the two Murphi models of the queue protocol, outside CI |
 | `signoff run signoff/voq.toml --only design,bench` | the twelve testbench runs at the top |
@@ -152,27 +157,32 @@ Closed in this state of the design:
   exceptions pass (record voq_port_route_5). The recorded run of the
   same layout at commit a35f93e gives the same figures.
 - The scan shift simulation passes through every chain of the placed
-  partition, and the four-state check passes at both levels on the RTL.
+  partition, and through all 24 chains of the routed top with its four
+  partitions and the scan ports' test_mode gates (33,056 flops, record
+  voq_scan_1 and voq_route_6). The four-state check passes at both levels
+  on the RTL.
 - Every gate-level run of the partition passes on the synthesized and the
   routed netlist, from three random power-up states and from all ones. The
   bench's monitors start checking with the first reset of their domain.
-- The top is placed within its timing target (-17.7 ps in the functional
-  mode, record voq_place_14) and its SLVT limit (26.0%). A raw reset's
-  cycle is split at the partitions' reset pins, the scan ports are gated
-  by `test_mode`, so the functional mode times none of them, and repair
-  may swap cells to SLVT before those with slack to spare go back to LVT.
-  The credit-pick loop reads +74.3 ps.
-- The top's notch corner is cleared: no macro stands in the spine, a band
-  of rows under the notch's south edge takes the read port, and the pins
-  on the notch's edges lie outside its obstruction. Global route fell from
-  36,871 to 716 of overflow, and the top is routed in detail, streamed to
-  GDS with the partition merged, and run through every sign-off check
-  (record voq_route_3). Gate-level runs, equivalence, placement, grid,
-  antennas, power, corners, parasitics, clocks, constraints and exceptions
-  pass there.
-- Each partition's core_clk pin has its own repeated trunk from the clock
-  pin, and hold repair after the top's tree now fits (record voq_cts_4:
-  hold +9.7 ps, 7,149 buffers, partitions' registers at 591.6 ps).
+- The top is built by the committed flow from synthesis to GDS (record
+  voq_route_6). Synthesis keeps the RTL's register names (record
+  voq_rtl_1), each partition's core_clk pin has its own repeated trunk,
+  hold is repaired after the tree (14,404 buffers, 8.7% of cell area),
+  and the scan ports are gated by `test_mode`, so the functional mode
+  times none of them.
+- The notch's corner is cleared. Density limits around it during global
+  placement took its global-route overflow from 304 edges to none, and one
+  router marker is left there, against 1,514 (records voq_route_4 and
+  voq_route_6).
+- The top's grid carries 1.7 um M8 and M9 straps in pairs every 5.4 um,
+  and the bumps are fed as 16 um pads, with a column at the die's east
+  edge. The top's cells drop 0.76% on VDD and 0.89% on VSS against 2.0%,
+  from 6.9% (`make targets LEVEL=voq`, ir_split).
+- The top's crossings pass: the register bus between `cfg_clk` and
+  `core_clk` is timed as related clocks (record voq_crossings_1). The
+  RTL-match check passes on the synthesized netlist alone (record
+  voq_rtl_1), and equivalence passes on the routed top with the scan
+  inputs held at 0.
 - Line and branch coverage run in CI at both levels, and the RTL is frozen.
 - The project's target scripts run at both levels and each fails on its bad
   case (`make targets`). On the routed partition, insertion, the MAC clock,
@@ -206,35 +216,40 @@ Open, each with its figure in `signoff/pending`:
   its 1.0% share, with both peaks in the FIFO block, which only one or two
   M5 straps of each net cross. One M4 spacing marker is left in bank 1's
   9.6 um pin channel.
-- The top has 68,585 cells at synthesis against at most 51,000. The free
-  cache and the write arbiter were cut from 95,964 (record
-  voq_synth_area); the read buffer and head state still hold 512-bit beats
-  in flops.
-- The top's first routed layout (record voq_route_3) misses setup by
-  133.6 ps and hold by 102 ps at SS, since it was made before hold repair
-  was turned on and its global route overflowed by 716, which skips the
-  repair at global route. The router leaves 1,632 markers, 1,514 of them
-  within 20 um of the notch's corner, where the placement packs the free
-  cache's index buffers, its spill data and the write arbiter, and these
-  give the DRC, routing and LVS misses (21 shorts). The next step is a
-  density limit at the corner during placement. Static IR drop is 6.9%
-  against 2.0%, within 45 um of the notch's south edge. 641 crossings
-  have no entry in that run (record voq_crossings_1). The RTL-match check
-  leaves 4,515 register next states unproved, because that synthesis
-  stored some arrays as wider words and renamed their flops. Synthesis now
-  keeps the RTL's names, and the check passes on the synthesized netlist
-  alone (record voq_rtl_1).
-- core_clk reaches the top's registers at about 597 to 629 ps and the
-  partitions' registers at 592 to 628 ps, so insertion is 709.8 ps flat
-  against 595 ps, and the base tree misses 450 ps because the partition's
-  own tree takes 346 ps of it. Port 0's clock pin stands 266 um from the
-  clock pin, at the south end of its east edge.
-- The scan ports' gates, the BUFx24 trunks and hold repair after the tree
-  (records voq_scan_ports_1 and voq_cts_4) are in the committed flow but
-  in no routed layout: route 3 predates them. Trial 4's detailed route was
-  stopped in pass 6 at 2,557 markers. The partition's own constraints
-  still bound a raw reset by a whole cycle inside, although the top takes
-  half.
+- The top has 68,374 cells at synthesis, 60,818 as sign-off counts them,
+  against at most 51,000. The free cache and the write arbiter were cut
+  from 95,964 (record voq_synth_area); the read buffer and head state
+  still hold 512-bit beats in flops.
+- The routed top (record voq_route_6) misses setup by 332.9 ps at SS, from
+  the read buffer's `fetch_last` into its slot registers, and hold by
+  27.1 ps at SS and 91.8 ps at FF into a read-buffer macro. Its global
+  route left 415 edges over at the top of the read buffer's first pin
+  edge, so the stage repaired slew and load but not timing, since a
+  timing repair at such overflow took trial voq_route_5's next route from
+  137 to 1,368 edges over. 864 pins exceed the slew limit. The post-route
+  repair (`make top-eco`) stops in its repair_design with RSZ-0074, as
+  the partition's second round did.
+- The router leaves 7,280 markers in the band above the read buffer's
+  first column, where the response registers stand under the read port's
+  pins, and these give the DRC, routing and LVS misses (135 shorts). The
+  band there needs more room or a density limit, as the corner had.
+- The scan ports' test_mode gates stand at the pins with no port buffer
+  (45 ports), and port skew at the top's port registers is 60.9 ps against
+  44.4 ps, on head_state's write data registers.
+- The IR check draws each partition's whole power into one node on one of
+  its M6 pin straps and reads 2.13% on VDD and 2.64% on VSS there. That
+  figure stands for no pin of the partition, so the item is open as a tool
+  item, and `make targets LEVEL=voq` (ir_split) judges the top's own cells
+  on the check's node voltages instead.
+- core_clk reaches the read buffer's macro pins at 781.9 ps and spreads by
+  288.1 ps flat, against 595 ps and 100 ps. No scheduled offset is applied
+  at the top. The partition's own constraints still bound a raw reset by a
+  whole cycle inside, although the top takes half, and the top's half ends
+  on partition pins that the views do not check (STA-1551).
+- The layout that the top merges is still the partition's route 5. The
+  committed partition flow's detailed route (route 7 placement) reached
+  10 violations after 52 passes, and its pass 53 ran for over 40 minutes
+  without finishing, so that run is not part of this state.
 - The partition's reworked tree applies scheduled offsets of at most
   104 ps to the admit stage's registers around the fill-count loop, and
   reads core_clk skew 70.5 ps and the fill-count loop +30.7 ps on
