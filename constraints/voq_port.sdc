@@ -56,10 +56,12 @@ set_output_delay {*}$mac -min 0 [get_ports scan_out[3]]
 set bound [get_property [get_clocks core_clk] period]
 
 # A raw reset reaches only its synchronizer, and in test mode the bypass
-# beside it. Its release is resampled there, so bound the path to one core
-# cycle and drop the hold and removal checks.
+# beside it. Its release is resampled there, and the block bounds the whole
+# path to one core cycle. The partition takes the half of it from its own
+# pin, the top the half up to that pin, so bound the path here to half a
+# core cycle and drop the hold and removal checks.
 set raw_resets [get_ports {core_rst_n mac_rst_n}]
-set_max_delay -ignore_clock_latency $bound -from $raw_resets
+set_max_delay -ignore_clock_latency [expr {$bound / 2}] -from $raw_resets
 set_false_path -hold -from $raw_resets
 
 # Gray pointers and reset indications enter the other domain only through a

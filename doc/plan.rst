@@ -534,8 +534,13 @@ partition's reset pin to its endpoints   444.5 ps     2000 ps
 =======================================  ===========  ===========
 
 The views carry no check on the reset pins, because a check there would add
-the test-mode bypass (about 700 ps) to the top's half. The top's
-constraints end its half at the pin. In the functional mode the partition's
+the test-mode bypass (about 700 ps) to the top's half. The partition's
+constraints bound its half from its pin. The top's constraints bound the
+whole cycle from the block's pin and name the partition's pins for the
+top's half, but a timer that reads the partition as a view or as a module
+takes no endpoint there and drops that bound, so the flat timing script
+measures the top's half instead: the arrival of each raw reset at the first
+cell inside each partition, against half the core period of the mode. In the functional mode the partition's
 own path is the synchronizer's (175 ps with the pin's driver), and in the
 shift mode the bypass to every flop (778 ps), both measured on the
 partition placed at commit 80febf3. The top's longest half, to partition

@@ -101,6 +101,15 @@ def judge(level, corner, mode, figures, faults):
             found.append(f"{number(figures, 'copies', 0):.0f} partition copies linked as modules, {COPIES} expected")
         if mode == "func" and number(figures, "scan_paths", 1) > 0:
             found.append(f"{number(figures, 'scan_paths', 1):.0f} timed paths on the scan ports in the functional mode")
+    if level == "voq" and corner == "SS":
+        halves = figures.get("reset_half", [])
+        if len(halves) != 2 * COPIES:
+            found.append(f"{len(halves)} raw reset halves measured, {2 * COPIES} expected")
+        for pin, arrival, limit in halves:
+            if arrival == "none":
+                found.append(f"reset half: no raw reset path through {pin}")
+            elif float(arrival) > float(limit):
+                found.append(f"reset half: {float(arrival):.1f} ps from a raw reset to {pin}, over {float(limit):.1f} ps")
     worst = figures.get("worst", [])
     if not worst or worst[0][1] == "none":
         found.append("no timed path")
@@ -125,6 +134,10 @@ def summary(corner, mode, figures):
     registers = figures.get("registers", [["all", "none"]])[0]
     if len(registers) > 3:
         text += f"; from a register {registers[1]} ps, {registers[2]} -> {registers[3]}"
+    halves = [row for row in figures.get("reset_half", []) if row[1] != "none"]
+    if halves:
+        longest = max(halves, key=lambda row: float(row[1]))
+        text += f"; longest raw reset half {float(longest[1]):.1f} ps to {longest[0]} (limit {float(longest[2]):.1f})"
     edges = [row for row in figures.get("edge", []) if row[1] != "none"]
     if edges:
         edge = min(edges, key=lambda row: float(row[1]))
@@ -216,11 +229,18 @@ def bad_cases(args, inputs, out):
     stripped = cases / "voq_port_renamed.v"
     stripped.write_text(re.sub(r"^module voq_port\b", "module voq_port_renamed", text, count=1, flags=re.M))
     wrong = ROOT / "tests/cases/flat_wrong_design.spef"
+
+    # Feed partition 0's core reset pin through a chain of delay cells
+    top_text = Path(inputs["top netlist"]).read_text()
+    delayed = cases / "voq_delayed_reset.v"
+    delayed.write_text(delay_reset(top_text))
     plan = [
         ("netlist without the partition's module", {**inputs, "port netlist": stripped},
          r"cells are not linked|partition copies linked"),
         ("parasitics of another design as the top's", {**inputs, "top parasitics": wrong},
          r"flat_wrong_design\.spef not found in the netlist"),
+        ("partition 0's core reset behind 24 delay cells", {**inputs, "top netlist": delayed},
+         r"reset half: .* u_port0/core_rst_n, over"),
     ]
     passed = True
     for name, case_inputs, expected in plan:
@@ -234,6 +254,27 @@ def bad_cases(args, inputs, out):
             f"{'; '.join(mine[:3]) or '; '.join(found[:3]) or 'no fault found'}")
         passed &= bool(mine)
     return passed
+
+
+def delay_reset(text, stages=24):
+    """The top's netlist with partition 0's core_rst_n pin behind a chain of delay cells."""
+    module = re.search(r"^\s*voq_port\s+u_port0\s*\((.*?)\);", text, flags=re.M | re.S)
+    if not module:
+        raise SystemExit("flat_timing: FAIL, no instance u_port0 in the top's netlist")
+    pin = re.search(r"\.core_rst_n\(([^()]+)\)", module.group(1))
+    if not pin:
+        raise SystemExit("flat_timing: FAIL, no core_rst_n connection on u_port0")
+    source = pin.group(1).strip()
+    wires = [f"bad_reset_delay_{k}" for k in range(stages)]
+    cells = []
+    previous = source
+    for k, wire in enumerate(wires):
+        cells.append(f" HB4xp67_ASAP7_75t_R bad_reset_delay_cell_{k} (.A({previous}), .Y({wire}));")
+        previous = wire
+    instance = module.group(0).replace(pin.group(0), f".core_rst_n({previous})", 1)
+    declarations = "".join(f" wire {wire};\n" for wire in wires)
+    body = text[:module.start()] + "\n" + declarations + "\n".join(cells) + "\n" + instance + text[module.end():]
+    return body
 
 
 def run_cases_session(inputs, folder):

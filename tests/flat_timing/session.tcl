@@ -179,6 +179,38 @@ if {$level eq "voq"} {
   path_figure inside $level [path_values $path]
 }
 
+# Measure the top's half of each raw reset, up to each partition
+# The block bounds a raw reset to one core cycle, which the specification
+# splits at a partition's reset pin: half to the top, half inside the
+# partition. A partition's pin is no endpoint flat, so the arrival at the
+# first cell inside the partition, on the worst path through its pin, stands
+# for the top's half. It includes the few microns of wire inside the
+# partition up to that cell, which leans to the safe side.
+if {$level eq "voq" && $side eq "max"} {
+  set half [expr {[get_property [get_clocks core_clk] period] / 2.0}]
+  set raw [get_ports {core_rst_n cfg_rst_n mac_rst_n*}]
+  foreach copy $copies {
+    foreach pin {core_rst_n mac_rst_n} {
+      set path [lindex [find_timing_paths -from $raw -through [get_pins $copy/$pin] -path_delay max \
+        -group_path_count 1] 0]
+      set arrival none
+      if {$path ne ""} {
+        set start ""
+        foreach point [get_property $path points] {
+          if {$start eq ""} {
+            set start [get_property $point arrival]
+          }
+          if {[string match $copy/* [get_full_name [get_property $point pin]]]} {
+            set arrival [format %.1f [expr {[get_property $point arrival] - $start}]]
+            break
+          }
+        }
+      }
+      figure reset_half $copy/$pin $arrival [format %.1f $half]
+    }
+  }
+}
+
 # Count paths on the top's scan ports, which the functional mode holds still
 if {$level eq "voq" && $mode eq "func"} {
   set scan [llength [find_timing_paths -from [get_ports scan_in*] -path_delay min_max -group_path_count 100]]
