@@ -392,9 +392,18 @@ AXI4-Lite logic along the south edge.
 The top's macros stand south of the notch, none of them in the spine. The
 free cache's macro stands upright on the south edge, 6 um east of the
 spine, with its pins to the west, and the tail state's macro stands 6 um
-above it. The head state's and read buffer's macros start 20 um under the
+above it. The head state's and read buffer's macros start 30 um under the
 notch's south edge. That band of rows holds the read port's registers and
-the wires that come down from its pins. Every pin on the notch's edges lies
+the wires that come down from its pins, and the response's bits that run
+west along it to the free cache's index buffers and the head state. Global
+placement keeps the cell density at 30% around the notch's inner corner and
+in the gap between the head state's macro and the read buffer, and at 40% in
+the band over that gap and the read buffer's first column, where the wires
+turn into the macros' pins. With a band of 20 um and no limit in it, the
+global route of record voq_route_6 left 415 edges over on the horizontal
+layers at the read buffer's first pin edge; with 30 um and the limit, that
+of record voq_route_7 left none, and a band of 40 um on the same run left
+4,230 over at the partitions' east edges. Every pin on the notch's edges lies
 just outside the notch's obstruction, with one end on the edge, so that the
 gcell holding it keeps its tracks.
 
@@ -540,7 +549,12 @@ whole cycle from the block's pin and name the partition's pins for the
 top's half, but a timer that reads the partition as a view or as a module
 takes no endpoint there and drops that bound, so the flat timing script
 measures the top's half instead: the arrival of each raw reset at the first
-cell inside each partition, against half the core period of the mode. In the functional mode the partition's
+cell inside each partition, against half the core period of the mode.
+The placement stage gives each partition's ``core_rst_n`` pin a chain of
+repeaters of its own (``reset_u_portK_pin`` beside the pin and
+``reset_u_portK_repeater_N`` every 60 um or less back to the port buffer),
+since on record voq_route_6, without them, the reset reached partition 3
+after 501.2 ps. In the functional mode the partition's
 own path is the synchronizer's (175 ps with the pin's driver), and in the
 shift mode the bypass to every flop (778 ps), both measured on the
 partition placed at commit 80febf3. The top's longest half, to partition
@@ -549,8 +563,10 @@ partition placed at commit 80febf3. The top's longest half, to partition
 The tester drives ``scan_in`` and reads ``scan_out`` only while it shifts,
 with ``test_mode`` at 1. At the top every scan port passes through an AND
 gate with ``test_mode`` beside its pin (``scan_in_gate_N``,
-``scan_out_gate_N``, fed by the buffer ``scan_gate_enable``), which the
-placement stage puts in after it stitches the chains. With ``test_mode``
+``scan_out_gate_N``, fed by the net ``scan_gate_enable`` from the buffer
+``scan_gate_enable_buffer``), with a port buffer of its own between the pin
+and the gate (``scan_in_port_buffer_N``, ``scan_out_port_buffer_N``), which
+the placement stage puts in after it stitches the chains. With ``test_mode``
 held at 0 in the functional mode, every ``scan_out`` reads 0 and the first
 scan input of every chain sees 0, so the timer finds no path on these ports
 and the functional constraints need no exception for them. Without the

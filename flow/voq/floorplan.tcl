@@ -76,9 +76,14 @@ foreach port $ports {
 
 # Leave a band under the notch's south edge for the read port
 # The read data comes down from the pins on that edge, so its registers and
-# wires need rows there before the macros start.
+# wires need rows there before the macros start. The response's bits run
+# west along the band to the free cache's index buffers and the head state,
+# and east to the read buffer's second column. With a band of 20 um, the
+# global route of voq_route_6 left 415 edges over, all of them on the
+# horizontal layers M2, M4 and M6 where the band meets the read buffer's
+# first pin edge, so the band takes 30 um.
 set channel 6.0
-set band 20.0
+set band 30.0
 set macro_top [expr {$notch_bottom - $band}]
 
 # Put the free cache upright on the south edge, east of the spine
@@ -154,6 +159,10 @@ create_blockage -region [list [expr {$notch_left - $corner_reach}] $notch_bottom
   $notch_left [expr {$notch_bottom + $corner_reach}]] -max_density 30
 set head_right [expr {$column_left - $head_gap}]
 create_blockage -region [list $head_right [expr {$macro_top - $head_height}] $column_left $macro_top] -max_density 30
+# The same limit at 40% holds in the band over the head gap and the read
+# buffer's first column, where voq_route_6 placed 1,548 cells of the free
+# cache's index buffers and 1,008 of the head state among the turning wires.
+create_blockage -region [list $head_right $macro_top [expr {$column_left + $width}] $notch_bottom] -max_density 40
 foreach layer [$tech getLayers] {
   if {[$layer getType] eq "ROUTING"} {
     odb::dbObstruction_create $block $layer \

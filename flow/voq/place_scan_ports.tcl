@@ -8,6 +8,7 @@
 # chain straight to its scan input's net.
 set gate_cell AND2x2_ASAP7_75t_R
 set enable_cell BUFx4_ASAP7_75t_R
+set port_buffer_cell BUFx2_ASAP7_75t_R
 
 # Put a new cell on the nearest core spot to a port's pin
 proc place_at_pin {inst bterm} {
@@ -44,10 +45,13 @@ set enable_net [odb::dbNet_create $block scan_gate_enable]
 [$enable findITerm Y] connect $enable_net
 place_at_pin $enable $test_port
 
-# Gate each scan port between its pin and the cells on its net
+# Gate each scan port behind a port buffer of its own
 # An input's gate drives the cells that its pin drove, and an output's gate
-# takes the place of its driver on the pin's net.
+# takes the place of its driver. A buffer stands between each gate and its
+# pin, since the sign-off rules want every port to meet a buffer first; route
+# 6, with the gates at the pins, left 45 scan ports without one.
 set gate_master [[ord::get_db] findMaster $gate_cell]
+set buffer_master [[ord::get_db] findMaster $port_buffer_cell]
 set gated {scan_in 0 scan_out 0}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -61,13 +65,20 @@ foreach bterm [$block getBTerms] {
   }
   set gate [odb::dbInst_create $block $gate_master ${port}_gate_$index]
   [$gate findITerm B] connect $enable_net
+  set buffer [odb::dbInst_create $block $buffer_master ${port}_port_buffer_$index]
+  set outer [odb::dbNet_create $block ${port}_outer_$index]
   if {$port eq "scan_in"} {
-    [$gate findITerm A] connect $net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $outer
+    [$gate findITerm A] connect $outer
     [$gate findITerm Y] connect $inner
   } else {
     [$gate findITerm A] connect $inner
-    [$gate findITerm Y] connect $net
+    [$gate findITerm Y] connect $outer
+    [$buffer findITerm A] connect $outer
+    [$buffer findITerm Y] connect $net
   }
+  place_at_pin $buffer $bterm
   place_at_pin $gate $bterm
   dict incr gated $port
 }
