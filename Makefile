@@ -100,7 +100,7 @@ port-cts: port-place
 	@cat build/voq_port/reports/6_cts_summary.txt
 
 port-route: port-cts
-	$(STAGE) voq_port route --inputs build/voq_port/6_1_cts.odb $(PORT_LAYOUT_TCL) flow/route.tcl \
+	$(STAGE) voq_port route --inputs build/voq_port/6_1_cts.odb $(PORT_LAYOUT_TCL) flow/route.tcl flow/route_layers.tcl \
 	  --outputs build/voq_port/6_2_global_route.odb $(SDC_FAULTS) -- $(PORT_LAYOUT) flow/route.tcl
 	@grep -A14 'Final congestion report' build/voq_port/logs/route.log | grep -i 'total\|overflow'
 	@cat build/voq_port/reports/7_global_route_summary.txt
@@ -131,7 +131,7 @@ $(2)-eco: $(2)-final
 	  cmp -s build/$(1)/6_final.$$$$kind $$($(2)_ECO).$$$$kind || cp build/$(1)/6_final.$$$$kind build/$(1)/6_3_fill.$$$$kind || exit 1; \
 	done
 	$$(STAGE) $(1) eco --inputs build/$(1)/6_3_fill.odb build/$(1)/6_3_fill.spef build/$(1)/reports/8_route_drc.rpt \
-	  $$($(3)_TCL) flow/eco.tcl flow/eco_route.tcl flow/eco_timing.tcl flow/gds.sh \
+	  $$($(3)_TCL) flow/eco.tcl flow/eco_route.tcl flow/route_layers.tcl flow/eco_timing.tcl flow/gds.sh \
 	  --outputs $$($(2)_ECO).odb $$($(2)_ECO).def $$($(2)_ECO).spef $$($(2)_ECO).gds $$(SDC_FAULTS) -- sh -c '\
 	  for round in $(5); do \
 	    export ECO_SOURCE=$$$${round%%:*} ECO_PASSES=$$$${round##*:}; \
@@ -145,7 +145,7 @@ $(2)-eco: $(2)-final
 	@for kind in odb def gds spef; do \
 	  cmp -s $$($(2)_ECO).$$$$kind build/$(1)/6_final.$$$$kind || cp $$($(2)_ECO).$$$$kind build/$(1)/6_final.$$$$kind || exit 1; \
 	done
-	@cat build/$(1)/reports/9_eco_summary.txt
+	@cat build/$(1)/reports/9_eco$$$$(test $$$$(echo $(5) | sed "s/.*://") -lt 64 && echo _trial)_summary.txt
 endef
 
 PORT_ECO_ROUNDS ?= 6_3_fill:64
@@ -165,7 +165,7 @@ top-cts: top-place port-handoff
 	@cat build/voq/reports/6_cts_partition_clocks.txt build/voq/reports/6_cts_summary.txt
 
 top-route: top-cts
-	$(STAGE) voq route --inputs build/voq/6_1_cts.odb $(TOP_LAYOUT_TCL) flow/route.tcl \
+	$(STAGE) voq route --inputs build/voq/6_1_cts.odb $(TOP_LAYOUT_TCL) flow/route.tcl flow/route_layers.tcl \
 	  --outputs build/voq/6_2_global_route.odb $(SDC_FAULTS) -- $(TOP_LAYOUT) flow/route.tcl
 	@grep -A14 'Final congestion report' build/voq/logs/route.log | grep -i 'total\|overflow'
 	@cat build/voq/reports/7_global_route_summary.txt
@@ -177,9 +177,9 @@ top-final: top-route
 	@cat build/voq/reports/8_final_summary.txt
 
 # Repair of the routed top on its extracted parasitics, as for the
-# partition, with the router stopped after its eighth pass as in the final
+# partition, with the router stopped after its twelfth pass as in the final
 # stage
-TOP_ECO_ROUNDS ?= 6_3_fill:8
+TOP_ECO_ROUNDS ?= 6_3_fill:12
 $(eval $(call eco,voq,top,TOP_LAYOUT,$(TOP_MACROS),$$(TOP_ECO_ROUNDS)))
 
 # Global-route usage at the top's notch corner

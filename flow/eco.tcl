@@ -56,10 +56,19 @@ foreach net [$block getNets] {
 # Open the routing for incremental change
 # The repair estimates the nets it changes from their global routes, and
 # every other net keeps its extracted parasitics, since the SPEF is read
-# again after the estimate.
+# again after the estimate. A level that sets eco_full_guides routes every
+# net again instead: the incremental global route stopped the top's repair
+# on routes 6 and 7 with RSZ-0074, on nets whose route it found short of a
+# pin, and with GRT-0703 when the repair estimated from the placement. Its
+# repair estimates the changed nets from their placement.
+set full_guides [expr {[info exists eco_full_guides] && $eco_full_guides}]
 remove_fillers
-global_route -start_incremental
-estimate_parasitics -global_routing
+if {$full_guides} {
+  estimate_parasitics -placement
+} else {
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+}
 foreach corner {slow fast} {
   read_spef -corner $corner $build/$layout.spef
 }
@@ -162,5 +171,20 @@ dict for {name net} $changed {
 }
 puts "nets to route again: [dict size $changed], wires removed: $destroyed"
 
-global_route -end_incremental -allow_congestion
+if {$full_guides} {
+  # Remove every signal wire and give every net a new guide
+  set removed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
+    }
+  }
+  puts "wires removed for a whole route: $removed"
+  source flow/route_layers.tcl
+  pin_access
+  global_route -congestion_report_file $reports/9_eco_congestion.rpt -congestion_iterations 10 -allow_congestion
+} else {
+  global_route -end_incremental -allow_congestion
+}
 write_db $build/6_4_eco_placed.odb

@@ -8,19 +8,8 @@ set reports $build/reports
 file mkdir $reports
 
 # Route on the level's own layers
-# M2 to M5 carry signals, and the tree stays on M4 and M5 as it was built.
 # A few rounds of rip-up serve to show where the routing overflows.
-set_global_routing_layer_adjustment [join $signal_layers -] 0.25
-
-# Derate the horizontal layers least, then M3 and M5
-# The data flows from the west pins to the east pins past the banks, so
-# M2 and M4 bind first. At the kit's 0.25 on every layer the same tree
-# overflowed by 5,444, and at 0.15 on M3 and M5 the vertical turns at the
-# banks' corners still fit while M3 stays under 60% used.
-set_global_routing_layer_adjustment M2 0.10
-set_global_routing_layer_adjustment M3 0.15
-set_global_routing_layer_adjustment M4 0.10
-set_global_routing_layer_adjustment M5 0.15
+source flow/route_layers.tcl
 pin_access
 file delete -force $reports/7_congestion.rpt $reports/7_congestion_design.rpt $reports/7_congestion_repaired.rpt \
   $reports/7_congestion_final.rpt

@@ -28,7 +28,7 @@ voq_port,die_area_um2,19381.7
 voq_port,excepted_endpoints,4920
 voq_port,exceptions,7
 voq_port,hold_slack_ns,0.003054
-voq_port,max_delays_ns,4.8889
+voq_port,max_delays_ns,7.33335
 voq_port,period_ns,0.8889
 voq_port,power_mw,55.8464
 voq_port,setup_slack_ns,-0.114715

@@ -56,8 +56,16 @@ set repair_hold 1
 # them at that pin edge, and nothing near the corner.
 set repair_design_overflow_limit 600
 
-# Stop the detailed route after its eighth rip-up pass
-# From the fifth on, the count fell by about 2% a pass (1,806 to 1,626 over
-# four passes of 3.3 minutes), which would have taken hours to the 64th.
-# The markers left are read at sign-off.
-set route_passes 8
+# Stop the detailed route after its twelfth rip-up pass
+# On the congested route 3, from the fifth pass on, the count fell by about
+# 2% a pass (1,806 to 1,626 over four passes of 3.3 minutes), which would
+# have taken hours to the 64th. With no global-route overflow the passes
+# after the fourth are short, and the partition's route fell from 29,503
+# markers to 1,006 in nine passes. The markers left are read at sign-off.
+set route_passes 12
+
+# Route the whole top again after its post-route repair
+# The incremental global route stopped the repair on routes 6 and 7 (see
+# flow/eco.tcl), so the repair's layout gets new guides for every net and a
+# whole detailed route, 31 minutes on route 7.
+set eco_full_guides 1
