@@ -126,7 +126,7 @@ been made yet, so the entries that name them are planned.
      - ``make targets`` (``clock_tree``, ``offsets``, ``flat_timing``):
        the routed partition gives 398 ps of core_clk insertion
        (voq_port_route_5), and the routed top 781.9 ps flat at the read
-       buffer's macro pins (voq_route_6) and 666.2 ps (voq_route_7), over
+       buffer's macro pins (voq_route_6) and 644.0 ps (voq_route_7), over
        the limit; the top has no offsets yet
    * - R10
      - Picking the destination and then the queue inside it is about 26 gate
@@ -139,7 +139,7 @@ been made yet, so the entries that name them are planned.
        credit-pick loop reads -2 ps and -122 ps in two top placements of the
        same logic (voq_place_7, voq_place_10), and +69.6 ps and +49.1 ps
        at SS on the routed tops' extracted parasitics (voq_route_3,
-       voq_route_6), and +59.6 ps on route 7 (voq_route_7)
+       voq_route_6), and +57.6 ps on route 7 (voq_route_7)
    * - R11
      - The kit's SRAM models OR a write into the old word or lack the right
        pins. A tail word rewritten from 5 to 10 reads back 15, so the second

@@ -92,6 +92,7 @@ voq_route_4              ba386e6  global route    -625      -70.58       +3    2
 voq_route_5              bcc4bc6  global route    -98       -17.08       -125  1,368     --   --       --
 voq_route_6              ace9ff3  detailed route  -333      -164.7       -92   415       7,280  91,952   67.6%
 voq_route_7              b2b2bca  detailed route  -154      -203.6       -24   0         0      92,224   67.6%
+voq_route_7              0c503cb  ECO route       -144      -154.8       -6    0         0      93,044   --
 voq_scan_ports_1         f3104c1  placement       +7        0            --    --        --   74,375   66.6%
 voq_flat_1               8dbede8  flat timing     -1,449    -84.1        -118  --        --   --       --
 =======================  =======  ==============  ========  ===========  ====  ========  ===  =======  =====
@@ -127,9 +128,11 @@ in pass 6 at 2,557 markers after pass 5. Route 5's row gives the slack
 after the timing repair at global route, and the hold and overflow of the
 route after it, when the run was stopped. Route 6's row gives the sign-off run of the top built by the
 committed flow: setup and TNS at SS, hold at FF, the global route's
-overflow before repair_design and the router's markers. Route 7's row
-gives the same figures for the layout with the read-port band at 30 um,
-from a sign-off run without ``--record`` on its final stage's layout.
+overflow before repair_design and the router's markers. Route 7's rows
+give the same figures for the layout with the read-port band at 30 um:
+the first from a sign-off run without ``--record`` on its final stage's
+layout, the second from the recorded run on that layout after the
+post-route repair, whose route starts from new guides for every net.
 Route 4's row gives the flow's figures at global route with ``scan_en``
 free (its worst path from other starts reads -296 ps), and no detailed route
 was run on it. The congestion picture at the notch's corner is

@@ -65,8 +65,8 @@ The worst functional setup path runs from the write arbiter's
 worst hold paths from the free cache's ``macro_index`` registers into its
 ring macro's ``wd_in`` pins.
 
-Sign-off
---------
+Sign-off of the final stage's layout
+------------------------------------
 
 ``signoff run signoff/voq.toml -j 6`` on this layout at commit b2b2bca
 (without ``--record``) took 44 minutes. Against route 6:
@@ -100,15 +100,103 @@ The IR check on this run reads 2.13% on VDD and 2.64% on VSS at the
 partitions' feed nodes, as on route 6, with signoff 1.6d; a run of
 ``--only ir`` on route 6 with that version read the same figures.
 
-Project scripts
----------------
+On this layout ``make flat-timing`` read setup -234.8 ps at SS from
+``u_router``'s ``head_req_wdata`` into partition 3's ``threshold_value``
+registers (6,056 core_clk endpoints), hold -23.7 ps at FF, and the top's
+half of the core reset to partition 3 478.0 ps against 444.5 ps (501.2 ps
+on route 6); ``make targets LEVEL=voq`` read core_clk insertion 666.2 ps
+and skew 175.3 ps flat, the credit-pick loop +59.6 ps, and the top's cells
+0.76% of IR drop on both nets.
+
+Post-route repair
+-----------------
+
+``make -o top-final -o port-handoff top-eco THREADS=8`` first stopped as on
+route 6: its repair_design ended with RSZ-0074 on a net whose incremental
+global route fell short of a pin (``u_read_buffer/_00450_``), although this
+layout has no router marker and its global route had no overflow. With the
+repair estimating the changed nets from their placement instead, the
+incremental route stopped in repair_design with GRT-0703. The stage now
+gives the top new guides for every net (``eco_full_guides`` in
+``flow/voq/level.tcl``): it repairs on the extraction with the changed nets
+estimated from their placement, removes every signal wire, routes every net
+globally again and in detail to the final stage's limit of 12 passes. At
+commit 0c503cb's flow (the same scripts, run from the working tree before
+that commit) it took 49 minutes at eight threads::
+
+   6_3_fill before the repair: setup -219.7 ps, total -182.553 ns, hold -23.7 ps, pins over limits 858, cells 92224
+   6_3_fill after the repair, changed nets estimated: setup -116.0 ps, total -117.445 ns, hold 5.1 ps, pins over limits 13, cells 93044
+   after the ECO route of 12 passes, extracted: setup -172.6 ps, total -142.939 ns, hold -5.9 ps, pins over limits 271, cells 93044
+   router markers: 0
+
+repair_design buffered 296 nets (367 buffers) and resized 128 cells; the
+setup repair resized 379 cells; the hold repair put in 380 buffers. The
+new global route left no edge over, and the detailed route's passes read::
+
+   pass        0       1       2       3    4    5    6   7   8  9  10  11
+   violations  47,538  12,017  10,245  735  174  118  90  16  3  3  3   0
+
+The worst functional setup path after the repair runs from the free cache's
+ring macro into the index buffers' store (-143.9 ps), and the two hold
+misses (-5.9 ps) are left for a later round. This repaired layout replaces
+the final stage's as ``build/voq/6_final.*`` and is the one that the
+recorded sign-off run and the hand-off judge.
+
+Recorded sign-off run
+---------------------
+
+``signoff run signoff/voq.toml --record -j 11`` on the repaired layout at
+commit 0c503cb took 40 minutes and wrote the voq rows of
+``runs/signoff.csv``. It passes 23 checks, routing rules, DRC and LVS among
+them, and leaves these open:
+
+=============================  =============================================
+check                          figure
+=============================  =============================================
+size                           60,818 cells against 51,000
+slack                          setup -143.9 ps at SS, ring macro into the
+                               index buffers' store (3,845 of 25,424
+                               endpoints, 154.8 ns); hold -5.9 ps at FF,
+                               head state's ``write_b`` into a read-buffer
+                               macro's ``we_in`` (1 endpoint)
+electrical                     271 pins over the slew limit at SS, the worst
+                               2.83 ns on the TIELOx1 net
+clocks                         clock slew 84.9 ps at TT on 36 AXI4-Lite
+                               flops; port skew passes
+ir                             2.13% on VDD and 2.64% on VSS at the
+                               partitions' feed nodes (tool item)
+levels                         the partition's run reads OPEN
+=============================  =============================================
+
+Power is 297.7 mW with the four partitions at 55.8 mW each. A first
+recorded run of the same layout, made before the partition's report stood
+under ``build/signoff``, drew 0.0 W for each partition (74.3 mW in all)
+and passed IR at 0.67% and 0.75%, which left the partitions out; its
+figures were not kept.
+
+Project scripts on the repaired layout
+--------------------------------------
 
 - ``make scan-check LEVEL=voq``: all 24 chains shift through the scan
   ports' port buffers and test_mode gates, 33,056 flops, 25 checks pass,
   and the bad case fails on its two broken chains.
-- ``make flat-timing``: setup -234.8 ps at SS from ``u_router``'s
-  ``head_req_wdata`` into partition 3's ``threshold_value`` registers
-  (6,056 core_clk endpoints), hold -23.7 ps at FF, 9 unconstrained shift
-  endpoints on reset indications, and the top's half of the core reset to
-  partition 3 478.0 ps against 444.5 ps (501.2 ps on route 6); the three
-  bad cases fail as they must.
+- ``make flat-timing``: setup -224.5 ps at SS from ``u_router``'s
+  ``head_req_wdata`` into partition 3's ``threshold_value`` registers, hold
+  -5.9 ps at FF, 9 unconstrained shift endpoints on reset indications, and
+  the top's half of the core reset to partition 3 492.7 ps against
+  444.5 ps; the three bad cases fail as they must.
+- ``make targets LEVEL=voq``: census, offsets, loops (credit-pick loop
+  +57.6 ps), channels and ir_split (0.76% on both nets) pass; flat core_clk
+  insertion 644.0 ps and skew 154.9 ps fail, and the clock_tree script on
+  the views reads about 200 ps of mac_clk skew, as on route 6.
+
+Next
+----
+
+- Split the tie cells' fanout (the head state's TIELOx1 net) and buffer
+  the scan-enable tree to the write arbiter's flops, which hold most of
+  the slew misses.
+- Find why the repairs leave the core reset's top half to partition 3
+  over its bound although the flow's timer reports that path.
+- Take setup on the free cache's ring-macro paths and the register bus's
+  write data into partition 3, which flat timing shows at -224.5 ps.
