@@ -74,9 +74,9 @@ foreach corner {slow fast} {
 }
 
 # Repair slew and capacitance, then setup, then hold
-# The setup margin covers what the global-route estimate of a changed net
+# The setup and slew margins cover what the estimate of a changed net
 # misses against its extraction after routing.
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 5
 timing_line "$layout after the repair, changed nets estimated"

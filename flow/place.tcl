@@ -22,6 +22,25 @@ set_dont_use $::env(DONT_USE)
 # Buffer every port, so that each pin has one driver or load beside it
 buffer_ports -inputs -outputs
 
+# Give every load of a tie cell a tie cell of its own
+# repair_design leaves tie nets alone, and on the top's route 7 one TIELOx1
+# cell drove 37 loads across the head state at 2.83 ns of slew.
+set tie_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match TIE* [$master getName]]} {
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] eq "SIGNAL"} {
+        dict set tie_pins [$master getName] [$mterm getName]
+      }
+    }
+  }
+}
+dict for {cell pin} $tie_pins {
+  set library [get_name [get_property [get_lib_cells $cell] library]]
+  repair_tie_fanout -separation 0.5 $library/$cell/$pin
+}
+
 # Global placement, timing and routability driven
 level_step before_global
 global_placement -timing_driven -routability_driven -density 0.60 {*}$placement_options
@@ -77,10 +96,16 @@ foreach bterm [$block getBTerms] {
 estimate_parasitics -placement
 
 # Buffer long and heavy nets, then legalize
-# A cell that finds no site within reach stops the stage, and the database
-# is saved as it stands, so that the cell's place can be looked at.
-repair_design
+# The margins cover the extracted slew, which on the top's route 7 read up
+# to 30% above the estimate that the repair had met (0.32 to 0.42 ns on 250
+# pins). The second pass takes the slew that the level's timing repair
+# leaves, such as a small gate that it moved to a far load. A cell that
+# finds no site within reach stops the stage, and the database is saved as
+# it stands, so that the cell's place can be looked at.
+level_step before_repair
+repair_design -slew_margin 20 -cap_margin 10
 level_step repair
+repair_design -slew_margin 20 -cap_margin 10
 if {[catch {detailed_placement -max_displacement {100 50} -report_file_name $build/reports/5_place_legalize.json} message]} {
   write_db $build/5_place_failed.odb
   error $message

@@ -47,7 +47,7 @@ if {$overflow <= max(50, $repair_design_overflow_limit)} {
   # The incremental route stops with GRT-0232 on a layout that still
   # overflows by a few tracks, even with -allow_congestion, so each repair
   # is followed by a whole route (about 90 s).
-  repair_design
+  repair_design -slew_margin 20 -cap_margin 10
   detailed_placement
   global_route -congestion_report_file $reports/7_congestion_design.rpt -congestion_iterations 10 -allow_congestion
   estimate_parasitics -global_routing

@@ -2,8 +2,10 @@
 
 # Build the register trees of core_clk and cfg_clk only
 # Each MAC clock reaches nothing at the top but its partition's pin, which
-# gets a buffer of its own in the west strip after the tree.
-set tree_options {-clk_nets {core_clk cfg_clk}}
+# gets a buffer of its own in the west strip after the tree. Clusters of at
+# most 30 um keep the leaf slew under 60 ps at TT, where two cfg_clk leaves
+# of 21 flops over 50 um beside the AXI4-Lite pins read 84.9 ps on route 7.
+set tree_options {-clk_nets {core_clk cfg_clk} -sink_clustering_max_diameter 30}
 
 # Leave the partitions' and SRAMs' own buffers undelayed by the flow
 # Their pins are aimed here, and a partition's pin must come early by the

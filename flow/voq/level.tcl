@@ -18,8 +18,9 @@ set placement_options {-keep_resize_below_overflow 0}
 
 # Fix the port buffers and the write and fabric port registers at their
 # pins for global placement, keep every cell out of the notch, give each
-# partition's core reset a repeater chain, gate the scan ports with
-# test_mode, repair setup before legalizing, and report the
+# partition's core reset a repeater chain before the first repair_design,
+# so that the chains hang on the port buffer's own net, gate the scan ports
+# with test_mode, repair setup before legalizing, and report the
 # functional mode. Repair aims 20 ps above zero, because legalization took
 # 9.8 ps from the free-index paths that it had brought to zero. Repair may
 # swap cells on failing paths to SLVT. The SLVT cells with slack to spare
@@ -29,8 +30,8 @@ set placement_options {-keep_resize_below_overflow 0}
 set placement_steps {
   before_global {source flow/voq/place_ports.tcl}
   after_global {release_port_registers; clear_notch}
+  before_repair {source flow/voq/place_resets.tcl}
   repair {
-    source flow/voq/place_resets.tcl
     source flow/voq/place_scan_ports.tcl
     repair_timing -setup -setup_margin 20 -repair_tns 100
     clear_notch
