@@ -66,8 +66,44 @@ proc chain_sinks {cells} {
 }
 
 # Return the rising-edge clock pins of a clock's registers and macros
+# A partition's view has a clock pin for each of its clocks, and
+# all_registers returns every one of them for each clock that reaches the
+# cell, so only the pins that this clock reaches are kept.
 proc clock_sinks {clock} {
-  return [all_registers -rise_clock $clock -clock_pins]
+  set sinks {}
+  foreach pin [all_registers -rise_clock $clock -clock_pins] {
+    if {[get_name $clock] in [lmap arriving [get_property $pin clocks] {get_name $arriving}]} {
+      lappend sinks $pin
+    }
+  }
+  return $sinks
+}
+
+# Read each partition view's own insertion at its clock pins
+# A sink on a view's clock pin stands for the partition's leaves, which the
+# view gives as its earliest and latest clock tree paths.
+proc view_insertions {} {
+  set insertions {}
+  foreach view $::block_libs {
+    set handle [open $view]
+    set text [read $handle]
+    close $handle
+    regexp {cell\s*\(\s*"?([^")\s]+)} $text -> cell
+    set starts [regexp -all -indices -inline {pin\("[^"]+"\)} $text]
+    lappend starts [list [string length $text] 0]
+    foreach start [lrange $starts 0 end-1] next [lrange $starts 1 end] {
+      set group [string range $text [lindex $start 0] [expr {[lindex $next 0] - 1}]]
+      regexp {pin\("([^"]+)"\)} $group -> pin
+      foreach kind {min max} {
+        set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-\d.]+)"\)} $kind]
+        if {[regexp $pattern $group -> value]} {
+          dict set insertions $cell/$pin $kind $value
+        }
+      }
+    }
+    judge [expr {[llength [dict filter $insertions key $cell/*]] > 0}] "clock tree paths read from $view"
+  }
+  return $insertions
 }
 
 # Judge insertion and skew of every clock against the targets
@@ -85,6 +121,7 @@ proc judge_clocks {core_skew} {
     }
   }
   puts "      [llength $offset_pins] clock pins behind scheduled offsets"
+  set insertions [view_insertions]
 
   foreach clock [all_clocks] {
     set name [get_name $clock]
@@ -105,7 +142,17 @@ proc judge_clocks {core_skew} {
         continue
       }
       incr count
-      set entry [list [expr {$arrival - $source}] [get_full_name $pin]]
+
+      # Add a view's own insertion, latest for the late side, earliest for the early one
+      set view_pin [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]/[get_property $pin lib_pin_name]
+      set latest 0.0
+      set earliest 0.0
+      if {[dict exists $insertions $view_pin]} {
+        set latest [dict get $insertions $view_pin max]
+        set earliest [dict get $insertions $view_pin min]
+      }
+      set entry [list [expr {$arrival + $latest - $source}] [get_full_name $pin]]
+      set first [list [expr {$arrival + $earliest - $source}] [get_full_name $pin]]
       if {[lindex $entry 0] > [lindex $worst 0]} {
         set worst $entry
       }
@@ -115,10 +162,10 @@ proc judge_clocks {core_skew} {
       if {[lindex $entry 0] > [lindex $base_worst 0]} {
         set base_worst $entry
       }
-      if {[lindex $entry 0] < [lindex $base_best 0]} {
-        set base_best $entry
+      if {[lindex $first 0] < [lindex $base_best 0]} {
+        set base_best $first
       }
-      set early_best [expr {min($early_best, [rise_arrival $pin min] - $source)}]
+      set early_best [expr {min($early_best, [rise_arrival $pin min] + $earliest - $source)}]
     }
     if {!$count} {
       judge 0 "$name reaches no register"
