@@ -249,7 +249,11 @@ proc hang_partition_trunks {report} {
 
 # Hang the partitions' core_clk pins and the SRAM clock pins on the tree
 # Each SRAM pin is driven by a buffer of its own beside it, aimed at the
-# registers' mean.
+# registers' mean. The BUFx4 with the wire to the macro's pin takes about
+# 60 ps at SS. With 25 ps allowed for it, four of the seven SRAM clocks of
+# route 7 came 39 to 48 ps after the mean, the ring macro among them, whose
+# read data reach index-buffer flops clocked 110 ps before it (-143.9 ps at
+# sign-off).
 proc hang_partition_clocks {} {
   set block [ord::get_db_block]
   time_tree
@@ -267,7 +271,7 @@ proc hang_partition_clocks {} {
     set label [string map {/ _ . _ \\ {} [ {} ] {}} $pin]
     lassign [$iterm getAvgXY] found x y
     set place [list [expr {($x + 1000) / 1e3}] [expr {$y / 1e3}]]
-    lassign [hang_input $iterm $root_name $mean 25.0] net distance
+    lassign [hang_input $iterm $root_name $mean 60.0] net distance
     set buffer clkbuf_$label
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -buffer_name $buffer -net_name ${buffer}_net \
       -load_pins [get_pins $pin] -location $place
