@@ -81,9 +81,13 @@ proc clock_sinks {clock} {
 
 # Read each partition view's own insertion at its clock pins
 # A sink on a view's clock pin stands for the partition's leaves, which the
-# view gives as its earliest and latest clock tree paths.
+# view gives as its earliest and latest clock tree paths. A flat session
+# reads no views.
 proc view_insertions {} {
   set insertions {}
+  if {![info exists ::block_libs]} {
+    return $insertions
+  }
   foreach view $::block_libs {
     set handle [open $view]
     set text [read $handle]
