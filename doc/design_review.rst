@@ -114,7 +114,9 @@ been made yet, so the entries that name them are planned.
        its overflow is gone and one marker is left there, and the markers
        have moved to the band above the read buffer (voq_route_6); with
        that band at 30 um the global route leaves no edge over and the
-       router no marker (voq_route_7)
+       router no marker (voq_route_7), and route 8 routes with no marker
+       after 8 passes, its global route over by 158 on one net that
+       crosses partition 2 (voq_route_8)
    * - R9
      - A 475 ps base tree plus a 120 ps offset reaches 625 ps late at SS,
        over the 595 ps limit. Port 0's far bank is about 430 um of clock
@@ -126,8 +128,8 @@ been made yet, so the entries that name them are planned.
      - ``make targets`` (``clock_tree``, ``offsets``, ``flat_timing``):
        the routed partition gives 398 ps of core_clk insertion
        (voq_port_route_5), and the routed top 781.9 ps flat at the read
-       buffer's macro pins (voq_route_6) and 644.0 ps (voq_route_7), over
-       the limit; the top has no offsets yet
+       buffer's macro pins (voq_route_6), 644.0 ps (voq_route_7) and
+       672.3 ps (voq_route_8), over the limit; the top has no offsets yet
    * - R10
      - Picking the destination and then the queue inside it is about 26 gate
        levels, about 1,077 ps at SS, and an offset cannot help a loop on the
@@ -139,7 +141,8 @@ been made yet, so the entries that name them are planned.
        credit-pick loop reads -2 ps and -122 ps in two top placements of the
        same logic (voq_place_7, voq_place_10), and +69.6 ps and +49.1 ps
        at SS on the routed tops' extracted parasitics (voq_route_3,
-       voq_route_6), and +57.6 ps on route 7 (voq_route_7)
+       voq_route_6), +57.6 ps on route 7 (voq_route_7) and +101.3 ps on
+       route 8 (voq_route_8)
    * - R11
      - The kit's SRAM models OR a write into the old word or lack the right
        pins. A tail word rewritten from 5 to 10 reads back 15, so the second

@@ -93,6 +93,7 @@ voq_route_5              bcc4bc6  global route    -98       -17.08       -125  1
 voq_route_6              ace9ff3  detailed route  -333      -164.7       -92   415       7,280  91,952   67.6%
 voq_route_7              b2b2bca  detailed route  -154      -203.6       -24   0         0      92,224   67.6%
 voq_route_7              0c503cb  ECO route       -144      -154.8       -6    0         0      93,044   --
+voq_route_8              f182794  ECO route       -103      -30.8        -3    158       0      91,893   67.5%
 voq_scan_ports_1         f3104c1  placement       +7        0            --    --        --   74,375   66.6%
 voq_flat_1               8dbede8  flat timing     -1,449    -84.1        -118  --        --   --       --
 =======================  =======  ==============  ========  ===========  ====  ========  ===  =======  =====
@@ -133,6 +134,11 @@ give the same figures for the layout with the read-port band at 30 um:
 the first from a sign-off run without ``--record`` on its final stage's
 layout, the second from the recorded run on that layout after the
 post-route repair, whose route starts from new guides for every net.
+Route 8's row gives the recorded sign-off run of the repaired layout built
+with tie cells split, slew margins, the reset chains built before the first
+repair and the SRAM clocks hung at the registers' mean; its overflow is
+that of its first global route, all on one net, which the detailed route
+took with no marker.
 Route 4's row gives the flow's figures at global route with ``scan_en``
 free (its worst path from other starts reads -296 ps), and no detailed route
 was run on it. The congestion picture at the notch's corner is

@@ -12,7 +12,7 @@ macros and 32 queues per port.
 
 ![The placed top: four partitions on the west, the top's macros and logic east of them, and the memory controller's notch in the northeast](runs/voq_place.png)
 
-The picture shows the top placed at commit b2b2bca (record voq_route_7),
+The picture shows the top placed at commit f182794 (record voq_route_8),
 with the free cache's and tail state's macros on the south edge, the head
 state and the read buffer east of them, and a band of 30 um of rows under
 the notch's south edge for the read port.
@@ -23,14 +23,15 @@ The design is not signed off. Both levels are routed to GDS and have had a
 whole sign-off run, recorded in `runs/signoff.csv`. The partition's run
 (route 5, run again at commit b2b2bca with its half-cycle reset bound)
 leaves setup, port skew, slew, IR drop and one router marker open. The
-top's layout from the committed flow (record voq_route_7) routes with no
+top's layout from the committed flow (record voq_route_8) routes with no
 marker after its post-route repair, and its recorded run passes routing
 rules, DRC, LVS, equivalence, the RTL match, gate-level runs, grid, power,
 crossings, structure, placement, macros, corners, parasitics and
-constraints. It leaves setup (-143.9 ps), hold (-5.9 ps at FF), slew,
-clock slew, the size target and the partition's level open, and the IR
-check's figure stands as a tool item. Every miss stands in
-`signoff/pending` with its figure.
+constraints. It leaves setup (-102.7 ps), hold (-10.2 ps at SS and -3.1 ps
+at FF, one endpoint each), 16 slew pins, the port skew of one register,
+the size target and the partition's level open, and the IR check's figure
+stands as a tool item. Every miss stands in `signoff/pending` with its
+figure.
 
 ## Targets and results
 
@@ -46,26 +47,26 @@ testbench on the RTL. Records are in `runs/`.
 | memory read rate, 64 queues, R_max 100 cycles | at least 0.5 frames per cycle | 0.5016 | bench `workload`, 77fc024 |
 | grant to read request | at most 7 core cycles | 3 | bench `workload`, 77fc024 |
 | partition cells | about 24,000 (at most 1.5 times 48,000 at synthesis) | 33,894 at synthesis, 34,866 placed, 41,726 routed | CI trial of c7db9b1, `make port` at 80febf3, voq_port_route_5 |
-| top cells | about 17,000 (at most 1.5 times 34,000 at synthesis) | 68,374 at synthesis, 60,818 counted by sign-off (**miss**), from 95,964 | voq_route_7, 0c503cb; voq_synth_area |
+| top cells | about 17,000 (at most 1.5 times 34,000 at synthesis) | 68,374 at synthesis, 60,818 counted by sign-off (**miss**), from 95,964 | voq_route_8, f182794; voq_synth_area |
 | partition setup, placed | within about 44 ps of the period | -37 ps, -34 ps with the scan inputs buffered | voq_port_route_4 at f4ca6f0, `make port THREADS=6` at 80febf3 |
 | partition setup, routed | 0 ps | -115 ps on extracted parasitics (**miss**), -10 ps at global route; -72.5 ps after a post-route repair with a 6-pass trial route | voq_port_route_5, 611c12f; voq_port_eco_2 |
 | partition hold, routed | 0 ps | +3 ps at sign-off | voq_port_route_5, 611c12f |
-| top setup, placed, functional mode | within about 44 ps of the period | -56.0 ps (**miss**) with the synthesis that keeps the RTL's register names; -51.7 ps on route 6, -17.7 ps and -18.7 ps before that synthesis | voq_route_7, b2b2bca; voq_route_6; voq_place_14; voq_route_5 |
-| top setup and hold after the tree | 0 ps | -80.3 ps and +10.1 ps, 14,670 hold buffers (8.9% of cell area) | voq_route_7, b2b2bca |
-| top global route | no overflow | none, before and after both timing repairs; from 415 on route 6 and 36,871 on route 2 | voq_route_7, b2b2bca |
-| top detailed route | no violation | no marker after pass 12, and none after the post-route repair's route; from 7,280 on route 6 | voq_route_7, b2b2bca, 0c503cb |
-| top setup and hold at sign-off | 0 ps | -143.9 ps setup at SS, -5.9 ps hold at FF on one endpoint (**miss**), after the post-route repair; -153.8 ps and -23.7 ps before it | voq_route_7, 0c503cb; b2b2bca |
-| top slew, clock slew and port skew | sign-off bars 320 ps, 60 ps and 44.4 ps | 271 pins over 320 ps at SS (**miss**; 858 before the post-route repair), clock slew 84.9 ps at TT on 36 AXI4-Lite flops (**miss**), port skew passes (60.9 ps on route 6) | voq_route_7, 0c503cb |
-| static IR drop, top | at most 2.0% | 0.76% on VDD and on VSS at the top's cells; 2.13% and 2.64% at the partitions' feed nodes, which the check draws each partition's power into (tool item) | voq_route_7, 0c503cb, `make targets LEVEL=voq` |
-| core_clk across both levels | insertion at most 595 ps, base tree 450 ps, skew 100 ps | 644.0 ps and 154.9 ps flat after the post-route repair (**miss**; 666.2 ps and 175.3 ps before it), from 781.9 ps and 288.1 ps on route 6 | `make targets LEVEL=voq` on voq_route_7 |
+| top setup, placed, functional mode | within about 44 ps of the period | -48.0 ps (**miss**, 5.4%) on the ring macro's read data with ideal clocks; -56.0 ps on route 7, -51.7 ps on route 6, -17.7 ps and -18.7 ps before the synthesis that keeps the RTL's register names | voq_route_8, c03bb67; voq_route_7; voq_route_6; voq_place_14 |
+| top setup and hold after the tree | 0 ps | -74.7 ps and +12.6 ps, 13,780 hold buffers (8.5% of cell area) | voq_route_8, f182794 |
+| top global route | no overflow | 158 edges over on one net between two wire buffers in the gaps between partitions (**miss**), so the timing repair at global route was skipped; none on route 7 | voq_route_8, f182794; voq_route_7 |
+| top detailed route | no violation | no marker after pass 8, and none after the post-route repair's route; from 7,280 on route 6 | voq_route_8, f182794 |
+| top setup and hold at sign-off | 0 ps | -102.7 ps setup at SS (**miss**), hold -10.2 ps at SS and -3.1 ps at FF on one endpoint each (**miss**), after the post-route repair; -125.0 ps and -17.3 ps in the flow before it, -143.9 ps and -5.9 ps on route 7 | voq_route_8, f182794 |
+| top slew, clock slew and port skew | sign-off bars 320 ps, 60 ps and 44.4 ps | 16 pins over 320 ps at SS (**miss**; 271 on route 7), clock slew passes (84.9 ps on route 7), port skew 65.4 ps on one register (**miss**) | voq_route_8, f182794 |
+| static IR drop, top | at most 2.0% | 0.81% on VDD and 0.84% on VSS at the top's cells; 2.13% and 2.64% at the partitions' feed nodes, which the check draws each partition's power into (tool item) | voq_route_8, f182794, `make targets LEVEL=voq` |
+| core_clk across both levels | insertion at most 595 ps, base tree 450 ps, skew 100 ps | 672.3 ps and 179.7 ps flat after the post-route repair (**miss**), 644.0 ps and 154.9 ps on route 7; cfg_clk 603.7 ps (**miss**) | `make targets LEVEL=voq` on voq_route_8 |
 | fill-count loop | one cycle | -12.6 ps routed (**miss**), +9.8 ps at global route with scheduled offsets | `make targets`, voq_port_route_5; voq_port_route_6 |
-| credit-pick loop | one cycle | +74.3 ps placed, +57.6 ps routed with extracted parasitics after the post-route repair (+59.6 ps before it) | `make targets`, voq_place_11; voq_route_7 |
+| credit-pick loop | one cycle | +74.3 ps placed, +101.3 ps routed with extracted parasitics after the post-route repair | `make targets`, voq_place_11; voq_route_8 |
 | partition global route | no overflow | 2 edges over by one track (**miss**), from 5,444; 23 on the placement of 746dbcf, from 362 | voq_port_route_4; voq_port_route_7 |
 | partition detailed route | no violation | 1 M4 spacing marker (**miss**), from 34,927 on the trial | voq_port_route_5 |
 | core_clk insertion, partition | at most 595 ps, base tree 450 ps | 398 ps | `make targets`, voq_port_route_5 |
 | core_clk skew in a partition | at most 80 ps | 97 ps routed (**miss**), 75.6 ps at global route with the reworked tree | `make targets`, voq_port_route_5; voq_port_route_6 |
 | port skew at the partition's port registers | sign-off bar 44 ps | 63 ps (**miss**) | voq_port_route_5 |
-| mac_clk insertion and skew | at most 350 ps and 80 ps | 128 ps and 19 ps | `make targets`, voq_port_route_5 |
+| mac_clk insertion and skew | at most 350 ps and 80 ps | 128 ps and 19 ps in the partition, 152.0 to 155.1 ps and 18.8 ps flat | `make targets`, voq_port_route_5; `make targets LEVEL=voq` on voq_route_8 |
 | hold buffers, partition | under 10% of cell area | 8.4% | `make targets`, voq_port_route_5 |
 | SLVT share | at most 28% of cells | partition 13.3% routed, top 26.0% placed | voq_port_route_5, voq_place_13 |
 | static IR drop, partition | at most 1.0% from its pins | 1.07% on VDD, 1.39% on VSS (**miss**) | voq_port_route_5 |
@@ -75,12 +76,12 @@ testbench on the RTL. Records are in `runs/`.
 | mutants, top | sign-off bars 85% and 70% | 27 of 30, 19 of 20 | CI trial of c7db9b1 |
 | line and branch coverage | at least 90% each, from RTL freeze | partition 100% and 99.3%, top 99.6% and 98.7%, in CI | `signoff run --only coverage` at 71dc6b4 |
 | scan chains, partition | every flop on a chain of one clock | 4 chains, 5,389 flops, shift simulation passes | `make scan-check`, 7aed1c6 |
-| scan chains, top | every flop on a chain of one clock | 24 chains, 33,056 flops with the partitions', shift simulation passes through the port buffers and test_mode gates | `make scan-check LEVEL=voq` on voq_route_7 |
+| scan chains, top | every flop on a chain of one clock | 24 chains, 33,056 flops with the partitions', shift simulation passes through the port buffers and test_mode gates | `make scan-check LEVEL=voq` on voq_route_8 |
 | no control output unknown after reset | four-state simulation | passes at both levels on the RTL | `make xcheck`, 7aed1c6 |
 | partition gate-level runs | every bench run on both netlists | pass from three random power-up states and all ones | `signoff run --only gatesim`, 50f87d1 |
-| flat timing across the hierarchy | setup at SS and hold at FF met flat, the top's half of a raw reset at most half a core cycle | -224.5 ps setup and -5.9 ps hold on the repaired top, the core reset's top half to partition 3 492.7 ps against 444.5 ps (**miss**); 3.1 ps hold inside each partition flat and alone | `make flat-timing` on voq_route_7 |
-| top DRC, LVS, routing rules | clean | clean | voq_route_7, 0c503cb |
-| top gate-level runs, equivalence, grid, power, crossings | pass | pass, equivalence with the scan inputs held at 0 | voq_route_7, 0c503cb; voq_crossings_1 |
+| flat timing across the hierarchy | setup at SS and hold at FF met flat, the top's half of a raw reset at most half a core cycle | -139.2 ps setup and -3.1 ps hold on the repaired top (**miss**), the core reset's top half to partition 3 407.5 ps against 444.5 ps (492.7 ps on route 7); 3.1 ps hold inside each partition flat and alone | `make flat-timing` on voq_route_8 |
+| top DRC, LVS, routing rules | clean | clean | voq_route_8, f182794 |
+| top gate-level runs, equivalence, grid, power, crossings | pass | pass, equivalence with the scan inputs held at 0 | voq_route_8, f182794; voq_crossings_1 |
 | scheduled offsets at the top | at most 120 ps each | none applied | `make targets LEVEL=voq` |
 
 ## Documents
@@ -161,33 +162,37 @@ Closed in this state of the design:
 - The scan shift simulation passes through every chain of the placed
   partition, and through all 24 chains of the routed top with its four
   partitions and the scan ports' port buffers and test_mode gates (33,056
-  flops, records voq_scan_1 and voq_route_7). The four-state check passes at both levels
+  flops, records voq_scan_1 and voq_route_8). The four-state check passes at both levels
   on the RTL.
 - Every gate-level run of the partition passes on the synthesized and the
   routed netlist, from three random power-up states and from all ones. The
   bench's monitors start checking with the first reset of their domain.
 - The top is built by the committed flow from synthesis to GDS and repaired
-  after routing (record voq_route_7). Synthesis keeps the RTL's register
+  after routing (record voq_route_8). Synthesis keeps the RTL's register
   names (record voq_rtl_1), each partition's core_clk pin has its own
-  repeated trunk and each partition's core_rst_n a repeater chain, hold is
-  repaired after the tree (14,670 buffers, 8.9% of cell area), and the scan
-  ports are gated by `test_mode` behind port buffers of their own, so the
-  functional mode times none of them and every port meets a buffer first.
-- The top routes clean. With the read-port band at 30 um and a density
-  limit over the read buffer's first pin edge, the global route leaves no
-  edge over (415 on route 6), timing repair runs at global route, and the
-  detailed route ends with no marker after 12 passes. The post-route
-  repair (`make top-eco`) routes every net again on new guides and also
-  ends with no marker. Routing rules, DRC and LVS pass in the recorded run.
+  repeated trunk and each partition's core_rst_n a repeater chain that
+  hangs on the port buffer's own net, every tie load has a tie cell of its
+  own, slew and load are repaired with margins, hold is repaired after the
+  tree (13,780 buffers, 8.5% of cell area), and the scan ports are gated by
+  `test_mode` behind port buffers of their own, so the functional mode
+  times none of them and every port meets a buffer first.
+- The top routes clean. The detailed route ends with no marker after 8
+  passes, and the post-route repair (`make top-eco`) routes every net again
+  on new guides and also ends with no marker. Routing rules, DRC and LVS
+  pass in the recorded run. Clock slew passes, and 16 pins are left over
+  the slew limit (271 on route 7).
+- The core reset reaches partition 3 within its half of the cycle (407.5 ps
+  flat against 444.5 ps), and each SRAM clock comes within 17 ps of the
+  registers' mean after the tree (372.3 to 397.4 ps against 381.1 ps).
 - The notch's corner is cleared. Density limits around it during global
   placement took its global-route overflow from 304 edges to none, and one
   router marker is left there, against 1,514 (records voq_route_4 and
   voq_route_6).
 - The top's grid carries 1.7 um M8 and M9 straps in pairs every 5.4 um,
   and the bumps are fed as 16 um pads, with a column at the die's east
-  edge. The top's cells drop 0.76% on VDD and on VSS against 2.0% on
-  route 7 (0.76% and 0.89% on route 6), from 6.9% (`make targets
-  LEVEL=voq`, ir_split).
+  edge. The top's cells drop 0.81% on VDD and 0.84% on VSS against 2.0%
+  on route 8 (0.76% on route 7), from 6.9% (`make targets LEVEL=voq`,
+  ir_split).
 - The top's crossings pass: the register bus between `cfg_clk` and
   `core_clk` is timed as related clocks (record voq_crossings_1). The
   RTL-match check passes on the synthesized netlist alone (record
@@ -229,40 +234,38 @@ Open, each with its figure in `signoff/pending`:
 - The top has 68,374 cells at synthesis, 60,818 as sign-off counts them,
   against at most 51,000. The free cache and the write arbiter were cut
   from 95,964 (record voq_synth_area); the read buffer and head state
-  still hold 512-bit beats in flops.
-- The repaired top (record voq_route_7) misses setup by 143.9 ps at SS,
-  from the free cache's ring macro into the index buffers' store (3,845
-  endpoints), and hold by 5.9 ps at FF on one read-buffer macro pin. The
-  repair brought setup from -153.8 ps and hold from -23.7 ps; its
-  estimate read -116.0 ps before the route, so about 28 ps went to the new
-  route. Flat timing reads -224.5 ps, on the register bus's write data
-  into partition 3's threshold registers, which the partition's view
-  times only at its pin.
-- 271 pins exceed the 320 ps slew limit at SS after the repair (858
-  before it, 416 of them the write arbiter's scan-enable pins); the worst,
-  2.83 ns, lies on a head-state net that one TIELOx1 cell drives to 37
-  loads, since the flow has no step that splits tie cells' fanout. Clock
-  slew reads 84.9 ps at TT against 60 ps on 36 of cfg_clk's AXI4-Lite
-  flops. Port skew now passes.
+  still hold 512-bit beats in flops. Mapping for area instead of delay
+  gives more cells (83,799), not fewer.
+- The top is placed at -48.0 ps with ideal clocks, 5.4% of the period,
+  on the ring macro's read data through the SECDED decoder into the index
+  buffers (record voq_route_8). After the tree the worst path starts at
+  the input `fab_ready` instead.
+- The repaired top (record voq_route_8) misses setup by 102.7 ps at SS,
+  from the input `fab_ready` into the head state's `free_list` registers
+  (2,026 endpoints), hold by 10.2 ps at SS from partition 3's `backlog`
+  output into the dequeue scheduler and by 3.1 ps at FF into the ring
+  macro's address, one endpoint each. Flat timing reads -139.2 ps, on the
+  register bus into partition 3's `request_write` register, which the
+  partition's view times only at its pin.
+- 16 pins exceed the 320 ps slew limit at SS after the repair, the worst
+  0.39 ns. One port register, the head state's `rsp_meta[32]`, reads
+  65.4 ps of port skew against 44.4 ps.
+- The first global route of route 8 left 158 edges over on one net
+  between two of the write arbiter's wire buffers, which placement put in
+  the gaps between partitions 1, 2 and 3, and the route stage took that
+  for congestion and skipped its timing repair.
 - The IR check draws each partition's whole power into one node on one of
   its M6 pin straps and reads 2.13% on VDD and 2.64% on VSS there (signoff
-  1.6d, on route 7 before and after the repair and on route 6). That figure stands
-  for no pin of the partition, so the item is open as a tool item, and
-  `make targets LEVEL=voq` (ir_split) judges the top's own cells on the
-  check's node voltages instead (0.76% on both nets).
-  A sign-off run without the partition's report under `build/signoff`
-  draws no power for the partitions and passes at 0.67% and 0.75%, which
-  leaves them out, so the partition's run must stand there first.
-- core_clk reaches 644.0 ps of insertion and spreads by 154.9 ps flat,
-  against 595 ps and 100 ps. No scheduled offset is applied at the top.
-- The partition's constraints now bound a raw reset by half a core cycle
-  from its pin, and flat timing measures the top's half: the core reset
-  reaches partition 3 after 492.7 ps against 444.5 ps, through the
-  repeater chain that the placement puts in (478.0 ps before the
-  post-route repair, 501.2 ps on route 6 without the chain). The flow's
-  timer, which reads the partition's view, does report a path to that pin
-  against the half-cycle bound, but the repairs left it over, and why has
-  not been found.
+  1.6d, on routes 6, 7 and 8). That figure stands for no pin of the
+  partition, so the item is open as a tool item, and `make targets
+  LEVEL=voq` (ir_split) judges the top's own cells on the check's node
+  voltages instead (0.81% and 0.84%). A sign-off run without the
+  partition's report under `build/signoff` draws no power for the
+  partitions and passes at 0.67% and 0.75%, which leaves them out, so the
+  partition's run must stand there first.
+- core_clk reaches 672.3 ps of insertion and spreads by 179.7 ps flat,
+  against 595 ps and 100 ps, and cfg_clk 603.7 ps. No scheduled offset is
+  applied at the top.
 - The layout that the top merges is still the partition's route 5. The
   committed partition flow's detailed route (route 7 placement) reached
   10 violations after 52 passes, and its pass 53 ran for over 40 minutes
