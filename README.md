@@ -284,8 +284,8 @@ Open, each with its figure in `signoff/pending`:
   the ring macro's enable and a tail-address bit, which appear equivalent,
   and the SECDED syndrome, which only a check-bit error inside the macro
   could show. In the control draw the write arbiter's hold register's last
-  flag stuck at 1 survives, and no proof has settled whether it is
-  equivalent.
+  flag stuck at 1 and the free cache's `has_collecting[1]` stuck at 0
+  survive, and no proof or better test has settled either of them.
 - Placement moves by tens of picoseconds between small netlist changes at
   both levels, and the top's global placement puts hundreds of cells in the
   notch, which the flow then moves out.
