@@ -9,9 +9,23 @@ set_clock_uncertainty -setup 70 [get_clocks mac_clk]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # test_mode is held still in every mode, and signoff times none of its
-# paths, so the reset bypass that it selects is left to the raw resets'
-# bounds here.
+# paths.
 set_false_path -from [get_ports test_mode]
+
+# Bound the reset bypass by the shift mode's half cycle
+# With test_mode free, a raw reset also reaches every flop through the
+# bypass, which only the shift mode times, against half of its 4000 ps
+# cycle. The synchronizers keep the functional half cycle. Held to that
+# too, the bypass read -166.4 ps at placement and led the stage's timing.
+set raw_resets [get_ports {core_rst_n mac_rst_n}]
+set synchronizer_pins [lmap pin [all_registers -async_pins] {get_full_name $pin}]
+set bypass_endpoints {}
+foreach pin [all_registers -data_pins] {
+  if {[get_full_name $pin] ni $synchronizer_pins} {
+    lappend bypass_endpoints $pin
+  }
+}
+set_max_delay -ignore_clock_latency 2000.0 -from $raw_resets -to $bypass_endpoints
 
 # scan_en is low through functional operation and changes only between the
 # tester's shift and capture cycles, which run at 250 MHz. Its tree to the
