@@ -53,27 +53,31 @@ set core_top [expr {$margin + $core_height}]
 # because the read data of banks facing west pulled beat flops up to 170 um
 # from their pins. A strip of rows is kept between the last bank's channel
 # and the east edge, because the core-side pins beside the banks need their
-# buffers and entry flops at the pins. The banks stand 9.6 um apart and
-# 21.6 um above the core's south edge, because the read and write data that
-# cross a neighbouring bank overflowed 6 um channels closed at the edge, and
-# the router then cut through the banks. The east strip is about 20 um
-# wide, because bank 0's read data and the beat flops share it, and a strip
-# of 15 um overflowed on M3 and M5 at the bank's south-east corner.
+# buffers and entry flops at the pins. The banks stand 21.6 um above the
+# core's south edge, because the read and write data that cross a
+# neighbouring bank overflowed 6 um channels closed at the edge, and the
+# router then cut through the banks. Bank 2's pin channel is 11.4 um wide
+# and bank 1's 9.6 um. Bank 2's read data leave its channel to the south,
+# beside the admit stage's wires between the rows below and above the
+# banks, and at 9.6 um the channel's south mouth overflowed by 32. The east
+# strip is 18.7 um wide, because bank 0's read data and the beat flops
+# share it, and a strip of 15 um overflowed on M3 and M5 at the bank's
+# south-east corner.
 set channel 6.0
-set east_strip 19.92
+set east_strip 18.69
 set bank_width [expr {[[[lindex $banks 0] getMaster] getWidth] / 1e3}]
 set bank_height [expr {[[[lindex $banks 0] getMaster] getHeight] / 1e3}]
-set bank_gap 9.6
+set bank_gaps {11.4 9.6}
 set corridor 21.6
-set x [expr {$core_right - 3 * $bank_width - 2 * $bank_gap - $east_strip}]
+set x [expr {$core_right - 3 * $bank_width - [tcl::mathop::+ {*}$bank_gaps] - $east_strip}]
 
 # Place bank 2 westmost and bank 0 eastmost. Banks 0 and 1 feed the first
 # beat straight from their read pins, which lie at the banks' south end, so
 # they go nearest the beat pins. Bank 2 only loads the second-beat register,
 # which has a whole cycle to reach the beat register.
-foreach bank [lreverse $banks] {
+foreach bank [lreverse $banks] gap [concat $bank_gaps 0] {
   place_macro -macro_name [$bank getName] -location [list $x [expr {$core_bottom + $corridor}]] -orientation MY
-  set x [expr {$x + $bank_width + $bank_gap}]
+  set x [expr {$x + $bank_width + $gap}]
 }
 
 # Place the FIFO macros as a block near the west pins
