@@ -40,6 +40,9 @@ voq_port_route_6   cd7dcb4  global route    -177      -52.0     -116  362       
 voq_port_eco_1     08c9f5d  ECO route       -99       -9.70     -1    --        154     41,851  60.5%
 voq_port_eco_2     2bb61e1  ECO route       -73       -14.4     -5    --        397     41,878  60.6%
 voq_port_route_7   84c101e  global route    -113      -0.36     -1    23        --      40,777  60.2%
+voq_port_place_15  c03bb67  placement       -166      -232.3    --    --        --      35,255  57.3%
+voq_port_place_15  40dfc29  placement       -9        -0.12     --    --        --      34,982  57.1%
+voq_port_place_15  40dfc29  global route    -64       -1.88     -2.5  22        --      41,637  60.5%
 =================  =======  ==============  ========  ========  ====  ========  ======  ======  =====
 
 Runs without a commit tried a change that was not kept; their records say
@@ -58,6 +61,10 @@ estimated at the extraction's capacitance, after its 6-pass trial route.
 Route 7 gives the placement that keeps the admit stage out of the rows
 west of the FIFO block, after the repair at global route, which now routes
 every net again after each repair.
+Placement 15 gives the placement of commit c03bb67, whose worst paths are
+the raw reset through the test-mode bypass under the functional half
+cycle, then the placement and global route with the bypass bounded by the
+shift mode's half cycle and bank 2's pin channel widened to 11.4 um.
 
 Top ``voq``
 -----------
