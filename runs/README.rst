@@ -43,6 +43,7 @@ voq_port_route_7   84c101e  global route    -113      -0.36     -1    23        
 voq_port_place_15  c03bb67  placement       -166      -232.3    --    --        --      35,255  57.3%
 voq_port_place_15  40dfc29  placement       -9        -0.12     --    --        --      34,982  57.1%
 voq_port_place_15  40dfc29  global route    -64       -1.88     -2.5  22        --      41,637  60.5%
+voq_port_route_8   40dfc29  detailed route  --        --        --    --        474     41,637  60.5%
 =================  =======  ==============  ========  ========  ====  ========  ======  ======  =====
 
 Runs without a commit tried a change that was not kept; their records say
@@ -65,6 +66,8 @@ Placement 15 gives the placement of commit c03bb67, whose worst paths are
 the raw reset through the test-mode bypass under the functional half
 cycle, then the placement and global route with the bypass bounded by the
 shift mode's half cycle and bank 2's pin channel widened to 11.4 um.
+Route 8 gives its detailed route, stopped after pass 14 with no routed
+database, so its row has no timing.
 
 Top ``voq``
 -----------
