@@ -48,7 +48,7 @@ testbench on the RTL. Records are in `runs/`.
 | grant to read request | at most 7 core cycles | 3 | bench `workload`, 77fc024 |
 | partition cells | about 24,000 (at most 1.5 times 48,000 at synthesis) | 33,894 at synthesis, 34,866 placed, 41,726 routed | CI trial of c7db9b1, `make port` at 80febf3, voq_port_route_5 |
 | top cells | about 17,000 (at most 1.5 times 34,000 at synthesis) | 68,374 at synthesis, 60,818 counted by sign-off (**miss**), from 95,964 | voq_route_8, f182794; voq_synth_area |
-| partition setup, placed | within about 44 ps of the period | -37 ps, -34 ps with the scan inputs buffered | voq_port_route_4 at f4ca6f0, `make port THREADS=6` at 80febf3 |
+| partition setup, placed | within about 44 ps of the period | -9.0 ps with the reset bypass bounded by the shift mode's half cycle in the flow constraints and bank 2's pin channel at 11.4 um; -166.4 ps at c03bb67, -34 ps at 80febf3 | voq_port_place_15, 40dfc29; `make port THREADS=6` at 80febf3 |
 | partition setup, routed | 0 ps | -115 ps on extracted parasitics (**miss**), -10 ps at global route; -72.5 ps after a post-route repair with a 6-pass trial route | voq_port_route_5, 611c12f; voq_port_eco_2 |
 | partition hold, routed | 0 ps | +3 ps at sign-off | voq_port_route_5, 611c12f |
 | top setup, placed, functional mode | within about 44 ps of the period | -48.0 ps (**miss**, 5.4%) on the ring macro's read data with ideal clocks; -56.0 ps on route 7, -51.7 ps on route 6, -17.7 ps and -18.7 ps before the synthesis that keeps the RTL's register names | voq_route_8, c03bb67; voq_route_7; voq_route_6; voq_place_14 |
@@ -61,7 +61,7 @@ testbench on the RTL. Records are in `runs/`.
 | core_clk across both levels | insertion at most 595 ps, base tree 450 ps, skew 100 ps | 672.3 ps and 179.7 ps flat after the post-route repair (**miss**), 644.0 ps and 154.9 ps on route 7; cfg_clk 603.7 ps (**miss**) | `make targets LEVEL=voq` on voq_route_8 |
 | fill-count loop | one cycle | -12.6 ps routed (**miss**), +9.8 ps at global route with scheduled offsets | `make targets`, voq_port_route_5; voq_port_route_6 |
 | credit-pick loop | one cycle | +74.3 ps placed, +101.3 ps routed with extracted parasitics after the post-route repair | `make targets`, voq_place_11; voq_route_8 |
-| partition global route | no overflow | 2 edges over by one track (**miss**), from 5,444; 23 on the placement of 746dbcf, from 362 | voq_port_route_4; voq_port_route_7 |
+| partition global route | no overflow | 2 edges over by one track (**miss**), from 5,444; 26 on the placement of 40dfc29 (22 after its repairs), 23 on that of 746dbcf | voq_port_route_4; voq_port_place_15; voq_port_route_7 |
 | partition detailed route | no violation | 1 M4 spacing marker (**miss**), from 34,927 on the trial | voq_port_route_5 |
 | core_clk insertion, partition | at most 595 ps, base tree 450 ps | 398 ps | `make targets`, voq_port_route_5 |
 | core_clk skew in a partition | at most 80 ps | 97 ps routed (**miss**), 75.6 ps at global route with the reworked tree | `make targets`, voq_port_route_5; voq_port_route_6 |
@@ -151,8 +151,9 @@ Closed in this state of the design:
   check were seen to fail once in a bench run on a scratch copy of the RTL
   with the property broken. Mutant runs leave the assertions out, and the
   four-state check removes them.
-- The partition is placed on its floorplan within the timing target
-  (-37 ps), routed globally with 2 edges over by one track and repaired to
+- The partition is placed on its committed floorplan within the timing
+  target (-9.0 ps at commit 40dfc29, record voq_port_place_15). Route 5's
+  placement (-37 ps) was routed globally with 2 edges over by one track and repaired to
   -10 ps, routed in detail to one marker, streamed to GDS, and run through
   every sign-off check. Of these, design, bench, coverage, mutants, size,
   structure, equivalence, RTL match, crossings, placement, macros, grid,
@@ -214,13 +215,15 @@ Open, each with its figure in `signoff/pending`:
   fall short of their extraction (records voq_port_eco_1 and _2). No full
   ECO route and no sign-off run of a repaired layout have been made. The
   fill-count loop reads -12.6 ps on the routed layout.
-- The partition's committed placement (commit 746dbcf) holds the admit
-  stage out of the rows west of the FIFO block, which brings global route
-  to 23 of overflow from 362, and the stage's repair ends at -112.7 ps on
-  the detours of its last route (record voq_port_route_7). Its detailed
-  route was stopped in pass 19 at 175 violations, so the routed layout
-  that the top merges and both sign-off runs judge is still route 5's,
-  from commit f4ca6f0.
+- The partition's committed placement (commit 40dfc29) holds the admit
+  stage out of the rows west of the FIFO block and widens bank 2's pin
+  channel to 11.4 um. It places at -9.0 ps, its first global route
+  overflows by 26 below the FIFO block and at bank 2's south-west corner,
+  and the stage's repair ends at -64.3 ps on a detour of the fill-count
+  loop (record voq_port_place_15). Its detailed route was stopped after
+  pass 14 at 474 violations, behind route 7's pace (record
+  voq_port_route_8), so the routed layout that the top merges and both
+  sign-off runs judge is still route 5's, from commit f4ca6f0.
 - Inside the partition, core_clk skew is 97 ps against 80 ps and the port
   registers' skew 63 ps against 44 ps. 227 pins exceed the 320 ps slew
   limit. `scan_in[2]` had no port buffer in that run, because the chains
@@ -266,10 +269,9 @@ Open, each with its figure in `signoff/pending`:
 - core_clk reaches 672.3 ps of insertion and spreads by 179.7 ps flat,
   against 595 ps and 100 ps, and cfg_clk 603.7 ps. No scheduled offset is
   applied at the top.
-- The layout that the top merges is still the partition's route 5. The
-  committed partition flow's detailed route (route 7 placement) reached
-  10 violations after 52 passes, and its pass 53 ran for over 40 minutes
-  without finishing, so that run is not part of this state.
+- The top's flow constraints, like the partition's before commit bd3b8aa,
+  leave `test_mode` free and so hold the top's reset bypass to one core
+  cycle, where the shift mode allows 4000 ps.
 - The partition's reworked tree applies scheduled offsets of at most
   104 ps to the admit stage's registers around the fill-count loop, and
   reads core_clk skew 70.5 ps and the fill-count loop +30.7 ps on
