@@ -120,6 +120,18 @@ router markers, repaired       0                   0
 hold buffers, repaired         --                  14,453, 8.80%
 =============================  ==================  ==================
 
+A second round of the same repair on the first round's layout, run by
+hand at eight threads in a copy of the build folder (``eco.tcl`` and
+``eco_route.tcl`` with ``ECO_SOURCE=6_4_eco ECO_PASSES=12``), estimated
+-67.0 ps before its route and ended with no marker, but read worse on its
+extraction, so the stage keeps one round::
+
+   6_4_eco after the repair, changed nets estimated: setup -67.0 ps, total -16.685 ns, hold 5.0 ps, pins over limits 0, cells 92130
+   after the ECO route of 12 passes, extracted: setup -330.1 ps, total -19.895 ns, hold -7.4 ps, pins over limits 20, cells 92130
+
+Its worst functional path read -81.7 ps, and 59 hold endpoints missed by
+up to 7.4 ps, against -76.5 ps and one endpoint after the first round.
+
 Recorded sign-off run
 ---------------------
 
