@@ -418,11 +418,18 @@ of the free cache.
 Partition size
 ~~~~~~~~~~~~~~
 
-The partition is sized at 54% utilization, counted as cells and macros over
-the core area. 24,000 cells of about 0.16 um2 take 3,840 um2. The macros take
-5,840 um2, that is three banks of 33.3 by 46.8 um and five FIFO macros of 8.4
-by 28.0 um. The sum over 0.54 is about 17,900 um2, which is laid out as 200
-by 90 um.
+The partition was first sized at 54% utilization, counted as cells and
+macros over the core area. The plan's 24,000 cells of about 0.16 um2 would
+take 3,840 um2, and the macros take 5,840 um2 (three banks of 33.3 by 46.8
+um and five FIFO macros of 8.4 by 28.0 um). The synthesized partition came
+to 30,088 cells at 32 queues a port, and its cells and macros take 10,110
+um2 at the floorplan. At 54% that gives a core of 213.41 by 87.75 um, which
+is 325 rows of 0.27 um.
+
+This outline is fixed at RTL freeze. The die is 215.57 by 89.91 um (19,382
+um2, against the limit of 19,400 um2), and the floorplan script takes it as
+fixed dimensions, so that a later RTL change fits inside it and the top's
+column and the partition's pins stay in place.
 
 The FIFO macros sit as a group near the west pins. The three banks sit at
 the east end of the south edge, near the clock entry and the frame pins,
@@ -446,13 +453,22 @@ Top size
 ~~~~~~~~
 
 The width is set by the strip, a partition and the spine beside a notch of a
-third of the width. With 15, 200 and 40 um, W - W/3 is 255 um, so W is about
-385 um. The height is set by the partition column. Four partitions of 90 um
-take 360 um, and H is about 370 um, which leaves about 10 um for the three
-channels between partitions. The box is then about 142,000 um2, the notch
-about 15,800 um2 and the partitions 72,000 um2, so the top region is about
-55,000 um2. Its 17,000 cells and seven macros take about 13,700 um2, which
-is about 25%. The top region is set by the notch, not by the top's logic.
+third of the width. With 15, 215.6 and 40 um, W - W/3 is about 272 um, so W
+is 407.81 um. The height is set by the partition column. Four partitions of
+89.91 um and three channels of 2.7 um take 367.7 um, and with the margins H
+is 370.17 um. The box is 150,958 um2, the notch 16,771 um2 and the partitions
+77,528 um2, so the top region is about 56,700 um2.
+
+The top synthesizes to 68,836 cells, 61,199 without buffers and ties as
+sign-off counts them, against the 17,000 first planned. It keeps the four
+free-index buffers, the spill list heads and the 512-bit frame beats of the
+read buffer and head state in flops, because the design may use no more
+SRAMs. Its cells take 12,072 um2 on the routed layout of route 10, so the
+top region is set by the notch, not by the top's logic.
+
+The outline is fixed at RTL freeze at 407.81 by 370.17 um, against the limit
+of 151,000 um2 for the L's bounding box, and the floorplan script takes it as
+fixed dimensions.
 
 The spine is about 40 um wide because of its routing. Above the notch's
 corner it carries port 3's core-side signals (about 680 wires) beside the
@@ -462,8 +478,7 @@ the wires take about 70% of them. Below the corner the spine carries the
 frame buses of ports 0 to 2 (about 530 wires each) up to the write arbiter,
 so it is kept free of macros along its whole height.
 
-The top routes signals up to M7. These sizes are starting figures, and the
-first synthesis replaces them.
+The top routes signals up to M7.
 
 Timing budgets
 --------------

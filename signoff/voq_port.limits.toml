@@ -30,3 +30,8 @@ uncertainty_ns = [0.010, 0.070]
 [power.macro_mw]
 fakeram7_64x256 = 1.5
 fakeregfile_64x64 = 0.6
+
+# The outline at RTL freeze, at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 19400

@@ -38,20 +38,21 @@ proc master_size {inst} {
   return [list [expr {[$master getWidth] / 1e3}] [expr {[$master getHeight] / 1e3}]]
 }
 
-# Size the die from the partition column
-# The notch takes a third of the width, so the strip, a partition and the
-# spine make up the other two thirds. Four partitions and three channels
-# set the height.
+# Take the die outline fixed at RTL freeze
+# The width was set by the strip, a partition and the spine beside a notch
+# of a third of the width, and the height by four partitions and three
+# channels, with one row more, because place_macro snaps each partition to
+# its pin grid, which lifted port 3's top edge 36 nm above the core.
 set margin 1.08
 set strip 15.0
-set spine 40.0
 set gap 2.7
 lassign [master_size [lindex $ports 0]] port_width port_height
-set notch_left [expr {$margin + $strip + $port_width + $spine}]
-set die_width [expr {ceil(1.5 * $notch_left / 0.432) * 0.432}]
-# Leave one row more, because place_macro snaps each partition to its pin
-# grid, which lifted port 3's top edge 36 nm above the core.
-set die_height [expr {ceil((2 * $margin + 4 * $port_height + 3 * $gap + 0.27) / 0.27) * 0.27}]
+set die_width 407.808
+set die_height 370.17
+if {$margin + $strip + $port_width > $die_width * 2.0 / 3.0 - 30.0 \
+    || 2 * $margin + 4 * $port_height + 3 * $gap > $die_height} {
+  error "the partition ($port_width x $port_height um) does not fit the fixed outline"
+}
 set notch_bottom [expr {round($die_height * 2.0 / 3.0 / 0.27) * 0.27}]
 set notch_left [expr {round(($die_width - $die_width / 3.0) / 0.054) * 0.054}]
 set core_right [expr {$die_width - $margin}]

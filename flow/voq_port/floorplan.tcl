@@ -25,20 +25,23 @@ if {[llength $regfiles] != 5 || [llength $banks] != 3} {
   error "expected five FIFO macros and three banks, found [llength $regfiles] and [llength $banks]"
 }
 
-# Size the core at 54% of cells and macros
-# The height is fixed by the top's column of four partitions.
-set utilization 0.54
+# Take the core outline fixed at RTL freeze
+# 325 rows and 494 eight-site steps gave 54% of the synthesized cells and
+# macros then. The outline stays fixed, so that the top's column and the
+# partition's pins keep their place whatever a later netlist needs, and the
+# utilization is only reported.
 set row 0.27
 set site 0.054
 set margin 1.08
 set rows 325
 set core_height [expr {$rows * $row}]
-set core_width [expr {($cell_area + $macro_area) / $utilization / $core_height}]
-set core_width [expr {ceil($core_width / (8 * $site)) * 8 * $site}]
+set core_width [expr {494 * 8 * $site}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um at %.1f%%, die %.2f x %.2f um (%.0f um2)" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+  $die_width $die_height [expr {$die_width * $die_height}]]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
