@@ -262,11 +262,11 @@ handoff:
 	  ls -l build/$$level/handoff; \
 	done
 
-# Both levels from a clean checkout to GDS, then the sign-off runs, the
-# hand-off views and the project's own scripts. Every step runs, and the
-# target fails if any of them failed.
+# Both levels from a clean checkout to GDS, their post-route repairs
+# included, then the sign-off runs, the hand-off views and the project's
+# own scripts. Every step runs, and the target fails if any of them failed.
 .PHONY: signoff
-signoff: top-final
+signoff: top-eco
 	@status=0; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	signoff run signoff/voq_port.toml --out build/signoff/voq_port -j $(THREADS) || status=1; \
