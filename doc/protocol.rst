@@ -299,6 +299,32 @@ that has waited longest. A ring without a buffer grows by at most one index
 every two cycles for about 42 cycles, about 21 indexes, which fits in the 64
 words above the reset high mark and in the 32 above the highest allowed.
 
+The bench run ``test=spill`` shows this margin at the highest high mark.
+After a core reset it sets ``BUFFER_FRAMES`` to 4096 and the marks to 32
+and 224, writes to the last index, and then reads every frame at the full
+rate with input stopped, so that all eight rings pass 224 together, and it
+does this twice. The bench counts the indexes of each bank group that the
+free cache holds, from the ports: returned and filled indexes in, spilled
+and reused ones out. That count covers the ring, its buffers and the
+indexes on their way, so it bounds the ring from above.
+
+========================================  ==============  ==============
+Figure (run ``test=spill``, seed 1)       First pass      Second pass
+========================================  ==============  ==============
+frames held at the last index             3,968 of 3,968  3,968 of 3,968
+read rate while the rings spill           0.500           0.501
+spill frames written while reading        138             137
+spill frames read back before the pass    0               138
+most indexes of one bank group held       234             235
+========================================  ==============  ==============
+
+No index was lost, since the second pass again filled all 3,968 frames
+after drawing on 138 spill frames, and none was named twice, since the
+bench's ownership check of every frame index passed. The fullest bank group
+held 235 indexes, 21 below the ring's 256 words and 15 below the overflow
+guard.
+
+
 When input restarts with the fabric stopped, the write side needs up to
 0.35 indexes a cycle from rings that may hold few. Three fills of 16 indexes
 in flight over a round trip of about 110 cycles give 0.44 indexes a cycle,

@@ -634,7 +634,138 @@
     latency_max = R_MAX;
     check_counters();
     check_empty();
+    test_spill_highest_mark();
     test_spill_turns();
+  endtask
+
+  // Every ring past the highest high mark (224) at once. After a core
+  // reset, BUFFER_FRAMES of 4096 leaves 496 free indexes in each bank group,
+  // which the write side takes in full. Reading them back at the full rate
+  // with input stopped sends every ring past 224 together, and a second fill
+  // to the last index shows that none was lost in the spill frames. The bench
+  // counts each bank group's indexes in the free cache from the ports:
+  // returned and filled indexes in, spilled and reused ones out.
+  task automatic test_spill_highest_mark();
+    localparam int FRAMES = 4096;
+    localparam int MARK_HIGH = 224;
+    localparam int MARK_LOW = 32;
+    bit watching;
+    bit in_cache [int unsigned];
+    int cached [8];
+    int cached_most [8];
+    logic [63:0] meta0;
+    logic [511:0] data0;
+    longint held;
+    longint start_cycle;
+    longint start_reads;
+    longint start_spills;
+    longint start_fills;
+
+    $display("%0t spill: core reset before every ring passes the highest high mark", $time);
+    core_rst_n = 0;
+    #(32.0 * period_ns + 0.01);
+    core_rst_n = 1;
+    wait_init(core_cycle);
+    learn_tails();
+    credit_all(0);
+    reg_write(REG_BUFFER_FRAMES, FRAMES);
+    buffer_frames = FRAMES;
+    reg_write(REG_RING_MARKS, 32'(MARK_HIGH << 8 | MARK_LOW));
+
+    // Count every bank group's indexes in the free cache
+    watching = 1;
+    for (int ring = 0; ring < 8; ring++) begin
+      cached[ring] = 0;
+      cached_most[ring] = 0;
+    end
+    fork
+      while (watching) begin
+        @(negedge core_clk);
+        if (mem_wr_valid && mem_wr_ready && !mem_wr_last) begin
+          meta0 = mem_wr_meta;
+          data0 = mem_wr_data;
+        end
+        if (mem_wr_valid && mem_wr_ready && mem_wr_last) begin
+          if (mem_wr_meta[11]) begin
+            cached[mem_wr_meta[2:0]] -= 16;
+            for (int slot = 0; slot < 16; slot++)
+              in_cache.delete(data0[32 * slot +: 32]);
+          end else if (in_cache.exists(meta0[31:0])) begin
+            cached[meta0[2:0]]--;
+            in_cache.delete(meta0[31:0]);
+          end
+        end
+        if (mem_rsp_valid && !mem_rsp_last) begin
+          if (u_mem.tag_meta1[mem_rsp_tag][11]) begin
+            cached[u_mem.tag_meta1[mem_rsp_tag][2:0]] += 16;
+            for (int slot = 0; slot < 16; slot++)
+              in_cache[mem_rsp_data[32 * slot +: 32]] = 1;
+          end else begin
+            cached[mem_rsp_meta[34:32]]++;
+            in_cache[mem_rsp_meta[63:32]] = 1;
+          end
+        end
+        for (int ring = 0; ring < 8; ring++)
+          if (cached[ring] > cached_most[ring])
+            cached_most[ring] = cached[ring];
+      end
+    join_none
+
+    for (int pass = 0; pass < 2; pass++) begin
+      // Write to the last index, offering 12 frames more
+      $display("%0t spill: pass %0d, filling all %0d frames of the buffer", $time, pass, FRAMES - 128);
+      for (int port = 0; port < PORTS; port++)
+        for (int frame = 0; frame < (FRAMES - 128 + 12) / PORTS; frame++) begin
+          script_queue[port].push_back(queue_code(frame % DESTS, (frame / DESTS) % CLASSES));
+          script_count[port].push_back(4);
+          script_gap[port].push_back(0);
+        end
+      start_scripts();
+      wait_scripts();
+      wait_written(frames_written - held_frames() + FRAMES - 128, 30000);
+      wait_cycles(2000);
+      held = held_frames();
+      $display("%0t spill: %0d frames held, %0d spill frames written, %0d read back", $time, held,
+               spill_writes, spill_reads);
+      if (held != FRAMES - 128)
+        fail($sformatf("%0d frames held with BUFFER_FRAMES at %0d, expected %0d", held, FRAMES, FRAMES - 128));
+
+      // Read everything at the full rate with input stopped
+      for (int ring = 0; ring < 8; ring++)
+        cached_most[ring] = cached[ring];
+      start_cycle = core_cycle;
+      start_reads = data_reads;
+      start_spills = spill_writes;
+      start_fills = spill_reads;
+      credit_all(CREDIT_RESET);
+      while (data_reads - start_reads < held * 9 / 10 && core_cycle - start_cycle < 20000)
+        wait_cycles(1);
+      read_rate = real'(data_reads - start_reads) / real'(core_cycle - start_cycle);
+      drain(30000);
+      credit_all(0);
+      $display("%0t spill: read %0d frames at %0.3f a cycle, %0d spill frames written, %0d read back", $time,
+               data_reads - start_reads, read_rate, spill_writes - start_spills, spill_reads - start_fills);
+      $display("%0t spill: most indexes of a bank group in the free cache %0d %0d %0d %0d %0d %0d %0d %0d", $time,
+               cached_most[0], cached_most[1], cached_most[2], cached_most[3], cached_most[4], cached_most[5],
+               cached_most[6], cached_most[7]);
+      if (read_rate < 0.49)
+        fail($sformatf("read rate %0.3f with every ring past %0d, below 0.5 frames a cycle", read_rate, MARK_HIGH));
+      for (int ring = 0; ring < 8; ring++)
+        if (cached_most[ring] <= MARK_HIGH)
+          fail($sformatf("bank group %0d reached only %0d indexes in the free cache, not past %0d", ring,
+                         cached_most[ring], MARK_HIGH));
+      if (spill_writes == start_spills)
+        fail($sformatf("no spill frame written with every ring past %0d", MARK_HIGH));
+    end
+    watching = 0;
+
+    // Restore the reset values
+    reg_write(REG_RING_MARKS, 32'(RING_HIGH_RESET << 8 | 32));
+    reg_write(REG_BUFFER_FRAMES, 32'h0001_0000);
+    buffer_frames = 32'h0001_0000;
+    credit_all(CREDIT_RESET);
+    check_counters();
+    check_empty();
   endtask
 
   // Ring 1 alone past its high mark while the write port keeps popping
