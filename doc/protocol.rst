@@ -556,6 +556,71 @@ is owed. If one arrives anyway after the pass, a beat on a tag with no read
 outstanding is ignored, and a credit is counted like any other.
 
 
+Cell FIFO across a reset
+------------------------
+
+The cell FIFO of each partition moves its pointers between ``mac_clk`` and
+``core_clk`` in Gray code through two-flop synchronizers, so a pointer that
+steps by one is seen either before or after its step. Two changes around a
+reset are not single steps, and this section shows that neither loses nor
+repeats a cell. The bench cannot show it, because its synchronizers never
+resolve a changing bit to a mix of old and new.
+
+While the core side is in reset, and for two cycles after a MAC reset seen
+while it was in reset, the read side drains. In every draining cycle the
+read pointer takes the crossed write pointer, and the block flag that stops
+the write side is set from the same drain one cycle later, in the same
+edge in which the read pointer first jumps.
+
+The first jump. When the core side enters reset, the read pointer moves in
+one edge from its old value to the crossed write pointer, up to 64 steps.
+The block flag rises in that edge. Both cross to ``mac_clk`` through their
+own synchronizers, sampled by the same edges, so the write side can see a
+read pointer with some bits old and some new for one MAC cycle, with the
+block flag not yet seen. From the next MAC cycle the block flag stops every
+write. In that one cycle a cell is either written or counted as a FIFO-full
+drop. A written cell is never read, because the read pointer keeps taking
+the crossed write pointer for at least 32 core cycles, and that pointer
+passes the cell within three core cycles of its write. A full drop toggles
+a flag that the core side counts only outside its reset, and it is seen
+inside it. Either way the cell arrived after the core reset was asserted,
+and the interface drops such cells without counting them. No cell from
+before the reset is read after it, since the final read pointer equals the
+write pointer.
+
+The clear. The write pointer returns to 0 only while the write side has
+been in reset for five MAC cycles and sees the block flag, so only while
+the read side drains and no write can happen. The read side can sample a
+mix of old and new bits in one core cycle, and it takes that value as its
+read pointer. The drain lasts one cycle past the crossed MAC reset, so the
+read pointer then takes the resolved value 0. A MAC reset that comes late
+in a core reset clears nothing outside the drain either. The block flag
+falls at the write side at most three MAC cycles after the core side leaves
+reset, so a clear needs a MAC reset that began at least two MAC cycles
+before that. Such a reset reaches the read side two core cycles after it
+begins, while the core side is still in reset, and the read side then
+drains until the MAC reset ends.
+
+After each reset. Every pointer that the other side samples has stopped
+moving for longer than two cycles of the sampling clock before that side
+acts on it again. The write side resumes only when the block flag falls,
+two core cycles after the drain ends and two or three MAC cycles later at
+the write side. Apart from the two changes above, each pointer moves by at
+most one step a cycle of the sampling clock, since a MAC cycle is longer
+than a core cycle and the read side reads at most one cell a cycle.
+
+The bench runs ``reset_core``, ``reset_mac`` and ``reset_all`` cover the
+timing of these cases with every port offering a cell in every MAC cycle.
+``reset_core`` asserts the core reset at eight points of a MAC cycle, which
+places the first jump in each core cycle of a write pointer's crossing, and
+``reset_mac`` does the same for each MAC reset. ``reset_all`` overlaps
+MAC and core resets, with MAC resets ending from 10.75 to 0.5 MAC cycles
+before the core reset ends. The scoreboard fails on a cell that comes out
+twice or out of order, was never offered, was offered during a reset, or
+was offered before a core reset and comes out after it, and the counters
+check that every accepted cell comes out.
+
+
 Model checking
 --------------
 
