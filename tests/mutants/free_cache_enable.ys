@@ -1,6 +1,13 @@
-# Free cache ring macro enable, original against mutant
-read_slang --top free_cache_enable rtl/voq_pkg.sv rtl/secded_pkg.sv rtl/index_buffer.sv rtl/index_queue.sv rtl/index_store.sv rtl/onehot_select.sv rtl/rotate_pick.sv rtl/secded_decode.sv tests/mutants/ring_macro_model.sv rtl/ram_2048x39.sv rtl/free_cache.sv build/mutant_proofs/src/ram_2048x39_mutant.sv build/mutant_proofs/src/free_cache_mutant.sv tests/mutants/free_cache_enable.sv
-chformal -remove t:$check a:src=*free_cache_enable.sv* %d
-prep -top free_cache_enable
+# Free cache ring macro enable, base of the induction
+
+# Every matched net of both copies, compared in one miter for a bounded
+# check from a start of zeros. Each side's logic takes the original's
+# value at the other matched nets, which is sound here because every
+# mismatch is caught at its own net.
+script tests/mutants/free_cache_enable_units.ys
+equiv_miter -assert base equiv
+hierarchy -top base
+equiv_remove -gold
+delete -output o:*
 script tests/mutants/miter.ys
 write_aiger -zinit build/mutant_proofs/free_cache_enable.aig

@@ -1,24 +1,25 @@
 // Ring macro model for the enable proof
 
-// The harness proves that both copies of the free cache write the same
-// words, so the two macros hold the same contents, and that the mutant
-// reads the original's address whenever the original reads. The model
-// therefore keeps no words. Such a read returns the harness's word in both
-// copies, and a read that only the mutant makes returns a second free
-// word.
+// Both copies of the free cache read one free word, the harness input
+// word, in every cycle in which their macro is enabled. The mutant's macro
+// is enabled in every cycle, so it also reads that word while the
+// original's macro is idle, which stands for whatever word an idle read
+// returns. The proof equates the two copies' reads only because both
+// macros hold the same words, which the assertion of the harness keeps.
 module fakeram7_2048x39 (
   input  logic        clk,
   input  logic        ce_in,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        we_in,
   input  logic [10:0] addr_in,
   input  logic [38:0] wd_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [38:0] rd_out
 );
 
   always_ff @(posedge clk) begin
     if (ce_in) begin
-      rd_out <= free_cache_enable.g_copy[0].g_original.u_unit.macro_enable ? free_cache_enable.word
-                                                                          : free_cache_enable.idle_word;
+      rd_out <= free_cache_enable.word;
     end
   end
 
