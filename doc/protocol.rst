@@ -324,7 +324,6 @@ bench's ownership check of every frame index passed. The fullest bank group
 held 235 indexes, 21 below the ring's 256 words and 15 below the overflow
 guard.
 
-
 When input restarts with the fabric stopped, the write side needs up to
 0.35 indexes a cycle from rings that may hold few. Three fills of 16 indexes
 in flight over a round trip of about 110 cycles give 0.44 indexes a cycle,
@@ -555,7 +554,6 @@ fabric reset with the block, so no return or credit from before the reset
 is owed. If one arrives anyway after the pass, a beat on a tag with no read
 outstanding is ignored, and a credit is counted like any other.
 
-
 Cell FIFO across a reset
 ------------------------
 
@@ -604,7 +602,7 @@ drains until the MAC reset ends.
 After each reset. Every pointer that the other side samples has stopped
 moving for longer than two cycles of the sampling clock before that side
 acts on it again. The write side resumes only when the block flag falls,
-two core cycles after the drain ends and two or three MAC cycles later at
+one core cycle after the drain ends and two or three MAC cycles later at
 the write side. Apart from the two changes above, each pointer moves by at
 most one step a cycle of the sampling clock, since a MAC cycle is longer
 than a core cycle and the read side reads at most one cell a cycle.
@@ -654,7 +652,8 @@ Results
 ~~~~~~~
 
 These figures come from ``make model THREADS=2`` with Rumur 2025.02.02 on
-the project's build machine while other jobs were running.
+the project's build machine, which runs each verifier with its state set
+unpacked and sized for the pipeline model.
 
 ====================  ================================================  ==========  =======  ======
 Model                 Sizes                                             States      Time     Result
@@ -663,12 +662,21 @@ Model                 Sizes                                             States  
                       2 rings of 3 words, low mark 1, high mark 2,
                       2 buffers of 2 indexes, 2 lists a ring, 2 tags,
                       1 credit
-``dequeue_pipeline``  2 queues of one destination (2 frames and 1       3,073,248   172 s    pass
+``dequeue_pipeline``  2 queues of one destination (2 frames and 1       5,054,832   261 s    pass
                       frame), 4 indexes, 2 tags, 2 credits, 3-beat
                       output queue, 1 fill at a time
 ====================  ================================================  ==========  =======  ======
 
-Neither model found a fault in the protocol as written.
+The copy of the pipeline model with an input that holds back any grant and
+with fill requests at any time reached the same 5,054,832 states, firing
+41,896,128 rules against 30,655,488, and passed in 458 s with two threads.
+It runs past the limit of ``make model``, so it is not part of it. The
+pipeline model before the tag table, the fill request and the push
+register took their cycles reached 3,073,248 states, and the waiting fill
+request accounts for the difference.
+
+Neither model found a fault in the protocol as written, so no
+counterexample became a bench test.
 
 Message model
 ~~~~~~~~~~~~~
@@ -710,18 +718,22 @@ Pipeline model
 Every rule of the model is one cycle. Its inputs are what the neighbors
 do in that cycle: a frame of a queue finishing its write (at most every
 second cycle), ``mem_rd_ready``, the memory starting a return on a
-requested tag, ``fab_ready``, and the free cache asking for a fill. The
-model holds the credit counter and its returned-credit register, the
-``inflight`` and ``seen`` bits, the tag queue and tag table, the three
-request stages from grant to ``mem_rd_valid``, the two response registers,
-the head words, ``deq_valid`` and the partition's ``stored`` and
-``backlog`` with their delays, both read-buffer pairs, the order queue and
-the three-beat output queue. A grant needs exactly the conditions of
-Credit pick that concern these units, and the return path and the fabric
-side take their cycles from the Read and return table.
+requested tag, ``fab_ready``, and the free cache raising a fill request.
+The model holds
+the credit counter and its returned-credit register, the ``inflight`` and
+``seen`` bits, the tag queue and the tag table, which a grant or fill
+writes in the cycle after it, the waiting fill request, the three request
+stages from grant to ``mem_rd_valid``, the two response registers, the
+push register, the head words, ``deq_valid`` and the partition's
+``stored`` and ``backlog`` with their delays, both read-buffer pairs, the
+order queue and the three-beat output queue. A grant needs exactly the
+conditions of Credit pick other than the guard and the register hold, a
+waiting fill request goes first, and the return path and the fabric side
+take their cycles from the Read and return table.
 
 Besides the properties above, the model stops with an error when:
 
+- a grant and a fill are made in one cycle,
 - a grant's head read falls in the cycle of a return's head write,
 - a head read finds its queue empty,
 - a request reaches ``mem_rd_valid`` later than 7 cycles after its grant,
@@ -766,6 +778,26 @@ The following choices were made while writing the models.
 - In the pipeline model an input that cannot change the next state (for
   example ``fab_ready`` with nothing to send) takes one value only, which
   halves the rules fired.
+- The overflow guard and a waiting ``HEAD`` read only hold back a grant in
+  the cycle in which they are seen, because the ring counts and the
+  register bus behind them are not modelled. A copy of the pipeline model
+  with a free input that holds back any grant reaches exactly the states of
+  the model without it (see Results), so ``make model`` leaves that input
+  out.
+- The free cache raises a fill request only while no fill is waiting or in
+  flight, a tag is free and ``mem_rd_ready`` was high, and the scheduler
+  sees it from the next cycle. A copy that raises requests at any time
+  reaches the same states with more rules fired.
+- A tag taken at a grant or fill is held by the first request stage until
+  the tag table is written in G+1, and the tag and credit checks count it
+  there.
+- The push register owns a returned index from Q+1, while the head word
+  still names that index until the head write in Q+2. For that cycle the
+  ownership check walks the queue from the successor that the return
+  carries, which is the index that the head write will store. The free
+  cache takes the index from the push register in the next cycle, and a
+  frame's write may name it from then on, much sooner than the allocation
+  queue allows, which only adds orders of events.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -798,14 +830,17 @@ finish within 600 s, so it is not part of ``make model``, and the second
 rule was not tried at that size.
 
 The pipeline model also leaves out the free cache behind the fill
-requests, the pick among destinations and classes (two queues of one
-destination take turns), the overflow guard, and the write path before a
-frame's beat 1 is taken.
+requests and the push register (the push queue, the rings and their
+counts), the counts ``P[r]`` of reads in flight that the overflow guard
+adds to them, the pick among destinations and classes (two queues of one
+destination take turns), and the write path before a frame's beat 1 is
+taken, with its tail read and tail write.
 
-The models follow the protocol as it stood before the free cache and the
-head state were pipelined. They do not yet have a fill's request ahead of a
-grant, the tag table written a cycle after the grant, the registered
-overflow guard at 250 or the push register, so these cycles are covered by
+The message model steps messages and has no cycles, so it checks the
+order of events of the pipelined units but not their timing. The cycles of
+the free cache (the allocation queue, the push queue and the macro
+schedule), of the write arbiter (its pick a cycle ahead, the tail read and
+write and the two frame slots) and the overflow guard at 250 are covered by
 the testbench alone.
 
 Seen to fail
@@ -841,4 +876,7 @@ pipeline   a request waits in the port register        request later than 7 cycl
            while ``mem_rd_ready`` is low               its grant
 pipeline   the memory drops a request presented        no way to empty the queues
            while ``mem_rd_ready`` is low
+pipeline   a grant ignores a waiting fill request      a grant and a fill in one cycle
+pipeline   a return's head write is lost               the ownership check, on a queue
+                                                       list that runs into a freed frame
 =========  ==========================================  ===================================

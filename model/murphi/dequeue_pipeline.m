@@ -96,6 +96,7 @@ var
   free_tags: array [TagCount] of Tag;
   free_count: TagCount;
   tag_table: array [Tag] of TagEntry;
+  fill_request: boolean;
 
   -- grant to request
   grant_reg: Request;
@@ -111,6 +112,8 @@ var
   deq_valid: Pulse;
   clear1: Pulse;
   clear2: Pulse;
+  push_valid: boolean;
+  push_index: Index;
   read_seq: array [Queue] of Seq;
 
   -- read buffer and fabric
@@ -144,7 +147,20 @@ begin
   for t: Tag do
     if tag_table[t].use = TagData then n := n + 1; endif;
   endfor;
+  if grant_reg.valid & !grant_reg.fill then n := n + 1; endif;
   return n;
+end;
+
+function fill_outstanding(): boolean;
+begin
+  return fill_request | (grant_reg.valid & grant_reg.fill)
+         | exists k: Tag do tag_table[k].use = TagFill end;
+end;
+
+function grant_possible(): boolean;
+begin
+  return credit > 0 & free_count > 0 & ready_reg & !beat0_reg.valid & !fill_request
+         & exists q: Queue do eligible(q) end;
 end;
 
 function tags_exact(): boolean;
@@ -156,6 +172,7 @@ begin
   for k: TagCount do
     if k < free_count then n[free_tags[k]] := n[free_tags[k]] + 1; endif;
   endfor;
+  if grant_reg.valid then n[grant_reg.tag] := n[grant_reg.tag] + 1; endif;
   return forall t: Tag do n[t] = 1 end;
 end;
 
@@ -168,9 +185,14 @@ begin
   for i: Index do
     n[i] := (free_index[i] ? 1 : 0);
   endfor;
+  if push_valid then n[push_index] := n[push_index] + 1; endif;
   for q: Queue do
     n[tail[q]] := n[tail[q]] + 1;
     cursor := head[q];
+    if beat1_reg.valid & tag_table[beat1_reg.tag].use = TagData
+       & tag_table[beat1_reg.tag].queue = q then
+      cursor := beat1_reg.frame.successor;
+    endif;
 
     steps := 0;
     while cursor != tail[q] & steps <= INDEXES do
@@ -206,6 +228,9 @@ begin
   deq_valid.valid := false;
   clear1.valid := false;
   clear2.valid := false;
+  push_valid := false;
+  undefine push_index;
+  fill_request := false;
   undefine enq_valid.queue;
   undefine part_enq.queue;
   undefine part_deq.queue;
@@ -259,10 +284,14 @@ end;
 
 -- One core clock cycle. The inputs are what the neighbors do in it:
 -- a frame finishing its write (enqueue), mem_rd_ready, a return starting
--- on a tag, fab_ready, and free_cache asking for a fill. The fabric
+-- on a tag, fab_ready, and free_cache raising a fill request. The fabric
 -- returns a frame's credit in the cycle in which it takes beat 1, and the
 -- write path finishes at most one frame every two cycles. An input that
 -- cannot matter in a state takes one value only, to save rule firings.
+-- A fill request is raised only while a tag is free and mem_rd_ready was
+-- high, and no grant is held back by the overflow guard or a HEAD read.
+-- Neither leaves out a state: a copy with a hold input and fill requests
+-- at any time reaches the same states.
 ruleset enqueue: 0..QUEUES; ready: boolean; start: 0..TAGS; fabric_ready: boolean;
         fill_wanted: boolean do
 rule "cycle"
@@ -271,8 +300,7 @@ rule "cycle"
       & exists i: Index do free_index[i] end))
   & (start = TAGS | (!beat1_due & tag_table[start].requested))
   & (fabric_ready | output_count > 0)
-  & (!fill_wanted
-     | (free_count > 0 & ready_reg & !(exists k: Tag do tag_table[k].use = TagFill end)))
+  & (!fill_wanted | (!fill_outstanding() & free_count > 0 & ready_reg))
 ==>
 var
   grant: boolean;
@@ -296,26 +324,30 @@ var
   writes_b: boolean;
   read_now: boolean;
   read_pair_a: boolean;
-  held: BeatCount;
+  beats_held: BeatCount;
   beat: OutBeat;
   head_busy: boolean;
 begin
-  -- credit pick and grant
+  -- credit pick and grant, a waiting fill request going first
   grant := false;
   fill := false;
   undefine pick;
-  if credit > 0 & free_count > 0 & ready_reg & !beat0_reg.valid then
+  if grant_possible() then
     if eligible(turn) then
       grant := true;
       pick := turn;
-    elsif eligible(1 - turn) then
+    else
       grant := true;
       pick := 1 - turn;
     endif;
   endif;
-  if !grant & fill_wanted & free_count > 0 & ready_reg
-     & !(exists k: Tag do tag_table[k].use = TagFill end) then
+  if fill_request & free_count > 0 & ready_reg then
     fill := true;
+    fill_request := false;
+  endif;
+  assert !(grant & fill) "a grant and a fill in one cycle";
+  if fill_wanted then
+    fill_request := true;
   endif;
 
   undefine next_grant;
@@ -333,10 +365,6 @@ begin
     next_grant.age := 0;
     if grant then
       next_grant.queue := pick;
-      tag_table[taken].use := TagData;
-      tag_table[taken].queue := pick;
-    else
-      tag_table[taken].use := TagFill;
     endif;
   endif;
 
@@ -344,7 +372,14 @@ begin
   head_busy := beat1_reg.valid & tag_table[beat1_reg.tag].use = TagData;
   undefine next_head;
   next_head.valid := false;
+  -- tag table written in G+1
   if grant_reg.valid then
+    if grant_reg.fill then
+      tag_table[grant_reg.tag].use := TagFill;
+    else
+      tag_table[grant_reg.tag].use := TagData;
+      tag_table[grant_reg.tag].queue := grant_reg.queue;
+    endif;
     next_head := grant_reg;
     next_head.age := grant_reg.age + 1;
     if !grant_reg.fill then
@@ -382,10 +417,10 @@ begin
   writes_b := beat1_reg.valid & tag_table[beat1_reg.tag].use = TagData;
 
   -- fabric side: one read a cycle, never in the pair being written
-  held := output_count + (read_flight ? 1 : 0);
+  beats_held := output_count + (read_flight ? 1 : 0);
   read_now := false;
   read_pair_a := false;
-  if order_count > 0 & held < OUTPUT_BEATS then
+  if order_count > 0 & beats_held < OUTPUT_BEATS then
     t := order[0];
     if !a_read & pair_a[t] & !writes_a then
       read_now := true;
@@ -463,15 +498,21 @@ begin
       pair_b[t] := true;
       next_deq.valid := true;
       next_deq.queue := q;
-      free_index[tag_table[t].address] := true;
-      undefine memory[tag_table[t].address];
     else
       fill_freed := true;
       fill_freed_tag := t;
     endif;
   endif;
 
-  -- return path: beat 0 in Q+1 checks the frame and writes pair A
+  -- push register into the free cache
+  if push_valid then
+    free_index[push_index] := true;
+    push_valid := false;
+    undefine push_index;
+  endif;
+
+  -- return path: beat 0 in Q+1 checks the frame, writes pair A and loads
+  -- the push register with the frame's own index
   undefine next_beat1;
   next_beat1.valid := false;
   if beat0_reg.valid then
@@ -485,6 +526,9 @@ begin
       tag_table[t].seq := beat0_reg.frame.seq;
       assert !pair_a[t] "return overwrites a beat 0 not yet read";
       pair_a[t] := true;
+      push_valid := true;
+      push_index := tag_table[t].address;
+      undefine memory[tag_table[t].address];
       order[order_count] := t;
       order_count := order_count + 1;
     endif;

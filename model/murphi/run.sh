@@ -18,7 +18,8 @@ done
 failed=0
 for model in queue_messages dequeue_pipeline; do
   echo "model: $model: generating and compiling the verifier"
-  if ! rumur --threads "$threads" --output "$out/$model.c" "$here/$model.m" ||
+  if ! rumur --threads "$threads" --pack-state off --set-capacity 536870912 \
+         --output "$out/$model.c" "$here/$model.m" ||
      ! cc -O2 -mcx16 -o "$out/$model" "$out/$model.c" -lpthread; then
     echo "model: $model: FAIL, no verifier built"
     failed=1
