@@ -322,7 +322,10 @@ No index was lost, since the second pass again filled all 3,968 frames
 after drawing on 138 spill frames, and none was named twice, since the
 bench's ownership check of every frame index passed. The fullest bank group
 held 235 indexes, 21 below the ring's 256 words and 15 below the overflow
-guard.
+guard, and the free cache's own assertion that no ring is written while
+full held throughout. A copy of the free cache with rings of 128 words and
+without its ring assertions fails this phase on the ownership check in its
+second pass, where frames name indexes that spill frames still hold.
 
 When input restarts with the fabric stopped, the write side needs up to
 0.35 indexes a cycle from rings that may hold few. Three fills of 16 indexes
