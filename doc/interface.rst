@@ -399,7 +399,9 @@ Address      Name                      Type  Reset        Meaning
 ===========  ========================  ====  ===========  =========================================
 
 Here q is the 6-bit queue number. Entries of queues whose class is out of
-range read 0 and ignore writes.
+range read 0 and ignore writes. The response to a partition register access
+comes 5 core cycles after the request inside the block. A write with a
+partial strobe is done as a read and a full write, and takes 10.
 A register access and traffic that meet on one queue take effect in the
 order in which the block sees them, which software cannot control: a
 threshold written while cells of its queue arrive applies from some cell
@@ -457,7 +459,8 @@ Port                   Width  Direction  Meaning
 ``cfg_req_write``      1      in
 ``cfg_req_addr``       10     in         word address inside the partition
 ``cfg_req_wdata``      32     in
-``cfg_rsp_valid``      1      out        one-cycle response, within 8 cycles
+``cfg_rsp_valid``      1      out        one-cycle response, 4 cycles after
+                                         the request
 ``cfg_rsp_rdata``      32     out        read data, 0 for a write
 ``scan_en``            1      in
 ``test_mode``          1      in

@@ -211,6 +211,13 @@ indexes and fill returns to the enqueue group.
    port under each reset is given in *Interface of embroider-voq*, section
    Clocks and resets.
 
+   Inside a partition, a read of ``THRESHOLD[q]`` or ``FILL[q]`` registers
+   the queue's threshold and headroom in ``port_admit`` beside the arrays,
+   and ``port_regs`` takes them in the next cycle. The select over every
+   queue and the wire back to ``port_regs`` each get a cycle, because in
+   one cycle they missed setup by 115 ps at SS on the routed partition
+   (record voq_port_route_5). The fill-count loop gains no load from this.
+
 Memories
 --------
 

@@ -102,7 +102,6 @@ module port_admit
   logic [QUEUES_PER_PORT-1:0]    pending_selected;
   logic [QUEUE_BITS-1:0]         pending_index;
   logic [FILL_BITS-1:0]          pending_value;
-  logic [FILL_BITS-1:0]          pending_old;
   logic signed [ROOM_BITS-1:0]   pending_headroom;
   logic                          pending_here;
   logic                          pending_dequeued;
@@ -348,20 +347,26 @@ module port_admit
     end
   end
 
+  // Register the addressed queue's threshold and headroom beside the
+  // arrays. The register index comes from u_regs and fans out to every
+  // entry, and the routed partition missed setup by 115 ps at SS on this
+  // select when it also crossed back to u_regs in the same cycle. The
+  // registered threshold is also the old value of a threshold write.
+  always_ff @(posedge clk) begin
+    register_headroom <= headroom[register_index];
+    register_threshold <= threshold[register_index];
+  end
+
   // Take a threshold write in three steps: read the old threshold, read
   // the headroom as it is written in the next cycle, then apply the
   // threshold and the headroom change together. The queue is kept as a
   // one-hot flop word beside the arrays, so the later steps start from
   // flops. A request never follows the last one's response sooner, so the
   // steps of two writes never overlap.
-  assign register_headroom = headroom[register_index];
-  assign register_threshold = threshold[register_index];
-
   always_ff @(posedge clk) begin
     pending_valid <= reset_n && threshold_write;
     pending_index <= register_index;
     pending_value <= threshold_value;
-    pending_old <= register_threshold;
     pending_here <= reset_n && threshold_write && register_index == index_next;
     for (int q = 0; q < QUEUES_PER_PORT; q++) begin
       pending_selected[q] <= reset_n && threshold_write && register_index == QUEUE_BITS'(q);
@@ -392,8 +397,8 @@ module port_admit
     apply_index <= pending_index;
     apply_value <= pending_value;
     apply_base <= pending_base;
-    apply_change <= ROOM_BITS'(pending_value) - ROOM_BITS'(pending_old);
-    apply_change_dequeued <= ROOM_BITS'(pending_value) - ROOM_BITS'(pending_old) + ROOM_BITS'(4);
+    apply_change <= ROOM_BITS'(pending_value) - ROOM_BITS'(register_threshold);
+    apply_change_dequeued <= ROOM_BITS'(pending_value) - ROOM_BITS'(register_threshold) + ROOM_BITS'(4);
     for (int q = 0; q < QUEUES_PER_PORT; q++) begin
       apply_selected[q] <= reset_n && pending_selected[q];
     end

@@ -65,6 +65,11 @@ module port_regs
   logic                   threshold_word;
   logic                   fill_word;
   logic [31:0]            read_value;
+  logic                   lookup;
+  logic                   lookup_write;
+  logic                   lookup_threshold;
+  logic                   lookup_fill;
+  logic [31:0]            lookup_value;
   logic                   response;
   logic                   response_write;
   logic                   response_fill;
@@ -163,8 +168,9 @@ module port_regs
   assign threshold_write = request && request_write && threshold_word && queue_valid;
   assign threshold_value = request_wdata;
 
-  // Read in two cycles. The first takes the word and the queue's threshold
-  // and headroom, the second forms the fill count as their difference.
+  // Read in three cycles. The first decodes the word while u_admit
+  // registers the queue's threshold and headroom, the second brings them
+  // here, and the third forms the fill count as their difference.
   always_comb begin
     read_value = '0;
     if (misc_word) begin
@@ -173,25 +179,32 @@ module port_regs
       end else begin
         read_value = counter[request_addr[2:0] - 3'd1];
       end
-    end else if (threshold_word && queue_valid) begin
-      read_value = 32'(register_threshold);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      lookup <= 1'b0;
       response <= 1'b0;
       cfg_rsp_valid <= 1'b0;
     end else begin
-      response <= request;
+      lookup <= request;
+      response <= lookup;
       cfg_rsp_valid <= response;
     end
   end
 
   always_ff @(posedge clk) begin
-    response_write <= request_write;
-    response_fill <= fill_word && queue_valid;
-    response_value <= read_value;
+    lookup_write <= request_write;
+    lookup_threshold <= threshold_word && queue_valid;
+    lookup_fill <= fill_word && queue_valid;
+    lookup_value <= read_value;
+  end
+
+  always_ff @(posedge clk) begin
+    response_write <= lookup_write;
+    response_fill <= lookup_fill;
+    response_value <= lookup_threshold ? 32'(register_threshold) : lookup_value;
     response_threshold <= register_threshold;
     response_headroom <= register_headroom;
   end
