@@ -1,19 +1,21 @@
 Design review of embroider-voq
 ==============================
 
-Before design work the plan was checked against the specification's targets
-by working concrete cases through it: area and pin counts against the
-floorplan, timing budgets across boundaries and corners, the clock and power
-plans, and the design's own hazards. Findings R1 to R11 come from that
-review, and S1 to S6 from a later reading of the plan. Each fix below is in
-*Specification of embroider-voq*, *Interface of embroider-voq* or *Queue
-protocol*.
+Before design work the plan was checked against the specification's targets by
+working concrete cases through it: area and pin counts against the floorplan,
+timing budgets across boundaries and corners, the clock and power plans, and
+the design's own hazards. Findings R1 to R11 come from that review, and S1 to
+S6 from a later reading of the plan. Each of their fixes is in *Specification
+of embroider-voq*, *Interface of embroider-voq* or *Queue protocol*.
 
 A testbench run is named by its plusargs (``test=NAME``). Every run named
 below passes on the RTL in the bench group of ``signoff run signoff/voq.toml``
-(record *Bench on the RTL* in runs/). Layout runs after placement have not
-been made yet, so the entries that name them are planned. Mutants that no
-legal stimulus shows at the ports rest on the equivalence proofs of ``make
+(record *Bench on the RTL* in runs/). Layout findings name the run records
+under runs/ that measured them, on the partition routed in record
+voq_port_route_5 and the top routed and repaired in record voq_route_10.
+Findings R9a and R12 were raised by those routed layouts. Their fixes are not
+yet in a layout, so their covering runs still fail. Mutants that no legal
+stimulus shows at the ports rest on the equivalence proofs of ``make
 mutant-proofs`` (*Specification of embroider-voq*, section Mutant proofs).
 
 .. list-table::
@@ -120,7 +122,9 @@ mutant-proofs`` (*Specification of embroider-voq*, section Mutant proofs).
        that band at 30 um the global route leaves no edge over and the
        router no marker (voq_route_7), and route 8 routes with no marker
        after 8 passes, its global route over by 158 on one net that
-       crosses partition 2 (voq_route_8)
+       crosses partition 2 (voq_route_8); the repaired route 10 leaves no
+       edge over at global route and no marker after its detailed route
+       (voq_route_10)
    * - R9
      - A 475 ps base tree plus a 120 ps offset reaches 625 ps late at SS,
        over the 595 ps limit. Port 0's far bank is about 430 um of clock
@@ -132,8 +136,10 @@ mutant-proofs`` (*Specification of embroider-voq*, section Mutant proofs).
      - ``make targets`` (``clock_tree``, ``offsets``, ``flat_timing``):
        the routed partition gives 398 ps of core_clk insertion
        (voq_port_route_5), and the routed top 781.9 ps flat at the read
-       buffer's macro pins (voq_route_6), 644.0 ps (voq_route_7) and
-       672.3 ps (voq_route_8), over the limit; the top has no offsets yet
+       buffer's macro pins (voq_route_6), 644.0 ps (voq_route_7),
+       672.3 ps (voq_route_8) and 643.4 ps (voq_route_10), over the limit;
+       neither routed layout carries a scheduled offset, which
+       ``runs/offsets.rst`` lists with each sink's arrival against 595 ps
    * - R10
      - Picking the destination and then the queue inside it is about 26 gate
        levels, about 1,077 ps at SS, and an offset cannot help a loop on the
@@ -145,8 +151,8 @@ mutant-proofs`` (*Specification of embroider-voq*, section Mutant proofs).
        credit-pick loop reads -2 ps and -122 ps in two top placements of the
        same logic (voq_place_7, voq_place_10), and +69.6 ps and +49.1 ps
        at SS on the routed tops' extracted parasitics (voq_route_3,
-       voq_route_6), +57.6 ps on route 7 (voq_route_7) and +101.3 ps on
-       route 8 (voq_route_8)
+       voq_route_6), +57.6 ps on route 7 (voq_route_7), +101.3 ps on
+       route 8 (voq_route_8) and +108.4 ps on route 10 (voq_route_10)
    * - R11
      - The kit's SRAM models OR a write into the old word or lack the right
        pins. A tail word rewritten from 5 to 10 reads back 15, so the second
@@ -155,7 +161,34 @@ mutant-proofs`` (*Specification of embroider-voq*, section Mutant proofs).
      - Each wrapper's macro has a model written by the project with the
        kit's pin names.
      - every bench run on the RTL with the models named under
-       ``[[macro]]``; the netlist runs are planned
+       ``[[macro]]``, and the gate-level runs of the routed top's recorded
+       sign-off run (voq_route_10)
+   * - R9a
+     - On the routed top with its routed partitions, core_clk reaches
+       643.4 ps of insertion and 152.5 ps of skew flat, and cfg_clk
+       644.7 ps. The partition's own tree takes 370 to 400 ps, so the top's
+       trunk and its own registers, balanced to the partitions' latest
+       registers, leave no room under 595 ps.
+     - high
+     - The base tree is split: at most 200 ps from the core_clk port to
+       each partition's clock pin and at most 250 ps from that pin to the
+       partition's registers and SRAM pins, with the top's own registers
+       balanced to the partitions'. A late offset is applied only where the
+       sink's derated arrival stays within 595 ps.
+     - ``make targets`` (``clock_tree`` at each level, ``flat_timing``
+       across both) on the final layouts; it fails on route 10
+       (voq_route_10)
+   * - R12
+     - The register bus from the top's router into the farthest partition
+       reads -226.8 ps flat at SS while each level passes alone, because
+       the top spends more than the 600 ps that the partition's constraints
+       leave outside its ``cfg_req_*`` pins. The trial on a global route
+       read -280.1 ps into partition 3's request register.
+     - high
+     - A register stage beside each partition, so that the top meets its
+       part of the split budget where it is spent.
+     - ``make flat-timing`` at SS and FF in both modes; it fails on route
+       10 (voq_route_10) and on the trial (voq_flat_1)
    * - S1
      - With in-phase traffic on the four ports, all frames fall due at once
        and the write port serves each partition one frame every 8 cycles. At
