@@ -240,26 +240,34 @@ flat-timing:
 port-handoff: port-eco
 	$(MAKE) --no-print-directory handoff HANDOFF_LEVELS=voq_port
 
-# Hand-off views of each routed level: GDS, LEF, Liberty written one corner
-# a session, netlist, SPEF and the sign-off SDC of both modes. The top's LEF
-# leaves the notch free on every layer.
+# Hand-off views of each routed level: GDS, LEF, Liberty at SS, FF and TT
+# written one corner a session, netlist, SPEF for each corner and the SDC
+# of each mode. The top's LEF leaves the notch free on every layer. The
+# kit's extraction has one set of rules, so the SPEF of every corner is the
+# one extraction of the final stage. A mode's SDC is its files in the order
+# that sign-off reads them.
 HANDOFF_LEVELS ?= voq_port voq
 .PHONY: handoff
 handoff:
 	@for level in $(HANDOFF_LEVELS); do \
+	  handoff=build/$$level/handoff; \
 	  for corner in slow:SS fast:FF typical:TT; do \
 	    $(STAGE) $$level handoff_$${corner%%:*} --inputs build/$$level/6_final.odb build/$$level/6_final.spef \
 	      flow/load.tcl flow/$$level/level.tcl flow/views.tcl \
-	      --outputs build/$$level/handoff/$${level}_$${corner%%:*}.lib -- \
+	      --outputs $$handoff/$${level}_$${corner%%:*}.lib -- \
 	      env LEVEL=$$level VIEW_SOURCE=6_final.odb VIEW_CORNER=$${corner%%:*} CORNER=$${corner##*:} $(OPENROAD) flow/views.tcl || exit 1; \
+	    cp build/$$level/6_final.spef $$handoff/$${level}_$${corner%%:*}.spef || exit 1; \
 	  done; \
 	  cp build/$$level/6_final.gds build/$$level/6_final.spef constraints/$$level.sdc constraints/$${level}_func.sdc \
-	    constraints/$${level}_shift.sdc build/$$level/handoff/ || exit 1; \
-	  if [ -f build/$$level/handoff/notch.txt ]; then \
-	    python3 flow/lef_outline.py build/$$level/handoff/$$level.lef build/$$level/handoff/notch.txt \
-	      build/$$level/handoff/$$level.lef || exit 1; \
+	    constraints/$${level}_shift.sdc $$handoff/ || exit 1; \
+	  for mode in func shift; do \
+	    { echo "# $$level $$mode mode, written by make handoff from constraints/$${level}_$$mode.sdc and constraints/$$level.sdc"; \
+	      cat constraints/$${level}_$$mode.sdc constraints/$$level.sdc; } > $$handoff/$$level.$$mode.sdc || exit 1; \
+	  done; \
+	  if [ -f $$handoff/notch.txt ]; then \
+	    python3 flow/lef_outline.py $$handoff/$$level.lef $$handoff/notch.txt $$handoff/$$level.lef || exit 1; \
 	  fi; \
-	  ls -l build/$$level/handoff; \
+	  ls -l $$handoff; \
 	done
 
 # Both levels from a clean checkout to GDS, their post-route repairs
