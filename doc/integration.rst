@@ -1,0 +1,293 @@
+Integration of embroider-voq
+============================
+
+embroider-voq is hardened as two levels. The port partition ``voq_port`` is
+placed four times (``u_port0`` to ``u_port3``) inside the top ``voq``, and
+you place ``voq`` as one block with the memory controller in its notch. This
+guide gives what the chip needs from the block and what the block needs from
+the chip. The ports and registers are specified in *Interface of
+embroider-voq*, and the floorplan and clocking in *Specification of
+embroider-voq*.
+
+The design is not signed off. Every figure below names the run record under
+``runs/`` that produced it. The top's figures come from its routed and
+repaired layout of record voq_route_10, and the partition's from its routed
+layout of record voq_port_route_5, which the top merges. Every timing figure
+rests on the SRAM macros' typical-only views under a 10% derate, so it is an
+estimate.
+
+Outline
+-------
+
+The block is an L. Its bounding box is 407.81 by 370.17 um (150,958 um2),
+and the notch in its northeast corner runs from (271.890, 246.780) to the
+box's corner, 135.92 by 123.39 um (16,771 um2). The notch is kept free of
+cells, wires and supply straps on every layer, and the LEF gives no
+obstruction there, so you can place the memory controller in it. The LEF's
+SIZE is the bounding box, because the kit's technology LEF has no overlap
+layer, so the L is carried by the obstructions alone. Keep this in mind if
+your placer checks overlap by SIZE.
+
+Each partition is a rectangle of 215.57 by 89.91 um. The four stand in a
+column along the west edge with port 0 southmost.
+
+Pins
+----
+
+Every pin lies on an edge of the L. Signal pins use M4 on vertical edges and
+M5 on horizontal ones, and the block routes signals up to M7.
+
+======================================  ==================================  =====  ========================
+Interface                               Edge                                Layer  Extent along the edge
+======================================  ==================================  =====  ========================
+MAC ports ``mack_*`` (1,052 pins)       west                                M4     y 1.3 to 368.7 um, port
+                                                                                   0 southmost
+``mac_clkk``, ``mac_rst_nk``            west, at partition k's middle       M4     y 45.7, 138.3, 230.9
+                                                                                   and 323.5 um
+memory write port ``mem_wr_*``          the notch's west edge (x 271.89)    M4     y 248.8 to 368.9 um
+(611 pins)
+memory read port ``mem_rd_*`` and       the notch's south edge (y 246.78)   M5     x 277.9 to 406.5 um
+``mem_rsp_*`` (624 pins)
+``core_clk``, ``cfg_clk``               the notch's south edge, beside its  M5     x 273.9 and 274.9 um
+                                        inner corner
+fabric port ``fab_*`` (531 pins)        east, below the notch               M4     y 17.1 to 118.8 um
+AXI4-Lite ``axi_*`` (114 pins)          south                               M5     x 304.2 to 405.9 um
+``core_rst_n``, ``cfg_rst_n``, scan     south, under the spine              M5     x 233.6 to 275.1 um
+ports, ``test_mode``
+======================================  ==================================  =====  ========================
+
+The pins on the notch's edges have one end on the edge and lie just outside
+the notch. The memory controller's pins must meet them there.
+
+Clocks
+------
+
+The table gives the insertion delay from each clock pin to the block's
+registers and macro pins, early and late, as the hand-off Liberty carries it
+in its clock tree paths. ``make handoff`` wrote these views from the layouts
+of records voq_route_10 and voq_port_route_5.
+
+==================  =============  =============  ======================================
+Clock pin           SS, early to   FF, early to   Note
+                    late (ps)      late (ps)
+==================  =============  =============  ======================================
+``core_clk``        191.8 to       119.2 to       flat over both levels at SS:
+                    597.0          155.1          643.4 ps insertion, 152.5 ps skew
+``cfg_clk``         583.1 to       365.8 to       flat at SS: 644.7 ps
+                    608.8          379.6
+``mac_clk0`` to     21.5 to 22.7   13.6 to 14.6   one buffer at the top, then the
+``mac_clk3``                                      partition's own tree below
+partition           244.6 to       163.0 to       the partition's view alone
+``core_clk``        346.0          252.9
+partition           89.8 to 112.7  54.3 to 66.8   the partition's view alone
+``mac_clk``
+==================  =============  =============  ======================================
+
+The flat figures come from the target scripts on the routed top with its
+routed partitions (record voq_route_10). They are over the specification's
+595 ps of insertion and 100 ps of skew, and the MAC clocks pass flat.
+Note that the top's FF view understates ``core_clk``. Its latest clock tree
+path is 155.1 ps, close to the arrival at the partitions' clock pins, while
+the top's latest register reads 377.2 ps in a session of the FF corner on
+the same layout. Until the view is mended, take the FF insertion from that
+figure and not from the view when you check hold across the boundary.
+
+Your clock tree must deliver these edges:
+
+- ``core_clk`` at 1.125 GHz (888.9 ps).
+- ``cfg_clk`` at half that rate, made by dividing ``core_clk`` in your clock
+  generator, with its rising edges aligned to rising edges of ``core_clk``
+  at the block's two pins. The block times paths between the two clocks as
+  single core cycles with no synchronizer, and its constraints count no
+  skew between the pins beyond the clocks' uncertainty (25 ps for setup and
+  10 ps for hold). Any offset between the two pins must be added to the
+  constraints as source latency before you time the block.
+- ``mac_clk0`` to ``mac_clk3`` from each port's MAC at 390.625 MHz (2560
+  ps), asynchronous to the core and to each other.
+
+Port budgets
+------------
+
+Each budget is the delay outside the block, measured from the mean clock
+arrival at the block's registers at each corner. The minimum delay of every
+port is 0. The scan ports are timed only in the shift mode, where every
+clock runs at 4000 ps.
+
+=============================  ==============  ==========================  ==========
+Interface                      Clock           Outside, functional mode    Shift mode
+=============================  ==============  ==========================  ==========
+MAC inputs ``mack_*``          ``mac_clkk``    1150 ps                     1150 ps
+memory write and read ports    ``core_clk``    310 ps, in and out          310 ps
+fabric port                    ``core_clk``    400 ps, in and out          400 ps
+AXI4-Lite                      ``cfg_clk``     900 ps, in and out          900 ps
+``scan_in``, ``scan_out``      each chain's    not timed, gated off        300 ps
+                               clock
+``scan_en``, ``test_mode``     ``core_clk``    held at 0                   held at 1
+=============================  ==============  ==========================  ==========
+
+The constraints take a ``BUFx4_ASAP7_75t_L`` driver on every input and a
+load of 10 fF on every output, 4 fF on the memory ports' outputs in the
+functional mode. The raw resets are bounded to one core cycle (888.9 ps)
+from the pin to their synchronizers and carry no hold check.
+
+Power
+-----
+
+Supply enters on M9 from the chip's bumps. Each rail's bumps stand 43.2 um
+apart in both directions, the VSS rows half a pitch above the VDD rows, and
+none over the notch. Each bump is a 16 um pad over the M9 straps of its own
+net. The block carries power on M8 and M9 (1.7 um straps, a pair every
+5.4 um) and on M7 (0.544 um straps, a pair every 10.8 um), and drops it to
+the partitions' M6 pins.
+
+The static IR-drop limit of 3% a rail is taken entirely inside the block,
+measured from the bumps: 2.0% for the top from the bumps to the partitions'
+pins and 1.0% for each partition from its pins. No share of it is left to
+the chip, so your package and bump drop must be budgeted on top of it. The
+top's own cells read 0.76% on VDD and on VSS (record voq_route_10), and the
+partition 1.07% on VDD and 1.39% on VSS (record voq_port_route_5), over
+its share.
+
+Resets
+------
+
+Every reset is active low and may be asserted at any time. Each is released
+through a synchronizer of the domain that it resets, followed by two plain
+flops.
+
+=================  =====================================  ==========================
+Reset              Clears                                 Minimum length
+=================  =====================================  ==========================
+``mac_rst_nk``     the MAC side of partition k            8 ``mac_clkk`` cycles
+``core_rst_n``     the core side of every partition and   32 ``core_clk`` cycles and
+                   the top's state                        8 cycles of each
+                                                          ``mac_clkk``
+``cfg_rst_n``      the AXI4-Lite handshake only           8 ``cfg_clk`` cycles
+=================  =====================================  ==========================
+
+The resets may be asserted alone or together, in any order, and every clock
+must run during each of them. After ``core_rst_n`` rises, the block runs an
+initialization pass of at most 260 core cycles (``STATUS.init_done`` low)
+before it takes a frame or issues a read. The memory controller's port
+logic and the fabric's credit logic must reset with ``core_rst_n``.
+
+Scan
+----
+
+The block has 24 chains, each inside one clock domain. Chains 4k to 4k+2 run
+on ``core_clk`` and chain 4k+3 on ``mac_clkk`` in partition k, chains 16 to
+22 on ``core_clk`` at the top and chain 23 on ``cfg_clk`` (record
+voq_scan_1).
+
+===========================  ====================  ======
+Chains                       Clock                 Length
+===========================  ====================  ======
+0, 4, 8, 12                  ``core_clk``          1,701
+1, 2, 5, 6, 9, 10, 13, 14    ``core_clk``          1,702
+3, 7, 11, 15                 ``mac_clkk``          284
+16, 17, 19, 21               ``core_clk``          1,630
+18, 20, 22                   ``core_clk``          1,631
+23                           ``cfg_clk``           100
+===========================  ====================  ======
+
+To shift, hold ``test_mode`` and ``scan_en`` at 1 and run every clock at 250
+MHz. ``test_mode`` routes each reset port past its synchronizer and opens
+the gates beside the scan ports. In functional operation both are 0 and
+every ``scan_out`` reads 0. A chain inverts when its length is odd, because
+the kit's scan flop has only an inverted output.
+
+The neighbours
+--------------
+
+*Interface of embroider-voq* states the rules in full. In brief, the memory
+controller takes beat 1 of a write in the cycle after beat 0, takes every
+read request presented and keeps room for 8 after it lowers
+``mem_rd_ready``, returns each tag's two beats back to back, and returns
+every read within 100 core cycles for the full read rate. The fabric assumes
+8 credits for each destination after a core reset and returns exactly one
+credit for each frame taken.
+
+Views
+-----
+
+``make handoff`` writes the views of both levels into
+``build/voq_port/handoff`` and ``build/voq/handoff`` from the routed
+layouts. Nothing there is committed.
+
+=========================================  ======================================================
+File                                       Contents
+=========================================  ======================================================
+``6_final.gds``                            layout, the top's with the partitions and macros
+                                           merged
+``LEVEL.lef``                              abstract, the top's with the notch free on every
+                                           layer
+``LEVEL_slow.lib``, ``LEVEL_fast.lib``,    timing model at SS, FF and TT, each written in a
+``LEVEL_typical.lib``                      session of its corner alone, from the level's
+                                           constraints without their driving cell
+``LEVEL.v``                                netlist
+``LEVEL_slow.spef``, ``LEVEL_fast.spef``,  parasitics for each corner
+``LEVEL_typical.spef``
+``LEVEL.func.sdc``, ``LEVEL.shift.sdc``    constraints of each mode
+=========================================  ======================================================
+
+The kit's extraction has one set of rules, with no corner of its own, so
+the three SPEF files hold the same extraction of the final layout. Each
+mode's SDC is the mode's clock file followed by the level's common file,
+the order in which sign-off reads them. The common file sources
+``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which sets every port
+budget against the mean clock arrival of the built tree, so your timer
+needs that file or must put the budgets against the clock instead.
+
+The macros have typical views only, so every Liberty of the block carries
+their 10% derate through its arcs, and the SS and FF views are estimates
+for every path that passes a macro.
+
+Offsets and hold buffers
+------------------------
+
+``runs/offsets.rst`` lists every scheduled clock offset with its clock pin,
+size, the path that it serves, setup through the pin with and without it,
+hold at FF and the sink's arrival against 595 ps. On records voq_route_10
+and voq_port_route_5 neither level carries an offset.
+
+``runs/hold_buffers.rst`` gives the hold buffers by level and by class. On
+the same layouts they take 9.41% of the top's standard-cell area, 8.38% of
+the partition's and 8.75% flat, against under 10% at each level.
+
+Open items
+----------
+
+These misses stand in ``signoff/pending`` and in the README with their
+figures.
+
+=============================  =================================================================
+Item                           Figure and record
+=============================  =================================================================
+top setup at SS                -78.0 ps from the free cache's ring macro through the SECDED
+                               decoder (1,616 endpoints, record voq_route_10)
+top hold at FF                 -4.4 ps on 5 MAC data inputs into partition 1 (voq_route_10)
+top slew                       12 pins over 320 ps, the worst 339 ps (voq_route_10)
+flat timing                    -226.8 ps at SS on the register bus into partition 3, -2.4 ps
+                               of hold at FF (voq_route_10)
+``core_clk`` insertion, skew   643.4 ps and 152.5 ps flat, ``cfg_clk`` 644.7 ps (voq_route_10)
+top IR drop                    the sign-off check reads 2.13% and 2.64% at one node per
+                               partition, a tool item, while the top's own cells read 0.76%
+partition setup at SS          -115 ps on the register read through the admit stage
+                               (voq_port_route_5)
+partition skew and slew        97.3 ps of ``core_clk`` skew against 80 ps, port skew 63 ps
+                               against 44 ps, 227 pins over the slew limit (voq_port_route_5)
+partition fill-count loop      -12.6 ps at SS (voq_port_route_5)
+partition IR drop, routing     1.07% and 1.39% against 1.0%, one M4 spacing marker
+                               (voq_port_route_5)
+partition level in top's run   the merged partition's own run is open, so the top's level
+                               check is open (voq_route_10)
+mutants                        the ring macro's enable stuck at 1 is an undecided proof
+top's FF view                  ``core_clk`` clock tree path 155.1 ps against 377.2 ps at the
+                               latest register in an FF session (voq_route_10 layout)
+top hold buffers               9.41% of the top's standard-cell area, under 10% with little
+                               room (``runs/hold_buffers.rst``)
+=============================  =================================================================
+
+A newer partition placement routes to 13 markers after pass 45 (record
+voq_port_route_9) but has no routed database yet, so the top still merges
+the layout of record voq_port_route_5.
