@@ -74,14 +74,15 @@ if {$hold_pass} {
   exit 0
 }
 
-# Read the wire delays of a net, late and early, before it is changed
+# Read the wires of a net, late and early, before it is changed
 # Changing a net's pins drops its extracted parasitics. Its wires then get
-# these delays back as assigned delays, divided by the derates that the
-# timer applies to them again.
+# back their capacitance as the net's load, and their delays as assigned
+# delays, divided by the derates that the timer applies to them again.
 set net_derates {max 1.05 min 0.95}
 proc wire_delays {driver} {
   global net_derates
-  set delays {}
+  set net [get_nets -of_objects $driver]
+  set delays [dict create "" [expr {[$net wire_capacitance [sta::cmd_scene] max] * 1e15}]]
   foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
     if {[rise_arrival $load max] eq ""} {
       continue
@@ -94,28 +95,34 @@ proc wire_delays {driver} {
   return $delays
 }
 proc assign_wires {driver delays} {
-  dict for {load sides} $delays {
+  set_load [dict get $delays ""] [get_nets -of_objects $driver]
+  dict for {load sides} [dict remove $delays ""] {
     foreach side {max min} {
       set_assigned_delay -net -$side -from $driver -to [get_pins $load] [dict get $sides $side]
     }
   }
 }
 
-# Return the output pin of the leaf nearest a pin that no offset drives
-# An early offset's sink would hang on the base tree without it.
-proc nearest_leaf {pin} {
+# Return the pin of a list nearest another pin
+proc nearest_pin {pin candidates} {
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
   set best ""
   set best_distance 1e18
-  foreach driver [get_pins -quiet -hierarchical clkbuf_leaf_*/Y] {
-    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+  foreach candidate $candidates {
+    lassign [[sta::sta_to_db_pin $candidate] getAvgXY] found candidate_x candidate_y
+    set distance [expr {abs($candidate_x - $x) + abs($candidate_y - $y)}]
     if {$distance < $best_distance} {
-      set best $driver
+      set best $candidate
       set best_distance $distance
     }
   }
   return $best
+}
+
+# Return the output pin of the leaf buffer nearest a pin
+# An early offset's sink would hang on the base tree without it.
+proc nearest_leaf {pin} {
+  return [nearest_pin $pin [get_pins -quiet -hierarchical clkbuf_leaf_*/Y]]
 }
 
 # Move a set of db pins to another net, keeping the wires' delays
@@ -174,8 +181,8 @@ dict for {label offset} $offsets {
     set tap_name [get_full_name $tap]
   } else {
     set driver [nearest_leaf [lindex $sinks 0]]
-    set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
-    set tap_name [get_full_name [lindex $loads 0]]
+    set tap_name [get_full_name [nearest_pin [lindex $sinks 0] \
+      [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]]]
   }
   set wires [wire_delays $driver]
   set driver_before [rise_arrival $driver max]
