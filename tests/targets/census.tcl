@@ -261,7 +261,7 @@ if {$level eq "voq"} {
 
 # Keep the classes for the hand-off
 # A bad case's figures are only printed.
-if {![string match */cases/* $input]} {
+if {![string match */cases/* "$input [expr {$level eq "voq" ? $port_input : ""}]"]} {
   file mkdir $build/reports
   set handle [open $build/reports/hold_buffers.tsv w]
   puts $handle "# $level $input[expr {$level eq "voq" ? ", voq_port $port_input" : ""}]"

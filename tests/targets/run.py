@@ -37,6 +37,8 @@ CASES = {
     "voq": [
         ("bad_channels", "build/voq/cases/bad_channels.odb",
          {"channels": [r"channel u_port1 to u_port2 "]}),
+        ("bad_top_offsets", "build/voq/cases/bad_top_offsets.odb",
+         {"offsets": [r"offset offset_port0 ", r"arrival offset_port0 "]}),
         ("bad_ir", "build/voq/cases/bad_ir",
          {"ir_split": [r"VDD drop at the top's cells 2\.29%", r"VSS drop at the top's cells 2\.29%"]}),
     ],
