@@ -7,26 +7,14 @@
 # routed partition's SPEF, so that offsets.tcl takes its extracted path:
 #   openroad -exit -no_init tests/cases/bad_offsets.tcl
 #   env LEVEL=voq_port DATABASE=build/voq_port/cases/bad_offsets.odb openroad -exit -no_init tests/targets/offsets.tcl
+source tests/cases/chain.tcl
 read_db build/voq_port/6_final.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 set master [$db findMaster BUFx2_ASAP7_75t_R]
 
 # Put a late chain between bank 2's clock pin and its leaf net
-set iterm [[$block findInst {u_pack/g_bank\[2\].u_bank/u_macro}] findITerm clk]
-set net [$iterm getNet]
-lassign [$iterm getAvgXY] found x y
-$iterm disconnect
-for {set number 1} {$number <= 6} {incr number} {
-  set inst [odb::dbInst_create $block $master offset_bank2_$number]
-  $inst setLocation [expr {int($x)}] [expr {int($y)}]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $net
-  set net [odb::dbNet_create $block offset_bank2_net$number]
-  $net setSigType CLOCK
-  [$inst findITerm Y] connect $net
-}
-$iterm connect $net
+insert_chain [[$block findInst {u_pack/g_bank\[2\].u_bank/u_macro}] findITerm clk] offset_bank2 6
 
 # Drive one admit register from the net ahead of its leaf buffer
 set register ""
@@ -52,7 +40,4 @@ $clock_pin connect $early_net
 puts "bad_offsets: late chain on bank 2, early offset on [$register getName] from [$upstream getName]"
 
 # Write the copy beside a link to the routed SPEF
-file mkdir build/voq_port/cases
-write_db build/voq_port/cases/bad_offsets.odb
-file delete build/voq_port/cases/bad_offsets.spef
-file link -symbolic build/voq_port/cases/bad_offsets.spef [file normalize build/voq_port/6_final.spef]
+write_case build/voq_port/cases/bad_offsets.odb build/voq_port/6_final.spef
