@@ -1,6 +1,6 @@
 {
   "top": "voq",
-  "files": ["rtl/voq_pkg.sv", "rtl/port_pkg.sv", "rtl/secded_pkg.sv", "rtl/axi_lite_slave.sv", "rtl/cell_fifo.sv", "rtl/deq_sched.sv", "rtl/dequeue_path.sv", "rtl/enqueue_path.sv", "rtl/frame_pack.sv", "rtl/free_cache.sv", "rtl/head_state.sv", "rtl/index_buffer.sv", "rtl/index_queue.sv", "rtl/index_store.sv", "rtl/onehot_select.sv", "rtl/init_pass.sv", "rtl/port_admit.sv", "rtl/port_ingress.sv", "rtl/port_regs.sv", "rtl/ram_2048x39.sv", "rtl/ram_256x64.sv", "rtl/ram_64x256.sv", "rtl/read_buffer.sv", "rtl/reg_router.sv", "rtl/regfile_64x64.sv", "rtl/reset_sync.sv", "rtl/rotate_pick.sv", "rtl/rr_pick.sv", "rtl/secded_decode.sv", "rtl/sync_bit.sv", "rtl/tail_state.sv", "rtl/top_regs.sv", "rtl/voq.sv", "rtl/voq_port.sv", "rtl/write_arbiter.sv"],
+  "files": ["rtl/voq_pkg.sv", "rtl/port_pkg.sv", "rtl/secded_pkg.sv", "rtl/axi_lite_slave.sv", "rtl/cell_fifo.sv", "rtl/deq_sched.sv", "rtl/dequeue_path.sv", "rtl/enqueue_path.sv", "rtl/frame_pack.sv", "rtl/free_cache.sv", "rtl/head_state.sv", "rtl/index_buffer.sv", "rtl/index_queue.sv", "rtl/index_store.sv", "rtl/onehot_select.sv", "rtl/init_pass.sv", "rtl/port_admit.sv", "rtl/port_ingress.sv", "rtl/port_regs.sv", "rtl/ram_2048x39.sv", "rtl/ram_256x64.sv", "rtl/ram_64x256.sv", "rtl/read_buffer.sv", "rtl/reg_router.sv", "rtl/reg_stage.sv", "rtl/regfile_64x64.sv", "rtl/reset_sync.sv", "rtl/rotate_pick.sv", "rtl/rr_pick.sv", "rtl/secded_decode.sv", "rtl/sync_bit.sv", "rtl/tail_state.sv", "rtl/top_regs.sv", "rtl/voq.sv", "rtl/voq_port.sv", "rtl/write_arbiter.sv"],
   "inc": [],
   "clocks": [{"port": "core_clk", "period_ns": 0.8889, "target_ns": 0.8889}, {"port": "cfg_clk", "period_ns": 1.7778, "target_ns": 1.7778}, {"port": "mac_clk0", "period_ns": 2.56, "target_ns": 2.56}, {"port": "mac_clk1", "period_ns": 2.56, "target_ns": 2.56}, {"port": "mac_clk2", "period_ns": 2.56, "target_ns": 2.56}, {"port": "mac_clk3", "period_ns": 2.56, "target_ns": 2.56}],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},

@@ -5,7 +5,7 @@
   "clocks": [{"port": "core_clk", "period_ns": 0.8889, "target_ns": 0.8889}, {"port": "mac_clk", "period_ns": 2.56, "target_ns": 2.56}],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "mac_rst_n", "active": "low", "sync": false}],
-  "bench": {"top": "voq_tb", "files": ["rtl/secded_pkg.sv", "rtl/axi_lite_slave.sv", "rtl/deq_sched.sv", "rtl/dequeue_path.sv", "rtl/enqueue_path.sv", "rtl/free_cache.sv", "rtl/head_state.sv", "rtl/index_buffer.sv", "rtl/index_queue.sv", "rtl/index_store.sv", "rtl/onehot_select.sv", "rtl/init_pass.sv", "rtl/ram_2048x39.sv", "rtl/ram_256x64.sv", "rtl/read_buffer.sv", "rtl/reg_router.sv", "rtl/rotate_pick.sv", "rtl/rr_pick.sv", "rtl/secded_decode.sv", "rtl/tail_state.sv", "rtl/top_regs.sv", "rtl/voq.sv", "rtl/write_arbiter.sv", "tb/voq_tb_pkg.sv", "tb/watchdog.sv", "tb/mac_driver.sv", "tb/mem_model.sv", "tb/fabric_model.sv", "tb/axi_driver.sv", "tb/scoreboard.sv", "tb/frame_owner.sv", "tb/grant_monitor.sv", "tb/voq_tb.sv"], "inc": ["tb"], "data": ["tests/cases"], "seconds": 40, "plusargs": ["+test=workload", "+test=in_phase", "+test=tail_drop", "+test=flush", "+test=spill", "+test=backlog", "+test=registers", "+test=random +seed=1", "+test=random +seed=2", "+test=reset_core", "+test=reset_mac", "+test=reset_all"], "instance": "dut.u_port0"},
+  "bench": {"top": "voq_tb", "files": ["rtl/secded_pkg.sv", "rtl/axi_lite_slave.sv", "rtl/deq_sched.sv", "rtl/dequeue_path.sv", "rtl/enqueue_path.sv", "rtl/free_cache.sv", "rtl/head_state.sv", "rtl/index_buffer.sv", "rtl/index_queue.sv", "rtl/index_store.sv", "rtl/onehot_select.sv", "rtl/init_pass.sv", "rtl/ram_2048x39.sv", "rtl/ram_256x64.sv", "rtl/read_buffer.sv", "rtl/reg_router.sv", "rtl/reg_stage.sv", "rtl/rotate_pick.sv", "rtl/rr_pick.sv", "rtl/secded_decode.sv", "rtl/tail_state.sv", "rtl/top_regs.sv", "rtl/voq.sv", "rtl/write_arbiter.sv", "tb/voq_tb_pkg.sv", "tb/watchdog.sv", "tb/mac_driver.sv", "tb/mem_model.sv", "tb/fabric_model.sv", "tb/axi_driver.sv", "tb/scoreboard.sv", "tb/frame_owner.sv", "tb/grant_monitor.sv", "tb/voq_tb.sv"], "inc": ["tb"], "data": ["tests/cases"], "seconds": 40, "plusargs": ["+test=workload", "+test=in_phase", "+test=tail_drop", "+test=flush", "+test=spill", "+test=backlog", "+test=registers", "+test=random +seed=1", "+test=random +seed=2", "+test=reset_core", "+test=reset_mac", "+test=reset_all"], "instance": "dut.u_port0"},
   "spec": "doc/interface.rst",
   "model": "model/voq_model.py",
   "macros": ["fakeregfile_64x64", "fakeram7_64x256"],

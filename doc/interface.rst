@@ -400,8 +400,8 @@ Address      Name                      Type  Reset        Meaning
 
 Here q is the 6-bit queue number. Entries of queues whose class is out of
 range read 0 and ignore writes. The response to a partition register access
-comes 5 core cycles after the request inside the block. A write with a
-partial strobe is done as a read and a full write, and takes 10.
+comes 7 core cycles after the request inside the block. A write with a
+partial strobe is done as a read and a full write, and takes 14.
 A register access and traffic that meet on one queue take effect in the
 order in which the block sees them, which software cannot control: a
 threshold written while cells of its queue arrive applies from some cell

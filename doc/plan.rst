@@ -207,9 +207,19 @@ indexes and fill returns to the enqueue group.
    ``cfg_req_*`` ports of the four partitions. A read of a ``TAIL`` or
    ``HEAD`` word waits for an idle cycle of its macro and, after 16 cycles,
    takes one by holding back the next frame or the grants, which gives it a
-   cycle within 3 more. The behaviour of the
-   port under each reset is given in *Interface of embroider-voq*, section
-   Clocks and resets.
+   cycle within 3 more. The behaviour of the port under each reset is given
+   in *Interface of embroider-voq*, section Clocks and resets.
+
+   Each partition's request and response pass a register stage of the top
+   (``reg_stage``, instances ``u_port_stage0`` to ``u_port_stage3``) that is
+   placed beside the partition's ``cfg_req_*`` pins. The router stands up to
+   about 300 um from partition 3, which is more wire than the 600 ps left
+   outside those pins can carry, and flat timing of the routed top missed
+   setup by 226.8 ps at SS on that path (record voq_route_10). A stage
+   loads its address, data and write flag only with its own partition's
+   request, so the four copies keep inputs of their own and synthesis does
+   not merge them. The router waits for each response, so the stages add
+   latency and nothing else.
 
    Inside a partition, a read of ``THRESHOLD[q]`` or ``FILL[q]`` registers
    the queue's threshold and headroom in ``port_admit`` beside the arrays,

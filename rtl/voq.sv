@@ -151,6 +151,12 @@ module voq
   logic [31:0]              part_req_wdata;
   logic [PORTS-1:0]         part_rsp_valid;
   logic [PORTS-1:0][31:0]   part_rsp_rdata;
+  logic [PORTS-1:0]         stage_req_valid;
+  logic [PORTS-1:0]         stage_req_write;
+  logic [PORTS-1:0][9:0]    stage_req_addr;
+  logic [PORTS-1:0][31:0]   stage_req_wdata;
+  logic [PORTS-1:0]         stage_rsp_valid;
+  logic [PORTS-1:0][31:0]   stage_rsp_rdata;
 
   logic                     frame_written;
   logic                     frame_read;
@@ -206,12 +212,12 @@ module voq
     .deq_queue     (deq_queue[0]),
     .deq_cells     (deq_cells[0]),
     .backlog       (backlog[0]),
-    .cfg_req_valid (part_req_valid[0]),
-    .cfg_req_write (part_req_write),
-    .cfg_req_addr  (part_req_addr),
-    .cfg_req_wdata (part_req_wdata),
-    .cfg_rsp_valid (part_rsp_valid[0]),
-    .cfg_rsp_rdata (part_rsp_rdata[0]),
+    .cfg_req_valid (stage_req_valid[0]),
+    .cfg_req_write (stage_req_write[0]),
+    .cfg_req_addr  (stage_req_addr[0]),
+    .cfg_req_wdata (stage_req_wdata[0]),
+    .cfg_rsp_valid (stage_rsp_valid[0]),
+    .cfg_rsp_rdata (stage_rsp_rdata[0]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .scan_in       (scan_in[3:0]),
@@ -238,12 +244,12 @@ module voq
     .deq_queue     (deq_queue[1]),
     .deq_cells     (deq_cells[1]),
     .backlog       (backlog[1]),
-    .cfg_req_valid (part_req_valid[1]),
-    .cfg_req_write (part_req_write),
-    .cfg_req_addr  (part_req_addr),
-    .cfg_req_wdata (part_req_wdata),
-    .cfg_rsp_valid (part_rsp_valid[1]),
-    .cfg_rsp_rdata (part_rsp_rdata[1]),
+    .cfg_req_valid (stage_req_valid[1]),
+    .cfg_req_write (stage_req_write[1]),
+    .cfg_req_addr  (stage_req_addr[1]),
+    .cfg_req_wdata (stage_req_wdata[1]),
+    .cfg_rsp_valid (stage_rsp_valid[1]),
+    .cfg_rsp_rdata (stage_rsp_rdata[1]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .scan_in       (scan_in[7:4]),
@@ -270,12 +276,12 @@ module voq
     .deq_queue     (deq_queue[2]),
     .deq_cells     (deq_cells[2]),
     .backlog       (backlog[2]),
-    .cfg_req_valid (part_req_valid[2]),
-    .cfg_req_write (part_req_write),
-    .cfg_req_addr  (part_req_addr),
-    .cfg_req_wdata (part_req_wdata),
-    .cfg_rsp_valid (part_rsp_valid[2]),
-    .cfg_rsp_rdata (part_rsp_rdata[2]),
+    .cfg_req_valid (stage_req_valid[2]),
+    .cfg_req_write (stage_req_write[2]),
+    .cfg_req_addr  (stage_req_addr[2]),
+    .cfg_req_wdata (stage_req_wdata[2]),
+    .cfg_rsp_valid (stage_rsp_valid[2]),
+    .cfg_rsp_rdata (stage_rsp_rdata[2]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .scan_in       (scan_in[11:8]),
@@ -302,16 +308,89 @@ module voq
     .deq_queue     (deq_queue[3]),
     .deq_cells     (deq_cells[3]),
     .backlog       (backlog[3]),
-    .cfg_req_valid (part_req_valid[3]),
-    .cfg_req_write (part_req_write),
-    .cfg_req_addr  (part_req_addr),
-    .cfg_req_wdata (part_req_wdata),
-    .cfg_rsp_valid (part_rsp_valid[3]),
-    .cfg_rsp_rdata (part_rsp_rdata[3]),
+    .cfg_req_valid (stage_req_valid[3]),
+    .cfg_req_write (stage_req_write[3]),
+    .cfg_req_addr  (stage_req_addr[3]),
+    .cfg_req_wdata (stage_req_wdata[3]),
+    .cfg_rsp_valid (stage_rsp_valid[3]),
+    .cfg_rsp_rdata (stage_rsp_rdata[3]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .scan_in       (scan_in[15:12]),
     .scan_out      (scan_out[15:12])
+  );
+
+  // Register the bus beside each partition. Flat timing of the routed top
+  // missed setup by 226.8 ps at SS from the router into partition 3, about
+  // 300 um away, since the top used more than the 600 ps that the
+  // partition leaves outside its cfg_req pins. Each stage is placed at its
+  // partition's pins, and the router waits for the response.
+  reg_stage u_port_stage0 (
+    .clk           (core_clk),
+    .rst_n         (core_reset_n),
+    .bus_req_valid (part_req_valid[0]),
+    .bus_req_write (part_req_write),
+    .bus_req_addr  (part_req_addr),
+    .bus_req_wdata (part_req_wdata),
+    .bus_rsp_valid (part_rsp_valid[0]),
+    .bus_rsp_rdata (part_rsp_rdata[0]),
+    .cfg_req_valid (stage_req_valid[0]),
+    .cfg_req_write (stage_req_write[0]),
+    .cfg_req_addr  (stage_req_addr[0]),
+    .cfg_req_wdata (stage_req_wdata[0]),
+    .cfg_rsp_valid (stage_rsp_valid[0]),
+    .cfg_rsp_rdata (stage_rsp_rdata[0])
+  );
+
+  reg_stage u_port_stage1 (
+    .clk           (core_clk),
+    .rst_n         (core_reset_n),
+    .bus_req_valid (part_req_valid[1]),
+    .bus_req_write (part_req_write),
+    .bus_req_addr  (part_req_addr),
+    .bus_req_wdata (part_req_wdata),
+    .bus_rsp_valid (part_rsp_valid[1]),
+    .bus_rsp_rdata (part_rsp_rdata[1]),
+    .cfg_req_valid (stage_req_valid[1]),
+    .cfg_req_write (stage_req_write[1]),
+    .cfg_req_addr  (stage_req_addr[1]),
+    .cfg_req_wdata (stage_req_wdata[1]),
+    .cfg_rsp_valid (stage_rsp_valid[1]),
+    .cfg_rsp_rdata (stage_rsp_rdata[1])
+  );
+
+  reg_stage u_port_stage2 (
+    .clk           (core_clk),
+    .rst_n         (core_reset_n),
+    .bus_req_valid (part_req_valid[2]),
+    .bus_req_write (part_req_write),
+    .bus_req_addr  (part_req_addr),
+    .bus_req_wdata (part_req_wdata),
+    .bus_rsp_valid (part_rsp_valid[2]),
+    .bus_rsp_rdata (part_rsp_rdata[2]),
+    .cfg_req_valid (stage_req_valid[2]),
+    .cfg_req_write (stage_req_write[2]),
+    .cfg_req_addr  (stage_req_addr[2]),
+    .cfg_req_wdata (stage_req_wdata[2]),
+    .cfg_rsp_valid (stage_rsp_valid[2]),
+    .cfg_rsp_rdata (stage_rsp_rdata[2])
+  );
+
+  reg_stage u_port_stage3 (
+    .clk           (core_clk),
+    .rst_n         (core_reset_n),
+    .bus_req_valid (part_req_valid[3]),
+    .bus_req_write (part_req_write),
+    .bus_req_addr  (part_req_addr),
+    .bus_req_wdata (part_req_wdata),
+    .bus_rsp_valid (part_rsp_valid[3]),
+    .bus_rsp_rdata (part_rsp_rdata[3]),
+    .cfg_req_valid (stage_req_valid[3]),
+    .cfg_req_write (stage_req_write[3]),
+    .cfg_req_addr  (stage_req_addr[3]),
+    .cfg_req_wdata (stage_req_wdata[3]),
+    .cfg_rsp_valid (stage_rsp_valid[3]),
+    .cfg_rsp_rdata (stage_rsp_rdata[3])
   );
 
   // enqueue side
