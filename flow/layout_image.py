@@ -68,7 +68,8 @@ partitions = db.Region()
 cells = 0
 for inst in top.each_inst():
     name = inst.cell.name
-    if name not in sizes:
+    # Leave out the filler of a routed layout, which would read as full rows
+    if name not in sizes or name.startswith("FILLER"):
         continue
     width, height = sizes[name]
     box = inst.trans * db.Box(0, 0, round(width / layout.dbu), round(height / layout.dbu))
