@@ -730,11 +730,16 @@ module free_cache
 
   // The access is decided a cycle ahead of the macro, which takes its
   // address and index from flops. Counts and pointers move at the decision.
+  // The write register resets with the enable, because without a reset the
+  // macro could see its write pin high and its enable low in the cycle
+  // after a reset cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       macro_enable <= 1'b0;
+      macro_write <= 1'b0;
     end else begin
       macro_enable <= access;
+      macro_write <= access_write;
     end
   end
 
@@ -747,7 +752,6 @@ module free_cache
   end
 
   always_ff @(posedge clk) begin
-    macro_write <= access_write;
     macro_addr <= {access_ring, access_pointer};
     macro_index <= access_index;
   end
