@@ -8,6 +8,7 @@ file mkdir $reports
 
 # Take the level's own steps around the tree, where it has them
 set tree_options {}
+set clock_buffer BUFx12_ASAP7_75t_L
 set clock_steps {}
 set delay_block_leaves 1
 if {[file exists flow/$level/cts.tcl]} {
@@ -44,7 +45,7 @@ puts "macro clock pins taken off the tree: [expr {[llength $macro_clocks] / 2}]"
 clock_step before_tree
 
 # Build the trees of core_clk and mac_clk
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L} \
+clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none {*}$tree_options
 
 # Find the net of each clock's source port
@@ -205,7 +206,7 @@ foreach {iterm net_name} $macro_clocks {
   $iterm connect $best
   set inst [$iterm getInst]
   set name [string map {/ _ . _ \\ {} [ {} ] {}} [$inst getName]]_[[$iterm getMTerm] getName]
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -buffer_name clkbuf_$name \
+  insert_buffer -buffer_cell $clock_buffer -buffer_name clkbuf_$name \
     -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
     -location [list [expr {$best_x / 1e3}] [expr {$best_y / 1e3}]]
   puts [format "%s/%s on %s, nearest leaf %.1f um away" [$inst getName] [[$iterm getMTerm] getName] \
@@ -265,7 +266,7 @@ foreach clock_net $clock_nets {
     }
     if {$arrival < $latest - $leaf_spread} {
       lassign [$leaf getLocation] x y
-      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -buffer_name clkbuf_delay \
+      insert_buffer -buffer_cell $clock_buffer -buffer_name clkbuf_delay \
         -load_pins [get_pins -of_objects [get_cells [$leaf getName]] -filter "direction == input"] \
         -location [list [expr {$x / 1e3}] [expr {$y / 1e3}]]
       incr delayed

@@ -1,0 +1,13 @@
+# voq_port clock tree steps
+
+# Build the tree from SLVT buffers
+# Each BUFx12 stage is 6 to 12 ps faster than in LVT at SS, which takes
+# about 60 ps off the five stages from the pin, for about 225 cells
+# against the 28% SLVT limit.
+set clock_buffer BUFx12_ASAP7_75t_SL
+
+# Cluster up to 30 sinks within 60 um under each leaf buffer
+# The tree builder's own choice (20 sinks within 50 um) gave about 400
+# leaves of 13 sinks. With 30 there are about 180 leaves at the same depth,
+# and the tree takes 225 buffers instead of 478.
+set tree_options {-sink_clustering_size 30 -sink_clustering_max_diameter 60}
