@@ -10,6 +10,14 @@ set offset_limit 110.0
 set offset_need 10.0
 set offset_gain 10.0
 
+# Latest arrival that an offset may reach, in ps
+# The top takes 200 ps of the 595 ps insertion down to the partition's pin.
+# The stage estimates clock wires on M5, which put the latest offset sink
+# 33 ps earlier than the platform's wire figure does in run record
+# voq_port clock tree 3, and that figure follows the global route, so
+# 35 ps is kept back.
+set arrival_limit [expr {595.0 - 200.0 - 35.0}]
+
 # Return the worst setup slack into and out of a clock pin's instance, in ps
 # A found path lasts only until the next search, so each slack is read at once.
 proc setup_slacks {inst} {
@@ -80,7 +88,10 @@ foreach endpoint $endpoints {
   if {$from - $into < 2 * $offset_gain || [on_port_path $inst]} {
     continue
   }
-  set want [expr {min($offset_limit, ($from - $into) / 2.0)}]
+  set want [expr {min($offset_limit, ($from - $into) / 2.0, $arrival_limit - [clock_arrival [lindex $clock_pin 0]])}]
+  if {$want < $offset_gain} {
+    continue
+  }
   set leaf [sta::sta_to_db_net [get_nets -of_objects $clock_pin]]
   dict lappend candidates [$leaf getName] [list $clock_pin $want $into $from $is_macro]
   puts [format "offset candidate %s: setup %.1f ps in, %.1f ps out" [get_full_name $clock_pin] $into $from]
