@@ -6,8 +6,9 @@
 # against the 28% SLVT limit.
 set clock_buffer BUFx12_ASAP7_75t_SL
 
-# Cluster up to 30 sinks within 60 um under each leaf buffer
+# Cluster up to 30 sinks within 40 um under each leaf buffer
 # The tree builder's own choice (20 sinks within 50 um) gave about 400
 # leaves of 13 sinks. With 30 there are about 180 leaves at the same depth,
-# and the tree takes 225 buffers instead of 478.
-set tree_options {-sink_clustering_size 30 -sink_clustering_max_diameter 60}
+# and the tree takes 226 buffers instead of 478. At 60 um one leaf's net
+# of 66 um took 61 ps of wire at global route, which set the skew.
+set tree_options {-sink_clustering_size 30 -sink_clustering_max_diameter 40}
