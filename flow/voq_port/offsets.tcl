@@ -13,10 +13,9 @@ set offset_gain 10.0
 # Latest arrival that an offset may reach, in ps
 # The top takes 200 ps of the 595 ps insertion down to the partition's pin.
 # The stage estimates clock wires on M5, which put the latest offset sink
-# 33 ps earlier than the platform's wire figure does in run record
-# voq_port clock tree 3, and that figure follows the global route, so
-# 35 ps is kept back.
-set arrival_limit [expr {595.0 - 200.0 - 35.0}]
+# 70 ps earlier than the global route does in run record voq_port clock
+# tree 3, so 70 ps is kept back.
+set arrival_limit [expr {595.0 - 200.0 - 70.0}]
 
 # Return the worst setup slack into and out of a clock pin's instance, in ps
 # A found path lasts only until the next search, so each slack is read at once.
