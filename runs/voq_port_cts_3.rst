@@ -97,7 +97,8 @@ platform's clock wire figure  362.5 ps        429.8 ps                299.9 ps  
 global route                  394.4 ps        435.3 ps                318.5 ps        406.9 ps
 ============================  ==============  ======================  ==============  ======================
 
-The figures are the latest late arrival. The global-route column with
+The figures are the latest late arrival, the new tree's with the first
+offset limit (see the changes). The global-route column with
 offsets is the route stage's own summary (``make port-route THREADS=3``),
 and the base figure a session that routes the stage's database again and
 estimates parasitics from the global route. The extracted layout of run
@@ -130,14 +131,17 @@ Changes
   two registers at 375.3 ps, with a skew of 111.4 ps. With 40 um the
   global route reads 266.2 to 318.5 ps, a skew of 52.3 ps.
 - ``flow/voq_port/offsets.tcl`` now keeps each offset's sinks within
-  360 ps at the stage's estimate, so that with the top's 200 ps they stay
-  within 595 ps. The 35 ps kept back is the gap between the M5 estimate
-  and the platform's figure at the latest offset sink of T2 (353.2 against
-  385.8 ps). On the old tree the latest offset sink read 429.8 ps, 629.8 ps
-  with the top's share. On the new tree it reads 365.4 ps with the
-  platform's figure, so the limit leaves its 10 chains as they are. At
-  global route it reads 406.9 ps, which leaves 11.9 ps under 595 ps with
-  the top's share.
+  325 ps at the stage's estimate, so that with the top's 200 ps they stay
+  within 595 ps. On the old tree the latest offset sink read 429.8 ps with
+  the platform's figure and 435.3 ps at global route, 635.3 ps with the
+  top's share. A first limit of 360 ps, which kept back the 35 ps between
+  the M5 estimate and the platform's figure, left the new tree's latest
+  offset sink at 406.9 ps at global route, 11.9 ps over the 395 ps that
+  the top leaves, against 336.7 ps at the stage. The 70 ps between those
+  two is now kept back. The latest offset sink then reads 322.6 ps at the
+  stage and 356.8 ps with the platform's figure, and setup and hold after
+  the stage's repair stay at +3.6 and +11.3 ps. The global route was not
+  run again with this limit.
 
 Trials
 ------
@@ -197,7 +201,7 @@ Results
 figure, at SS                                  old tree           new tree
 =============================================  =================  =================
 base ``core_clk`` insertion from the pin       362.5 ps           299.9 ps
-with offsets                                   429.8 ps           365.4 ps
+with offsets                                   429.8 ps           356.8 ps
 ``core_clk`` skew, offsets aside               63.7 ps            55.0 ps
 port registers, latest against the mean        +33.3 ps           +29.3 ps
 worst clock pin slew at TT                     58.7 ps            58.9 ps
@@ -205,11 +209,11 @@ worst clock pin slew at TT                     58.7 ps            58.9 ps
 setup WNS after the tree stage's repair        +4.1 ps            +3.6 ps
 hold WNS at FF after the tree stage's repair   +12.4 ps           +11.3 ps
 clock buffers                                  590                226
-hold buffers after the tree stage              4,569 (6.30%)      4,023 (5.71%)
+hold buffers after the tree stage              4,569 (6.30%)      4,022 (5.71%)
 SLVT share of cells                            12.6%              13.1%
 scheduled offsets                              25                 10
 base tree at global route                      322.7 to 394.4 ps  266.2 to 318.5 ps
-with offsets at global route                   435.3 ps           406.9 ps
+with offsets at global route, first limit      435.3 ps           406.9 ps
 setup WNS after the route stage's repair       -25.5 ps           -115.0 ps
 hold WNS at FF after the route stage's repair  -9.6 ps            +6.8 ps
 edges over after the route stage               36                 72
@@ -247,13 +251,13 @@ congestion around the admit stage more than the tree.
 stage database (``THREADS=3``) gives::
 
    targets: census PASS in 0 s (build/targets/voq_port/census.log)
-   targets: clock_tree PASS in 10 s (build/targets/voq_port/clock_tree.log)
-   targets: offsets PASS in 30 s (build/targets/voq_port/offsets.log)
-   targets: loops PASS in 11 s (build/targets/voq_port/loops.log)
+   targets: clock_tree PASS in 9 s (build/targets/voq_port/clock_tree.log)
+   targets: offsets PASS in 23 s (build/targets/voq_port/offsets.log)
+   targets: loops PASS in 9 s (build/targets/voq_port/loops.log)
    targets: voq_port PASS
 
 Each bad case fails its script on its own fault, as it must. The offsets
-there measure 30.7 to 102.0 ps without derates, and the fill-count loop
+there measure 30.7 to 84.3 ps without derates, and the fill-count loop
 reads +8.8 ps of setup slack.
 
 What limits the depth
