@@ -312,16 +312,16 @@ indexes on their way, so it bounds the ring from above.
 Figure (run ``test=spill``, seed 1)       First pass      Second pass
 ========================================  ==============  ==============
 frames held at the last index             3,968 of 3,968  3,968 of 3,968
-read rate while the rings spill           0.500           0.501
-spill frames written while reading        138             137
+read rate while the rings spill           0.501           0.501
+spill frames written while reading        138             138
 spill frames read back before the pass    0               138
-most indexes of one bank group held       234             235
+most indexes of one bank group held       236             235
 ========================================  ==============  ==============
 
 No index was lost, since the second pass again filled all 3,968 frames
 after drawing on 138 spill frames, and none was named twice, since the
 bench's ownership check of every frame index passed. The fullest bank group
-held 235 indexes, 21 below the ring's 256 words and 15 below the overflow
+held 236 indexes, 20 below the ring's 256 words and 14 below the overflow
 guard, and the free cache's own assertion that no ring is written while
 full held throughout. A copy of the free cache with rings of 128 words and
 without its ring assertions fails this phase on the ownership check in its

@@ -39,15 +39,12 @@ module free_cache_enable
 `else
   free_cache u_unit (.*);
 
-  // The mutant's macro writes whenever the write pin is high. Check that
-  // the original's write pin is high only with its enable, or in the cycle
-  // after a reset cycle, since the write register has no reset.
-  logic reset_last;
-
-  always_ff @(posedge clk) reset_last <= !rst_n;
-
+  // The mutant's macro writes whenever the write pin is high, so check
+  // that the original's write pin is high only with its enable. The write
+  // register resets with the enable, so this holds in every cycle after
+  // the first.
   always_comb begin
-    assert (!u_unit.macro_write || u_unit.macro_enable || reset_last);
+    assert (!u_unit.macro_write || u_unit.macro_enable);
   end
 `endif
 
