@@ -314,7 +314,7 @@ Figure (run ``test=spill``, seed 1)       First pass      Second pass
 frames held at the last index             3,968 of 3,968  3,968 of 3,968
 read rate while the rings spill           0.501           0.501
 spill frames written while reading        138             138
-spill frames read back before the pass    0               138
+spill frames read back while filling      0               138
 most indexes of one bank group held       236             235
 ========================================  ==============  ==============
 
