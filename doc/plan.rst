@@ -823,14 +823,19 @@ at 1                                        reads the original's address wheneve
                                             has one reset, in its first cycle.
 ==========================  ==============  ==================================================
 
-In the run of ``make mutant-proofs`` that this table was written with, the
-first five proofs pass, in 60.2 s for the write arbiter, 38.4 s for the
-admit stage and under 7 s for the others, and each rejects its bad patch.
-The ring macro's enable is undecided after the 900 s that the target gives
-ABC, so that survivor stays open and the target fails on it. The whole
-target takes 23 minutes, most of it in that proof and in the tail
-word's bad patch, which differs only after the 256-cycle initialization
-pass, so it runs outside CI.
+The ring macro's enable is proved by induction instead of ``dprove``. ABC
+first shows that every net of the same name in both copies agrees for 12
+cycles from a start of zeros, and Yosys then proves that nets that agree
+for 3 cycles agree in the 4th. The write pin of the original is proved high
+only while its enable is high, which holds since the free cache resets its
+ring-macro write register with the enable. The proof needs that reset and
+fails on the RTL without it.
+
+In the run of ``make mutant-proofs`` at commit 3e6a743 all six proofs pass
+in 14 minutes, the ring macro's enable in 347 s with all 29,852 matched
+nets proven, and each rejects its bad patch. Most of the rest of the time
+goes to the tail word's bad patch, which differs only after the 256-cycle
+initialization pass, so the target runs outside CI.
 
 Project scripts
 ~~~~~~~~~~~~~~~
