@@ -76,6 +76,105 @@ foreach net_name {VDD VSS} {
   }
 }
 puts "vias to the rails taken off the added straps outside the FIFO block: $removed"
+
+# Replace a strap by its pieces inside the given spans of height
+proc keep_spans {swire box spans} {
+  set layer [$box getTechLayer]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$box getWireShapeType]] x1 y1 x2 y2 shape
+  odb::dbSBox_destroy $box
+  foreach span $spans {
+    lassign $span low high
+    set low [expr {max($low, $y1)}]
+    set high [expr {min($high, $y2)}]
+    if {$high > $low} {
+      odb::dbSBox_create $swire $layer $x1 $low $x2 $high $shape
+    }
+  }
+}
+
+# Cut the added straps to the FIFO block's height
+# Outside the block they connect to nothing below M5, yet they took M5
+# tracks from the admit stage's wires, most at the south mouth of FIFO
+# macro 4's pin channel, where the detailed route of placement 15 with its
+# strap strips kept its last markers.
+set fifo_low [expr {round($fifo_bottom * 1e3)}]
+set fifo_high [expr {round($fifo_top * 1e3)}]
+set cut 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      set x [expr {([$box xMin] + [$box xMax]) / 2e3}]
+      set added 0
+      foreach centre $extra_centres {
+        if {abs($x - $centre) < 0.01} {
+          set added 1
+        }
+      }
+      if {!$added} {
+        continue
+      }
+      if {[$box isVia]} {
+        if {[[[$box getBlockVia] getBottomLayer] getName] eq "M5" && ([$box yMin] < $fifo_low || [$box yMax] > $fifo_high)} {
+          odb::dbSBox_destroy $box
+        }
+        continue
+      }
+      if {[[$box getTechLayer] getName] ne "M5"} {
+        continue
+      }
+      keep_spans $swire $box [list [list $fifo_low $fifo_high]]
+      incr cut
+    }
+  }
+}
+puts "added straps cut to the FIFO block: $cut"
+
+# Take the straps out of the banks' pin channels
+# No row or macro pin lies under a strap between two banks, so there it
+# only takes M5 tracks from the channel's read and write data, and the
+# global route overflowed at the south mouth of bank 2's channel. Straps
+# inside a bank's halo stay, since the bank's supply pins may reach them.
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+    lappend banks [$inst getBBox]
+  }
+}
+set banks [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $banks]
+set halo 1000
+set margin 2000
+set channel_cuts {}
+foreach west [lrange $banks 0 end-1] east [lrange $banks 1 end] {
+  lappend channel_cuts [list [expr {[$west xMax] + $halo}] [expr {[$east xMin] - $halo}] \
+    [expr {max([$west yMin], [$east yMin]) - $margin}] [expr {min([$west yMax], [$east yMax]) + $margin}]]
+}
+set cut 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      foreach span $channel_cuts {
+        lassign $span left right low high
+        if {[$box xMin] < $left || [$box xMax] > $right || [$box yMax] < $low || [$box yMin] > $high} {
+          continue
+        }
+        if {[$box isVia]} {
+          if {[[[$box getBlockVia] getBottomLayer] getName] ne "M5"} {
+            error "a via below M5 lies in a bank channel at [$box xMin] [$box yMin]"
+          }
+          odb::dbSBox_destroy $box
+          break
+        }
+        if {[[$box getTechLayer] getName] ne "M5"} {
+          continue
+        }
+        keep_spans $swire $box [list [list [$box yMin] $low] [list $high [$box yMax]]]
+        incr cut
+        break
+      }
+    }
+  }
+}
+puts "straps cut in the banks' pin channels: $cut"
 check_power_grid -net VDD
 check_power_grid -net VSS
 write_db $build/3_pdn.odb
