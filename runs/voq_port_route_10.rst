@@ -124,3 +124,52 @@ puts east of macro 4 (x = 59 to 61 um) because no row lies in macro 2's
 channel, so each wire goes round macro 4. Of the 388 tie loads, 106 reach
 a macro pin 10 to 24 um away round a macro. The other 2 lie at bank 2's
 mouth.
+
+Placement reads +7.9 ps, and the stage ends at global route on -20.6 ps
+(TNS -0.15 ns, 20 endpoints) and hold -11.0 ps at FF, with 41,344 cells at
+60.4% and core_clk insertion 481.2 ps late at SS.
+
+The detailed route started from this global route at 20:08 and reached
+pass 45 in about 63 minutes on a machine that other runs loaded to about
+12 of its 15 cores:
+
+=====  ==========  ==========
+pass   route 9     route 10
+=====  ==========  ==========
+0      28,490      28,078
+1      9,654       9,798
+3      2,426       2,109
+5      956         617
+10     257         97
+14     98          27
+20     46          16
+28     19          10
+35     14          7
+43     13          6
+45     13          6
+52     --          6
+=====  ==========  ==========
+
+The router took up to 11.6 GB, more than the 8 to 10 GB of earlier routes.
+From pass 43 on it held 6 markers::
+
+   [INFO DRT-0199]   Number of violations = 6.
+   Viol/Layer          M2     M3     M4
+   Metal Spacing        0      0      1
+   Short                2      1      2
+
+Open
+----
+
+When this record was written the router was in pass 53 of its 64, a
+pass over its stubborn tiles, so the layout had no routed database yet,
+and the post-route repair (``make port-eco``), the hand-off views, the
+sign-off run and ``make targets`` had not run. Where the last 6 markers
+lie is not known until the router ends. The global route still ends with
+9 edges over after the stage's repairs, 7 of them on FIFO macro 2's tie
+wires round macro 4, which a placement of those tie cells in rows that
+their pins reach without a detour would take out. The partition's
+placed abstract from this run has the same outline and 961 pins, with the
+same geometry, as the main build's hand-off LEF. The post-route repair,
+which has caught the hold misses at FIFO macro 4's write pins in trial A,
+has not run on any layout of this record.
