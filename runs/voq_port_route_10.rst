@@ -170,6 +170,6 @@ lie is not known until the router ends. The global route still ends with
 wires round macro 4, which a placement of those tie cells in rows that
 their pins reach without a detour would take out. The partition's
 placed abstract from this run has the same outline and 961 pins, with the
-same geometry, as the main build's hand-off LEF. The post-route repair,
-which has caught the hold misses at FIFO macro 4's write pins in trial A,
-has not run on any layout of this record.
+same geometry, as the main build's hand-off LEF. Hold at global route
+(-11.0 ps at FF) waits for the post-route repair, which has not run on any
+layout of this record.
