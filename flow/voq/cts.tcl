@@ -158,14 +158,22 @@ proc hang_input {iterm root_name target buffer_delay} {
 }
 
 # Put delay buffers in front of a clock buffer while its sink is early
-# The first buffer's delay sets how many more are put in at once.
-proc pad_clock {buffer sink target place label} {
+# The first buffer's delay sets how many more are put in at once. With
+# ceiling set, the target is a limit that no buffer may take the sink past,
+# and the first buffer is taken as 20 ps.
+proc pad_clock {buffer sink target place label {ceiling 0}} {
   time_tree
   set arrival [late_arrival $sink]
   set count 0
-  set step 0.0
+  set step [expr {$ceiling ? 20.0 : 0.0}]
   while {$arrival < $target - 10.0 && $count < 30} {
     set wanted [expr {$step > 0 ? max(1, min(30 - $count, round(($target - $arrival) / $step))) : 1}]
+    if {$ceiling} {
+      set wanted [expr {min(30 - $count, int(($target - $arrival) / $step))}]
+      if {$wanted < 1} {
+        break
+      }
+    }
     for {set k 0} {$k < $wanted} {incr k} {
       set input [get_pins -of_objects [get_cells $buffer] -filter "direction == input"]
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -buffer_name clkbuf_${label}_delay_$count \
@@ -182,10 +190,19 @@ proc pad_clock {buffer sink target place label} {
 
 # Drive each partition's core_clk pin from a trunk of its own
 # The pins hung on the root net came 188 to 241 ps after the clock pin,
-# since the root carried a 270 um wire to port 0. Each pin now gets the
-# strongest buffer beside it and a chain of repeaters every 60 um back to
+# since the root carried a 270 um wire to port 0. Each pin now gets a
+# buffer beside it and a chain of repeaters at most 100 um apart back to
 # the root, up the spine and along the notch's edge, and the earlier pins
 # are delayed to the latest.
+# The trunk buffers are SLVT BUFx16f, because on route 10 the LVT BUFx24
+# trunk to port 0 took 235 ps at sign-off, 159 ps of it in its four cells,
+# against the 200 ps that the trunk may take. The SLVT cell is about 20%
+# faster at the trunk's loads.
+set trunk_cell BUFx16f_ASAP7_75t_SL
+
+# Keep the padded trunks 5 ps inside the 200 ps that a trunk may take
+set trunk_limit 195.0
+
 proc hang_partition_trunks {report} {
   set block [ord::get_db_block]
   set box [[$block findBTerm core_clk] getBBox]
@@ -202,7 +219,7 @@ proc hang_partition_trunks {report} {
     lassign [$iterm getAvgXY] found x y
     set x [expr {$x / 1e3}]
     set y [expr {$y / 1e3}]
-    insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -buffer_name clkbuf_$label -net_name clkbuf_${label}_net \
+    insert_buffer -buffer_cell $::trunk_cell -buffer_name clkbuf_$label -net_name clkbuf_${label}_net \
       -load_pins [get_pins $pin] -location [list [expr {$x + 1.0}] $y]
     partition_clock_loads
 
@@ -222,7 +239,7 @@ proc hang_partition_trunks {report} {
         set point [list [expr {$column + ($run < 0 ? -1 : 1) * ($distance - abs($rise))}] $root_y]
       }
       set input [$head findITerm A]
-      insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -buffer_name clkbuf_${label}_trunk_$count \
+      insert_buffer -buffer_cell $::trunk_cell -buffer_name clkbuf_${label}_trunk_$count \
         -load_pins [get_pins [$head getName]/A] -location $point
       set head [[[$input getNet] getFirstOutput] getInst]
       incr count
@@ -230,21 +247,32 @@ proc hang_partition_trunks {report} {
     lappend heads $pin [$head getName] $count $label
   }
 
-  # Delay the earlier pins to the latest
+  # Delay the earlier pins toward the latest, but never past trunk_limit
   time_tree
   set latest 0.0
   foreach {pin head count label} $heads {
     set latest [expr {max($latest, [late_arrival $pin])}]
   }
+  set target [expr {min($latest, $::trunk_limit)}]
   foreach {pin head count label} $heads {
     lassign [[[ord::get_db_block] findInst $head] getLocation] x y
     set place [list [expr {$x / 1e3}] [expr {$y / 1e3}]]
-    lassign [pad_clock $head $pin $latest $place $label] delays arrival
+    lassign [pad_clock $head $pin $target $place $label 1] delays arrival
     set line [format "%s on its own trunk, %d repeaters, %d delay buffers, late arrival %.1f ps" \
       $pin $count $delays $arrival]
     puts $line
     puts $report $line
   }
+}
+
+# Scheduled early offsets, by macro instance: label and ps before the mean
+# The ring macro's read data pass the SECDED decoder into the index
+# buffers, which set the top's worst setup path on route 10 (-78.0 ps at
+# sign-off, the macro clocked 23 to 40 ps after those registers). The paths
+# into the macro had 135.7 ps of setup at least and 16.2 ps of hold at FF,
+# and an earlier macro clock gives those hold checks more room, not less.
+set early_offsets {
+  u_enqueue/u_free_cache/u_rings/u_macro {ring 100.0}
 }
 
 # Hang the partitions' core_clk pins and the SRAM clock pins on the tree
@@ -271,14 +299,31 @@ proc hang_partition_clocks {} {
     set label [string map {/ _ . _ \\ {} [ {} ] {}} $pin]
     lassign [$iterm getAvgXY] found x y
     set place [list [expr {($x + 1000) / 1e3}] [expr {$y / 1e3}]]
-    lassign [hang_input $iterm $root_name $mean 60.0] net distance
+    set target $mean
+    set offset 0.0
+    if {[dict exists $::early_offsets [$inst getName]]} {
+      lassign [dict get $::early_offsets [$inst getName]] offset_label offset
+      set target [expr {$mean - $offset}]
+    }
+    lassign [hang_input $iterm $root_name $target 60.0] net distance
     set buffer clkbuf_$label
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -buffer_name $buffer -net_name ${buffer}_net \
       -load_pins [get_pins $pin] -location $place
-    set buffer [[[[$iterm getNet] getFirstOutput] getInst] getName]
-    lassign [pad_clock $buffer $pin $mean $place $label] count arrival
+    set driver [[[$iterm getNet] getFirstOutput] getInst]
+
+    # Name an early offset's own driver for the offsets table
+    # The driver keeps the module path that insert_buffer gave it.
+    if {$offset > 0} {
+      regexp {^(.*/)?[^/]*$} [$driver getName] -> path
+      $driver rename ${path}offset_early_$offset_label
+    }
+    set buffer [$driver getName]
+    lassign [pad_clock $buffer $pin $target $place $label] count arrival
     set line [format "%s on %s, %.1f um from its driver, %d delay buffers, late arrival %.1f ps" \
       $pin $net $distance $count $arrival]
+    if {$offset > 0} {
+      append line [format ", early offset %s of %.0f ps from the mean" [$driver getName] $offset]
+    }
     puts $line
     puts $report $line
   }
