@@ -293,8 +293,11 @@ report_worst_slack -min -digits 1
 repair_timing -setup -repair_tns 100
 detailed_placement
 estimate_parasitics -placement
+# A level may free its own hold cells for the hold repair alone.
 if {$repair_hold} {
+  if {[info exists hold_cells]} { unset_dont_use $hold_cells }
   repair_timing -hold -hold_margin 15
+  if {[info exists hold_cells]} { set_dont_use $hold_cells }
   detailed_placement
 }
 check_placement -verbose

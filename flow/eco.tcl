@@ -81,7 +81,9 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 if {![info exists eco_hold_margin]} {
   set eco_hold_margin 5
 }
+if {[info exists hold_cells]} { unset_dont_use $hold_cells }
 repair_timing -hold -hold_margin $eco_hold_margin
+if {[info exists hold_cells]} { set_dont_use $hold_cells }
 timing_line "$layout after the repair, changed nets estimated"
 
 # Mend the hold endpoints that the repair left

@@ -56,7 +56,9 @@ if {$overflow <= max(50, $repair_design_overflow_limit)} {
 if {$overflow <= 50} {
   repair_timing -setup -repair_tns 100
   if {$repair_hold} {
+    if {[info exists hold_cells]} { unset_dont_use $hold_cells }
     repair_timing -hold -hold_margin 10
+    if {[info exists hold_cells]} { set_dont_use $hold_cells }
   }
   detailed_placement
   check_placement -verbose
@@ -70,7 +72,9 @@ if {$overflow <= 50} {
   # by tens of picoseconds at the fast corner (hold -48 ps on frm_ready).
   repair_timing -setup -repair_tns 100
   if {$repair_hold} {
+    if {[info exists hold_cells]} { unset_dont_use $hold_cells }
     repair_timing -hold -hold_margin 10
+    if {[info exists hold_cells]} { set_dont_use $hold_cells }
   }
   detailed_placement
   check_placement -verbose

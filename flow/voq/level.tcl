@@ -50,6 +50,14 @@ set placement_steps {
   reports {source flow/voq/place_func.tcl}
 }
 
+# Let hold repair use the kit's RVT delay cells
+# The platform bars every *xp* cell, the HB delay cells among them, so the
+# hold repairs strung BUFx2 cells, 15,585 on route 10 (9.41% of the cell
+# area). At FF an HB4xp67 takes 42 to 50 ps for 0.102 um2 and an HB1xp67
+# 18 ps for 0.058 um2, where a BUFx2 takes 15 ps for 0.073 um2. The cells
+# are freed only around each hold repair.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 # Repair hold after the tree and at global route
 # On the floorplan with the read port's band, hold repair after the tree
 # put in 7,149 buffers and legalized them all. Before the band, 732 of
