@@ -25,8 +25,9 @@ timing_line "$layout before the repair"
 # factor, so that a move on a long net does not gain from the estimate.
 set capacitance_scale 1.19
 set handle [open $platform/setRC.tcl]
-set layer_rc [regexp -all -inline -line {^set_layer_rc -layer (M[2-5]) -resistance (\S+) -capacitance (\S+)} [read $handle]]
+set platform_rc [read $handle]
 close $handle
+set layer_rc [regexp -all -inline -line {^set_layer_rc -layer (M[2-5]) -resistance (\S+) -capacitance (\S+)} $platform_rc]
 if {[llength $layer_rc] != 16} {
   error "expected the wire RC of M2 to M5 in $platform/setRC.tcl"
 }
@@ -64,6 +65,12 @@ foreach net [$block getNets] {
 set full_guides [expr {[info exists eco_full_guides] && $eco_full_guides}]
 remove_fillers
 if {$full_guides} {
+  # Give the placement estimate the same factor
+  # It takes the platform's one signal wire figure, not the layers' above.
+  if {![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $platform_rc -> resistance capacitance]} {
+    error "expected the signal wire RC in $platform/setRC.tcl"
+  }
+  set_wire_rc -signal -resistance $resistance -capacitance [expr {$capacitance * $capacitance_scale}]
   estimate_parasitics -placement
 } else {
   global_route -start_incremental
@@ -176,11 +183,17 @@ dict for {name net} $changed {
 }
 puts "nets to route again: [dict size $changed], wires removed: $destroyed"
 
+# Keep the unchanged nets' wires where the level asks for it
+# A whole new route gives a quarter of the unchanged nets other parasitics
+# than the extraction that the repair timed, so a level may give every net
+# a new guide while only the changed nets lose their wires. The router
+# keeps a net's wire and routes the nets without one.
+set keep_wires [expr {[info exists eco_keep_wires] && $eco_keep_wires}]
 if {$full_guides} {
   # Remove every signal wire and give every net a new guide
   set removed 0
   foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    if {!$keep_wires && ![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr removed
     }

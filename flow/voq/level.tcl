@@ -88,6 +88,14 @@ set route_passes 12
 # whole detailed route, 31 minutes on route 7.
 set eco_full_guides 1
 
+# Keep the unchanged nets' wires in that whole route
+# On route 10 the repair's estimate read -36.6 ps and the new route's
+# extraction -78.0 ps. Of the 13,364 nets above 5 fF whose pins the repair
+# left alone, 3,379 (25.3%) extracted with over 20% other capacitance or
+# over 30% other resistance after the new route, at the same totals (151.8
+# and 152.1 pF), so the routes that the repair had timed were replaced.
+set eco_keep_wires 1
+
 # Repair hold in the post-route repair with 15 ps of margin
 # The whole route after the repair moves the clock wires too. On route 8 an
 # output of partition 3 into the dequeue scheduler, left at 5 ps or more
