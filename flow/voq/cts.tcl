@@ -271,8 +271,12 @@ proc hang_partition_trunks {report} {
 # sign-off, the macro clocked 23 to 40 ps after those registers). The paths
 # into the macro had 135.7 ps of setup at least and 16.2 ps of hold at FF,
 # and an earlier macro clock gives those hold checks more room, not less.
+# Aimed at 100 ps here, the offset measured 125.1 ps from the registers'
+# mean on route 11's extraction, since the mean rose by 13.5 ps after the
+# tree stage and the macro's short branch did not. Its read path kept
+# 43.5 ps there, so the aim is now 80 ps.
 set early_offsets {
-  u_enqueue/u_free_cache/u_rings/u_macro {ring 100.0}
+  u_enqueue/u_free_cache/u_rings/u_macro {ring 80.0}
 }
 
 # Hang the partitions' core_clk pins and the SRAM clock pins on the tree
