@@ -50,6 +50,14 @@ set placement_steps {
   reports {source flow/voq/place_func.tcl}
 }
 
+# Let hold repair use the kit's RVT delay cells
+# The platform bars every *xp* cell, the HB delay cells among them, so the
+# hold repairs strung BUFx2 cells, 15,585 on route 10 (9.41% of the cell
+# area). At FF an HB4xp67 takes 42 to 50 ps for 0.102 um2 and an HB1xp67
+# 18 ps for 0.058 um2, where a BUFx2 takes 15 ps for 0.073 um2. The cells
+# are freed only around each hold repair.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 # Repair hold after the tree and at global route
 # On the floorplan with the read port's band, hold repair after the tree
 # put in 7,149 buffers and legalized them all. Before the band, 732 of
@@ -79,6 +87,14 @@ set route_passes 12
 # flow/eco.tcl), so the repair's layout gets new guides for every net and a
 # whole detailed route, 31 minutes on route 7.
 set eco_full_guides 1
+
+# Keep the unchanged nets' wires in that whole route
+# On route 10 the repair's estimate read -36.6 ps and the new route's
+# extraction -78.0 ps. Of the 13,364 nets above 5 fF whose pins the repair
+# left alone, 3,379 (25.3%) extracted with over 20% other capacitance or
+# over 30% other resistance after the new route, at the same totals (151.8
+# and 152.1 pF), so the routes that the repair had timed were replaced.
+set eco_keep_wires 1
 
 # Repair hold in the post-route repair with 15 ps of margin
 # The whole route after the repair moves the clock wires too. On route 8 an
