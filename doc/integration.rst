@@ -258,36 +258,35 @@ Open items
 ----------
 
 These misses stand in ``signoff/pending`` and in the README with their
-figures.
+figures. The figures in the sections above come from route 10 and the
+partition's route 5, whose views the top was built on. Newer layouts exist
+for both levels (records voq_route_11, voq_route_12 and voq_port_route_11)
+and change the figures below, but their views have not been written into
+this guide yet.
 
 =============================  =================================================================
 Item                           Figure and record
 =============================  =================================================================
-top setup at SS                -78.0 ps from the free cache's ring macro through the SECDED
-                               decoder (1,616 endpoints, record voq_route_10)
-top hold at FF                 -4.4 ps on 5 MAC data inputs into partition 1 (voq_route_10)
-top slew                       12 pins over 320 ps, the worst 339 ps (voq_route_10)
+top setup at SS                -36.1 ps in the flow on 5 endpoints inside the free cache
+                               (voq_route_11), -78.0 ps at sign-off on route 10
+top slew                       1 pin over 320 ps in the flow (voq_route_11)
 flat timing                    -226.8 ps at SS on the register bus into partition 3, -2.4 ps
-                               of hold at FF (voq_route_10)
-``core_clk`` insertion, skew   643.4 ps and 152.5 ps flat, ``cfg_clk`` 644.7 ps (voq_route_10)
+                               of hold at FF (voq_route_10); the register stage beside each
+                               partition is in the RTL, and its layout (voq_route_12) had
+                               not finished routing
+``core_clk`` insertion, skew   599.7 ps at the top's own sinks (voq_route_11), 643.4 ps and
+                               152.5 ps flat on route 10, ``cfg_clk`` 644.7 ps
+scheduled offset               the ring macro's early offset measures 125.1 ps against 120 ps
+                               (voq_route_11); the flow now aims it at 80 ps
 top IR drop                    the sign-off check reads 2.13% and 2.64% at one node per
                                partition, a tool item, while the top's own cells read 0.76%
-partition setup at SS          -115 ps on the register read through the admit stage
-                               (voq_port_route_5)
-partition skew and slew        97.3 ps of ``core_clk`` skew against 80 ps, port skew 63 ps
-                               against 44 ps, 227 pins over the slew limit (voq_port_route_5)
-partition fill-count loop      -12.6 ps at SS (voq_port_route_5)
-partition IR drop, routing     1.07% and 1.39% against 1.0%, one M4 spacing marker
-                               (voq_port_route_5)
+partition setup at SS          -62.3 ps in the flow on the register read into the admit
+                               stage's read register (voq_port_route_11)
+partition base tree            299.9 ps from the clock pin against 250 ps (voq_port_cts_3)
+partition IR drop              1.07% and 1.39% against 1.0% on route 5, not yet judged on a
+                               layout with the FIFO block's added straps
 partition level in top's run   the merged partition's own run is open, so the top's level
-                               check is open (voq_route_10)
-mutants                        the ring macro's enable stuck at 1 is an undecided proof
+                               check is open
 top's FF view                  ``core_clk`` clock tree path 155.1 ps against 377.2 ps at the
                                latest register in an FF session (voq_route_10 layout)
-top hold buffers               9.41% of the top's standard-cell area, under 10% with little
-                               room (``runs/hold_buffers.rst``)
 =============================  =================================================================
-
-A newer partition placement routes to 13 markers after pass 45 (record
-voq_port_route_9) but has no routed database yet, so the top still merges
-the layout of record voq_port_route_5.

@@ -47,6 +47,10 @@ voq_port_route_8   40dfc29  detailed route  --        --        --    --        
 voq_port_route_9   none     global route    -128      -13.15    -51   562       --      41,064  60.0%
 voq_port_route_9   fb52070  placement       -12       -0.02     --    --        --      34,863  57.0%
 voq_port_route_9   fb52070  global route    -26       -0.49     -10   36        --      41,371  60.3%
+voq_port_cts_3     aea586a  clock tree      +4        --        +11   --        --      --      --
+voq_port_route_10  56488c9  global route    -21       -0.15     -11   9         --      41,344  60.4%
+voq_port_route_11  bf3af65  global route    -30       -0.85     -1    0         --      39,939  59.5%
+voq_port_route_11  bf3af65  ECO route       -62       -2.99     +5    0         0       40,165  59.7%
 =================  =======  ==============  ========  ========  ====  ========  ======  ======  =====
 
 Runs without a commit tried a change that was not kept; their records say
@@ -77,6 +81,12 @@ the stage's repair. Its other rows give the placement that keeps cells off
 the M5 strap columns in those spots, and its global route after the
 stage's repair. Its detailed route stood at 13 markers after pass 45 and
 was still running when the record was written, so it has no row yet.
+Clock tree 3 gives the SLVT tree's stage on route 9's placement, with the
+stage summary's setup and hold. Route 10's row gives its whole run's global
+route after the stage's repairs, whose detailed route stood at 6 markers
+after pass 50 at the time of record. Route 11 gives the same placement with
+clock tree 3's tree, at global route and after the post-route repair with
+its extracted parasitics.
 
 Top ``voq``
 -----------
@@ -117,6 +127,9 @@ voq_route_9       1696806  placement       -15       -0.51      --    --        
 voq_route_9       1696806  global route    -100      -21.39     +2    0         --     90,711   67.4%
 voq_route_10      212798f  placement       -11       -0.07      --    --        --     76,213   66.6%
 voq_route_10      212798f  ECO route       -78       -28.85     -4    0         0      93,431   67.6%
+voq_cts_5         5a00f00  clock tree      -1        0          +10   --        --     --       --
+voq_route_11      cd57f84  ECO route       -36       -0.11      +7    0         0      87,840   67.5%
+voq_route_12      43afad9  global route    -26       -0.14      +10   0         --     87,827   67.5%
 voq_scan_ports_1  f3104c1  placement       +7        0          --    --        --     74,375   66.6%
 voq_flat_1        8dbede8  flat timing     -1,449    -84.1      -118  --        --     --       --
 ================  =======  ==============  ========  =========  ====  ========  =====  =======  =====
@@ -170,6 +183,11 @@ Route 10's rows give the placement with the head state's free list formed
 ahead of ``fab_ready``, and the recorded sign-off run of its repaired
 layout: setup and TNS at SS, hold at FF, overflow of the first global route
 and the router's markers.
+Clock tree 5 gives the tree stage's figures of the SLVT partition trunks
+and the early ring macro on route 10's placement. Route 11's row gives the
+flow's figures of its repaired layout on extracted parasitics, and route
+12's the global route of the RTL with the register stage beside each
+partition.
 Route 4's row gives the flow's figures at global route with ``scan_en``
 free (its worst path from other starts reads -296 ps), and no detailed route
 was run on it. The congestion picture at the notch's corner is
