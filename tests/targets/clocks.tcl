@@ -15,7 +15,7 @@ proc rise_arrival {pin side} {
 # tree's leaf net, so the cells of one label form one chain.
 proc offset_chains {} {
   set chains {}
-  foreach cell [get_cells -hierarchical -quiet offset_*] {
+  foreach cell [get_cells -hierarchical -quiet *offset_*] {
     set name [get_full_name $cell]
     if {![regexp {^(.*offset_.+)_([0-9]+)$} $name -> label number]} {
       continue

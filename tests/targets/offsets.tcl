@@ -6,6 +6,14 @@ source tests/targets/timing.tcl
 source tests/targets/clocks.tcl
 set hold_pass [info exists ::env(OFFSETS_HOLD)]
 
+# Return a block pin's name in its view, as cell/pin
+# An SRAM's view has no clock tree path, so only a partition's pin is found
+# among the insertions.
+proc view_pin_name {name} {
+  set pin [get_pins $name]
+  return [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]/[get_property $pin lib_pin_name]
+}
+
 # Find the offsets by their cell names
 # A late offset is a chain of cells offset_LABEL_K, K counting from the
 # tree's leaf net. An early offset is one cell offset_early_LABEL that
@@ -16,7 +24,7 @@ dict for {label cells} [offset_chains] {
     dict set offsets $label [list late $cells]
   }
 }
-foreach cell [get_cells -hierarchical -quiet offset_early_*] {
+foreach cell [get_cells -hierarchical -quiet *offset_early_*] {
   dict set offsets [get_full_name $cell] [list early [list $cell]]
 }
 puts "$target: [dict size $offsets] scheduled offsets found by the cell names offset_LABEL_K and offset_early_LABEL"
@@ -268,10 +276,8 @@ dict for {label sinks} $rows {
     if {$level eq "voq_port"} {
       set arrival [expr {$with_arrival + $outside}]
       set measured $outside_text
-    } elseif {$on_block} {
-      set pin [get_pins $name]
-      set view_pin [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]/[get_property $pin lib_pin_name]
-      set arrival [expr {$with_arrival + [dict get $insertions $view_pin max]}]
+    } elseif {$on_block && [dict exists $insertions [view_pin_name $name]]} {
+      set arrival [expr {$with_arrival + [dict get $insertions [view_pin_name $name] max]}]
       set measured "top arrival plus the partition view's latest clock tree path"
     } else {
       set arrival $with_arrival
