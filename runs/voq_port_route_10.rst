@@ -148,10 +148,12 @@ pass   route 9     route 10
 43     13          6
 45     13          6
 52     --          6
+54     --          5
 =====  ==========  ==========
 
 The router took up to 11.6 GB, more than the 8 to 10 GB of earlier routes.
-From pass 43 on it held 6 markers::
+From pass 43 to pass 52 it held 6 markers, and pass 53, over its stubborn
+tiles, took 32 minutes and left 5::
 
    [INFO DRT-0199]   Number of violations = 6.
    Viol/Layer          M2     M3     M4
@@ -161,10 +163,10 @@ From pass 43 on it held 6 markers::
 Open
 ----
 
-When this record was written the router was in pass 53 of its 64, a
+When this record was written the router was in pass 55 of its 64, a
 pass over its stubborn tiles, so the layout had no routed database yet,
 and the post-route repair (``make port-eco``), the hand-off views, the
-sign-off run and ``make targets`` had not run. Where the last 6 markers
+sign-off run and ``make targets`` had not run. Where the last 5 markers
 lie is not known until the router ends. The global route still ends with
 9 edges over after the stage's repairs, 7 of them on FIFO macro 2's tie
 wires round macro 4, which a placement of those tie cells in rows that
