@@ -160,6 +160,13 @@ tiles, took 32 minutes and left 5::
    Metal Spacing        0      0      1
    Short                2      1      2
 
+The same flow with the partition's new clock tree (record voq_port_cts_3)
+was run at three threads from commit 56488c9 with that tree. Its global
+route leaves no edge over after every repair, at -30.3 ps of setup and
+-0.8 ps of hold at FF, and its detailed route fell to 459 markers after
+pass 5, 21 after pass 10 and 1 from pass 18 on, which it still held after
+pass 51.
+
 Open
 ----
 
