@@ -148,23 +148,32 @@ pass   route 9     route 10
 43     13          6
 45     13          6
 52     --          6
+54     --          5
 =====  ==========  ==========
 
 The router took up to 11.6 GB, more than the 8 to 10 GB of earlier routes.
-From pass 43 on it held 6 markers::
+From pass 43 to pass 52 it held 6 markers, and pass 53, over its stubborn
+tiles, took 32 minutes and left 5::
 
    [INFO DRT-0199]   Number of violations = 6.
    Viol/Layer          M2     M3     M4
    Metal Spacing        0      0      1
    Short                2      1      2
 
+The same flow with the partition's new clock tree (record voq_port_cts_3)
+was run at three threads from commit 56488c9 with that tree. Its global
+route leaves no edge over after every repair, at -30.3 ps of setup and
+-0.8 ps of hold at FF, and its detailed route fell to 459 markers after
+pass 5, 21 after pass 10 and 1 from pass 18 on, which it still held after
+pass 51.
+
 Open
 ----
 
-When this record was written the router was in pass 53 of its 64, a
+When this record was written the router was in pass 55 of its 64, a
 pass over its stubborn tiles, so the layout had no routed database yet,
 and the post-route repair (``make port-eco``), the hand-off views, the
-sign-off run and ``make targets`` had not run. Where the last 6 markers
+sign-off run and ``make targets`` had not run. Where the last 5 markers
 lie is not known until the router ends. The global route still ends with
 9 edges over after the stage's repairs, 7 of them on FIFO macro 2's tie
 wires round macro 4, which a placement of those tie cells in rows that
