@@ -48,6 +48,8 @@ voq_port_route_9   none     global route    -128      -13.15    -51   562       
 voq_port_route_9   fb52070  placement       -12       -0.02     --    --        --      34,863  57.0%
 voq_port_route_9   fb52070  global route    -26       -0.49     -10   36        --      41,371  60.3%
 voq_port_cts_3     aea586a  clock tree      +4        --        +11   --        --      --      --
+voq_port_route_10  none     global route    -34       -1.70     -2    33        --      40,935  60.1%
+voq_port_route_10  56488c9  placement       +8        0.00      --    --        --      34,776  57.1%
 voq_port_route_10  56488c9  global route    -21       -0.15     -11   9         --      41,344  60.4%
 voq_port_route_11  bf3af65  global route    -30       -0.85     -1    0         --      39,939  59.5%
 voq_port_route_11  bf3af65  ECO route       -62       -2.99     +5    0         0       40,165  59.7%
@@ -82,9 +84,11 @@ the M5 strap columns in those spots, and its global route after the
 stage's repair. Its detailed route stood at 13 markers after pass 45 and
 was still running when the record was written, so it has no row yet.
 Clock tree 3 gives the SLVT tree's stage on route 9's placement, with the
-stage summary's setup and hold. Route 10's row gives its whole run's global
-route after the stage's repairs, whose detailed route stood at 6 markers
-after pass 50 at the time of record. Route 11 gives the same placement with
+stage summary's setup and hold. Route 10's first row gives trial C of its
+record, the committed strap and mouth changes on the netlist of commit
+fb52070, and its other rows the whole run's placement and global route
+after the stage's repairs, whose detailed route stood at 5 markers after
+pass 54 of 64 when it was stopped. Route 11 gives the same placement with
 clock tree 3's tree, at global route and after the post-route repair with
 its extracted parasitics.
 

@@ -78,7 +78,7 @@ setup WNS at global route (ps)         -20.6           -30.3
 hold WNS at FF, global route (ps)      -11.0           -0.8
 core_clk insertion, global route (ps)  481.2           418.7
 clock buffers                          600             228
-markers in the final stage             6 (pass 50)     1 (pass 51)
+markers in the final stage             5 (pass 54)     1 (pass 51)
 setup WNS, repaired, extracted (ps)    --              -62.3
 setup TNS, repaired (ns)               --              -2.99
 hold WNS at FF, repaired (ps)          --              +5.2
@@ -90,7 +90,7 @@ cells, repaired                        --              40,165
 
 The insertion figures are the stage reports', with the scheduled offsets.
 The route 10 column is its whole run's (record voq_port_route_10), which
-had not ended its detailed route when this record was written.
+was stopped in its detailed route after pass 54.
 
 Not run
 -------

@@ -65,8 +65,9 @@ hold buffers at global route         8.06%           8.09%
 Not run
 -------
 
-The first start of the detailed route was ended by the machine's
-out-of-memory killer in its first pass, while four other
-layout and sign-off runs shared the machine. It was started again at four
-threads and had not ended at the time of record, so this layout has no
-extracted timing, post-route repair, sign-off run or flat timing yet.
+The detailed route was ended twice by the machine's out-of-memory killer,
+in its first pass at five threads and in its second at four (14.8 GB each
+time), while the partition's routes and both levels' sign-off runs shared
+the machine. This layout therefore has no extracted timing, post-route
+repair, sign-off run or flat timing yet. Its global-route database stands,
+so the next run starts from the final stage.

@@ -46,17 +46,17 @@ are estimates. "Flow" marks the flow's own timing of an extracted layout,
 | partition hold, routed | 0 ps at FF | +5.2 ps flow | voq_port_route_11 |
 | partition global and detailed route | no overflow, no marker | no edge over, no marker after the post-route repair | voq_port_route_11 |
 | partition slew | 320 ps | no pin over the limit (flow) | voq_port_route_11 |
-| partition base tree | at most 250 ps from the clock pin | 299.9 ps at the tree stage, 266 to 319 ps at global route (**miss**), from 362.5 and 323 to 394 ps | voq_port_cts_3, aea586a |
-| core_clk skew in a partition | at most 80 ps, offsets aside | 55.0 ps at the tree stage; 97 ps routed on route 5 (**miss** there) | voq_port_cts_3; voq_port_route_5 |
+| partition base tree | at most 250 ps from the clock pin | 352.5 ps routed (**miss**), 299.9 ps at the tree stage, from 362.5 ps | `make targets` on voq_port_route_11; voq_port_cts_3, aea586a |
+| core_clk skew in a partition | at most 80 ps, offsets aside | 53.3 ps routed, from 97 ps on route 5 | `make targets` on voq_port_route_11 |
 | port skew at the partition's port registers | sign-off bar 44 ps | 29.3 ps after the mean at the tree stage (own estimate); 63 ps at sign-off on route 5 (**miss** there) | voq_port_cts_3; voq_port_route_5 |
-| fill-count loop | one cycle | +8.8 ps at the tree stage with offsets; -12.6 ps routed on route 5 (**miss** there) | `make targets` on voq_port_cts_3; voq_port_route_5 |
-| mac_clk insertion and skew | at most 350 ps and 80 ps | 107.0 and 14.2 ps in the partition | voq_port_cts_3 |
+| fill-count loop | one cycle | -27.0 ps routed (**miss**), +8.8 ps at the tree stage with offsets, -12.6 ps routed on route 5 | `make targets` on voq_port_route_11; voq_port_cts_3 |
+| mac_clk insertion and skew | at most 350 ps and 80 ps | 114.5 and 24.4 ps in the partition, routed | `make targets` on voq_port_route_11 |
 | top trunk to each partition's clock pin | at most 200 ps | 163.6 to 179.6 ps extracted | voq_route_11, cd57f84 |
 | top setup, routed | 0 ps | -36.1 ps flow on 5 endpoints (**miss**), from -78.0 ps at sign-off on route 10 | voq_route_11; voq_route_10 |
 | top hold, routed | 0 ps at FF | +7.2 ps flow, from -4.4 ps at sign-off on route 10 | voq_route_11; voq_route_10 |
 | top global and detailed route | no overflow, no marker | no edge over, no marker | voq_route_11 |
 | top slew | 320 ps | 1 pin over the limit (flow, **miss**), 12 at sign-off on route 10 | voq_route_11; voq_route_10 |
-| scheduled offsets | at most 120 ps each | the ring macro's early offset measures 125.1 ps on route 11 (**miss**); the flow now aims it at 80 ps, and its read path keeps 43.5 ps | voq_route_11 |
+| scheduled offsets | at most 120 ps each, arrival at most 595 ps | the top's early ring-macro offset reads 152.4 ps (**miss**, `runs/offsets.rst`), and the flow now aims it at 80 ps; the partition's 20 offsets are within 120 ps, but 20 sinks arrive up to 616.5 ps with the top's 200 ps (**miss**) | voq_route_11, 22c31bc; `make targets` on voq_port_route_11 |
 | core_clk across both levels | insertion at most 595 ps, skew 100 ps | 599.7 ps at the top's own sinks on route 11 (**miss**); 643.4 ps and 152.5 ps flat on route 10 | voq_route_11; `make targets LEVEL=voq` on voq_route_10 |
 | credit-pick loop | one cycle | +108.4 ps routed | `make targets LEVEL=voq` on voq_route_10 |
 | flat timing across the hierarchy | setup at SS and hold at FF met flat | -226.8 ps on the register bus into partition 3 on route 10 (**miss**); the register stage that answers it has no routed layout yet | `make flat-timing` on voq_route_10; voq_route_12 |
@@ -150,8 +150,9 @@ Closed:
   marker in 18 passes, and the post-route repair's route ends clean with no
   pin over the slew limit.
 - The partition's tree of SLVT buffers takes its base insertion from 362.5
-  to 299.9 ps and its clock buffers from 590 to 226 (record
-  voq_port_cts_3).
+  to 299.9 ps at the tree stage and its clock buffers from 590 to 226
+  (record voq_port_cts_3). On the routed layout of route 11 its skew is
+  53.3 ps against 80 ps, from 97 ps on route 5.
 - The top's trunks reach each partition's clock pin within 200 ps, and the
   post-route repair keeps the wires that it has not changed, so its
   estimate and the extraction agree within 33 ps (record voq_route_11).
@@ -170,10 +171,14 @@ Open, each with its figure in `signoff/pending`:
   over every queue into the new read register and reads -62.3 ps in the
   flow (record voq_port_route_11). A second register level in the select is
   the next change. No sign-off run of this layout is recorded here.
-- Partition tree. The base tree takes 299.9 ps against 250 ps. A third of
-  the old tree's delay was the unbuffered wire from the east pin to the
-  tree's root, and the rest five stages of 34 to 55 ps; a trunk of the
-  project's own from the pin is the next change (record voq_port_cts_3).
+- Partition tree. The base tree takes 352.5 ps routed (299.9 ps at the
+  tree stage) against 250 ps. A third of the old tree's delay was the
+  unbuffered wire from the east pin to the tree's root, and the rest five
+  stages of 34 to 55 ps; a trunk of the project's own from the pin is the
+  next change (record voq_port_cts_3). The target script still judges the
+  base tree against the plan's earlier 450 ps. Twenty sinks of the admit
+  stage's offsets arrive up to 616.5 ps with the top's 200 ps, and the
+  fill-count loop reads -27.0 ps routed.
 - Partition IR drop (1.07% and 1.39% on route 5) has not been judged on a
   layout with the FIFO block's added straps.
 - Top setup. Route 11 reads -36.1 ps in the flow on 5 endpoints inside the
