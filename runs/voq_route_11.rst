@@ -97,24 +97,25 @@ path keeps 43.5 ps, so a smaller offset serves it.
 Hold buffers
 ------------
 
-The hold buffers by class on both repaired layouts, from a scratch count
-that follows each buffer back to its source and on to its loads:
+The hold buffers by class on both repaired layouts, as the census target
+script sorts them (``make targets LEVEL=voq``):
 
 ========================  ====================  ====================
 class                     route 10              route 11
 ========================  ====================  ====================
-scan shift paths          7,656, 4.62%          7,233, 6.17%
-memory read data inputs   4,090, 2.47%          1,340, 1.14%
-MAC inputs                3,191, 1.93%          1,169, 1.00%
-other inputs              195, 0.12%            82, 0.07%
-other paths               385, 0.23%            242, 0.21%
-SRAM and partition pins   68, 0.04%             11, 0.01%
+scan shift                7,455, 4.50%          7,107, 6.07%
+port inputs               7,476, 4.52%          2,591, 2.21%
+partition pins            0                     0
+SRAM pins                 226, 0.14%            159, 0.14%
+offsets                   0                     0
+other                     428, 0.26%            220, 0.19%
 ========================  ====================  ====================
 
-The delay cells cut the port classes by about two thirds, but each scan
-link that needs a few picoseconds now takes an HB4xp67 of 0.102 um2, so the
-scan class grew in area. Chains ordered along the tree's leaves would
-remove most of those checks.
+The delay cells cut the port inputs by about two thirds (most were on
+``mem_rsp_data`` and the MAC data), but each scan link that needs a few
+picoseconds now takes an HB4xp67 of 0.102 um2, so the scan class grew in
+area. Chains ordered along the tree's leaves would remove most of those
+checks.
 
 ==================================  ==================  ==================
 figure                              route 10            route 11
@@ -149,3 +150,79 @@ The insertion figures are the stage reports', for the top's own sinks. The
 hold at FF from ``mac1_data`` into ``u_port1`` reads +15.0 ps on the
 repaired layout, against -2.7 ps in route 10's flow and -4.4 ps at its
 sign-off.
+
+Sign-off
+--------
+
+The whole sign-off run (``signoff run signoff/voq.toml --out
+build/signoff_top -j 6``) passed lock, design, size, structure, equiv,
+coverage, bench (20 of 20), grid, placement, gatesim (24 of 24), power, lvs
+and crossings, and was then stopped by the kernel's out-of-memory killer
+while the machine was shared, so it wrote no verdict. The timing group was
+run again alone (``--only timing --out build/signoff_top_timing -j 3``)::
+
+   OPEN  electrical   11 of 13 items passed, 343 s
+         fail slew/func/SS: 1 pins over; worst u_enqueue/u_write_arbiter/_10863_/C 0.3225 ns (at most 0.32)
+   OPEN  slack        41 of 42 items passed, 344 s
+         fail setup/func/SS: -0.036115 ns (at least 0), u_enqueue/u_free_cache/g_buffer[1].u_buffer/count[4]$_SDFFE_PP0P_/QN to u_enqueue/u_free_cache/alloc_stage_index[0][16]$_DFF_P_/D; 97 of 25424 endpoints miss, by 0.4016 ns in all
+   PASS  corners      11 of 11 items passed, 344 s
+
+Hold passes at FF and SS in both modes (+7.2 ps and +20.6 ps). DRC, the IR
+drop, the routing, the macros and the levels item were not judged on this
+layout.
+
+===============================  ==========  ===========
+figure, sign-off                 route 10    route 11
+===============================  ==========  ===========
+setup WNS at SS (ps)             -78.0       -36.1
+failing setup endpoints          1,616       97
+setup TNS (ns)                   -28.85      -0.40
+hold WNS at FF (ps)              -4.4        +7.2
+pins over the slew limit         12          1
+===============================  ==========  ===========
+
+Targets
+-------
+
+``make targets LEVEL=voq``, run after main was merged into the branch,
+passes census (8.60%), loops, channels and the offsets table, and fails
+clock_tree and flat_timing on the same figures, and ir_split, which had no
+sign-off IR result to read::
+
+   FAIL  core_clk insertion 599.7 ps with offsets (at most 595)
+   FAIL  core_clk base tree insertion 599.7 ps (at most 450)
+   FAIL  core_clk skew 170.1 ps, offsets aside (at most 100)
+   ok    cfg_clk insertion 568.5 ps with offsets (at most 595)
+
+Route 10 read 643.4 ps of insertion and 152.5 ps of skew flat. The offsets
+table found no offset, because the driver is named
+``u_enqueue/u_free_cache/u_rings/offset_early_ring`` and the table looks
+for the plain name, so the ring macro's 429.6 ps counts as base tree and
+sets the earliest arrival of the skew. The flow now names the driver
+without the module path. On a scratch copy of the layout with the driver
+renamed, the table script found the offset and then stopped on the ring
+macro's clock pin, which it looks up among the partition view's pins.
+
+``make flat-timing`` was not run on this layout.
+
+Open
+----
+
+- Setup at SS misses by 36.1 ps on the free cache's index-buffer counters
+  into ``alloc_stage_index`` and ``macro_index``, launched on one half of the
+  tree about 96 ps after the capture registers on the other half.
+- The ring macro's offset measured 125.1 ps from the registers' mean, over
+  120 ps. The flow now aims it at 80 ps.
+- core_clk insertion is 4.7 ps over 595 ps flat, and the top's registers
+  sit 8.2 ps after the partitions' registers at the tree stage.
+- The scan shift class holds 6.07% of the cell area in hold buffers.
+- The 9 shift-mode endpoints on reset indications that flat timing counts
+  unconstrained are not changed. They are bounded by the raw resets'
+  ``set_max_delay`` (u_axi's ``core_in_reset`` has 3,675.98 ps of slack at
+  SS in shift), but the timer counts a path as constrained only from a
+  clocked start. Case analysis on the raw resets in shift clears u_axi's
+  endpoint, and also removes the paths that flat timing's reset-half check
+  needs, and clocking the raw resets in shift gives removal misses of up to
+  -64.7 ps at FF on the reset synchronizers. Eight of the nine lie inside
+  the partitions.
+- The register stage beside each partition is not in this layout.

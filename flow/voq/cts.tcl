@@ -316,10 +316,11 @@ proc hang_partition_clocks {} {
     set driver [[[$iterm getNet] getFirstOutput] getInst]
 
     # Name an early offset's own driver for the offsets table
-    # The driver keeps the module path that insert_buffer gave it.
+    # The name carries no module path, because the table finds the driver
+    # by the plain name offset_early_LABEL and missed route 11's, which kept
+    # the path that insert_buffer gives.
     if {$offset > 0} {
-      regexp {^(.*/)?[^/]*$} [$driver getName] -> path
-      $driver rename ${path}offset_early_$offset_label
+      $driver rename offset_early_$offset_label
     }
     set buffer [$driver getName]
     lassign [pad_clock $buffer $pin $target $place $label] count arrival
