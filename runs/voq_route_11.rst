@@ -203,7 +203,13 @@ without the module path. On a scratch copy of the layout with the driver
 renamed, the table script found the offset and then stopped on the ring
 macro's clock pin, which it looks up among the partition view's pins.
 
-``make flat-timing`` was not run on this layout.
+``make flat-timing`` on this layout and the partition's route 5 reads
+-172.8 ps of setup at SS on the register bus from ``u_router`` into
+partition 3's ``threshold_value`` (-226.8 ps on route 10), hold met at FF
+(+3.1 ps inside the partitions, +15.0 ps on cfg_clk, where route 10 read
+-2.4 ps from ``u_router`` into ``u_axi``), 439.9 ps for the top's half of
+the core reset to partition 3 (at most 444.5 ps, 423.6 ps on route 10), and
+the same 9 unconstrained shift endpoints.
 
 Open
 ----
