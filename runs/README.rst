@@ -132,7 +132,9 @@ voq_route_9       1696806  global route    -100      -21.39     +2    0         
 voq_route_10      212798f  placement       -11       -0.07      --    --        --     76,213   66.6%
 voq_route_10      212798f  ECO route       -78       -28.85     -4    0         0      93,431   67.6%
 voq_cts_5         5a00f00  clock tree      -1        0          +10   --        --     --       --
-voq_route_11      cd57f84  ECO route       -36       -0.11      +7    0         0      87,840   67.5%
+voq_route_11      cd57f84  clock tree      -1        0          +14   --        --     86,156   67.3%
+voq_route_11      cd57f84  global route    -21       -0.08      +2    0         --     86,495   67.4%
+voq_route_11      cd57f84  ECO route       -36       -0.40      +7    0         0      87,840   67.5%
 voq_route_12      43afad9  global route    -26       -0.14      +10   0         --     87,827   67.5%
 voq_scan_ports_1  f3104c1  placement       +7        0          --    --        --     74,375   66.6%
 voq_flat_1        8dbede8  flat timing     -1,449    -84.1      -118  --        --     --       --
@@ -188,8 +190,9 @@ ahead of ``fab_ready``, and the recorded sign-off run of its repaired
 layout: setup and TNS at SS, hold at FF, overflow of the first global route
 and the router's markers.
 Clock tree 5 gives the tree stage's figures of the SLVT partition trunks
-and the early ring macro on route 10's placement. Route 11's row gives the
-flow's figures of its repaired layout on extracted parasitics, and route
+and the early ring macro on route 10's placement. Route 11's rows give its
+tree stage, its global route and its repaired layout with sign-off's
+timing checks (setup and TNS at SS, hold at FF), and route
 12's the global route of the RTL with the register stage beside each
 partition.
 Route 4's row gives the flow's figures at global route with ``scan_en``

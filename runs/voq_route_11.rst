@@ -202,6 +202,11 @@ sets the earliest arrival of the skew. The flow now names the driver
 without the module path. On a scratch copy of the layout with the driver
 renamed, the table script found the offset and then stopped on the ring
 macro's clock pin, which it looks up among the partition view's pins.
+Commit 22c31bc lets the table find offsets by name at any depth and time an
+SRAM's clock pin on the top's arrival alone. On this layout it then reads
+the offset at 152.4 ps against its nearest leaf, with setup through the
+macro -102.2 ps without it and +42.5 ps with it, and fails
+(``runs/offsets.rst``).
 
 ``make flat-timing`` on this layout and the partition's route 5 reads
 -172.8 ps of setup at SS on the register bus from ``u_router`` into

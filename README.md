@@ -21,10 +21,13 @@ draws both placed levels (`runs/voq_port_place.png`, `runs/voq_place.png`).
 repaired after routing, and every miss stands in `signoff/pending` with its
 figure. The best routed partition (record voq_port_route_11) routes clean
 and misses setup by 62.3 ps at SS in the flow's extracted timing. The best
-routed top (record voq_route_11) routes clean and misses setup by 36.1 ps,
-with hold met at FF, on the partition's older layout of route 5. Neither
-layout has yet had a whole sign-off run recorded at this commit, and the
-register stage beside each partition (route 12) has not finished routing.
+routed top (record voq_route_11) routes clean and misses setup by 36.1 ps
+in sign-off's timing checks, with hold met at FF, on the partition's older
+layout of route 5. Neither layout has a whole recorded sign-off run (the
+top's whole run was ended by the machine's out-of-memory killer after 13
+passing checks), and the top with the register stage beside each partition
+(route 12) has not finished routing. `runs/signoff.csv` still holds the
+recorded runs of route 10 and the partition's route 5.
 
 ## Targets and results
 
@@ -57,9 +60,9 @@ are estimates. "Flow" marks the flow's own timing of an extracted layout,
 | top global and detailed route | no overflow, no marker | no edge over, no marker | voq_route_11 |
 | top slew | 320 ps | 1 pin over the limit (flow, **miss**), 12 at sign-off on route 10 | voq_route_11; voq_route_10 |
 | scheduled offsets | at most 120 ps each, arrival at most 595 ps | the top's early ring-macro offset reads 152.4 ps (**miss**, `runs/offsets.rst`), and the flow now aims it at 80 ps; the partition's 20 offsets are within 120 ps, but 20 sinks arrive up to 616.5 ps with the top's 200 ps (**miss**) | voq_route_11, 22c31bc; `make targets` on voq_port_route_11 |
-| core_clk across both levels | insertion at most 595 ps, skew 100 ps | 599.7 ps at the top's own sinks on route 11 (**miss**); 643.4 ps and 152.5 ps flat on route 10 | voq_route_11; `make targets LEVEL=voq` on voq_route_10 |
+| core_clk across both levels | insertion at most 595 ps, skew 100 ps | 599.7 ps and 170.1 ps on route 11 over the partition's older tree (**miss**), from 643.4 ps and 152.5 ps flat on route 10 | `make targets LEVEL=voq` on voq_route_11 and voq_route_10 |
 | credit-pick loop | one cycle | +108.4 ps routed | `make targets LEVEL=voq` on voq_route_10 |
-| flat timing across the hierarchy | setup at SS and hold at FF met flat | -226.8 ps on the register bus into partition 3 on route 10 (**miss**); the register stage that answers it has no routed layout yet | `make flat-timing` on voq_route_10; voq_route_12 |
+| flat timing across the hierarchy | setup at SS and hold at FF met flat | -172.8 ps on the register bus into partition 3 (**miss**, -226.8 ps on route 10), hold met; the register stage that answers it has no routed layout yet | `make flat-timing` on voq_route_11; voq_route_12 |
 | hold buffers | under 10% of cell area at each level | top 8.60%, partition 6.30% (flow census) | voq_route_11; voq_port_route_11 |
 | SLVT share | at most 28% of cells | top 23.0%, partition 13.9% | voq_route_11; voq_port_route_11 |
 | static IR drop | partition 1.0%, top 2.0% | partition 1.07% and 1.39% on route 5 (**miss**); the top's cells 0.76%, and the check's one-node figure for the partitions is a tool item | voq_port_route_5; voq_route_10 |
