@@ -92,10 +92,40 @@ The insertion figures are the stage reports', with the scheduled offsets.
 The route 10 column is its whole run's (record voq_port_route_10), which
 was stopped in its detailed route after pass 54.
 
+Sign-off
+--------
+
+``signoff run signoff/voq_port.toml -j 4`` on this layout, after ``make
+port-handoff``, gives these results up to the time of record::
+
+   PASS  equiv        6 of 6 items passed
+   FAIL  electrical   13 of 14 items passed
+           fail pending/*: nothing fails under the pending row voq_port:electrical: remove the row
+   OPEN  slack        41 of 42 items passed
+           fail setup/func/SS: -0.06231 ns (at least 0), u_regs/request_addr[2]$_DFF_P_/QN to u_admit/register_headroom[0]$_DFF_P_/D; 256 of 12082 endpoints miss
+   OPEN  clocks       14 of 16 items passed
+           fail slew/func/TT: 88.397 ps (at most 60), u_admit/read_entry[66]$_DFFE_PN_/CLK; 13 of 5483 pins over
+   FAIL  routing      5 of 6 items passed
+           fail pending/*: nothing fails under the pending row voq_port:routing: remove the row
+
+Lock, design, size, structure, LVS, equivalence, placement, grid,
+parasitics, corners, crossings, bench, coverage, macros, power, exceptions,
+constraints and the RTL match pass. Slew, routing and port skew pass, so
+the pending rows of routing and electrical are removed, and the two FAIL
+lines above come only from those rows. Hold passes at SS and FF. The clock
+slew misses at TT on 13 clock pins of the admit stage's read entries.
+
+``make targets LEVEL=voq_port`` on this layout passes census (6.30% hold
+buffers, 13.9% SLVT) and the clock tree script (skew 53.3 ps offsets aside,
+base tree 352.5 ps, insertion 416.5 ps with offsets, mac_clk 114.5 ps and
+24.4 ps), and fails the offsets script on 20 sinks that arrive 595.3 to
+616.5 ps late with the top's 200 ps added, and the fill-count loop at
+-27.0 ps.
+
 Not run
 -------
 
-The hand-off views and a sign-off run of this layout were started at the
-time of record; their figures stand in the README and ``runs/signoff.csv``
-only where they ended. ``make targets LEVEL=voq_port`` was not run on it.
-The top has not been built on this layout.
+The sign-off run's IR drop, DRC, gate-level, mutant and record checks had
+not ended at the time of record, so the partition's IR drop with the FIFO
+block's straps is still unjudged here. The top has not been built on this
+layout.

@@ -20,7 +20,7 @@ draws both placed levels (`runs/voq_port_place.png`, `runs/voq_place.png`).
 **The design is not signed off.** Both levels are routed to GDS and
 repaired after routing, and every miss stands in `signoff/pending` with its
 figure. The best routed partition (record voq_port_route_11) routes clean
-and misses setup by 62.3 ps at SS in the flow's extracted timing. The best
+and misses setup by 62.3 ps at SS and clock slew at TT in its sign-off run. The best
 routed top (record voq_route_11) routes clean and misses setup by 36.1 ps
 in sign-off's timing checks, with hold met at FF, on the partition's older
 layout of route 5. Neither layout has a whole recorded sign-off run (the
@@ -45,13 +45,13 @@ are estimates. "Flow" marks the flow's own timing of an extracted layout,
 | partition cells | at most 48,000 at synthesis | 33,951 at synthesis, 40,165 routed | `make port-synth` at 5403394; voq_port_route_11 |
 | top cells | at most 124,000 at synthesis | 69,778 at synthesis, 61,199 counted by sign-off on route 10 | voq_route_12, 26977fd; voq_route_10 |
 | outlines | partition at most 19,400 um2, top at most 151,000 um2 | 19,382 um2 and 150,958 um2, fixed in the floorplan scripts | 21ad486 |
-| partition setup, routed | 0 ps | -62.3 ps flow (**miss**), on the register read into the admit stage's new read register; -115 ps at sign-off on route 5 | voq_port_route_11, bf3af65; voq_port_route_5 |
-| partition hold, routed | 0 ps at FF | +5.2 ps flow | voq_port_route_11 |
-| partition global and detailed route | no overflow, no marker | no edge over, no marker after the post-route repair | voq_port_route_11 |
-| partition slew | 320 ps | no pin over the limit (flow) | voq_port_route_11 |
+| partition setup, routed | 0 ps | -62.3 ps at sign-off (**miss**, 256 endpoints), on the register read into the admit stage's new read register; -115 ps on route 5 | voq_port_route_11, bf3af65; voq_port_route_5 |
+| partition hold, routed | 0 ps at FF | met at sign-off | voq_port_route_11 |
+| partition global and detailed route | no overflow, no marker | no edge over, no marker after the post-route repair, routing rules pass at sign-off | voq_port_route_11 |
+| partition slew and clock slew | 320 ps, and sign-off's 60 ps at clock pins | no pin over 320 ps at sign-off; 13 clock pins up to 88.4 ps at TT (**miss**) | voq_port_route_11 |
 | partition base tree | at most 250 ps from the clock pin | 352.5 ps routed (**miss**), 299.9 ps at the tree stage, from 362.5 ps | `make targets` on voq_port_route_11; voq_port_cts_3, aea586a |
 | core_clk skew in a partition | at most 80 ps, offsets aside | 53.3 ps routed, from 97 ps on route 5 | `make targets` on voq_port_route_11 |
-| port skew at the partition's port registers | sign-off bar 44 ps | 29.3 ps after the mean at the tree stage (own estimate); 63 ps at sign-off on route 5 (**miss** there) | voq_port_cts_3; voq_port_route_5 |
+| port skew at the partition's port registers | sign-off bar 44 ps | passes at sign-off, from 63 ps on route 5 | voq_port_route_11 |
 | fill-count loop | one cycle | -27.0 ps routed (**miss**), +8.8 ps at the tree stage with offsets, -12.6 ps routed on route 5 | `make targets` on voq_port_route_11; voq_port_cts_3 |
 | mac_clk insertion and skew | at most 350 ps and 80 ps | 114.5 and 24.4 ps in the partition, routed | `make targets` on voq_port_route_11 |
 | top trunk to each partition's clock pin | at most 200 ps | 163.6 to 179.6 ps extracted | voq_route_11, cd57f84 |
