@@ -283,8 +283,8 @@ top IR drop                    the sign-off check reads 2.13% and 2.64% at one n
 partition setup at SS          -62.3 ps in the flow on the register read into the admit
                                stage's read register (voq_port_route_11)
 partition base tree            299.9 ps from the clock pin against 250 ps (voq_port_cts_3)
-partition IR drop              1.07% and 1.39% against 1.0% on route 5, not yet judged on a
-                               layout with the FIFO block's added straps
+partition clock slew           88.4 ps at TT against 60 ps on 13 clock pins
+                               (voq_port_route_11)
 partition level in top's run   the merged partition's own run is open, so the top's level
                                check is open
 top's FF view                  ``core_clk`` clock tree path 155.1 ps against 377.2 ps at the

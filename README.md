@@ -19,8 +19,9 @@ draws both placed levels (`runs/voq_port_place.png`, `runs/voq_place.png`).
 
 **The design is not signed off.** Both levels are routed to GDS and
 repaired after routing, and every miss stands in `signoff/pending` with its
-figure. The best routed partition (record voq_port_route_11) routes clean
-and misses setup by 62.3 ps at SS and clock slew at TT in its sign-off run. The best
+figure. The best routed partition (record voq_port_route_11) routes clean,
+passes DRC, LVS and IR drop, and misses setup by 62.3 ps at SS and clock
+slew at TT in its sign-off run. The best
 routed top (record voq_route_11) routes clean and misses setup by 36.1 ps
 in sign-off's timing checks, with hold met at FF, on the partition's older
 layout of route 5. Neither layout has a whole recorded sign-off run (the
@@ -65,8 +66,8 @@ are estimates. "Flow" marks the flow's own timing of an extracted layout,
 | flat timing across the hierarchy | setup at SS and hold at FF met flat | -172.8 ps on the register bus into partition 3 (**miss**, -226.8 ps on route 10), hold met; the register stage that answers it has no routed layout yet | `make flat-timing` on voq_route_11; voq_route_12 |
 | hold buffers | under 10% of cell area at each level | top 8.60%, partition 6.30% (flow census) | voq_route_11; voq_port_route_11 |
 | SLVT share | at most 28% of cells | top 23.0%, partition 13.9% | voq_route_11; voq_port_route_11 |
-| static IR drop | partition 1.0%, top 2.0% | partition 1.07% and 1.39% on route 5 (**miss**); the top's cells 0.76%, and the check's one-node figure for the partitions is a tool item | voq_port_route_5; voq_route_10 |
-| DRC, LVS, routing rules | clean | clean at both levels' last sign-off runs | voq_port_route_5; voq_route_10 |
+| static IR drop | partition 1.0%, top 2.0% | partition 0.96% on VDD and 0.78% on VSS at sign-off, with the FIFO block's added straps (1.07% and 1.39% on route 5); the top's cells 0.76%, and the check's one-node figure for the partitions is a tool item | voq_port_route_11; voq_route_10 |
+| DRC, LVS, routing rules | clean | clean at both levels' last sign-off runs | voq_port_route_11; voq_route_10 |
 | mutants | sign-off bars 85% and 70% | partition 28 of 30 and 20 of 20, top 28 of 30 and 19 of 20; the six survivors that no port shows are proved equivalent (`make mutant-proofs`, 6 of 6) | de14f41; 3e6a743 |
 | line and branch coverage | at least 90% each | pass at both levels | 5403394 (partition), de14f41 (top) |
 | scan chains | every flop on a chain of one clock | 24 chains with the partitions', 33,056 flops, shift simulation passes | `make scan-check LEVEL=voq` on voq_route_8 |
@@ -182,8 +183,6 @@ Open, each with its figure in `signoff/pending`:
   base tree against the plan's earlier 450 ps. Twenty sinks of the admit
   stage's offsets arrive up to 616.5 ps with the top's 200 ps, and the
   fill-count loop reads -27.0 ps routed.
-- Partition IR drop (1.07% and 1.39% on route 5) has not been judged on a
-  layout with the FIFO block's added straps.
 - Top setup. Route 11 reads -36.1 ps in the flow on 5 endpoints inside the
   free cache, where the index buffers and the allocation stage hang on two
   halves of the tree 67 ps apart. The ring macro's early offset measured
