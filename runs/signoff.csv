@@ -17,21 +17,21 @@ voq,setup_slack_ns,-0.077959
 voq,synth_cells,68836
 voq,timed_endpoints,53330
 voq,wire_length_um,1.15165e+06
-voq_port,bench_cycles,15323
+voq_port,bench_cycles,15749
 voq_port,bench_grant_to_read_max_cycles,3
-voq_port,bench_mem_read_frames_per_cycle,0.5016
+voq_port,bench_mem_read_frames_per_cycle,0.5003
 voq_port,bench_mem_write_frames_per_cycle,0.5
 voq_port,bench_port_cells_per_mac_cycle,1
-voq_port,cell_area_um2,5416.47
+voq_port,cell_area_um2,5288.59
 voq_port,core_area_um2,18726.6
 voq_port,die_area_um2,19381.7
-voq_port,excepted_endpoints,4920
+voq_port,excepted_endpoints,4922
 voq_port,exceptions,7
-voq_port,hold_slack_ns,0.003054
+voq_port,hold_slack_ns,0.000554
 voq_port,max_delays_ns,7.33335
 voq_port,period_ns,0.8889
-voq_port,power_mw,55.8464
-voq_port,setup_slack_ns,-0.114715
-voq_port,synth_cells,33894
-voq_port,timed_endpoints,25127
-voq_port,wire_length_um,461947
+voq_port,power_mw,53.6789
+voq_port,setup_slack_ns,-0.06231
+voq_port,synth_cells,33951
+voq_port,timed_endpoints,25351
+voq_port,wire_length_um,445759

@@ -24,11 +24,11 @@ passes DRC, LVS and IR drop, and misses setup by 62.3 ps at SS and clock
 slew at TT in its sign-off run. The best
 routed top (record voq_route_11) routes clean and misses setup by 36.1 ps
 in sign-off's timing checks, with hold met at FF, on the partition's older
-layout of route 5. Neither layout has a whole recorded sign-off run (the
-top's whole run was ended by the machine's out-of-memory killer after 13
-passing checks), and the top with the register stage beside each partition
-(route 12) has not finished routing. `runs/signoff.csv` still holds the
-recorded runs of route 10 and the partition's route 5.
+layout of route 5. The partition's whole run on route 11 passes 23
+checks, and the top's whole run on route 11 was ended by the machine's
+out-of-memory killer after 13 passing checks, and the top with the register stage beside each partition
+(route 12) has not finished routing. `runs/signoff.csv` holds the top's
+recorded run of route 10 and the partition's run of route 11.
 
 ## Targets and results
 
