@@ -179,6 +179,90 @@ foreach clock_net $clock_nets {
 }
 detailed_placement
 
+# Hang each register far from its leaf buffer on the nearest leaf buffer
+# The tree builder's clusters can exceed their diameter. In the partition
+# of run record voq_port route 11, one leaf buffer drove eight registers of
+# the admit stage 40 um west of its other loads, and their clock slew read
+# 88 ps at TT against 60 ps. A register more than sink_distance from its
+# leaf buffer moves to a leaf buffer at most 0.6 times as far. The leaves
+# stand at one depth of the tree, and the step that delays the earliest
+# leaves comes after this one.
+set sink_distance 25000
+foreach clock_net $clock_nets {
+  set leaf_buffers {}
+  dict for {net leaves} [leaf_parents [$block findNet $clock_net]] {
+    foreach leaf $leaves {
+      lappend leaf_buffers $leaf {*}[lrange [[$leaf getFirstOutput] getAvgXY] 1 2]
+    }
+  }
+  set moved 0
+  foreach {leaf leaf_x leaf_y} $leaf_buffers {
+    set leaf_net [[$leaf getFirstOutput] getNet]
+    foreach term [$leaf_net getITerms] {
+      set inst [$term getInst]
+      if {[$term getIoType] ne "INPUT" || [[$term getMTerm] getName] ne "CLK"
+          || [[$inst getMaster] isBlock] || [string match {BUF*} [[$inst getMaster] getName]]} {
+        continue
+      }
+      lassign [$term getAvgXY] found x y
+      set own_distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$own_distance <= $sink_distance} {
+        continue
+      }
+      set best ""
+      set best_distance 1e12
+      foreach {other other_x other_y} $leaf_buffers {
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$other ne $leaf && $distance < $best_distance} {
+          set best $other
+          set best_distance $distance
+        }
+      }
+      if {$best ne "" && $best_distance < 0.6 * $own_distance} {
+        set best_net [[$best getFirstOutput] getNet]
+        $term disconnect
+        $term connect $best_net
+        incr moved
+        puts [format "%s moved from %s (%.1f um) to %s (%.1f um)" [$inst getName] [$leaf getName] \
+          [expr {$own_distance / 1e3}] [$best getName] [expr {$best_distance / 1e3}]]
+      } else {
+        dict lappend far_sinks $leaf [get_pins [$inst getName]/CLK]
+      }
+    }
+  }
+  puts "$clock_net: $moved registers moved to a nearer leaf buffer"
+}
+
+# Give the far registers that no leaf buffer is near a leaf buffer of
+# their own, at the same depth as the leaf that they leave
+# The eight admit-stage registers above stand beside the FIFO macros, with
+# no leaf buffer within 40 um. The new buffer goes to their middle and takes
+# its input from the net that drives their old leaf buffer.
+if {[info exists far_sinks]} {
+  set split 0
+  dict for {leaf pins} $far_sinks {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set place [list [expr {$sum_x / [llength $pins] / 1e3}] [expr {$sum_y / [llength $pins] / 1e3}]]
+    set leaf_input [lindex [lmap term [$leaf getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
+    insert_buffer -buffer_cell $clock_buffer -buffer_name clkbuf_split_$split -load_pins $pins -location $place
+    set buffer [[[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput] getInst]
+    set input [lindex [lmap term [$buffer getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
+    $input disconnect
+    $input connect [$leaf_input getNet]
+    puts [format "%d registers of %s on a leaf buffer of their own, %s at (%.1f, %.1f)" [llength $pins] \
+      [$leaf getName] [$buffer getName] {*}$place]
+    incr split
+  }
+  unset far_sinks
+  detailed_placement
+}
+
 # Give each macro clock pin a buffer of its own beside the nearest leaf
 # The buffer hangs on the net that drives that leaf, so the macro has as
 # many buffers to the root as a register. Hung on a leaf itself, a macro

@@ -347,15 +347,32 @@ module port_admit
     end
   end
 
-  // Register the addressed queue's threshold and headroom beside the
-  // arrays. The register index comes from u_regs and fans out to every
-  // entry, and the routed partition missed setup by 115 ps at SS on this
-  // select when it also crossed back to u_regs in the same cycle. The
-  // registered threshold is also the old value of a threshold write.
+  // Register the addressed queue's threshold and headroom in two halves
+  // of the select. The register index comes from u_regs and fans out to
+  // every entry. The low index bits pick one queue in each group of eight
+  // into a group register, and the next cycle picks the group by the
+  // registered index, so that register_headroom and register_threshold
+  // carry the same values in the same cycle as one register after the
+  // whole select. The routed partition missed setup by 62 ps at SS on the
+  // whole select into one register (run record voq_port route 11), and by
+  // 115 ps when the select also crossed back to u_regs in the same cycle.
+  // The selected threshold is also the old value of a threshold write.
+  localparam int GROUP_BITS = 2;
+  localparam int GROUPS = 1 << GROUP_BITS;
+  localparam int MEMBER_BITS = QUEUE_BITS - GROUP_BITS;
+
+  logic signed [ROOM_BITS-1:0] group_headroom [GROUPS];
+  logic [FILL_BITS-1:0]        group_threshold [GROUPS];
+
   always_ff @(posedge clk) begin
-    register_headroom <= headroom[register_index];
-    register_threshold <= threshold[register_index];
+    for (int g = 0; g < GROUPS; g++) begin
+      group_headroom[g] <= headroom[{GROUP_BITS'(g), register_index[MEMBER_BITS-1:0]}];
+      group_threshold[g] <= threshold[{GROUP_BITS'(g), register_index[MEMBER_BITS-1:0]}];
+    end
   end
+
+  assign register_headroom = group_headroom[pending_index[QUEUE_BITS-1:MEMBER_BITS]];
+  assign register_threshold = group_threshold[pending_index[QUEUE_BITS-1:MEMBER_BITS]];
 
   // Take a threshold write in three steps: read the old threshold, read
   // the headroom as it is written in the next cycle, then apply the
