@@ -167,7 +167,7 @@ TOP_LAYOUT = env LEVEL=voq DONT_USE="$(DONT_USE)" BLOCK_VIEWS=handoff $(OPENROAD
 TOP_MACROS = fakeram7_64x256 fakeram_256x64 fakeram7_2048x39 voq_port
 
 top-cts: top-place port-handoff
-	$(STAGE) voq cts --inputs build/voq/5_place.odb $(TOP_LAYOUT_TCL) flow/cts.tcl flow/voq/cts.tcl \
+	$(STAGE) voq cts --inputs build/voq/5_place.odb $(TOP_LAYOUT_TCL) flow/cts.tcl flow/voq/cts.tcl flow/voq/offsets.tcl \
 	  --outputs build/voq/6_1_cts.odb $(SDC_FAULTS) -- $(TOP_LAYOUT) flow/cts.tcl
 	@cat build/voq/reports/6_cts_partition_clocks.txt build/voq/reports/6_cts_summary.txt
 
