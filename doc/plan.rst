@@ -221,12 +221,18 @@ indexes and fill returns to the enqueue group.
    not merge them. The router waits for each response, so the stages add
    latency and nothing else.
 
-   Inside a partition, a read of ``THRESHOLD[q]`` or ``FILL[q]`` registers
+   Inside a partition, a read of ``THRESHOLD[q]`` or ``FILL[q]`` selects
    the queue's threshold and headroom in ``port_admit`` beside the arrays,
    and ``port_regs`` takes them in the next cycle. The select over every
    queue and the wire back to ``port_regs`` each get a cycle, because in
    one cycle they missed setup by 115 ps at SS on the routed partition
-   (record voq_port_route_5). The fill-count loop gains no load from this.
+   (record voq_port_route_5). The select itself is split at a register:
+   the low three index bits pick one queue of each group of eight into
+   four group registers, and in the next cycle the registered index picks
+   the group on the way back to ``port_regs``. The whole select into one
+   register missed setup by 62.3 ps at SS (record voq_port_route_11). The
+   values and their cycle are the same as with one register after the
+   whole select. The fill-count loop gains no load from this.
 
 Memories
 --------
