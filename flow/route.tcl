@@ -11,6 +11,21 @@ file mkdir $reports
 # A few rounds of rip-up serve to show where the routing overflows.
 source flow/route_layers.tcl
 pin_access
+# Repair hold, on placement parasitics where the level asks for it
+# The partition's hold repair on global-route parasitics stopped in the
+# global router's incremental update with GRT-0183 (heap underflow) on a
+# FIFO write-entry net at commit cce0a17, and a route after it stopped
+# with GRT-0171. On placement parasitics the repair updates no route; the
+# whole route after each repair gives the routed parasitics back.
+proc repair_hold {} {
+  if {[info exists ::hold_cells]} { unset_dont_use $::hold_cells }
+  if {[info exists ::hold_repair_parasitics] && $::hold_repair_parasitics eq "placement"} {
+    estimate_parasitics -placement
+  }
+  repair_timing -hold -hold_margin 10
+  if {[info exists ::hold_cells]} { set_dont_use $::hold_cells }
+}
+
 file delete -force $reports/7_congestion.rpt $reports/7_congestion_design.rpt $reports/7_congestion_repaired.rpt \
   $reports/7_congestion_final.rpt
 global_route -congestion_report_file $reports/7_congestion.rpt -congestion_iterations 10 -allow_congestion -verbose
@@ -56,9 +71,7 @@ if {$overflow <= max(50, $repair_design_overflow_limit)} {
 if {$overflow <= 50} {
   repair_timing -setup -repair_tns 100
   if {$repair_hold} {
-    if {[info exists hold_cells]} { unset_dont_use $hold_cells }
-    repair_timing -hold -hold_margin 10
-    if {[info exists hold_cells]} { set_dont_use $hold_cells }
+    repair_hold
   }
   detailed_placement
   check_placement -verbose
@@ -72,9 +85,7 @@ if {$overflow <= 50} {
   # by tens of picoseconds at the fast corner (hold -48 ps on frm_ready).
   repair_timing -setup -repair_tns 100
   if {$repair_hold} {
-    if {[info exists hold_cells]} { unset_dont_use $hold_cells }
-    repair_timing -hold -hold_margin 10
-    if {[info exists hold_cells]} { set_dont_use $hold_cells }
+    repair_hold
   }
   detailed_placement
   check_placement -verbose

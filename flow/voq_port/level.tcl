@@ -16,3 +16,8 @@ set placement_steps {
     source flow/voq_port/place_mouths.tcl
   }
 }
+
+# Repair hold at global route on placement parasitics
+# The global router's incremental update inside the hold repair stopped
+# with GRT-0183 on a FIFO write-entry net at commit cce0a17 (flow/route.tcl).
+set hold_repair_parasitics placement
