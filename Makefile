@@ -260,7 +260,7 @@ handoff:
 	  handoff=build/$$level/handoff; \
 	  for corner in slow:SS fast:FF typical:TT; do \
 	    $(STAGE) $$level handoff_$${corner%%:*} --inputs build/$$level/6_final.odb build/$$level/6_final.spef \
-	      flow/load.tcl flow/$$level/level.tcl flow/views.tcl \
+	      flow/load.tcl flow/$$level/level.tcl flow/views.tcl flow/clock_tree_paths.tcl \
 	      --outputs $$handoff/$${level}_$${corner%%:*}.lib -- \
 	      env LEVEL=$$level VIEW_SOURCE=6_final.odb VIEW_CORNER=$${corner%%:*} CORNER=$${corner##*:} $(OPENROAD) flow/views.tcl || exit 1; \
 	    cp build/$$level/6_final.spef $$handoff/$${level}_$${corner%%:*}.spef || exit 1; \

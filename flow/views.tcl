@@ -39,7 +39,22 @@ if {$routed} {
   estimate_parasitics -placement
 }
 
-write_timing_model -library_name ${design}_$::env(VIEW_CORNER) $views/${design}_$::env(VIEW_CORNER).lib
+set view $views/${design}_$::env(VIEW_CORNER).lib
+write_timing_model -library_name ${design}_$::env(VIEW_CORNER) $view
+
+# Give each clock pin the latency to its clocked sinks
+# The derates are unset first, because the model is made with them set
+# aside. A view that can't be mended is deleted, so that no stale clock
+# tree path is handed off.
+if {$routed} {
+  source flow/clock_tree_paths.tcl
+  unset_timing_derate
+  if {[catch {set_clock_tree_paths $view [clock_pins] [clock_latencies]} message]} {
+    file delete $view
+    error $message
+  }
+}
+
 if {$::env(VIEW_CORNER) eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
   if {$routed} {
