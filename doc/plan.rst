@@ -290,7 +290,10 @@ Clock         Tree                                       Insertion delay  Skew
 
 Insertion delay is measured late at the slow corner with derates, from the
 block's clock pin to each register or macro clock pin. The base tree of
-``core_clk`` is held to 450 ps measured that way. A scheduled offset of at
+``core_clk`` is held to 450 ps measured that way, split as at most 200 ps
+from the port to each partition's clock pin and at most 250 ps from that
+pin to the partition's registers and SRAM pins. The top's own registers
+are balanced to the partitions' registers. A scheduled offset of at
 most 120 ps adds 126 ps with the 5% late derate, which brings a sink to 576
 ps, within the 595 ps limit. A late offset is applied only where the sink's
 derated arrival stays within 595 ps. Skew limits leave scheduled offsets

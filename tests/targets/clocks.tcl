@@ -187,8 +187,10 @@ proc judge_clocks {core_skew} {
     } else {
       judge [expr {[lindex $worst 0] <= [dict get $limits core_insertion]}] \
         [format "%s insertion %.1f ps with offsets (at most %.0f)" $name [lindex $worst 0] [dict get $limits core_insertion]]
-      judge [expr {[lindex $base_worst 0] <= [dict get $limits core_base_insertion]}] \
-        [format "%s base tree insertion %.1f ps (at most %.0f)" $name [lindex $base_worst 0] [dict get $limits core_base_insertion]]
+      # Hold a partition's base tree to its 250 ps share of the 450 ps
+      set base_limit [dict get $limits [expr {$::level eq "voq_port" ? "core_base_partition" : "core_base_insertion"}]]
+      judge [expr {[lindex $base_worst 0] <= $base_limit}] \
+        [format "%s base tree insertion %.1f ps (at most %.0f)" $name [lindex $base_worst 0] $base_limit]
       judge [expr {$skew <= $core_skew}] \
         [format "%s skew %.1f ps, offsets aside (at most %.0f)" $name $skew $core_skew]
     }

@@ -6,7 +6,7 @@ set failures {}
 
 # Targets of the specification, in ps, um and percent
 set limits [dict create \
-  core_insertion 595.0 core_base_insertion 450.0 core_skew_partition 80.0 core_skew_hierarchy 100.0 \
+  core_insertion 595.0 core_base_insertion 450.0 core_base_partition 250.0 core_skew_partition 80.0 core_skew_hierarchy 100.0 \
   mac_insertion 350.0 mac_skew 80.0 offset 120.0 hold_share 10.0 slvt_share 28.0 channel 12.0]
 
 # Pick the level's latest database unless one is named
