@@ -123,12 +123,19 @@ AXI4-Lite                      ``cfg_clk``     900 ps, in and out          900 p
 ``scan_in``, ``scan_out``      each chain's    not timed, gated off        300 ps
                                clock
 ``scan_en``, ``test_mode``     ``core_clk``    held at 0                   held at 1
+raw resets                     its domain's    not clocked, bounded below  300 ps
+                               clock
 =============================  ==============  ==========================  ==========
 
 The constraints take a ``BUFx4_ASAP7_75t_L`` driver on every input and a
 load of 10 fF on every output, 4 fF on the memory ports' outputs in the
 functional mode. The raw resets are bounded to one core cycle (888.9 ps)
-from the pin to their synchronizers and carry no hold check.
+from the pin to their synchronizers and carry no hold check. In the shift
+mode ``test_mode`` takes each raw reset past its synchronizer to the flops
+of its domain. The tester holds the resets high while it shifts, and a
+change that it makes is timed like its other inputs, 300 ps after the clock
+of the reset's domain (``core_clk`` for ``core_rst_n``), within one 4000 ps
+cycle and with no hold check.
 
 Power
 -----
