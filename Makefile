@@ -185,8 +185,9 @@ top-final: top-route
 
 # Repair of the routed top on its extracted parasitics, as for the
 # partition, with the router stopped after its twelfth pass as in the final
-# stage
-TOP_ECO_ROUNDS ?= 6_3_fill:12
+# stage. A second round repairs the first round's extraction, where one
+# round left the free cache's allocation stage at -14.1 ps (route 13).
+TOP_ECO_ROUNDS ?= 6_3_fill:12 6_4_eco:12
 $(eval $(call eco,voq,top,TOP_LAYOUT,$(TOP_MACROS),$$(TOP_ECO_ROUNDS)))
 
 # Global-route usage at the top's notch corner
