@@ -113,6 +113,50 @@ foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_
 }
 puts "hold endpoints mended by a buffer at the pin: $mended"
 
+# Read the nets of the last route's markers
+# A net that the router left beside a marker is routed again from its guide,
+# which lets the router choose a new track and pin access for it.
+set marker_file $reports/[expr {$layout eq "6_3_fill" ? "8_route_drc.rpt" : "9_eco_drc.rpt"}]
+set marker_nets [dict create]
+set handle [open $marker_file]
+foreach {match name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  if {$net eq "NULL"} {
+    error "net $name of $marker_file is not in the layout"
+  }
+  dict set marker_nets [$net getName] $net
+}
+close $handle
+
+# Give a macro pin on a marker net a buffer of its own beside it
+# A write-data pin of the partition's FIFO macro 4 kept a short against the
+# macro's own obstruction through the final stage's 64 passes and the
+# repair route's, with its driver 108 um away and the wire coming down the
+# pin column. A buffer beside the pin enters it straight, while the old
+# driver keeps the long wire.
+dict for {name net} $marker_nets {
+  set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+  set pin [lindex $loads 0]
+  if {[llength $loads] != 1 || ![[[$pin getInst] getMaster] isBlock]} {
+    continue
+  }
+  set macro [$pin getInst]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set box [$macro getBBox]
+  if {abs($pin_x - [$box xMax]) < abs($pin_x - [$box xMin])} {
+    set x [expr {([$box xMax] + 1500) / 1e3}]
+  } else {
+    set x [expr {([$box xMin] - 2500) / 1e3}]
+  }
+  set pin_name [$macro getName]/[[$pin getMTerm] getName]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -buffer_name marker -net_name marker_net \
+    -load_pins [get_pins $pin_name] -location [list $x [expr {$pin_y / 1e3}]]
+  puts [format "marker net %s: %s on a buffer of its own at (%.1f, %.1f)" $name $pin_name $x [expr {$pin_y / 1e3}]]
+}
+
 # Legalize the new and resized cells around the unchanged ones
 set locked {}
 foreach inst [$block getInsts] {
@@ -154,23 +198,11 @@ foreach net [$block getNets] {
   }
 }
 
-# Add the nets of the last route's markers
-# A net that the router left beside a marker is routed again from its guide,
-# which lets the router choose a new track and pin access for it.
-set marker_file $reports/[expr {$layout eq "6_3_fill" ? "8_route_drc.rpt" : "9_eco_drc.rpt"}]
-set handle [open $marker_file]
-foreach {match name} [regexp -all -inline {net:(\S+)} [read $handle]] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    set net [$block findNet [string map {\\ {}} $name]]
-  }
-  if {$net eq "NULL"} {
-    error "net $name of $marker_file is not in the layout"
-  }
-  puts "marker net [$net getName] routed again"
-  dict set changed [$net getName] $net
+# Route the marker nets again
+dict for {name net} $marker_nets {
+  puts "marker net $name routed again"
+  dict set changed $name $net
 }
-close $handle
 
 # Remove the wires of the changed nets
 set destroyed 0
