@@ -158,24 +158,6 @@ endef
 PORT_ECO_ROUNDS ?= 6_3_fill:64
 $(eval $(call eco,voq_port,port,PORT_LAYOUT,fakeregfile_64x64 fakeram7_64x256,$$(PORT_ECO_ROUNDS)))
 
-# Route the nets of the repair's last router markers again
-# The step rewrites the repaired layout (6_4_eco and 6_final) and the
-# repair's marker report, so it runs only while that report has a marker.
-# LEVEL, target prefix, layout command, GDS macros
-define markers
-.PHONY: $(2)-markers
-$(2)-markers: $(2)-eco
-	@if grep -q "violation type" build/$(1)/reports/9_eco_drc.rpt; then \
-	  echo "$(1) markers: running, log in build/$(1)/logs/markers.log"; \
-	  $$($(3)) flow/markers.tcl > build/$(1)/logs/markers.log 2>&1 || { tail -30 build/$(1)/logs/markers.log; exit 1; }; \
-	  grep "router markers\|extracted" build/$(1)/logs/markers.log; \
-	  cp build/$(1)/6_4_eco.def build/$(1)/6_final.def && flow/gds.sh $(1) $(4) && \
-	  cp build/$(1)/6_final.gds build/$(1)/6_4_eco.gds && \
-	  cp build/$(1)/6_4_eco.odb build/$(1)/6_final.odb && cp build/$(1)/6_4_eco.spef build/$(1)/6_final.spef; \
-	fi
-endef
-$(eval $(call markers,voq_port,port,PORT_LAYOUT,fakeregfile_64x64 fakeram7_64x256))
-
 # Clock tree, routing and layout of the top, on the partition's views and
 # the routed partition's GDS
 .PHONY: top-cts top-route top-final
@@ -262,7 +244,7 @@ flat-timing:
 
 # The routed partition's views, which the top reads from its floorplan on
 .PHONY: port-handoff
-port-handoff: port-markers
+port-handoff: port-eco
 	$(MAKE) --no-print-directory handoff HANDOFF_LEVELS=voq_port
 
 # Hand-off views of each routed level: GDS, LEF, Liberty at SS, FF and TT
