@@ -14,12 +14,12 @@ for flavour in R L SL; do
   gds="$gds $kit/gds/asap7sc7p5t_28_${flavour}_220121a.gds"
 done
 
-# Take a kit macro's abstract, or a hardened level's abstract and layout
+# Take a kit macro's abstract, or a hardened level's routed abstract and layout
 for master in "$@"; do
   if [ -f $kit/lef/$master.lef ]; then
     lefs="$lefs $kit/lef/$master.lef"
   else
-    lefs="$lefs $(readlink -f build/$master/views/$master.lef)"
+    lefs="$lefs $(readlink -f build/$master/handoff/$master.lef)"
     gds="$gds $(readlink -f build/$master/6_final.gds)"
   fi
 done
