@@ -101,7 +101,7 @@ worst path at -62.3 ps, no longer fails. The worst setup path is the one
 the flow showed, the port input ``frm_ready`` into the beat flops.
 
 The clock pins over 60 ps at TT are sinks of the admit stage's scheduled
-offsets, whose last BUFx2 drives up to 42 registers. Route 11 had 13 pins
+offsets, whose last BUFx2 drives up to 28 registers. Route 11 had 13 pins
 over, at most 88.4 ps, on a leaf that the tree stage now splits. VSS drops
 1.026% at a clock buffer near the east edge, against 0.78% on route 11,
 and VDD 0.86%.
