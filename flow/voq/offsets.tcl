@@ -15,7 +15,10 @@
 set late_offsets {
   alloc {{u_enqueue/u_free_cache/alloc_stage_index*} 30.0}
 }
-set late_offset_cell BUFx2_ASAP7_75t_L
+# Drive the chains with SLVT cells
+# On route 13 the LVT BUFx2 at the end of the largest chain, with 22
+# registers, gave them 60.1 ps of clock slew at TT against 60 ps.
+set late_offset_cell BUFx2_ASAP7_75t_SL
 
 proc clock_pins_of {patterns} {
   set pins {}
