@@ -53,6 +53,9 @@ voq_port_route_10  56488c9  placement       +8        0.00      --    --        
 voq_port_route_10  56488c9  global route    -21       -0.15     -11   9         --      41,344  60.4%
 voq_port_route_11  bf3af65  global route    -30       -0.85     -1    0         --      39,939  59.5%
 voq_port_route_11  bf3af65  ECO route       -62       -2.99     +5    0         0       40,165  59.7%
+voq_port_route_12  cce0a17  placement       --        --        --    --        --      34,219  57.0%
+voq_port_route_12  17b97bc  global route    -29       -1.47     -9    0         --      39,899  59.6%
+voq_port_route_12  314413b  ECO route       -22       -0.28     +0    0         0       40,192  59.8%
 =================  =======  ==============  ========  ========  ====  ========  ======  ======  =====
 
 Runs without a commit tried a change that was not kept; their records say
@@ -91,6 +94,9 @@ after the stage's repairs, whose detailed route stood at 5 markers after
 pass 54 of 64 when it was stopped. Route 11 gives the same placement with
 clock tree 3's tree, at global route and after the post-route repair with
 its extracted parasitics.
+Route 12 gives the split register select from synthesis: its placement
+(the place stage's timing line was not kept), its global route after the
+stage's repairs, and its layout after the post-route repair, extracted.
 
 Top ``voq``
 -----------
@@ -136,6 +142,9 @@ voq_route_11      cd57f84  clock tree      -1        0          +14   --        
 voq_route_11      cd57f84  global route    -21       -0.08      +2    0         --     86,495   67.4%
 voq_route_11      cd57f84  ECO route       -36       -0.40      +7    0         0      87,840   67.5%
 voq_route_12      43afad9  global route    -26       -0.14      +10   0         --     87,827   67.5%
+voq_route_13      e21d740  clock tree      -7        -0.01      +14   --        --     87,822   67.5%
+voq_route_13      e21d740  global route    -6        -0.03      +9    0         --     88,089   67.6%
+voq_route_13      485d88a  ECO route       +10       0.00       +12   0         0      89,361   67.7%
 voq_scan_ports_1  f3104c1  placement       +7        0          --    --        --     74,375   66.6%
 voq_flat_1        8dbede8  flat timing     -1,449    -84.1      -118  --        --     --       --
 ================  =======  ==============  ========  =========  ====  ========  =====  =======  =====
@@ -195,6 +204,11 @@ tree stage, its global route and its repaired layout with sign-off's
 timing checks (setup and TNS at SS, hold at FF), and route
 12's the global route of the RTL with the register stage beside each
 partition.
+Route 13's rows give the late offsets on the allocation stage on route
+12's placement: the tree stage and the global route on the views of the
+partition's route 11, and the second post-route repair round on those of
+its route 12, with the flow's scan_en paths left out of the tree stage's
+figures as the stage summary gives them.
 Route 4's row gives the flow's figures at global route with ``scan_en``
 free (its worst path from other starts reads -296 ps), and no detailed route
 was run on it. The congestion picture at the notch's corner is
