@@ -11,8 +11,9 @@ embroider-voq*.
 
 The design is not signed off. Every figure below names the run record under
 ``runs/`` that produced it. The top's figures come from its routed and
-repaired layout of record voq_route_10, and the partition's from its routed
-layout of record voq_port_route_5, which the top merges. Every timing figure
+repaired layout of record voq_route_13, and the partition's from its routed
+layout of record voq_port_route_12, which the top merges, unless a figure
+names an older record. Every timing figure
 rests on the SRAM macros' typical-only views under a 10% derate, so it is an
 estimate.
 
@@ -63,34 +64,33 @@ Clocks
 ------
 
 The table gives the insertion delay from each clock pin to the block's
-registers and macro pins, early and late, as the hand-off Liberty carries it
-in its clock tree paths. ``make handoff`` wrote these views from the layouts
-of records voq_route_10 and voq_port_route_5.
+registers and macro pins, earliest to latest, as the hand-off Liberty
+carries it in its clock tree paths. Each routed view's paths are measured
+in the session that writes it, the partitions' own trees included, and
+carry no derate, so you add your own OCV. ``make handoff`` wrote these views
+from the layouts of records voq_route_13 and voq_port_route_12.
 
 ==================  =============  =============  ======================================
 Clock pin           SS, early to   FF, early to   Note
                     late (ps)      late (ps)
 ==================  =============  =============  ======================================
-``core_clk``        191.8 to       119.2 to       flat over both levels at SS:
-                    597.0          155.1          643.4 ps insertion, 152.5 ps skew
-``cfg_clk``         583.1 to       365.8 to       flat at SS: 644.7 ps
-                    608.8          379.6
-``mac_clk0`` to     21.5 to 22.7   13.6 to 14.6   one buffer at the top, then the
-``mac_clk3``                                      partition's own tree below
-partition           244.6 to       163.0 to       the partition's view alone
-``core_clk``        346.0          252.9
-partition           89.8 to 112.7  54.3 to 66.8   the partition's view alone
+``core_clk``        364.8 to       235.5 to       with derates at SS, flat: 595.1 ps
+                    551.2          371.2          insertion, 196.5 ps skew
+``cfg_clk``         507.1 to       309.5 to       balanced to the ``core_clk``
+                    534.9          326.7          registers that it exchanges data with
+``mac_clk0`` to     94.7 to 110.1  62.5 to 73.8   one buffer at the top, then the
+``mac_clk3``                                      partition's own tree
+partition           224.0 to       163.6 to       the partition's view alone
+``core_clk``        362.4          236.7
+partition           73.8 to 88.5   49.3 to 60.0   the partition's view alone
 ``mac_clk``
 ==================  =============  =============  ======================================
 
 The flat figures come from the target scripts on the routed top with its
-routed partitions (record voq_route_10). They are over the specification's
-595 ps of insertion and 100 ps of skew, and the MAC clocks pass flat.
-Note that the top's FF view understates ``core_clk``. Its latest clock tree
-path is 155.1 ps, close to the arrival at the partitions' clock pins, while
-the top's latest register reads 377.2 ps in a session of the FF corner on
-the same layout. Until the view is mended, take the FF insertion from that
-figure and not from the view when you check hold across the boundary.
+routed partitions (record voq_route_13), late at SS with derates. They are
+over the specification's 595 ps of insertion and 100 ps of skew, because
+the top's registers are balanced to the partitions' registers at about
+555 ps. The MAC clocks pass flat.
 
 Your clock tree must deliver these edges:
 
@@ -152,8 +152,8 @@ measured from the bumps: 2.0% for the top from the bumps to the partitions'
 pins and 1.0% for each partition from its pins. No share of it is left to
 the chip, so your package and bump drop must be budgeted on top of it. The
 top's own cells read 0.76% on VDD and on VSS (record voq_route_10), and the
-partition 1.07% on VDD and 1.39% on VSS (record voq_port_route_5), over
-its share.
+partition 0.86% on VDD and 1.026% on VSS (record voq_port_route_12), over
+its share on VSS.
 
 Resets
 ------
@@ -254,46 +254,39 @@ Offsets and hold buffers
 
 ``runs/offsets.rst`` lists every scheduled clock offset with its clock pin,
 size, the path that it serves, setup through the pin with and without it,
-hold at FF and the sink's arrival against 595 ps. On records voq_route_10
-and voq_port_route_5 neither level carries an offset.
+hold at FF and the sink's arrival against 595 ps. On records voq_route_13
+and voq_port_route_12 the top carries the ring macro's early offset and ten
+late offsets on the free cache's allocation stage, and the partition its
+admit stage's late offsets.
 
 ``runs/hold_buffers.rst`` gives the hold buffers by level and by class. On
-the same layouts they take 9.41% of the top's standard-cell area, 8.38% of
-the partition's and 8.75% flat, against under 10% at each level.
+the same layouts they take 8.71% of the top's standard-cell area, 7.16% of
+the partition's and 7.73% flat, against under 10% at each level.
 
 Open items
 ----------
 
 These misses stand in ``signoff/pending`` and in the README with their
-figures. The figures in the sections above come from route 10 and the
-partition's route 5, whose views the top was built on. Newer layouts exist
-for both levels (records voq_route_11, voq_route_12 and voq_port_route_11)
-and change the figures below, but their views have not been written into
-this guide yet.
+figures, from the top of record voq_route_13 over the partition of record
+voq_port_route_12, whose views and GDS the top merges.
 
 =============================  =================================================================
 Item                           Figure and record
 =============================  =================================================================
-top setup at SS                -36.1 ps in the flow on 5 endpoints inside the free cache
-                               (voq_route_11), -78.0 ps at sign-off on route 10
-top slew                       1 pin over 320 ps in the flow (voq_route_11)
-flat timing                    -226.8 ps at SS on the register bus into partition 3, -2.4 ps
-                               of hold at FF (voq_route_10); the register stage beside each
-                               partition is in the RTL, and its layout (voq_route_12) had
-                               not finished routing
-``core_clk`` insertion, skew   599.7 ps at the top's own sinks (voq_route_11), 643.4 ps and
-                               152.5 ps flat on route 10, ``cfg_clk`` 644.7 ps
-scheduled offset               the ring macro's early offset measures 125.1 ps against 120 ps
-                               (voq_route_11); the flow now aims it at 80 ps
-top IR drop                    the sign-off check reads 2.13% and 2.64% at one node per
-                               partition, a tool item, while the top's own cells read 0.76%
-partition setup at SS          -62.3 ps in the flow on the register read into the admit
-                               stage's read register (voq_port_route_11)
-partition base tree            299.9 ps from the clock pin against 250 ps (voq_port_cts_3)
-partition clock slew           88.4 ps at TT against 60 ps on 13 clock pins
-                               (voq_port_route_11)
-partition level in top's run   the merged partition's own run is open, so the top's level
-                               check is open
-top's FF view                  ``core_clk`` clock tree path 155.1 ps against 377.2 ps at the
-                               latest register in an FF session (voq_route_10 layout)
+partition setup at SS          -31.9 ps at sign-off on the input ``frm_ready`` into the beat
+                               flops' enables (voq_port_route_12)
+partition clock slew           108.4 ps at TT against 60 ps on 262 clock pins behind the admit
+                               stage's scheduled offsets (voq_port_route_12)
+partition VSS drop             1.026% against 1.0% near the east edge (voq_port_route_12)
+partition base tree, offsets   352.2 ps from the clock pin against 250 ps; seven offsets of 124
+                               to 132 ps against 120 ps (voq_port_route_12)
+``core_clk`` across levels     595.1 ps insertion, 589.9 ps base tree, 196.5 ps skew
+                               (voq_route_13)
+top clock slew                 60.1 ps at TT against 60 ps on 7 pins of one late offset chain
+                               (voq_route_13)
+flat timing                    -6.8 ps at SS into partition 3's ``deq_number`` (voq_route_13)
+top IR drop                    the sign-off check reads one node for each partition, a tool
+                               item, while the top's own cells read 0.76% (voq_route_10)
+partition level in top's run   the merged partition's own run fails, so the top's level check
+                               cannot pass
 =============================  =================================================================
