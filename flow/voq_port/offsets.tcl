@@ -10,6 +10,11 @@ set offset_limit 110.0
 set offset_need 10.0
 set offset_gain 10.0
 
+# Drive the sinks from a stronger last cell
+# On route 12 the BUFx2 at a chain's end drove up to 28 registers, and 262
+# clock pins read up to 108.4 ps of slew at TT against 60 ps.
+set offset_last_cell BUFx4_ASAP7_75t_R
+
 # Latest arrival that an offset may reach, in ps
 # The top takes 200 ps of the 595 ps insertion down to the partition's pin.
 # The stage estimates clock wires on M5, which put the latest offset sink
@@ -130,13 +135,14 @@ dict for {leaf_name entries} $candidates {
 # sizes the others. A chain that would need less than one cell is left out.
 set db [ord::get_db]
 set master [$db findMaster $offset_cell]
+set last_master [$db findMaster $offset_last_cell]
 proc build_chain {label leaf pins count} {
-  global block master
+  global block master last_master
   lassign [[$leaf getFirstOutput] getAvgXY] found x y
   set iterms [lmap pin $pins {sta::sta_to_db_pin $pin}]
   set input_net $leaf
   for {set number 1} {$number <= $count} {incr number} {
-    set inst [odb::dbInst_create $block $master offset_${label}_$number]
+    set inst [odb::dbInst_create $block [expr {$number == $count ? $last_master : $master}] offset_${label}_$number]
     $inst setLocation [expr {int($x)}] [expr {int($y)}]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input_net
