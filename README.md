@@ -181,7 +181,8 @@ Open, each with its figure in `signoff/pending`:
   flops' enables, behind three hold buffers and a buffer that drives 66
   loads (record voq_port_route_12).
 - Partition clock slew at TT, 108.4 ps on 262 pins behind the admit
-  stage's offset chains, whose last BUFx2 drives up to 28 registers.
+  stage's offset chains, whose last BUFx2 drives up to 28 registers. The
+  chains now end on a BUFx4, and no layout has been routed with it.
 - Partition VSS drop, 1.026% against 1.0% at a clock buffer near the east
   edge.
 - Partition tree and offsets. The base tree takes 352.2 ps routed against
