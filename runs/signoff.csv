@@ -1,22 +1,22 @@
 name,figure,value
-voq,bench_cycles,15323
+voq,bench_cycles,15749
 voq,bench_grant_to_read_max_cycles,3
-voq,bench_mem_read_frames_per_cycle,0.5016
+voq,bench_mem_read_frames_per_cycle,0.5003
 voq,bench_mem_write_frames_per_cycle,0.5
 voq,bench_port_cells_per_mac_cycle,1
-voq,cell_area_um2,12071.9
+voq,cell_area_um2,12209.5
 voq,core_area_um2,149283
 voq,die_area_um2,150958
-voq,excepted_endpoints,3804
+voq,excepted_endpoints,3822
 voq,exceptions,6
-voq,hold_slack_ns,-0.004439
+voq,hold_slack_ns,0.011929
 voq,max_delays_ns,7.33335
 voq,period_ns,0.8889
-voq,power_mw,291.323
-voq,setup_slack_ns,-0.077959
-voq,synth_cells,68836
-voq,timed_endpoints,53330
-voq,wire_length_um,1.15165e+06
+voq,power_mw,283.666
+voq,setup_slack_ns,0.004628
+voq,synth_cells,69778
+voq,timed_endpoints,54562
+voq,wire_length_um,1.13751e+06
 voq_port,bench_cycles,15749
 voq_port,bench_grant_to_read_max_cycles,3
 voq_port,bench_mem_read_frames_per_cycle,0.5003

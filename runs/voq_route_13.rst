@@ -72,6 +72,30 @@ the slew limit, and the routing rules pass. The 7
 clock pins at 60.1 ps are offset_alloc0's registers, so the chains are now
 built of SLVT BUFx2 (commit after this record's run).
 
+Whole sign-off run
+------------------
+
+``signoff run signoff/voq.toml --record`` at commit e5543bc, with the
+partition's run of record voq_port_route_12 under ``build/signoff``, passes
+23 checks, DRC, LVS, routing, equivalence, bench, coverage, mutants,
+gate-level runs, crossings and power among them, and ends::
+
+   FAIL  macros    fail lef/voq_port: 12 differences from the LEF that the layout was made with
+   FAIL  electrical   (only: nothing fails under the pending row voq:electrical)
+   FAIL  slack        (only: nothing fails under the pending row voq:slack)
+   FAIL  clocks    fail slew/func/TT: 60.123 ps (at most 60), 7 of 11812 pins over
+   OPEN  ir        fail drop/VDD: 2.0529 % (at most 2), 14.4 mV at u_port3; fail drop/VSS: 2.5446 % at u_port0
+   OPEN  levels    fail voq_port: build/signoff/voq_port/report.json says FAIL
+   SIGNOFF FAIL voq (not signed off): 23 passed; failed: macros, slack, clocks, electrical; open: ir, levels
+
+The slack and electrical rows of ``signoff/pending`` are removed, since
+nothing fails under them. The macros check compares the partition abstract
+that the layout carries, route 11's, with route 12's hand-off LEF: the
+whole-block obstructions on M1 to M6 and the implant layers end 0.28 um
+lower in route 12's, so the top keeps more clear than it needs. The IR
+check still draws each partition's power into one node, as on routes 6 to
+10, and stays a tool item. The run's figures are in ``runs/signoff.csv``.
+
 Targets and flat timing
 -----------------------
 

@@ -26,10 +26,12 @@ the input `frm_ready`, clock slew at TT behind its scheduled offsets, and
 its VSS drop by 0.026 points. The top of record voq_route_13, built over
 that partition, meets setup at SS, hold at FF and the slew limit in
 sign-off's timing checks and misses clock slew at TT by 0.1 ps on 7 pins.
-Its level check cannot pass while the partition's run fails, and its IR
-check stays a tool item. Flat timing over both levels reads -6.8 ps at SS,
-from -172.8 ps. `runs/signoff.csv` holds the partition's recorded run of
-route 12 and the top's of route 10.
+Its whole run passes 23 checks, DRC and LVS among them. Its level check
+cannot pass while the partition's run fails, its layout carries the
+partition abstract of route 11 (0.28 um taller than route 12's), and its
+IR check stays a tool item. Flat timing over both levels reads -6.8 ps at
+SS, from -172.8 ps. `runs/signoff.csv` holds the recorded runs of the
+partition's route 12 and the top's route 13.
 
 ## Targets and results
 
@@ -57,8 +59,8 @@ are estimates. "Flow" marks the flow's own timing of an extracted layout,
 | fill-count loop | one cycle | +8.3 ps routed, from -27.0 ps on route 11 | `make targets` on voq_port_route_12 |
 | mac_clk insertion and skew | at most 350 ps and 80 ps | 100.5 and 10.7 ps in the partition, 119.5 and 14.7 ps across both levels, routed | `make targets` on voq_port_route_12 and voq_route_13 |
 | top trunk to each partition's clock pin | at most 200 ps | 163.6 to 179.6 ps extracted | voq_route_11, cd57f84 |
-| top setup, routed | 0 ps | met at sign-off's timing checks, +10.3 ps in the flow, from -36.1 ps on route 11 | voq_route_13, e5543bc; voq_route_11 |
-| top hold, routed | 0 ps at FF | met at sign-off's timing checks, +11.9 ps in the flow | voq_route_13 |
+| top setup, routed | 0 ps | +4.6 ps at sign-off, +10.3 ps in the flow, from -36.1 ps on route 11 | voq_route_13, e5543bc; voq_route_11 |
+| top hold, routed | 0 ps at FF | +11.9 ps at sign-off | voq_route_13 |
 | top global and detailed route | no overflow, no marker | no edge over, no marker, routing rules pass at sign-off | voq_route_13 |
 | top slew and clock slew | 320 ps, and sign-off's 60 ps at clock pins | no pin over 320 ps at sign-off; 7 clock pins at 60.1 ps at TT behind one late offset (**miss**) | voq_route_13 |
 | scheduled offsets | at most 120 ps each, arrival at most 595 ps | the top's ring-macro offset 104.3 ps early and its ten allocation-stage offsets 24 to 52 ps, one sink arriving at 595.1 ps (**miss**); seven of the partition's chains measure 124 to 132 ps, with arrivals up to 613.6 ps with the top's 200 ps (**miss**), `runs/offsets.rst` | `make targets` on voq_route_13 and voq_port_route_12 |
@@ -68,7 +70,7 @@ are estimates. "Flow" marks the flow's own timing of an extracted layout,
 | hold buffers | under 10% of cell area at each level | top 8.71%, partition 7.16%, flat 7.73% (census) | voq_route_13; voq_port_route_12 |
 | SLVT share | at most 28% of cells | top 22.9%, partition 13.8% | voq_route_13; voq_port_route_12 |
 | static IR drop | partition 1.0%, top 2.0% | partition 0.86% on VDD and 1.026% on VSS at sign-off (**miss**, 0.78% on route 11); the top's cells 0.76%, and the check's one-node figure for the partitions is a tool item | voq_port_route_12; voq_route_10 |
-| DRC, LVS, routing rules | clean | clean in the partition's run of route 12 and the top's of route 10 | voq_port_route_12; voq_route_10 |
+| DRC, LVS, routing rules | clean | clean in the partition's run of route 12 and the top's of route 13 | voq_port_route_12; voq_route_13 |
 | mutants | sign-off bars 85% and 70% | partition 28 of 30 and 20 of 20, top 28 of 30 and 19 of 20; the six survivors that no port shows are proved equivalent (`make mutant-proofs`, 6 of 6) | a1ff825; 3e6a743 |
 | line and branch coverage | at least 90% each | pass at both levels | a1ff825 (partition), de14f41 (top) |
 | scan chains | every flop on a chain of one clock | 24 chains with the partitions', 33,056 flops, shift simulation passes | `make scan-check LEVEL=voq` on voq_route_8 |
