@@ -151,7 +151,7 @@ The static IR-drop limit of 3% a rail is taken entirely inside the block,
 measured from the bumps: 2.0% for the top from the bumps to the partitions'
 pins and 1.0% for each partition from its pins. No share of it is left to
 the chip, so your package and bump drop must be budgeted on top of it. The
-top's own cells read 0.76% on VDD and on VSS (record voq_route_10), and the
+top's own cells read 0.74% on VDD and 0.77% on VSS (record voq_route_13), and the
 partition 0.86% on VDD and 1.026% on VSS (record voq_port_route_12), over
 its share on VSS.
 
@@ -286,7 +286,7 @@ top clock slew                 60.1 ps at TT against 60 ps on 7 pins of one late
                                (voq_route_13)
 flat timing                    -6.8 ps at SS into partition 3's ``deq_number`` (voq_route_13)
 top IR drop                    the sign-off check reads one node for each partition, a tool
-                               item, while the top's own cells read 0.76% (voq_route_10)
+                               item, while the top's own cells read 0.74% and 0.77% (voq_route_13)
 partition level in top's run   the merged partition's own run fails, so the top's level check
                                cannot pass
 =============================  =================================================================

@@ -94,7 +94,9 @@ that the layout carries, route 11's, with route 12's hand-off LEF: the
 whole-block obstructions on M1 to M6 and the implant layers end 0.28 um
 lower in route 12's, so the top keeps more clear than it needs. The IR
 check still draws each partition's power into one node, as on routes 6 to
-10, and stays a tool item. The run's figures are in ``runs/signoff.csv``.
+10, and stays a tool item. On the check's node voltages the top's own
+cells drop 0.74% on VDD and 0.77% on VSS (``tests/targets/ir_split.tcl``).
+The run's figures are in ``runs/signoff.csv``.
 
 Targets and flat timing
 -----------------------

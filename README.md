@@ -69,7 +69,7 @@ are estimates. "Flow" marks the flow's own timing of an extracted layout,
 | flat timing across the hierarchy | setup at SS and hold at FF met flat | -6.8 ps at SS into partition 3's `deq_number` (**miss**, -172.8 ps on the register bus on route 11), hold +0.1 ps, no unconstrained endpoint in either mode | `make flat-timing` on voq_route_13 |
 | hold buffers | under 10% of cell area at each level | top 8.71%, partition 7.16%, flat 7.73% (census) | voq_route_13; voq_port_route_12 |
 | SLVT share | at most 28% of cells | top 22.9%, partition 13.8% | voq_route_13; voq_port_route_12 |
-| static IR drop | partition 1.0%, top 2.0% | partition 0.86% on VDD and 1.026% on VSS at sign-off (**miss**, 0.78% on route 11); the top's cells 0.76%, and the check's one-node figure for the partitions is a tool item | voq_port_route_12; voq_route_10 |
+| static IR drop | partition 1.0%, top 2.0% | partition 0.86% on VDD and 1.026% on VSS at sign-off (**miss**, 0.78% on route 11); the top's cells 0.74% and 0.77% on the check's node voltages, and the check's one-node figure for the partitions is a tool item | voq_port_route_12; voq_route_13 |
 | DRC, LVS, routing rules | clean | clean in the partition's run of route 12 and the top's of route 13 | voq_port_route_12; voq_route_13 |
 | mutants | sign-off bars 85% and 70% | partition 28 of 30 and 20 of 20, top 28 of 30 and 19 of 20; the six survivors that no port shows are proved equivalent (`make mutant-proofs`, 6 of 6) | a1ff825; 3e6a743 |
 | line and branch coverage | at least 90% each | pass at both levels | a1ff825 (partition), de14f41 (top) |
@@ -206,7 +206,7 @@ Open, each with its figure in `signoff/pending`:
   its M6 pin straps and reads a figure there that stands for no pin of the
   partition, so the item is open as a tool item, and `make targets
   LEVEL=voq` (ir_split) judges the top's own cells on the check's node
-  voltages instead (0.76% on route 10).
+  voltages instead (0.74% on VDD and 0.77% on VSS on route 13).
 - The FIFO pointers leave Gray code for one MAC cycle around a core reset.
   *Queue protocol* argues that no cell is lost or repeated there. No bench
   can show it, since the bench's synchronizers never resolve a changing
