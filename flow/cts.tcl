@@ -233,6 +233,18 @@ foreach clock_net $clock_nets {
   puts "$clock_net: $moved registers moved to a nearer leaf buffer"
 }
 
+# Return the middle of a list of pins, in um
+proc pins_middle {pins} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $pins] / 1e3}] [expr {$sum_y / [llength $pins] / 1e3}]]
+}
+
 # Give the far registers that no leaf buffer is near a leaf buffer of
 # their own, at the same depth as the leaf that they leave
 # The eight admit-stage registers above stand beside the FIFO macros, with
@@ -241,14 +253,7 @@ foreach clock_net $clock_nets {
 if {[info exists far_sinks]} {
   set split 0
   dict for {leaf pins} $far_sinks {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach pin $pins {
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    set place [list [expr {$sum_x / [llength $pins] / 1e3}] [expr {$sum_y / [llength $pins] / 1e3}]]
+    set place [pins_middle $pins]
     set leaf_input [lindex [lmap term [$leaf getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
     insert_buffer -buffer_cell $clock_buffer -buffer_name clkbuf_split_$split -load_pins $pins -location $place
     set buffer [[[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput] getInst]

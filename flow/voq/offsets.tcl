@@ -50,14 +50,7 @@ dict for {label spec} $late_offsets {
   set index 0
   dict for {net_name group} $groups {
     set before [mean_arrival $group]
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach pin $group {
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    set place [list [expr {$sum_x / [llength $group] / 1e3}] [expr {$sum_y / [llength $group] / 1e3}]]
+    set place [pins_middle $group]
 
     # Add cells ahead of the sinks until the aim is within half a cell
     set cells {}
