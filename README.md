@@ -47,7 +47,7 @@ are estimates. "Flow" marks the flow's own timing of an extracted layout,
 | memory read rate, 64 queues at R_max | at least 0.5 frames per cycle | 0.5003 | bench `workload`, 3e6a743 |
 | grant to read request | at most 7 core cycles | 3 | bench `workload`, 3e6a743 |
 | partition cells | at most 48,000 at synthesis | 33,583 at synthesis, 40,192 routed | voq_port_route_12, cce0a17 |
-| top cells | at most 124,000 at synthesis | 69,778 at synthesis, 61,199 counted by sign-off on route 10 | voq_route_12, 26977fd; voq_route_10 |
+| top cells | at most 124,000 at synthesis | 69,778 at synthesis, 62,265 counted by sign-off without buffers and ties, 89,361 placed, 182,241 over all levels | voq_route_12, 26977fd; voq_route_13 |
 | outlines | partition at most 19,400 um2, top at most 151,000 um2 | 19,382 um2 and 150,958 um2, fixed in the floorplan scripts | 21ad486 |
 | partition setup, routed | 0 ps | -31.9 ps at sign-off (**miss**, 45 endpoints) on the input `frm_ready` into the beat flops; the register read, -62.3 ps on route 11, passes after its select was split at a register | voq_port_route_12, a1ff825; voq_port_route_11 |
 | partition hold, routed | 0 ps at FF | +0.09 ps at sign-off | voq_port_route_12 |
