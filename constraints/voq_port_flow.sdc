@@ -8,6 +8,14 @@ set_clock_uncertainty -setup 25 [get_clocks core_clk]
 set_clock_uncertainty -setup 70 [get_clocks mac_clk]
 set_clock_uncertainty -hold 10 [all_clocks]
 
+# Split wide nets into local trees
+# On the extracted layout of route 12, frm_ready's beat select reached its
+# flops through a BUFx16f with 66 loads, whose M2 wire added 87 ps and 264
+# ps of slew at its far pin, and set the worst setup path at -31.9 ps. The
+# placement estimate did not show it, so placement's repair splits every
+# net of over 24 loads, and the later repairs keep that limit.
+set_max_fanout 24 [current_design]
+
 # test_mode is held still in every mode, and signoff times none of its
 # paths.
 set_false_path -from [get_ports test_mode]
