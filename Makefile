@@ -102,7 +102,7 @@ PORT_LAYOUT_TCL = $(filter-out flow/load.tcl,$(port_TCL)) flow/corners.tcl flow/
 PORT_LAYOUT = env LEVEL=voq_port DONT_USE="$(DONT_USE)" $(OPENROAD)
 
 port-cts: port-place
-	$(STAGE) voq_port cts --inputs build/voq_port/5_place.odb $(PORT_LAYOUT_TCL) flow/cts.tcl flow/voq_port/cts.tcl flow/voq_port/offsets.tcl \
+	$(STAGE) voq_port cts --inputs build/voq_port/5_place.odb $(PORT_LAYOUT_TCL) flow/cts.tcl flow/voq_port/cts.tcl flow/voq_port/trunk.tcl flow/voq_port/offsets.tcl \
 	  --outputs build/voq_port/6_1_cts.odb $(SDC_FAULTS) -- $(PORT_LAYOUT) flow/cts.tcl
 	@cat build/voq_port/reports/6_cts_summary.txt
 

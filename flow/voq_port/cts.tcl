@@ -12,3 +12,7 @@ set clock_buffer BUFx12_ASAP7_75t_SL
 # and the tree takes 226 buffers instead of 478. At 60 um one leaf's net
 # of 66 um took 61 ps of wire at global route, which set the skew.
 set tree_options {-sink_clustering_size 30 -sink_clustering_max_diameter 40}
+
+# Feed the leaf buffers from a trunk at the clock pin
+source flow/voq_port/trunk.tcl
+set clock_steps {after_tree {build_trunk}}
