@@ -33,15 +33,31 @@ proc outside_macros {x y} {
   return [list $x $y]
 }
 
-# Return the point at distance um from a start toward an end, x first
-proc toward {start end distance} {
-  lassign $start x y
+# Return the point at distance um from a start toward an end
+# The step goes along x first, or along y first where that point stands
+# nearer the middle of the loads that the buffer there will drive.
+proc toward {start end distance middle} {
+  lassign $start start_x start_y
   lassign $end end_x end_y
-  set step_x [expr {min(abs($end_x - $x), $distance)}]
-  set x [expr {$x + ($end_x > $x ? $step_x : -$step_x)}]
-  set step_y [expr {min(abs($end_y - $y), $distance - $step_x)}]
-  set y [expr {$y + ($end_y > $y ? $step_y : -$step_y)}]
-  return [list $x $y]
+  set points {}
+  foreach order {xy yx} {
+    set x $start_x
+    set y $start_y
+    set left $distance
+    foreach axis [split $order {}] {
+      if {$axis eq "x"} {
+        set step [expr {min(abs($end_x - $x), $left)}]
+        set x [expr {$x + ($end_x > $x ? $step : -$step)}]
+      } else {
+        set step [expr {min(abs($end_y - $y), $left)}]
+        set y [expr {$y + ($end_y > $y ? $step : -$step)}]
+      }
+      set left [expr {$left - $step}]
+    }
+    set point [outside_macros $x $y]
+    lappend points [list [distance $point $middle] {*}$point]
+  }
+  return [lrange [lindex [lsort -real -index 0 $points] 0] 1 2]
 }
 
 # Split loads in two across the longer side of their box
@@ -115,7 +131,7 @@ proc drive_loads {loads start levels} {
       }
     }
     set length [distance $start $target]
-    set place [outside_macros {*}[toward $start $target [expr {$length / $levels}]]]
+    set place [toward $start $target [expr {$length / $levels}] [loads_middle $half]]
     set name clkbuf_trunk_$trunk_count
     incr trunk_count
     insert_buffer -buffer_cell $trunk_cell -buffer_name $name -load_pins [lmap load $half {lindex $load 0}] -location $place
