@@ -3,9 +3,12 @@
 # Trunk settings
 # The leaf buffers are fed from the core_clk pin through trunk_levels
 # buffers on every path, so each path has as many buffers as the tree
-# builder's own.
+# builder's own. The last level drives 6 to 17 leaves. In run record
+# voq_port clock tree 4 a BUFx16f there took 3 ps off the far path, and a
+# BUFx24 added 4 ps.
 set trunk_levels 4
 set trunk_cell BUFx12_ASAP7_75t_SL
+set trunk_last_cell BUFx16f_ASAP7_75t_SL
 
 # Delay cell ahead of the early groups, and its delay in ps
 set trunk_delay_cell BUFx12_ASAP7_75t_SL
@@ -118,7 +121,7 @@ proc distance {from to} {
 # even share of that distance, so the last level stands at the middle of
 # its loads and the wires of the far paths come out alike.
 proc drive_loads {loads start levels} {
-  global trunk_cell trunk_count trunk_last
+  global trunk_cell trunk_last_cell trunk_count trunk_last
   if {$levels == 0} {
     return
   }
@@ -134,7 +137,7 @@ proc drive_loads {loads start levels} {
     set place [toward $start $target [expr {$length / $levels}] [loads_middle $half]]
     set name clkbuf_trunk_$trunk_count
     incr trunk_count
-    insert_buffer -buffer_cell $trunk_cell -buffer_name $name -load_pins [lmap load $half {lindex $load 0}] -location $place
+    insert_buffer -buffer_cell [expr {$levels == 1 ? $trunk_last_cell : $trunk_cell}] -buffer_name $name -load_pins [lmap load $half {lindex $load 0}] -location $place
     set buffer [[[[sta::sta_to_db_pin [lindex $half 0 0]] getNet] getFirstOutput] getInst]
     puts [format "%s at (%.1f, %.1f) drives %d loads, %.1f um from its driver to its farthest group" \
       [$buffer getName] {*}$place [llength $half] $length]
