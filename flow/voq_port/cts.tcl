@@ -10,7 +10,8 @@ set clock_buffer BUFx12_ASAP7_75t_SL
 # The tree builder's own choice (20 sinks within 50 um) gave about 400
 # leaves of 13 sinks. With 30 there are about 180 leaves at the same depth,
 # and the tree takes 226 buffers instead of 478. At 60 um one leaf's net
-# of 66 um took 61 ps of wire at global route, which set the skew.
+# of 66 um took 61 ps of wire at global route, which set the skew. The
+# constraints' fanout limit of 24 now caps the clusters at 24 sinks.
 set tree_options {-sink_clustering_size 30 -sink_clustering_max_diameter 40}
 
 # Feed the leaf buffers from a trunk at the clock pin
