@@ -3,7 +3,7 @@
 # Trunk settings
 # The leaf buffers are fed from the core_clk pin through trunk_levels
 # buffers on every path, so each path has as many buffers as the tree
-# builder's own. The last level drives 6 to 17 leaves. In run record
+# builder's own. The last level drives 6 to 28 leaves. In run record
 # voq_port clock tree 4 a BUFx16f there took 3 ps off the far path, and a
 # BUFx24 added 4 ps.
 set trunk_levels 4
@@ -17,16 +17,23 @@ set trunk_delay 26.0
 # Return a point in um moved out of any macro, with a margin
 # Trunk buffers that land on a bank would be legalized to its far edge.
 proc outside_macros {x y} {
+  global trunk_macros
   set margin 2.0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
+  if {![info exists trunk_macros]} {
+    set trunk_macros {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend trunk_macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
     }
-    set box [$inst getBBox]
-    set left [expr {[$box xMin] / 1e3 - $margin}]
-    set right [expr {[$box xMax] / 1e3 + $margin}]
-    set bottom [expr {[$box yMin] / 1e3 - $margin}]
-    set top [expr {[$box yMax] / 1e3 + $margin}]
+  }
+  foreach box $trunk_macros {
+    lassign [lmap edge $box {expr {$edge / 1e3}}] left bottom right top
+    set left [expr {$left - $margin}]
+    set bottom [expr {$bottom - $margin}]
+    set right [expr {$right + $margin}]
+    set top [expr {$top + $margin}]
     if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
       set moves [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
         [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
