@@ -10,11 +10,12 @@ builder buffers and its leaf.
 
 Every tree here was built by ``make port-cts THREADS=2`` on the placed
 database of commit 628d535, so only the tree stage differs. The tree of
-commit 628d535 is the one before, and the tree of commit efdecdc the one
-after. Both were also taken through the global route stage, the tree
-after by ``make port-route THREADS=2`` and the tree before by the stage's
-own script (``flow/route.tcl``, two threads) on its database. The figures come from four readings, all at SS with
-the constraints' derates:
+commit 628d535 is the one before, and the tree of commit efdecdc, which
+the later commits of this record leave unchanged, the one after. Both were
+also taken through the global route stage, the tree after by ``make
+port-route THREADS=2`` and the tree before by the stage's own script
+(``flow/route.tcl``, two threads) on its database. The figures come from
+four readings, all at SS with the constraints' derates:
 
 - the stage's own summary (``6_cts_summary.txt`` and
   ``7_global_route_summary.txt``), whose insertion and setup skew count
@@ -182,6 +183,8 @@ run  trunk                                              base ps  skew ps  M5 ps 
 11   8, BUFx16f at the last level (efdecdc, kept)       268.2    66.4     228.4  +1.5      +13.1    290
 12   8, BUFx24 at the last level                        272.2    69.5     231.4  +0.8      +13.1    290
 13   11, first level at a fifth of the far distance     269.4    75.7     227.6  +1.0      +12.4    290
+14   11, 3 levels                                       300.9    100.7    239.2  -0.6      +12.9    272
+15   11, BUFx16f at every level                         265.7    71.7     217.9  +0.3      +13.0    290
 ===  =================================================  =======  =======  =====  ========  =======  =============
 
 Run 1 kept the builder's 16 branch buffers, but the far west's branch
@@ -196,7 +199,18 @@ more in its buffer than the shorter segments saved. Inverters (runs 9
 and 10) need the large input of a strong cell at the far end of each
 segment, which the platform's figure punishes. Run 7 moved nothing
 because both halves leave the pin westward along the same rows, and
-run 13 traded a shorter first segment for longer later ones.
+run 13 traded a shorter first segment for longer later ones. Three levels
+(run 14) left 17 leaves of the far west on one buffer over a net of
+100 um.
+
+Run 15 read best at the tree stage, and was taken through the global
+route stage as well. There its base tree read 306.0 ps and its skew
+87.6 ps, against 287.2 and 59.3 ps for run 11, because the larger inputs
+of BUFx16f load each segment's far end, and the pin's net alone took
+50.9 ps (39.5 ps for run 11). Its route stage ended at -5.8 ps of setup
+and +5.5 ps of hold at FF, better than run 11's, but the tree was not
+kept, because its base tree and skew at global route are worse and the
+skew misses 80 ps there.
 
 Results
 -------
