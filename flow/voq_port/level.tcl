@@ -8,12 +8,13 @@ set sdc_files {constraints/voq_port_flow.sdc constraints/voq_port.sdc}
 set signal_layers {M2 M5}
 set scan_chains {core_clk {0 1 2} mac_clk {3}}
 
-# Keep cells off the strap columns and the channel mouth where the
-# detailed route stalls
+# Keep cells off the strap columns, the channel mouth where the detailed
+# route stalls and the rail ends east of the last bank
 set placement_steps {
   before_global {
     source flow/voq_port/place_straps.tcl
     source flow/voq_port/place_mouths.tcl
+    source flow/voq_port/place_stubs.tcl
   }
 }
 

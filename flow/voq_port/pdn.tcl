@@ -30,60 +30,20 @@ set core_left [expr {[[$block getCoreArea] xMin] / 1e3}]
 set strap_pitch 5.4
 set first [expr {floor(($fifo_left - $core_left) / $strap_pitch) * $strap_pitch + 0.3}]
 set count [expr {int(ceil(($fifo_right - $core_left - $first) / $strap_pitch)) + 1}]
-# Each added strap is kept to a span of height, given with its centre.
-set added_straps {}
+set extra_centres {}
 foreach shift {1.8 3.6} {
   add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch \
     -offset [expr {$first + $shift}] -number_of_straps $count
   for {set number 0} {$number < $count} {incr number} {
     set centre [expr {$core_left + $first + $shift + $number * $strap_pitch}]
-    foreach x [list $centre [expr {$centre + 0.192}]] {
-      lappend added_straps [list $x $fifo_bottom $fifo_top]
-    }
+    lappend extra_centres $centre [expr {$centre + 0.192}]
   }
 }
 puts [format "FIFO block %.2f to %.2f um: %d more M5 straps of each net" $fifo_left $fifo_right [expr {2 * $count}]]
 
-# Feed the west ends of the rows east of the last bank
-# These rows start past the bank's pin channel, whose core straps they
-# don't reach, so each rail ran 4.7 um from its first strap to a dead end.
-# On route 12 VSS dropped 1.026% there, against 1.0%, at a clock buffer at
-# the rails' west end (202.3, 55.6) um, and nowhere else over 0.8%. One
-# more pair on the 1.8 um grid of the FIFO block's straps lands 1.2 um
-# inside the rows and is kept to their height.
-set east_bank {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram7_64x256" && ($east_bank eq {} || [[$inst getBBox] xMax] > [$east_bank xMax])} {
-    set east_bank [$inst getBBox]
-  }
-}
-set strip_left 1e9
-set strip_bottom 1e9
-set strip_top 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box xMin] > [$east_bank xMax]} {
-    set strip_left [expr {min($strip_left, [$box xMin] / 1e3)}]
-    set strip_bottom [expr {min($strip_bottom, [$box yMin] / 1e3)}]
-    set strip_top [expr {max($strip_top, [$box yMax] / 1e3)}]
-  }
-}
-set step [expr {int(ceil(($strip_left + 0.2 - $core_left - 0.3) / 1.8))}]
-if {$step % 3 == 0} {
-  error "the east strip's added pair would fall on a core strap"
-}
-set offset [expr {0.3 + $step * 1.8}]
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $offset -number_of_straps 1
-set centre [expr {$core_left + $offset}]
-foreach x [list $centre [expr {$centre + 0.192}]] {
-  lappend added_straps [list $x $strip_bottom $strip_top]
-}
-puts [format "rows east of the last bank from %.3f um, %.2f to %.2f um high: a strap pair at %.2f um" \
-  $strip_left $strip_bottom $strip_top $centre]
-
 pdngen
 
-# Keep the added straps' vias to the rails inside their spans
+# Keep the added straps' vias to the rails inside the FIFO block
 # Each via stack, with its M3 and M4 pads, from M5 down to an M2 rail blocks M3 and M4 tracks, and
 # with the added straps over the whole core height the rows south of the
 # block, where the fill-count loop is placed, overflowed by 367 at global
@@ -100,11 +60,13 @@ foreach net_name {VDD VSS} {
       if {$layer ni {M2 M3 M4} || (![$box isVia] && $layer eq "M2")} {
         continue
       }
-      set x [expr {([$box xMin] + [$box xMax]) / 2e3}]
       set y [expr {([$box yMin] + [$box yMax]) / 2e3}]
-      foreach strap $added_straps {
-        lassign $strap centre low high
-        if {abs($x - $centre) < 0.01 && ($y < $low || $y > $high)} {
+      if {$y > $fifo_bottom && $y < $fifo_top} {
+        continue
+      }
+      set x [expr {([$box xMin] + [$box xMax]) / 2e3}]
+      foreach centre $extra_centres {
+        if {abs($x - $centre) < 0.01} {
           odb::dbSBox_destroy $box
           incr removed
           break
@@ -113,7 +75,7 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-puts "vias to the rails taken off the added straps outside their spans: $removed"
+puts "vias to the rails taken off the added straps outside the FIFO block: $removed"
 
 # Replace a strap by its pieces inside the given spans of height
 proc keep_spans {swire box spans} {
@@ -135,25 +97,24 @@ proc keep_spans {swire box spans} {
 # tracks from the admit stage's wires, most at the south mouth of FIFO
 # macro 4's pin channel, where the detailed route of placement 15 with its
 # strap strips kept its last markers.
-# The east strip's pair is cut to its rows' height in the same way.
+set fifo_low [expr {round($fifo_bottom * 1e3)}]
+set fifo_high [expr {round($fifo_top * 1e3)}]
 set cut 0
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
       set x [expr {([$box xMin] + [$box xMax]) / 2e3}]
-      set span {}
-      foreach strap $added_straps {
-        lassign $strap centre low high
+      set added 0
+      foreach centre $extra_centres {
         if {abs($x - $centre) < 0.01} {
-          set span [list [expr {round($low * 1e3)}] [expr {round($high * 1e3)}]]
+          set added 1
         }
       }
-      if {$span eq {}} {
+      if {!$added} {
         continue
       }
-      lassign $span low high
       if {[$box isVia]} {
-        if {[[[$box getBlockVia] getBottomLayer] getName] eq "M5" && ([$box yMin] < $low || [$box yMax] > $high)} {
+        if {[[[$box getBlockVia] getBottomLayer] getName] eq "M5" && ([$box yMin] < $fifo_low || [$box yMax] > $fifo_high)} {
           odb::dbSBox_destroy $box
         }
         continue
@@ -161,12 +122,12 @@ foreach net_name {VDD VSS} {
       if {[[$box getTechLayer] getName] ne "M5"} {
         continue
       }
-      keep_spans $swire $box [list $span]
+      keep_spans $swire $box [list [list $fifo_low $fifo_high]]
       incr cut
     }
   }
 }
-puts "added straps cut to their spans: $cut"
+puts "added straps cut to the FIFO block: $cut"
 
 # Take the straps out of the banks' pin channels
 # No row or macro pin lies under a strap between two banks, so there it
