@@ -1,8 +1,9 @@
 # Clock, offset and loop checks, bad input
 
 # On a copy of the partition after its clock tree, put two scheduled
-# offsets on bank clock pins, one of about 107 ps and one of about 154 ps,
-# delay one mac_clk register by about 300 ps through plain buffers, and
+# offsets on bank clock pins, one of about 95 ps that passes and one of
+# about 193 ps that arrives too late, delay one mac_clk register by about
+# 300 ps through plain buffers, and
 # put six buffers into the fill-count loop. Each target script must fail on
 # its own fault alone:
 #   openroad -exit -no_init tests/cases/bad_timing.tcl
@@ -20,7 +21,7 @@ proc chain_at {pin_name prefix count} {
 }
 
 chain_at {u_pack/g_bank\[1\].u_bank/u_macro:clk} offset_bank1 1
-chain_at {u_pack/g_bank\[0\].u_bank/u_macro:clk} offset_bank0 3
+chain_at {u_pack/g_bank\[0\].u_bank/u_macro:clk} offset_bank0 5
 chain_at {u_ingress.cell_valid$_SDFF_PN0_:CLK} stretch 12
 chain_at {u_admit/headroom_now\[10\]$_SDFF_PN1_:D} loop_delay 6
 

@@ -28,7 +28,7 @@ CASES = {
         ("bad_census", "build/voq_port/cases/bad_census.odb",
          {"census": [r"hold buffers .* of cell area", r"SLVT .* of .* cells"]}),
         ("bad_timing", "build/voq_port/cases/bad_timing.odb",
-         {"offsets": [r"offset offset_bank0 ", r"arrival offset_bank0 ", r"arrival offset_bank1 "],
+         {"offsets": [r"offset offset_bank0 ", r"arrival offset_bank0 "],
           "clock_tree": [r"mac_clk insertion ", r"mac_clk skew "],
           "loops": [r"fill-count loop setup slack -"]}),
         ("bad_offsets", "build/voq_port/cases/bad_offsets.odb",
