@@ -56,6 +56,16 @@ block_views
 
 read_db $input
 
+# Read a routed layout's extraction ahead of the constraints
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read. Picked on ideal wires, it
+# stood 23 ps from the extracted mean on the top's route 14, and the repair
+# left inputs at +8.3 ps that sign-off read at -15.3 ps.
+if {[info exists sdc_parasitics]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $sdc_parasitics
+  }
+}
 foreach sdc $sdc_files {
   read_sdc $sdc
 }

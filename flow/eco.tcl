@@ -5,6 +5,7 @@
 set layout [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "6_3_fill"}]
 set input build/$::env(LEVEL)/$layout.odb
 set ::clock_tree_built 1
+set sdc_parasitics build/$::env(LEVEL)/$layout.spef
 source flow/corners.tcl
 set block [ord::get_db_block]
 set reports $build/reports
