@@ -85,10 +85,7 @@ foreach corner {slow fast} {
 # The setup and slew margins cover what the estimate of a changed net
 # misses against its extraction after routing.
 repair_design -slew_margin 20 -cap_margin 10
-if {![info exists eco_setup_margin]} {
-  set eco_setup_margin 10
-}
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+repair_timing -setup -setup_margin 10 -repair_tns 100
 if {![info exists eco_hold_margin]} {
   set eco_hold_margin 5
 }

@@ -101,10 +101,3 @@ set eco_keep_wires 1
 # output of partition 3 into the dequeue scheduler, left at 5 ps or more
 # by the repair's estimate, read -10.2 ps at the slow corner at sign-off.
 set eco_hold_margin 15
-
-# Repair setup in the post-route repair with 25 ps of margin
-# Sign-off times the inputs from the register at the mean core_clk arrival
-# of its own session, and on route 14 it read fab_ready into the read
-# buffer's slots at -10.8 ps, where the repair's own timing left no path
-# from other starts below +0.4 ps.
-set eco_setup_margin 25
