@@ -1,0 +1,104 @@
+voq route 14: the top from its floorplan on the partition of route 12
+======================================================================
+
+This run built the top from its floorplan on the hand-off views of record
+voq_port_route_12, whose GDS it merges, so the partition abstract in the
+layout is the one that the partition hands off. The late offsets of the
+allocation stage are built of SLVT BUFx2 cells. The flow is that of commit
+d91b45d up to the second repair round, at eight threads, and the third
+round is that of commit 642a957, which gives the top a setup margin of
+25 ps in the post-route repair.
+
+Placement and tree
+------------------
+
+Placement gives 77,382 cells at 66.8% utilization, 26.0% SLVT, against
+77,294 on route 12. The tree stage moved 29 core_clk registers to a nearer
+leaf and balanced the top to the partition view's latency::
+
+   top registers 11710, mean late arrival at SS 360.1 ps, view insertion 362.4 ps
+   u_port0/core_clk on its own trunk, 3 repeaters, 0 delay buffers, late arrival 201.3 ps
+   u_port2/core_clk on its own trunk, 1 repeaters, 4 delay buffers, late arrival 194.4 ps
+   core_clk registers at the top at 557.8 ps after 8 delay buffers, partitions' registers at 549.2 ps
+   offset_alloc0: 16 registers on clknet_leaf_356_core_clk, 1 cells, 36.3 ps after 580.5 ps
+   core_clk: insertion 617.2 ps late at slow (earliest sink 347.6 ps early), setup skew 253.0 ps
+
+Seven chains of one SLVT BUFx2 carry the allocation stage's offsets, of
+21.6 to 36.3 ps at the tree stage, and the ring macro's early offset is
+aimed at 80 ps as on route 13.
+
+Route and repair
+----------------
+
+Global route left no edge over, at -9.5 ps of setup and +2.9 ps of hold.
+The final stage's router ended clean in 8 passes (45,581, 10,728, 8,984,
+482, 27, 5, 5 and 0 markers). The repair ran three rounds::
+
+   6_3_fill before the repair: setup -151.8 ps (a scan_en path of the flow's constraints), hold -23.8 ps, pins over limits 517
+   after the ECO route of 12 passes, extracted: setup -153.1 ps (scan_en; -39.7 ps from other starts), hold 5.2 ps
+   6_4_eco after the repair, changed nets estimated: setup 10.6 ps, hold 14.0 ps
+   after the ECO route of 12 passes, extracted: setup -0.8 ps (scan_en; +0.4 ps from other starts), hold 10.8 ps, cells 90075
+   third round, 25 ps margin: after the ECO route of 12 passes, extracted: setup 8.3 ps, hold 2.0 ps, pins over limits 0, cells 90109
+   router markers: 0
+
+The scan_en path is the flow's own 4 ns bound on the shift enable into
+partition 3's mac_clk flops, which sign-off times under its modes. The
+first two rounds ran at the flow's 10 ps margin. A whole sign-off run on
+that layout read -10.8 ps at SS from ``fab_ready`` into the read buffer's
+slots (258 endpoints), which the repair's own timing had left at +0.4 ps
+or more, so the third round ran with 25 ps. The repair's log of the first
+two rounds was overwritten by the third, and their lines above are those
+that the runs printed.
+
+Sign-off
+--------
+
+The whole run after the second round (``signoff run signoff/voq.toml
+--record`` with the flow of commit d91b45d, and the partition's run of
+record voq_port_route_12 under ``build/signoff``) passed 24 checks and
+read::
+
+   FAIL  slack    fail setup/func/SS: -0.01078 ns (at least 0), fab_ready to u_dequeue/u_read_buffer/slot[2][527]$_DFFE_PP_/D; 258 of 26040 endpoints miss
+   FAIL  clocks   fail pending/*: nothing fails under the pending row voq:clocks: remove the row
+   FAIL  macros   fail pending/*: nothing fails under the pending row voq:macros: remove the row
+
+The whole run after the third round, at commit 642a957, is the one in
+``runs/signoff.csv``::
+
+   PASS  drc, lvs, routing, equiv, bench, coverage, mutants, gatesim, crossings, power, electrical, corners and 12 more
+   FAIL  slack    fail setup/func/SS: -0.015281 ns (at least 0), mem_wr_ready to u_enqueue/u_write_arbiter/mem_wr_meta[10]$_SDFFCE_PP0P_/D; 8 of 26040 endpoints miss, by 0.04333 ns in all
+   FAIL  clocks   fail pending/*: nothing fails under the pending row voq:clocks: remove the row
+   FAIL  macros   fail pending/*: nothing fails under the pending row voq:macros: remove the row
+   OPEN  ir       fail drop/VDD: 2.0529 % (at most 2) at u_port3; fail drop/VSS: 2.5446 % at u_port0
+   OPEN  levels   fail voq_port: build/signoff/voq_port/report.json says FAIL
+   SIGNOFF FAIL voq (not signed off): 24 passed; failed: macros, slack, clocks; open: ir, levels
+
+Hold at FF passes at +10.8 ps. Clock slew passes at every corner with the
+SLVT chains, and the partition abstract in the layout matches the hand-off
+LEF, so the rows ``voq:clocks`` and ``voq:macros`` are removed. The IR
+check reads the same one-node figures as on route 13 and stays a tool
+item.
+
+The flow and sign-off disagree on inputs by about 23 ps. The port budgets
+count from the register nearest the mean core_clk arrival, which the
+constraints pick when they are read, and the repair read them before the
+extraction. A session of the repair's loading on this layout picked
+``u_dequeue/u_head_state/entry_cells[12][0]`` and read ``mem_wr_ready`` at
++8.32 ps; with the extraction read first it picked
+``u_dequeue/u_deq_sched/inflight[77]`` and read -14.86 ps, within 0.4 ps of
+sign-off. The repair now reads the extraction first (commit 13a91a9), and
+the 25 ps margin is taken out again. No layout has been repaired with it
+yet.
+
+Not run
+-------
+
+``make flat-timing`` on this layout over the partition of route 12 reads
+-22.3 ps at SS from the write arbiter's ``frm_ready[2]`` into partition 2's
+beat flops, the partition's own path of record voq_port_route_12, and
+-5.0 ps inside each partition alone on ``enq_number`` into ``stored``.
+Hold at FF reads +0.1 ps, and the shift mode passes. The target scripts
+(``make targets LEVEL=voq``) were not run on this layout, and the
+top's insertion, skew, offset and hold-buffer figures in the README remain
+those of route 13. The flow counts hold buffers at 9.13% of the top's cell
+area after the third round.
