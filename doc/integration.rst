@@ -11,7 +11,7 @@ embroider-voq*.
 
 The design is not signed off. Every figure below names the run record under
 ``runs/`` that produced it. The top's figures come from its routed and
-repaired layout of record voq_route_13, and the partition's from its routed
+repaired layout of record voq_route_14, and the partition's from its routed
 layout of record voq_port_route_12, which the top merges, unless a figure
 names an older record. Every timing figure
 rests on the SRAM macros' typical-only views under a 10% derate, so it is an
@@ -68,7 +68,7 @@ registers and macro pins, earliest to latest, as the hand-off Liberty
 carries it in its clock tree paths. Each routed view's paths are measured
 in the session that writes it, the partitions' own trees included, and
 carry no derate, so you add your own OCV. ``make handoff`` wrote these views
-from the layouts of records voq_route_13 and voq_port_route_12.
+from the layouts of records voq_route_14 and voq_port_route_12.
 
 ==================  =============  =============  ======================================
 Clock pin           SS, early to   FF, early to   Note
@@ -267,7 +267,7 @@ Open items
 ----------
 
 These misses stand in ``signoff/pending`` and in the README with their
-figures, from the top of record voq_route_13 over the partition of record
+figures, from the top of record voq_route_14 over the partition of record
 voq_port_route_12, whose views and GDS the top merges.
 
 =============================  =================================================================
@@ -282,9 +282,10 @@ partition base tree, offsets   352.2 ps from the clock pin against 250 ps; seven
                                to 132 ps against 120 ps (voq_port_route_12)
 ``core_clk`` across levels     595.1 ps insertion, 589.9 ps base tree, 196.5 ps skew
                                (voq_route_13)
-top clock slew                 60.1 ps at TT against 60 ps on 7 pins of one late offset chain
-                               (voq_route_13)
-flat timing                    -6.8 ps at SS into partition 3's ``deq_number`` (voq_route_13)
+top setup at SS               -15.3 ps at sign-off on the input ``mem_wr_ready`` into the write
+                               arbiter (voq_route_14)
+flat timing                    -22.3 ps at SS on ``frm_ready`` into partition 2's beat flops, the
+                               partition's own path (voq_route_14)
 top IR drop                    the sign-off check reads one node for each partition, a tool
                                item, while the top's own cells read 0.74% and 0.77% (voq_route_13)
 partition level in top's run   the merged partition's own run fails, so the top's level check

@@ -56,6 +56,10 @@ voq_port_route_11  bf3af65  ECO route       -62       -2.99     +5    0         
 voq_port_route_12  cce0a17  placement       --        --        --    --        --      34,219  57.0%
 voq_port_route_12  17b97bc  global route    -29       -1.47     -9    0         --      39,899  59.6%
 voq_port_route_12  314413b  ECO route       -22       -0.28     +0    0         0       40,192  59.8%
+voq_port_route_13  628d535  clock tree      +3        0.00      +13   --        --      39,809  59.4%
+voq_port_route_13  628d535  global route    -32       -0.08     -9    0         --      40,544  59.8%
+voq_port_route_13  49f7dda  clock tree      +2        0.00      +12   --        --      39,969  59.5%
+voq_port_route_13  49f7dda  global route    -22       -0.13     -12   0         --      40,757  60.0%
 =================  =======  ==============  ========  ========  ====  ========  ======  ======  =====
 
 Runs without a commit tried a change that was not kept; their records say
@@ -97,6 +101,11 @@ its extracted parasitics.
 Route 12 gives the split register select from synthesis: its placement
 (the place stage's timing line was not kept), its global route after the
 stage's repairs, and its layout after the post-route repair, extracted.
+Route 13 gives its two attempts at the tree stage and at global route
+after the stage's repairs, each with the fanout limit of 24: attempt A
+with a strap pair in the east strip, attempt B with the clock trunk and
+the strip's rail ends kept clear. Neither final stage had finished when the
+record was written.
 
 Top ``voq``
 -----------
@@ -145,6 +154,10 @@ voq_route_12      43afad9  global route    -26       -0.14      +10   0         
 voq_route_13      e21d740  clock tree      -7        -0.01      +14   --        --     87,822   67.5%
 voq_route_13      e21d740  global route    -6        -0.03      +9    0         --     88,089   67.6%
 voq_route_13      485d88a  ECO route       +10       0.00       +12   0         0      89,361   67.7%
+voq_route_14      d91b45d  clock tree      -11       -0.01      +12   --        --     88,036   67.5%
+voq_route_14      d91b45d  global route    -10       -0.06      +3    0         --     88,383   67.6%
+voq_route_14      d91b45d  ECO route       -11       -1.00      +11   0         0      90,075   67.7%
+voq_route_14      642a957  ECO route       -15       -0.04      +11   0         0      90,109   67.7%
 voq_scan_ports_1  f3104c1  placement       +7        0          --    --        --     74,375   66.6%
 voq_flat_1        8dbede8  flat timing     -1,449    -84.1      -118  --        --     --       --
 ================  =======  ==============  ========  =========  ====  ========  =====  =======  =====
@@ -221,3 +234,8 @@ Record voq_scan_ports_1 gives the first placement with the scan ports gated
 by ``test_mode``. Its stage stopped in its reports on a new check that
 counted the flow's own bound on the scan inputs, and its figures come from
 the reports run again on its saved database with the corrected check.
+Route 14's rows give the top built from its floorplan on the partition of
+route 12: the tree stage and the global route after its repairs from the
+flow's summaries, then the recorded sign-off runs after the second and
+the third repair round (setup and TNS at SS, hold at FF, the final stage's
+overflow and the router's markers).

@@ -12,8 +12,8 @@ macros and 32 queues per port.
 
 ![The routed top: four partitions on the west, the top's macros and cell density east of them, and the memory controller's notch in the northeast](runs/voq_routed.png)
 
-The picture shows the top's routed and repaired layout of route 13 (record
-voq_route_13), drawn by `make routed-image` with the filler left out, so
+The picture shows the top's routed and repaired layout of route 14 (record
+voq_route_14), drawn by `make routed-image` with the filler left out, so
 that the colours give the density of the top's own cells. `make images`
 draws both placed levels (`runs/voq_port_place.png`, `runs/voq_place.png`).
 
@@ -23,15 +23,14 @@ figure. The partition of record voq_port_route_12 passes 25 checks of its
 whole sign-off run, among them routing, DRC, LVS, equivalence, bench,
 coverage, mutants and gate-level runs, and misses setup by 31.9 ps at SS on
 the input `frm_ready`, clock slew at TT behind its scheduled offsets, and
-its VSS drop by 0.026 points. The top of record voq_route_13, built over
-that partition, meets setup at SS, hold at FF and the slew limit in
-sign-off's timing checks and misses clock slew at TT by 0.1 ps on 7 pins.
-Its whole run passes 23 checks, DRC and LVS among them. Its level check
-cannot pass while the partition's run fails, its layout carries the
-partition abstract of route 11 (0.28 um taller than route 12's), and its
-IR check stays a tool item. Flat timing over both levels reads -6.8 ps at
-SS, from -172.8 ps. `runs/signoff.csv` holds the recorded runs of the
-partition's route 12 and the top's route 13.
+its VSS drop by 0.026 points. The top of record voq_route_14, built from
+its floorplan over that partition, passes 24 checks of its whole run, DRC,
+LVS, clock slew, hold and the partition abstract among them, and misses
+setup by 15.3 ps at SS on the input `mem_wr_ready`. Its level check cannot
+pass while the partition's run fails, and its IR check stays a tool item.
+Flat timing over both levels reads -22.3 ps at SS on the partition's own
+`frm_ready` path. `runs/signoff.csv` holds the recorded runs of the
+partition's route 12 and the top's route 14.
 
 ## Targets and results
 
@@ -59,18 +58,18 @@ are estimates. "Flow" marks the flow's own timing of an extracted layout,
 | fill-count loop | one cycle | +8.3 ps routed, from -27.0 ps on route 11 | `make targets` on voq_port_route_12 |
 | mac_clk insertion and skew | at most 350 ps and 80 ps | 100.5 and 10.7 ps in the partition, 119.5 and 14.7 ps across both levels, routed | `make targets` on voq_port_route_12 and voq_route_13 |
 | top trunk to each partition's clock pin | at most 200 ps | 163.6 to 179.6 ps extracted | voq_route_11, cd57f84 |
-| top setup, routed | 0 ps | +4.6 ps at sign-off, +10.3 ps in the flow, from -36.1 ps on route 11 | voq_route_13, e5543bc; voq_route_11 |
-| top hold, routed | 0 ps at FF | +11.9 ps at sign-off | voq_route_13 |
-| top global and detailed route | no overflow, no marker | no edge over, no marker, routing rules pass at sign-off | voq_route_13 |
-| top slew and clock slew | 320 ps, and sign-off's 60 ps at clock pins | no pin over 320 ps at sign-off; 7 clock pins at 60.1 ps at TT behind one late offset (**miss**) | voq_route_13 |
+| top setup, routed | 0 ps | -15.3 ps at sign-off (**miss**, 8 endpoints) on the input `mem_wr_ready`, +8.3 ps in the flow, whose repair picked the inputs' reference register before reading the extraction; +4.6 ps at sign-off on route 13 | voq_route_14, 642a957; voq_route_13 |
+| top hold, routed | 0 ps at FF | +10.8 ps at sign-off | voq_route_14 |
+| top global and detailed route | no overflow, no marker | no edge over, no marker, routing rules pass at sign-off | voq_route_14 |
+| top slew and clock slew | 320 ps, and sign-off's 60 ps at clock pins | both pass at sign-off with the late offsets built of SLVT cells (7 clock pins at 60.1 ps on route 13) | voq_route_14 |
 | scheduled offsets | at most 120 ps each, arrival at most 595 ps | the top's ring-macro offset 104.3 ps early and its ten allocation-stage offsets 24 to 52 ps, one sink arriving at 595.1 ps (**miss**); seven of the partition's chains measure 124 to 132 ps, with arrivals up to 613.6 ps with the top's 200 ps (**miss**), `runs/offsets.rst` | `make targets` on voq_route_13 and voq_port_route_12 |
 | core_clk across both levels | insertion at most 595 ps, base tree 450 ps, skew 100 ps | 595.1 ps, base tree 589.9 ps and skew 196.5 ps (**miss**), with the top's registers balanced to the partition's at about 555 ps | `make targets LEVEL=voq` on voq_route_13 |
 | credit-pick loop | one cycle | +88.3 ps routed | `make targets LEVEL=voq` on voq_route_13 |
-| flat timing across the hierarchy | setup at SS and hold at FF met flat | -6.8 ps at SS into partition 3's `deq_number` (**miss**, -172.8 ps on the register bus on route 11), hold +0.1 ps, no unconstrained endpoint in either mode | `make flat-timing` on voq_route_13 |
+| flat timing across the hierarchy | setup at SS and hold at FF met flat | -22.3 ps at SS on `frm_ready` into partition 2's beat flops, the partition's own path of route 12 (**miss**; -6.8 ps on route 13), hold +0.1 ps, the shift mode passes | `make flat-timing` on voq_route_14 |
 | hold buffers | under 10% of cell area at each level | top 8.71%, partition 7.16%, flat 7.73% (census) | voq_route_13; voq_port_route_12 |
 | SLVT share | at most 28% of cells | top 22.9%, partition 13.8% | voq_route_13; voq_port_route_12 |
 | static IR drop | partition 1.0%, top 2.0% | partition 0.86% on VDD and 1.026% on VSS at sign-off (**miss**, 0.78% on route 11); the top's cells 0.74% and 0.77% on the check's node voltages, and the check's one-node figure for the partitions is a tool item | voq_port_route_12; voq_route_13 |
-| DRC, LVS, routing rules | clean | clean in the partition's run of route 12 and the top's of route 13 | voq_port_route_12; voq_route_13 |
+| DRC, LVS, routing rules | clean | clean in the partition's run of route 12 and the top's of route 14 | voq_port_route_12; voq_route_14 |
 | mutants | sign-off bars 85% and 70% | partition 28 of 30 and 20 of 20, top 28 of 30 and 19 of 20; the six survivors that no port shows are proved equivalent (`make mutant-proofs`, 6 of 6) | a1ff825; 3e6a743 |
 | line and branch coverage | at least 90% each | pass at both levels | a1ff825 (partition), de14f41 (top) |
 | scan chains | every flop on a chain of one clock | 24 chains with the partitions', 33,056 flops, shift simulation passes | `make scan-check LEVEL=voq` on voq_route_8 |
@@ -158,10 +157,11 @@ Closed:
 - The partition's register read passes, and its fill-count loop passes at
   +8.3 ps on an extracted layout. Its core_clk skew is 79.0 ps against
   80 ps.
-- The top meets setup at SS, hold at FF and the slew limit in sign-off's
-  timing checks on route 13, with scheduled late offsets on the free
-  cache's allocation stage and two rounds of post-route repair. Its ring
-  macro's early offset measures 104.3 ps, within 120 ps.
+- The top meets hold at FF, the slew limit and the clock slew limit at
+  sign-off on route 14, with scheduled late offsets of SLVT cells on the
+  free cache's allocation stage, and its layout carries the partition's
+  hand-off abstract. Its ring macro's early offset measured 104.3 ps on
+  route 13, within 120 ps.
 - Flat timing sees no unconstrained endpoint in either mode. The shift
   constraints give each raw reset the scan ports' tester budget on its own
   clock, where nine flops had seen nothing but a reset port.
@@ -181,32 +181,44 @@ Open, each with its figure in `signoff/pending`:
 
 - Partition setup, -31.9 ps at SS on the input `frm_ready` into the beat
   flops' enables, behind three hold buffers and a buffer that drives 66
-  loads (record voq_port_route_12).
+  loads (record voq_port_route_12). The flow's constraints now set a
+  fanout limit of 24, which takes this path off the worst paths at global
+  route (record voq_port_route_13).
 - Partition clock slew at TT, 108.4 ps on 262 pins behind the admit
   stage's offset chains, whose last BUFx2 drives up to 28 registers. The
   chains now end on a BUFx4, and no layout has been routed with it.
-- Partition VSS drop, 1.026% against 1.0% at a clock buffer near the east
-  edge.
+- Partition VSS drop, 1.026% against 1.0% at a clock buffer at the dead
+  end of the rails east of bank 0. Placement now keeps the first 1.5 um of
+  those rows free.
+- The partition's route 13 has no finished route. Both of its final
+  stages held 11 and 18 markers past pass 40, with stubborn passes of 13
+  to 30 minutes, and neither wrote its markers.
 - Partition tree and offsets. The base tree takes 352.2 ps routed against
   250 ps. Seven offset chains measure 124 to 132 ps, and their sinks arrive
-  up to 613.6 ps with the top's 200 ps. A trunk of the project's own from
-  the east pin is the next change to the tree.
+  up to 613.6 ps with the top's 200 ps. The tree is now fed from a trunk
+  at the clock pin (record voq_port_cts_4), which reads 314.8 ps at the
+  tree stage of route 13's attempt B with the platform's wire figure.
 - Insertion across the hierarchy. Since the top's registers are balanced
   to the partition's registers, core_clk reaches 595.1 ps with offsets, its
   base tree 589.9 ps against 450 ps and its skew 196.5 ps against 100 ps
   (record voq_route_13). The partition's 250 ps tree is the cause to fix.
-- Top clock slew at TT, 60.1 ps on the 7 registers of one late offset
-  chain. The chains are now built of SLVT cells, and no layout has been
-  built with them yet.
-- Flat timing, -6.8 ps at SS on `deq_index` into partition 3, and -5.0 ps
-  inside each partition on `enq_number` into `stored`.
+- Top setup, -15.3 ps at SS on the input `mem_wr_ready` into the write
+  arbiter (record voq_route_14). The repair read the constraints before the
+  extraction, so their register at the mean clock arrival, from which the
+  port budgets count, was picked on ideal wires and stood 23 ps from
+  sign-off's. The repair now reads the extraction first, and no layout has
+  been repaired with it yet.
+- Flat timing, -22.3 ps at SS on `frm_ready` into partition 2's beat
+  flops, the partition's own path of route 12, and -5.0 ps inside each
+  partition on `enq_number` into `stored`.
 - The top's levels check needs a partition run that says PASS on the GDS
   that the top merges.
 - The IR check draws each partition's whole power into one node on one of
   its M6 pin straps and reads a figure there that stands for no pin of the
   partition, so the item is open as a tool item, and `make targets
   LEVEL=voq` (ir_split) judges the top's own cells on the check's node
-  voltages instead (0.74% on VDD and 0.77% on VSS on route 13).
+  voltages instead (0.74% on VDD and 0.77% on VSS on route 13). Route 14
+  reads the same one-node figures.
 - The FIFO pointers leave Gray code for one MAC cycle around a core reset.
   *Queue protocol* argues that no cell is lost or repeated there. No bench
   can show it, since the bench's synchronizers never resolve a changing
@@ -217,6 +229,7 @@ Open, each with its figure in `signoff/pending`:
 - The top's flow constraints still hold its reset bypass to one core
   cycle, where the shift mode allows 4000 ps.
 - Release 1.0 is not marked, since no `make signoff` from a clean checkout
-  has been run on this state. Route 13's layout was built from route 12's
-  placement and its first repair round on the partition of route 11, so a
-  clean build would redo both with the partition of route 12.
+  has been run on this state. Route 14's layout took its third repair
+  round with a 25 ps margin that is taken out again, so a clean build
+  would repair twice at 10 ps, on the extraction-first loading, and would
+  build the partition of route 13, which has no finished route yet.
