@@ -236,6 +236,6 @@ counted the flow's own bound on the scan inputs, and its figures come from
 the reports run again on its saved database with the corrected check.
 Route 14's rows give the top built from its floorplan on the partition of
 route 12: the tree stage and the global route after its repairs from the
-flow's summaries, then the recorded sign-off runs after the second and
+flow's summaries, then the whole sign-off runs after the second and
 the third repair round (setup and TNS at SS, hold at FF, the final stage's
 overflow and the router's markers).
