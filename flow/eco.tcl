@@ -84,8 +84,13 @@ foreach corner {slow fast} {
 # Repair slew and capacitance, then setup, then hold
 # The setup and slew margins cover what the estimate of a changed net
 # misses against its extraction after routing.
+# A level that estimates from the placement removes no buffers: the removal
+# move estimates the remaining net from the global router, which that
+# loading has not started, and the top's fourth round on route 14 stopped
+# there with a segmentation fault in getPinGridPositions.
+set setup_moves [expr {$full_guides ? {-skip_buffer_removal} : {}}]
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -setup -setup_margin 10 -repair_tns 100 {*}$setup_moves
 if {![info exists eco_hold_margin]} {
   set eco_hold_margin 5
 }
