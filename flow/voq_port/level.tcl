@@ -15,6 +15,7 @@ set placement_steps {
     source flow/voq_port/place_straps.tcl
     source flow/voq_port/place_mouths.tcl
     source flow/voq_port/place_stubs.tcl
+    source flow/voq_port/place_ties.tcl
   }
 }
 
