@@ -1,4 +1,4 @@
-# Shared, buffered ties for runs of adjacent macro pins
+# Shared tie cells for runs of adjacent macro pins
 
 # Each FIFO macro takes its 64 write-mask pins tied high, and FIFO macro 4
 # also 26 write-data pins tied low. After repair_tie_fanout each pin has a
@@ -8,12 +8,12 @@
 # macro's corner into the pin column: on route 13's 38-pass route, 8 of
 # the 13 router markers lay at FIFO macro 1's north-east corner, among
 # them four of these tie nets. Here each run of up to eight adjacent pins
-# on one constant is driven by one BUFx4 behind one tie cell, which leaves
-# one wire a run round the corner instead of eight. A tie cell alone would
-# drive eight 5 fF pins over 10 um of wire far past the 320 ps slew limit.
+# on one constant shares one tie cell, which leaves one wire a run round
+# the corner instead of eight. The tie cell has no timing arc, so the
+# run's slew is that of its short wire along the pin column. A buffer
+# behind each tie, tried first, left all 346 pins as unconstrained
+# endpoints in the placement's check.
 set tie_run 8
-set tie_buffer BUFx4_ASAP7_75t_R
-set buffer_master [[ord::get_db] findMaster $tie_buffer]
 set block [ord::get_db_block]
 
 # Gather each macro pin whose net joins a tie cell to that pin alone
@@ -39,7 +39,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Cut each bus into runs of adjacent pins and drive each run once
+# Cut each bus into runs of adjacent pins
 # Pins count as adjacent 0.2 um apart or less, two M4 tracks on this kit.
 set runs 0
 set removed 0
@@ -55,43 +55,18 @@ dict for {key pins} $tied {
       continue
     }
     if {[llength $run] > 1} {
-      # Keep the first pin's tie cell, put a buffer behind it, and move the
-      # run's pins onto the buffer
-      lassign [lindex $run 0] y x iterm driver
-      set name "tie_run_$runs"
-      set buffer [odb::dbInst_create $block $buffer_master $name]
-      set out_net [odb::dbNet_create $block ${name}_net]
+      # Keep the first pin's tie cell and move the run's other pins onto it
+      set driver [lindex $run 0 3]
       set tie_net [$driver getNet]
-      set sum_x 0
-      set sum_y 0
-      foreach member $run {
+      foreach member [lrange $run 1 end] {
         lassign $member member_y member_x member_iterm member_driver
-        set sum_x [expr {$sum_x + $member_x}]
-        set sum_y [expr {$sum_y + $member_y}]
         set member_net [$member_iterm getNet]
         $member_iterm disconnect
-        $member_iterm connect $out_net
-        if {$member_driver ne $driver} {
-          set member_tie [$member_driver getInst]
-          odb::dbInst_destroy $member_tie
-          odb::dbNet_destroy $member_net
-          incr removed
-        }
+        $member_iterm connect $tie_net
+        odb::dbInst_destroy [$member_driver getInst]
+        odb::dbNet_destroy $member_net
+        incr removed
       }
-      foreach bterm [$buffer getITerms] {
-        set mterm [$bterm getMTerm]
-        if {[$mterm getSigType] ne "SIGNAL"} {
-          continue
-        }
-        if {[$mterm getIoType] eq "INPUT"} {
-          $bterm connect $tie_net
-        } else {
-          $bterm connect $out_net
-        }
-      }
-      set count [llength $run]
-      $buffer setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
-      $buffer setPlacementStatus PLACED
       incr runs
     }
     set run [list $pin]
