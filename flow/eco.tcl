@@ -72,6 +72,20 @@ if {$full_guides} {
     error "expected the signal wire RC in $platform/setRC.tcl"
   }
   set_wire_rc -signal -resistance $resistance -capacitance [expr {$capacitance * $capacitance_scale}]
+  # Route the layout globally first, and open that route for change
+  # The repair's moves call the global router on extracted parasitics too:
+  # a resize marks the cell's nets in it, and a buffer removal builds the
+  # net's tree from its route. Not started, the router stopped the top's
+  # fourth round on route 14 with a segmentation fault in each (addDirtyNet,
+  # getPinGridPositions); started on the guides of the last route, which the
+  # last repair changed, the removal stopped with RSZ-0074 on a net whose
+  # guide reached one of its five pins. On a new global route the removal
+  # and the buffering moves stopped with RSZ-0074 too, on a head-state net
+  # of three pins that the route reached at one.
+  source flow/route_layers.tcl
+  pin_access
+  global_route -congestion_iterations 10 -allow_congestion
+  global_route -start_incremental
   estimate_parasitics -placement
 } else {
   global_route -start_incremental
@@ -84,13 +98,16 @@ foreach corner {slow fast} {
 # Repair slew and capacitance, then setup, then hold
 # The setup and slew margins cover what the estimate of a changed net
 # misses against its extraction after routing.
-# A level that estimates from the placement removes no buffers: the removal
-# move estimates the remaining net from the global router, which that
-# loading has not started, and the top's fourth round on route 14 stopped
-# there with a segmentation fault in getPinGridPositions.
-set setup_moves [expr {$full_guides ? {-skip_buffer_removal} : {}}]
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin 10 -repair_tns 100 {*}$setup_moves
+# Where a buffering move stops on a net's global route (RSZ-0074), the
+# repair goes on with the moves that keep the nets as they are.
+if {[catch {repair_timing -setup -setup_margin 10 -repair_tns 100} message]} {
+  if {![string match *RSZ-0074* $message]} {
+    error $message
+  }
+  puts "setup repair stopped on a net's global route, continued by sizing and pin swaps: $message"
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning
+}
 if {![info exists eco_hold_margin]} {
   set eco_hold_margin 5
 }
