@@ -81,3 +81,34 @@ extracted, repaired after routing or signed off, and the partition under
 sign-off, whose GDS the top merges, is still that of record
 voq_port_route_12. Attempt B's VSS drop, clock slew at TT and setup on the
 extracted layout are open until its route ends.
+
+Markers of attempt B
+--------------------
+
+Attempt B's global route was routed again in detail to 38 passes, with the
+router's report written every fourth pass (``-drc_report_iter_step 4``,
+eight threads, commit d4f7038, run by hand outside the stage). It came
+down to 15 markers at pass 21, 14 at pass 26 and 13 at pass 38, and the
+last report puts all 13 at two macro corners:
+
+- 10 at the north-east corner of FIFO macro 1, x 24.18 to 24.50 um,
+  y 70.75 to 74.31 um, shorts and spacing on M2 to M4 against the macro's
+  obstruction, against VDD and between two signal nets. Two of their nets
+  are tie nets of the macro's write-mask pins (``wmask_in[11]`` and
+  ``[57]``), and the report of pass 32 had two more (``[13]``, ``[24]``).
+- 3 at the north-east corner of bank 2 (108.30, 69.50) um, on M2 to M4,
+  one of them on a write-data wire that comes over the bank from a
+  BUFx12f 10 um to its west.
+
+The macros' pins face channels without rows. Every macro pin tied to a
+constant (the FIFO macros' 320 write-mask pins and 26 write-data pins of
+FIFO macro 4) had a tie cell of its own from ``repair_tie_fanout``, and the
+legalizer put all of them 5 to 20 um from their pins, west of the macro or
+above it, the same on route 12. Their wires all turn round the macros'
+corners into the pin columns. Record voq_port_route_14 shares one tie
+cell among each run of up to eight adjacent pins.
+
+The same route read -54.9 ps of setup at SS on its extraction, on the
+``enq_number`` to ``stored`` register path through a fanout-limit buffer
+tree (route 12's final stage: -58.4 ps), and -13.9 ps of hold at FF, before
+any post-route repair.

@@ -5,11 +5,11 @@
 # tie cell of its own, and since the channels that the macros' pins face
 # have no rows, the legalizer puts those cells 5 to 20 um away, west of the
 # macro or above it (346 pins on route 13). Their wires then turn round the
-# macro's corner into the pin column: on route 13's 38-pass route, 8 of
-# the 13 router markers lay at FIFO macro 1's north-east corner, among
-# them four of these tie nets. Here each run of up to eight adjacent pins
-# on one constant shares one tie cell, which leaves one wire a run round
-# the corner instead of eight. The tie cell has no timing arc, so the
+# macro's corner into the pin column: on route 13's 38-pass route, 10 of
+# the 13 router markers lay at FIFO macro 1's north-east corner, two of
+# them on these tie nets (four at pass 32). Here each run of up to eight
+# adjacent pins on one constant shares one tie cell, which leaves one wire
+# a run round the corner instead of eight. The tie cell has no timing arc, so the
 # run's slew is that of its short wire along the pin column. A buffer
 # behind each tie, tried first, left all 346 pins as unconstrained
 # endpoints in the placement's check.
