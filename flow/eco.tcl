@@ -77,11 +77,11 @@ if {$full_guides} {
   # a resize marks the cell's nets in it, and a buffer removal builds the
   # net's tree from its route. Not started, the router stopped the top's
   # fourth round on route 14 with a segmentation fault in each (addDirtyNet,
-  # getPinGridPositions); started on the guides of the last route, which the
-  # last repair changed, the removal stopped with RSZ-0074 on a net whose
-  # guide reached one of its five pins. On a new global route the removal
-  # and the buffering moves stopped with RSZ-0074 too, on a head-state net
-  # of three pins that the route reached at one.
+  # getPinGridPositions); started on the guides of the last route, the
+  # removal stopped with RSZ-0074 on a net whose guide reached one of its
+  # five pins. On a new global route the removal and the buffering moves
+  # stopped with RSZ-0074 too, on a head-state net of three pins that the
+  # route reached at one.
   source flow/route_layers.tcl
   pin_access
   global_route -congestion_iterations 10 -allow_congestion

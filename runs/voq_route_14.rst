@@ -90,6 +90,38 @@ sign-off. The repair now reads the extraction first (commit 13a91a9), and
 the 25 ps margin is taken out again. No layout has been repaired with it
 yet.
 
+Fourth round
+------------
+
+A fourth round (``make top-eco TOP_ECO_ROUNDS=6_4_eco:12`` with the final
+stage left as it was, six threads) repaired the third round's layout with
+the extraction read first. Its loading read what sign-off had read::
+
+   6_4_eco before the repair: setup -14.9 ps, total -0.041 ns, hold 10.8 ps, pins over limits 0, cells 90109
+
+It stopped twice in the repair's moves before it ran. The top estimates
+changed nets from the placement, and the moves still call the global
+router, which that loading had not started: a resize stopped with a
+segmentation fault in ``addDirtyNet``, and a buffer removal with one in
+``getPinGridPositions``. Started on the last route's guides, the router
+gave RSZ-0074 on ``u_enqueue/u_write_arbiter/net23331``, a net of five
+pins whose guide reached one; started on a new global route, it gave
+RSZ-0074 on ``u_dequeue/u_head_state/_10298_``, a net of three pins whose
+route reached one. The repair now routes globally
+first, opens that route for change, and goes on by sizing, threshold swaps
+and pin swaps where a buffering move stops on RSZ-0074 (commit 4c8e4e9).
+That second pass resized 348 cells (198 by threshold) and swapped pins on
+41::
+
+   6_4_eco after the repair, changed nets estimated: setup -1.4 ps, total -0.002 ns, hold 15.0 ps, pins over limits 0, cells 90113
+   after the ECO route of 12 passes, extracted: setup 14.6 ps, total 0.000 ns, hold 3.8 ps, pins over limits 0, cells 90113
+   router markers: 0
+
+The flow counts hold buffers at 9.13% of the top's cell area, the same as
+after the third round.
+
+SIGNOFF_FOURTH_ROUND
+
 Not run
 -------
 
