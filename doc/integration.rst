@@ -282,8 +282,6 @@ partition base tree, offsets   352.2 ps from the clock pin against 250 ps; seven
                                to 132 ps against 120 ps (voq_port_route_12)
 ``core_clk`` across levels     595.1 ps insertion, 589.9 ps base tree, 196.5 ps skew
                                (voq_route_13)
-top setup at SS               -15.3 ps at sign-off on the input ``mem_wr_ready`` into the write
-                               arbiter (voq_route_14)
 flat timing                    -22.3 ps at SS on ``frm_ready`` into partition 2's beat flops, the
                                partition's own path (voq_route_14)
 top IR drop                    the sign-off check reads one node for each partition, a tool

@@ -158,6 +158,7 @@ voq_route_14      d91b45d  clock tree      -11       -0.01      +12   --        
 voq_route_14      d91b45d  global route    -10       -0.06      +3    0         --     88,383   67.6%
 voq_route_14      d91b45d  ECO route       -11       -1.00      +11   0         0      90,075   67.7%
 voq_route_14      642a957  ECO route       -15       -0.04      +11   0         0      90,109   67.7%
+voq_route_14      4c8e4e9  ECO route       +15       0.00       +4    0         0      90,113   67.7%
 voq_scan_ports_1  f3104c1  placement       +7        0          --    --        --     74,375   66.6%
 voq_flat_1        8dbede8  flat timing     -1,449    -84.1      -118  --        --     --       --
 ================  =======  ==============  ========  =========  ====  ========  =====  =======  =====

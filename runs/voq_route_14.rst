@@ -120,12 +120,28 @@ That second pass resized 348 cells (198 by threshold) and swapped pins on
 The flow counts hold buffers at 9.13% of the top's cell area, the same as
 after the third round.
 
-SIGNOFF_FOURTH_ROUND
+The whole run on the fourth round's layout (``signoff run signoff/voq.toml
+--record``, commit 4c8e4e9, the partition's run of record
+voq_port_route_12 under ``build/signoff``) is the one in
+``runs/signoff.csv``::
+
+   PASS  drc, lvs, routing, equiv, bench, coverage, mutants, gatesim, crossings, clocks, macros, power, electrical, corners and 12 more
+   FAIL  slack    fail pending/*: nothing fails under the pending row voq:slack: remove the row
+   OPEN  ir       fail drop/VDD: 2.0529 % (at most 2) at u_port3; fail drop/VSS: 2.5446 % at u_port0
+   OPEN  levels   fail voq_port: build/signoff/voq_port/report.json says FAIL
+   SIGNOFF FAIL voq (not signed off): 26 passed; failed: slack; open: ir, levels
+
+Setup at SS reads +11.2 ps in the func mode, and hold at FF +13.3 ps in
+both modes, from the run's own reports; the slack check fails only on the
+row that it no longer needs, which is removed. The IR check reads the same
+one-node figures as before.
 
 Not run
 -------
 
-``make flat-timing`` on this layout over the partition of route 12 reads
+``make flat-timing`` on this layout over the partition of route 12, after
+the third round at commit 642a957 and again after the fourth at commit
+4c8e4e9 with the same figures, reads
 -22.3 ps at SS from the write arbiter's ``frm_ready[2]`` into partition 2's
 beat flops, the partition's own path of record voq_port_route_12, and
 -5.0 ps inside each partition alone on ``enq_number`` into ``stored``.
@@ -133,4 +149,4 @@ Hold at FF reads +0.1 ps, and the shift mode passes. The target scripts
 (``make targets LEVEL=voq``) were not run on this layout, and the
 top's insertion, skew, offset and hold-buffer figures in the README remain
 those of route 13. The flow counts hold buffers at 9.13% of the top's cell
-area after the third round.
+area after the third round and the fourth.

@@ -24,10 +24,12 @@ whole sign-off run, among them routing, DRC, LVS, equivalence, bench,
 coverage, mutants and gate-level runs, and misses setup by 31.9 ps at SS on
 the input `frm_ready`, clock slew at TT behind its scheduled offsets, and
 its VSS drop by 0.026 points. The top of record voq_route_14, built from
-its floorplan over that partition, passes 24 checks of its whole run, DRC,
-LVS, clock slew, hold and the partition abstract among them, and misses
-setup by 15.3 ps at SS on the input `mem_wr_ready`. Its level check cannot
-pass while the partition's run fails, and its IR check stays a tool item.
+its floorplan over that partition, passes 26 checks of its whole run after
+its fourth repair round, DRC, LVS, clock slew and the partition abstract
+among them, with setup at +11.2 ps at SS and hold at +13.3 ps at FF; its
+slack check failed only on the pending row that it no longer needs, which
+is removed. Its level check cannot pass while the partition's run fails,
+and its IR check stays a tool item.
 Flat timing over both levels reads -22.3 ps at SS on the partition's own
 `frm_ready` path. `runs/signoff.csv` holds the recorded runs of the
 partition's route 12 and the top's route 14.
@@ -58,8 +60,8 @@ are estimates. "Flow" marks the flow's own timing of an extracted layout,
 | fill-count loop | one cycle | +8.3 ps routed, from -27.0 ps on route 11 | `make targets` on voq_port_route_12 |
 | mac_clk insertion and skew | at most 350 ps and 80 ps | 100.5 and 10.7 ps in the partition, 119.5 and 14.7 ps across both levels, routed | `make targets` on voq_port_route_12 and voq_route_13 |
 | top trunk to each partition's clock pin | at most 200 ps | 163.6 to 179.6 ps extracted | voq_route_11, cd57f84 |
-| top setup, routed | 0 ps | -15.3 ps at sign-off (**miss**, 8 endpoints) on the input `mem_wr_ready`, +8.3 ps in the flow, whose repair picked the inputs' reference register before reading the extraction; +4.6 ps at sign-off on route 13 | voq_route_14, 642a957; voq_route_13 |
-| top hold, routed | 0 ps at FF | +10.8 ps at sign-off | voq_route_14 |
+| top setup, routed | 0 ps | +11.2 ps at sign-off after the fourth repair round, +14.6 ps in the flow; -15.3 ps on `mem_wr_ready` after the third, whose repair had picked the inputs' reference register before reading the extraction | voq_route_14, 4c8e4e9; 642a957 |
+| top hold, routed | 0 ps at FF | +13.3 ps at sign-off | voq_route_14, 4c8e4e9 |
 | top global and detailed route | no overflow, no marker | no edge over, no marker, routing rules pass at sign-off | voq_route_14 |
 | top slew and clock slew | 320 ps, and sign-off's 60 ps at clock pins | both pass at sign-off with the late offsets built of SLVT cells (7 clock pins at 60.1 ps on route 13) | voq_route_14 |
 | scheduled offsets | at most 120 ps each, arrival at most 595 ps | the top's ring-macro offset 104.3 ps early and its ten allocation-stage offsets 24 to 52 ps, one sink arriving at 595.1 ps (**miss**); seven of the partition's chains measure 124 to 132 ps, with arrivals up to 613.6 ps with the top's 200 ps (**miss**), `runs/offsets.rst` | `make targets` on voq_route_13 and voq_port_route_12 |
@@ -157,7 +159,12 @@ Closed:
 - The partition's register read passes, and its fill-count loop passes at
   +8.3 ps on an extracted layout. Its core_clk skew is 79.0 ps against
   80 ps.
-- The top meets hold at FF, the slew limit and the clock slew limit at
+- The top meets setup at SS (+11.2 ps) and hold at FF (+13.3 ps) at
+  sign-off on route 14 after a fourth repair round, which reads the
+  extraction before the constraints, so that the inputs' reference
+  register is picked as sign-off picks it (-15.3 ps on `mem_wr_ready`
+  after the third round).
+- The top meets the slew limit and the clock slew limit at
   sign-off on route 14, with scheduled late offsets of SLVT cells on the
   free cache's allocation stage, and its layout carries the partition's
   hand-off abstract. Its ring macro's early offset measured 104.3 ps on
@@ -202,12 +209,6 @@ Open, each with its figure in `signoff/pending`:
   to the partition's registers, core_clk reaches 595.1 ps with offsets, its
   base tree 589.9 ps against 450 ps and its skew 196.5 ps against 100 ps
   (record voq_route_13). The partition's 250 ps tree is the cause to fix.
-- Top setup, -15.3 ps at SS on the input `mem_wr_ready` into the write
-  arbiter (record voq_route_14). The repair read the constraints before the
-  extraction, so their register at the mean clock arrival, from which the
-  port budgets count, was picked on ideal wires and stood 23 ps from
-  sign-off's. The repair now reads the extraction first, and no layout has
-  been repaired with it yet.
 - Flat timing, -22.3 ps at SS on `frm_ready` into partition 2's beat
   flops, the partition's own path of route 12, and -5.0 ps inside each
   partition on `enq_number` into `stored`.
