@@ -7,8 +7,14 @@ set block [ord::get_db_block]
 set reports $build/reports
 
 # Route every net on the level's own layers, which the loading sets
+# The router reached its last few markers by pass 33 or so on each of the
+# partition's routes 13 and 14 (11, 13 and 2 markers), and its passes after
+# that took 7 to 30 minutes each, on one thread for most of it, without
+# removing one. The stage stops at pass 32, and the post-route repair
+# routes the nets of the markers left again from their guides. A level may
+# set its own limit.
 if {![info exists route_passes]} {
-  set route_passes 64
+  set route_passes 32
 }
 detailed_route -output_drc $reports/8_route_drc.rpt -droute_end_iter $route_passes -verbose 1
 
