@@ -60,6 +60,10 @@ voq_port_route_13  628d535  clock tree      +3        0.00      +13   --        
 voq_port_route_13  628d535  global route    -32       -0.08     -9    0         --      40,544  59.8%
 voq_port_route_13  49f7dda  clock tree      +2        0.00      +12   --        --      39,969  59.5%
 voq_port_route_13  49f7dda  global route    -22       -0.13     -12   0         --      40,757  60.0%
+voq_port_route_13  d4f7038  detailed route  -55       -2.11     -14   --        13      40,757  60.0%
+voq_port_route_14  b122a81  clock tree      +10       0.00      +11   --        --      39,319  59.3%
+voq_port_route_14  b122a81  global route    -7        -0.08     -4    0         --      39,998  59.7%
+voq_port_route_14  110849d  detailed route  -24       -0.52     -7    --        2       39,998  59.7%
 =================  =======  ==============  ========  ========  ====  ========  ======  ======  =====
 
 Runs without a commit tried a change that was not kept; their records say

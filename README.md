@@ -193,13 +193,22 @@ Open, each with its figure in `signoff/pending`:
   route (record voq_port_route_13).
 - Partition clock slew at TT, 108.4 ps on 262 pins behind the admit
   stage's offset chains, whose last BUFx2 drives up to 28 registers. The
-  chains now end on a BUFx4, and no layout has been routed with it.
+  chains now end on a BUFx4: route 14's final-stage layout reads 34.9 ps
+  in a run of the clocks check alone, which passes, before its post-route
+  repair and with its route unfinished (record voq_port_route_14).
 - Partition VSS drop, 1.026% against 1.0% at a clock buffer at the dead
   end of the rails east of bank 0. Placement now keeps the first 1.5 um of
-  those rows free.
-- The partition's route 13 has no finished route. Both of its final
-  stages held 11 and 18 markers past pass 40, with stubborn passes of 13
-  to 30 minutes, and neither wrote its markers.
+  those rows free, and route 14's final-stage layout reads 0.61% on VDD
+  and 0.59% on VSS in a run of the ir check alone.
+- The partition's routes 13 and 14 have no finished route. Route 13's
+  markers lay at two macro corners, among them the wires of one-pin tie
+  cells that stood 5 to 20 um from their pins across rowless channels.
+  Route 14 shares one tie cell among each run of adjacent tied pins: its
+  final stage came down to 2 markers at pass 27 (13 on route 13) and reads
+  -23.6 ps of setup before repair (-58.4 ps on route 12), but both markers,
+  and the 3 that its repair's route kept, lie at bank 2's north-east
+  corner, where a repair buffer's net crosses beside the bank's top pins.
+  The final stage now stops its router at pass 32.
 - Partition tree and offsets. The base tree takes 352.2 ps routed against
   250 ps. Seven offset chains measure 124 to 132 ps, and their sinks arrive
   up to 613.6 ps with the top's 200 ps. The tree is now fed from a trunk
@@ -231,6 +240,7 @@ Open, each with its figure in `signoff/pending`:
   cycle, where the shift mode allows 4000 ps.
 - Release 1.0 is not marked, since no `make signoff` from a clean checkout
   has been run on this state. Route 14's layout took its third repair
-  round with a 25 ps margin that is taken out again, so a clean build
-  would repair twice at 10 ps, on the extraction-first loading, and would
-  build the partition of route 13, which has no finished route yet.
+  round with a 25 ps margin that is taken out again and a fourth round
+  that the make target reaches only by its rounds variable, so a clean
+  build would repair twice at 10 ps, on the extraction-first loading, and
+  would build the partition of route 14, which has no finished route yet.
