@@ -74,8 +74,8 @@ from the layouts of records voq_route_14 and voq_port_route_12.
 Clock pin           SS, early to   FF, early to   Note
                     late (ps)      late (ps)
 ==================  =============  =============  ======================================
-``core_clk``        364.8 to       235.5 to       with derates at SS, flat: 595.1 ps
-                    551.2          371.2          insertion, 196.5 ps skew
+``core_clk``        364.8 to       235.5 to       with derates at SS, flat: 624.1 ps
+                    551.2          371.2          insertion, 238.0 ps skew
 ``cfg_clk``         507.1 to       309.5 to       balanced to the ``core_clk``
                     534.9          326.7          registers that it exchanges data with
 ``mac_clk0`` to     94.7 to 110.1  62.5 to 73.8   one buffer at the top, then the
@@ -280,8 +280,8 @@ partition clock slew           108.4 ps at TT against 60 ps on 262 clock pins be
 partition VSS drop             1.026% against 1.0% near the east edge (voq_port_route_12)
 partition base tree, offsets   352.2 ps from the clock pin against 250 ps; seven offsets of 124
                                to 132 ps against 120 ps (voq_port_route_12)
-``core_clk`` across levels     595.1 ps insertion, 589.9 ps base tree, 196.5 ps skew
-                               (voq_route_13)
+``core_clk`` across levels     624.1 ps insertion, 624.1 ps base tree, 238.0 ps skew
+                               (voq_route_14)
 flat timing                    -22.3 ps at SS on ``frm_ready`` into partition 2's beat flops, the
                                partition's own path (voq_route_14)
 top IR drop                    the sign-off check reads one node for each partition, a tool

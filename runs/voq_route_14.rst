@@ -136,8 +136,8 @@ both modes, from the run's own reports; the slack check fails only on the
 row that it no longer needs, which is removed. The IR check reads the same
 one-node figures as before.
 
-Not run
--------
+Flat timing
+-----------
 
 ``make flat-timing`` on this layout over the partition of route 12, after
 the third round at commit 642a957 and again after the fourth at commit
@@ -145,8 +145,23 @@ the third round at commit 642a957 and again after the fourth at commit
 -22.3 ps at SS from the write arbiter's ``frm_ready[2]`` into partition 2's
 beat flops, the partition's own path of record voq_port_route_12, and
 -5.0 ps inside each partition alone on ``enq_number`` into ``stored``.
-Hold at FF reads +0.1 ps, and the shift mode passes. The target scripts
-(``make targets LEVEL=voq``) were not run on this layout, and the
-top's insertion, skew, offset and hold-buffer figures in the README remain
-those of route 13. The flow counts hold buffers at 9.13% of the top's cell
-area after the third round and the fourth.
+Hold at FF reads +0.1 ps, and the shift mode passes.
+
+Targets
+-------
+
+``make targets LEVEL=voq`` on the fourth round's layout (commit 4c8e4e9,
+six threads) reads::
+
+   census: hold buffers 11013, 1123.7 um2, 9.13% of cell area; partition 7.16%; flat 7.88%; SLVT 23.0%: PASS
+   clock_tree: core_clk insertion 624.1 ps with offsets (at most 595), base tree 624.1 ps (450), skew 238.0 ps offsets aside (100)
+   clock_tree: cfg_clk base tree insertion 591.7 ps (at most 450): FAIL
+   offsets: offset_early_ring 146.6 ps early (at most 120); offset_alloc5, 8 and 9 sinks at 605.7 to 624.1 ps late (595): FAIL
+   loops: credit-pick loop setup slack 82.3 ps at SS: PASS
+   channels: PASS
+
+Against route 13 (595.1 ps, 196.5 ps of skew, a ring offset of 104.3 ps)
+the tree is later and wider, and the ring macro's early offset has grown
+past its limit. ``runs/offsets.rst`` and ``runs/hold_buffers.rst`` are
+made again from these tables and the partition's of record
+voq_port_route_12.

@@ -64,12 +64,12 @@ are estimates. "Flow" marks the flow's own timing of an extracted layout,
 | top hold, routed | 0 ps at FF | +13.3 ps at sign-off | voq_route_14, 4c8e4e9 |
 | top global and detailed route | no overflow, no marker | no edge over, no marker, routing rules pass at sign-off | voq_route_14 |
 | top slew and clock slew | 320 ps, and sign-off's 60 ps at clock pins | both pass at sign-off with the late offsets built of SLVT cells (7 clock pins at 60.1 ps on route 13) | voq_route_14 |
-| scheduled offsets | at most 120 ps each, arrival at most 595 ps | the top's ring-macro offset 104.3 ps early and its ten allocation-stage offsets 24 to 52 ps, one sink arriving at 595.1 ps (**miss**); seven of the partition's chains measure 124 to 132 ps, with arrivals up to 613.6 ps with the top's 200 ps (**miss**), `runs/offsets.rst` | `make targets` on voq_route_13 and voq_port_route_12 |
-| core_clk across both levels | insertion at most 595 ps, base tree 450 ps, skew 100 ps | 595.1 ps, base tree 589.9 ps and skew 196.5 ps (**miss**), with the top's registers balanced to the partition's at about 555 ps | `make targets LEVEL=voq` on voq_route_13 |
-| credit-pick loop | one cycle | +88.3 ps routed | `make targets LEVEL=voq` on voq_route_13 |
+| scheduled offsets | at most 120 ps each, arrival at most 595 ps | the top's ring-macro offset 146.6 ps early (**miss**; 104.3 ps on route 13) and its allocation-stage offsets with sinks arriving up to 624.1 ps (**miss**); seven of the partition's chains measure 124 to 132 ps, with arrivals up to 613.6 ps with the top's 200 ps (**miss**), `runs/offsets.rst` | `make targets` on voq_route_14 (4c8e4e9) and voq_port_route_12 |
+| core_clk across both levels | insertion at most 595 ps, base tree 450 ps, skew 100 ps | 624.1 ps, base tree 624.1 ps and skew 238.0 ps, cfg_clk base tree 591.7 ps (**miss**; 595.1, 589.9 and 196.5 ps on route 13), with the top's registers balanced to the partition's | `make targets LEVEL=voq` on voq_route_14 (4c8e4e9) |
+| credit-pick loop | one cycle | +82.3 ps routed | `make targets LEVEL=voq` on voq_route_14 (4c8e4e9) |
 | flat timing across the hierarchy | setup at SS and hold at FF met flat | -22.3 ps at SS on `frm_ready` into partition 2's beat flops, the partition's own path of route 12 (**miss**; -6.8 ps on route 13), hold +0.1 ps, the shift mode passes | `make flat-timing` on voq_route_14 |
-| hold buffers | under 10% of cell area at each level | top 8.71%, partition 7.16%, flat 7.73% (census) | voq_route_13; voq_port_route_12 |
-| SLVT share | at most 28% of cells | top 22.9%, partition 13.8% | voq_route_13; voq_port_route_12 |
+| hold buffers | under 10% of cell area at each level | top 9.13%, partition 7.16%, flat 7.88% (census) | voq_route_14 (4c8e4e9); voq_port_route_12 |
+| SLVT share | at most 28% of cells | top 23.0%, partition 13.8% | voq_route_14 (4c8e4e9); voq_port_route_12 |
 | static IR drop | partition 1.0%, top 2.0% | partition 0.86% on VDD and 1.026% on VSS at sign-off (**miss**, 0.78% on route 11); the top's cells 0.74% and 0.77% on the check's node voltages, and the check's one-node figure for the partitions is a tool item | voq_port_route_12; voq_route_13 |
 | DRC, LVS, routing rules | clean | clean in the partition's run of route 12 and the top's of route 14 | voq_port_route_12; voq_route_14 |
 | mutants | sign-off bars 85% and 70% | partition 28 of 30 and 20 of 20, top 28 of 30 and 19 of 20; the six survivors that no port shows are proved equivalent (`make mutant-proofs`, 6 of 6) | a1ff825; 3e6a743 |
@@ -167,8 +167,7 @@ Closed:
 - The top meets the slew limit and the clock slew limit at
   sign-off on route 14, with scheduled late offsets of SLVT cells on the
   free cache's allocation stage, and its layout carries the partition's
-  hand-off abstract. Its ring macro's early offset measured 104.3 ps on
-  route 13, within 120 ps.
+  hand-off abstract.
 - Flat timing sees no unconstrained endpoint in either mode. The shift
   constraints give each raw reset the scan ports' tester budget on its own
   clock, where nine flops had seen nothing but a reset port.
@@ -215,9 +214,14 @@ Open, each with its figure in `signoff/pending`:
   at the clock pin (record voq_port_cts_4), which reads 314.8 ps at the
   tree stage of route 13's attempt B with the platform's wire figure.
 - Insertion across the hierarchy. Since the top's registers are balanced
-  to the partition's registers, core_clk reaches 595.1 ps with offsets, its
-  base tree 589.9 ps against 450 ps and its skew 196.5 ps against 100 ps
-  (record voq_route_13). The partition's 250 ps tree is the cause to fix.
+  to the partition's registers, core_clk reaches 624.1 ps with offsets, its
+  base tree 624.1 ps against 450 ps and its skew 238.0 ps against 100 ps
+  on route 14 (595.1, 589.9 and 196.5 ps on route 13). The partition's
+  250 ps tree is the cause to fix.
+- Scheduled offsets at the top. On route 14 the ring macro's early offset
+  measures 146.6 ps against 120 ps (104.3 ps on route 13), and sinks of
+  the allocation stage's late offsets arrive up to 624.1 ps against
+  595 ps.
 - Flat timing, -22.3 ps at SS on `frm_ready` into partition 2's beat
   flops, the partition's own path of route 12, and -5.0 ps inside each
   partition on `enq_number` into `stored`.
