@@ -160,6 +160,12 @@ six threads) reads::
    loops: credit-pick loop setup slack 82.3 ps at SS: PASS
    channels: PASS
 
+Its last two steps, flat_timing (the clock tree across both levels) and
+ir_split (the top's own cells on the IR check's node voltages), had not
+finished after 50 minutes in flat_timing when this record was written, and
+were stopped at the end of the session, so the run has no overall result
+and ir_split has no figure on route 14.
+
 Against route 13 (595.1 ps, 196.5 ps of skew, a ring offset of 104.3 ps)
 the tree is later and wider, and the ring macro's early offset has grown
 past its limit. ``runs/offsets.rst`` and ``runs/hold_buffers.rst`` are
