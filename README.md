@@ -31,8 +31,12 @@ slack check failed only on the pending row that it no longer needs, which
 is removed. Its level check cannot pass while the partition's run fails,
 and its IR check stays a tool item.
 Flat timing over both levels reads -22.3 ps at SS on the partition's own
-`frm_ready` path. `runs/signoff.csv` holds the recorded runs of the
-partition's route 12 and the top's route 14.
+`frm_ready` path. The partition's route 14, with shared tie cells at the
+macros' pins, passes clock slew and IR on its final-stage layout in runs
+of those checks alone, but its route keeps 2 to 3 markers at one bank's
+corner and is not finished (record voq_port_route_14). `runs/signoff.csv`
+holds the recorded runs of the partition's route 12 and the top's
+route 14.
 
 ## Targets and results
 
