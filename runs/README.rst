@@ -64,6 +64,7 @@ voq_port_route_13  d4f7038  detailed route  -55       -2.11     -14   --        
 voq_port_route_14  b122a81  clock tree      +10       0.00      +11   --        --      39,319  59.3%
 voq_port_route_14  b122a81  global route    -7        -0.08     -4    0         --      39,998  59.7%
 voq_port_route_14  110849d  detailed route  -24       -0.52     -7    --        2       39,998  59.7%
+voq_port_route_14  110849d  ECO route       -9        -0.02     +0    --        3       40,146  59.8%
 =================  =======  ==============  ========  ========  ====  ========  ======  ======  =====
 
 Runs without a commit tried a change that was not kept; their records say

@@ -93,10 +93,19 @@ again. Its first route stopped in pass 2 on a pin without an access point
 (DRT-1231, a scan enable in ``u_admit``), and the second came down to 3
 markers at pass 15 and kept them past pass 48.
 
-Its second route's pass 46 had run for more than 25 minutes when this
-record was written, and the route was stopped with the session, so this
-partition has no repaired layout, no hand-off views and no sign-off run.
-The partition under sign-off, whose GDS the top merges, is still that of
+The second route ran its 64 passes and kept the 3 markers to the end, in
+a stage of 7,373 s, all three on M4 at bank 2's north-east corner: two
+spacing markers of bank-internal write-data nets against the macro, and a
+short of ``u_admit/net8255`` against it 0.8 um below the corner, another
+net of the admit stage that climbs the channel beside the bank's pins::
+
+   after the ECO route of 64 passes, extracted: setup -9.3 ps, total -0.021 ns, hold 0.2 ps, pins over limits 13, cells 40146
+   router markers: 3
+
+Hold buffers stay at 6.62% of the cell area, and ``make handoff`` wrote the
+partition's views from this layout. With 3 markers it cannot pass the
+routing and DRC checks, so no sign-off run was made on it, and the
+partition under sign-off, whose GDS the top merges, is still that of
 record voq_port_route_12.
 
 Next

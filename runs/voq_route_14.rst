@@ -161,10 +161,10 @@ six threads) reads::
    channels: PASS
 
 Its last two steps, flat_timing (the clock tree across both levels) and
-ir_split (the top's own cells on the IR check's node voltages), had not
-finished after 50 minutes in flat_timing when this record was written, and
-were stopped at the end of the session, so the run has no overall result
-and ir_split has no figure on route 14.
+ir_split (the top's own cells on the IR check's node voltages), have no
+figure: in flat_timing the kernel stopped the target runner (a python3
+process at 39 GB resident) for want of memory, while the partition's
+repair ran beside it, so the run has no overall result.
 
 Against route 13 (595.1 ps, 196.5 ps of skew, a ring offset of 104.3 ps)
 the tree is later and wider, and the ring macro's early offset has grown

@@ -33,8 +33,9 @@ and its IR check stays a tool item.
 Flat timing over both levels reads -22.3 ps at SS on the partition's own
 `frm_ready` path. The partition's route 14, with shared tie cells at the
 macros' pins, passes clock slew and IR on its final-stage layout in runs
-of those checks alone, but its route keeps 2 to 3 markers at one bank's
-corner and is not finished (record voq_port_route_14). `runs/signoff.csv`
+of those checks alone and reads -9.3 ps of setup and +0.2 ps of hold in
+the flow after its repair, but its route keeps 3 markers at one bank's
+corner, so it was not signed off (record voq_port_route_14). `runs/signoff.csv`
 holds the recorded runs of the partition's route 12 and the top's
 route 14.
 
@@ -208,9 +209,10 @@ Open, each with its figure in `signoff/pending`:
   cells that stood 5 to 20 um from their pins across rowless channels.
   Route 14 shares one tie cell among each run of adjacent tied pins: its
   final stage came down to 2 markers at pass 27 (13 on route 13) and reads
-  -23.6 ps of setup before repair (-58.4 ps on route 12), but both markers,
-  and the 3 that its repair's route kept, lie at bank 2's north-east
-  corner, where a repair buffer's net crosses beside the bank's top pins.
+  -23.6 ps of setup before repair (-58.4 ps on route 12) and -9.3 ps after
+  it, but both markers, and the 3 that its repair's 64 passes kept, lie at
+  bank 2's north-east corner, where nets of the admit stage climb the
+  channel beside the bank's top pins.
   The final stage now stops its router at pass 32.
 - Partition tree and offsets. The base tree takes 352.2 ps routed against
   250 ps. Seven offset chains measure 124 to 132 ps, and their sinks arrive
