@@ -91,13 +91,11 @@ and +5.1 ps after it, with 23 hold buffers. It gave the bank's write-data
 pin on the marker net a buffer of its own, and routed both marker nets
 again. Its first route stopped in pass 2 on a pin without an access point
 (DRT-1231, a scan enable in ``u_admit``), and the second came down to 3
-markers at pass 15 and kept them past pass 48.
-
-The second route ran its 64 passes and kept the 3 markers to the end, in
-a stage of 7,373 s, all three on M4 at bank 2's north-east corner: two
-spacing markers of bank-internal write-data nets against the macro, and a
-short of ``u_admit/net8255`` against it 0.8 um below the corner, another
-net of the admit stage that climbs the channel beside the bank's pins::
+markers at pass 15 and kept them through its 64 passes, in a stage of
+7,373 s. All three lie on M4 at bank 2's north-east corner: two spacing
+markers of bank-internal nets against the macro, and a short of
+``u_admit/net8255`` against it 0.8 um below the corner, like the final
+stage's ``u_admit/net6114``::
 
    after the ECO route of 64 passes, extracted: setup -9.3 ps, total -0.021 ns, hold 0.2 ps, pins over limits 13, cells 40146
    router markers: 3
