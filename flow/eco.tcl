@@ -55,6 +55,50 @@ foreach net [$block getNets] {
   }
 }
 
+# Take back a marker buffer of an earlier round that stands far from its pin
+# A buffer for a macro pin goes beside the pin, but where the channel beside
+# the macro has no rows, legalizing moved it to the nearest row: route 14's
+# first round put the one for bank 2's wd_in[72] 26 um from its pin, below
+# the bank, so that its net ran the channel's length twice and held one of
+# the last markers at the bank's corner.
+set far_markers {}
+foreach inst [$block getInsts] {
+  if {![string match {*marker[0-9]*} [$inst getName]]} {
+    continue
+  }
+  set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+  set loads [lmap term [[$output getNet] getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+  if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+    continue
+  }
+  lassign [[lindex $loads 0] getAvgXY] found pin_x pin_y
+  lassign [$inst getLocation] cell_x cell_y
+  set distance [expr {(abs($pin_x - $cell_x) + abs($pin_y - $cell_y)) / 1e3}]
+  if {$distance > 5} {
+    lappend far_markers [$inst getName]
+    puts [format "marker buffer %s taken back: %.1f um from its pin" [$inst getName] $distance]
+  }
+}
+# Each such buffer moves beside the driver of its input, so that its net
+# runs the channel once; the legalization below places it. (remove_buffers
+# calls the global router, which stopped this round with GRT-0703 on the
+# merged net, and a removed cell's nets would stay in the extraction that
+# the repair reads.)
+foreach name $far_markers {
+  set inst [$block findInst $name]
+  set input_net {}
+  foreach term [$inst getITerms] {
+    if {[$term isInputSignal]} { set input_net [$term getNet] }
+  }
+  set drivers [lmap term [$input_net getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}]
+  if {[llength $drivers] != 1} {
+    error "marker buffer $name: its input net [$input_net getName] has [llength $drivers] cell drivers"
+  }
+  set driver [[lindex $drivers 0] getInst]
+  $inst setLocation {*}[$driver getLocation]
+  puts "marker buffer $name moved beside its driver [$driver getName]"
+}
+
 # Open the routing for incremental change
 # The repair estimates the nets it changes from their global routes, and
 # every other net keeps its extracted parasitics, since the SPEF is read
@@ -140,16 +184,21 @@ puts "hold endpoints mended by a buffer at the pin: $mended"
 # A net that the router left beside a marker is routed again from its guide,
 # which lets the router choose a new track and pin access for it.
 set marker_file $reports/[expr {$layout eq "6_3_fill" ? "8_route_drc.rpt" : "9_eco_drc.rpt"}]
-set marker_nets [dict create]
-set handle [open $marker_file]
-foreach {match name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+# A report spells a net with or without the escapes of the database's name.
+proc report_net {block name source} {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     set net [$block findNet [string map {\\ {}} $name]]
   }
   if {$net eq "NULL"} {
-    error "net $name of $marker_file is not in the layout"
+    error "net $name of $source is not in the layout"
   }
+  return $net
+}
+set marker_nets [dict create]
+set handle [open $marker_file]
+foreach {match name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+  set net [report_net $block $name $marker_file]
   dict set marker_nets [$net getName] $net
 }
 close $handle
@@ -174,6 +223,21 @@ dict for {name net} $marker_nets {
   } else {
     set x [expr {([$box xMin] - 2500) / 1e3}]
   }
+  # Only where a row lies beside the pin
+  set on_row 0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMin] <= $x * 1e3 && [$row_box xMax] >= $x * 1e3
+        && [$row_box yMin] <= $pin_y && [$row_box yMax] >= $pin_y} {
+      set on_row 1
+      break
+    }
+  }
+  if {!$on_row} {
+    puts [format "marker net %s: no row beside %s/%s at (%.1f, %.1f), no buffer" $name \
+      [$macro getName] [[$pin getMTerm] getName] $x [expr {$pin_y / 1e3}]]
+    continue
+  }
   set pin_name [$macro getName]/[[$pin getMTerm] getName]
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -buffer_name marker -net_name marker_net \
     -load_pins [get_pins $pin_name] -location [list $x [expr {$pin_y / 1e3}]]
@@ -185,7 +249,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      && [lrange [dict get $cells_before $name] 0 1] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -225,6 +289,23 @@ foreach net [$block getNets] {
 dict for {name net} $marker_nets {
   puts "marker net $name routed again"
   dict set changed $name $net
+}
+
+# Route the nets beside each marker again
+# A marker that stays through a route sits where its neighbours' wires hold
+# the tracks and pin accesses: route 14's first round routed its three
+# marker nets again for 64 passes, and all three markers stayed at bank 2's
+# corner. The nets with a wire within the level's radius of a marker (none
+# unless the level sets eco_marker_radius, in um) lose their wires too.
+if {[info exists eco_marker_radius] && [dict size $marker_nets]} {
+  set near [exec python3 flow/marker_nets.py $build/$layout.def $marker_file $eco_marker_radius]
+  set near_count 0
+  foreach name [split [string trim $near] \n] {
+    set net [report_net $block $name "the nets beside $marker_file's markers"]
+    dict set changed [$net getName] $net
+    incr near_count
+  }
+  puts "nets within $eco_marker_radius um of a marker routed again: $near_count"
 }
 
 # Remove the wires of the changed nets

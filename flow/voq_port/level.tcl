@@ -23,3 +23,17 @@ set placement_steps {
 # The global router's incremental update inside the hold repair stopped
 # with GRT-0183 on a FIFO write-entry net at commit cce0a17 (flow/route.tcl).
 set hold_repair_parasitics placement
+
+# Route again the nets within 2 um of a marker that a route left, in the
+# post-route repair (flow/eco.tcl); ECO_MARKER_RADIUS gives a trial another
+# radius
+set eco_marker_radius [expr {[info exists ::env(ECO_MARKER_RADIUS)] ? $::env(ECO_MARKER_RADIUS) : 2}]
+
+# A repair round on an earlier round's layout gives every net a new guide
+# and keeps the unchanged nets' wires, as the top does: on route 14's first
+# round's layout, the incremental global route stopped the second round's
+# slew repair with RSZ-0074 on a net whose guide reached one of its two pins
+if {[info exists ::env(ECO_SOURCE)] && $::env(ECO_SOURCE) ne "6_3_fill"} {
+  set eco_full_guides 1
+  set eco_keep_wires 1
+}
