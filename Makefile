@@ -155,7 +155,10 @@ $(2)-eco: $(2)-final
 	@cat build/$(1)/reports/9_eco$$$$(test $$$$(echo $(5) | sed "s/.*://") -lt 64 && echo _trial)_summary.txt
 endef
 
-PORT_ECO_ROUNDS ?= 6_3_fill:64
+# The partition's repair takes two rounds: the second repairs the first
+# round's extraction and routes again the nets beside the first round's
+# markers, which cleared route 14's last three at bank 2's corner.
+PORT_ECO_ROUNDS ?= 6_3_fill:64 6_4_eco:64
 $(eval $(call eco,voq_port,port,PORT_LAYOUT,fakeregfile_64x64 fakeram7_64x256,$$(PORT_ECO_ROUNDS)))
 
 # Clock tree, routing and layout of the top, on the partition's views and
