@@ -73,6 +73,12 @@ proc tree_buffer_output {inst} {
   }
   return [$output getNet]
 }
+# A dummy load of the tree builder: a buffer or inverter that drives no net
+proc dummy_load {inst} {
+  set output [$inst getFirstOutput]
+  return [expr {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]
+    && ($output eq "NULL" || [$output getNet] eq "NULL")}]
+}
 proc leaf_parents {root} {
   set parents {}
   set nets [list $root]

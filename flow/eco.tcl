@@ -244,6 +244,31 @@ dict for {name net} $marker_nets {
   puts [format "marker net %s: %s on a buffer of its own at (%.1f, %.1f)" $name $pin_name $x [expr {$pin_y / 1e3}]]
 }
 
+# Remove the dummy loads of the clock tree that hang on nets nothing drives
+# Route 14's clock trunk took away the tree levels above its leaves and
+# left eight of the tree builder's dummy loads on their nets, which
+# sign-off counts as undriven pins (flow/voq_port/trunk.tcl now removes
+# them with the levels). They go here, after the last read of the
+# extraction, which still names them.
+set orphans 0
+foreach inst [$block getInsts] {
+  set output [$inst getFirstOutput]
+  if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]] || ($output ne "NULL" && [$output getNet] ne "NULL")} {
+    continue
+  }
+  set net [[lindex [lmap term [$inst getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] || 1 in [lmap term [$net getITerms] {$term isOutputSignal}]} {
+    continue
+  }
+  puts "dummy load [$inst getName] on the undriven net [$net getName] removed"
+  odb::dbInst_destroy $inst
+  if {[llength [$net getITerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+  incr orphans
+}
+puts "dummy loads on undriven nets removed: $orphans"
+
 # Legalize the new and resized cells around the unchanged ones
 set locked {}
 foreach inst [$block getInsts] {

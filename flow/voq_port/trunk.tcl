@@ -212,9 +212,16 @@ proc build_trunk {} {
     lassign [$input getAvgXY] found x y
     lappend loads [list [get_pins [$inst getName]/[[$input getMTerm] getName]] [expr {$x / 1e3}] [expr {$y / 1e3}]]
   }
+  # The tree builder's dummy loads on the removed levels go with them: left,
+  # route 14's trunk kept eight of them on nets that nothing drove.
   foreach inst $upper {
     set net [[$inst getFirstOutput] getNet]
     odb::dbInst_destroy $inst
+    foreach load [lmap term [$net getITerms] {$term getInst}] {
+      if {[dummy_load $load]} {
+        odb::dbInst_destroy $load
+      }
+    }
     if {[llength [$net getITerms]] == 0} {
       odb::dbNet_destroy $net
     }
