@@ -89,12 +89,12 @@ runs/%_place.png: build/%/5_place.odb flow/place_def.tcl flow/layout_image.py
 	env LEVEL=$* $(OPENROAD) flow/place_def.tcl
 	$(PYTHON_EXE) flow/layout_image.py $* build/$*/5_place.def $@
 
-# Picture of the routed and repaired top, filler left out
+# Pictures of the routed and repaired levels, filler left out
 .PHONY: routed-image
-routed-image: runs/voq_routed.png
+routed-image: runs/voq_port_routed.png runs/voq_routed.png
 
-runs/voq_routed.png: build/voq/6_final.def flow/layout_image.py
-	$(PYTHON_EXE) flow/layout_image.py voq build/voq/6_final.def $@
+runs/%_routed.png: build/%/6_final.def flow/layout_image.py
+	$(PYTHON_EXE) flow/layout_image.py $* build/$*/6_final.def $@
 
 # Clock tree, routing and layout of the partition, at both corners
 .PHONY: port-cts port-route port-final

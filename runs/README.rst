@@ -65,6 +65,8 @@ voq_port_route_14  b122a81  clock tree      +10       0.00      +11   --        
 voq_port_route_14  b122a81  global route    -7        -0.08     -4    0         --      39,998  59.7%
 voq_port_route_14  110849d  detailed route  -24       -0.52     -7    --        2       39,998  59.7%
 voq_port_route_14  110849d  ECO route       -9        -0.02     +0    --        3       40,146  59.8%
+voq_port_route_14  43e7c52  ECO route       -9        -0.02     +0    --        0       40,149  59.8%
+voq_port_route_14  475d7a7  ECO route       -9        -0.02     +0    --        0       40,143  59.8%
 =================  =======  ==============  ========  ========  ====  ========  ======  ======  =====
 
 Runs without a commit tried a change that was not kept; their records say
@@ -111,6 +113,12 @@ after the stage's repairs, each with the fanout limit of 24: attempt A
 with a strap pair in the east strip, attempt B with the clock trunk and
 the strip's rail ends kept clear. Neither final stage had finished when the
 record was written.
+Route 14 gives the shared tie cells at the macros' pins: the tree stage
+and the global route after the stage's repairs, the final stage of
+attempt R, and its three post-route repair rounds, each the flow's timing
+on the round's own extraction. The flow's last timing line reads the
+constraints before the extraction; sign-off read -2.2 ps on the second
+round's layout and +6.8 ps with SIGNOFF PASS on the third's.
 
 Top ``voq``
 -----------

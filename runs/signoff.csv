@@ -22,16 +22,16 @@ voq_port,bench_grant_to_read_max_cycles,3
 voq_port,bench_mem_read_frames_per_cycle,0.5003
 voq_port,bench_mem_write_frames_per_cycle,0.5
 voq_port,bench_port_cells_per_mac_cycle,1
-voq_port,cell_area_um2,5304.32
+voq_port,cell_area_um2,5302.12
 voq_port,core_area_um2,18726.6
 voq_port,die_area_um2,19381.7
 voq_port,excepted_endpoints,4922
 voq_port,exceptions,7
-voq_port,hold_slack_ns,8.7e-05
+voq_port,hold_slack_ns,0.005201
 voq_port,max_delays_ns,7.33335
 voq_port,period_ns,0.8889
-voq_port,power_mw,53.8781
-voq_port,setup_slack_ns,-0.03192
+voq_port,power_mw,54.4086
+voq_port,setup_slack_ns,0.006839
 voq_port,synth_cells,33583
 voq_port,timed_endpoints,25807
-voq_port,wire_length_um,424517
+voq_port,wire_length_um,416042

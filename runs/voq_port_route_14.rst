@@ -106,11 +106,97 @@ routing and DRC checks, so no sign-off run was made on it, and the
 partition under sign-off, whose GDS the top merges, is still that of
 record voq_port_route_12.
 
+Second repair round: the markers
+--------------------------------
+
+The three markers had held through the first round's 64 passes although
+their nets were routed again, so the nets beside them were read:
+
+- The first round's buffer for bank 2's ``wd_in[72]`` was meant to stand
+  1.5 um east of the pin, in the channel beside the bank, but that channel
+  has no rows, and legalizing put it at (109.8, 19.3) um, 26 um below the
+  pin and south of the bank. Its net came from a hold buffer at the bank's
+  north-east corner (108.1, 72.8) um, so the wire ran down the channel
+  past the corner and the buffer's own wire ran back up it.
+- Two hold buffers that feed bank 2's write-data pins stand at that corner,
+  north of the bank, and ``u_admit/net8255`` runs from a BUFx10 at y 10.7
+  um to loads at y 73 to 74 um: all three wires climb the channel past the
+  bank's top three pins.
+
+The repair (``flow/eco.tcl``, commits dae9ef2 and 43e7c52) now
+
+- routes again, with each marker net, every signal net that has a wire
+  within 2 um of a marker (``flow/marker_nets.py`` reads them from the
+  layout's DEF; 164 nets here, 93 within 1 um),
+- moves a marker buffer of an earlier round that stands more than 5 um
+  from its pin back beside its driver, and adds none where no row lies
+  beside the pin,
+- gives a round on an earlier round's layout a new guide for every net and
+  keeps the unchanged nets' wires, as the top does: started on the first
+  round's guides, the slew repair stopped with RSZ-0074 on a net whose
+  guide reached one of its two pins. ``remove_buffers`` was not used for
+  the far buffer, since it calls the global router, which stopped with
+  GRT-0703 on the merged net.
+
+The second round (``PORT_ECO_ROUNDS=6_4_eco:64`` on the first round's
+layout, seven threads) read +3.6 ps and +4.4 ps before its repair, routed
+177 nets again and ended with no marker in 474 s. A second build of the
+round from the same inputs wrote the same DEF. Its sign-off run (commit
+43e7c52, not recorded in ``runs/signoff.csv``, since the next run replaced
+its figures) failed two checks and left one open:
+
+- structure: 8 undriven pins, the inputs of clock tree dummy loads
+  ``clkload0`` to ``clkload7``. The partition's trunk
+  (``flow/voq_port/trunk.tcl``) removes the tree levels above the leaf
+  buffers, and left the tree builder's dummy loads on those levels' nets,
+  which nothing drove from the tree stage on. The same holds for the
+  layouts of routes 13 and 14 before this round.
+- slack: setup -2.2 ps at SS on one endpoint, ``u_admit/headroom[8][19]``.
+- clocks and ir: both pass, so their pending rows were removed.
+
+Third repair round
+------------------
+
+The trunk now removes the dummy loads with its levels, and the repair
+removes a dummy load whose input net nothing drives (commit 475d7a7; 8
+removed here, after its last read of the extraction, which still names
+them). The third round, on the second round's layout, read -2.2 ps before
+its repair, equal to sign-off, and estimated +10.4 ps after it, with no
+marker at the end::
+
+   6_4_eco before the repair: setup -2.2 ps, total -0.002 ns, hold 5.2 ps, pins over limits 13, cells 40149
+   after the ECO route of 64 passes, extracted: setup -9.2 ps, total -0.021 ns, hold 0.2 ps, pins over limits 13, cells 40143
+   router markers: 0
+
+The flow's figure after the route reads the constraints before the
+extraction, so its port budgets count from a reference register picked on
+ideal wires, and it differs from sign-off's: read with the extraction
+first, the same layout gives +6.8 ps of setup and +5.2 ps of hold, and
+sign-off +6.8 ps and +5.2 ps. This is a known weakness of
+``flow/eco_route.tcl``'s last timing line.
+
+Sign-off
+--------
+
+``signoff run signoff/voq_port.toml --record`` on the third round's
+layout, at commit 475d7a7::
+
+   SIGNOFF PASS voq_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures of that run: setup +6.8 ps at SS, hold +5.2 ps at FF, 25,807
+timed endpoints, cell area 5,302.1 um2, power 54.4 mW, die 19,382 um2.
+Clock slew, port skew, IR drop, DRC, LVS, equivalence, mutants and the
+gate-level runs all pass. The routed layout is ``runs/voq_port_routed.png``
+(``make routed-image``), which shows cell density with the filler left out.
+
+A rebuild from commit 475d7a7 on takes two repair rounds by default
+(``PORT_ECO_ROUNDS``). It does not give this layout bit for bit: its tree
+stage has no dummy load on a removed level, and its first round adds no
+buffer in the rowless channel and routes the nets near the final stage's
+markers again, which the first round recorded above did not do.
+
 Next
 ----
 
-- Keep other nets out of the bank's pin corner: the repair buffer of
-  ``u_admit/net6114`` serves loads on both sides of bank 2, which a
-  fanout split by side of the bank would end.
-- Then repair, sign off and hand off this partition, and repair the top
-  on its views and GDS.
+- Repair the top on this partition's views and GDS, and run the top's
+  sign-off, whose level check reads this run.
