@@ -13,6 +13,91 @@ set reports $build/reports
 source flow/cell_census.tcl
 source flow/eco_timing.tcl
 
+# Give each hardened block its current view's abstract
+# The layout keeps the block's LEF as it was read at the floorplan. When
+# the block is routed again with the same pins, its obstructions can grow:
+# the partition's route 14 reaches 89.747 um on M1 to M6 where route 12
+# reached 89.609 um, and the top's layout, made with route 12's LEF, failed
+# sign-off's comparison of the two and could hold wires in that band. The
+# view's LEF is read as a library of its own, each instance takes its
+# master, and the old master goes. Each obstruction that grew gives the
+# band that it grew by, over each instance, in um, for the nets there to
+# be routed again below.
+set block_bands {}
+foreach lef $block_lefs {
+  set db [ord::get_db]
+  set library [odb::read_lef $db $lef]
+  foreach new_master [$library getMasters] {
+    set name [$new_master getName]
+    set old_master ""
+    foreach master_library [$db getLibs] {
+      if {$master_library ne $library && [set found [$master_library findMaster $name]] ne "NULL"} {
+        set old_master $found
+      }
+    }
+    if {$old_master eq ""} {
+      error "block $name of $lef is not in the layout"
+    }
+    set pins_of {master {lsort [lmap term [$master getMTerms] {$term getName}]}}
+    if {[apply $pins_of $old_master] ne [apply $pins_of $new_master]
+        || [$old_master getWidth] != [$new_master getWidth] || [$old_master getHeight] != [$new_master getHeight]} {
+      error "block $name: $lef has other pins or another size than the layout's master, which needs a new floorplan"
+    }
+    set grown {}
+    foreach box [$new_master getObstructions] {
+      set layer [[$box getTechLayer] getName]
+      set new_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      set band $new_box
+      foreach old [$old_master getObstructions] {
+        lassign $new_box x1 y1 x2 y2
+        if {[[$old getTechLayer] getName] ne $layer} {
+          continue
+        }
+        lassign [list [$old xMin] [$old yMin] [$old xMax] [$old yMax]] a1 b1 a2 b2
+        if {$new_box eq [list $a1 $b1 $a2 $b2]} {
+          set band {}
+          break
+        } elseif {$x1 == $a1 && $x2 == $a2 && $y1 == $b1 && $y2 > $b2} {
+          set band [list $x1 $b2 $x2 $y2]
+        } elseif {$x1 == $a1 && $x2 == $a2 && $y2 == $b2 && $y1 < $b1} {
+          set band [list $x1 $y1 $x2 $b1]
+        } elseif {$y1 == $b1 && $y2 == $b2 && $x2 == $a2 && $x1 < $a1} {
+          set band [list $x1 $y1 $a1 $y2]
+        } elseif {$y1 == $b1 && $y2 == $b2 && $x1 == $a1 && $x2 > $a2} {
+          set band [list $a2 $y1 $x2 $y2]
+        }
+      }
+      if {[llength $band]} {
+        lappend grown $band
+        puts "block $name: obstruction on $layer now [join $new_box { }], grown by [join $band { }]"
+      }
+    }
+    set height [$new_master getHeight]
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[$inst getMaster] ne $old_master} {
+        continue
+      }
+      $inst swapMaster $new_master
+      incr count
+      set place [$inst getBBox]
+      foreach band [lsort -unique $grown] {
+        lassign $band x1 y1 x2 y2
+        switch [$inst getOrient] {
+          R0 { set die [list $x1 $y1 $x2 $y2] }
+          MX { set die [list $x1 [expr {$height - $y2}] $x2 [expr {$height - $y1}]] }
+          default { error "block instance [$inst getName]: orientation [$inst getOrient] is not handled" }
+        }
+        lassign $die x1 y1 x2 y2
+        lappend block_bands [expr {([$place xMin] + $x1) / 1e3}] [expr {([$place yMin] + $y1) / 1e3}] \
+          [expr {([$place xMin] + $x2) / 1e3}] [expr {([$place yMin] + $y2) / 1e3}]
+      }
+    }
+    odb::dbMaster_destroy $old_master
+    puts "block $name: $count instances on the abstract of $lef"
+  }
+}
+
 # Time the routed layout on its own extraction
 foreach corner {slow fast} {
   read_spef -corner $corner $build/$layout.spef
@@ -314,6 +399,26 @@ foreach net [$block getNets] {
 dict for {name net} $marker_nets {
   puts "marker net $name routed again"
   dict set changed $name $net
+}
+
+# Route again the nets with a wire in a block's grown obstruction
+# The bands go to the marker reader in its report's form, with 0.1 um for
+# the spacing to the block's shapes.
+if {[llength $block_bands]} {
+  set band_file $reports/9_eco_block_bands.rpt
+  set handle [open $band_file w]
+  foreach {x1 y1 x2 y2} $block_bands {
+    puts $handle [format "grown block obstruction\n\tbbox = (%.4f, %.4f) - (%.4f, %.4f)" $x1 $y1 $x2 $y2]
+  }
+  close $handle
+  set near [exec python3 flow/marker_nets.py $build/$layout.def $band_file 0.1]
+  set near_count 0
+  foreach name [split [string trim $near] \n] {
+    set net [report_net $block $name $band_file]
+    dict set changed [$net getName] $net
+    incr near_count
+  }
+  puts "nets with a wire in a block's grown obstruction routed again: $near_count"
 }
 
 # Route the nets beside each marker again
