@@ -172,6 +172,8 @@ voq_route_14      d91b45d  global route    -10       -0.06      +3    0         
 voq_route_14      d91b45d  ECO route       -11       -1.00      +11   0         0      90,075   67.7%
 voq_route_14      642a957  ECO route       -15       -0.04      +11   0         0      90,109   67.7%
 voq_route_14      4c8e4e9  ECO route       +15       0.00       +4    0         0      90,113   67.7%
+voq_route_14      475d7a7  ECO route       +16       0.00       +4    0         0      90,361   67.7%
+voq_route_14      e06921a  ECO route       +16       0.00       +4    0         0      90,369   67.7%
 voq_scan_ports_1  f3104c1  placement       +7        0          --    --        --     74,375   66.6%
 voq_flat_1        8dbede8  flat timing     -1,449    -84.1      -118  --        --     --       --
 ================  =======  ==============  ========  =========  ====  ========  =====  =======  =====
@@ -250,6 +252,11 @@ counted the flow's own bound on the scan inputs, and its figures come from
 the reports run again on its saved database with the corrected check.
 Route 14's rows give the top built from its floorplan on the partition of
 route 12: the tree stage and the global route after its repairs from the
-flow's summaries, then the whole sign-off runs after the second and
-the third repair round (setup and TNS at SS, hold at FF, the final stage's
-overflow and the router's markers).
+flow's summaries, then the whole sign-off runs after the second and the
+third repair round (setup and TNS at SS, hold at FF, the final stage's
+overflow and the router's markers), and the flow's figures on the
+extraction of the fourth, fifth and sixth rounds. The fifth and sixth
+repair it over the partition of record voq_port_route_14; sign-off reads
++11.2 ps of setup after each of the last three and +13.3, +12.7 and +13.6
+ps of hold, and the sixth's run ends SIGNOFF OPEN on the IR tool item
+alone.

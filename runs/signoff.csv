@@ -4,19 +4,19 @@ voq,bench_grant_to_read_max_cycles,3
 voq,bench_mem_read_frames_per_cycle,0.5003
 voq,bench_mem_write_frames_per_cycle,0.5
 voq,bench_port_cells_per_mac_cycle,1
-voq,cell_area_um2,12306.3
+voq,cell_area_um2,12333.2
 voq,core_area_um2,149283
 voq,die_area_um2,150958
 voq,excepted_endpoints,3822
 voq,exceptions,6
-voq,hold_slack_ns,0.013262
+voq,hold_slack_ns,0.013634
 voq,max_delays_ns,7.33335
 voq,period_ns,0.8889
-voq,power_mw,283.86
-voq,setup_slack_ns,0.01118
+voq,power_mw,285.986
+voq,setup_slack_ns,0.011184
 voq,synth_cells,69778
 voq,timed_endpoints,54562
-voq,wire_length_um,1.14085e+06
+voq,wire_length_um,1.14121e+06
 voq_port,bench_cycles,15749
 voq_port,bench_grant_to_read_max_cycles,3
 voq_port,bench_mem_read_frames_per_cycle,0.5003

@@ -171,3 +171,80 @@ the tree is later and wider, and the ring macro's early offset has grown
 past its limit. ``runs/offsets.rst`` and ``runs/hold_buffers.rst`` are
 made again from these tables and the partition's of record
 voq_port_route_12.
+
+Fifth round, on the partition of route 14
+-----------------------------------------
+
+The partition of record voq_port_route_14 signed off after its third
+repair round (commit 475d7a7). Its build folder, with its GDS and the
+views of ``make handoff``, took the place of route 12's under this top's
+``build/voq_port``; its pins and size are those of route 12. A fifth round
+(``make top-eco TOP_ECO_ROUNDS=6_4_eco:12``, final stage left as it was,
+six threads, commit 475d7a7) repaired the fourth round's layout on those
+views, in 1,440 s::
+
+   6_4_eco before the repair: setup 10.5 ps, total 0.000 ns, hold -0.7 ps, pins over limits 0, cells 90113
+   6_4_eco after the repair, changed nets estimated: setup 10.5 ps, total 0.000 ns, hold 15.0 ps, pins over limits 0, cells 90361
+   after the ECO route of 12 passes, extracted: setup 16.1 ps, total 0.000 ns, hold 3.8 ps, pins over limits 0, cells 90361
+   router markers: 0
+
+The flow counts hold buffers at 9.31% of the top's cell area. The whole run
+on this layout (``signoff run signoff/voq.toml --record``, commit 77f4f25,
+the partition's passing run under ``build/signoff``) read::
+
+   FAIL  macros   fail lef/voq_port: 12 differences from the LEF that the layout was made with: the obstructions on LVTN, the obstructions on LVTP, ... and 7 more
+   OPEN  ir       fail drop/VDD: 2.073 % (at most 2), 14.5 mV at u_port3; fail drop/VSS: 2.5696 % at u_port0
+   PASS  levels   1 of 1 items passed
+   SIGNOFF FAIL voq (not signed off): 27 passed; failed: macros; open: ir
+
+Setup at SS read +11.2 ps and hold at FF +12.7 ps. The level check passes
+on the partition's run. The macros check compares the partition's LEF
+with the master that the layout carries, which is route 12's LEF as read
+at the floorplan: route 14's obstructions on M1 to M6 and the implant
+layers reach 89.747 um where route 12's reached 89.609 um, since a route
+of the partition now runs at y 89.724 um near its north edge. Seven of the
+top's nets had wires in that band over a partition.
+
+``make flat-timing`` on this layout (commit 77f4f25) passes: setup +6.9 ps
+at SS on the partition's own ``headroom[8][19]`` path (+6.8 ps in the
+partition alone), hold +0.8 ps at FF on ``fab_ready`` into the read
+buffer's ``fab_valid``, 9.9 ps across a partition's edge, and the shift
+mode passes; its three bad cases fail as they must.
+
+Sixth round: the partition's current abstract
+---------------------------------------------
+
+The post-route repair now reads each hardened block's hand-off LEF as a
+library of its own, moves the block's instances onto it, removes the old
+master, and routes again every net with a wire within 0.1 um of an
+obstruction band that grew (commit e06921a). A sixth round on the fifth's
+layout, otherwise the same::
+
+   block voq_port: obstruction on M1 now 0 31 215568 89747, grown by 0 89609 215568 89747
+   block voq_port: 4 instances on the abstract of build/voq_port/handoff/voq_port.lef
+   6_4_eco before the repair: setup 10.5 ps, total 0.000 ns, hold 13.3 ps, pins over limits 0, cells 90361
+   6_4_eco after the repair, changed nets estimated: setup 10.5 ps, total 0.000 ns, hold 15.0 ps, pins over limits 0, cells 90369
+   nets with a wire in a block's grown obstruction routed again: 7
+   after the ECO route of 12 passes, extracted: setup 16.1 ps, total 0.000 ns, hold 3.8 ps, pins over limits 0, cells 90369
+   router markers: 0
+
+The round took 1,328 s, and the flow counts hold buffers at 9.32% of the
+top's cell area. ``make handoff HANDOFF_LEVELS=voq`` wrote the top's views
+from this layout, and ``make routed-image`` its picture
+(``runs/voq_routed.png``).
+
+The whole run on the sixth round's layout (``signoff run signoff/voq.toml
+--record``, commit 20e440c, whose tree is that of e06921a, with the
+partition's passing run of record voq_port_route_14 under
+``build/signoff``) is the one in ``runs/signoff.csv``::
+
+   PASS  macros   19 of 19 items passed
+   PASS  levels   1 of 1 items passed
+   OPEN  ir       fail drop/VDD: 2.073 % (at most 2), 14.5 mV at u_port3; fail drop/VSS: 2.5696 % at u_port0
+   SIGNOFF OPEN voq (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup at SS reads +11.2 ps and hold at FF +13.6 ps. Every check passes
+but ir, which stays open under its tool row: the check draws each
+partition's power into one node on one of its M6 pin straps, and reads
+there the same figures as on the fourth and fifth rounds' layouts.
+
