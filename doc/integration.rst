@@ -9,11 +9,13 @@ the chip. The ports and registers are specified in *Interface of
 embroider-voq*, and the floorplan and clocking in *Specification of
 embroider-voq*.
 
-The design is not signed off. Every figure below names the run record under
+The partition signs off, and the top's whole sign-off run passes every
+check but its IR check, which stays open as a tool item, so the design as
+a whole is not signed off. Every figure below names the run record under
 ``runs/`` that produced it. The top's figures come from its routed and
-repaired layout of record voq_route_14, and the partition's from its routed
-layout of record voq_port_route_12, which the top merges, unless a figure
-names an older record. Every timing figure
+repaired layout of record voq_route_14 after its sixth repair round, and
+the partition's from its routed layout of record voq_port_route_14, which
+the top merges, unless a figure names an older record. Every timing figure
 rests on the SRAM macros' typical-only views under a 10% derate, so it is an
 estimate.
 
@@ -68,21 +70,23 @@ registers and macro pins, earliest to latest, as the hand-off Liberty
 carries it in its clock tree paths. Each routed view's paths are measured
 in the session that writes it, the partitions' own trees included, and
 carry no derate, so you add your own OCV. ``make handoff`` wrote these views
-from the layouts of records voq_route_14 and voq_port_route_12.
+from the layouts of records voq_route_14 (sixth repair round) and
+voq_port_route_14; the table gives the first entry of each pin's
+``min_clock_tree_path`` and ``max_clock_tree_path`` tables.
 
 ==================  =============  =============  ======================================
 Clock pin           SS, early to   FF, early to   Note
                     late (ps)      late (ps)
 ==================  =============  =============  ======================================
-``core_clk``        364.8 to       235.5 to       with derates at SS, flat: 624.1 ps
-                    551.2          371.2          insertion, 238.0 ps skew
-``cfg_clk``         507.1 to       309.5 to       balanced to the ``core_clk``
-                    534.9          326.7          registers that it exchanges data with
-``mac_clk0`` to     94.7 to 110.1  62.5 to 73.8   one buffer at the top, then the
+``core_clk``        348.1 to       226.1 to       with derates at SS, flat: 624.1 ps
+                    578.5          357.9          insertion, 238.0 ps skew
+``cfg_clk``         528.7 to       322.8 to       balanced to the ``core_clk``
+                    559.1          342.4          registers that it exchanges data with
+``mac_clk0`` to     95.7 to 109.4  62.1 to 74.0   one buffer at the top, then the
 ``mac_clk3``                                      partition's own tree
-partition           224.0 to       163.6 to       the partition's view alone
-``core_clk``        362.4          236.7
-partition           73.8 to 88.5   49.3 to 60.0   the partition's view alone
+partition           216.2 to       148.1 to       the partition's view alone
+``core_clk``        349.0          234.5
+partition           74.6 to 87.5   48.8 to 60.0   the partition's view alone
 ``mac_clk``
 ==================  =============  =============  ======================================
 
@@ -152,8 +156,8 @@ measured from the bumps: 2.0% for the top from the bumps to the partitions'
 pins and 1.0% for each partition from its pins. No share of it is left to
 the chip, so your package and bump drop must be budgeted on top of it. The
 top's own cells read 0.74% on VDD and 0.77% on VSS (record voq_route_13), and the
-partition 0.86% on VDD and 1.026% on VSS (record voq_port_route_12), over
-its share on VSS.
+partition 0.61% on VDD and 0.59% on VSS at sign-off (record
+voq_port_route_14).
 
 Resets
 ------
@@ -254,38 +258,34 @@ Offsets and hold buffers
 
 ``runs/offsets.rst`` lists every scheduled clock offset with its clock pin,
 size, the path that it serves, setup through the pin with and without it,
-hold at FF and the sink's arrival against 595 ps. On records voq_route_13
-and voq_port_route_12 the top carries the ring macro's early offset and ten
-late offsets on the free cache's allocation stage, and the partition its
-admit stage's late offsets.
+hold at FF and the sink's arrival against 595 ps. On records voq_route_14
+(sixth repair round) and voq_port_route_14 the top carries the ring
+macro's early offset and ten late offsets on the free cache's allocation
+stage, and the partition its admit stage's late offsets.
 
 ``runs/hold_buffers.rst`` gives the hold buffers by level and by class. On
-the same layouts they take 8.71% of the top's standard-cell area, 7.16% of
-the partition's and 7.73% flat, against under 10% at each level.
+the same layouts they take 9.32% of the top's standard-cell area, 6.62% of
+the partition's and 7.61% flat, against under 10% at each level.
 
 Open items
 ----------
 
 These misses stand in ``signoff/pending`` and in the README with their
-figures, from the top of record voq_route_14 over the partition of record
-voq_port_route_12, whose views and GDS the top merges.
+figures, from the top of record voq_route_14 after its sixth repair round
+over the partition of record voq_port_route_14, whose views and GDS the
+top merges. The partition signs off, and the top's whole run passes every
+check but the IR check.
 
 =============================  =================================================================
 Item                           Figure and record
 =============================  =================================================================
-partition setup at SS          -31.9 ps at sign-off on the input ``frm_ready`` into the beat
-                               flops' enables (voq_port_route_12)
-partition clock slew           108.4 ps at TT against 60 ps on 262 clock pins behind the admit
-                               stage's scheduled offsets (voq_port_route_12)
-partition VSS drop             1.026% against 1.0% near the east edge (voq_port_route_12)
-partition base tree, offsets   352.2 ps from the clock pin against 250 ps; seven offsets of 124
-                               to 132 ps against 120 ps (voq_port_route_12)
-``core_clk`` across levels     624.1 ps insertion, 624.1 ps base tree, 238.0 ps skew
+partition base tree            314.5 ps from the clock pin against 250 ps (voq_port_route_14)
+``core_clk`` across levels     624.1 ps insertion, 624.1 ps base tree, 247.6 ps skew
                                (voq_route_14)
-flat timing                    -22.3 ps at SS on ``frm_ready`` into partition 2's beat flops, the
-                               partition's own path (voq_route_14)
-top IR drop                    the sign-off check reads one node for each partition, a tool
-                               item, while the top's own cells read 0.74% and 0.77% (voq_route_13)
-partition level in top's run   the merged partition's own run fails, so the top's level check
-                               cannot pass
+top scheduled offsets          the ring macro's early offset 146.6 ps against 120 ps, and
+                               allocation-stage sinks up to 624.1 ps against 595 ps
+                               (voq_route_14)
+top IR drop                    the sign-off check reads one node for each partition (2.073% on
+                               VDD, 2.5696% on VSS), a tool item, while the top's own cells read
+                               0.74% and 0.77% (voq_route_13)
 =============================  =================================================================

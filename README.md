@@ -12,32 +12,28 @@ macros and 32 queues per port.
 
 ![The routed top: four partitions on the west, the top's macros and cell density east of them, and the memory controller's notch in the northeast](runs/voq_routed.png)
 
-The picture shows the top's routed and repaired layout of route 14 (record
-voq_route_14), drawn by `make routed-image` with the filler left out, so
-that the colours give the density of the top's own cells. `make images`
+The picture shows the top's routed and repaired layout of route 14 after
+its sixth repair round (record voq_route_14), drawn by `make routed-image`
+with the filler left out, so that the colours give the density of the
+top's own cells; `runs/voq_port_routed.png` shows the partition's route 14
+(record voq_port_route_14) in the same way. `make images`
 draws both placed levels (`runs/voq_port_place.png`, `runs/voq_place.png`).
 
-**The design is not signed off.** Both levels are routed to GDS and
-repaired after routing, and every miss stands in `signoff/pending` with its
-figure. The partition of record voq_port_route_12 passes 25 checks of its
-whole sign-off run, among them routing, DRC, LVS, equivalence, bench,
-coverage, mutants and gate-level runs, and misses setup by 31.9 ps at SS on
-the input `frm_ready`, clock slew at TT behind its scheduled offsets, and
-its VSS drop by 0.026 points. The top of record voq_route_14, built from
-its floorplan over that partition, passes 26 checks of its whole run after
-its fourth repair round, DRC, LVS, clock slew and the partition abstract
-among them, with setup at +11.2 ps at SS and hold at +13.3 ps at FF; its
-slack check failed only on the pending row that it no longer needs, which
-is removed. Its level check cannot pass while the partition's run fails,
-and its IR check stays a tool item.
-Flat timing over both levels reads -22.3 ps at SS on the partition's own
-`frm_ready` path. The partition's route 14, with shared tie cells at the
-macros' pins, passes clock slew and IR on its final-stage layout in runs
-of those checks alone and reads -9.3 ps of setup and +0.2 ps of hold in
-the flow after its repair, but its route keeps 3 markers at one bank's
-corner, so it was not signed off (record voq_port_route_14). `runs/signoff.csv`
-holds the recorded runs of the partition's route 12 and the top's
-route 14.
+**The partition signs off; the top is open on one tool item.** Both
+levels are routed to GDS and repaired after routing, and every miss stands
+in `signoff/pending` with its figure. The partition of record
+voq_port_route_14 ends its whole sign-off run in `SIGNOFF PASS` (28
+checks, commit 475d7a7): setup +6.8 ps at SS, hold +5.2 ps at FF, clock
+slew, IR drop, routing, DRC, LVS, equivalence, bench, coverage, mutants
+and gate-level runs. The top of record voq_route_14, repaired on that
+partition's views and GDS, passes 28 checks of its whole run (commit
+20e440c), the level check on the partition's passing run, DRC, LVS, the
+partition abstract and clock slew among them, with setup +11.2 ps at SS
+and hold +13.6 ps at FF, and ends `SIGNOFF OPEN` on its IR check alone,
+which stays a tool item: the check draws each partition's power into one
+node on one of its pin straps. Flat timing over both levels passes (+6.9
+ps at SS, +0.8 ps at FF). `runs/signoff.csv` holds both recorded runs.
+Clock-tree and offset targets that sign-off does not judge stay open.
 
 ## Targets and results
 
@@ -52,31 +48,31 @@ are estimates. "Flow" marks the flow's own timing of an extracted layout,
 | memory write rate | at least 0.5 frames per cycle | 0.5 | bench `workload`, 3e6a743 |
 | memory read rate, 64 queues at R_max | at least 0.5 frames per cycle | 0.5003 | bench `workload`, 3e6a743 |
 | grant to read request | at most 7 core cycles | 3 | bench `workload`, 3e6a743 |
-| partition cells | at most 48,000 at synthesis | 33,583 at synthesis, 40,192 routed | voq_port_route_12, cce0a17 |
+| partition cells | at most 48,000 at synthesis | 33,583 at synthesis, 40,143 routed | voq_port_route_14, 475d7a7 |
 | top cells | at most 124,000 at synthesis | 69,778 at synthesis, 62,265 counted by sign-off without buffers and ties, 89,361 placed, 182,241 over all levels | voq_route_12, 26977fd; voq_route_13 |
 | outlines | partition at most 19,400 um2, top at most 151,000 um2 | 19,382 um2 and 150,958 um2, fixed in the floorplan scripts | 21ad486 |
-| partition setup, routed | 0 ps | -31.9 ps at sign-off (**miss**, 45 endpoints) on the input `frm_ready` into the beat flops; the register read, -62.3 ps on route 11, passes after its select was split at a register | voq_port_route_12, a1ff825; voq_port_route_11 |
-| partition hold, routed | 0 ps at FF | +0.09 ps at sign-off | voq_port_route_12 |
-| partition global and detailed route | no overflow, no marker | no edge over; the final stage keeps one marker at FIFO macro 4's pin column, which the post-route repair removes with a buffer beside the pin; routing rules pass at sign-off | voq_port_route_12 |
-| partition slew and clock slew | 320 ps, and sign-off's 60 ps at clock pins | no pin over 320 ps at sign-off; 262 clock pins behind the admit stage's offsets up to 108.4 ps at TT (**miss**) | voq_port_route_12 |
-| partition base tree | at most 250 ps from the clock pin | 352.2 ps routed (**miss**) | `make targets` on voq_port_route_12 |
-| core_clk skew in a partition | at most 80 ps, offsets aside | 79.0 ps routed | `make targets` on voq_port_route_12 |
-| port skew at the partition's port registers | sign-off bar 44 ps | passes at sign-off | voq_port_route_12 |
-| fill-count loop | one cycle | +8.3 ps routed, from -27.0 ps on route 11 | `make targets` on voq_port_route_12 |
-| mac_clk insertion and skew | at most 350 ps and 80 ps | 100.5 and 10.7 ps in the partition, 119.5 and 14.7 ps across both levels, routed | `make targets` on voq_port_route_12 and voq_route_13 |
+| partition setup, routed | 0 ps | +6.8 ps at sign-off, after three post-route repair rounds (-2.2 ps after two, -31.9 ps on route 12 on the input `frm_ready`, which the fanout limit of 24 took off the worst paths) | voq_port_route_14, 475d7a7; voq_port_route_12 |
+| partition hold, routed | 0 ps at FF | +5.2 ps at sign-off | voq_port_route_14, 475d7a7 |
+| partition global and detailed route | no overflow, no marker | no edge over; the final stage keeps 2 markers at bank 2's corner and the first repair round 3, which the second round clears by routing again the nets within 2 um of them; routing rules and DRC pass at sign-off | voq_port_route_14 |
+| partition slew and clock slew | 320 ps, and sign-off's 60 ps at clock pins | no pin over 320 ps, clock slew 34.8 ps at TT at sign-off (108.4 ps on route 12, before the offset chains ended on a BUFx4) | voq_port_route_14 |
+| partition base tree | at most 250 ps from the clock pin | 314.5 ps routed (**miss**; 352.2 ps on route 12) | `make targets` on voq_port_route_14 (969f4c2) |
+| core_clk skew in a partition | at most 80 ps, offsets aside | 52.9 ps routed | `make targets` on voq_port_route_14 |
+| port skew at the partition's port registers | sign-off bar 44 ps | 18.3 ps at SS at sign-off | voq_port_route_14 |
+| fill-count loop | one cycle | +14.7 ps routed (+8.3 ps on route 12) | `make targets` on voq_port_route_14 |
+| mac_clk insertion and skew | at most 350 ps and 80 ps | 100.0 and 10.0 ps in the partition, 119.5 and 14.7 ps across both levels, routed | `make targets` on voq_port_route_14 and voq_route_13 |
 | top trunk to each partition's clock pin | at most 200 ps | 163.6 to 179.6 ps extracted | voq_route_11, cd57f84 |
-| top setup, routed | 0 ps | +11.2 ps at sign-off after the fourth repair round, +14.6 ps in the flow; -15.3 ps on `mem_wr_ready` after the third, whose repair had picked the inputs' reference register before reading the extraction | voq_route_14, 4c8e4e9; 642a957 |
-| top hold, routed | 0 ps at FF | +13.3 ps at sign-off | voq_route_14, 4c8e4e9 |
-| top global and detailed route | no overflow, no marker | no edge over, no marker, routing rules pass at sign-off | voq_route_14 |
+| top setup, routed | 0 ps | +11.2 ps at sign-off after the sixth repair round, on the partition of route 14, +16.1 ps in the flow; -15.3 ps on `mem_wr_ready` after the third, whose repair had picked the inputs' reference register before reading the extraction | voq_route_14, 20e440c; 642a957 |
+| top hold, routed | 0 ps at FF | +13.6 ps at sign-off | voq_route_14, 20e440c |
+| top global and detailed route | no overflow, no marker | no edge over, no marker, routing rules and DRC pass at sign-off, with the partition's current abstract (7 nets in its grown obstruction routed again) | voq_route_14, 20e440c |
 | top slew and clock slew | 320 ps, and sign-off's 60 ps at clock pins | both pass at sign-off with the late offsets built of SLVT cells (7 clock pins at 60.1 ps on route 13) | voq_route_14 |
-| scheduled offsets | at most 120 ps each, arrival at most 595 ps | the top's ring-macro offset 146.6 ps early (**miss**; 104.3 ps on route 13) and its allocation-stage offsets with sinks arriving up to 624.1 ps (**miss**); seven of the partition's chains measure 124 to 132 ps, with arrivals up to 613.6 ps with the top's 200 ps (**miss**), `runs/offsets.rst` | `make targets` on voq_route_14 (4c8e4e9) and voq_port_route_12 |
-| core_clk across both levels | insertion at most 595 ps, base tree 450 ps, skew 100 ps | 624.1 ps, base tree 624.1 ps and skew 238.0 ps, cfg_clk base tree 591.7 ps (**miss**; 595.1, 589.9 and 196.5 ps on route 13), with the top's registers balanced to the partition's | `make targets LEVEL=voq` on voq_route_14 (4c8e4e9) |
-| credit-pick loop | one cycle | +82.3 ps routed | `make targets LEVEL=voq` on voq_route_14 (4c8e4e9) |
-| flat timing across the hierarchy | setup at SS and hold at FF met flat | -22.3 ps at SS on `frm_ready` into partition 2's beat flops, the partition's own path of route 12 (**miss**; -6.8 ps on route 13), hold +0.1 ps, the shift mode passes | `make flat-timing` on voq_route_14 |
-| hold buffers | under 10% of cell area at each level | top 9.13%, partition 7.16%, flat 7.88% (census) | voq_route_14 (4c8e4e9); voq_port_route_12 |
-| SLVT share | at most 28% of cells | top 23.0%, partition 13.8% | voq_route_14 (4c8e4e9); voq_port_route_12 |
-| static IR drop | partition 1.0%, top 2.0% | partition 0.86% on VDD and 1.026% on VSS at sign-off (**miss**, 0.78% on route 11); the top's cells 0.74% and 0.77% on the check's node voltages, and the check's one-node figure for the partitions is a tool item | voq_port_route_12; voq_route_13 |
-| DRC, LVS, routing rules | clean | clean in the partition's run of route 12 and the top's of route 14 | voq_port_route_12; voq_route_14 |
+| scheduled offsets | at most 120 ps each, arrival at most 595 ps | the top's ring-macro offset 146.6 ps early (**miss**; 104.3 ps on route 13) and its allocation-stage offsets with sinks arriving up to 624.1 ps (**miss**); the partition's chains pass, at most 98.4 ps, with arrivals up to 594.1 ps with the top's 200 ps (124 to 132 ps on route 12), `runs/offsets.rst` | `make targets` on voq_route_14 (20e440c) and voq_port_route_14 (969f4c2) |
+| core_clk across both levels | insertion at most 595 ps, base tree 450 ps, skew 100 ps | 624.1 ps, base tree 624.1 ps and skew 247.6 ps, cfg_clk base tree 591.7 ps (**miss**; 595.1, 589.9 and 196.5 ps on route 13), with the top's registers balanced to the partition's | `make targets LEVEL=voq` on voq_route_14 (20e440c) |
+| credit-pick loop | one cycle | +82.3 ps routed | `make targets LEVEL=voq` on voq_route_14 (20e440c) |
+| flat timing across the hierarchy | setup at SS and hold at FF met flat | +6.9 ps at SS (the partition's own `headroom` path, +6.8 ps alone), hold +0.8 ps at FF, 9.9 ps across a partition's edge, the shift mode passes (-22.3 ps over the partition of route 12) | `make flat-timing` on voq_route_14 over voq_port_route_14, 77f4f25 |
+| hold buffers | under 10% of cell area at each level | top 9.32%, partition 6.62%, flat 7.61% (census) | voq_route_14 (20e440c); voq_port_route_14 |
+| SLVT share | at most 28% of cells | top 23.0%, partition 13.6% | voq_route_14 (20e440c); voq_port_route_14 |
+| static IR drop | partition 1.0%, top 2.0% | partition 0.61% on VDD and 0.59% on VSS at sign-off (1.026% on VSS on route 12); the top's cells 0.74% and 0.77% on the check's node voltages, and the check's one-node figure for the partitions (2.073% and 2.5696%) is a tool item | voq_port_route_14; voq_route_13; voq_route_14 |
+| DRC, LVS, routing rules | clean | clean in both levels' runs of route 14 | voq_port_route_14; voq_route_14 |
 | mutants | sign-off bars 85% and 70% | partition 28 of 30 and 20 of 20, top 28 of 30 and 19 of 20; the six survivors that no port shows are proved equivalent (`make mutant-proofs`, 6 of 6) | a1ff825; 3e6a743 |
 | line and branch coverage | at least 90% each | pass at both levels | a1ff825 (partition), de14f41 (top) |
 | scan chains | every flop on a chain of one clock | 24 chains with the partitions', 33,056 flops, shift simulation passes | `make scan-check LEVEL=voq` on voq_route_8 |
@@ -121,7 +117,7 @@ installs what the image lacks.
 | `make targets LEVEL=voq_port` or `LEVEL=voq` | the project's own target scripts (clock trees, offsets, hold-buffer and SLVT shares, loops, channels, clocks across the hierarchy, the top's IR-drop share) and their bad cases, described in `tests/targets/README.rst` |
 | `make flat-timing` | both levels timed flat from the hand-off netlists and SPEFs, at SS and FF in both modes, and its bad cases, described in `tests/flat_timing/README.rst` |
 | `make check` | the floorplan and scan check of the placed partition |
-| `make images`, `make routed-image` | the layout pictures of both placed levels, and of the routed and repaired top |
+| `make images`, `make routed-image` | the layout pictures of both placed levels, and of both routed and repaired levels |
 | `make scan-check`, `make scan-check LEVEL=voq` | the scan shift simulation through every chain of the placed partition, or of the routed top with its four partitions, each with a bad case |
 | `make xcheck`, `make xcheck-netlist` | the four-state simulation of both levels, on the RTL or on the netlists |
 | `make model` | the two Murphi models of the queue protocol, outside CI |
@@ -159,16 +155,29 @@ Closed:
 - Both outlines are fixed at RTL freeze and meet their limits, and the top's
   size passes under the corrected ceiling.
 - Both levels route clean. The partition's post-route repair gives a macro
-  pin on a marker net a buffer beside it, which cleared the marker that 64
-  passes of the final stage kept at FIFO macro 4 (record voq_port_route_12).
-- The partition's register read passes, and its fill-count loop passes at
-  +8.3 ps on an extracted layout. Its core_clk skew is 79.0 ps against
-  80 ps.
-- The top meets setup at SS (+11.2 ps) and hold at FF (+13.3 ps) at
-  sign-off on route 14 after a fourth repair round, which reads the
-  extraction before the constraints, so that the inputs' reference
-  register is picked as sign-off picks it (-15.3 ps on `mem_wr_ready`
-  after the third round).
+  pin on a marker net a buffer beside it where a row lies there, and routes
+  again the nets within 2 um of a marker that a route left: its second
+  round cleared the 3 markers that route 14's first round had kept at bank
+  2's corner through 64 passes (record voq_port_route_14).
+- The partition signs off: its whole run on route 14 after three repair
+  rounds ends in SIGNOFF PASS (28 checks, commit 475d7a7), with setup
+  +6.8 ps at SS, hold +5.2 ps at FF, clock slew 34.8 ps at TT, port skew
+  18.3 ps, IR drop 0.61% on VDD and 0.59% on VSS, routing, DRC, LVS,
+  equivalence, bench, coverage, mutants and gate-level runs.
+- The partition's register read passes, its fill-count loop passes at
+  +14.7 ps on the extracted layout, its core_clk skew is 52.9 ps against
+  80 ps, and its admit stage's offset chains measure at most 98.4 ps, with
+  sinks at most 594.1 ps late with the top's 200 ps (`make targets` on
+  route 14).
+- The top meets setup at SS (+11.2 ps) and hold at FF (+13.6 ps) at
+  sign-off on route 14 after a sixth repair round over the signed-off
+  partition. Its repair reads the extraction before the constraints, so
+  that the inputs' reference register is picked as sign-off picks it
+  (-15.3 ps on `mem_wr_ready` after the third round), and takes each
+  hardened block's current abstract, routing again the top's nets in an
+  obstruction that grew (7 nets over the partition's north edge).
+- The top's level check passes on the partition's passing run, and flat
+  timing over both levels passes: +6.9 ps at SS, +0.8 ps at FF.
 - The top meets the slew limit and the clock slew limit at
   sign-off on route 14, with scheduled late offsets of SLVT cells on the
   free cache's allocation stage, and its layout carries the partition's
@@ -190,49 +199,18 @@ Closed:
 
 Open, each with its figure in `signoff/pending`:
 
-- Partition setup, -31.9 ps at SS on the input `frm_ready` into the beat
-  flops' enables, behind three hold buffers and a buffer that drives 66
-  loads (record voq_port_route_12). The flow's constraints now set a
-  fanout limit of 24, which takes this path off the worst paths at global
-  route (record voq_port_route_13).
-- Partition clock slew at TT, 108.4 ps on 262 pins behind the admit
-  stage's offset chains, whose last BUFx2 drives up to 28 registers. The
-  chains now end on a BUFx4: route 14's final-stage layout reads 34.9 ps
-  in a run of the clocks check alone, which passes, before its post-route
-  repair and with its route unfinished (record voq_port_route_14).
-- Partition VSS drop, 1.026% against 1.0% at a clock buffer at the dead
-  end of the rails east of bank 0. Placement now keeps the first 1.5 um of
-  those rows free, and route 14's final-stage layout reads 0.61% on VDD
-  and 0.59% on VSS in a run of the ir check alone.
-- The partition's routes 13 and 14 have no finished route. Route 13's
-  markers lay at two macro corners, among them the wires of one-pin tie
-  cells that stood 5 to 20 um from their pins across rowless channels.
-  Route 14 shares one tie cell among each run of adjacent tied pins: its
-  final stage came down to 2 markers at pass 27 (13 on route 13) and reads
-  -23.6 ps of setup before repair (-58.4 ps on route 12) and -9.3 ps after
-  it, but both markers, and the 3 that its repair's 64 passes kept, lie at
-  bank 2's north-east corner, where nets of the admit stage climb the
-  channel beside the bank's top pins.
-  The final stage now stops its router at pass 32.
-- Partition tree and offsets. The base tree takes 352.2 ps routed against
-  250 ps. Seven offset chains measure 124 to 132 ps, and their sinks arrive
-  up to 613.6 ps with the top's 200 ps. The tree is now fed from a trunk
-  at the clock pin (record voq_port_cts_4), which reads 314.8 ps at the
-  tree stage of route 13's attempt B with the platform's wire figure.
+- Partition base tree, 314.5 ps from the clock pin against 250 ps on
+  route 14 (352.2 ps on route 12), with the tree fed from a trunk at the
+  clock pin (record voq_port_cts_4).
 - Insertion across the hierarchy. Since the top's registers are balanced
   to the partition's registers, core_clk reaches 624.1 ps with offsets, its
-  base tree 624.1 ps against 450 ps and its skew 238.0 ps against 100 ps
-  on route 14 (595.1, 589.9 and 196.5 ps on route 13). The partition's
-  250 ps tree is the cause to fix.
+  base tree 624.1 ps against 450 ps and its skew 247.6 ps against 100 ps
+  on route 14 after its sixth round (595.1, 589.9 and 196.5 ps on route
+  13). The partition's 250 ps tree is the cause to fix.
 - Scheduled offsets at the top. On route 14 the ring macro's early offset
   measures 146.6 ps against 120 ps (104.3 ps on route 13), and sinks of
   the allocation stage's late offsets arrive up to 624.1 ps against
   595 ps.
-- Flat timing, -22.3 ps at SS on `frm_ready` into partition 2's beat
-  flops, the partition's own path of route 12, and -5.0 ps inside each
-  partition on `enq_number` into `stored`.
-- The top's levels check needs a partition run that says PASS on the GDS
-  that the top merges.
 - The IR check draws each partition's whole power into one node on one of
   its M6 pin straps and reads a figure there that stands for no pin of the
   partition, so the item is open as a tool item, and `make targets
@@ -248,9 +226,18 @@ Open, each with its figure in `signoff/pending`:
   (*Queue protocol*, section Model checking).
 - The top's flow constraints still hold its reset bypass to one core
   cycle, where the shift mode allows 4000 ps.
+- The top's whole run ends `SIGNOFF OPEN` on its IR check alone, the
+  tool item above, so the design as a whole is not signed off.
+- Weaknesses of the flow found at this state: the post-route repair's
+  last timing line (`flow/eco_route.tcl`) reads the constraints before the
+  extraction, so it reads the partition at -9.2 ps where sign-off reads
+  +6.8 ps; a marker buffer that stands far from its pin is moved back
+  beside its driver in every later round again; and neither level's
+  recorded layout is rebuilt bit for bit from the current flow (record
+  voq_port_route_14, section Sign-off; record voq_route_14).
 - Release 1.0 is not marked, since no `make signoff` from a clean checkout
-  has been run on this state. Route 14's layout took its third repair
-  round with a 25 ps margin that is taken out again and a fourth round
-  that the make target reaches only by its rounds variable, so a clean
-  build would repair twice at 10 ps, on the extraction-first loading, and
-  would build the partition of route 14, which has no finished route yet.
+  has been run on this state, and the top does not sign off. The top's
+  layout took six repair rounds, the third with a 25 ps margin that is
+  taken out again and the third to sixth by the rounds variable, while a
+  clean build repairs the top twice and the partition in two rounds (three
+  were run here).
