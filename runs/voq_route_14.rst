@@ -248,3 +248,14 @@ but ir, which stays open under its tool row: the check draws each
 partition's power into one node on one of its M6 pin straps, and reads
 there the same figures as on the fourth and fifth rounds' layouts.
 
+``make targets LEVEL=voq`` on the sixth round's layout (commit 20e440c,
+alone on the machine) reads the same tree and offset figures as after the
+fourth round, with core_clk skew at 247.6 ps offsets aside; census (hold
+buffers 9.32%, partition 6.62%, flat 7.61%), loops (credit pick +82.3 ps)
+and channels pass. Its flat_timing step ran 30 minutes, and the kernel
+stopped the target runner, which holds each step's whole output in memory,
+at 46.9 GB resident, so flat_timing and ir_split again have no figure on
+route 14. ``runs/offsets.rst`` and ``runs/hold_buffers.rst`` were made
+again from this run's tables and the partition's of record
+voq_port_route_14.
+
