@@ -232,7 +232,10 @@ Open, each with its figure in `signoff/pending`:
   last timing line (`flow/eco_route.tcl`) reads the constraints before the
   extraction, so it reads the partition at -9.2 ps where sign-off reads
   +6.8 ps; a marker buffer that stands far from its pin is moved back
-  beside its driver in every later round again; and neither level's
+  beside its driver in every later round again; the target runner
+  (`tests/targets/run.py`) holds each step's whole output in memory, and
+  the kernel stopped it at 46.9 GB in the top's flat_timing step, so that
+  step and ir_split have no figure on route 14; and neither level's
   recorded layout is rebuilt bit for bit from the current flow (record
   voq_port_route_14, section Sign-off; record voq_route_14).
 - Release 1.0 is not marked, since no `make signoff` from a clean checkout
