@@ -974,9 +974,11 @@ module free_cache
   // offer until the grant has been taken in. An offer is made only from a
   // cycle without a spill frame in the write path, so it never shows a list
   // head from before the last spill. No fill of its ring starts while it
-  // stands.
+  // stands. A fill request of its ring, chosen in the cycle that chose the
+  // offer, withdraws it, because the fill changes the ring's frame count
+  // and so the offer's list and link.
   always_ff @(posedge clk) begin
-    if (!rst_n || spill_copy || spill_active) begin
+    if (!rst_n || spill_copy || spill_active || (fill_req_valid && fill_req_ring == offer_ring)) begin
       offer_valid <= 1'b0;
     end else if (!offer_valid) begin
       offer_valid <= spill_found;

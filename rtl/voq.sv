@@ -596,4 +596,15 @@ module voq
     .credit_write_value (credit_write_value)
   );
 
+  // Check the controller's take of beat 1 in the cycle after beat 0. A core
+  // reset can cut a frame between its beats, so the check rests from the
+  // fall of core_rst_n until the core side runs again. Checks start with the
+  // first reset, because the start state is random.
+  logic checking = 1'b0;
+
+  always_ff @(posedge core_clk) checking <= checking || !core_reset_n;
+
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !core_reset_n || !checking)
+    !(mem_wr_valid && mem_wr_last) || mem_wr_ready);
+
 endmodule
