@@ -68,9 +68,11 @@ Reset              Clears                                       Minimum
 
 A domain's logic is held in reset from the third rising edge of its clock
 after its reset port falls, and runs again from the fifth rising edge after
-the port rises. Until that third edge a port may still complete a transfer
-that it had begun. Every clock must run during a reset. The resets may be asserted alone or
-together, in any order, and each must be held low for its minimum length.
+the port rises. At the third edge the outputs still show the state before
+the reset, and a transfer can complete there. Other inputs are ignored from
+that edge on. Every clock must run during a reset. The resets may be
+asserted alone or together, in any order, and each must be held low for its
+minimum length.
 
 A core reset empties the buffer. Every frame in DRAM is forgotten, every
 register returns to its reset value, and the block starts an
@@ -97,8 +99,10 @@ AXI4-Lite                   unaffected                  every access answered  n
 A lone ``mac_rst_nk`` drops the cells that port k has not yet written
 into its FIFO. Cells already in the FIFO go on to the queues. A lone
 ``core_rst_n`` discards the FIFO's contents, and the MAC side drops every
-cell until the core side is out of reset. The FIFO never repeats or
-invents a cell across any reset.
+cell, uncounted, until at most three MAC cycles after the core side runs
+again, or, where a MAC reset of the port overlapped the core reset, four
+after the later side runs again. The FIFO never repeats or invents a cell
+across any reset.
 
 After ``cfg_rst_n`` rises, the AXI4-Lite port accepts nothing until any
 register access that was under way has ended inside the block, which takes
@@ -152,16 +156,20 @@ Frames and flush
 
 The fourth cell of a queue completes a frame, which is written to DRAM at
 once. A partial frame that no cell has joined for ``FLUSH_CYCLES`` core
-cycles is written with the cells that it has, so no cell waits forever. A
-cell and a flush of the same queue keep their order: a cell that arrives
-after the flush starts a new frame.
+cycles is written with the cells that it has, so no cell waits forever.
+The block finds such a frame within 33 core cycles while it is the only one
+in its partition, and flushes it in the next cycle without a cell and
+without a waiting frame. A cell and a flush of the same queue keep their
+order: a cell that arrives after the flush starts a new frame.
 
 Memory controller ports
 -----------------------
 
 All on ``core_clk``. A frame address is a 32-bit frame index whose low
-three bits are its DRAM bank group. Consecutive frames written by the block
-rotate over the eight bank groups wherever the free indexes allow.
+three bits are its DRAM bank group. Frame indexes are allocated in turn over
+the eight bank groups wherever the free indexes allow, each becoming a
+frame's successor. Because a frame is written at its queue's reserved tail,
+consecutive writes need not rotate.
 
 Write port
 ~~~~~~~~~~
@@ -245,9 +253,10 @@ Requirements on the memory controller
 - Its port logic resets with ``core_rst_n``, so that no read issued before
   a core reset returns after it. A core reset can cut a write between its
   beats, and the controller then discards the frame.
-- It returns every read within R_max = 100 core cycles, counted from the
-  request to beat 0, for the read rate to hold. A slower controller only
-  lowers the rate.
+- It returns every read within R_max = 100 core cycles, counted to beat 0,
+  for the read rate to hold. The count of a read starts at its request, or
+  two cycles after the previous read's if that is later. A slower
+  controller only lowers the rate.
 
 Fabric port
 -----------
@@ -331,8 +340,9 @@ Port             Width  Direction
 ===============  =====  =========  ==================================
 
 The port takes one access at a time. Address and data of a write may come
-in either order or together. A read and a write that are both waiting are
-taken in turn, the one not taken last going first. The low two address
+in either order or together. A read and a write (address or data) presented
+in the cycle before the port takes one are taken in turn, the one not taken
+last going first (the write after a ``cfg_rst_n``). The low two address
 bits are ignored. A response is ``OKAY`` (0), ``SLVERR`` (2) during a core
 reset, or ``DECERR`` (3) for an address that is in no range below. A write
 to a read-only register is ignored and answered ``OKAY``.
@@ -342,7 +352,8 @@ Registers
 
 Addresses are byte addresses of 32-bit words, so their two low bits are
 ignored. Counters are 32 bits, count up from 0 at a core reset, wrap, and
-are read-only.
+are read-only. Bits outside the fields of a RW register read 0 and ignore
+writes.
 
 Top registers, 0x0000 to 0x0FFF:
 
@@ -355,7 +366,7 @@ Address      Name                      Type  Reset        Meaning
                                                           a write affects indexes not yet issued
 0x00C        ``CLASS_WEIGHT``          RW    0x00000031   bits 3:0 weight of class 0, 7:4 class 1
 0x010        ``RING_MARKS``            RW    0x0000C020   bits 7:0 low mark, 15:8 high mark of each
-                                                          free-index ring
+                                                          free-index ring, 1 <= low < high <= 224
 0x020        ``FRAMES_WRITTEN``        RO    0            data frames written
 0x024        ``FRAMES_READ``           RO    0            data frames sent to the fabric
 0x028        ``SPILL_FRAMES``          RO    0            frames of free indexes written
@@ -406,6 +417,15 @@ A register access and traffic that meet on one queue take effect in the
 order in which the block sees them, which software cannot control: a
 threshold written while cells of its queue arrive applies from some cell
 on. Counters may miss no event and count none twice.
+
+``FRAMES_WRITTEN`` and ``SPILL_FRAMES`` count when ``mem_wr_*`` takes
+beat 1, ``FRAMES_READ`` when ``fab_*`` does, ``FILL_FRAMES`` when a fill's
+beat 0 returns, ``FRAMES_OUT`` and ``FLUSHES`` when the top takes beat 1,
+and the cell counters when the cell is judged, a FIFO-full drop two or
+three core edges after the ``mac_clkk`` edge that drops it. A read shows the
+events up to N core cycles after the ``cfg_clk`` edge that takes its
+address, with N = -1 for ``FILL_FRAMES``, 0 for ``FRAMES_WRITTEN`` and
+``SPILL_FRAMES``, 1 for ``FRAMES_READ`` and 2 for the partition counters.
 
 Test ports
 ----------

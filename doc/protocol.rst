@@ -286,8 +286,8 @@ Marks and rates
 ~~~~~~~~~~~~~~~
 
 ``RING_MARKS`` holds a low mark (32 at reset) and a high mark (192 at
-reset) that apply to every ring. The low mark must be below the high mark,
-and the high mark at most 224.
+reset) that apply to every ring. The low mark must be at least 1 and below
+the high mark, and the high mark at most 224.
 
 With input stopped and 100,000 frames in memory, the fabric drains a frame
 every two cycles, and all eight rings pass their high marks together. Pops
@@ -371,11 +371,12 @@ In the same cycle the destination arbitration picks the first destination,
 counting from the one after the last granted, that has ``credit[d] > 0`` and
 an eligible queue. The grant selects that destination's pick.
 
-The turn for d starts at class 0 after reset. A grant of the class in turn
-counts against its weight from ``CLASS_WEIGHT``, and once the count reaches
-the weight, the turn passes to the other class and the count restarts. A
-weight of 0 counts as 1. A grant of the other class, made because the class
-in turn had no eligible queue, changes neither.
+After reset the turn for d starts at class 0, and the destination and port
+rotations at 0. A grant of the class in turn counts against its weight from
+``CLASS_WEIGHT``, and once the count reaches the weight, the turn passes to
+the other class and the count restarts. A weight of 0 counts as 1. A grant
+of the other class, made because the class in turn had no eligible queue,
+changes neither.
 
 A grant in cycle G needs all of these:
 
@@ -476,7 +477,8 @@ Tags
 Free tags wait in a queue, 0 to 63 in order after reset, and are taken at
 the head. A data tag is freed in the cycle in which beat 1 of its frame is
 taken on the fabric port, and a fill tag in the cycle after beat 1 of its
-return arrives. A tag freed in cycle F can be taken in F+1. A beat returned
+return arrives. A data tag freed in the cycle of a fill tag joins the queue
+ahead of it. A tag freed in cycle F can be taken in F+1. A beat returned
 on a tag that has no read outstanding is ignored.
 
 Earliest grant as seen from the ports
