@@ -5,7 +5,7 @@
   "clocks": [{"port": "core_clk", "period_ns": 0.8889, "target_ns": 0.8889}, {"port": "cfg_clk", "period_ns": 1.7778, "target_ns": 1.7778}, {"port": "mac_clk0", "period_ns": 2.56, "target_ns": 2.56}, {"port": "mac_clk1", "period_ns": 2.56, "target_ns": 2.56}, {"port": "mac_clk2", "period_ns": 2.56, "target_ns": 2.56}, {"port": "mac_clk3", "period_ns": 2.56, "target_ns": 2.56}],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}, {"port": "mac_rst_n0", "active": "low", "sync": false}, {"port": "mac_rst_n1", "active": "low", "sync": false}, {"port": "mac_rst_n2", "active": "low", "sync": false}, {"port": "mac_rst_n3", "active": "low", "sync": false}],
-  "bench": {"top": "voq_tb", "files": ["tb/voq_tb_pkg.sv", "tb/watchdog.sv", "tb/mac_driver.sv", "tb/mem_model.sv", "tb/fabric_model.sv", "tb/axi_driver.sv", "tb/scoreboard.sv", "tb/frame_owner.sv", "tb/grant_monitor.sv", "tb/voq_tb.sv"], "inc": ["tb"], "data": ["tests/cases"], "seconds": 40, "plusargs": ["+test=workload", "+test=in_phase", "+test=tail_drop", "+test=flush", "+test=spill", "+test=backlog", "+test=registers", "+test=random +seed=1", "+test=random +seed=2", "+test=reset_core", "+test=reset_mac", "+test=reset_all"]},
+  "bench": {"top": "voq_tb", "files": ["tb/voq_tb_pkg.sv", "tb/watchdog.sv", "tb/mac_driver.sv", "tb/mem_model.sv", "tb/fabric_model.sv", "tb/axi_driver.sv", "tb/scoreboard.sv", "tb/frame_owner.sv", "tb/grant_monitor.sv", "tb/voq_tb.sv"], "inc": ["tb"], "data": ["tests/cases"], "seconds": 40, "plusargs": ["+test=workload", "+test=in_phase", "+test=tail_drop", "+test=flush", "+test=spill", "+test=spill_fill +seed=4", "+test=backlog", "+test=registers", "+test=random +seed=1 +trials=2", "+test=reset_core", "+test=reset_mac", "+test=reset_all"]},
   "spec": "doc/interface.rst",
   "model": "model/voq_model.py",
   "macros": ["fakeregfile_64x64", "fakeram7_64x256", "fakeram_256x64", "fakeram7_2048x39", "voq_port"],

@@ -733,7 +733,15 @@ registers      reset values, strobes, decode errors, a read and a write
                queue, ``TAIL`` and ``HEAD`` reads at the full rate,
                ``cfg_rst_n`` with an access pending, and every register back
                at its reset value after a core reset in mid-traffic
-random         two seeds of random settings and traffic
+spill_fill     marks of 2 and 6, then of 8 and 24 after a core reset, each
+               over 30 rounds of bursts on all ports with read latency of 10
+               to 120 cycles and the fabric holding its credits in about a
+               third of them, with no spill frame of a ring written while a
+               fill of that ring is outstanding, every spill link the head of
+               the list that its frame joins, and every fill read at its
+               list's head
+random         random settings and traffic in two trials, with a core reset
+               between them
 reset_core     core reset alone at its minimum length in mid-traffic, swept
                over a MAC cycle, with stale returns and credits
 reset_mac      each MAC reset alone at its minimum length, swept over a MAC
@@ -743,7 +751,8 @@ reset_all      all resets together from a random start, ``cfg_rst_n`` alone,
                the end of a core reset
 =============  ================================================================
 
-Every run also checks the ownership of every frame index, and that no
+Every run also checks the ownership of every frame index and each ring's
+spill lists as the ports show them, and that no
 frame is written at, or names as its successor, an index at or above
 ``BUFFER_FRAMES``. The flush
 checks allow 400 core cycles beyond ``FLUSH_CYCLES`` for the sweep and the

@@ -272,10 +272,12 @@ buffer, its link and X are chosen in the cycle before the offer, and only in
 a cycle with no spill frame in the write path, so the offer never shows a
 list head from before the last spill. The offer then stands unchanged, and no
 fill of its ring starts, until the arbiter's grant is taken in by
-``free_cache`` in the cycle after the grant (G+1). In that cycle the buffer's
-data is copied into the write arbiter's hold register and the spill frame
-counts as being in the write path. A fill request of the same ring made before the offer withdraws
-it.
+``free_cache`` in the cycle after the grant (G+1). In that cycle the
+buffer's data is copied into the write arbiter's hold register and the spill
+frame counts as being in the write path. A fill request of the same ring,
+chosen in the cycle that chose the offer, withdraws the offer in its first
+cycle. The frame is offered again, with the list and link of the new count,
+once no fill of the ring is requested or outstanding.
 
 A spill frame of ring r is not granted while a fill of r is outstanding,
 and a fill of r does not start while a spill frame of r is in the write

@@ -26,6 +26,8 @@ module fabric_model
   logic [2:0] beat0_cells;
   longint edge_count;
   int low_edges;
+  bit ready_level;
+  int ready_left;
 
   // Credits owed to the block
   longint credit_due [$];
@@ -43,6 +45,8 @@ module fabric_model
     beat0_cells = 0;
     edge_count = 0;
     low_edges = 0;
+    ready_level = 0;
+    ready_left = 0;
   end
 
   // Match a whole frame with the next one returned by memory
@@ -141,7 +145,18 @@ module fabric_model
           have_beat0 = 0;
         end
       end
-      fab_ready <= random_percent(fabric_ready_percent);
+
+      // Hold fab_ready for runs of cycles where a run length is set
+      if (fabric_ready_run == 0) begin
+        fab_ready <= random_percent(fabric_ready_percent);
+      end else begin
+        if (ready_left == 0) begin
+          ready_level = random_percent(fabric_ready_percent);
+          ready_left = 1 + int'(random_below(fabric_ready_run));
+        end
+        ready_left--;
+        fab_ready <= ready_level;
+      end
 
       // Return one credit at most each cycle
       fab_credit_valid <= 0;

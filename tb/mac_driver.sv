@@ -26,6 +26,8 @@ module mac_driver
   int gap_left;
   int burst_left;
   int burst_queue;
+  int run_left;
+  int run_queue;
   bit range_open;
 
   initial begin
@@ -40,6 +42,8 @@ module mac_driver
     gap_left = 0;
     burst_left = 0;
     burst_queue = 0;
+    run_left = 0;
+    run_queue = 0;
     range_open = 0;
   end
 
@@ -118,6 +122,21 @@ module mac_driver
           gap_left--;
         end
         script_busy[PORT] = burst_left != 0 || gap_left != 0 || script_queue[PORT].size() != 0;
+      end
+      TRAFFIC_BURST: begin
+        offered_cycles[PORT]++;
+        if (random_percent(traffic_percent[PORT])) begin
+          if (run_left == 0) begin
+            run_left = 1 + int'(random_below(burst_longest[PORT]));
+            if (random_percent(burst_stray_percent[PORT]))
+              run_queue = int'(random_below(QUEUE_CODES));
+            else
+              run_queue = next_queue();
+          end
+          send = 1;
+          target = run_queue;
+          run_left--;
+        end
       end
       default: ;
     endcase

@@ -33,6 +33,8 @@ module mem_model
 
   // Write in progress
   bit have_beat0;
+  bit stalling;
+  longint frames_begun;
   logic [31:0] beat0_addr;
   logic [511:0] beat0_data;
   logic [63:0] beat0_meta;
@@ -74,6 +76,8 @@ module mem_model
     stored_meta0.delete();
     stored_meta1.delete();
     have_beat0 = 0;
+    stalling = 0;
+    frames_begun = 0;
     beat0_addr = 0;
     beat0_data = 0;
     beat0_meta = 0;
@@ -176,7 +180,11 @@ module mem_model
       end
     end else begin
       // Write port
-      if (have_beat0) begin
+      if (have_beat0 && stalling) begin
+        if (!mem_wr_valid || !mem_wr_last || mem_wr_addr !== beat0_addr)
+          fail($sformatf("write at %0h: beat 1 not presented in the cycle after beat 0", beat0_addr));
+        stalling = 0;
+      end else if (have_beat0) begin
         if (!mem_wr_valid || !mem_wr_last || mem_wr_addr !== beat0_addr) begin
           fail($sformatf("write at %0h: beat 1 not presented in the cycle after beat 0", beat0_addr));
         end else begin
@@ -210,9 +218,18 @@ module mem_model
           beat0_addr = mem_wr_addr;
           beat0_data = mem_wr_data;
           beat0_meta = mem_wr_meta;
+          frames_begun++;
+          if (frames_begun == write_stall_frame) begin
+            stalling = 1;
+            $display("%0t memory: beat 1 of the write at %0h stalled for one cycle, against the interface",
+                     $time, mem_wr_addr);
+          end
         end
       end
-      mem_wr_ready <= have_beat0 ? 1'b1 : random_percent(write_ready_percent);
+      if (stalling)
+        mem_wr_ready <= 0;
+      else
+        mem_wr_ready <= have_beat0 ? 1'b1 : random_percent(write_ready_percent);
 
       // Early stop: at most eight requests once ready is low
       if (mem_rd_ready)

@@ -428,6 +428,15 @@ module voq_tb;
     traffic_random_order[port] = random_order;
   endfunction
 
+  // Bursts of 1 to longest cells to one queue, a few to any queue number
+  function automatic void bursts(int port, int percent, int longest, int stray_percent);
+    traffic_mode[port] = TRAFFIC_BURST;
+    traffic_percent[port] = percent;
+    traffic_random_order[port] = 1;
+    burst_longest[port] = longest;
+    burst_stray_percent[port] = stray_percent;
+  endfunction
+
   function automatic void use_queues(int port, int first_dest, int dest_count, int class_count);
     traffic_queues[port].delete();
     for (int dest = first_dest; dest < first_dest + dest_count; dest++)
@@ -617,6 +626,8 @@ module voq_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     reset_state(seed);
+    if ($value$plusargs("stall_beat1=%d", write_stall_frame))
+      $display("run with beat 1 of write %0d stalled, which the interface forbids", write_stall_frame);
     #1;
     scan_en = 0;
     test_mode = 0;
@@ -639,6 +650,7 @@ module voq_tb;
       "reset_core": test_reset_core();
       "reset_all": test_reset_all();
       "random": test_random();
+      "spill_fill": test_spill_fill();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -146,11 +146,13 @@ package voq_tb_pkg;
   longint ignored_high [PORTS][$];
 
   // Traffic settings of each MAC port
-  typedef enum int {TRAFFIC_IDLE, TRAFFIC_STREAM, TRAFFIC_SCRIPT} traffic_mode_t;
+  typedef enum int {TRAFFIC_IDLE, TRAFFIC_STREAM, TRAFFIC_SCRIPT, TRAFFIC_BURST} traffic_mode_t;
   traffic_mode_t traffic_mode [PORTS];
   int traffic_percent [PORTS];
   bit traffic_random_order [PORTS];
   int traffic_queues [PORTS][$];
+  int burst_longest [PORTS];
+  int burst_stray_percent [PORTS];
   int script_queue [PORTS][$];
   int script_count [PORTS][$];
   int script_gap [PORTS][$];
@@ -165,9 +167,11 @@ package voq_tb_pkg;
   bit fill_beside_data;
   bit junk_during_reset;
   longint buffer_frames;
+  longint write_stall_frame;
 
   // Fabric settings
   int fabric_ready_percent;
+  int fabric_ready_run;
   int credit_delay_max;
   bit credit_hold [DESTS];
   int credit_limit [DESTS];
@@ -255,6 +259,8 @@ package voq_tb_pkg;
       traffic_percent[port] = 100;
       traffic_random_order[port] = 0;
       traffic_queues[port].delete();
+      burst_longest[port] = 1;
+      burst_stray_percent[port] = 0;
       script_queue[port].delete();
       script_count[port].delete();
       script_gap[port].delete();
@@ -269,7 +275,9 @@ package voq_tb_pkg;
     fill_beside_data = 0;
     junk_during_reset = 0;
     buffer_frames = 32'h0001_0000;
+    write_stall_frame = -1;
     fabric_ready_percent = 100;
+    fabric_ready_run = 0;
     credit_delay_max = 4;
     for (int dest = 0; dest < DESTS; dest++) begin
       credit_hold[dest] = 0;

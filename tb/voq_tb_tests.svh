@@ -884,6 +884,69 @@
     check_empty();
   endtask
 
+  // Spills and fills of one ring close together. Marks a few indexes apart
+  // keep every ring near both, and rounds of bursty traffic, a third of
+  // them with the fabric holding its credits, make the rings spill and fill
+  // over and over. The frame owner checks the spill lists at the ports.
+  task automatic test_spill_fill();
+    localparam int ROUNDS = 30;
+    localparam int TRAFFIC_CYCLES = 1500;
+    localparam int IDLE_CYCLES = 600;
+    logic [15:0] marks [2];
+    int rounds;
+    bit hold;
+    longint start_spills;
+    longint start_fills;
+    marks = '{16'h0602, 16'h1808};
+    if (!$value$plusargs("rounds=%d", rounds))
+      rounds = ROUNDS;
+    for (int set = 0; set < 2; set++) begin
+      if (set > 0) begin
+        core_rst_n = 0;
+        #(32.0 * period_ns + 0.01);
+        core_rst_n = 1;
+        wait_init(core_cycle);
+      end
+      reg_write(REG_RING_MARKS, 32'(marks[set]));
+      $display("%0t spill_fill: low mark %0d, high mark %0d, %0d rounds", $time, marks[set][7:0], marks[set][15:8],
+               rounds);
+      latency_min = 10;
+      latency_max = 120;
+      fabric_ready_percent = 75;
+      fabric_ready_run = 16;
+      credit_delay_max = 19;
+      start_spills = spill_writes;
+      start_fills = spill_reads;
+      for (int round = 0; round < rounds; round++) begin
+        hold = random_below(3) == 0;
+        for (int dest = 0; dest < DESTS; dest++)
+          credit_hold[dest] = hold;
+        for (int port = 0; port < PORTS; port++) begin
+          use_queues(port, 0, DESTS, CLASSES);
+          bursts(port, 40 + int'(random_below(61)), 12, 5);
+        end
+        wait_cycles(TRAFFIC_CYCLES);
+        stop_traffic();
+        for (int dest = 0; dest < DESTS; dest++)
+          credit_hold[dest] = 0;
+        wait_cycles(IDLE_CYCLES);
+        if (round % 10 == 9 || round == rounds - 1)
+          $display("%0t spill_fill: round %0d, %0d spill frames written, %0d read back", $time, round + 1,
+                   spill_writes - start_spills, spill_reads - start_fills);
+      end
+      if (spill_reads == start_fills)
+        fail($sformatf("no spill frame read back with the marks at %0d and %0d", marks[set][7:0], marks[set][15:8]));
+      fabric_ready_percent = 100;
+      fabric_ready_run = 0;
+      credit_delay_max = 4;
+      drain(30000);
+      check_counters();
+      check_empty();
+    end
+    latency_min = 20;
+    latency_max = R_MAX;
+  endtask
+
   // Grant order of every destination with its credit held at one, over
   // port sets and class weights, checked grant by grant by the pick rules.
   // Each queue pair of a destination sees every port set once, and the
@@ -1562,8 +1625,25 @@
     check_empty();
   endtask
 
-  // Random mix of settings and traffic
+  // Random mix of settings and traffic, in one or more trials with a core
+  // reset between them
   task automatic test_random();
+    int trials;
+    if (!$value$plusargs("trials=%d", trials))
+      trials = 1;
+    for (int trial = 0; trial < trials; trial++) begin
+      if (trial > 0) begin
+        $display("%0t random: core reset before trial %0d", $time, trial + 1);
+        core_rst_n = 0;
+        #(32.0 * period_ns + 0.01);
+        core_rst_n = 1;
+        wait_init(core_cycle);
+      end
+      random_trial();
+    end
+  endtask
+
+  task automatic random_trial();
     latency_min = 2 + int'(random_below(60));
     latency_max = latency_min + int'(random_below(R_MAX - latency_min + 1));
     fabric_ready_percent = 40 + int'(random_below(61));
