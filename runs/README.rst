@@ -70,6 +70,9 @@ voq_port_route_14  475d7a7  ECO route       -9        -0.02     +0    --        
 voq_port_cts_5     af6eedf  detailed route  -44       -3.26     -18   --        0       39,996  59.7%
 voq_port_cts_6     1a4d2f9  detailed route  -46       -4.67     +2    --        28      39,602  59.5%
 candidate_1        13b0a1c  ECO route       +10       0.00      +6    --        0       40,170  59.8%
+release_1          4b7e469  clock tree      +10       0.00      +11   --        --      39,311  59.3%
+release_1          4b7e469  global route    -17       -0.32     -7    0         --      39,994  59.7%
+release_1          4b7e469  detailed route  -59       -3.43     -9    --        15      39,994  59.7%
 =================  =======  ==============  ========  ========  ====  ========  ======  ======  =====
 
 Runs without a commit tried a change that was not kept; their records say
@@ -270,3 +273,7 @@ The rows of candidate_1 give the build of both levels from a clean clone
 of the top's repair and a scripted removal of one unconnected buffer,
 the last at e8189ff): each level after its second repair round, with
 the sign-off run's setup and hold and the flow's counts.
+
+The rows of release_1 give the release run, ``make signoff THREADS=8``
+from a clean clone of commit 4b7e469, as far as it had come at this state
+(record release_1).

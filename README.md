@@ -19,49 +19,46 @@ top's own cells; `runs/voq_port_routed.png` shows the partition's route 14
 (record voq_port_route_14) in the same way. `make images`
 draws both placed levels (`runs/voq_port_place.png`, `runs/voq_place.png`).
 
-**The partition signs off; the top is open on one tool item.** Both
-levels are routed to GDS and repaired after routing, and every miss stands
-in `signoff/pending` with its figure. The partition of record
-voq_port_route_14 ends its whole sign-off run in `SIGNOFF PASS` (28
-checks, commit 475d7a7): setup +6.8 ps at SS, hold +5.2 ps at FF, clock
-slew, IR drop, routing, DRC, LVS, equivalence, bench, coverage, mutants
-and gate-level runs. The top of record voq_route_14, repaired on that
-partition's views and GDS, passes 28 checks of its whole run (commit
-20e440c), the level check on the partition's passing run, DRC, LVS, the
-partition abstract and clock slew among them, with setup +11.2 ps at SS
-and hold +13.6 ps at FF, and ends `SIGNOFF OPEN` on its IR check alone,
-which stays a tool item: the check draws each partition's power into one
-node on one of its pin straps. Flat timing over both levels passes (+6.9
-ps at SS, +0.8 ps at FF). `runs/signoff.csv` holds both recorded runs.
-Clock-tree and offset targets that sign-off does not judge stay open.
+**The partition signs off. The top's recorded layouts predate its current
+RTL.** The partition of record voq_port_route_14 ends its whole sign-off
+run in `SIGNOFF PASS` (28 checks, commit 475d7a7): setup +6.8 ps at SS,
+hold +5.2 ps at FF, clock slew, IR drop, routing, DRC, LVS, equivalence,
+bench, coverage, mutants and gate-level runs. Its RTL is unchanged since.
+The top's RTL changed at commit 4b7e469: the free cache withdraws a spill
+offer when a fill request of the same ring is chosen in the same cycle,
+and the top checks that the memory controller takes beat 1 in the cycle
+after beat 0. No layout of that RTL is signed off yet. The top's recorded
+layouts were built from the RTL before it. Of these, route 14 (commit
+20e440c) passes 28 checks of its whole run, with setup +11.2 ps at SS and
+hold +13.6 ps at FF. It ends `SIGNOFF OPEN` on its IR check alone, which
+stays a tool item, since the check draws each partition's power into one
+node on one of its pin straps. Flat timing over both levels passes there
+(+6.9 ps at SS, +0.8 ps at FF). `runs/signoff.csv` holds both recorded
+runs.
 
-A build of both levels from a clean clone (record candidate_1)
-gives the same verdicts on new layouts: the partition ends in `SIGNOFF
-PASS` (setup +9.9 ps, hold +5.6 ps), and the top in `SIGNOFF OPEN` on its
-IR check alone, with setup and hold, DRC, LVS, the level check and every
-other check passing; flat timing passes (+7.6 ps at SS, +4.6 ps at FF),
-and the top's scheduled offsets now pass their targets (the ring macro's
-109.4 ps early, the latest offset sink at 562.8 ps), with hold buffers at
-8.57% and `core_clk` at 570.6 ps with offsets; the clock trees' depth
-stays open (partition base tree 309.7 ps, the top's base tree 570.6 ps
-and skew 206.5 ps). Its top repair
-stopped three times on faults of the flow, each mended and the run
-resumed in the same build folder, so it is not one clean `make signoff`,
-and release 1.0 is not marked on it.
+A build of both levels from a clean clone of commit 13b0a1c (record
+candidate_1) gave the same verdicts on new layouts, with the top's
+offsets passing their targets. Its top repair was resumed after mends of
+the flow, so it is not one clean `make signoff`. The release run,
+`make signoff THREADS=8` from a clean clone of commit 4b7e469 (record
+release_1), was started on a machine about three times slower than the
+one that built candidate_1 and had not finished at this state. Release
+1.0 is not marked.
 
 ## Targets and results
 
 Layout figures are at SS (0.63 V, 100 C) with 5% OCV and the specification's
 uncertainty, hold at FF. They rest on the SRAMs' typical-only views, so they
 are estimates. "Flow" marks the flow's own timing of an extracted layout,
-"sign-off" a run of `signoff`. Records are in `runs/`.
+"sign-off" a run of `signoff`. Records are in `runs/`. The top's layout rows
+come from layouts of the top's RTL before commit 4b7e469.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| port rate | at least 1 cell per MAC cycle | 1.0 | bench `workload`, 3e6a743 |
-| memory write rate | at least 0.5 frames per cycle | 0.5 | bench `workload`, 3e6a743 |
-| memory read rate, 64 queues at R_max | at least 0.5 frames per cycle | 0.5003 | bench `workload`, 3e6a743 |
-| grant to read request | at most 7 core cycles | 3 | bench `workload`, 3e6a743 |
+| port rate | at least 1 cell per MAC cycle | 1.0 | bench `workload`, 4b7e469 |
+| memory write rate | at least 0.5 frames per cycle | 0.5 | bench `workload`, 4b7e469 |
+| memory read rate, 64 queues at R_max | at least 0.5 frames per cycle | 0.5003 | bench `workload`, 4b7e469 |
+| grant to read request | at most 7 core cycles | 3 | bench `workload`, 4b7e469 |
 | partition cells | at most 48,000 at synthesis | 33,583 at synthesis, 40,143 routed | voq_port_route_14, 475d7a7 |
 | top cells | at most 124,000 at synthesis | 69,778 at synthesis, 62,265 counted by sign-off without buffers and ties, 89,361 placed, 182,241 over all levels | voq_route_12, 26977fd; voq_route_13 |
 | outlines | partition at most 19,400 um2, top at most 151,000 um2 | 19,382 um2 and 150,958 um2, fixed in the floorplan scripts | 21ad486 |
@@ -118,7 +115,7 @@ installs what the image lacks.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command: bench, coverage and mutants at both levels, the partition's flow through placement with its gates, the floorplan check and its bad case, the partition's views, the top's synthesis and the early checks of both levels |
+| `.ci/run` | the test command: bench, coverage and mutants at both levels, the bench run with a stalled beat 1, the partition's flow through placement with its gates, the floorplan check and its bad case, the partition's views, the top's synthesis and the early checks of both levels |
 | `make port` | the partition from synthesis through placement, each stage saved in `build/voq_port/` |
 | `make top` | the top through placement, on the routed partition's hand-off views, which it builds first |
 | `make port-cts`, `make port-route`, `make port-final` | the partition's clock tree with setup and hold repair, its global route with repair, and its detailed route, fill, extraction and GDS (about 60 minutes at three threads on route 11) |
@@ -137,6 +134,8 @@ installs what the image lacks.
 | `make model` | the two Murphi models of the queue protocol, outside CI |
 | `make mutant-proofs` | the equivalence proofs of the mutants that no legal stimulus shows at the ports, each also run on a mutant that it must reject, outside CI |
 | `signoff run signoff/voq.toml --only design,bench` | the twelve testbench runs at the top |
+| `python3 tests/bench_faults/run.py` | the bench with beat 1 of one write stalled, which passes only where the top's beat-1 assertion stops it |
+| `flow/eco_dangling.tcl` | the scripted removal, on a routed layout, of cells with no signal pin connected, outside the build and CI; it ran on candidate_1's top at commit e8189ff, and the repair rounds now remove such cells themselves (`flow/dangling.tcl`) |
 
 A flow stage is redone only when the content of one of its inputs changes,
 so `build/` can be kept between runs. Pin the thread count with `THREADS=N`,
@@ -146,12 +145,15 @@ since placement results depend on it.
 
 The RTL is frozen at commit 6cc6569 (*Specification*, section RTL freeze).
 A later RTL change names a report, a review finding or a failing test as
-its reason. Four changed it in this state: the partition's register read
+its reason. Five changed it in this state: the partition's register read
 gets a read register in the admit stage (route 5's -115 ps) and then a
 select split at group registers with the same values and cycles (route
 11's -62.3 ps), the top gets a register stage beside each partition (flat
-timing's -226.8 ps), and the free cache resets its ring-macro write
-register (a write pin seen high without its enable).
+timing's -226.8 ps), the free cache resets its ring-macro write register
+(a write pin seen high without its enable), and the free cache withdraws
+a spill offer when a fill request of its ring is chosen in the same cycle
+(the bench's `spill_fill` run, in which spill frames joined the wrong list
+and fills read indexes that the block never wrote).
 
 Closed:
 
@@ -159,7 +161,9 @@ Closed:
   guide and the review table, in which every finding names its covering
   run, R9a and R12 from the routed layouts included.
 - The full-size RTL of both levels and the testbench, whose twelve runs
-  pass at the top and hold every throughput figure. The spill run fills a
+  pass at the top and hold every throughput figure. Every run checks each
+  ring's spill lists at the ports, and `spill_fill` drives spills and fills
+  of one ring close together at marks of 2 and 6 and of 8 and 24. The spill run fills a
   ring to the highest high mark (224) and reads everything back at full
   rate, with every index owned once. Both Murphi models pass within five
   minutes, the pipeline model at the RTL's cycles.
@@ -207,9 +211,9 @@ Closed:
   (155.1 ps instead of 377.2 ps on the top's core_clk at FF on route 11).
   `runs/offsets.rst` and `runs/hold_buffers.rst` are generated by
   `tests/targets/tables.py` from the target scripts' tables.
-- CI runs the bench, coverage and mutants at both levels, the partition's
-  flow through placement with its floorplan check and bad case, and the
-  early checks of both levels.
+- CI runs the bench, coverage and mutants at both levels, the bench run
+  with a stalled beat 1, the partition's flow through placement with its
+  floorplan check and bad case, and the early checks of both levels.
 
 Open, each with its figure in `signoff/pending`:
 
@@ -250,27 +254,28 @@ Open, each with its figure in `signoff/pending`:
   (*Queue protocol*, section Model checking).
 - The top's flow constraints still hold its reset bypass to one core
   cycle, where the shift mode allows 4000 ps.
-- The top's whole run ends `SIGNOFF OPEN` on its IR check alone, the
-  tool item above, so the design as a whole is not signed off.
+- No layout of the top's current RTL is built or signed off. The
+  recorded top layouts (route 14, candidate_1) predate commit 4b7e469, and
+  their whole runs end `SIGNOFF OPEN` on the IR tool item above, so the
+  design as a whole is not signed off.
+- Release 1.0 is not marked. Its run, `make signoff THREADS=8` from a
+  clean clone of commit 4b7e469 (record release_1), had not finished at
+  this state. The build folder keeps every finished stage, and a stage is
+  redone only where its inputs' content changes, so the run can go on in
+  that folder at the same commit.
 - Weaknesses of the flow found at this state: a marker buffer that stands
   far from its pin is moved back beside its driver in every later round
   again, and neither level's recorded layout is rebuilt bit for bit from
   the current flow (record voq_port_route_14, section Sign-off; record
-  voq_route_14). Two listed before are mended: each repair round is now
-  timed in a session of its own that reads its extraction before the
-  constraints (`flow/eco_report.tcl`; the partition's route 14 reads +6.8
-  ps and +5.2 ps there, as at sign-off, where the routing session read
-  -9.2 ps), and the target runner writes each step's output to its log
-  (the top's flat_timing step had read the partition's SPEF into 1,477 of
-  the top's own cells, and now runs in 113 s; record voq_route_14).
-- Release 1.0 is not marked. The build from a clean clone at commit
-  13b0a1c (record candidate_1) needed three mends of the top's
-  post-route repair on the way (a buffering move stopped by GRT-0703, a
-  view library already in the layout, the view copy beside the DEF), one
-  scripted removal of the buffer that the interrupted move left
-  unconnected, and its top's targets ran before the top's sign-off run,
-  so ir_split found no node voltages (since fixed in `make signoff`).
-  The next `make signoff` from a clean checkout, at the commit that holds
-  those mends, is the release run. Both levels' sign-off runs of that
-  build found no locked limits beside the clone, so their lock checks did
-  not run; the recorded runs of route 14 compared them.
+  voq_route_14).
+- Weaknesses of the bench and RTL found at this state. No assertion in the
+  free cache guards against a spill and a fill of one ring landing in the
+  same cycle, where its frame count and list head would each lose one
+  event; the spill-list checks at the ports would show it. The random run
+  is one run of two trials, since the bench allows twelve runs, so the
+  second trial does not repeat the earlier second seed. The flush sweep
+  skips the queue after a due frame for a whole round while that frame
+  waits, so with several frames due there is no fixed bound on a flush
+  (a lone frame is found within 33 core cycles). The ranges of
+  `RING_MARKS` and `FLUSH_CYCLES` are rules for software that the RTL does
+  not enforce.
