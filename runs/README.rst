@@ -73,6 +73,7 @@ candidate_1        13b0a1c  ECO route       +10       0.00      +6    --        
 release_1          4b7e469  clock tree      +10       0.00      +11   --        --      39,311  59.3%
 release_1          4b7e469  global route    -17       -0.32     -7    0         --      39,994  59.7%
 release_1          4b7e469  detailed route  -59       -3.43     -9    --        15      39,994  59.7%
+release_1          4b7e469  ECO route       +10       0.00      +6    --        0       40,170  59.8%
 =================  =======  ==============  ========  ========  ====  ========  ======  ======  =====
 
 Runs without a commit tried a change that was not kept; their records say
@@ -181,6 +182,9 @@ voq_route_14      4c8e4e9  ECO route       +15       0.00       +4    0         
 voq_route_14      475d7a7  ECO route       +16       0.00       +4    0         0      90,361   67.7%
 voq_route_14      e06921a  ECO route       +16       0.00       +4    0         0      90,369   67.7%
 candidate_1       e8189ff  ECO route       +8        0.00       +9    0         0      89,095   67.6%
+release_1         4b7e469  placement       -4        -0.02      --    --        --     76,967   66.7%
+release_1         4b7e469  clock tree      -0.4      -0.00      +14   --        --     87,268   67.5%
+release_1         4b7e469  global route    -37       -0.60      +8    0         --     87,579   67.5%
 voq_scan_ports_1  f3104c1  placement       +7        0          --    --        --     74,375   66.6%
 voq_flat_1        8dbede8  flat timing     -1,449    -84.1      -118  --        --     --       --
 ================  =======  ==============  ========  =========  ====  ========  =====  =======  =====
@@ -276,4 +280,5 @@ the sign-off run's setup and hold and the flow's counts.
 
 The rows of release_1 give the release run, ``make signoff THREADS=8``
 from a clean clone of commit 4b7e469, as far as it had come at this state
-(record release_1).
+(record release_1). Its partition row after the repair rounds gives the
+sign-off run's setup and hold; the top's rows give the flow's figures.

@@ -41,9 +41,11 @@ candidate_1) gave the same verdicts on new layouts, with the top's
 offsets passing their targets. Its top repair was resumed after mends of
 the flow, so it is not one clean `make signoff`. The release run,
 `make signoff THREADS=8` from a clean clone of commit 4b7e469 (record
-release_1), was started on a machine about three times slower than the
-one that built candidate_1 and had not finished at this state. Release
-1.0 is not marked.
+release_1), runs on a machine about three times slower than the one that
+built candidate_1. Its partition ends its sign-off run in `SIGNOFF PASS`
+(29 checks, setup +9.9 ps at SS, hold +5.6 ps at FF, the figures of
+candidate_1). Its top, which carries the current RTL, had not finished
+its layout at this state. Release 1.0 is not marked.
 
 ## Targets and results
 
