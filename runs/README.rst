@@ -185,6 +185,7 @@ candidate_1       e8189ff  ECO route       +8        0.00       +9    0         
 release_1         4b7e469  placement       -4        -0.02      --    --        --     76,967   66.7%
 release_1         4b7e469  clock tree      -0.4      -0.00      +14   --        --     87,268   67.5%
 release_1         4b7e469  global route    -37       -0.60      +8    0         --     87,579   67.5%
+release_1         4b7e469  detailed route  -57       -3.27      +2    --        0      87,579   67.5%
 voq_scan_ports_1  f3104c1  placement       +7        0          --    --        --     74,375   66.6%
 voq_flat_1        8dbede8  flat timing     -1,449    -84.1      -118  --        --     --       --
 ================  =======  ==============  ========  =========  ====  ========  =====  =======  =====

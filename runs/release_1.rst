@@ -34,6 +34,7 @@ partition repair     1,307 s     4,513 s
 top placement        1,133 s     3,103 s
 top tree             876 s       2,814 s
 top global route     587 s       2,388 s
+top final            1,588 s     6,466 s
 ==================  ===========  =========
 
 At that rate the whole run takes about 15 hours, longer than one working
@@ -123,10 +124,17 @@ repair::
    hold at fast: worst 7.7 ps, total 0.000 ns, failing endpoints 0 (0 led by scan_en), worst from other starts 7.7 ps
    cells 87579 (12013 um2), clock buffers 666, hold buffers 9686 (988.5 um2, 8.23% of cell area), SLVT 23.2%, utilization 67.5%
 
+The final stage's router ended clean in 9 passes (45,758, 11,134, 8,894,
+489, 36, 10, 9, 9 and 0 markers), and extraction read::
+
+   setup at slow: worst -57.2 ps, total -3.267 ns, failing endpoints 273 (0 led by scan_en), worst from other starts -57.2 ps
+   hold at fast: worst 1.9 ps, total 0.000 ns, failing endpoints 0 (0 led by scan_en), worst from other starts 1.9 ps
+   cells 87579 (12013 um2), clock buffers 666, hold buffers 9686 (988.5 um2, 8.23% of cell area), SLVT 23.2%, utilization 67.5%
+
 State at this record
 --------------------
 
-At 20:31 UTC the top had begun its final stage (detailed route, fill,
-extraction and GDS). Its repair rounds, hand-off views, sign-off run,
-targets, flat timing and scan shift follow in the same run. Release 1.0
-waits on them.
+At 22:22 UTC the top had finished its final stage and begun its repair
+rounds, which this state cut. They, the top's hand-off views, sign-off
+run, targets, flat timing and scan shift follow in the same run.
+Release 1.0 waits on them.
