@@ -11,15 +11,15 @@ embroider-voq*.
 
 The partition signs off, and the top's whole sign-off run passes every
 check but its IR check, which stays open as a tool item, so the design as
-a whole is not signed off. The top's layout of record voq_route_14 was
-built from its RTL before the free cache's spill offer was made to yield
-to a fill request of its ring (commit 4b7e469), so it does not carry that
-change, and no layout of the current RTL is signed off yet. Every figure
-below names the run record under ``runs/`` that produced it. The top's
-figures come from its routed and repaired layout of record voq_route_14
-after its sixth repair round, and the partition's from its routed layout
-of record voq_port_route_14, which the top merges, unless a figure names
-an older record. Every timing figure rests on the SRAM macros'
+a whole is not signed off. Both levels of the current RTL were built from
+a clean clone of commit 4b7e469 by ``make signoff`` (record release_1),
+and release 1.0 is that build. Every figure below names the run record
+under ``runs/`` that produced it. Figures that name no record come from
+the top's layout of record voq_route_14 after its sixth repair round and
+the partition's layout of record voq_port_route_14, which were built from
+the RTL before the free cache's spill offer was made to yield to a fill
+request of its ring, and stand for release_1 only where release_1 gives
+no figure of its own. Every timing figure rests on the SRAM macros'
 typical-only views under a 10% derate, so it is an estimate.
 
 Outline

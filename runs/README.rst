@@ -186,6 +186,7 @@ release_1         4b7e469  placement       -4        -0.02      --    --        
 release_1         4b7e469  clock tree      -0.4      -0.00      +14   --        --     87,268   67.5%
 release_1         4b7e469  global route    -37       -0.60      +8    0         --     87,579   67.5%
 release_1         4b7e469  detailed route  -57       -3.27      +2    --        0      87,579   67.5%
+release_1         4b7e469  ECO route       +10       0.00       +14   --        0      88,756   67.6%
 voq_scan_ports_1  f3104c1  placement       +7        0          --    --        --     74,375   66.6%
 voq_flat_1        8dbede8  flat timing     -1,449    -84.1      -118  --        --     --       --
 ================  =======  ==============  ========  =========  ====  ========  =====  =======  =====
@@ -280,6 +281,6 @@ the last at e8189ff): each level after its second repair round, with
 the sign-off run's setup and hold and the flow's counts.
 
 The rows of release_1 give the release run, ``make signoff THREADS=8``
-from a clean clone of commit 4b7e469, as far as it had come at this state
-(record release_1). Its partition row after the repair rounds gives the
-sign-off run's setup and hold; the top's rows give the flow's figures.
+from a clean clone of commit 4b7e469 (record release_1). Its partition
+row after the repair rounds gives the sign-off run's setup and hold; the
+top's rows give the flow's figures.

@@ -12,48 +12,37 @@ macros and 32 queues per port.
 
 ![The routed top: four partitions on the west, the top's macros and cell density east of them, and the memory controller's notch in the northeast](runs/voq_routed.png)
 
-The picture shows the top's routed and repaired layout of route 14 after
-its sixth repair round (record voq_route_14), drawn by `make routed-image`
-with the filler left out, so that the colours give the density of the
-top's own cells; `runs/voq_port_routed.png` shows the partition's route 14
-(record voq_port_route_14) in the same way. `make images`
-draws both placed levels (`runs/voq_port_place.png`, `runs/voq_place.png`).
+The picture shows the top's routed and repaired layout of the release
+build (record release_1), drawn by `make routed-image` with the filler
+left out, so that the colours give the density of the top's own cells;
+`runs/voq_port_routed.png` shows the partition of the same build in the
+same way. `make images` draws both placed levels
+(`runs/voq_port_place.png`, `runs/voq_place.png`).
 
-**The partition signs off. The top's recorded layouts predate its current
-RTL.** The partition of record voq_port_route_14 ends its whole sign-off
-run in `SIGNOFF PASS` (28 checks, commit 475d7a7): setup +6.8 ps at SS,
-hold +5.2 ps at FF, clock slew, IR drop, routing, DRC, LVS, equivalence,
-bench, coverage, mutants and gate-level runs. Its RTL is unchanged since.
-The top's RTL changed at commit 4b7e469: the free cache withdraws a spill
-offer when a fill request of the same ring is chosen in the same cycle,
-and the top checks that the memory controller takes beat 1 in the cycle
-after beat 0. No layout of that RTL is signed off yet. The top's recorded
-layouts were built from the RTL before it. Of these, route 14 (commit
-20e440c) passes 28 checks of its whole run, with setup +11.2 ps at SS and
-hold +13.6 ps at FF. It ends `SIGNOFF OPEN` on its IR check alone, which
-stays a tool item, since the check draws each partition's power into one
-node on one of its pin straps. Flat timing over both levels passes there
-(+6.9 ps at SS, +0.8 ps at FF). `runs/signoff.csv` holds both recorded
-runs.
-
-A build of both levels from a clean clone of commit 13b0a1c (record
-candidate_1) gave the same verdicts on new layouts, with the top's
-offsets passing their targets. Its top repair was resumed after mends of
-the flow, so it is not one clean `make signoff`. The release run,
-`make signoff THREADS=8` from a clean clone of commit 4b7e469 (record
-release_1), runs on a machine about three times slower than the one that
-built candidate_1. Its partition ends its sign-off run in `SIGNOFF PASS`
-(29 checks, setup +9.9 ps at SS, hold +5.6 ps at FF, the figures of
-candidate_1). Its top, which carries the current RTL, had not finished
-its layout at this state. Release 1.0 is not marked.
+**The partition signs off. The top is open on its IR check alone, so the
+design is not signed off.** Release 1.0 is the build of commit 4b7e469 by
+`make signoff THREADS=8` from a clean clone (record release_1), which
+laid out both levels of the current RTL from synthesis, with their
+post-route repairs. The partition ends its whole sign-off run in
+`SIGNOFF PASS` (29 checks): setup +9.9 ps at SS, hold +5.6 ps at FF,
+clock slew, IR drop, routing, DRC, LVS, equivalence, bench, coverage,
+mutants and gate-level runs. The top passes 29 checks of its whole run,
+with setup +10.2 ps at SS and hold +14.0 ps at FF, and ends
+`SIGNOFF OPEN` on its IR check, which stays a tool item, since the check
+draws each partition's power into one node on one of its pin straps.
+Flat timing over both levels passes (+5.3 ps at SS, +0.5 ps at FF), and
+so does the scan shift through every chain at both levels. The targets
+that the build misses are the clock trees' depth, at both levels, and
+the top's skew, which follows from it, listed below.
 
 ## Targets and results
 
 Layout figures are at SS (0.63 V, 100 C) with 5% OCV and the specification's
 uncertainty, hold at FF. They rest on the SRAMs' typical-only views, so they
 are estimates. "Flow" marks the flow's own timing of an extracted layout,
-"sign-off" a run of `signoff`. Records are in `runs/`. The top's layout rows
-come from layouts of the top's RTL before commit 4b7e469.
+"sign-off" a run of `signoff`. Records are in `runs/`. Rows that name an
+earlier record than release_1 come from layouts of the RTL before commit
+4b7e469.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -61,34 +50,34 @@ come from layouts of the top's RTL before commit 4b7e469.
 | memory write rate | at least 0.5 frames per cycle | 0.5 | bench `workload`, 4b7e469 |
 | memory read rate, 64 queues at R_max | at least 0.5 frames per cycle | 0.5003 | bench `workload`, 4b7e469 |
 | grant to read request | at most 7 core cycles | 3 | bench `workload`, 4b7e469 |
-| partition cells | at most 48,000 at synthesis | 33,583 at synthesis, 40,143 routed | voq_port_route_14, 475d7a7 |
-| top cells | at most 124,000 at synthesis | 69,778 at synthesis, 62,265 counted by sign-off without buffers and ties, 89,361 placed, 182,241 over all levels | voq_route_12, 26977fd; voq_route_13 |
+| partition cells | at most 48,000 at synthesis | 33,583 at synthesis, 40,170 routed | release_1, 4b7e469 |
+| top cells | at most 124,000 at synthesis | 69,380 at synthesis, 61,918 counted by sign-off without buffers and ties, 88,756 placed, 181,894 over all levels | release_1, 4b7e469 |
 | outlines | partition at most 19,400 um2, top at most 151,000 um2 | 19,382 um2 and 150,958 um2, fixed in the floorplan scripts | 21ad486 |
-| partition setup, routed | 0 ps | +6.8 ps at sign-off, after three post-route repair rounds (-2.2 ps after two, -31.9 ps on route 12 on the input `frm_ready`, which the fanout limit of 24 took off the worst paths) | voq_port_route_14, 475d7a7; voq_port_route_12 |
-| partition hold, routed | 0 ps at FF | +5.2 ps at sign-off | voq_port_route_14, 475d7a7 |
-| partition global and detailed route | no overflow, no marker | no edge over; the final stage keeps 2 markers at bank 2's corner and the first repair round 3, which the second round clears by routing again the nets within 2 um of them; routing rules and DRC pass at sign-off | voq_port_route_14 |
-| partition slew and clock slew | 320 ps, and sign-off's 60 ps at clock pins | no pin over 320 ps, clock slew 34.8 ps at TT at sign-off (108.4 ps on route 12, before the offset chains ended on a BUFx4) | voq_port_route_14 |
-| partition base tree | at most 250 ps from the clock pin | 314.5 ps routed (**miss**; 352.2 ps on route 12) | `make targets` on voq_port_route_14 (969f4c2) |
-| core_clk skew in a partition | at most 80 ps, offsets aside | 52.9 ps routed | `make targets` on voq_port_route_14 |
-| port skew at the partition's port registers | sign-off bar 44 ps | 18.3 ps at SS at sign-off | voq_port_route_14 |
-| fill-count loop | one cycle | +14.7 ps routed (+8.3 ps on route 12) | `make targets` on voq_port_route_14 |
-| mac_clk insertion and skew | at most 350 ps and 80 ps | 100.0 and 10.0 ps in the partition, 119.5 and 14.7 ps across both levels, routed | `make targets` on voq_port_route_14 and voq_route_13 |
-| top trunk to each partition's clock pin | at most 200 ps | 163.6 to 179.6 ps extracted | voq_route_11, cd57f84 |
-| top setup, routed | 0 ps | +11.2 ps at sign-off after the sixth repair round, on the partition of route 14, +16.1 ps in the flow; -15.3 ps on `mem_wr_ready` after the third, whose repair had picked the inputs' reference register before reading the extraction | voq_route_14, 20e440c; 642a957 |
-| top hold, routed | 0 ps at FF | +13.6 ps at sign-off | voq_route_14, 20e440c |
-| top global and detailed route | no overflow, no marker | no edge over, no marker, routing rules and DRC pass at sign-off, with the partition's current abstract (7 nets in its grown obstruction routed again) | voq_route_14, 20e440c |
-| top slew and clock slew | 320 ps, and sign-off's 60 ps at clock pins | both pass at sign-off with the late offsets built of SLVT cells (7 clock pins at 60.1 ps on route 13) | voq_route_14 |
-| scheduled offsets | at most 120 ps each, arrival at most 595 ps | the top's ring-macro offset 146.6 ps early (**miss**; 104.3 ps on route 13) and its allocation-stage offsets with sinks arriving up to 624.1 ps (**miss**); the partition's chains pass, at most 98.4 ps, with arrivals up to 594.1 ps with the top's 200 ps (124 to 132 ps on route 12), `runs/offsets.rst` | `make targets` on voq_route_14 (20e440c) and voq_port_route_14 (969f4c2) |
-| core_clk across both levels | insertion at most 595 ps, base tree 450 ps, skew 100 ps | 624.1 ps, base tree 624.1 ps and skew 247.6 ps (229.4 ps flat), cfg_clk base tree 591.7 ps (**miss**; 595.1, 589.9 and 196.5 ps on route 13), with the top's registers balanced to the partition's | `make targets LEVEL=voq` on voq_route_14 (20e440c; flat figures at 913d2e2) |
-| credit-pick loop | one cycle | +82.3 ps routed | `make targets LEVEL=voq` on voq_route_14 (20e440c) |
-| flat timing across the hierarchy | setup at SS and hold at FF met flat | +6.9 ps at SS (the partition's own `headroom` path, +6.8 ps alone), hold +0.8 ps at FF, 9.9 ps across a partition's edge, the shift mode passes (-22.3 ps over the partition of route 12) | `make flat-timing` on voq_route_14 over voq_port_route_14, 77f4f25 |
-| hold buffers | under 10% of cell area at each level | top 9.32%, partition 6.62%, flat 7.61% (census) | voq_route_14 (20e440c); voq_port_route_14 |
-| SLVT share | at most 28% of cells | top 23.0%, partition 13.6% | voq_route_14 (20e440c); voq_port_route_14 |
-| static IR drop | partition 1.0%, top 2.0% | partition 0.61% on VDD and 0.59% on VSS at sign-off (1.026% on VSS on route 12); the top's cells 0.75% and 0.72% on the check's node voltages (`ir_split`), and the check's one-node figure for the partitions (2.073% and 2.5696%) is a tool item | voq_port_route_14; voq_route_14, `make targets LEVEL=voq` at 913d2e2 |
-| DRC, LVS, routing rules | clean | clean in both levels' runs of route 14 | voq_port_route_14; voq_route_14 |
-| mutants | sign-off bars 85% and 70% | partition 28 of 30 and 20 of 20, top 28 of 30 and 19 of 20; the six survivors that no port shows are proved equivalent (`make mutant-proofs`, 6 of 6) | a1ff825; 3e6a743 |
-| line and branch coverage | at least 90% each | pass at both levels | a1ff825 (partition), de14f41 (top) |
-| scan chains | every flop on a chain of one clock | 24 chains with the partitions', 33,056 flops, shift simulation passes | `make scan-check LEVEL=voq` on voq_route_8 |
+| partition setup, routed | 0 ps | +9.9 ps at sign-off after two post-route repair rounds (-58.5 ps at the final stage) | release_1, 4b7e469 |
+| partition hold, routed | 0 ps at FF | +5.6 ps at sign-off | release_1, 4b7e469 |
+| partition global and detailed route | no overflow, no marker | no edge over; the final stage keeps 15 markers, which the first repair round clears by routing again the nets within 2 um of them; routing rules and DRC pass at sign-off | release_1 |
+| partition slew and clock slew | 320 ps, and sign-off's 60 ps at clock pins | no pin over 320 ps, clock slew 32.5 ps at TT at sign-off | release_1 |
+| partition base tree | at most 250 ps from the clock pin | 309.7 ps routed (**miss**; 314.5 ps on route 14, 352.2 ps on route 12) | `make signoff` in release_1 (4b7e469) |
+| core_clk skew in a partition | at most 80 ps, offsets aside | 57.0 ps routed | `make signoff` in release_1 |
+| port skew at the partition's port registers | sign-off bar 44 ps | 21.2 ps at SS at sign-off | release_1 |
+| fill-count loop | one cycle | +14.3 ps routed | `make signoff` in release_1 |
+| mac_clk insertion and skew | at most 350 ps and 80 ps | 97.3 and 7.7 ps in the partition, 114.8 to 116.3 ps and 10.7 ps across both levels, routed | `make signoff` in release_1 |
+| top trunk to each partition's clock pin | at most 200 ps | 185.1 to 201.3 ps at the tree stage, on placement parasitics (u_port0's 201.3 ps is over); 163.6 to 179.6 ps extracted on route 11 | release_1; voq_route_11, cd57f84 |
+| top setup, routed | 0 ps | +10.2 ps at sign-off after two post-route repair rounds (-57.2 ps at the final stage) | release_1, 4b7e469 |
+| top hold, routed | 0 ps at FF | +14.0 ps at sign-off | release_1, 4b7e469 |
+| top global and detailed route | no overflow, no marker | no edge over, the final stage's router clean in 9 passes and both repair rounds' routes clean, routing rules and DRC pass at sign-off | release_1 |
+| top slew and clock slew | 320 ps, and sign-off's 60 ps at clock pins | both pass at sign-off, clock slew 55.6 ps at TT, with the late offsets built of SLVT cells | release_1 |
+| scheduled offsets | at most 120 ps each, arrival at most 595 ps | the top's ring-macro offset 109.1 ps early and its allocation-stage offsets with sinks arriving up to 592.4 ps pass (146.6 ps and 624.1 ps, **misses**, on route 14); the partition's chains pass, at most 99.0 ps, with arrivals up to 590.4 ps with the top's 200 ps, `runs/offsets.rst` | `make signoff` in release_1 (4b7e469); voq_route_14 |
+| core_clk across both levels | insertion at most 595 ps, base tree 450 ps, skew 100 ps | insertion 592.4 ps with offsets, base tree 579.0 ps and skew 209.5 ps (**miss**), cfg_clk base tree 552.0 ps (**miss**), with the top's registers balanced to the partition's (624.1, 624.1, 247.6 and 591.7 ps on route 14) | `make signoff` in release_1 (4b7e469); voq_route_14 |
+| credit-pick loop | one cycle | +83.3 ps routed | `make signoff` in release_1 |
+| flat timing across the hierarchy | setup at SS and hold at FF met flat | +5.3 ps at SS, hold +0.5 ps at FF (the input `mem_wr_ready`), +5.3 ps and +11.0 ps across a partition's edge, the partition's own paths as alone (+9.9 and +5.6 ps), the shift mode passes | `make signoff` in release_1 |
+| hold buffers | under 10% of cell area at each level | top 8.65%, partition 6.62%, flat 7.36% (census) | `make signoff` in release_1 |
+| SLVT share | at most 28% of cells | top 23.0%, partition 14.0% | `make signoff` in release_1 |
+| static IR drop | partition 1.0%, top 2.0% | partition 0.61% on VDD and 0.59% on VSS at sign-off; at the top the check's one-node figure for the partitions (2.073% and 2.5694%) is a tool item, and the top's cells read 0.75% and 0.72% on the check's node voltages of route 14 (`ir_split`) | release_1; voq_route_14, `make targets LEVEL=voq` at 913d2e2 |
+| DRC, LVS, routing rules | clean | clean in both levels' sign-off runs | release_1 |
+| mutants | sign-off bars 85% and 70% | partition 28 of 30 and 20 of 20, top 28 of 30 and 19 of 20; the six survivors that no port shows are proved equivalent (`make mutant-proofs`, 6 of 6, at 3e6a743) | release_1; 3e6a743 |
+| line and branch coverage | at least 90% each | partition 100% and 99.3%, top 99.6% and 98.8% | release_1 |
+| scan chains | every flop on a chain of one clock | 24 chains with the partitions', 34,044 flops, shift simulation passes | `make signoff` in release_1 |
 | no control output unknown after reset | four-state simulation | passes at both levels on the RTL | `make xcheck`, 7aed1c6 |
 | queue protocol | Murphi models pass within five minutes each | 261 s and 137 s | `make model`, 13256ee |
 
@@ -179,29 +168,27 @@ Closed:
   again the nets within 2 um of a marker that a route left: its second
   round cleared the 3 markers that route 14's first round had kept at bank
   2's corner through 64 passes (record voq_port_route_14).
-- The partition signs off: its whole run on route 14 after three repair
-  rounds ends in SIGNOFF PASS (28 checks, commit 475d7a7), with setup
-  +6.8 ps at SS, hold +5.2 ps at FF, clock slew 34.8 ps at TT, port skew
-  18.3 ps, IR drop 0.61% on VDD and 0.59% on VSS, routing, DRC, LVS,
-  equivalence, bench, coverage, mutants and gate-level runs.
+- The partition signs off: its whole run in the release build ends in
+  SIGNOFF PASS (29 checks, record release_1), with setup +9.9 ps at SS,
+  hold +5.6 ps at FF, clock slew 32.5 ps at TT, port skew 21.2 ps, IR
+  drop 0.61% on VDD and 0.59% on VSS, routing, DRC, LVS, equivalence,
+  bench, coverage, mutants and gate-level runs.
 - The partition's register read passes, its fill-count loop passes at
-  +14.7 ps on the extracted layout, its core_clk skew is 52.9 ps against
-  80 ps, and its admit stage's offset chains measure at most 98.4 ps, with
-  sinks at most 594.1 ps late with the top's 200 ps (`make targets` on
-  route 14).
-- The top meets setup at SS (+11.2 ps) and hold at FF (+13.6 ps) at
-  sign-off on route 14 after a sixth repair round over the signed-off
+  +14.3 ps on the extracted layout, its core_clk skew is 57.0 ps against
+  80 ps, and its admit stage's offset chains pass (`make signoff` in
+  release_1).
+- The top of the release build meets setup at SS (+10.2 ps) and hold at
+  FF (+14.0 ps) at sign-off after two repair rounds over the signed-off
   partition. Its repair reads the extraction before the constraints, so
-  that the inputs' reference register is picked as sign-off picks it
-  (-15.3 ps on `mem_wr_ready` after the third round), and takes each
-  hardened block's current abstract, routing again the top's nets in an
-  obstruction that grew (7 nets over the partition's north edge).
+  that the inputs' reference register is picked as sign-off picks it,
+  and takes each hardened block's current abstract.
 - The top's level check passes on the partition's passing run, and flat
-  timing over both levels passes: +6.9 ps at SS, +0.8 ps at FF.
-- The top meets the slew limit and the clock slew limit at
-  sign-off on route 14, with scheduled late offsets of SLVT cells on the
-  free cache's allocation stage, and its layout carries the partition's
-  hand-off abstract.
+  timing over both levels passes: +5.3 ps at SS, +0.5 ps at FF
+  (release_1).
+- The top meets the slew limit and the clock slew limit at sign-off in
+  the release build (55.6 ps at TT), with scheduled late offsets of SLVT
+  cells on the free cache's allocation stage, and its layout carries the
+  partition's hand-off abstract.
 - Flat timing sees no unconstrained endpoint in either mode. The shift
   constraints give each raw reset the scan ports' tester budget on its own
   clock, where nine flops had seen nothing but a reset port.
@@ -219,8 +206,9 @@ Closed:
 
 Open, each with its figure in `signoff/pending`:
 
-- Partition base tree, 314.5 ps from the clock pin against 250 ps on
-  route 14 (352.2 ps on route 12), after three recorded attempts: leaf
+- Partition base tree, 309.7 ps from the clock pin against 250 ps in
+  the release build (314.5 ps on route 14, 352.2 ps on route 12), after
+  three recorded attempts: leaf
   drivers moved to their loads (record voq_port_cts_2), the builder's
   settings against the split budget (voq_port_cts_3) and a trunk from the
   clock pin (voq_port_cts_4, 268.2 ps at placement, the best routed figure
@@ -233,14 +221,12 @@ Open, each with its figure in `signoff/pending`:
   ps at the final stage, the best so far; it is not yet taken, since it
   changes the partition's pins and needs both levels built again.
 - Insertion across the hierarchy. Since the top's registers are balanced
-  to the partition's registers, core_clk reaches 624.1 ps with offsets, its
-  base tree 624.1 ps against 450 ps and its skew 247.6 ps against 100 ps
-  on route 14 after its sixth round (595.1, 589.9 and 196.5 ps on route
-  13). The partition's 250 ps tree is the cause to fix.
-- Scheduled offsets at the top. On route 14 the ring macro's early offset
-  measures 146.6 ps against 120 ps (104.3 ps on route 13), and sinks of
-  the allocation stage's late offsets arrive up to 624.1 ps against
-  595 ps.
+  to the partition's registers, core_clk's base tree reaches 579.0 ps
+  against 450 ps and its skew 209.5 ps against 100 ps in the release
+  build, and cfg_clk's base tree 552.0 ps. Insertion with offsets passes
+  there at 592.4 ps against 595 ps (624.1 ps on route 14), and so do the
+  top's scheduled offsets (the ring macro's early offset 109.1 ps). The
+  partition's 250 ps tree is the cause to fix.
 - The IR check draws each partition's whole power into one node on one of
   its M6 pin straps and reads a figure there that stands for no pin of the
   partition, so the item is open as a tool item, and `make targets
@@ -256,15 +242,13 @@ Open, each with its figure in `signoff/pending`:
   (*Queue protocol*, section Model checking).
 - The top's flow constraints still hold its reset bypass to one core
   cycle, where the shift mode allows 4000 ps.
-- No layout of the top's current RTL is built or signed off. The
-  recorded top layouts (route 14, candidate_1) predate commit 4b7e469, and
-  their whole runs end `SIGNOFF OPEN` on the IR tool item above, so the
-  design as a whole is not signed off.
-- Release 1.0 is not marked. Its run, `make signoff THREADS=8` from a
-  clean clone of commit 4b7e469 (record release_1), had not finished at
-  this state. The build folder keeps every finished stage, and a stage is
-  redone only where its inputs' content changes, so the run can go on in
-  that folder at the same commit.
+- The top of the release build ends its whole run `SIGNOFF OPEN` on
+  the IR tool item above, as did route 14 and candidate_1, so the design
+  as a whole is not signed off. Release 1.0 goes to integration with
+  that item open.
+- Flat hold in the release build is +0.5 ps at FF, on the input
+  `mem_wr_ready` into the write arbiter's hold register, which leaves
+  almost no margin for the chip's own input timing.
 - Weaknesses of the flow found at this state: a marker buffer that stands
   far from its pin is moved back beside its driver in every later round
   again, and neither level's recorded layout is rebuilt bit for bit from
